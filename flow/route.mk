@@ -23,6 +23,8 @@ ECO_SETUP_MARGIN ?= 5
 export ECO_SETUP_MARGIN
 
 STAGE_DEPS := flow/libs.tcl $(SDC_FILES) $(FLOW_LIB)/.unpacked
+# Every routing session drops repeated global-route guides (flow/guides.tcl)
+ROUTE_DEPS := flow/guides.tcl
 
 .PHONY: cts grt route eco finish gds
 
@@ -55,7 +57,7 @@ $(FLOW_OUT)/6_cts.odb: $(FLOW_OUT)/6_1_cts_tree.odb flow/cts.tcl $(STAGE_DEPS)
 	  $(OPENROAD) flow/cts.tcl -log $(FLOW_OUT)/logs/6_6_cts_report.log
 
 # Global route, with slew, capacitance and setup repair in func
-$(FLOW_OUT)/7_1_grt_func_setup.odb: $(FLOW_OUT)/6_cts.odb flow/route.tcl $(STAGE_DEPS)
+$(FLOW_OUT)/7_1_grt_func_setup.odb: $(FLOW_OUT)/6_cts.odb flow/route.tcl $(ROUTE_DEPS) $(STAGE_DEPS)
 	ROUTE_STEP=global ROUTE_REPAIR=setup ROUTE_IN=6_cts ROUTE_OUT=7_1_grt_func_setup ROUTE_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_1_grt_func_setup.log
 
@@ -63,7 +65,7 @@ $(FLOW_OUT)/7_1_grt_func_setup.odb: $(FLOW_OUT)/6_cts.odb flow/route.tcl $(STAGE
 # for the endpoints that the first pass left, and a func report, each on the
 # global routes. Setup is repaired in func only, because mbist times the
 # same mark path and its own paths into the SRAMs have slack to spare.
-$(FLOW_OUT)/7_grt.odb: $(FLOW_OUT)/7_1_grt_func_setup.odb flow/route.tcl $(STAGE_DEPS)
+$(FLOW_OUT)/7_grt.odb: $(FLOW_OUT)/7_1_grt_func_setup.odb flow/route.tcl $(ROUTE_DEPS) $(STAGE_DEPS)
 	ROUTE_STEP=repair ROUTE_REPAIR=hold ROUTE_IN=7_1_grt_func_setup ROUTE_OUT=7_2_grt_func_hold ROUTE_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_2_grt_func_hold.log
 	ROUTE_STEP=repair ROUTE_REPAIR=hold ROUTE_IN=7_2_grt_func_hold ROUTE_OUT=7_3_grt_mbist_hold ROUTE_SDC=$(MBIST_SDC) \
@@ -81,7 +83,7 @@ $(FLOW_OUT)/7_grt.odb: $(FLOW_OUT)/7_1_grt_func_setup.odb flow/route.tcl $(STAGE
 # buffers, split clock leaves, slew repair with signal wires estimated as M2
 # and a setup pass in func; then hold in each mode, a last setup pass and a
 # func report, as above
-$(FLOW_OUT)/7_fixed.odb: $(FLOW_OUT)/7_grt.odb flow/route_fix.tcl flow/route.tcl $(STAGE_DEPS)
+$(FLOW_OUT)/7_fixed.odb: $(FLOW_OUT)/7_grt.odb flow/route_fix.tcl flow/route.tcl $(ROUTE_DEPS) $(STAGE_DEPS)
 	FIX_STEP=edit FIX_IN=7_grt FIX_OUT=7_8_grt_edits FIX_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/route_fix.tcl -log $(FLOW_OUT)/logs/7_8_grt_edits.log
 	FIX_STEP=repair FIX_IN=7_8_grt_edits FIX_OUT=7_8_grt_fixes FIX_SDC=$(FUNC_SDC) \
@@ -100,7 +102,7 @@ $(FLOW_OUT)/7_fixed.odb: $(FLOW_OUT)/7_grt.odb flow/route_fix.tcl flow/route.tcl
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_14_fixed_report.log
 
 # Detailed route
-$(FLOW_OUT)/8_drt.odb: $(FLOW_OUT)/7_fixed.odb flow/route.tcl
+$(FLOW_OUT)/8_drt.odb: $(FLOW_OUT)/7_fixed.odb flow/route.tcl $(ROUTE_DEPS)
 	ROUTE_STEP=detail ROUTE_REPAIR= ROUTE_IN=7_fixed ROUTE_OUT=8_drt ROUTE_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/8_drt.log
 

@@ -6,10 +6,12 @@ set stage_out $::env(ROUTE_OUT)
 set sdc $::env(ROUTE_SDC)
 set mode [file rootname [file tail $sdc]]
 source [file dirname [info script]]/libs.tcl
+source [file dirname [info script]]/guides.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 read_db $out/$stage_in.odb
 set block [ord::get_db_block]
+drop_repeated_guides $block read
 
 # Count the M7 band blockages that the floorplan made
 set bands 0
@@ -40,6 +42,7 @@ if {$step eq "detail"} {
   puts "router_violations $violations"
   report_wire_length -summary -detailed_route
   report_design_area
+  drop_repeated_guides $block written
   write_db $out/$stage_out.odb
 
   # Check antennas on the routed wires. The ASAP7 technology LEF has no
@@ -86,6 +89,7 @@ set congestion $out/reports/${stage_in}_${mode}_congestion.rpt
 if {$step eq "global"} {
   pin_access
   if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+    drop_repeated_guides $block written
     write_db $out/${stage_out}_failed.odb
     error "global route left overflow, see $congestion: $message"
   }
@@ -150,5 +154,6 @@ report_wire_length -summary -global_route
 report_design_area
 
 if {$stage_out ne ""} {
+  drop_repeated_guides $block written
   write_db $out/$stage_out.odb
 }

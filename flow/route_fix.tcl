@@ -13,10 +13,12 @@ set stage_out $::env(FIX_OUT)
 set sdc $::env(FIX_SDC)
 set mode [file rootname [file tail $sdc]]
 source [file dirname [info script]]/libs.tcl
+source [file dirname [info script]]/guides.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 read_db $out/$stage_in.odb
 set block [ord::get_db_block]
+drop_repeated_guides $block read
 
 # Read the slow corner; setup repair runs far too slowly with both loaded
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
@@ -280,6 +282,7 @@ if {$::env(FIX_STEP) eq "edit"} {
   global_route -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
   report_slack edited
+  drop_repeated_guides $block written
   write_db $out/$stage_out.odb
   exit
 }
@@ -309,4 +312,5 @@ estimate_parasitics -global_routing
 report_slack repaired
 report_slew final
 report_design_area
+drop_repeated_guides $block written
 write_db $out/$stage_out.odb
