@@ -5,6 +5,7 @@ all: place
 
 include model/model.mk
 include tb/tb.mk
+include flow/liberty.mk
 include flow/flow.mk
 include flow/route.mk
 include flow/checks.mk

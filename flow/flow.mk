@@ -45,11 +45,20 @@ ir: $(FLOW_OUT)/reports/ir.txt
 layout-image: $(FLOW_OUT)/5_place.png
 
 # Unpack the slow, typical and fast Liberty
-$(FLOW_LIB)/.unpacked:
+# (the platform's releases, flow/liberty.mk)
+$(FLOW_LIB)/.unpacked: flow/liberty.mk
+	rm -rf $(FLOW_LIB)
 	mkdir -p $(FLOW_LIB)
-	for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_*_nldm_2*.lib*; do \
-	  name=$$(basename $$lib .gz); \
-	  case $$lib in *.gz) gunzip -c $$lib > $(FLOW_LIB)/$$name ;; *) cp $$lib $(FLOW_LIB)/$$name ;; esac; \
+	for group in $(LIBERTY_GROUPS); do \
+	  for vt in $(LIBERTY_VTS); do \
+	    for corner in $(LIBERTY_CORNERS); do \
+	      base=$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$${group%_*}_$${vt}_$${corner}_nldm_$${group#*_}.lib; \
+	      name=$$(basename $$base); \
+	      if [ -f $$base.gz ]; then gunzip -c $$base.gz > $(FLOW_LIB)/$$name; \
+	      elif [ -f $$base ]; then cp $$base $(FLOW_LIB)/$$name; \
+	      else echo "missing Liberty $$base" >&2; exit 1; fi; \
+	    done; \
+	  done; \
 	done
 	cp $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(FLOW_LIB)/
 	touch $@
