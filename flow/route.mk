@@ -12,8 +12,13 @@ export ROUTE_ADJUSTMENTS DRT_END_ITER
 # (percent) of their repair; clock leaves with an SS slew over
 # CLOCK_SPLIT_SLEW ps on the global routes are split into groups of at most
 # CLOCK_SPLIT_SINKS sinks
+# The slew margin is 30%: against the extracted wires of run route-third,
+# the global-route estimate of wire capacitance on nets of 5 to 20 fF was low
+# by 6 to 10% at the median and by 23% at the 90th percentile, and the one
+# net that kept slew misses after the 20% margin of run route-fourth (a
+# BUFx10 with 26 loads) read 0.387 ns against the 0.32 ns limit.
 FIX_TIE_FANOUT ?= 1
-FIX_SLEW_MARGIN ?= 20
+FIX_SLEW_MARGIN ?= 30
 CLOCK_SPLIT_SLEW ?= 40
 CLOCK_SPLIT_SINKS ?= 7
 export FIX_TIE_FANOUT FIX_SLEW_MARGIN CLOCK_SPLIT_SLEW CLOCK_SPLIT_SINKS

@@ -297,8 +297,13 @@ repair_design -slew_margin $::env(FIX_SLEW_MARGIN) -cap_margin $::env(FIX_SLEW_M
 set_case_analysis 0 $test_ports
 report_slew repaired
 
-# Repair setup with the margin of the global-route passes
-repair_timing -setup -repair_tns 20 -max_passes 10 -setup_margin $::env(SETUP_MARGIN_GRT)
+# Repair setup with the margin of the global-route passes, on every
+# endpoint under it. In run route-fourth a bound to the worst fifth of the
+# endpoints (13 of 68) stopped at +21 ps on the output port axil_awready,
+# whose path the port's budget fixes, and left the other endpoints under the
+# margin as they were; on the extracted wires the critical endpoints of run
+# route-third read 32 ps worse than on the global routes at the median.
+repair_timing -setup -repair_tns 100 -max_passes 30 -setup_margin $::env(SETUP_MARGIN_GRT)
 
 # Place the new and resized cells and route their nets again. The repairs
 # run outside the incremental router, as in flow/route.tcl: started ahead of
