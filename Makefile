@@ -60,7 +60,7 @@ test:
 SIGNOFF_FULL_OUT := build/signoff-full
 signoff: $(FLOW_OUT)/final.gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL_OUT) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL_OUT) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory netlist-checks SCAN_DB=$(FLOW_OUT)/final.odb || failed="$$failed netlist-checks"; \
 	$(MAKE) --no-print-directory netlist-faults SCAN_DB=$(FLOW_OUT)/final.odb || failed="$$failed netlist-faults"; \
 	echo "failed:$${failed:- none}"; \
