@@ -78,6 +78,6 @@ Open, with their figures:
 - Mutant 29 (`kp_bank.sv`, a harvest request tag) survives. At depth 2 the second place of a bank's harvest request list is never written, so no port-level test can reach it (`doc/verification.rst`).
 - The bench's allowances (`doc/verification.rst`): posts near a page whose window outcome is uncertain are not judged for 64 cycles, and marks whose bit was already set can't be timed. Random seed 19 at depth 8, outside the committed runs, fails the P + 4 check for that reason.
 - The pipeline model does not reach a reservation grant whose work ahead misses its deadline, so that half of the second review's case 2 rests on the bench (`doc/models.rst`).
-- The fast RVT Liberty lacks some XOR and XNOR arcs of the slow one (`STA-1111`), so fast-corner hold through those cells may be untimed.
+- The kit's fast RVT SIMPLE Liberty has other arcs than the slow one on XOR, XNOR and HA cells (`STA-1111` where the flow loads both corners in one session), so the flow's fast-corner hold through those cells may be mistimed. Sign-off times one corner a session and shows no such warning; its FF figures are the ones that count.
 - `make signoff` has not been seen to finish: its `signoff` run and the netlist checks after it were still running at this status. It ran from a clean clone in two parts: through global route at commit 87bdc00, then from the fixes on the global routes at 29aabd6; the ECO stopped at its outline check, and after commit e1d440d make ran on from the ECO. The later commits change documents, comments in `flow/route_fix.tcl` and the layout picture's script only. The run's `signoff` found no `../shared/lock` in the clone, so the lock was compared by a run of its own in this checkout (`--only lock`, passed).
 - The SRAM macros have no layout in the kit, so they are empty cells in the GDS, and their timing and power rest on typical views only.
