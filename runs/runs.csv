@@ -34,3 +34,8 @@ route-fourth,29aabd6,drt,func,-26.4,-0.258,-1.2,,0,,,,extracted before the ECO; 
 route-fourth,e1d440d,eco,func,-3.1,-0.003,-1.2,,,,,,25 threshold swaps; one drive-strength change taken back
 route-fourth,e1d440d,final,func,-3.1,-0.003,3.0,,,57.0,20001,,filled and extracted; mbist the same
 route-fourth,e1d440d,final,shift,23.8,0.0,6.0,,,,,,capture +23.8 and +3.0
+route-fifth,abb3263,grt-fixes,func,16.8,0.0,9.9,0,,57.0,20041,76775,tie cells 18; port buffers 39; clock-leaf buffers 109; 658 slew buffers in 379 nets; 185 hold buffers in func and 1 in mbist; 0 slew misses on the global routes
+route-fifth,abb3263,drt,func,-33.6,-0.759,1.9,,0,,,,extracted before the ECO; 12 optimization iterations; 2 h 0 min on 12 threads; 35.8 GB peak
+route-fifth,abb3263,eco,func,-6.8,-0.012,1.9,,,,,,66 threshold swaps; none taken back
+route-fifth,abb3263,final,func,-6.8,-0.012,3.5,,,57.5,,76775,filled and extracted; mbist the same; sign-off the same
+route-fifth,abb3263,final,shift,23.8,0.0,6.0,,,,,,capture +23.8 and +3.5

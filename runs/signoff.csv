@@ -6,16 +6,16 @@ kingpost,bench_marks_per_kcycle,2261
 kingpost,bench_mbist_cycles,2565
 kingpost,bench_merge_bubbles,0
 kingpost,bench_post_pass_cycles_max,4
-kingpost,cell_area_um2,10929.9
+kingpost,cell_area_um2,11103
 kingpost,core_area_um2,34876.3
 kingpost,die_area_um2,36582
 kingpost,excepted_endpoints,13764
 kingpost,exceptions,17
-kingpost,hold_slack_ns,0.004351
+kingpost,hold_slack_ns,0.003544
 kingpost,max_delays_ns,1
 kingpost,period_ns,1
-kingpost,power_mw,101.244
-kingpost,setup_slack_ns,-0.001323
+kingpost,power_mw,101.352
+kingpost,setup_slack_ns,-0.006796
 kingpost,synth_cells,69007
 kingpost,timed_endpoints,95343
-kingpost,wire_length_um,758333
+kingpost,wire_length_um,758702

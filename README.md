@@ -4,18 +4,18 @@ Kingpost-DTE is the DPU's dirty-tracking engine for live migration. It records w
 
 <img src="doc/layout_routed.png" alt="Routed layout of kingpost" width="720">
 
-The picture is the routed design of run route-fourth (`runs/route-fourth.rst`, RTL of commit 24748c8, flow of commit e1d440d), drawn from its final database by `flow/layout_image.py` with `IMAGE_WIRES` set, as `make doc-image-routed` runs it: the eight bitmap SRAMs in a row above the south taps, the five event-log SRAMs under the north edge, and the signal and clock wires on M2 to M7 over the cells. `doc/layout_placed.png` is the placed design of run route-third, with the reserved M7 bands under the M8 and M9 straps.
+The picture is the routed design of run route-fifth (`runs/route-fifth.rst`, RTL of commit 24748c8, flow of commit abb3263), drawn from its final database by `flow/layout_image.py` with `IMAGE_WIRES` set, as `make doc-image-routed` runs it: the eight bitmap SRAMs in a row above the south taps, the five event-log SRAMs under the north edge, and the signal and clock wires on M2 to M7 over the cells. `doc/layout_placed.png` is the placed design of run route-third, with the reserved M7 bands under the M8 and M9 straps.
 
 ## Targets and results
 
-Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and the clock uncertainty in. The SRAM macros have typical views only, so figures that rest on their timing or power are estimates. "Flow" figures come from the project's flow reports; "sign-off" figures come from the complete `signoff` run (`runs/signoff-second.rst`).
+Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and the clock uncertainty in. The SRAM macros have typical views only, so figures that rest on their timing or power are estimates. "Flow" figures come from the project's flow reports; "sign-off" figures come from the complete `signoff` run (`runs/signoff-fourth.rst`).
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Setup WNS, placed (flow, ideal clocks) | WNS no worse than about -50 ps | +34.3 ps in `func` and `mbist` | `runs/route-third.rst`, ec20d68 |
-| Setup WNS after global route and the fixes on it (flow) | WNS >= 0 at sign-off | +16.2 ps before the fixes, +21.0 ps after them and the hold passes, in `func`; 0 slew misses on the global routes (444 before) | `runs/route-fourth.rst`, 29aabd6 |
-| Setup WNS routed, before and after the ECO (flow, extracted) | WNS >= 0 at sign-off | -26.4 ps (TNS -258.3 ps) before, -3.1 ps (one endpoint) after 25 threshold swaps; hold -1.2 ps at FF in `func` | `runs/route-fourth.rst`, e1d440d |
-| Setup and hold in every mode at SS and FF (sign-off) | >= 0 | setup -1.3 ps in `func` and `mbist` (one endpoint), +45.4 ps in `shift` and `capture`; hold +4.4 ps (`tap_tms` at FF) | `runs/signoff-second.rst`, 165aaed |
+| Setup WNS after global route and the fixes on it (flow) | WNS >= 0 at sign-off | +16.2 ps before the fixes, +16.8 ps after them and the hold passes, in `func`; 0 slew misses on the global routes (444 before) | `runs/route-fifth.rst`, abb3263 |
+| Setup WNS routed, before and after the ECO (flow, extracted) | WNS >= 0 at sign-off | -33.6 ps (TNS -758.6 ps) before, -6.8 ps (two endpoints) after 66 threshold swaps; hold +1.9 ps at FF in `func` | `runs/route-fifth.rst`, abb3263 |
+| Setup and hold in every mode at SS and FF (sign-off) | >= 0 | setup -6.8 ps in `func` and `mbist` (two endpoints; best of three attempts -1.3 ps, run route-third), +23.8 ps in `shift` and `capture`; hold +3.5 ps at FF | `runs/signoff-fourth.rst`, abb3263 |
 | Instances after synthesis | about 50,000 | 69,020 (11,324 flops) at `COALESCE_DEPTH` 2 | `runs/synth-depth.rst`, `runs/place-depth2.rst` |
 | Utilization, aspect ratio | 54%, 1.8:1 | 53.40% after the scan stitch, 54.35% placed, 1.8:1 (die 256.608 x 142.560 um, core 252.288 x 138.240 um) | `flow/check_targets.py`, `runs/route-third.rst` |
 | Sustained marks (`marks_per_kcycle`) | >= 2,000 | 2,261 | bench run `test=workload`, 24748c8 |
@@ -24,15 +24,15 @@ Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and th
 | Post with nothing pending (`post_pass_cycles_max`) | <= 4 cycles | 4 | bench run `test=post_bound`, 24748c8 |
 | Merge of back-to-back marks (`merge_bubbles`) | 0 | 0 | bench run `test=merge`, 24748c8 |
 | MBIST through the TAP (`mbist_cycles`) | < 20,000 cycles | 2,565 on the RTL and on the final netlist | bench run `test=mbist`; `make netlist-checks` |
-| Coverage, lines and branches | 90% | 98.9%, 96.2% | `signoff`, 165aaed |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff`, 165aaed |
-| Static IR drop per rail at the workload's own power (sign-off, sources under the bumps) | <= 2.4% | VDD or VSS 1.86% at 101.2 mW on the peak functional workload; 1.82% at 97.5 mW on the MBIST workload (second run) | `runs/signoff-second.rst`, 165aaed |
-| SLVT cells | <= 25% | 11.91% routed | `make netlist-checks`, 165aaed |
-| Hold buffer area | < 10% of cell area | 3.58% (5,361 buffers) | `make netlist-checks`, 165aaed |
-| Scan chains | 16, balanced within one flop | 16 chains of 704 or 705 flops, one lockup latch; shift passes on the final netlist | `make netlist-checks`, 165aaed |
+| Coverage, lines and branches | 90% | 98.9%, 96.2% | `signoff`, abb3263 |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | `signoff`, abb3263 |
+| Static IR drop per rail at the workload's own power (sign-off, sources under the bumps) | <= 2.4% | VSS 1.86%, VDD 1.53% at 101.4 mW on the peak functional workload; VSS 1.82%, VDD 1.49% at 97.5 mW on the MBIST workload (second run) | `runs/signoff-fourth.rst`, abb3263 |
+| SLVT cells | <= 25% | 11.81% of 76,775 cells routed | `make netlist-checks`, abb3263 |
+| Hold buffer area | < 10% of cell area | 3.64% (5,547 buffers) | `make netlist-checks`, abb3263 |
+| Scan chains | 16, balanced within one flop | 16 chains of 704 or 705 flops, one lockup latch; shift passes on the final netlist | `make netlist-checks`, abb3263 |
 | M7 reserved bands | a third of M7 free of block metal | 27 bands, 33.7% of the tracks, no routed M7 wire or via inside | `flow/check_targets.py`, `make netlist-checks` |
-| Router DRC, antenna | 0 | 0 violations after detailed route (13 iterations), 0 antenna violations | `runs/route-fourth.rst`, 29aabd6 |
-| Complete `signoff` run | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack, clocks and electrical are open, each item in `signoff/pending` | `runs/signoff-second.rst`, 165aaed |
+| Router DRC, antenna | 0 | 0 violations after detailed route (12 optimization iterations, 2 h on 12 threads, 35.8 GB peak), 0 antenna violations | `runs/route-fifth.rst`, abb3263 |
+| Complete `signoff` run, by `make signoff` from a clean clone | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; slack and electrical are open, each item in `signoff/pending` | `runs/signoff-fourth.rst`, abb3263 |
 
 ## Tools
 
@@ -60,24 +60,24 @@ The documents start at [doc/index.rst](doc/index.rst), with the specification in
 
 ## Status
 
-Not signed off. The RTL, the bench and the layout are complete at full size and routed to GDS with no router violation. `make signoff` ran from a clean clone through the flow to GDS (run route-fourth, `runs/route-fourth.rst`); its `signoff` run had passed 14 checks and was still timing the modes when this status was written, so its verdict and the netlist checks after it are not recorded (`runs/signoff-third.rst`). The misses that its finished reports and the flow's final reports show are in `signoff/pending`.
+Not signed off. The RTL, the bench and the layout are complete at full size and routed to GDS with no router violation. `make signoff` ran from a clean clone at commit abb3263 with an empty `build/`, through the flow to GDS (run route-fifth, `runs/route-fifth.rst`), the complete `signoff` run and the project's netlist checks, in 3 hours 46 minutes on 12 threads (`runs/signoff-fourth.rst`). Its verdict is SIGNOFF OPEN: 25 checks pass, and `slack` and `electrical` are open, each item in `signoff/pending` with its figure and cause. `signoff` ends with status 0 on an open verdict, so `make signoff` itself succeeds; only SIGNOFF PASS counts as signed off.
 
 The RTL is frozen at commit 24748c8, the last commit that changed `rtl/`. The runs since then called for no RTL change. A later RTL change needs a reason from a report, a review or a failing test. The outline is fixed in `flow/floorplan.py` at 1.8:1 and 54% utilization: die 256.608 x 142.560 um, core 252.288 x 138.240 um.
 
 Closed:
 - The bench passes all twelve runs with the six figures in range, on the RTL and on both netlists; coverage and both mutant bars pass.
-- Setup and hold pass in `shift` and `capture` in the flow's final reports (+23.8 ps setup), and hold passes in every mode there (+3.0 ps at FF).
-- The fixes on the global routes took the slew misses from 528 pins (worst 0.856 ns, a 19-load tie net) to 17 at SS, buffered every port that met logic and split the slow clock leaves behind the window clock gates.
-- LVS (traced, the kit has no deck), DRC, power and the structure, placement, grid, equivalence, gate-level, bench, coverage and mutant checks pass in the third `signoff` run; its other checks had not finished.
+- Setup and hold pass in `shift` and `capture` (+23.8 ps setup), and hold passes in every mode (+3.5 ps at FF), at sign-off.
+- The clock checks pass: clock slew 57.1 ps at TT (limit 60 ps) after the slow clock leaves behind the window clock gates were split, and port skew 24.3 ps on `clk_core` and 39.2 ps on `clk_cfg` at SS.
+- LVS (traced, the kit has no deck), DRC (on 78 of the die's 390 windows, as `signoff` draws them), routing, power, IR on the peak functional workload, and the structure, placement, grid, crossings, equivalence, gate-level, bench, coverage and mutant checks pass in the fourth `signoff` run; `lock` passed in a run of its own in this checkout, since the clean clone has nothing to compare it with.
+- The netlist checks pass on the final database, and each of their fault cases fails as it should.
+- The fix stage no longer writes the global routes' guides twice: the databases are 92 MB to 249 MB (3 GB before), and the detailed router peaked at 35.8 GB (47.7 GB before).
 
 Open, with their figures:
-- Setup misses by 3.1 ps on one endpoint in `func` and `mbist`, lane 0's lookup through the window select (flow's final report; `signoff/pending`).
-- 17 pins are over the 0.32 ns slew limit at SS (26 at FF), worst 0.392 ns, on the loads of two repair buffers.
-- Each session of the fix stage writes the global routes' guides again on top of those it read, so `7_fixed.odb`, `8_drt.odb` and `final.odb` are about 3 GB, and the detailed router peaked at 47.7 GB with 2.5 GB in a swap file that was added by hand. The stage must drop the guides it read before it writes; that change is not made yet.
+- Setup misses by 6.8 ps on two endpoints in `func` and `mbist` at SS, lane 1's lookup through the window select, where one NAND2x1 drives 10 loads and 18.3 fF of extracted wire in 239 ps and every cell is SLVT already. Three attempts (runs route-third, route-fourth and route-fifth) left -1.3, -3.1 and -6.8 ps: the fix stage repairs on the flow's wire estimate, which reads long nets with many loads low, and the ECO on the routed database can only swap thresholds, since an ECO that adds cells costs a full detailed route of about two hours. The target stays open with its best figure, -1.3 ps.
+- 13 pins are over the 0.32 ns slew limit at SS (12 at TT, 19 at FF), worst 0.365 ns at FF, on the nets of three repair buffers, for the same reason.
 - Size: the design is about 1.4 times the planned 50,000 instances at the smallest coalescing depth (`runs/synth-depth.rst`).
 - Mutant 29 (`kp_bank.sv`, a harvest request tag) survives. At depth 2 the second place of a bank's harvest request list is never written, so no port-level test can reach it (`doc/verification.rst`).
 - The bench's allowances (`doc/verification.rst`): posts near a page whose window outcome is uncertain are not judged for 64 cycles, and marks whose bit was already set can't be timed. Random seed 19 at depth 8, outside the committed runs, fails the P + 4 check for that reason.
 - The pipeline model does not reach a reservation grant whose work ahead misses its deadline, so that half of the second review's case 2 rests on the bench (`doc/models.rst`).
 - The kit's fast RVT SIMPLE Liberty has other arcs than the slow one on XOR, XNOR and HA cells (`STA-1111` where the flow loads both corners in one session), so the flow's fast-corner hold through those cells may be mistimed. Sign-off times one corner a session and shows no such warning; its FF figures are the ones that count.
-- `make signoff` has not been seen to finish: its `signoff` run and the netlist checks after it were still running at this status. It ran from a clean clone in two parts: through global route at commit 87bdc00, then from the fixes on the global routes at 29aabd6; the ECO stopped at its outline check, and after commit e1d440d make ran on from the ECO. The later commits change documents, comments in `flow/route_fix.tcl` and the layout picture's script only. The run's `signoff` found no `../shared/lock` in the clone, so the lock was compared by a run of its own in this checkout (`--only lock`, passed).
 - The SRAM macros have no layout in the kit, so they are empty cells in the GDS, and their timing and power rest on typical views only.
