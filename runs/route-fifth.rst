@@ -193,6 +193,14 @@ global routes:
 * ``net8978``, driven by ``wire8978`` (``BUFx16f_ASAP7_75t_R``), 5 loads
   over a long wire, 0.329 ns at ``max_length4565/A``.
 
+A probe on the final database, timed at FF in ``func`` with the final
+extracted wires, swapped the three drivers to their SLVT twins
+(``replace_cell``, in a scratch session that wrote nothing): the worst slew
+fell by 2.1 ps only, from 0.3651 to 0.3630 ns, and the same 19 pins stayed
+over. The misses are the wires' own RC, so a threshold swap can't repair
+them; splitting the nets needs new buffers and a new detailed route. The
+probe script is not committed.
+
 What remains, and what was not checked
 --------------------------------------
 
