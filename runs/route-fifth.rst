@@ -150,6 +150,27 @@ estimate of the wires, which for long nets with many loads is low (run
 route-third: the critical endpoints read 31.9 ps worse extracted at the
 median).
 
+A probe on the final database, timed at SS in ``func`` with the final
+extracted wires (a scratch session that wrote nothing, not committed),
+tried useful skew by threshold swaps of clock leaf buffers, which keep
+every wire. It first reproduced sign-off's figures: -6.8 ps, TNS -11.6 ps,
+hold +15.3 ps, with the second failing endpoint ``u_ingress[1]``
+``differ[19]`` at -4.8 ps. Then:
+
+* ``clkbuf_leaf_974_clk_core`` (``BUFx8_ASAP7_75t_L`` to ``_R``), the
+  capture leaf of ``look_dist_q[16]``: that endpoint met at +1.9 ps, but the
+  same leaf launches lane 2's ``tap_func_q[1]``, and lane 2's
+  ``look_high_below_q[0]`` fell from +5.5 to -4.5 ps; WNS -4.8 ps, TNS
+  -9.3 ps.
+* with ``clkbuf_leaf_1036_clk_core``, the capture leaf of ``differ[19]``,
+  also to ``_R``: WNS -4.5 ps on that same lane 2 endpoint, TNS -4.5 ps;
+  hold unchanged, +15.3 ps at SS and +3.5 ps at FF, and FF setup +56.6 ps.
+
+Useful skew with no new wires can therefore move the miss by a few
+picoseconds, but each leaf also launches other near-critical paths, so it
+needs a script that weighs every sink of a leaf as launch and as capture;
+no such step is in the flow yet.
+
 This was the third well-founded attempt at setup: run route-third's ECO
 (-1.3 ps), run route-fourth's fixes on the global routes and its ECO
 (-3.1 ps), and this run's repair of every endpoint on the global routes

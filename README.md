@@ -73,7 +73,7 @@ Closed:
 - The fix stage no longer writes the global routes' guides twice: the databases are 92 MB to 249 MB (3 GB before), and the detailed router peaked at 35.8 GB (47.7 GB before).
 
 Open, with their figures:
-- Setup misses by 6.8 ps on two endpoints in `func` and `mbist` at SS, lane 1's lookup through the window select, where one NAND2x1 drives 10 loads and 18.3 fF of extracted wire in 239 ps and every cell is SLVT already. Three attempts (runs route-third, route-fourth and route-fifth) left -1.3, -3.1 and -6.8 ps: the fix stage repairs on the flow's wire estimate, which reads long nets with many loads low, and the ECO on the routed database can only swap thresholds, since an ECO that adds cells costs a full detailed route of about two hours. The target stays open with its best figure, -1.3 ps.
+- Setup misses by 6.8 ps on two endpoints in `func` and `mbist` at SS, lane 1's lookup through the window select, where one NAND2x1 drives 10 loads and 18.3 fF of extracted wire in 239 ps and every cell is SLVT already. Three attempts (runs route-third, route-fourth and route-fifth) left -1.3, -3.1 and -6.8 ps: the fix stage repairs on the flow's wire estimate, which reads long nets with many loads low, and the ECO on the routed database can only swap thresholds, since an ECO that adds cells costs a full detailed route of about two hours. A probe of useful skew by threshold swaps of two clock leaves, which keeps every wire, reached -4.5 ps and moved the miss to lane 2, since those leaves also launch near-critical paths (`runs/route-fifth.rst`). The target stays open with its best figure, -1.3 ps.
 - 13 pins are over the 0.32 ns slew limit at SS (12 at TT, 19 at FF), worst 0.365 ns at FF, on the nets of three repair buffers, for the same reason.
 - Size: the design is about 1.4 times the planned 50,000 instances at the smallest coalescing depth (`runs/synth-depth.rst`).
 - Mutant 29 (`kp_bank.sv`, a harvest request tag) survives. At depth 2 the second place of a bank's harvest request list is never written, so no port-level test can reach it (`doc/verification.rst`).
