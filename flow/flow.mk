@@ -12,10 +12,22 @@ SHIFT_SDC ?= $(SDC_DIR)/shift.sdc
 CI_MODES ?= func mbist shift capture
 
 # Setup margins (ps) of the placement and global-route repairs, for the slack
-# that the clock trees and the routed wires take later
+# that the clock trees and the routed wires take later. With the layer RC
+# fitted to the extracted wires of run route-fifth (flow/layer_rc.tcl), the
+# global-route estimate of the 200 worst endpoints read at most 22 ps
+# optimistic at the 90th percentile, so both global-route passes keep 25 ps.
 SETUP_MARGIN_PLACE ?= 40
-SETUP_MARGIN_GRT ?= 30
-SETUP_MARGIN_GRT_FINAL ?= 15
+SETUP_MARGIN_GRT ?= 25
+SETUP_MARGIN_GRT_FINAL ?= 25
+
+# Load and wire-length limits of every slew repair. On the fitted M2 estimate
+# (56 ohm and 0.19 fF a micron) a 120 um wire alone takes about 165 ps, half
+# of the 320 ps slew limit, at its far end, which leaves the rest to the
+# driver.
+# Every slew miss of run route-fifth sat on a net of 25 or 34 loads spread
+# over 55 to 100 um, or on a 5-load net of 150 um.
+REPAIR_MAX_FANOUT ?= 20
+REPAIR_MAX_WIRE ?= 120
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FLOW_LIB := $(FLOW_OUT)/lib
@@ -27,13 +39,13 @@ SDC_FILES := $(wildcard $(SDC_DIR)/*.sdc)
 SYNTH_PARAMS := top=$(DESIGN_TOP) depth=$(COALESCE_DEPTH) files=$(DESIGN_FILES)
 $(shell mkdir -p $(FLOW_OUT) && (echo '$(SYNTH_PARAMS)' | cmp -s - $(FLOW_OUT)/synth.params || echo '$(SYNTH_PARAMS)' > $(FLOW_OUT)/synth.params))
 
-export FLOW_HOME FLOW_OUT FLOW_LIB FLOW_THREADS PLATFORM_DIR DESIGN_TOP DESIGN_FILES COALESCE_DEPTH FUNC_SDC MBIST_SDC CAPTURE_SDC SHIFT_SDC SETUP_MARGIN_PLACE SETUP_MARGIN_GRT SETUP_MARGIN_GRT_FINAL
+export FLOW_HOME FLOW_OUT FLOW_LIB FLOW_THREADS PLATFORM_DIR DESIGN_TOP DESIGN_FILES COALESCE_DEPTH FUNC_SDC MBIST_SDC CAPTURE_SDC SHIFT_SDC SETUP_MARGIN_PLACE SETUP_MARGIN_GRT SETUP_MARGIN_GRT_FINAL REPAIR_MAX_FANOUT REPAIR_MAX_WIRE
 
 OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 OPENROAD_PY := openroad -python -no_splash -threads $(FLOW_THREADS) -exit
 YOSYS := TMPDIR=/tmp yosys -q -l
 
-.PHONY: synth floorplan pdn scan_swap scan_stitch place ir layout-image doc-image doc-image-routed ci-place flow-clean
+.PHONY: synth synth-units floorplan pdn scan_swap scan_stitch place ir layout-image doc-image doc-image-routed ci-place flow-clean
 
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
@@ -69,6 +81,15 @@ $(FLOW_OUT)/1_synth.v: flow/synth.tcl flow/synth_report.py $(FLOW_OUT)/synth.par
 	$(YOSYS) $(FLOW_OUT)/logs/1_synth.log -c flow/synth.tcl
 	python3 flow/synth_report.py $@ $(FLOW_OUT)/synth_stat.txt
 
+# Standard cells by unit, from a synthesis that keeps the units apart until
+# their cells are mapped
+UNITS_OUT := $(FLOW_OUT)/units
+synth-units: $(UNITS_OUT)/synth_units.txt
+$(UNITS_OUT)/synth_units.txt: $(FLOW_OUT)/1_synth.v flow/synth_units.py
+	mkdir -p $(UNITS_OUT)/logs
+	SYNTH_UNITS=1 FLOW_OUT=$(UNITS_OUT) $(YOSYS) $(UNITS_OUT)/logs/synth_units.log -c flow/synth.tcl
+	python3 flow/synth_units.py $(UNITS_OUT)/synth_units_cells.txt $(FLOW_OUT)/synth_stat.txt $@
+
 # Floorplan, macros, pins, M7 bands and taps
 $(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.v flow/floorplan.py flow/macros.py flow/pins.py flow/scan.py
 	rm -f $@
@@ -86,7 +107,7 @@ $(FLOW_OUT)/4_scan_swap.odb: $(FLOW_OUT)/3_pdn.odb flow/scan_swap.py flow/scan.p
 	test -f $@
 
 # Global placement
-$(FLOW_OUT)/5_1_global_place.odb: $(FLOW_OUT)/4_scan_swap.odb flow/global_place.tcl flow/libs.tcl $(SDC_FILES)
+$(FLOW_OUT)/5_1_global_place.odb: $(FLOW_OUT)/4_scan_swap.odb flow/global_place.tcl flow/libs.tcl flow/layer_rc.tcl $(SDC_FILES)
 	$(OPENROAD) flow/global_place.tcl -log $(FLOW_OUT)/logs/5_1_global_place.log
 
 # Scan chains stitched by placement
@@ -96,22 +117,22 @@ $(FLOW_OUT)/5_2_scan_stitch.odb: $(FLOW_OUT)/5_1_global_place.odb flow/scan_stit
 	test -f $@
 
 # Repair in each mode
-$(FLOW_OUT)/5_3_repair_func.odb: $(FLOW_OUT)/5_2_scan_stitch.odb flow/repair.tcl flow/libs.tcl $(SDC_FILES)
+$(FLOW_OUT)/5_3_repair_func.odb: $(FLOW_OUT)/5_2_scan_stitch.odb flow/repair.tcl flow/libs.tcl flow/layer_rc.tcl $(SDC_FILES)
 	REPAIR_IN=5_2_scan_stitch REPAIR_OUT=5_3_repair_func REPAIR_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/repair.tcl -log $(FLOW_OUT)/logs/5_3_repair_func.log
-$(FLOW_OUT)/5_4_repair_mbist.odb: $(FLOW_OUT)/5_3_repair_func.odb flow/repair.tcl flow/libs.tcl $(SDC_FILES)
+$(FLOW_OUT)/5_4_repair_mbist.odb: $(FLOW_OUT)/5_3_repair_func.odb flow/repair.tcl flow/libs.tcl flow/layer_rc.tcl $(SDC_FILES)
 	REPAIR_IN=5_3_repair_func REPAIR_OUT=5_4_repair_mbist REPAIR_SDC=$(MBIST_SDC) \
 	  $(OPENROAD) flow/repair.tcl -log $(FLOW_OUT)/logs/5_4_repair_mbist.log
 
 # The last pass repairs in capture mode. It times the reset inputs through the
 # test-mode reset bypass, and it holds neither the collars' bist_active
 # registers nor the scan enable constant, so their nets are buffered here.
-$(FLOW_OUT)/5_5_repair_capture.odb: $(FLOW_OUT)/5_4_repair_mbist.odb flow/repair.tcl flow/libs.tcl $(SDC_FILES)
+$(FLOW_OUT)/5_5_repair_capture.odb: $(FLOW_OUT)/5_4_repair_mbist.odb flow/repair.tcl flow/libs.tcl flow/layer_rc.tcl $(SDC_FILES)
 	REPAIR_IN=5_4_repair_mbist REPAIR_OUT=5_5_repair_capture REPAIR_SDC=$(CAPTURE_SDC) REPAIR_TEST_NETS=1 \
 	  $(OPENROAD) flow/repair.tcl -log $(FLOW_OUT)/logs/5_5_repair_capture.log
 
 # Legalization and reports for both modes
-$(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/5_5_repair_capture.odb flow/place.tcl flow/report.tcl flow/libs.tcl $(SDC_FILES)
+$(FLOW_OUT)/5_place.odb: $(FLOW_OUT)/5_5_repair_capture.odb flow/place.tcl flow/report.tcl flow/libs.tcl flow/layer_rc.tcl $(SDC_FILES)
 	$(OPENROAD) flow/place.tcl -log $(FLOW_OUT)/logs/5_place.log
 	REPORT_STAGE=5_place REPORT_MODE=func REPORT_SDC=$(FUNC_SDC) $(OPENROAD) flow/report.tcl -log $(FLOW_OUT)/logs/5_report_func.log
 	REPORT_STAGE=5_place REPORT_MODE=mbist REPORT_SDC=$(MBIST_SDC) $(OPENROAD) flow/report.tcl -log $(FLOW_OUT)/logs/5_report_mbist.log
@@ -135,7 +156,7 @@ $(DOC_IMAGE_ROUTED): $(FLOW_OUT)/final.odb flow/layout_image.py
 	IMAGE_WIRES=1 IMAGE_DEF=$(FLOW_OUT)/final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(DOC_IMAGE_ROUTED_WIDTH) klayout -zz -r flow/layout_image.py
 
 # Static IR estimate of the MBIST workload
-$(FLOW_OUT)/reports/ir.txt: $(FLOW_OUT)/5_place.odb flow/ir.tcl flow/libs.tcl $(SDC_FILES)
+$(FLOW_OUT)/reports/ir.txt: $(FLOW_OUT)/5_place.odb flow/ir.tcl flow/libs.tcl flow/layer_rc.tcl $(SDC_FILES)
 	$(OPENROAD) flow/ir.tcl -log $(FLOW_OUT)/logs/6_ir.log
 
 # Flow through global placement and the scan stitch for CI, with its checks.
@@ -160,3 +181,15 @@ flow-clean:
 .PHONY: power-sources
 power-sources: $(FLOW_OUT)/3_pdn.odb flow/power_sources.py
 	$(OPENROAD_PY) flow/power_sources.py $<
+
+# Insertion delay and skew of each clock on the final database, in func and
+# shift at SS and FF
+.PHONY: clock-figures
+clock-figures: $(FLOW_OUT)/final.odb
+	@for mode in func shift; do \
+	  for corner in SS FF; do \
+	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=$(SDC_DIR)/$$mode.sdc \
+	      $(OPENROAD) flow/clock_figures.tcl -log $(FLOW_OUT)/logs/clock_figures_$${mode}_$$corner.log > /dev/null || exit 1; \
+	    grep -E '^(func|shift) ' $(FLOW_OUT)/reports/clock_figures_$${mode}_$$corner.txt; \
+	  done; \
+	done

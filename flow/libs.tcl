@@ -14,10 +14,17 @@ proc read_libs {corner} {
 # resistance is under half of the platform's clock figure.
 proc set_flow_rc {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join [file dirname [info script]] layer_rc.tcl]
   set_wire_rc -clock -layer M5
 }
 
 # Cells that repair may not use
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+}
+
+# Load limit of the flow's repairs. Sign-off holds slew and capacitance,
+# not fanout, so the limit stays out of the SDC.
+proc set_flow_fanout {} {
+  set_max_fanout $::env(REPAIR_MAX_FANOUT) [current_design]
 }

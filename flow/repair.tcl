@@ -8,13 +8,14 @@ read_libs SS
 read_sdc $::env(REPAIR_SDC)
 set_flow_rc
 set_flow_dont_use
+set_flow_fanout
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Repair slew, capacitance and fanout on the placed wires. Each mode's case
 # analysis holds different nets constant, and the repair skips a constant
 # net, so the flow repairs once in each mode.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $::env(REPAIR_MAX_WIRE)
 
 # Repair setup on the placed wires. The mode's case analysis decides which
 # paths are timed here as well, so each mode gets its own pass. The margin
@@ -30,7 +31,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PLACE)
 if {[info exists ::env(REPAIR_TEST_NETS)] && $::env(REPAIR_TEST_NETS)} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports scan_mode]
-  repair_design
+  repair_design -max_wire_length $::env(REPAIR_MAX_WIRE)
 }
 global_connect
 

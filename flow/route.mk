@@ -27,7 +27,7 @@ export FIX_TIE_FANOUT FIX_SLEW_MARGIN CLOCK_SPLIT_SLEW CLOCK_SPLIT_SINKS
 ECO_SETUP_MARGIN ?= 5
 export ECO_SETUP_MARGIN
 
-STAGE_DEPS := flow/libs.tcl $(SDC_FILES) $(FLOW_LIB)/.unpacked
+STAGE_DEPS := flow/libs.tcl flow/layer_rc.tcl $(SDC_FILES) $(FLOW_LIB)/.unpacked
 # Every routing session drops repeated global-route guides (flow/guides.tcl)
 ROUTE_DEPS := flow/guides.tcl
 

@@ -75,6 +75,7 @@ foreach {corner flavour} $corners {
 }
 set_flow_rc
 set_flow_dont_use
+set_flow_fanout
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -101,7 +102,7 @@ estimate_parasitics -global_routing
 # Repair slew and capacitance with setup, or hold, on the routed wires. Each
 # round moves cells, so the nets that moved are routed again.
 if {$repair eq "setup"} {
-  repair_design
+  repair_design -max_wire_length $::env(REPAIR_MAX_WIRE)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $congestion

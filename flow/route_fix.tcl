@@ -37,6 +37,7 @@ read_liberty -corner slow $::env(FLOW_LIB)/fakeram7_128x64.lib
 set_flow_rc
 set_wire_rc -signal -layer M2
 set_flow_dont_use
+set_flow_fanout
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -293,7 +294,7 @@ if {$::env(FIX_STEP) eq "edit"} {
 # it, as in the last placement pass.
 set test_ports [get_ports {scan_en scan_mode scan_in*}]
 unset_case_analysis $test_ports
-repair_design -slew_margin $::env(FIX_SLEW_MARGIN) -cap_margin $::env(FIX_SLEW_MARGIN)
+repair_design -max_wire_length $::env(REPAIR_MAX_WIRE) -slew_margin $::env(FIX_SLEW_MARGIN) -cap_margin $::env(FIX_SLEW_MARGIN)
 set_case_analysis 0 $test_ports
 report_slew repaired
 

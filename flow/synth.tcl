@@ -36,13 +36,19 @@ if {$::env(COALESCE_DEPTH) ne ""} {
   lappend slang_args -G COALESCE_DEPTH=$::env(COALESCE_DEPTH)
   puts "COALESCE_DEPTH overridden to $::env(COALESCE_DEPTH)"
 }
+set units [expr {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)}]
+if {$units} {
+  lappend slang_args --keep-hierarchy
+}
 read_slang {*}$slang_args {*}$::env(DESIGN_FILES)
 setattr -unset init
 hierarchy -check -top $top
 
-# Elaborate and flatten
+# Elaborate and flatten. The unit count keeps the hierarchy until the
+# cells are mapped, so that each cell's name starts with its unit's path.
+set flatten_args [expr {$units ? {} : {-flatten}}]
 puts "Elaborating $top"
-synth -flatten -top $top -run :fine -noabc
+synth {*}$flatten_args -top $top -run :fine -noabc
 opt -purge
 
 # Map generic logic, leaving adders to ABC
@@ -70,6 +76,14 @@ foreach lib $cell_libs {
 }
 abc -D 1000 -script $::env(FLOW_HOME)/scripts/abc_speed.script \
   {*}$liberty_args {*}$dont_use_args -constr $constr
+
+# Flatten the mapped units for the unit count
+if {$units} {
+  flatten
+  opt_clean -purge
+  tee -q -o $out/synth_units_cells.txt select -list t:*_ASAP7_*
+  exit
+}
 
 # Clean up names and constants. Bus ports stay whole, since the gate-level
 # runs and the hand-off netlist must have the RTL's ports.

@@ -100,11 +100,26 @@ module kp_ingress #(
     tap_valid_q <= tap_valid;
     tap_addr_q <= tap_addr;
     tap_len_q <= tap_len;
-    tap_func_q <= tap_func;
     tap_rdy_q <= tap_ready_q;
     tap_adm_q <= ready_adm_q;
     epoch_copy_q <= epoch;
     gen_copy_q <= gen;
+  end
+
+  // Register the function once more for every eleven bits of the window
+  // select, so that each copy steers only its own slice and can sit beside it.
+  // These registers carry keep, because synthesis would otherwise merge them.
+  localparam int WINDOW_W = 88;
+  localparam int SLICE_W = 11;
+  localparam int WINDOW_COPIES = WINDOW_W / SLICE_W;
+
+  logic [WINDOW_COPIES-1:0][3:0] window_func_q;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    tap_func_q <= tap_func;
+    for (int c = 0; c < WINDOW_COPIES; c++)
+      window_func_q[c] <= tap_func;
   end
 
   logic tap_acc_stream;
@@ -152,27 +167,31 @@ module kp_ingress #(
   assign tap_pages = (tap_len_q == 13'd0) ? 2'd0 : tap_span + 2'd1;
 
   // Select the window as a one-hot AND-OR, which maps to fewer cells than a
-  // mux tree in a kit without a wide mux cell
-  logic [15:0] tap_onehot;
-  logic [51:0] tap_base;
-  logic [17:0] tap_limit;
-  logic [16:0] tap_offset;
-  logic        tap_enable;
-
-  assign tap_onehot = 16'd1 << tap_func_q;
+  // mux tree in a kit without a wide mux cell. Each slice of the window
+  // fields is steered by its own copy of the function.
+  logic [WINDOW_COPIES-1:0][15:0] window_onehot;
+  logic [15:0][WINDOW_W-1:0]      window_fields;
+  logic [WINDOW_W-1:0]            tap_window;
+  logic [51:0]                    tap_base;
+  logic [17:0]                    tap_limit;
+  logic [16:0]                    tap_offset;
+  logic                           tap_enable;
 
   always_comb begin
-    tap_base = '0;
-    tap_limit = '0;
-    tap_offset = '0;
-    tap_enable = 1'b0;
-    for (int f = 0; f < 16; f++) begin
-      tap_base = tap_base | ({52{tap_onehot[f]}} & win_base[52*f +: 52]);
-      tap_limit = tap_limit | ({18{tap_onehot[f]}} & win_pages[18*f +: 18]);
-      tap_offset = tap_offset | ({17{tap_onehot[f]}} & win_offset[17*f +: 17]);
-      tap_enable = tap_enable | (tap_onehot[f] & win_enable[f]);
-    end
+    for (int c = 0; c < WINDOW_COPIES; c++)
+      window_onehot[c] = 16'd1 << window_func_q[c];
+    for (int f = 0; f < 16; f++)
+      window_fields[f] = {win_enable[f], win_offset[17*f +: 17], win_pages[18*f +: 18], win_base[52*f +: 52]};
   end
+
+  always_comb begin
+    tap_window = '0;
+    for (int i = 0; i < WINDOW_W; i++)
+      for (int f = 0; f < 16; f++)
+        tap_window[i] = tap_window[i] | (window_onehot[i / SLICE_W][f] & window_fields[f][i]);
+  end
+
+  assign {tap_enable, tap_offset, tap_limit, tap_base} = tap_window;
 
   // Subtract the base page. Only the low 20 bits of the distance are formed,
   // and the high bits are compared instead, which keeps the subtraction off

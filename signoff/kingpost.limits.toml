@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 50,000 instances
+# Ceiling at twice the first planned 50,000 instances; the corrected estimate is about 70,000
 cells = 100000
 
 [limits]
@@ -146,3 +146,9 @@ max = 4
 [[goal]]
 figure = "bench_merge_bubbles"
 max = 0
+
+# Outline fixed at RTL freeze: 1.8:1 at 54% utilization, die 256.608 x 142.560 um
+[[goal]]
+figure = "die_area_um2"
+min = 36550
+max = 36600
