@@ -1,6 +1,6 @@
 # Kingpost-DTE build
 
-.PHONY: all test signoff model ci-bench ci-early ci-checks
+.PHONY: all test signoff model ci-bench ci-depths ci-early ci-checks
 all: place
 
 include model/model.mk
@@ -35,7 +35,7 @@ ci-checks:
 # Tests run by CI
 # Every step runs even when an earlier one fails, so that one failure does
 # not hide the others, and the target fails at the end if any step failed.
-CI_STEPS := ci-bench ci-place ci-early ci-checks
+CI_STEPS := ci-bench ci-depths ci-place ci-early ci-checks
 CI_LOG := build/ci
 test:
 	@mkdir -p $(CI_LOG); rm -f $(CI_LOG)/steps.txt; passed=0; failed=0; failures=""; \

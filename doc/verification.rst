@@ -228,7 +228,9 @@ another page is given.
    * - post pass bound
      - A post accepted at edge P with no earlier mark uncommitted at P and no
        earlier post of its function waiting leaves by P + 4 when
-       ``ring_out_ready`` is high at edges P + 1 to P + 4.
+       ``ring_out_ready`` is high at edges P + 1 to P + 4. A post with an
+       earlier mark of unknown commit edge is judged only when no write or
+       harvest of that mark's word falls from P + 1 to its leave.
      - Ring posts
    * - ring_in_ready
      - Low while four posts wait, and never high with no post presented.
@@ -297,10 +299,6 @@ The bench allows these margins where the interface gives no cycle count.
    * - ``HOLD_LAG``
      - 8 cycles
      - ``cev_hold`` follows a START or RELEASE within this time.
-   * - ``UNCERTAIN_HORIZON``
-     - 64 cycles
-     - A post is not judged by the post pass bound when a page of its
-       function had an uncertain window within this time before P.
    * - ``MBIST_HANDOVER``
      - 24 cycles
      - From Update-DR of RUN to the SRAMs being held by MBIST.
@@ -330,6 +328,40 @@ bench used to require every post to leave within 4 cycles of its last
 condition (acceptance, the earlier post's leave or the last earlier mark's
 commit), which the interface does not state. Each run now prints that time as
 a measurement, with the number of posts that took longer than 4 cycles.
+
+The SRAM writes don't show when some marks are committed. A mark whose bit
+an earlier mark has set, with no harvest since, shows in the next write of
+its word, even when that write is made for other marks, so the writes give
+only a lower limit of its commit edge (:doc:`interface`, Write taps). A page
+of uncertain window is an optional mark, and the bench does not know whether
+the engine holds it at all. For the mark bound the bench takes the first
+write that shows the bit, which is a lower limit, and it leaves such marks
+out of the figures. For the post pass bound it uses the fact that such an
+earlier mark can be committed after P only by a write or a harvest of its
+word between P + 1 and the leave. A post with nothing else pending is judged
+when neither falls there, and is otherwise counted as not judged. Once the
+post leaves, or a harvest returns the word, such a mark is committed and no
+longer counted.
+
+Random seed 19 at ``COALESCE_DEPTH`` 8 shows the case. Function 6 has marks
+for bits 40256 and 40257 accepted at edges 12233 and 12235, both bits already
+set by earlier marks. A write of their word at edge 12236 shows both bits,
+so the bench used to count the marks as committed there. The post of function
+6 is accepted at edge 12236. The engine's pending report for function 6
+clears after its next write of the word, at edge 12238, and the post leaves
+at edge 12242, which is C + 4 in :doc:`interface`, so the design is correct.
+Random seed 29 at depth 8 failed the same way, on the own-page mark of an
+earlier post of function 12.
+
+No time horizon is needed for a page of uncertain window. A window register
+write accepted on AXI4-Lite at edge a loads the window at edge a + 2, and the
+lookup of a beat accepted at edge A is registered at edge A + 1 in stream
+mode and at edge A - 3 in admission mode. Every page accepted from edge a + 6
+on therefore sees the new window, which ``WINDOW_SETTLE`` covers. No part of
+that path depends on ``COALESCE_DEPTH``. After it, the page holds a post
+only through its mark, whose commit in stream mode has no bound in the
+interface and takes longer at a larger depth, so the rule above takes it from
+the writes instead of a fixed time.
 
 A harvest read takes a mark inside the engine some cycles before the bench
 sees the beat. A mark whose deadline or post leave finds its word still
@@ -410,6 +442,17 @@ Results
 Every run passes, with the figures given above. The twelve runs simulate
 220 us together and take about 3.6 seconds one after another on one core, well
 inside the 40 seconds that sign-off allows.
+
+The architecture accepts ``COALESCE_DEPTH`` 2 to 8, and sign-off runs the
+bench only at the default of 2. ``make ci-depths``, a step of ``make test``,
+copies the RTL with the top's default set to 4 and to 8
+(``tb/depth_bench.py``), builds the bench with Verilator and runs the twelve
+runs and random seed 19 at each depth. A run passes only when it exits
+normally with ``BENCH PASS`` as its last line, with no ``BENCH FAIL``, error
+or failed assertion. It takes about 32 seconds a depth on four threads, of
+which 20 seconds are the build. The step fails on a copy of the RTL whose
+ring path takes one more cycle for every post (nine of the thirteen runs fail
+at depth 8), and when it can't find the depth in the top.
 
 Mutants and coverage
 --------------------
@@ -505,11 +548,11 @@ left the list before the next request reaches the bank. The second place is
 written only when a request arrives while another waits, or while two wait, so
 its tag never reaches the harvest buffer.
 
-The bench was also run on copies of the RTL with ``COALESCE_DEPTH`` set to 4
-and to 8. Every run passes there. The faults of ``adm_bank1[0]`` in lane 0,
-and of ``work_q[1]`` and ``hs_tag[src]`` in every bank, applied by hand, each
-fail a run at both depths. There a harvest request can wait 12 or 22 cycles,
-and the ``hs_tag[src]`` fault fails the ``workload`` and ``harvest`` runs.
+At depths 4 and 8 every run passes (``make ci-depths``). The faults of
+``adm_bank1[0]`` in lane 0, and of ``work_q[1]`` and ``hs_tag[src]`` in every
+bank, applied by hand, each fail a run at both depths. There a harvest request
+can wait 12 or 22 cycles, and the ``hs_tag[src]`` fault fails the ``workload``
+and ``harvest`` runs.
 
 A mutant that leaves ``split_any`` stuck at 1 puts an empty entry in a
 lane's FIFO for a beat whose pages are all dropped. On the RTL of an earlier

@@ -254,7 +254,12 @@ module kingpost_tb;
   bit mark_maybe [$];
   bit mark_optional [$];
   bit mark_own [$];
+  bit mark_untimed [$];
+  int mark_returned [$];
   int word_open [BITMAP_WORDS][$];
+  int word_written [BITMAP_WORDS];
+  int word_harvested [BITMAP_WORDS];
+  int func_unsure [16][$];
   int word_pending [BITMAP_WORDS][$];
   int func_pending [16][$];
   int func_committed [16][$];
@@ -263,16 +268,16 @@ module kingpost_tb;
   int pending_total = 0;
   int commit_latency_max = 0;
   int bounded_total = 0;
+  int bounded_untimed = 0;
+  int posts_unsure = 0;
   int presented_latency_max = -1;
   int presented_total = 0;
   int admit_latency_max = -1;
   int harvest_taken = 0;
 
-  // Out-of-window pages and pages of uncertain outcome, for the post pass rule
-  localparam int UNCERTAIN_HORIZON = 64;
+  // Out-of-window pages and pages of uncertain outcome, for the reading of a post pass miss
   int drop_edges [16][$];
   bit drop_own [16][$];
-  int last_uncertain_edge [16];
 
   // Counters and flags as the core must hold them
   int marks_certain = 0;
@@ -294,8 +299,14 @@ module kingpost_tb;
   localparam int BOUND_CHECKED = 1;
   localparam int BOUND_PRESENTED = 2;
 
+  // A mark whose bit an earlier mark may have set already shows in the first write of its
+  // word, so the SRAM writes give only a lower limit of its commit edge.
   function automatic int add_mark(int index, int func, int accept, int bound, bit optional, bit own, int tag);
     int id = mark_bit.size();
+    bit untimed = 1'b0;
+    foreach (word_open[index >> 6][slot])
+      if (mark_bit[word_open[index >> 6][slot]] == index)
+        untimed = 1'b1;
     mark_bit.push_back(index);
     mark_accept.push_back(accept);
     mark_func.push_back(func);
@@ -306,7 +317,11 @@ module kingpost_tb;
     mark_maybe.push_back(1'b0);
     mark_optional.push_back(optional);
     mark_own.push_back(own);
+    mark_untimed.push_back(untimed);
+    mark_returned.push_back(-1);
     word_open[index >> 6].push_back(id);
+    if (optional || untimed)
+      func_unsure[func].push_back(id);
     if (!optional) begin
       word_pending[index >> 6].push_back(id);
       func_pending[func].push_back(id);
@@ -314,6 +329,8 @@ module kingpost_tb;
       if (bound == BOUND_CHECKED) begin
         bounded_pending.push_back(id);
         bounded_total++;
+        if (untimed)
+          bounded_untimed++;
       end
       if (bound == BOUND_PRESENTED)
         presented_total++;
@@ -368,7 +385,6 @@ module kingpost_tb;
       end
       else
         marks_certain++;
-      last_uncertain_edge[func] = accept;
     end
     else if (index >= 0) begin
       id = add_mark(index, func, accept, bound, 1'b0, own, tag);
@@ -393,10 +409,10 @@ module kingpost_tb;
       return;
     end
     latency = at - mark_accept[id];
-    if (mark_presented[id] && latency > presented_latency_max)
+    if (mark_presented[id] && !mark_untimed[id] && latency > presented_latency_max)
       presented_latency_max = latency;
     if (mark_bounded[id]) begin
-      if (latency > commit_latency_max)
+      if (!mark_untimed[id] && latency > commit_latency_max)
         commit_latency_max = latency;
       if (latency > MARK_BOUND)
         fail($sformatf("mark bound (Write taps): mark of function %0d at bit %0d accepted at edge %0d while a post waits was committed at edge %0d, %0d cycles later",
@@ -408,6 +424,7 @@ module kingpost_tb;
   function automatic void commit_word(int word, logic [63:0] data, int at);
     int keep [$];
     int id;
+    word_written[word] = at;
     for (int slot = 0; slot < word_pending[word].size(); slot++) begin
       id = word_pending[word][slot];
       if (mark_commit[id] >= 0)
@@ -462,8 +479,10 @@ module kingpost_tb;
     foreach (word_open[word][slot]) begin
       id = word_open[word][slot];
       position = mark_bit[id] & 63;
-      if (mark_accept[id] < start)
+      if (mark_accept[id] < start) begin
+        mark_returned[id] = word_harvested[word];
         continue;
+      end
       if (value[position] && !old_must[position] && !old_soft[position] && id == first_new[position])
         continue;
       if (value[position])
@@ -793,9 +812,9 @@ module kingpost_tb;
         later_marks++;
     for (int at = post.accept + 1; at <= post.leave; at++)
       ready = {ready, ring_ready_history[at % 1024] ? "1" : "0"};
-    note($sformatf("post pass reading at edge %0d: function %0d had %0d beats (%0d of length 0) and %0d out-of-window pages (%0d of them own pages of earlier posts) at edges %0d to %0d, earlier post left at edge %0d with its own page %s, last page of uncertain window at edge %0d",
+    note($sformatf("post pass reading at edge %0d: function %0d had %0d beats (%0d of length 0) and %0d out-of-window pages (%0d of them own pages of earlier posts) at edges %0d to %0d, earlier post left at edge %0d with its own page %s, %0d earlier marks of unknown commit edge",
                    post.accept, post.func, beats_near, empty_near, drops_near, own_drops_near, post.accept - 8, post.accept,
-                   post.previous_leave, own_page, last_uncertain_edge[post.func]));
+                   post.previous_leave, own_page, func_unsure[post.func].size()));
     note($sformatf("post pass reading at edge %0d: posts of other functions waiting %h, %0d posts left in between, harvest %0s, last earlier mark committed at edge %0d, %0d later marks committed, ring_out_ready %s from edge %0d",
                    post.accept, post.others_waiting, others_left, post.harvest_at_accept ? "running" : "idle", latest, later_marks,
                    ready, post.accept + 1));
@@ -810,12 +829,35 @@ module kingpost_tb;
     int latest;
     bit delayed;
     bit nothing_pending;
+    bit unsure;
     bit ready_high;
+    int word;
     while (posts_left.size() > 0 && posts_left[0].leave <= cycle) begin
       post = posts_left.pop_front();
       delayed = 1'b0;
-      nothing_pending = !post.behind_own && post.accept > last_uncertain_edge[post.func] + UNCERTAIN_HORIZON;
+      nothing_pending = !post.behind_own;
       latest = -1;
+
+      // A window write reaches every lookup within WINDOW_SETTLE edges at any depth, so a page of
+      // uncertain window holds a post only through its mark, whose commit edge the bench can't see,
+      // as for a mark on a bit already set. Such a mark can be committed after P only by a write or a
+      // harvest of its word up to the leave, so the post is not timed when one fell there. A
+      // harvest that returned the word, or the post's leave, ends the doubt.
+      unsure = 1'b0;
+      keep = {};
+      foreach (func_unsure[post.func][slot]) begin
+        id = func_unsure[post.func][slot];
+        if (mark_returned[id] >= 0 && mark_returned[id] <= post.accept)
+          continue;
+        if (!earlier_mark(id, post)) begin
+          keep.push_back(id);
+          continue;
+        end
+        word = mark_bit[id] >> 6;
+        if (word_written[word] > post.accept || word_harvested[word] > post.accept || in_harvest_remaining(word))
+          unsure = 1'b1;
+      end
+      func_unsure[post.func] = keep;
 
       // Earlier marks are committed when the post leaves
       keep = {};
@@ -855,7 +897,9 @@ module kingpost_tb;
       for (int at = post.accept + 1; at <= post.accept + POST_PASS_BOUND; at++)
         if (!ring_ready_history[at % 1024])
           ready_high = 1'b0;
-      if (nothing_pending && ready_high) begin
+      if (nothing_pending && unsure && ready_high)
+        posts_unsure++;
+      if (nothing_pending && !unsure && ready_high) begin
         post_pass_measured++;
         if (post.leave - post.accept > post_pass_max)
           post_pass_max = post.leave - post.accept;
@@ -876,7 +920,7 @@ module kingpost_tb;
       for (int at = base + 1; at <= post.leave; at++)
         if (!ring_ready_history[at % 1024])
           ready_high = 1'b0;
-      if (!nothing_pending && !delayed && ready_high) begin
+      if (!nothing_pending && !delayed && !unsure && ready_high) begin
         if (post.leave - base > condition_pass_max)
           condition_pass_max = post.leave - base;
         if (post.leave - base > POST_PASS_BOUND)
@@ -918,9 +962,12 @@ module kingpost_tb;
     for (int word = 0; word < BITMAP_WORDS; word++) begin
       word_open[word] = {};
       word_pending[word] = {};
+      word_written[word] = -1000;
+      word_harvested[word] = -1000;
     end
     for (int func = 0; func < 16; func++) begin
       func_pending[func] = {};
+      func_unsure[func] = {};
       func_committed[func] = {};
       inflight_model[func] = '0;
       last_leave[func] = -1000;
@@ -1237,6 +1284,7 @@ module kingpost_tb;
         keep.push_back(id);
     end
     word_pending[word] = keep;
+    word_harvested[word] = accept;
     harvest_word(word, harv_tdata, harvest_start_edge);
 
     // Marks that a post or a deadline left to this read
@@ -3406,7 +3454,6 @@ module kingpost_tb;
       win_enable[func] = 1'b0;
       win_seen[func].delete();
       win_settle_edge[func] = -1000;
-      last_uncertain_edge[func] = -1000;
     end
     for (int entry = 0; entry < 1024; entry++)
       ring_ready_history[entry] = 1'b1;
@@ -3474,6 +3521,9 @@ module kingpost_tb;
     endcase
 
     note($sformatf("posts judged against P + 4 with nothing pending: %0d, longest %0d cycles", post_pass_measured, post_pass_max));
+    note($sformatf("posts with nothing pending not judged, since a mark of unknown commit edge may be committed after P: %0d", posts_unsure));
+    note($sformatf("marks accepted while a post waits: %0d, %0d of them on a bit already set and timed only as a lower limit",
+                   bounded_total, bounded_untimed));
     note($sformatf("posts with earlier work pending: %0d, longest %0d cycles after the last condition, %0d over 4 (no bound in the interface)",
                    posts_pending_at_accept, condition_pass_max, condition_pass_over));
     note($sformatf("marks admitted while a post was presented and not yet accepted: %0d, longest commit %0d cycles (no bound in the interface)",
