@@ -15,7 +15,7 @@ the bitmap. When a completion reaches the guest, the data that it reports is
 therefore already marked dirty.
 
 The DPU has one engine. It is a flat ASAP7 block, ``kingpost``, clocked at
-1.0 GHz, with about 50,000 standard-cell instances and 13 SRAM macros. You
+1.0 GHz, with about 70,000 standard-cell instances and 13 SRAM macros. You
 find the ports and registers in :doc:`interface` and the ordering rules of the
 core in :doc:`pipeline`. This page gives the structure behind them and the
 plan for the layout, clocks, power and test.
@@ -193,9 +193,94 @@ Size
 Size moves mostly with ``COALESCE_DEPTH``, the number of buffer entries in
 each bank. It is a parameter of the top with its default set in the RTL. The
 plan is 4 and the accepted range is 2 to 8, and throughput does not depend on
-it. The default is set, within that range, to the depth whose instance count
-comes nearest 50,000 at the first full-size synthesis. That figure will be
-taken from the first synthesis run recorded in ``runs/``.
+it. The default was to be the depth whose instance count came nearest the
+first estimate of 50,000 instances. That estimate was low. The first
+full-size synthesis gave 69,020 instances at depth 2, the smallest depth,
+79,000 at 4 and 106,000 at 8 (``runs/synth-depth.rst``), and the design has
+69,348 since the window select was split in commit 7c5cf56. The default is
+therefore 2, and the planned size is about 70,000 instances. The design is
+neither padded nor cut to meet either figure.
+
+The table gives the standard cells of each unit, from ``make synth-units``.
+That synthesis keeps the units apart until their cells are mapped, so it
+cannot share logic across unit boundaries, and its total is above the flat
+synthesis that the flow uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances of the unit
+     - Standard cells
+     - Share
+   * - ``u_bank``
+     - 8
+     - 22,530
+     - 29.3%
+   * - ``u_ingress``
+     - 4
+     - 20,461
+     - 26.6%
+   * - ``u_regfile``
+     - 1
+     - 8,385
+     - 10.9%
+   * - ``u_commit``
+     - 1
+     - 6,393
+     - 8.3%
+   * - ``u_xbar``
+     - 1
+     - 5,227
+     - 6.8%
+   * - ``u_harvest``
+     - 1
+     - 4,806
+     - 6.3%
+   * - ``u_event_log``
+     - 1
+     - 3,724
+     - 4.8%
+   * - ``u_quiesce``
+     - 1
+     - 2,106
+     - 2.7%
+   * - ``u_core_status``
+     - 1
+     - 978
+     - 1.3%
+   * - ``u_stream_mux``
+     - 1
+     - 969
+     - 1.3%
+   * - ``u_mbist``
+     - 1
+     - 430
+     - 0.6%
+   * - ``u_admit``
+     - 1
+     - 312
+     - 0.4%
+   * - ``u_tap``
+     - 1
+     - 280
+     - 0.4%
+   * - Top level and ``u_mark``
+     - 1
+     - 259
+     - 0.3%
+   * - Reset synchronizers
+     - 3
+     - 21
+     - 0.0%
+   * - Total, units kept apart
+     -
+     - 76,881
+     - 100%
+   * - Total, flat synthesis
+     -
+     - 69,335
+     -
 
 Memories
 --------
@@ -351,11 +436,13 @@ Floorplan
 
 The die is a rectangle 1.8 times as wide as it is tall. Its core is sized at
 RTL freeze to 54% utilization, counting the standard cells after scan
-insertion and the macros. For the first estimate, 50,000 instances at about
-0.18 um\ :sup:`2` each give about 9,000 um\ :sup:`2` of cells. The twelve
+insertion and the macros. The first estimate, 50,000 instances at about
+0.18 um\ :sup:`2` each, gave about 9,000 um\ :sup:`2` of cells. The twelve
 256x64 macros (16.72 by 42.0 um) and the 128x64 macro (16.72 by 21.6 um) add
 8,790 um\ :sup:`2`. At 54% that asks for about 33,300 um\ :sup:`2`, or about
-245 by 136 um. :doc:`floorplan` gives the figures of the placed design.
+245 by 136 um. At RTL freeze the core was sized from the synthesized design
+instead, and the outline is fixed at 256.608 by 142.560 um, a sign-off target
+(``die_area_um2``). :doc:`floorplan` gives the figures of the placed design.
 
 Data flows from south to north and leaves on the east, and the macros are
 placed along it.
