@@ -34,3 +34,4 @@ quiesce snapshot to host software.
    floorplan
    power_plan
    integration
+   handoff

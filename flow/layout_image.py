@@ -25,9 +25,119 @@ options.lefdef_config.cell_outline_layer = "OUTLINE (236/0)"
 options.lefdef_config.produce_blockages = True
 options.lefdef_config.macro_resolution_mode = 1
 
+# With IMAGE_UNITS set, the registers are coloured by unit, which their
+# instance names give, with the pins, the reserved M7 bands and a legend
+units = bool(os.environ.get("IMAGE_UNITS"))
+if units:
+    options.lefdef_config.instance_property_name = 1
+    options.lefdef_config.produce_pins = True
+
 layout = pya.Layout()
 layout.read(layout_def, options)
 top = layout.top_cell()
+
+if units:
+    import re
+
+    # Units by instance name, first match wins
+    unit_names = [
+        ("Write-tap ingress", r"^u_mark\.u_ingress\[", 0xd1495b),
+        ("Mark crossbar", r"^u_mark\.u_xbar\.", 0xedae49),
+        ("Bitmap banks", r"^u_mark\.u_bank\[", 0x00798c),
+        ("Commit tracker and ring path", r"^u_mark\.(u_commit|head_pair|epoch)", 0x8c4fb8),
+        ("Harvest and stream", r"^(u_mark\.u_harvest|u_stream_mux)\.", 0x30a14e),
+        ("Event log", r"^u_event_log\.", 0xe07b39),
+        ("Quiesce", r"^u_quiesce\.", 0x6b8e23),
+        ("Registers and status", r"^(u_regfile|u_core_status|axil_)", 0xc2185b),
+        ("MBIST, TAP and resets", r"^(u_mbist|u_tap|mbist_|u_.*reset_sync|scan_lockup)", 0x3d5a80),
+    ]
+    compiled = [(name, re.compile(pattern), color) for name, pattern, color in unit_names]
+    legend_width = 128.0
+
+    picture = pya.Layout()
+    picture.dbu = layout.dbu
+    canvas = picture.create_cell("layout")
+    names = ["CELL", "MACRO", "M7.BLK"] + [name for name, _, _ in unit_names] + ["PIN", "TEXT"]
+    layers = {name: picture.layer(pya.LayerInfo(number, 0, name)) for number, name in enumerate(names, start=1)}
+
+    # Sort every instance into a unit
+    counts = {name: 0 for name, _, _ in unit_names}
+    other = 0
+    for instance in top.each_inst():
+        cell_name = instance.cell.name
+        if cell_name.startswith("VIA") or cell_name.startswith(("FILLER", "TAPCELL")):
+            continue
+        if cell_name.startswith("fakeram"):
+            canvas.shapes(layers["MACRO"]).insert(instance.bbox())
+            continue
+        label = str(instance.property(1) or "").replace("\\", "")
+        unit = next((name for name, pattern, _ in compiled if pattern.search(label)), None)
+        if unit is None:
+            other += 1
+            canvas.shapes(layers["CELL"]).insert(instance.bbox())
+        else:
+            counts[unit] += 1
+            canvas.shapes(layers[unit]).insert(instance.bbox())
+    for name, count in counts.items():
+        print(f"{name}: {count} cells")
+    print(f"no unit in the name: {other} cells")
+
+    # Draw the bands and the signal pins, each as a 1.2 um square on its edge
+    for index in layout.layer_indexes():
+        name = layout.get_info(index).name
+        if name == "M7.BLK":
+            canvas.shapes(layers["M7.BLK"]).insert(top.shapes(index))
+        elif name in ("M4.PIN", "M5.PIN", "M6.PIN"):
+            for shape in top.shapes(index).each():
+                if shape.is_box() or shape.is_polygon():
+                    centre = shape.bbox().center()
+                    half = int(0.6 / layout.dbu)
+                    canvas.shapes(layers["PIN"]).insert(
+                        pya.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+
+    # Draw the legend beside the die
+    die = top.bbox()
+    scale = 1 / layout.dbu
+    step = 9.0
+    x0 = die.right + 8.0 * scale
+    entries = ([("Reserved M7 bands", "M7.BLK"), ("SRAM macros", "MACRO"), ("Pins", "PIN")]
+               + [(name, name) for name, _, _ in unit_names] + [("Other cells, no unit in the name", "CELL")])
+    for row, (text, layer) in enumerate(entries):
+        y = die.top - (row + 1) * step * scale
+        canvas.shapes(layers[layer]).insert(pya.Box(x0, y, x0 + 6 * scale, y + 5 * scale))
+        label = pya.Text(text, pya.Trans(int(x0 + 8 * scale), int(y + 0.5 * scale)))
+        label.size = int(4.2 * scale)
+        canvas.shapes(layers["TEXT"]).insert(label)
+
+    view = pya.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-font", "0")
+    view.set_config("apply-text-trans", "true")
+    view.set_config("default-text-size", "4.2")
+    view.show_layout(picture, False)
+    view.max_hier()
+    styles = {"CELL": (0xd9dde1, 0, False), "MACRO": (0x1f3b57, 0, False), "M7.BLK": (0x7fc97f, 9, True),
+              "PIN": (0x000000, 0, False), "TEXT": (0x000000, 0, False)}
+    styles.update({name: (color, 0, False) for name, _, color in unit_names})
+    iterator = view.begin_layers()
+    while not iterator.at_end():
+        node = iterator.current()
+        color, pattern, transparent = styles[picture.get_info(node.layer_index()).name]
+        node.fill_color = color
+        node.frame_color = color
+        node.dither_pattern = pattern
+        node.transparent = transparent
+        view.set_layer_properties(iterator, node)
+        iterator.next()
+
+    # Fit the die and the legend
+    box = pya.DBox(die.left * layout.dbu - 2, die.bottom * layout.dbu - 2,
+                   die.right * layout.dbu + legend_width, die.top * layout.dbu + 2)
+    height = int(width * box.height() / box.width())
+    view.save_image_with_options(image, width, height, 1, 2, 0, box, False)
+    print(f"wrote {image}")
+    raise SystemExit(0)
 
 # Copy the picture's shapes into a flat layout: cells and macros as boxes,
 # then the M7 bands and the M8 and M9 straps

@@ -133,3 +133,12 @@ scheme = "other"
 from = ["rst_core_n", "rst_cfg_n", "trst_n"]
 modes = ["shift", "capture"]
 reason = "With scan_mode high the reset synchronizers are bypassed and each reset port drives its domain's registers directly, so that the tester controls the resets from the ports."
+
+# Hand-off views committed for the top level, rebuilt by make handoff
+[[rebuilt]]
+committed = "handoff/kingpost.lef"
+built = "build/handoff/kingpost.lef"
+
+[[rebuilt]]
+committed = "handoff/kingpost_func_*.lib"
+built = "build/handoff/kingpost_func_*.lib"
