@@ -1,6 +1,6 @@
 # Kingpost-DTE
 
-Kingpost-DTE is the DPU's dirty-tracking engine for live migration. It records which 4 KB guest pages the DPU's emulated virtio-blk and NVMe functions write, holds ring posts until those pages are marked, logs inflight commands, and streams the dirty bitmap and the quiesce snapshot to host software. It is a flat ASAP7 block, `kingpost`, at 1.0 GHz with 13 SRAM macros. It was planned at about 50,000 standard-cell instances and synthesizes to 69,020 at `COALESCE_DEPTH` 2.
+Kingpost-DTE is the DPU's dirty-tracking engine for live migration. It records which 4 KB guest pages the DPU's emulated virtio-blk and NVMe functions write, holds ring posts until those pages are marked, logs inflight commands, and streams the dirty bitmap and the quiesce snapshot to host software. It is a flat ASAP7 block, `kingpost`, at 1.0 GHz with 13 SRAM macros. Its planned size is about 70,000 standard-cell instances (the first estimate, 50,000, was low), and it synthesizes to 69,348 at `COALESCE_DEPTH` 2.
 
 <img src="doc/layout_routed.png" alt="Routed layout of kingpost" width="720">
 
@@ -47,14 +47,15 @@ You need these on the PATH, with the ASAP7 platform in `$FLOW_HOME` (`/opt/orfs/
 
 ## Running
 
-`make test` is the test command, and CI (`.ci/run`) calls it. It runs four steps, each even when an earlier one fails, and fails at the end if any failed:
+`make test` is the test command, and CI (`.ci/run`) calls it. It runs five steps, each even when an earlier one fails, and fails at the end if any failed:
 
 1. `signoff run signoff/kingpost.toml --only lock,design,bench,coverage,mutants`, the twelve bench runs, coverage and the mutants (about 4 minutes)
-2. `make ci-place`, the flow through the scan stitch, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply (about 7 minutes)
-3. `signoff run signoff/kingpost.toml --early` on the stitched database
-4. `make check-targets check-targets-fault`, which holds the placed design to the floorplan and scan targets and checks that a rotated macro fails them
+2. `make ci-depths`, the twelve bench runs and random seed 19 at `COALESCE_DEPTH` 4 and 8 (about 1 minute)
+3. `make ci-place`, the flow through the scan stitch, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply (about 7 minutes)
+4. `signoff run signoff/kingpost.toml --early` on the stitched database
+5. `make check-targets check-targets-fault`, which holds the placed design to the floorplan and scan targets and checks that a rotated macro fails them
 
-`make model` runs the Murphi models, outside CI. `signoff` judges power and IR on the peak functional workload; the MBIST workload is judged by a second run, `signoff run signoff/kingpost.toml -D power_workload=test=mbist --only power,ir`. The IR sources under the bumps are written into `signoff/kingpost.toml` by `make power-sources`. `make netlist-checks` runs the project's own netlist and layout checks (scan chains and shift, four-state reset, Vt share and hold buffers, M7 bands, MBIST on the netlist; `doc/verification.rst`), and `make signoff` builds the design to GDS, runs the complete `signoff` and then those checks on the final database. `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` and `make gds` run the flow stage by stage, with a database after each one in `build/flow/`. `make route` first makes the fixes on the global routes (`flow/route_fix.tcl`: a tie cell for each load of a tie net, port buffers, split clock leaves, slew repair with a margin, then hold in every mode), since the ECO on the routed database can only swap thresholds. `make doc-image-routed` draws the routed layout. Build products go under `build/`.
+`make model` runs the Murphi models, outside CI. `signoff` judges power and IR on the peak functional workload; the MBIST workload is judged by a second run, `signoff run signoff/kingpost.toml -D power_workload=test=mbist --only power,ir`. The IR sources under the bumps are written into `signoff/kingpost.toml` by `make power-sources`. `make netlist-checks` runs the project's own netlist and layout checks (scan chains and shift, four-state reset, Vt share and hold buffers, M7 bands, MBIST on the netlist; `doc/verification.rst`), and `make signoff` builds the design to GDS, runs the complete `signoff` and then those checks on the final database. `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` and `make gds` run the flow stage by stage, with a database after each one in `build/flow/`. `make route` first makes the fixes on the global routes (`flow/route_fix.tcl`: a tie cell for each load of a tie net, port buffers, split clock leaves, slew repair with a margin, then hold in every mode), since the ECO on the routed database only swaps thresholds (`runs/eco-reroute.rst` gives the trial of an ECO that adds cells). Every slew repair holds nets to 20 loads and 120 um, and the global-route parasitics use the layer RC fitted to extraction (`flow/layer_rc.tcl`, from `flow/fit_layer_rc.py`). `make synth-units` counts the standard cells of each unit, and `make clock-figures` reports the insertion delay and skew of each clock on the final database. `make handoff` builds the views for chip integration in `build/handoff/` ([doc/handoff.rst](doc/handoff.rst)), `make integration-check` places the abstract in a top level on the fabric's M7 tracks and bump grid, and `make timing-model-check` compares the Liberty models with flat timing; each has a `-fault` target that must fail. `make doc-image-units` draws the layout by unit and `make doc-image-routed` the routed layout. Build products go under `build/`.
 
 The documents start at [doc/index.rst](doc/index.rst), with the specification in [doc/specification.rst](doc/specification.rst), the bench in [doc/verification.rst](doc/verification.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
 
@@ -62,7 +63,7 @@ The documents start at [doc/index.rst](doc/index.rst), with the specification in
 
 Not signed off. The RTL, the bench and the layout are complete at full size and routed to GDS with no router violation. `make signoff` ran from a clean clone at commit abb3263 with an empty `build/`, through the flow to GDS (run route-fifth, `runs/route-fifth.rst`), the complete `signoff` run and the project's netlist checks, in 3 hours 46 minutes on 12 threads (`runs/signoff-fourth.rst`). Its verdict is SIGNOFF OPEN: 25 checks pass, and `slack` and `electrical` are open, each item in `signoff/pending` with its figure and cause. `signoff` ends with status 0 on an open verdict, so `make signoff` itself succeeds; only SIGNOFF PASS counts as signed off.
 
-The RTL is frozen at commit 24748c8, the last commit that changed `rtl/`. The runs since then called for no RTL change. A later RTL change needs a reason from a report, a review or a failing test. The outline is fixed in `flow/floorplan.py` at 1.8:1 and 54% utilization: die 256.608 x 142.560 um, core 252.288 x 138.240 um.
+The RTL was frozen at commit 24748c8 and has changed once since, in commit 7c5cf56, for a reason from the sign-off timing report. The fourth complete `signoff` run missed setup by 6.8 ps at SS on lane 1's lookup (`look_dist_q[16]`). That path started at `tap_func_q[1]`, which drove 35 loads through one buffer, and one NAND2x1 of the window-select decode then drove 10 loads and 18.3 fF in 239 ps with every cell already SLVT. Each lane of `rtl/kp_ingress.sv` now registers the tap's function nine times at the boundary (`tap_func_q` and the eight copies of `window_func_q`), and each copy steers its own 11 bits of the window. The copies carry a keep attribute, since synthesis would otherwise merge them. Latency and behaviour at every port are unchanged: a Yosys equivalence proof of the unit passes, and the bench, coverage and mutants give the figures of before. The design synthesizes to 69,348 instances (11,452 flops) against 69,020, and at placement the worst lookup slack of the four lanes rose from 38.9 to 47.7 ps to 53.0 to 93.9 ps. A later RTL change needs a reason from a report, a review or a failing test. The outline is fixed at 1.8:1 and 54% utilization, die 256.608 x 142.560 um and core 252.288 x 138.240 um, and the die area is a sign-off target (`die_area_um2`).
 
 Closed:
 - The bench passes all twelve runs with the six figures in range, on the RTL and on both netlists; coverage and both mutant bars pass.
