@@ -28,7 +28,7 @@ Views
      - ``flow/handoff_lef.py`` on the final database
    * - ``kingpost_func_SS.lib``, ``kingpost_func_FF.lib``
      - Timing models in ``func`` at the slow and the fast corner
-     - ``write_timing_model`` in ``flow/handoff_model.tcl``, one session a
+     - ``write_timing_model`` in ``flow/handoff_model.tcl``, two sessions a
        corner
    * - ``kingpost.v``
      - Final netlist, without fillers and tap cells
@@ -101,22 +101,35 @@ setup and hold constraints against its clock port, each output a
 clock-to-output table against the load, each clock port its insertion delay,
 and each reset its arcs to the gated readies and valids.
 
-The constraints are the hand-off ``func`` SDC with two changes, because
-``write_timing_model`` would otherwise count the block's boundary conditions
-into arcs to which the top level adds its own:
+The constraints are the hand-off ``func`` SDC with its boundary conditions
+taken out, because ``write_timing_model`` would otherwise count them into
+arcs to which the top level adds its own driver or load:
 
 * the clock ports have no driving cell, so the models assume ideal clock
   ports;
+* the data inputs have no driving cell either, but keep the transition that
+  the BUFx4 of the port budgets gives at each port, which an earlier session
+  at the same corner measures;
 * the outputs have no load, so the tables count only the load that you
   connect.
 
-The data inputs keep the BUFx4 driving cell of the port budgets. Note that
-``write_timing_model`` leaves every timing derate out, so the models give
-nominal delays without the 5% on-chip variation and the 10% SRAM derate of
-the block's sign-off. If you time the block's ports with a model, add your
-own margin for that variation. The SRAM macros have typical views only, so
-every arc through them is an estimate, and each model says so in its
-``comment``.
+The setup and hold constraints are single values, so they hold for that
+input transition alone. Note that ``write_timing_model`` leaves every timing
+derate out, so the models give nominal delays without the 5% on-chip
+variation and the 10% SRAM derate of the block's sign-off. If you time the
+block's ports with a model, add your own margin for that variation. The SRAM
+macros have typical views only, so every arc through them is an estimate,
+and each model says so in its ``comment``.
+
+Each output has one clock-to-output arc, which ``write_timing_model`` takes
+from the late path, and a timing tool uses that arc for hold too. The early
+path is faster even at nominal delays, because the kit's pins carry a range
+of capacitance and the early clock reaches the register first. Hold at the
+outputs therefore reads optimistic in the models by that spread, and you
+must time it from the flat netlist and its SPEF.
+
+Model check
+-----------
 
 ``make timing-model-check`` holds each model to flat timing of the final
 netlist at the same corner. A wrapper instantiates the model and the abstract,
@@ -125,16 +138,18 @@ count from the clock arrival at the hand-off SDC's reference registers, which
 the flat session measures. The worst setup and hold slack of the inputs and
 of the outputs of each port group must lie within 5 ps of the flat figures
 with the derates set to 1. The check also prints the flat figures with the
-derates, which are the sign-off ones. ``make timing-model-check-fault`` slows
-the clock-to-output arcs of ``harv_tdata`` by 20 ps and expects the check to
-fail.
+derates, which are the sign-off ones. A group that is off is marked ``OFF``,
+and hold at the outputs is marked ``MISS``, a listed miss of the late
+clock-to-output arc. Both fail the check.
 
-On the final database of run route-fifth the check fails. The models hold
-setup within 6.4 ps of nominal flat timing for every group but the TAP, at
-both corners, and hold on the inputs within 10.4 ps. Hold on the outputs
-reads 10 to 29 ps better in the models than in flat timing, and the TAP
-inputs differ by up to 28 ps. The derated flat figures lie a further 1 to
-46 ps below the nominal ones.
+``make timing-model-check-fault`` slows the clock-to-output arcs of
+``harv_tdata`` by 20 ps in a copy of the slow model. The check must fail
+with setup at the ``harv_`` outputs marked ``OFF``, since the listed misses
+alone already fail it.
+
+On the final database of run route-fifth the check fails. The table gives
+the model's worst slack less the flat one, so a positive figure means that
+the model is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -143,32 +158,37 @@ inputs differ by up to 28 ps. The derated flat figures lie a further 1 to
      - Setup, inputs
      - Hold, inputs
      - Setup, outputs
-     - Hold, outputs
+     - Hold, outputs (listed)
    * - SS, groups but ``tap_``
-     - -6.4 to +4.5 ps
-     - -3.0 to +10.4 ps
+     - +1.2 to +5.9 ps
+     - -4.8 to +1.7 ps
      - -5.1 to +1.2 ps
      - +10.6 to +28.5 ps
    * - FF, groups but ``tap_``
-     - +0.6 to +5.7 ps
-     - -5.0 to +2.0 ps
+     - +4.7 to +6.4 ps
+     - -5.6 to -1.8 ps
      - -5.2 to +2.0 ps
      - +12.9 to +17.1 ps
    * - SS, ``tap_``
-     - -28.0 ps
-     - +22.8 ps
+     - -10.5 ps
+     - +11.0 ps
      - +6.8 ps
      - +5.9 ps
    * - FF, ``tap_``
-     - -9.7 ps
-     - +7.8 ps
+     - -4.3 ps
+     - +3.7 ps
      - +1.2 ps
      - +4.7 ps
 
-The figures are the model's worst slack less the flat one, so a positive
-figure means that the model is optimistic. Until the check passes, time hold
-at the block's outputs from the flat netlist and its SPEF, not from the
-models.
+The remaining setup and input hold differences come from the clock ports.
+In the wrapper the BUFx4 drives the model's clock pin as a lumped
+capacitance, and the model's arcs hold the wire delay of the clock port net
+from an ideal port. The ``clk_core`` tree is reached about 6 ps later at SS
+than in flat timing, so input setup reads optimistic and output setup
+pessimistic by that much. The ``tck`` port net is short, and there the ideal
+port gives the first clock buffer a sharper edge than the BUFx4 does, which
+moves the ``tap_`` inputs by up to 11 ps at SS. Neither effect can be carried
+by a Liberty pin, which has a capacitance and no wire.
 
 Netlists and constraints
 ------------------------
@@ -285,7 +305,7 @@ Checks
      - Holds both models to flat timing, as above
    * - ``make timing-model-check-fault``
      - Slows one bus's arcs in a copy of the slow model and expects the
-       timing-model check to fail
+       check to mark setup at the ``harv_`` outputs ``OFF``
 
 The integration check reads the abstract as a top-level tool would, so it
 does not show that the abstract is true of the layout. The generator's own

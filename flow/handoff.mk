@@ -59,9 +59,14 @@ $(HANDOFF_OUT)/kingpost.spef: $(FLOW_OUT)/final.spef
 	mkdir -p $(HANDOFF_OUT)
 	cp $< $@
 
-# Timing models in func, one session a corner
+# Timing models in func, two sessions a corner
+# The first measures the input transitions under the drivers and writes the
+# constraints of the model, the second writes the model from them.
 $(HANDOFF_OUT)/kingpost_func_%.lib: $(HANDOFF_OUT)/kingpost_func.sdc $(HANDOFF_OUT)/kingpost.spef flow/handoff_model.tcl
-	HANDOFF_CORNER=$* HANDOFF_DB=$(HANDOFF_DB) \
+	mkdir -p $(HANDOFF_OUT)/logs
+	HANDOFF_CORNER=$* HANDOFF_STEP=drive HANDOFF_DB=$(HANDOFF_DB) \
+	  $(HANDOFF_STA) flow/handoff_model.tcl -log $(HANDOFF_OUT)/logs/model_drive_$*.log
+	HANDOFF_CORNER=$* HANDOFF_STEP=model HANDOFF_DB=$(HANDOFF_DB) \
 	  $(HANDOFF_STA) flow/handoff_model.tcl -log $(HANDOFF_OUT)/logs/model_$*.log
 	test -f $@
 
@@ -104,11 +109,14 @@ timing-model-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/kingpost_
 	done; \
 	test -z "$$failed"
 
+# The unperturbed model already fails on its listed misses, so the slowed bus
+# must show as a miss of its own.
 timing-model-check-fault: $(HANDOFF_OUT)/kingpost_func_SS.lib
 	mkdir -p $(HANDOFF_CHECKS)
 	test -f $(HANDOFF_CHECKS)/flat_SS.txt || { echo "run make timing-model-check first for the flat figures"; exit 1; }
 	python3 tests/cases/model_arc_perturbed.py $< $(HANDOFF_CHECKS)/kingpost_func_SS_perturbed.lib
 	$(call expect_fail,$(HANDOFF_CHECKS)/perturbed.log,FAIL timing-model,HANDOFF_CORNER=SS HANDOFF_STEP=model HANDOFF_LIB=$(HANDOFF_CHECKS)/kingpost_func_SS_perturbed.lib $(HANDOFF_STA) flow/handoff_timing.tcl)
+	grep "^timing-model: SS harv_ output max .* OFF " $(HANDOFF_CHECKS)/perturbed.log
 
 # Picture of the units, pins and reserved bands
 DOC_IMAGE_UNITS := doc/layout.png

@@ -170,8 +170,17 @@ foreach {prefix clock budget} $groups {
   }
 }
 
+# Listed misses of the model format
+# write_timing_model writes the late clock-to-output path of each output as
+# its only arc, and the top level times hold on that arc too. The early path
+# is faster even at nominal delays, because the kit's pins carry a range of
+# capacitance and the early clock reaches the register first, so hold at
+# every output reads optimistic by that spread. Such a group still fails.
+set listed {output min}
+
 # Compare each group with flat timing
 set failed 0
+set misses 0
 set wrapped [group_slacks $groups]
 dict for {key slack} $wrapped {
   if {![dict exists $flat $key]} {
@@ -180,11 +189,16 @@ dict for {key slack} $wrapped {
     continue
   }
   set difference [expr {$slack - [dict get $flat $key]}]
-  set verdict [expr {abs($difference) <= $tolerance ? "ok" : "OFF"}]
-  puts [format "timing-model: %s %-22s flat %9.1f model %9.1f difference %6.1f ps %-3s derated flat %9.1f ps" \
+  set verdict ok
+  if {abs($difference) > $tolerance} {
+    set verdict [expr {[lrange $key 1 2] eq $listed ? "MISS" : "OFF"}]
+  }
+  puts [format "timing-model: %s %-22s flat %9.1f model %9.1f difference %6.1f ps %-4s derated flat %9.1f ps" \
     $corner $key [dict get $flat $key] $slack $difference $verdict [dict get $derated $key]]
-  if {$verdict ne "ok"} {
+  if {$verdict eq "OFF"} {
     incr failed
+  } elseif {$verdict eq "MISS"} {
+    incr misses
   }
 }
 dict for {key slack} $flat {
@@ -193,8 +207,9 @@ dict for {key slack} $flat {
     incr failed
   }
 }
-if {$failed} {
-  puts "FAIL timing-model: $failed groups at $corner differ from nominal flat timing by more than $tolerance ps"
+if {$failed || $misses} {
+  puts "FAIL timing-model: $failed groups at $corner differ from nominal flat timing by more than $tolerance ps,\
+    and $misses more are listed misses of the late clock-to-output arc"
   exit 1
 }
 puts "PASS timing-model: every port group at $corner within $tolerance ps of nominal flat timing"
