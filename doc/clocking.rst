@@ -209,23 +209,19 @@ below has its reason in a comment right above it in the SDC.
    * - Case analysis on the SRAM owner select
      - ``func`` 0, ``mbist`` 1
      - See below.
-   * - ``set_max_delay -ignore_clock_latency`` of one core period (1000 ps,
-       10000 ps in ``shift`` and ``capture``) between ``tck`` and ``clk_core``,
-       both ways, and ``set_false_path -hold``
+   * - ``set_max_delay 1000 -ignore_clock_latency`` between ``tck`` and
+       ``clk_core``, both ways, and ``set_false_path -hold``
      - all
      - The MBIST run request and status cross through synchronizers or
        registers that are held while they are read. The paths get a bound of
        one core period in place of an edge-to-edge check, and hold between
        unrelated edges means nothing on them.
-   * - ``set_max_delay -ignore_clock_latency`` of one core period from
-       ``rst_core_n``, ``rst_cfg_n`` and ``trst_n``, and
-       ``set_false_path -hold``
+   * - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_core_n``,
+       ``rst_cfg_n`` and ``trst_n``, and ``set_false_path -hold``
      - all
      - The resets are asserted asynchronously and released through
        synchronizers, and each ready and outgoing valid is gated by its raw
-       reset on the way to its port. The inputs have no input delay. In
-       ``shift`` and ``capture`` the tester drives the resets to the
-       registers through the synchronizers' bypass, once a 10 ns test cycle.
+       reset on the way to its port. The inputs have no input delay.
 
 The SRAM owner select is a register inside the block. Each collar registers
 the controller's broadcast next to its SRAM, and its own ``bist_active``
