@@ -39,3 +39,12 @@ route-fifth,abb3263,drt,func,-33.6,-0.759,1.9,,0,,,,extracted before the ECO; 12
 route-fifth,abb3263,eco,func,-6.8,-0.012,1.9,,,,,,66 threshold swaps; none taken back
 route-fifth,abb3263,final,func,-6.8,-0.012,3.5,,,57.5,,76775,filled and extracted; mbist the same; sign-off the same
 route-fifth,abb3263,final,shift,23.8,0.0,6.0,,,,,,capture +23.8 and +3.5
+route-sixth,7c5cf56,synth,,,,,,,,17770.9,69348,window select split over eight copies of the function per lane; 11452 flops
+route-sixth,7c5cf56,place,func,28.8,0.0,,,,,,,1613 buffers in 974 nets for the 20-load and 120 um limits in the func placement repair
+route-sixth,7c5cf56,cts,func,-19.6,-0.036,10.0,,,56,19714,,3440 hold buffers in func and 246 in mbist
+route-sixth,7c5cf56,grt,func,22.9,0.0,6.1,,,57,20170,,global-route parasitics on the layer RC fitted to run route-fifth; first repair -26.8 ps
+route-sixth,7c5cf56,grt-fixes,func,18.6,0.0,10.0,0,,58,20297,,80 clock leaves split with 111 buffers; 451 slew buffers in 279 nets; 32 slew misses left on the estimate (423.7 ps at clkbuf_0_clk_core/A)
+route-sixth,7c5cf56,drt,func,-4.7,-0.005,-0.2,,0,,,,extracted before the ECO; one endpoint; 0 slew misses; 10 optimization iterations; 1 h 7 min on 12 threads; 35.6 GB peak
+route-sixth,7c5cf56,eco,func,10.9,0.0,-0.2,,,,,,one threshold swap
+route-sixth,7c5cf56,final,func,10.9,0.0,1.1,,,58,20297,,filled and extracted; mbist the same
+route-sixth,7c5cf56,final,shift,-96.1,-2.190,1.1,,,,,,rst_core_n through the synchronizer bypass to core_status[4]_reg/D against the 1000 ps reset bound; capture the same
