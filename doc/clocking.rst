@@ -139,6 +139,62 @@ between the domains, in both directions and in every mode.
 
 :doc:`integration` states the limit as a requirement on the top level.
 
+Clock trees
+-----------
+
+The flow builds one tree for each clock with ``BUFx12f`` buffers, estimated
+on M5, and puts the SRAMs' clock pins on the register tree. This page sets
+no insertion-delay target. The limits that apply to the trees are sign-off's
+clock-pin slew (60 ps at TT) and the spread of the port registers' clocks (5%
+of the period or 30 ps). ``make clock-figures`` reads the final database with
+one corner loaded and reports, for each clock, the earliest and latest
+arrival at its sinks and their difference. The difference is the spread over
+every sink of the clock, not the skew between a launching and a capturing
+register. The table gives run route-sixth at commit 7c5cf56.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Mode
+     - SS insertion (ps)
+     - SS spread (ps)
+     - FF insertion (ps)
+     - FF spread (ps)
+   * - ``clk_core``
+     - 9,847
+     - ``func``, ``shift``
+     - 266.8 to 350.3
+     - 83.5
+     - 172.2 to 232.9
+     - 60.8
+   * - ``clk_cfg``
+     - 1,567
+     - ``func``
+     - 232.5 to 311.4
+     - 79.0
+     - 133.7 to 191.2
+     - 57.5
+   * - ``clk_cfg``
+     - 1,567
+     - ``shift``
+     - 240.0 to 289.1
+     - 49.0
+     - 138.3 to 167.9
+     - 29.6
+   * - ``tck``
+     - 52
+     - ``func``, ``shift``
+     - 119.2 to 142.9
+     - 23.7
+     - 71.0 to 84.9
+     - 13.9
+
+``clk_cfg`` spreads further in ``func`` than in ``shift``, since different
+sinks are clocked in the two modes' case analysis. Which sinks make the
+difference has not been looked into.
+
 Ports
 -----
 
