@@ -191,9 +191,8 @@ register. The table gives run route-sixth at commit 7c5cf56.
      - 71.0 to 84.9
      - 13.9
 
-``clk_cfg`` spreads further in ``func`` than in ``shift``, since different
-sinks are clocked in the two modes' case analysis. Which sinks make the
-difference has not been looked into.
+``clk_cfg`` spreads further in ``func`` than in ``shift``. The cause has not
+been looked into.
 
 Ports
 -----
