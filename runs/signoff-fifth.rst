@@ -88,10 +88,13 @@ Netlist checks
 --------------
 
 Scan chains (16 of 712 or 713 flops, one lockup latch), scan shift, the Vt
-share (SLVT 8.69% of 81,189 cells), hold buffers (8,009, 5.14% of cell area)
-and the M7 bands pass. The four-state check fails to compile: Icarus Verilog
+share (SLVT 8.69% of 81,189 cells), hold buffers (8,009, 5.14% of cell area),
+the M7 bands and MBIST on the netlist (2,565 core cycles, read through the
+TAP) pass. ``make integration-check`` passes on this run's abstract (1,350
+fabric wires, 15 bumps, 892 pins), and its fault case fails with 50
+problems. The four-state check fails to compile: Icarus Verilog
 rejects the new window select of ``rtl/kp_ingress.sv`` (``A reference to a
 net or variable (`i') is not allowed in a constant expression`` at line
 191, 16 errors), which Verilator, Yosys and sign-off's simulator accept. The
 check stays in as a listed miss until the select is written in a form that
-Icarus elaborates.
+Icarus elaborates. While it cannot compile, its fault case shows nothing.
