@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # Extract the routed wires with the platform's rules in a session of its own.
 # Extraction drops the router's patches from the wires, so a database written
 # after it has opens.
-set spef $out/${stage_out}_in.spef
+set spef $out/$::env(ECO_SPEF).spef
 if {$::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 $::env(PLATFORM_DIR)/rcx_patterns.rules
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

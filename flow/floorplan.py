@@ -21,6 +21,12 @@ ASPECT = 1.8
 CORE_MARGIN = 2.16
 HEIGHT_STEP = 0.54
 
+# The outline is frozen at 256.608 x 142.560 um (264 height steps of 0.54 um,
+# at the aspect ratio above): the die that the pins, the macro places and the
+# M7 bands were planned on, and the die_area_um2 goal. The cell-area estimate
+# below is still computed and reported, as the utilization that this die gives.
+FROZEN_STEPS = 264
+
 # Cell area that placement repair adds to the scan netlist, as a share of it,
 # measured on the full RTL (runs/place-first.rst)
 PLACEMENT_GROWTH = 0.07
@@ -68,12 +74,14 @@ scan_area = sum(area(scan_master) - area(inst.getMaster()) for inst in swap)
 repair_area = PLACEMENT_GROWTH * (cell_area + scan_area)
 needed = (cell_area + scan_area + repair_area + macro_area) / UTILIZATION
 
-# Pick the die height step whose utilization comes nearest the target
+# The die at the frozen outline; the step that the utilization target alone
+# would pick is reported beside it
 def core_of(steps):
     height = steps * HEIGHT_STEP
     return height, ASPECT * height, (ASPECT * height - 2 * CORE_MARGIN) * (height - 2 * CORE_MARGIN)
 
-steps = min(range(1, 2000), key=lambda step: abs(core_of(step)[2] - needed))
+sized_steps = min(range(1, 2000), key=lambda step: abs(core_of(step)[2] - needed))
+steps = FROZEN_STEPS
 die_height, die_width, core_area = core_of(steps)
 utilization = (cell_area + scan_area + repair_area + macro_area) / core_area
 lines = [
@@ -83,7 +91,7 @@ lines = [
     f"placement_growth_um2 {repair_area:.1f}",
     f"macro_area_um2 {macro_area:.1f}",
     f"core_needed_um2 {needed:.1f} at {100 * UTILIZATION:.0f}%",
-    f"die_um {die_width:.3f} x {die_height:.3f}",
+    f"die_um {die_width:.3f} x {die_height:.3f} (frozen; the target utilization alone gives {core_of(sized_steps)[1]:.3f} x {core_of(sized_steps)[0]:.3f})",
     f"core_um {die_width - 2 * CORE_MARGIN:.3f} x {die_height - 2 * CORE_MARGIN:.3f} = {core_area:.1f}",
     f"utilization_pct {100 * utilization:.2f}",
 ]

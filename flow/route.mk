@@ -86,8 +86,12 @@ $(FLOW_OUT)/7_grt.odb: $(FLOW_OUT)/7_1_grt_func_setup.odb flow/route.tcl $(ROUTE
 
 # Fixes on the global routes: a tie cell for each load of a tie net, port
 # buffers, split clock leaves, slew repair with signal wires estimated as M2
-# and a setup pass in func; then hold in each mode, a last setup pass and a
-# func report, as above
+# and a setup pass in func; then hold in each mode, a setup pass in capture
+# and in shift, a last setup pass in func and a func report. The test-mode
+# setup passes are here because in run route-sixth the reset input's path
+# through the synchronizers' bypass and the reset tree, which the test modes
+# bound to one core period from the port, missed by 79 ps in shift and
+# capture at sign-off, after the last repair in those modes at placement.
 $(FLOW_OUT)/7_fixed.odb: $(FLOW_OUT)/7_grt.odb flow/route_fix.tcl flow/route.tcl $(ROUTE_DEPS) $(STAGE_DEPS)
 	FIX_STEP=edit FIX_IN=7_grt FIX_OUT=7_8_grt_edits FIX_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/route_fix.tcl -log $(FLOW_OUT)/logs/7_8_grt_edits.log
@@ -101,7 +105,11 @@ $(FLOW_OUT)/7_fixed.odb: $(FLOW_OUT)/7_grt.odb flow/route_fix.tcl flow/route.tcl
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_11_fixed_shift_hold.log
 	ROUTE_STEP=repair ROUTE_REPAIR=hold ROUTE_IN=7_11_fixed_shift_hold ROUTE_OUT=7_12_fixed_capture_hold ROUTE_SDC=$(CAPTURE_SDC) \
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_12_fixed_capture_hold.log
-	ROUTE_STEP=repair ROUTE_REPAIR=setup_final ROUTE_IN=7_12_fixed_capture_hold ROUTE_OUT=7_fixed ROUTE_SDC=$(FUNC_SDC) \
+	ROUTE_STEP=repair ROUTE_REPAIR=setup_final ROUTE_IN=7_12_fixed_capture_hold ROUTE_OUT=7_13_fixed_capture_setup ROUTE_SDC=$(CAPTURE_SDC) \
+	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_13_fixed_capture_setup.log
+	ROUTE_STEP=repair ROUTE_REPAIR=setup_final ROUTE_IN=7_13_fixed_capture_setup ROUTE_OUT=7_13_fixed_shift_setup ROUTE_SDC=$(SHIFT_SDC) \
+	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_13_fixed_shift_setup.log
+	ROUTE_STEP=repair ROUTE_REPAIR=setup_final ROUTE_IN=7_13_fixed_shift_setup ROUTE_OUT=7_fixed ROUTE_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_13_fixed_setup_final.log
 	ROUTE_STEP=report ROUTE_REPAIR= ROUTE_IN=7_fixed ROUTE_OUT= ROUTE_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_14_fixed_report.log
@@ -112,14 +120,23 @@ $(FLOW_OUT)/8_drt.odb: $(FLOW_OUT)/7_fixed.odb flow/route.tcl $(ROUTE_DEPS)
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/8_drt.log
 
 # ECO on the routed database: setup repair by threshold swaps against the
-# extracted wires in func
+# extracted wires in func, then in capture on the swapped database. The
+# capture round is there because the test modes bound the reset input's path
+# through the synchronizers' bypass to one core period from the port, which
+# func does not time (run route-sixth: -79.0 ps in shift and capture). Shift
+# times the same reset path as capture, and swaps change no wire, so both
+# rounds read the one extraction.
 $(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/8_drt.odb flow/eco.tcl flow/eco_apply.py $(STAGE_DEPS)
-	ECO_STEP=extract ECO_IN=8_drt ECO_OUT=9_eco ECO_SDC=$(FUNC_SDC) \
+	ECO_STEP=extract ECO_IN=8_drt ECO_OUT=9_eco ECO_SPEF=9_eco_in ECO_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/eco.tcl -log $(FLOW_OUT)/logs/9_1_eco_extract.log
-	ECO_STEP=repair ECO_IN=8_drt ECO_OUT=9_eco ECO_SDC=$(FUNC_SDC) \
-	  $(OPENROAD) flow/eco.tcl -log $(FLOW_OUT)/logs/9_2_eco_repair.log
-	rm -f $@
-	ECO_IN=8_drt ECO_OUT=9_eco $(OPENROAD_PY) flow/eco_apply.py 2>&1 | tee $(FLOW_OUT)/logs/9_3_eco_apply.log
+	ECO_STEP=repair ECO_IN=8_drt ECO_OUT=9_eco_func ECO_SPEF=9_eco_in ECO_SDC=$(FUNC_SDC) \
+	  $(OPENROAD) flow/eco.tcl -log $(FLOW_OUT)/logs/9_2_eco_repair_func.log
+	rm -f $(FLOW_OUT)/9_eco_func.odb $@
+	ECO_IN=8_drt ECO_OUT=9_eco_func $(OPENROAD_PY) flow/eco_apply.py 2>&1 | tee $(FLOW_OUT)/logs/9_3_eco_apply_func.log
+	test -f $(FLOW_OUT)/9_eco_func.odb
+	ECO_STEP=repair ECO_IN=9_eco_func ECO_OUT=9_eco ECO_SPEF=9_eco_in ECO_SDC=$(CAPTURE_SDC) \
+	  $(OPENROAD) flow/eco.tcl -log $(FLOW_OUT)/logs/9_4_eco_repair_capture.log
+	ECO_IN=9_eco_func ECO_OUT=9_eco $(OPENROAD_PY) flow/eco_apply.py 2>&1 | tee $(FLOW_OUT)/logs/9_5_eco_apply_capture.log
 	test -f $@
 
 # Fill, final database, netlist and parasitics, with a report in each mode

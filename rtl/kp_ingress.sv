@@ -169,8 +169,11 @@ module kp_ingress #(
   // Select the window as a one-hot AND-OR, which maps to fewer cells than a
   // mux tree in a kit without a wide mux cell. Each slice of the window
   // fields is steered by its own copy of the function.
-  logic [WINDOW_COPIES-1:0][15:0] window_onehot;
-  logic [15:0][WINDOW_W-1:0]      window_fields;
+  // Flat vectors: slice c's one-hot select is window_onehot[16*c +: 16] and
+  // window f's fields are window_fields[WINDOW_W*f +: WINDOW_W], so that every
+  // simulator of the project elaborates the variable indices below.
+  logic [16*WINDOW_COPIES-1:0]    window_onehot;
+  logic [16*WINDOW_W-1:0]         window_fields;
   logic [WINDOW_W-1:0]            tap_window;
   logic [51:0]                    tap_base;
   logic [17:0]                    tap_limit;
@@ -179,16 +182,16 @@ module kp_ingress #(
 
   always_comb begin
     for (int c = 0; c < WINDOW_COPIES; c++)
-      window_onehot[c] = 16'd1 << window_func_q[c];
+      window_onehot[16*c +: 16] = 16'd1 << window_func_q[c];
     for (int f = 0; f < 16; f++)
-      window_fields[f] = {win_enable[f], win_offset[17*f +: 17], win_pages[18*f +: 18], win_base[52*f +: 52]};
+      window_fields[WINDOW_W*f +: WINDOW_W] = {win_enable[f], win_offset[17*f +: 17], win_pages[18*f +: 18], win_base[52*f +: 52]};
   end
 
   always_comb begin
     tap_window = '0;
     for (int i = 0; i < WINDOW_W; i++)
       for (int f = 0; f < 16; f++)
-        tap_window[i] = tap_window[i] | (window_onehot[i / SLICE_W][f] & window_fields[f][i]);
+        tap_window[i] = tap_window[i] | (window_onehot[16*(i / SLICE_W) + f] & window_fields[WINDOW_W*f + i]);
   end
 
   assign {tap_enable, tap_offset, tap_limit, tap_base} = tap_window;
