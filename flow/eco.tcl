@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
 # started first, on no net, because a swap marks the cell's nets for it and
 # stops the session if it has not been started.
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -verbose
+global_route -resistance_aware -verbose
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN)
 report_slack after
 

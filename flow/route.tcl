@@ -86,16 +86,21 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 
 # Route globally, or reload the routes of the previous step
+# Every global_route call takes -resistance_aware, because a call without it
+# turns it off. Without it the router put critical long nets on M2 and M3
+# with detours of two to three times their length: the first global route of
+# run route-seventh's clock-tree database read -259.2 ps at SS, and -55.9 ps
+# with the flag, on 1% less wire.
 set congestion $out/reports/${stage_in}_${mode}_congestion.rpt
 if {$step eq "global"} {
   pin_access
-  if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+  if {[catch {global_route -resistance_aware -congestion_report_file $congestion -verbose} message]} {
     drop_repeated_guides $block written
     write_db $out/${stage_out}_failed.odb
     error "global route left overflow, see $congestion: $message"
   }
 } elseif {![grt::have_routes]} {
-  global_route -congestion_report_file $congestion -verbose
+  global_route -resistance_aware -congestion_report_file $congestion -verbose
 }
 estimate_parasitics -global_routing
 
@@ -103,9 +108,9 @@ estimate_parasitics -global_routing
 # round moves cells, so the nets that moved are routed again.
 if {$repair eq "setup"} {
   repair_design -max_wire_length $::env(REPAIR_MAX_WIRE)
-  global_route -start_incremental
+  global_route -resistance_aware -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
+  global_route -resistance_aware -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
 
   # Bound the setup repair to the worst fifth of the failing endpoints and
@@ -123,9 +128,9 @@ if {$repair eq "setup"} {
   repair_timing -hold -hold_margin 10
 }
 if {$repair ne ""} {
-  global_route -start_incremental
+  global_route -resistance_aware -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
+  global_route -resistance_aware -end_incremental -congestion_report_file $congestion
   check_placement -verbose
   global_connect
   estimate_parasitics -global_routing

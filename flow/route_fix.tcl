@@ -47,7 +47,7 @@ foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
 }
 set congestion $out/reports/${stage_out}_congestion.rpt
 if {![grt::have_routes]} {
-  global_route -congestion_report_file $congestion -verbose
+  global_route -resistance_aware -congestion_report_file $congestion -verbose
 }
 estimate_parasitics -global_routing
 
@@ -84,7 +84,7 @@ report_slew before
 # as well and read 150 ps worse.
 if {$::env(FIX_STEP) eq "edit"} {
   # Let the global router note the nets that the edits below change
-  global_route -start_incremental
+  global_route -resistance_aware -start_incremental
 
   # Give each load of a tie net its own tie cell beside it, the first load
   # the net's own tie cell moved to it. Synthesis ties the
@@ -280,7 +280,7 @@ if {$::env(FIX_STEP) eq "edit"} {
   # and estimating before the changed nets are routed leaves the estimator in
   # a state that the repair refuses (EST-0104).
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion
+  global_route -resistance_aware -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
   report_slack edited
   drop_repeated_guides $block written
@@ -309,9 +309,9 @@ repair_timing -setup -repair_tns 100 -max_passes 30 -setup_margin $::env(SETUP_M
 # Place the new and resized cells and route their nets again. The repairs
 # run outside the incremental router, as in flow/route.tcl: started ahead of
 # them, it leaves the estimator in a state that they refuse (EST-0104).
-global_route -start_incremental
+global_route -resistance_aware -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -resistance_aware -end_incremental -congestion_report_file $congestion
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
