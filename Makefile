@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/route.mk
 include flow/checks.mk
 include checks/checks.mk
+include formal/formal.mk
 include flow/handoff.mk
 
 SIGNOFF_CONFIG := signoff/kingpost.toml

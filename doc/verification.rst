@@ -539,14 +539,49 @@ climbs in only one of those four alignments.
 One mutant survives, and at ``COALESCE_DEPTH`` 2 no test at the ports can
 catch it. ``hs_tag[src]`` stuck at 1 in bank 1 sets the tag of the second
 waiting harvest request to 1 while that request waits. A bank at this depth
-has two request places, but a second request never waits behind a first. The
-harvest controller issues one word a cycle in word order, so its requests to
-one bank are at least 8 cycles apart, and a harvest ends only after every word
-that it read has returned. A request waits behind at most the slot under way
-and the two buffer entries that it found, so it starts within 6 cycles and has
-left the list before the next request reaches the bank. The second place is
-written only when a request arrives while another waits, or while two wait, so
-its tag never reaches the harvest buffer.
+has two request places, and a proof shows that the second is never written, so
+the wrong tag never reaches ``hret_tag``. You run it with ``make
+mutant-proof`` (SymbiYosys, output in ``FORMAL_OUT``). It takes about seven
+minutes, so CI leaves it out.
+
+The proof is split at the harvest port of one bank, whose rules are in
+``formal/kp_harvest_rules.sv``. On ``kp_harvest``, k-induction proves that
+requests to one bank are at least 8 cycles apart, that none is sent during
+initialization, and that each follows a cycle with ``hroom`` set, as well as
+the controller's own assertion. It assumes the rules that the bank keeps. Each
+return carries the tag of the oldest request not yet returned, ``hroom_q`` is
+set in every cycle that follows one with neither reset nor initialization, and
+initialization starts only with a reset. On ``kp_bank``, k-induction proves
+these rules, the bank's own assertions and that the second place is never
+written, assuming the rules of the controller. Every signal that the rules
+read leaves a register on its side, so the rules of each side in a cycle
+depend only on earlier cycles of the other, and the two proofs hold together.
+The spacing holds across two harvests as well, because the proof of the
+controller shows that a harvest ends only after every word that it read has
+returned.
+
+The bank proof also assumes the insert rules of :doc:`mark_path` (Admission
+arbiter and crossbar, Banks, Reservation rule), and these are not proved. A
+stream insert comes only while ``room_q`` is set, and never in the cycle of a
+reservation pulse or the two cycles before it, because the lanes drain before
+admission starts. A reserved insert comes in the cycle after its pulse, and a
+pulse follows a cycle with ``res_ok_q`` set and never comes two cycles
+running. No insert comes while the bank clears its words. The SRAM read data
+are left free. The argument still covers the wiring of ``kp_mark_path`` (each
+bank's flag counts in the OR that the controller reads as ``init_busy``, and
+every bank gets the one tag), the insert rules, and the depths other than 2.
+
+The bank proof passes with the mutant at a spacing of 8, and without it at a
+spacing of 7. With the mutant at a spacing of 6 it fails, because ``hroom_q``
+falls while a request may still come. A check of the returned tags alone fails
+with the mutant at a spacing of 4, where a second request waits more than one
+cycle, and the bank without the mutant passes that check over the same 275
+steps. At spacings of 5 and 6 the second place is written, but bounded runs of
+300 steps found no wrong tag there. A spacing of 9 fails on ``kp_harvest``,
+where a cover reaches two requests to one bank exactly 8 cycles apart. A cover
+of a second request arriving while one waits is reached at step 261 with no
+spacing and is not reached in 280 steps with a spacing of 8. Its absence
+beyond that bound rests on the induction.
 
 At depths 4 and 8 every run passes (``make ci-depths``). The faults of
 ``adm_bank1[0]`` in lane 0, and of ``work_q[1]`` and ``hs_tag[src]`` in every
