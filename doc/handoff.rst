@@ -27,9 +27,13 @@ Views
      - Abstract of the block
      - ``flow/handoff_lef.py`` on the final database
    * - ``kingpost_func_SS.lib``, ``kingpost_func_FF.lib``
-     - Timing models in ``func`` at the slow and the fast corner
+     - Late timing models in ``func`` at the slow and the fast corner
      - ``write_timing_model`` in ``flow/handoff_model.tcl``, two sessions a
        corner
+   * - ``kingpost_func_SS_early.lib``, ``kingpost_func_FF_early.lib``
+     - Early timing models in ``func`` at the slow and the fast corner
+     - ``flow/handoff_early.py`` from the late model and a third session of
+       ``flow/handoff_model.tcl``
    * - ``kingpost.v``
      - Final netlist, without fillers and tap cells
      - ``write_verilog`` in the flow's last stage, copied
@@ -94,10 +98,49 @@ out every signal wire shape, and the antenna figures of the pins.
 Timing models
 -------------
 
-The models are written by OpenROAD's ``write_timing_model`` from the final
-database with its extracted parasitics and the ``func`` constraints, in one
-session a corner with that corner's Liberty alone loaded. Each input has
-setup and hold constraints against its clock port, each output a
+Each corner has a pair of models of the block in ``func``. The late model
+serves setup and every maximum delay, and the early model serves hold and
+every minimum delay. You read them as a pair, one corner a session, for
+example at the slow corner:
+
+.. code-block:: tcl
+
+   read_liberty -max kingpost_func_SS.lib
+   read_liberty -min kingpost_func_SS_early.lib
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corner
+     - Analysis
+     - Clock-to-output and input-to-output arcs
+     - Setup and hold constraints
+   * - ``kingpost_func_SS.lib``
+     - SS, 0.63 V, 100 C
+     - ``-max``
+     - latest path
+     - from the max and min paths
+   * - ``kingpost_func_SS_early.lib``
+     - SS, 0.63 V, 100 C
+     - ``-min``
+     - earliest path
+     - those of ``kingpost_func_SS.lib``
+   * - ``kingpost_func_FF.lib``
+     - FF, 0.77 V, 0 C
+     - ``-max``
+     - latest path
+     - from the max and min paths
+   * - ``kingpost_func_FF_early.lib``
+     - FF, 0.77 V, 0 C
+     - ``-min``
+     - earliest path
+     - those of ``kingpost_func_FF.lib``
+
+The late models are written by OpenROAD's ``write_timing_model`` from the
+final database with its extracted parasitics and the ``func`` constraints,
+in one session a corner with that corner's Liberty alone loaded. Each input
+has setup and hold constraints against its clock port, each output a
 clock-to-output table against the load, each clock port its insertion delay,
 and each reset its arcs to the gated readies and valids.
 
@@ -113,43 +156,68 @@ arcs to which the top level adds its own driver or load:
 * the outputs have no load, so the tables count only the load that you
   connect.
 
-The setup and hold constraints are single values, so they hold for that
-input transition alone. Note that ``write_timing_model`` leaves every timing
-derate out, so the models give nominal delays without the 5% on-chip
-variation and the 10% SRAM derate of the block's sign-off. If you time the
-block's ports with a model, add your own margin for that variation. The SRAM
-macros have typical views only, so every arc through them is an estimate,
-and each model says so in its ``comment``.
+``write_timing_model`` makes the setup and hold constraints from the max and
+the min paths, but it makes every clock-to-output and input-to-output arc
+from the latest path alone, and a timing tool that reads one model uses that
+arc for hold too. The earliest path to an output is shorter even at nominal
+delays, because shorter logic or another register often reaches the same
+output, the early clock reaches the registers first, and the kit's pins
+carry a range of capacitance. The early models carry that path. A third
+session at each corner reads the model's constraints without the input
+delays, the derates and the hold false paths, and records for every output
+the earliest and the latest arrival from each launching clock edge, and the
+earliest and the latest delay from each reset input. The hold false paths
+are left out because they remove the early arrivals from the reset inputs.
+``flow/handoff_early.py`` then copies the late model and moves each
+clock-to-output and input-to-output table by the difference between the
+earliest and the latest figure. It stops if a late table, read at its
+output's own capacitance, differs by more than 0.05 ps from the latest
+arrival that the session recorded for it. It also reads both models back and
+stops unless every other arc is equal, so the early model's setup and hold
+constraints are exactly those of the late model.
 
-Each output has one clock-to-output arc, which ``write_timing_model`` takes
-from the late path, and a timing tool uses that arc for hold too. The early
-path is faster even at nominal delays, because the kit's pins carry a range
-of capacitance and the early clock reaches the register first. Hold at the
-outputs therefore reads optimistic in the models by that spread, and you
-must time it from the flat netlist and its SPEF.
+Note that ``write_timing_model`` sets every timing derate aside while it
+writes. A model written with the late derates set to the early factors is
+therefore the same file as the late model, and the early arcs cannot be had
+that way.
+
+Both models leave out the timing derates, so they give nominal delays
+without the 5% on-chip variation and the 10% SRAM derate of the block's
+sign-off. If you time the block's ports with the models, add your own margin
+for that variation. The setup and hold constraints are single values, so
+they hold for the BUFx4 input transition alone. The early model keeps the
+late model's output transition tables, and the load dependence of each
+moved table is that of the late path's driver, which is the same cell as on
+the early path with another input transition. The early reset arcs are
+minimum delays, although the block itself has no hold check on its reset
+inputs. The SRAM macros have typical views only, so every arc through them
+is an estimate, and each model says so in its ``comment``.
 
 Model check
 -----------
 
-``make timing-model-check`` holds each model to flat timing of the final
-netlist at the same corner. A wrapper instantiates the model and the abstract,
-with the block's own clocks, drivers, loads and port budgets. The budgets
-count from the clock arrival at the hand-off SDC's reference registers, which
-the flat session measures. The worst setup and hold slack of the inputs and
-of the outputs of each port group must lie within 5 ps of the flat figures
-with the derates set to 1. The check also prints the flat figures with the
-derates, which are the sign-off ones. A group that is off is marked ``OFF``,
-and hold at the outputs is marked ``MISS``, a listed miss of the late
-clock-to-output arc. Both fail the check.
+``make timing-model-check`` holds each pair of models to flat timing of the
+final netlist at the same corner. A wrapper instantiates the models and the
+abstract, with the block's own clocks, drivers, loads and port budgets, and
+reads the late model with ``-max`` and the early model with ``-min``. The
+budgets count from the clock arrival at the hand-off SDC's reference
+registers, which the flat session measures. The worst setup and hold slack
+of the inputs and of the outputs of each port group must lie within 5 ps of
+the flat figures with the derates set to 1, so hold at every port group is
+judged on the early model. The check also prints the flat figures with the
+derates, which are the sign-off ones. A group that is off is marked ``OFF``
+and fails the check.
 
-``make timing-model-check-fault`` slows the clock-to-output arcs of
-``harv_tdata`` by 20 ps in a copy of the slow model. The check must fail
-with setup at the ``harv_`` outputs marked ``OFF``, since the listed misses
-alone already fail it.
+``make timing-model-check-fault`` runs the check twice at the slow corner.
+The first run slows the clock-to-output arcs of ``harv_tdata`` by 20 ps in a
+copy of the late model and must mark setup at the ``harv_`` outputs ``OFF``.
+The second slows the same arcs by 20 ps in a copy of the early model, which
+makes hold at the ``harv_`` outputs optimistic as a late arc would, and must
+mark it ``OFF``.
 
-On the final database of run route-fifth the check fails. The table gives
-the model's worst slack less the flat one, so a positive figure means that
-the model is optimistic.
+On the final database of run route-fifth, with the late model alone, the
+check failed. The table gives the model's worst slack less the flat one, so
+a positive figure means that the model is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +226,7 @@ the model is optimistic.
      - Setup, inputs
      - Hold, inputs
      - Setup, outputs
-     - Hold, outputs (listed)
+     - Hold, outputs
    * - SS, groups but ``tap_``
      - +1.2 to +5.9 ps
      - -4.8 to +1.7 ps
@@ -180,15 +248,52 @@ the model is optimistic.
      - +1.2 ps
      - +4.7 ps
 
-The remaining setup and input hold differences come from the clock ports.
-In the wrapper the BUFx4 drives the model's clock pin as a lumped
-capacitance, and the model's arcs hold the wire delay of the clock port net
-from an ideal port. The ``clk_core`` tree is reached about 6 ps later at SS
-than in flat timing, so input setup reads optimistic and output setup
-pessimistic by that much. The ``tck`` port net is short, and there the ideal
-port gives the first clock buffer a sharper edge than the BUFx4 does, which
-moves the ``tap_`` inputs by up to 11 ps at SS. Neither effect can be carried
-by a Liberty pin, which has a capacitance and no wire.
+The early models take the place of the last column. They have not yet been
+checked on a final database. On the clock-tree and global-route databases of
+the current RTL, with parasitics estimated from placement and from the
+global routes, they moved output hold at SS by 11 to 29 ps against the late
+model alone. On the clock-tree database ``ring_out_`` and ``harv_`` then came
+within 0.3 ps of flat timing.
+
+The remaining differences come from the port nets, which a Liberty pin
+carries only as a capacitance. In the wrapper the BUFx4 drives the model's
+clock pin as a lumped capacitance, while the model's arcs hold the port
+net's wire delay from an ideal port. The table gives the clock arrival at
+each reference register through the wrapper less the flat one, at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Clock-tree database
+     - Global routes
+   * - ``clk_core``
+     - -1.6 ps
+     - +16.7 ps
+   * - ``clk_cfg``
+     - -4.0 ps
+     - +0.7 ps
+   * - ``tck``
+     - -6.3 ps
+     - -3.6 ps
+
+Two effects add up here. The BUFx4's delay into the lumped pin capacitance
+is longer than its delay into the port net, whose resistance shields part of
+the capacitance, so the wrapper's clock is late. This grows with the port
+net, and on the global routes the ``clk_core`` port net took 104 ps to reach
+its first buffer from an ideal port. The ideal port also gives the first
+clock buffer a sharper edge than the BUFx4 does, so the wrapper's clock is
+early by up to about 6 ps, which is most of what ``tck`` shows. A clock port
+transition can carry the second effect but not the first. Keeping the
+BUFx4's own transition at the clock ports moved the wrapper's clock 8 to 10
+ps later on the clock-tree database, to 3 to 7 ps after flat timing, because
+the timing tool adds the wire's slope to a transition set at an ideal port,
+so the clock ports stay ideal. The data inputs keep that transition, which
+makes them read late in the model by up to about 4 ps at the ``tap_``
+inputs. On the clock-tree database the clock-to-output arcs of ``wtap_``,
+``ring_in_`` and ``cev_`` were also about 9 ps early at the wrapper's load,
+because their port wires were still long and unbuffered, and the top's load
+at the far end of a wire adds delay that the driver's table does not hold.
 
 Netlists and constraints
 ------------------------
@@ -302,10 +407,11 @@ Checks
      - Obstructs band 13 on M7 in a copy of the abstract and expects the
        integration check to fail
    * - ``make timing-model-check``
-     - Holds both models to flat timing, as above
+     - Holds both pairs of models to flat timing, as above
    * - ``make timing-model-check-fault``
-     - Slows one bus's arcs in a copy of the slow model and expects the
-       check to mark setup at the ``harv_`` outputs ``OFF``
+     - Slows one bus's arcs in a copy of the slow late model and then in a
+       copy of the slow early model, and expects the check to mark setup and
+       then hold at the ``harv_`` outputs ``OFF``
 
 The integration check reads the abstract as a top-level tool would, so it
 does not show that the abstract is true of the layout. The generator's own

@@ -9,11 +9,13 @@ HANDOFF_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_STA := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_ODB := openroad -python -no_splash -threads 1 -exit
 HANDOFF_DB := $(FLOW_OUT)/final.odb
+HANDOFF_LATE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/kingpost_func_$(corner).lib)
+HANDOFF_EARLY_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/kingpost_func_$(corner)_early.lib)
+HANDOFF_LIBS := $(HANDOFF_LATE_LIBS) $(HANDOFF_EARLY_LIBS)
 
 export HANDOFF_OUT
 
-HANDOFF_VIEWS := $(HANDOFF_OUT)/kingpost.gds $(HANDOFF_OUT)/kingpost.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/kingpost_func_$(corner).lib) \
+HANDOFF_VIEWS := $(HANDOFF_OUT)/kingpost.gds $(HANDOFF_OUT)/kingpost.lef $(HANDOFF_LIBS) \
   $(HANDOFF_OUT)/kingpost.v $(HANDOFF_OUT)/kingpost_physical.v \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/kingpost_$(mode).sdc) \
   $(HANDOFF_OUT)/kingpost.spef $(HANDOFF_OUT)/kingpost_scan.json $(HANDOFF_OUT)/kingpost_tap.json
@@ -24,7 +26,7 @@ handoff: $(HANDOFF_VIEWS)
 	@cd $(HANDOFF_OUT) && ls -l $(notdir $(HANDOFF_VIEWS))
 
 # Sign-off compares the committed abstract and models with these
-signoff: $(HANDOFF_OUT)/kingpost.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/kingpost_func_$(corner).lib)
+signoff: $(HANDOFF_OUT)/kingpost.lef $(HANDOFF_LIBS)
 
 # GDS
 # The kit has no layout for the SRAM macros, so they are empty cells here.
@@ -59,16 +61,25 @@ $(HANDOFF_OUT)/kingpost.spef: $(FLOW_OUT)/final.spef
 	mkdir -p $(HANDOFF_OUT)
 	cp $< $@
 
-# Timing models in func, two sessions a corner
+# Late timing models in func, two sessions a corner
 # The first measures the input transitions under the drivers and writes the
 # constraints of the model, the second writes the model from them.
-$(HANDOFF_OUT)/kingpost_func_%.lib: $(HANDOFF_OUT)/kingpost_func.sdc $(HANDOFF_OUT)/kingpost.spef flow/handoff_model.tcl
+$(HANDOFF_LATE_LIBS): $(HANDOFF_OUT)/kingpost_func_%.lib: $(HANDOFF_OUT)/kingpost_func.sdc $(HANDOFF_OUT)/kingpost.spef flow/handoff_model.tcl
 	mkdir -p $(HANDOFF_OUT)/logs
 	HANDOFF_CORNER=$* HANDOFF_STEP=drive HANDOFF_DB=$(HANDOFF_DB) \
 	  $(HANDOFF_STA) flow/handoff_model.tcl -log $(HANDOFF_OUT)/logs/model_drive_$*.log
 	HANDOFF_CORNER=$* HANDOFF_STEP=model HANDOFF_DB=$(HANDOFF_DB) \
 	  $(HANDOFF_STA) flow/handoff_model.tcl -log $(HANDOFF_OUT)/logs/model_$*.log
 	test -f $@
+
+# Early timing models for minimum analysis
+# write_timing_model keeps only the latest path to each output, so a third
+# session records the earliest and latest arrivals at the outputs, and the
+# late model's output arcs are moved by their spread.
+$(HANDOFF_EARLY_LIBS): $(HANDOFF_OUT)/kingpost_func_%_early.lib: $(HANDOFF_OUT)/kingpost_func_%.lib flow/handoff_early.py
+	HANDOFF_CORNER=$* HANDOFF_STEP=early HANDOFF_DB=$(HANDOFF_DB) \
+	  $(HANDOFF_STA) flow/handoff_model.tcl -log $(HANDOFF_OUT)/logs/model_early_$*.log
+	python3 flow/handoff_early.py $< $(HANDOFF_OUT)/kingpost_func_arrivals_$*.txt $@
 
 # Scan chains and the TAP instructions
 $(HANDOFF_OUT)/kingpost_scan.json: $(HANDOFF_DB) flow/handoff_scan.py checks/scan_chains.py
@@ -81,7 +92,7 @@ $(HANDOFF_OUT)/kingpost_tap.json: flow/handoff_tap.py rtl/kp_tap.sv rtl/kp_pkg.s
 	python3 flow/handoff_tap.py $@
 
 # Copy the abstract and the models into the repository
-handoff-commit: $(HANDOFF_OUT)/kingpost.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/kingpost_func_$(corner).lib)
+handoff-commit: $(HANDOFF_OUT)/kingpost.lef $(HANDOFF_LIBS)
 	mkdir -p $(HANDOFF_COMMITTED)
 	cp $^ $(HANDOFF_COMMITTED)/
 
@@ -97,26 +108,31 @@ integration-check-fault: $(HANDOFF_OUT)/kingpost.lef
 	$(call expect_fail,$(HANDOFF_CHECKS)/band_obstructed.log,FAIL integration,$(HANDOFF_ODB) flow/handoff_integration.py $(HANDOFF_TECH_LEF) $(HANDOFF_CHECKS)/band_obstructed.lef)
 
 # Timing models against flat timing, at each corner
-timing-model-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/kingpost_func_$(corner).lib)
+timing-model-check: $(HANDOFF_LIBS)
 	mkdir -p $(HANDOFF_CHECKS)
 	@failed=""; \
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner HANDOFF_STEP=flat HANDOFF_DB=$(HANDOFF_DB) \
 	    $(HANDOFF_STA) flow/handoff_timing.tcl -log $(HANDOFF_CHECKS)/flat_$$corner.log > /dev/null || failed="$$failed flat-$$corner"; \
 	  HANDOFF_CORNER=$$corner HANDOFF_STEP=model HANDOFF_LIB=$(HANDOFF_OUT)/kingpost_func_$$corner.lib \
+	    HANDOFF_LIB_EARLY=$(HANDOFF_OUT)/kingpost_func_$${corner}_early.lib \
 	    $(HANDOFF_STA) flow/handoff_timing.tcl -log $(HANDOFF_CHECKS)/model_$$corner.log > /dev/null || failed="$$failed model-$$corner"; \
 	  grep "^timing-model\|^PASS\|^FAIL" $(HANDOFF_CHECKS)/model_$$corner.log; \
 	done; \
 	test -z "$$failed"
 
-# The unperturbed model already fails on its listed misses, so the slowed bus
-# must show as a miss of its own.
-timing-model-check-fault: $(HANDOFF_OUT)/kingpost_func_SS.lib
+# Slow one bus by 20 ps in a copy of the late model, and then in a copy of
+# the early model, which makes its hold optimistic as a late arc would. The
+# check must mark that bus's setup and then its hold OFF.
+timing-model-check-fault: $(HANDOFF_OUT)/kingpost_func_SS.lib $(HANDOFF_OUT)/kingpost_func_SS_early.lib
 	mkdir -p $(HANDOFF_CHECKS)
 	test -f $(HANDOFF_CHECKS)/flat_SS.txt || { echo "run make timing-model-check first for the flat figures"; exit 1; }
-	python3 tests/cases/model_arc_perturbed.py $< $(HANDOFF_CHECKS)/kingpost_func_SS_perturbed.lib
-	$(call expect_fail,$(HANDOFF_CHECKS)/perturbed.log,FAIL timing-model,HANDOFF_CORNER=SS HANDOFF_STEP=model HANDOFF_LIB=$(HANDOFF_CHECKS)/kingpost_func_SS_perturbed.lib $(HANDOFF_STA) flow/handoff_timing.tcl)
+	python3 tests/cases/model_arc_perturbed.py $(HANDOFF_OUT)/kingpost_func_SS.lib $(HANDOFF_CHECKS)/kingpost_func_SS_perturbed.lib 20
+	$(call expect_fail,$(HANDOFF_CHECKS)/perturbed.log,FAIL timing-model,HANDOFF_CORNER=SS HANDOFF_STEP=model HANDOFF_LIB=$(HANDOFF_CHECKS)/kingpost_func_SS_perturbed.lib HANDOFF_LIB_EARLY=$(HANDOFF_OUT)/kingpost_func_SS_early.lib $(HANDOFF_STA) flow/handoff_timing.tcl)
 	grep "^timing-model: SS harv_ output max .* OFF " $(HANDOFF_CHECKS)/perturbed.log
+	python3 tests/cases/model_arc_perturbed.py $(HANDOFF_OUT)/kingpost_func_SS_early.lib $(HANDOFF_CHECKS)/kingpost_func_SS_early_perturbed.lib 20
+	$(call expect_fail,$(HANDOFF_CHECKS)/perturbed_early.log,FAIL timing-model,HANDOFF_CORNER=SS HANDOFF_STEP=model HANDOFF_LIB=$(HANDOFF_OUT)/kingpost_func_SS.lib HANDOFF_LIB_EARLY=$(HANDOFF_CHECKS)/kingpost_func_SS_early_perturbed.lib $(HANDOFF_STA) flow/handoff_timing.tcl)
+	grep "^timing-model: SS harv_ output min .* OFF " $(HANDOFF_CHECKS)/perturbed_early.log
 
 # Picture of the units, pins and reserved bands
 DOC_IMAGE_UNITS := doc/layout.png

@@ -65,6 +65,101 @@ if {$step eq "drive"} {
   exit
 }
 
+if {$step eq "early"} {
+  # Copy the model constraints for the early arrivals
+  # write_timing_model sets the input delays and the derates aside, so they
+  # are left out here too. The hold false paths go as well, because they
+  # prune the early arrivals from the reset ports to the gated readies and
+  # valids, which the early model needs.
+  set early_sdc $out/kingpost_func_early_$corner.sdc
+  set source [open $model_sdc]
+  set target [open $early_sdc w]
+  set dropped 0
+  set command ""
+  while {[gets $source line] >= 0} {
+    if {[string index $line end] eq "\\"} {
+      append command [string range $line 0 end-1] " "
+      continue
+    }
+    append command $line
+    if {[regexp {^set_clock_latency\s} $command]} {
+      close $target
+      error "$model_sdc sets a clock latency, which write_timing_model sets aside: $command"
+    }
+    if {[regexp {^(set_input_delay|set_timing_derate|set_false_path\s+-hold)\s} $command]} {
+      incr dropped
+    } else {
+      puts $target $command
+    }
+    set command ""
+  }
+  close $source
+  close $target
+  read_sdc $early_sdc
+  puts "handoff-model: dropped $dropped input delays, derates and hold false paths in $early_sdc"
+
+  # Record the edges of each clock
+  set figures_path $out/kingpost_func_arrivals_$corner.txt
+  set figures [open $figures_path w]
+  foreach clock [all_clocks] {
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    set edges [lmap time [$clock waveform] {format %.4f [sta::time_sta_ui $time]}]
+    puts $figures "clock [get_name $clock] $port $edges"
+  }
+
+  # Record the earliest and latest arrival at each output by launching edge
+  # These are the arrivals that write_timing_model merges by clock edge, and
+  # of which it keeps only the latest.
+  set clocked 0
+  set unclocked {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    sta::redirect_string_begin
+    report_arrival -digits 4 $port
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_min rise_max fall_min fall_max]} {
+        set edge [expr {$edge eq "^" ? "rise" : "fall"}]
+        puts $figures "clocked $name $clock $edge rise $rise_min $rise_max"
+        puts $figures "clocked $name $clock $edge fall $fall_min $fall_max"
+        incr clocked
+      } elseif {[regexp {^ r \S+:\S+ f \S+:\S+$} $line]} {
+        lappend unclocked $port
+      } elseif {[string trim $line] ne ""} {
+        close $figures
+        error "unparsed arrival of $name: $line"
+      }
+    }
+  }
+
+  # Record the earliest and latest delay from each input to such an output
+  set combinational 0
+  foreach port $unclocked {
+    set name [get_full_name $port]
+    foreach input [get_fanin -to $port -startpoints_only -flat] {
+      if {![sta::Pin_is_top_level_port $input]} {
+        continue
+      }
+      set source_name [get_full_name $input]
+      foreach edge {rise fall} {
+        set delays {}
+        foreach side {min max} {
+          set ends [find_timing_paths -from $input -${edge}_to $port -path_delay $side -unconstrained]
+          lappend delays [expr {[llength $ends] ? [format %.4f [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]] : "---"}]
+        }
+        puts $figures "combinational $name $source_name $edge [join $delays]"
+      }
+      incr combinational
+    }
+  }
+  close $figures
+  if {!$clocked} {
+    error "found no clocked arrival at the outputs"
+  }
+  puts "handoff-model: recorded $clocked clocked and $combinational combinational output arrivals in $figures_path"
+  exit
+}
+
 # Time the block as the model sees it
 read_sdc $model_sdc
 report_worst_slack -max
@@ -78,8 +173,8 @@ write_timing_model -library_name $name $raw
 # Say what the model rests on
 set note "Timing model of kingpost in func mode at the $corner corner, written by write_timing_model\
   from the final database with extracted parasitics (flow/handoff_model.tcl). Arcs through the SRAM\
-  macros rest on their typical views and are estimates. Each clock-to-output arc is the late path,\
-  so hold at the outputs is optimistic."
+  macros rest on their typical views and are estimates. Each clock-to-output and input-to-output arc\
+  is the latest path, so read ${name}_early.lib with this model for minimum analysis."
 set source [open $raw]
 set text [read $source]
 close $source

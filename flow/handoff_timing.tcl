@@ -117,9 +117,13 @@ while {[gets $figures line] >= 0} {
 }
 close $figures
 
-# Wrap the model and the abstract in a top level with the block's ports
+# Wrap the models and the abstract in a top level with the block's ports
+# The late model serves the setup paths and the early model the hold paths,
+# as at the top level.
 set model $::env(HANDOFF_LIB)
-read_liberty $model
+set early_model $::env(HANDOFF_LIB_EARLY)
+read_liberty -max $model
+read_liberty -min $early_model
 read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 read_lef $out/kingpost.lef
 set netlist [open $out/kingpost.v]
@@ -145,7 +149,7 @@ puts $file "endmodule"
 close $file
 read_verilog $wrapper
 link_design kingpost_wrapper
-puts "timing-model: $model wrapped with [llength $names] ports"
+puts "timing-model: $model and $early_model wrapped with [llength $names] ports"
 
 # Constrain the wrapper as the block's ports are
 # The block's budgets count from the clock at its reference registers, which
@@ -170,17 +174,8 @@ foreach {prefix clock budget} $groups {
   }
 }
 
-# Listed misses of the model format
-# write_timing_model writes the late clock-to-output path of each output as
-# its only arc, and the top level times hold on that arc too. The early path
-# is faster even at nominal delays, because the kit's pins carry a range of
-# capacitance and the early clock reaches the register first, so hold at
-# every output reads optimistic by that spread. Such a group still fails.
-set listed {output min}
-
 # Compare each group with flat timing
 set failed 0
-set misses 0
 set wrapped [group_slacks $groups]
 dict for {key slack} $wrapped {
   if {![dict exists $flat $key]} {
@@ -191,15 +186,11 @@ dict for {key slack} $wrapped {
   set difference [expr {$slack - [dict get $flat $key]}]
   set verdict ok
   if {abs($difference) > $tolerance} {
-    set verdict [expr {[lrange $key 1 2] eq $listed ? "MISS" : "OFF"}]
-  }
-  puts [format "timing-model: %s %-22s flat %9.1f model %9.1f difference %6.1f ps %-4s derated flat %9.1f ps" \
-    $corner $key [dict get $flat $key] $slack $difference $verdict [dict get $derated $key]]
-  if {$verdict eq "OFF"} {
+    set verdict OFF
     incr failed
-  } elseif {$verdict eq "MISS"} {
-    incr misses
   }
+  puts [format "timing-model: %s %-22s flat %9.1f model %9.1f difference %6.1f ps %-3s derated flat %9.1f ps" \
+    $corner $key [dict get $flat $key] $slack $difference $verdict [dict get $derated $key]]
 }
 dict for {key slack} $flat {
   if {![dict exists $wrapped $key]} {
@@ -207,9 +198,8 @@ dict for {key slack} $flat {
     incr failed
   }
 }
-if {$failed || $misses} {
-  puts "FAIL timing-model: $failed groups at $corner differ from nominal flat timing by more than $tolerance ps,\
-    and $misses more are listed misses of the late clock-to-output arc"
+if {$failed} {
+  puts "FAIL timing-model: $failed groups at $corner differ from nominal flat timing by more than $tolerance ps"
   exit 1
 }
 puts "PASS timing-model: every port group at $corner within $tolerance ps of nominal flat timing"
