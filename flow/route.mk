@@ -120,12 +120,15 @@ $(FLOW_OUT)/8_drt.odb: $(FLOW_OUT)/7_fixed.odb flow/route.tcl $(ROUTE_DEPS)
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/8_drt.log
 
 # ECO on the routed database: setup repair by threshold swaps against the
-# extracted wires in func, then in capture on the swapped database. The
-# capture round is there because the test modes bound the reset input's path
-# through the synchronizers' bypass to one core period from the port, which
-# func does not time (run route-sixth: -79.0 ps in shift and capture). Shift
-# times the same reset path as capture, and swaps change no wire, so both
-# rounds read the one extraction.
+# extracted wires in func, then in capture and in mbist, each round on the
+# database that the round before swapped. The test modes bound the reset
+# input's path through the synchronizers' bypass to one core period from the
+# port, which func does not time (run route-sixth: -79.0 ps in shift and
+# capture), and shift times the same path as capture. The SRAM write-data
+# inputs are timed from the MBIST collar in mbist only, and the hold buffers
+# that their 50 ps hold needs took them to -7.2 ps on the global routes of
+# run route-eighth. Swaps change no wire, so every round reads the one
+# extraction.
 $(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/8_drt.odb flow/eco.tcl flow/eco_apply.py $(STAGE_DEPS)
 	ECO_STEP=extract ECO_IN=8_drt ECO_OUT=9_eco ECO_SPEF=9_eco_in ECO_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/eco.tcl -log $(FLOW_OUT)/logs/9_1_eco_extract.log
@@ -134,9 +137,14 @@ $(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/8_drt.odb flow/eco.tcl flow/eco_apply.py $(ST
 	rm -f $(FLOW_OUT)/9_eco_func.odb $@
 	ECO_IN=8_drt ECO_OUT=9_eco_func $(OPENROAD_PY) flow/eco_apply.py 2>&1 | tee $(FLOW_OUT)/logs/9_3_eco_apply_func.log
 	test -f $(FLOW_OUT)/9_eco_func.odb
-	ECO_STEP=repair ECO_IN=9_eco_func ECO_OUT=9_eco ECO_SPEF=9_eco_in ECO_SDC=$(CAPTURE_SDC) \
+	ECO_STEP=repair ECO_IN=9_eco_func ECO_OUT=9_eco_capture ECO_SPEF=9_eco_in ECO_SDC=$(CAPTURE_SDC) \
 	  $(OPENROAD) flow/eco.tcl -log $(FLOW_OUT)/logs/9_4_eco_repair_capture.log
-	ECO_IN=9_eco_func ECO_OUT=9_eco $(OPENROAD_PY) flow/eco_apply.py 2>&1 | tee $(FLOW_OUT)/logs/9_5_eco_apply_capture.log
+	rm -f $(FLOW_OUT)/9_eco_capture.odb
+	ECO_IN=9_eco_func ECO_OUT=9_eco_capture $(OPENROAD_PY) flow/eco_apply.py 2>&1 | tee $(FLOW_OUT)/logs/9_5_eco_apply_capture.log
+	test -f $(FLOW_OUT)/9_eco_capture.odb
+	ECO_STEP=repair ECO_IN=9_eco_capture ECO_OUT=9_eco ECO_SPEF=9_eco_in ECO_SDC=$(MBIST_SDC) \
+	  $(OPENROAD) flow/eco.tcl -log $(FLOW_OUT)/logs/9_6_eco_repair_mbist.log
+	ECO_IN=9_eco_capture ECO_OUT=9_eco $(OPENROAD_PY) flow/eco_apply.py 2>&1 | tee $(FLOW_OUT)/logs/9_7_eco_apply_mbist.log
 	test -f $@
 
 # Fill, final database, netlist and parasitics, with a report in each mode
