@@ -66,7 +66,7 @@ The documents start at [doc/index.rst](doc/index.rst), with the specification in
 
 Not signed off. The flow ran from a clean clone at commit 7c5cf56 with an empty `build/` (run route-sixth, `runs/route-sixth.rst`), and `make signoff` then ran on its databases in the same clone at commit 19ce10b, which changes no input of a flow stage (`runs/signoff-fifth.rst`). Later commits change only `runs/`, the README and the documents. The verdict at the run was SIGNOFF FAIL, with `routing` and `goals` failed and `slack` open; with the rows that `signoff/pending` now holds it reads SIGNOFF OPEN. CI (`.ci/run`, empty HOME, fresh clone at 19ce10b) passed its five steps in 18 minutes.
 
-The RTL was frozen at commit 24748c8 and has changed once since, in commit 7c5cf56, for a reason from the sign-off timing report. The fourth complete `signoff` run missed setup by 6.8 ps at SS on lane 1's lookup (`look_dist_q[16]`). That path started at `tap_func_q[1]`, which drove 35 loads through one buffer, and one NAND2x1 of the window-select decode then drove 10 loads and 18.3 fF in 239 ps with every cell already SLVT. Each lane of `rtl/kp_ingress.sv` now registers the tap's function nine times at the boundary (`tap_func_q` and the eight copies of `window_func_q`), and each copy steers its own 11 bits of the window. The copies carry a keep attribute, since synthesis would otherwise merge them. Latency and behaviour at every port are unchanged: a Yosys equivalence proof of the unit passes, and the bench, coverage and mutants give the figures of before. The design synthesizes to 69,348 instances (11,452 flops) against 69,020, and at placement the worst lookup slack of the four lanes rose from 38.9 to 47.7 ps to 53.0 to 93.9 ps. A later RTL change needs a reason from a report, a review or a failing test. The outline is fixed at 1.8:1 and 54% utilization, die 256.608 x 142.560 um and core 252.288 x 138.240 um, and the die area is a sign-off target (`die_area_um2`).
+The RTL was frozen at commit 24748c8 and has changed twice since, in commit 7c5cf56 for a reason from the sign-off timing report, and in commit a8db78c for a failing check. The fourth complete `signoff` run missed setup by 6.8 ps at SS on lane 1's lookup (`look_dist_q[16]`). That path started at `tap_func_q[1]`, which drove 35 loads through one buffer, and one NAND2x1 of the window-select decode then drove 10 loads and 18.3 fF in 239 ps with every cell already SLVT. Each lane of `rtl/kp_ingress.sv` now registers the tap's function nine times at the boundary (`tap_func_q` and the eight copies of `window_func_q`), and each copy steers its own 11 bits of the window. The copies carry a keep attribute, since synthesis would otherwise merge them. Latency and behaviour at every port are unchanged: a Yosys equivalence proof of the unit passes, and the bench, coverage and mutants give the figures of before. The design synthesizes to 69,348 instances (11,452 flops) against 69,020, and at placement the worst lookup slack of the four lanes rose from 38.9 to 47.7 ps to 53.0 to 93.9 ps. After that change the four-state check failed to compile, because Icarus Verilog rejects a variable index into a packed two-dimensional array. Commit a8db78c writes the one-hot selects and the window fields as flat vectors, and a Yosys equivalence proof of the unit against the version before proves all 2,805 points (it fails with 176 unproven points when one index is changed). A later RTL change needs a reason from a report, a review or a failing test. The outline is fixed at 1.8:1 and 54% utilization, die 256.608 x 142.560 um and core 252.288 x 138.240 um, and the die area is a sign-off target (`die_area_um2`).
 
 Closed in this run:
 - Setup in `func` and `mbist` passes at SS and FF. The window select of each lane is split over registered copies of the function, and the lane lookups read +11.0 ps and more in the flow's final report.
