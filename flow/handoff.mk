@@ -121,9 +121,9 @@ timing-model-check: $(HANDOFF_LIBS)
 	done; \
 	test -z "$$failed"
 
-# Slow one bus by 20 ps in a copy of the late model, and then in a copy of
+# Slow the harv_ group by 20 ps in a copy of the late model, and then in a copy of
 # the early model, which makes its hold optimistic as a late arc would. The
-# check must mark that bus's setup and then its hold OFF.
+# check must mark that group's setup and then its hold OFF.
 timing-model-check-fault: $(HANDOFF_OUT)/kingpost_func_SS.lib $(HANDOFF_OUT)/kingpost_func_SS_early.lib
 	mkdir -p $(HANDOFF_CHECKS)
 	test -f $(HANDOFF_CHECKS)/flat_SS.txt || { echo "run make timing-model-check first for the flat figures"; exit 1; }

@@ -1,8 +1,8 @@
-# Timing model with the clock-to-output arcs of one bus moved
+# Timing model with the clock-to-output arcs of one port group moved
 import re
 import sys
 
-PIN = "harv_tdata"
+GROUP = "harv_"
 
 source, target, added_ps = sys.argv[1], sys.argv[2], float(sys.argv[3])
 text = open(source).read()
@@ -16,11 +16,13 @@ def moved(block):
     return re.sub(r'(cell_(?:rise|fall)\([^)]*\)\s*\{\s*(?:index_1\("[^"]*"\);\s*)?)values\("([^"]*)"\)', shift, block)
 
 
-# Find each bit of the bus and move its arcs
+# Find each pin of the group and move its arcs
+# The whole group is moved, because the check reads each group's worst pin,
+# which need not be a bit of the data bus.
 count = 0
 pieces = []
 position = 0
-for match in re.finditer(r'pin\("' + PIN + r'\[\d+\]"\)\s*\{', text):
+for match in re.finditer(r'pin\("' + GROUP + r'\w*(?:\[\d+\])?"\)\s*\{', text):
     end = text.find("\n    }\n", match.end())
     pieces.append(text[position:match.start()])
     pieces.append(moved(text[match.start():end]))
@@ -28,6 +30,6 @@ for match in re.finditer(r'pin\("' + PIN + r'\[\d+\]"\)\s*\{', text):
     count += 1
 pieces.append(text[position:])
 if count == 0:
-    sys.exit(f"model-arc-perturbed: no {PIN} pin in {source}")
+    sys.exit(f"model-arc-perturbed: no {GROUP} pin in {source}")
 open(target, "w").write("".join(pieces))
-print(f"model-arc-perturbed: {count} {PIN} pins {added_ps:+.1f} ps in {target}", flush=True)
+print(f"model-arc-perturbed: {count} {GROUP} pins {added_ps:+.1f} ps in {target}", flush=True)
