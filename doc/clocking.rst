@@ -150,7 +150,7 @@ of the period or 30 ps). ``make clock-figures`` reads the final database with
 one corner loaded and reports, for each clock, the earliest and latest
 arrival at its sinks and their difference. The difference is the spread over
 every sink of the clock, not the skew between a launching and a capturing
-register. The table gives run route-sixth at commit 7c5cf56.
+register. The table gives run route-eighth at commit d7a79c5.
 
 .. list-table::
    :header-rows: 1
@@ -165,34 +165,35 @@ register. The table gives run route-sixth at commit 7c5cf56.
    * - ``clk_core``
      - 9,847
      - ``func``, ``shift``
-     - 266.8 to 350.3
-     - 83.5
-     - 172.2 to 232.9
-     - 60.8
+     - 230.4 to 312.3
+     - 81.9
+     - 136.0 to 192.3
+     - 56.3
    * - ``clk_cfg``
      - 1,567
      - ``func``
-     - 232.5 to 311.4
-     - 79.0
-     - 133.7 to 191.2
-     - 57.5
+     - 226.0 to 390.3
+     - 164.3
+     - 130.3 to 227.1
+     - 96.8
    * - ``clk_cfg``
      - 1,567
      - ``shift``
-     - 240.0 to 289.1
-     - 49.0
-     - 138.3 to 167.9
-     - 29.6
+     - 246.0 to 298.8
+     - 52.8
+     - 141.4 to 176.0
+     - 34.5
    * - ``tck``
      - 52
      - ``func``, ``shift``
-     - 119.2 to 142.9
-     - 23.7
-     - 71.0 to 84.9
-     - 13.9
+     - 126.2 to 150.7
+     - 24.5
+     - 74.1 to 88.2
+     - 14.1
 
-``clk_cfg`` spreads further in ``func`` than in ``shift``. The cause has not
-been looked into.
+``clk_cfg`` spreads further in ``func`` than in ``shift``, and twice as far as
+in run route-sixth (79.0 ps at SS). Sign-off's clock slew and port skew
+checks pass, and the cause of the spread has not been looked into.
 
 Ports
 -----

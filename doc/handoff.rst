@@ -209,11 +209,13 @@ derates, which are the sign-off ones. A group that is off is marked ``OFF``
 and fails the check.
 
 ``make timing-model-check-fault`` runs the check twice at the slow corner.
-The first run slows the clock-to-output arcs of ``harv_tdata`` by 20 ps in a
-copy of the late model and must mark setup at the ``harv_`` outputs ``OFF``.
-The second slows the same arcs by 20 ps in a copy of the early model, which
-makes hold at the ``harv_`` outputs optimistic as a late arc would, and must
-mark it ``OFF``.
+The first run slows the clock-to-output arcs of every ``harv_`` output by 20
+ps in a copy of the late model and must mark setup at the ``harv_`` outputs
+``OFF``. The second slows the same arcs by 20 ps in a copy of the early model,
+which makes hold at the ``harv_`` outputs optimistic as a late arc would, and
+must mark it ``OFF``. On run route-eighth's final database both runs failed
+as they must, with the ``harv_`` outputs 15.9 ps off in setup and 16.2 ps off
+in hold.
 
 On the final database of run route-fifth, with the late model alone, the
 check failed. The table gives the model's worst slack less the flat one, so
@@ -248,12 +250,15 @@ a positive figure means that the model is optimistic.
      - +1.2 ps
      - +4.7 ps
 
-The early models take the place of the last column. They have not yet been
-checked on a final database. On the clock-tree and global-route databases of
-the current RTL, with parasitics estimated from placement and from the
-global routes, they moved output hold at SS by 11 to 29 ps against the late
-model alone. On the clock-tree database ``ring_out_`` and ``harv_`` then came
-within 0.3 ps of flat timing.
+The early models take the place of the last column. On the final database
+of run route-eighth (commit d7a79c5), with both models, the check passes at
+FF, where every group lies within 3.5 ps of flat timing. At SS it fails on 13
+of 32 figures, by 5.8 to 11.0 ps. Every ``axil_`` and ``tap_`` figure is off
+(7.3 to 11.0 ps), and so are ``ring_in_`` output setup and hold and input
+hold, and hold at the ``wtap_`` and ``cev_`` outputs (5.8 to 8.1 ps). The
+``harv_`` and ``ring_out_`` groups lie within 4.1 ps, and output hold, which
+the late model alone read 10.6 to 28.5 ps optimistic, is within 8.1 ps in
+every group. The check stays a listed miss.
 
 The remaining differences come from the port nets, which a Liberty pin
 carries only as a capacitance. In the wrapper the BUFx4 drives the model's
