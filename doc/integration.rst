@@ -254,16 +254,18 @@ otherwise needs a new IR run.
      - Static drop, VSS
      - Static drop, VDD
    * - Peak functional (all taps busy, harvest running)
-     - 101.4 mW
+     - 101.1 mW
      - 1.86%
-     - 1.53%
+     - 1.52%
    * - MBIST on all 13 SRAMs
      - 97.5 mW
      - 1.82%
      - 1.49%
 
-The figures come from the sign-off run ``signoff-fourth`` on the database of
-run ``route-fifth``, at the slow corner (0.63 V), with the sign-off tool's
+The functional figures come from the sign-off run ``signoff-sixth`` on the
+database of run ``route-eighth``, and the MBIST ones from the run
+``signoff-fourth`` on the database of run ``route-fifth``, which was not
+repeated. Both are at the slow corner (0.63 V), with the sign-off tool's
 sources at the M9 straps under each pad. The SRAM power rests on the
 macros' typical views, so it is an estimate.
 
@@ -272,10 +274,10 @@ IR-drop budget
 
 The specification allows 3% of static drop per rail at 1.25 times the heavier
 workload, which is the functional one. The block's drop is linear in current,
-so at 1.25 times the functional workload it takes 2.33% on VSS and 1.91% on
+so at 1.25 times the functional workload it takes 2.33% on VSS and 1.90% on
 VDD, measured from the pads down to the cells. The drops of the levels above
 add to it, so the bumps, the package and the chip grid above the pads may
-take at most 0.67% on VSS and 1.09% on VDD at that load.
+take at most 0.67% on VSS and 1.10% on VDD at that load.
 
 SRAM macros
 -----------

@@ -536,8 +536,9 @@ first. The busy phase of the lone-beat case writes in four bursts, each shifted
 by one cycle against the bank's two-cycle slots, because the faulty count
 climbs in only one of those four alignments.
 
-One mutant survives, and at ``COALESCE_DEPTH`` 2 no test at the ports can
-catch it. ``hs_tag[src]`` stuck at 1 in bank 1 sets the tag of the second
+In the draws up to the fifth complete sign-off run one mutant survived, and at
+``COALESCE_DEPTH`` 2 no test at the ports can catch it. The sixth run's draw
+did not contain it and caught 30 of 30. ``hs_tag[src]`` stuck at 1 in bank 1 sets the tag of the second
 waiting harvest request to 1 while that request waits. A bank at this depth
 has two request places, and a proof shows that the second is never written, so
 the wrong tag never reaches ``hret_tag``. You run it with ``make

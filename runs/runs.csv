@@ -48,3 +48,11 @@ route-sixth,7c5cf56,drt,func,-4.7,-0.005,-0.2,,0,,,,extracted before the ECO; on
 route-sixth,7c5cf56,eco,func,10.9,0.0,-0.2,,,,,,one threshold swap
 route-sixth,7c5cf56,final,func,10.9,0.0,1.1,,,58,20297,,filled and extracted; mbist the same
 route-sixth,7c5cf56,final,shift,-96.1,-2.190,1.1,,,,,,rst_core_n through the synchronizer bypass to core_status[4]_reg/D against the 1000 ps reset bound; capture the same
+route-seventh,a8db78c,place,func,29.5,0.0,-7.0,,,54.4,,69348,frozen die 256.608 x 142.560 um; ideal clocks
+route-seventh,a8db78c,cts,func,-9.4,-0.029,13.3,,,,,,
+route-seventh,a8db78c,grt,func,-147.5,-15.384,2.7,0,,57,19980,,detoured global routes on M2 and M3; first repair started at -461.4 ps; stopped in the fix stage
+route-eighth,dacd461,grt,func,24.6,0.0,10.0,0,,57,19915,,resistance-aware global routing; first repair started at -76.9 ps; 850054 um of wire
+route-eighth,dacd461,grt-fixes,func,22.6,0.0,10.0,0,,57,19999,,tie cells 18; port buffers 19; clock-leaf buffers 51; 35 slew misses on the estimate; capture and shift setup passes -39.5 to +22.6 ps; mbist -7.2 ps
+route-eighth,dacd461,drt,func,-10.6,-0.016,-1.7,,0,,,,extracted before the ECO; 9 iterations; 1 h 3 min on 12 threads; 36.3 GB peak
+route-eighth,d7a79c5,eco,func,5.5,0.0,-1.7,,,,,,5 threshold swaps in func; none in capture or mbist
+route-eighth,d7a79c5,final,func,5.5,0.0,-0.1,,,57,19999,,filled and extracted; mbist the same; shift and capture +25.1; sign-off +9.2 setup and +0.2 hold
