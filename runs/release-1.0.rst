@@ -34,8 +34,8 @@ What it does not hold
 ---------------------
 
 * The timing-model check fails at SS on 13 of 32 figures, by 5.8 to 11.0 ps
-  (``doc/handoff.rst``). The models are usable for a top-level budget with
-  that error, and flat timing with the block's netlist and SPEF is exact.
+  (``doc/handoff.rst``). Flat timing with the block's netlist and SPEF does
+  not carry that error.
 * The SRAMs are empty cells in the GDS, and their timing and power rest on
   typical views only.
 * The flow's databases were built across commits a8db78c, dacd461 and
