@@ -255,9 +255,9 @@ of run route-eighth (commit d7a79c5), with both models, the check passes at
 FF, where every group lies within 3.5 ps of flat timing. At SS it fails on 13
 of 32 figures, by 5.8 to 11.0 ps. Every ``axil_`` and ``tap_`` figure is off
 (7.3 to 11.0 ps), and so are ``ring_in_`` output setup and hold and input
-hold, and hold at the ``wtap_`` and ``cev_`` outputs (5.8 to 8.1 ps). The
+hold, and hold at the ``wtap_`` and ``cev_`` outputs (5.8 to 8.6 ps). The
 ``harv_`` and ``ring_out_`` groups lie within 4.1 ps, and output hold, which
-the late model alone read 10.6 to 28.5 ps optimistic, is within 8.1 ps in
+the late model alone read 10.6 to 28.5 ps optimistic, is within 8.2 ps in
 every group. The check stays a listed miss.
 
 The remaining differences come from the port nets, which a Liberty pin

@@ -92,7 +92,7 @@ Closed in runs route-eighth and signoff-sixth:
 - `signoff`'s check of the routed wires finds no violation. The M3 corner-spacing marker of run route-sixth went with that run's routing, and its cause was not found.
 - The four-state check passes again (33 control outputs known in all 5,819 samples), after the window select was written in flat vectors.
 - Mutant 29 of the earlier draws is proved unable to change what a bank returns at depth 2, under the mark path's insert rules, which are assumed (`doc/verification.rst`).
-- Output hold in the timing models: an early model for minimum analysis brings output hold within 8.1 ps of flat timing in every group, against 10.6 to 28.5 ps optimistic before.
+- Output hold in the timing models: an early model for minimum analysis brings output hold within 8.2 ps of flat timing in every group, against 10.6 to 28.5 ps optimistic before.
 - Slew, capacitance, clocks, LVS (traced, the kit has no deck), DRC (78 of 390 windows), power, IR, placement, grid, macros, structure, crossings, equivalence, gate-level, bench, coverage, mutants, `rebuilt` and `goals` pass. `lock` passes in a checkout beside the lock.
 
 Open, with their figures:
