@@ -193,7 +193,77 @@ register. The table gives run route-eighth at commit d7a79c5.
 
 ``clk_cfg`` spreads further in ``func`` than in ``shift``, and twice as far as
 in run route-sixth (79.0 ps at SS). Sign-off's clock slew and port skew
-checks pass, and the cause of the spread has not been looked into.
+checks pass. The next section gives the cause.
+
+Window clock gates
+------------------
+
+The spread of ``clk_cfg`` in ``func`` comes from six of the sixteen window
+clock gates. ``flow/clock_gates.tcl``, a diagnostic outside the flow and
+outside sign-off, groups a clock's registers by the gate above them and gives
+each gate's clock arrival in and out and the distance to its load. The table
+is its reading of run route-eighth's final database, ``clk_cfg`` in ``func``
+at SS. The gate delay is the arrival at the gate's output less that at its
+clock input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Below a split leaf
+     - Arrival (ps)
+     - Gate delay (ps)
+     - Gate to its load (um)
+   * - Not gated
+     - 158
+     - 0
+     - 284.3 to 298.8
+     - none
+     - none
+   * - Gates 1, 4 to 8, 10, 11, 14, 15
+     - 88 each, 89 at gate 11
+     - 0 to 16 a gate
+     - 267.6 to 302.8
+     - 35.9 to 39.8
+     - 0.8 to 3.1
+   * - Gates 12, 13
+     - 88 each
+     - 27 a gate
+     - 308.4 to 359.1
+     - 67.2 to 70.6
+     - 35.5 to 39.0
+   * - Gates 0, 2, 3, 9
+     - 88 each
+     - 27 to 37 a gate
+     - 347.3 to 390.3
+     - 76.9 to 77.8
+     - 39.4
+
+Each gate is the kit's ``ICGx1``, and its one load is the root buffer of the
+tree below it. Where the tree builder put that root 35 to 39 um from the
+gate, the gate takes 67 to 78 ps to drive the wire, against 36 to 40 ps where
+the root sits beside it, because the flow's repairs may not resize a clock
+gate (``set_flow_dont_use`` in ``flow/libs.tcl``). The same six trees are the
+ones that the fix stage split most (``clkbuf_split_*`` buffers above 27 to 37
+of their registers), and their registers arrive 40 to 90 ps after the rest.
+The tree builder balances gated branches against the free ones only coarsely:
+it put eight delay buffers in series on the free branch to the ``clk_cfg``
+registers outside the window. Placing each gate beside its tree's root once
+the tree is built, or letting the repair size the gates up, is the likely
+fix, and has not been tried. The spread fails no check: clock slew and port
+skew pass, and so do setup and hold between the window registers and the
+rest. Run route-sixth's database was not read this way, so why its figure was
+half this one is not known.
+
+In ``shift`` the gates' test enable, ``scan_en``, is held at 1, and OpenSTA
+passes no clock edge through such a gate. The 1,409 gated registers then read
+no arrival: the ``shift`` row of the table above covers the other sinks
+only, and the flow's repairs in ``shift`` do not see the shift paths into or
+out of those registers. The constraint check of CI counts such endpoints
+apart (``flow/ci_constraints.tcl``). Sign-off times them, and passes setup
+and hold in ``shift``. In ``capture`` ``scan_en`` is 0 and the gates pass the
+clock.
 
 Ports
 -----

@@ -99,7 +99,7 @@ Open, with their figures:
 - The timing-model check passes at FF (every group within 3.5 ps) and fails at SS, where 13 of 32 figures differ from flat timing by 5.8 to 11.0 ps, on the `axil_`, `tap_`, `ring_in_`, `wtap_` and `cev_` groups. A Liberty pin carries a port net only as a capacitance, and the clock port nets run 61 to 69 ps on the global routes to the root buffers at the die's centre (`doc/handoff.rst`). A clock buffer at each clock pin is the likely fix and was not tried.
 - Hold at FF has 0.2 ps of margin, on `ring_in_valid` to `u_mark.post_seen_reg/D`, and setup at SS 9.2 ps.
 - The MBIST collars' data registers are merged by synthesis, so one register in a log SRAM's collar drives write data across the die. The path passed after the routes (+5.5 ps in `mbist`) but missed by 9.1 ps on the global routes.
-- `clk_cfg` spreads over 164.3 ps at SS in `func`, twice run route-sixth's figure, and the cause has not been looked into. Clock slew and port skew pass.
+- `clk_cfg` spreads over 164.3 ps at SS in `func`, twice run route-sixth's figure. The cause is six of the sixteen window clock gates: each is an `ICGx1`, which the repairs may not resize, driving its tree's root 35 to 39 um away in 67 to 78 ps, and their registers arrive 40 to 90 ps after the rest (`doc/clocking.rst`, read on run route-eighth's database). Moving each gate to its tree's root, or sizing it up, is not tried. Clock slew and port skew pass. In `shift` OpenSTA passes no clock edge through a gate whose test enable is held at 1, so the flow's repairs there do not see the 1,409 gated registers; sign-off times them.
 - An ECO that adds cells on the routed database was tried (`runs/eco-reroute.rst`). Its router works through the whole die at full-route memory, and it is not part of the flow.
 - The bench leaves marks whose bit was already set, and pages of uncertain window, out of the commit figures, since the SRAM writes give only a lower limit of their commit edge (`doc/verification.rst`).
 - The pipeline model does not reach a reservation grant whose work ahead misses its deadline, so that half of the second review's case 2 rests on the bench (`doc/models.rst`).
