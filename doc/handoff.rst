@@ -332,12 +332,17 @@ Scan chain definition
 ``kingpost_scan.json`` lists the 16 chains. Each chain gives its scan-in and
 scan-out ports, its length in flops, whether it inverts, its cells in order
 from scan-in to scan-out with the clock of each, the runs of cells on each
-clock, and each lockup latch with its position and clock. Every flop captures
-on the rising edge of its clock. The test setup (``scan_mode``, ``scan_en``,
+clock, and each lockup latch with its position and clock. The runs of cells
+on each clock count places in the cell list, so a lockup latch counts in the
+run of the clock before it, while the length counts flops only. Every flop
+captures on the rising edge of its clock. The test setup (``scan_mode``, ``scan_en``,
 the clocks, the resets and ``trst_n``) is given with the chains and in
 :doc:`integration`. The chains are traced on the final database by the same
 code as the netlist check ``scan-chains``, and the file is not written if that
 trace finds a fault.
+
+The table gives the file that ``make handoff`` wrote from run
+route-eighth's final database.
 
 .. list-table::
    :header-rows: 1
@@ -347,9 +352,9 @@ trace finds a fault.
    * - Chains
      - 16, ``scan_in[i]`` to ``scan_out[i]``
    * - Length
-     - 704 or 705 flops, 11,268 in all
+     - 712 or 713 flops, 11,396 in all
    * - Lockup latches
-     - one, ``scan_lockup_2_154`` on chain 2 after flop 154, from the
+     - one, ``scan_lockup_2_138`` on chain 2 after flop 138, from the
        ``clk_cfg`` flops to the ``clk_core`` flops
 
 TAP instruction list

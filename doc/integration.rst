@@ -188,8 +188,8 @@ started and read back through the TAP with the instructions of the TAP
 instruction list (:doc:`handoff`). While a run is in progress the functional
 ports accept nothing.
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 704
-or 705 flops, with one lockup latch. All ``scan_`` pins are on the west edge.
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 712
+or 713 flops (run route-eighth), with one lockup latch. All ``scan_`` pins are on the west edge.
 For scan test, set up the block as follows:
 
 .. list-table::
