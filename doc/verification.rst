@@ -661,13 +661,13 @@ Liberty, a model of ``ICGx1`` for the clock gates and the testbench's SRAM
 models, all without delays. They check connectivity and function. Shift hold
 timing is judged by sign-off.
 
-On the placed database of commit 33f20be and its global routes, every check
-passed and every fault case failed as it should: 16 chains of 704 to 705
-flops with one lockup latch, the shift pattern through every chain, 33
-control outputs known in all 5,819 samples, SLVT 11.44% of 73,548 cells,
-3,755 hold buffers at 2.56% of the cell area, no M7 global route in a band,
-and MBIST on the netlist done in 2,565 cycles with no failure. The checks have
-not yet run on a detailed-routed or final database. Hold buffers are found by
+On the final database of run route-ninth (commit 76c633c, ``make signoff``
+from a fresh clone, ``runs/signoff-seventh.rst``), every check passed and
+every fault case failed as it should: 16 chains of 712 or 713 flops with one
+lockup latch, the shift pattern through every chain, 33 control outputs known
+in all 5,819 samples, SLVT 8.05% of 77,621 cells, 4,810 hold buffers at 3.17%
+of the cell area, no M7 wire or via in a band, and MBIST on the netlist done
+in 2,565 cycles with no failure. Hold buffers are found by
 their instance name, so buffers that an ECO adds under other names would not
 be counted, and the four-state run uses the testbench's models of the
 asynchronous flop and the clock gate.

@@ -56,3 +56,8 @@ route-eighth,dacd461,grt-fixes,func,22.6,0.0,10.0,0,,57,19999,,tie cells 18; por
 route-eighth,dacd461,drt,func,-10.6,-0.016,-1.7,,0,,,,extracted before the ECO; 9 iterations; 1 h 3 min on 12 threads; 36.3 GB peak
 route-eighth,d7a79c5,eco,func,5.5,0.0,-1.7,,,,,,5 threshold swaps in func; none in capture or mbist
 route-eighth,d7a79c5,final,func,5.5,0.0,-0.1,,,57,19999,,filled and extracted; mbist the same; shift and capture +25.1; sign-off +9.2 setup and +0.2 hold
+route-ninth,76c633c,grt,func,24.6,0.0,10.0,0,,57,19915,,fresh clone; one make signoff at 12 threads; every stage report equals route-eighth's
+route-ninth,76c633c,grt-fixes,func,22.6,0.0,10.0,0,,57,19999,,as route-eighth
+route-ninth,76c633c,drt,func,-10.6,-0.016,-1.7,,0,,,,extracted before the ECO; 9 iterations as route-eighth; 1 h 7 min on 12 threads; 36.4 GB peak
+route-ninth,76c633c,eco,func,5.5,0.0,-1.7,,,,,,the same 5 threshold swaps in func
+route-ninth,76c633c,final,func,5.5,0.0,-0.1,,,57,19999,,final netlist identical to route-eighth's; GDS at 2 h 54 min; sign-off +9.2 setup and +0.2 hold (signoff-seventh)
