@@ -26,7 +26,7 @@ Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and th
 | Post with nothing pending (`post_pass_cycles_max`) | <= 4 cycles | 4 | `signoff`, 76c633c |
 | Merge of back-to-back marks (`merge_bubbles`) | 0 | 0 | `signoff`, 76c633c |
 | MBIST through the TAP (`mbist_cycles`) | < 20,000 cycles | 2,565 | `signoff`, 76c633c |
-| Bench at `COALESCE_DEPTH` 4 and 8 | every run passes | 13 of 13 at each depth (`make ci-depths`) | CI, 430c3ec |
+| Bench at `COALESCE_DEPTH` 4 and 8 | every run passes | 13 of 13 at each depth (`make ci-depths`) | CI, e362604 |
 | Coverage, lines and branches | 90% | 98.9%, 96.2% | `signoff`, 76c633c |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 in this run's draw; the survivor of earlier draws (mutant 29, `hs_tag`) is proved unable to act at depth 2 (`make mutant-proof`) | `signoff`, 76c633c |
 | Static IR drop per rail at the workload's own power (sign-off, sources under the bumps) | <= 2.4% | VSS 1.86%, VDD 1.52% at 101.1 mW on the peak functional workload | `runs/signoff-seventh.rst`, 76c633c |
@@ -82,7 +82,7 @@ The documents start at [doc/index.rst](doc/index.rst), with the specification in
 
 Signed off, and released as release 1.0 at commit 76c633c (tag `release-1.0`). In a fresh clone of that commit beside the lock, with an empty `build/`, `make signoff FLOW_THREADS=12` ran once without a stop: the flow to GDS in 2 h 54 min (run route-ninth), the complete `signoff` run with `--record` (SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, levels, faults, record), and the netlist checks and their fault cases, exit status 0 after 3 h 40 min (`runs/signoff-seventh.rst`). `make handoff` and the hand-off checks then ran in the same clone, and `signoff run signoff/kingpost.toml --release` read SIGNOFF PASS (30 passed; `runs/release-1.0.rst`). The tag first marked commit 1155f19, whose release run read the databases of run route-eighth, built across three commits; it was moved to 76c633c once the fresh-clone run had passed. The later commits change only documents, `runs/` and a diagnostic script outside the flow (`flow/clock_gates.tcl`).
 
-Run route-ninth built the same design as run route-eighth: identical placed and clock-tree databases, identical timing reports at every stage, the same detailed-route iterations and ECO swaps, and an identical final netlist. CI (`.ci/run`, empty HOME, fresh clone at 430c3ec) passed its five steps in 17 minutes.
+Run route-ninth built the same design as run route-eighth: identical placed and clock-tree databases, identical timing reports at every stage, the same detailed-route iterations and ECO swaps, and an identical final netlist. CI (`.ci/run`, empty HOME, fresh clone at e362604, signoff 1.6d) passed its five steps in 13 minutes.
 
 The RTL was frozen at commit 24748c8 and has changed twice since, in commit 7c5cf56 for a reason from the sign-off timing report, and in commit a8db78c for a failing check. The fourth complete `signoff` run missed setup by 6.8 ps at SS on lane 1's lookup (`look_dist_q[16]`). That path started at `tap_func_q[1]`, which drove 35 loads through one buffer, and one NAND2x1 of the window-select decode then drove 10 loads and 18.3 fF in 239 ps with every cell already SLVT. Each lane of `rtl/kp_ingress.sv` now registers the tap's function nine times at the boundary (`tap_func_q` and the eight copies of `window_func_q`), and each copy steers its own 11 bits of the window. The copies carry a keep attribute, since synthesis would otherwise merge them. Latency and behaviour at every port are unchanged: a Yosys equivalence proof of the unit passes, and the bench, coverage and mutants give the figures of before. The design synthesizes to 69,348 instances (11,452 flops) against 69,020, and at placement the worst lookup slack of the four lanes rose from 38.9 to 47.7 ps to 53.0 to 93.9 ps. After that change the four-state check failed to compile, because Icarus Verilog rejects a variable index into a packed two-dimensional array. Commit a8db78c writes the one-hot selects and the window fields as flat vectors, and a Yosys equivalence proof of the unit against the version before proves all 2,805 points (it fails with 176 unproven points when one index is changed). A later RTL change needs a reason from a report, a review or a failing test. The outline is fixed at 1.8:1 and 54% utilization, die 256.608 x 142.560 um and core 252.288 x 138.240 um, and the die area is a sign-off target (`die_area_um2`).
 
