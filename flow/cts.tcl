@@ -34,11 +34,90 @@ if {$::env(CTS_TREE)} {
   }
   puts "Took [expr {[llength $srams] / 2}] SRAM clock pins off their nets"
 
+  # Move each window gate to the centre of its registers' box, where the
+  # tree builder starts the gated tree, and legalize
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$term isInputSignal]} {
+        lassign [$term getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    $inst setLocation [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+  }
+  detailed_placement
+
+  # Root each clock at an input buffer beside its pin, so that the port net
+  # is a few microns long and the buffer drives the trunk. The tree builder
+  # skips a net that a buffer of its own list already drives, so the input
+  # buffer is a BUFx16f, which is not on that list, and the tree is built
+  # below it. The buffer is kept out of every repair.
+  set die [$block getDieArea]
+  set inset [expr {round($::env(CLOCK_INPUT_INSET) * $dbu)}]
+  foreach port {clk_core clk_cfg tck} {
+    set bterm [$block findBTerm $port]
+    lassign [$bterm getFirstPinLocation] found x y
+    if {$x - [$die xMin] < $inset} {
+      set x [expr {[$die xMin] + $inset}]
+    } elseif {[$die xMax] - $x < $inset} {
+      set x [expr {[$die xMax] - $inset}]
+    }
+    if {$y - [$die yMin] < $inset} {
+      set y [expr {[$die yMin] + $inset}]
+    } elseif {[$die yMax] - $y < $inset} {
+      set y [expr {[$die yMax] - $inset}]
+    }
+    insert_buffer -buffer_cell $::env(CLOCK_INPUT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_input_$port -net_name clock_root_$port
+    set buffer [$block findInst [get_full_name [get_cells clock_input_${port}*]]]
+    $buffer setDoNotTouch 1
+    puts "clock input buffer [$buffer getName] for $port at [format {%.2f %.2f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
+  }
+
   # Build the trees of clk_core, clk_cfg and tck
   clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
   report_cts -out_file $out/reports/${stage_out}.txt
+
+  # Put each window gate's tree root beside the gate. The tree builder
+  # centres a gated tree on its registers, which spread over the south
+  # half of the die, and moves the root off the bank macro that covers that
+  # centre, at times 35 to 40 um from the gate. An ICGx1 then drives that
+  # wire in about 70 ps, against some 35 ps beside its root, and its
+  # registers arrive that much later. The root buffer drives the wire
+  # instead.
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "clock gate [$inst getName] drives [llength $loads] pins, not its tree's root alone"
+    }
+    set root [[lindex $loads 0] getInst]
+    lassign [$inst getLocation] gate_x gate_y
+    lassign [$root getLocation] root_x root_y
+    set distance [expr {(abs($gate_x - $root_x) + abs($gate_y - $root_y)) / double($dbu)}]
+    $root setLocation [expr {$gate_x + [[$inst getMaster] getWidth]}] $gate_y
+    puts "clock gate [$inst getName]: root [$root getName] moved beside it from [format %.1f $distance] um"
+  }
 
   # Find the leaf buffers below a clock net, those that drive register
   # clock pins
@@ -110,6 +189,51 @@ if {$::env(CTS_TREE)} {
   # Legalize the tree buffers
   detailed_placement
   check_placement -verbose
+
+  # Trim the leaves' arrivals by threshold swaps. A leaf buffer whose
+  # registers arrive more than CLOCK_TRIM ps before the median leaf moves
+  # from LVT to RVT, and one that arrives that much after it moves to SLVT.
+  # The swaps keep every cell's outline, and take the tree's spread at SS
+  # from 52 to 38 ps on clk_core in a trial on release 1.0's placement.
+  proc clock_flavour {inst flavour} {
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] _ASAP7_75t_$flavour name
+    $inst swapMaster [[ord::get_db] findMaster $name]
+  }
+  set_propagated_clock [all_clocks]
+  foreach round {1 2} {
+    estimate_parasitics -placement
+    foreach clock {clk_core clk_cfg} {
+      array unset latest
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+            || [[$driver getInst] isDoNotTouch]} {
+          continue
+        }
+        set name [[$driver getInst] getName]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![info exists latest($name)] || $arrival > $latest($name)} {
+          set latest($name) $arrival
+        }
+      }
+      set arrivals [lsort -real [lmap {name arrival} [array get latest] {set arrival}]]
+      set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+      set slowed 0
+      set sped 0
+      foreach {name arrival} [array get latest] {
+        set leaf [$block findInst $name]
+        set master [[$leaf getMaster] getName]
+        if {$arrival < $median - $::env(CLOCK_TRIM) && [string match *_L $master]} {
+          clock_flavour $leaf R
+          incr slowed
+        } elseif {$arrival > $median + $::env(CLOCK_TRIM) && [string match *_L $master]} {
+          clock_flavour $leaf SL
+          incr sped
+        }
+      }
+      puts "clock trim round $round $clock: [llength $arrivals] leaves, median [format %.1f $median] ps, $slowed to RVT, $sped to SLVT"
+    }
+  }
   write_db $out/$stage_out.odb
   exit
 }

@@ -66,6 +66,17 @@ foreach inst [$block getInsts] {
 # stops the session if it has not been started.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -resistance_aware -verbose
+
+# Keep the clock gates out of the swaps, so that each stays one of the sizes
+# that the netlist checks model, in its one flavour
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr gates
+  }
+}
+puts "clock gates held: $gates"
 repair_timing -setup -sequence vt_swap -setup_margin $::env(ECO_SETUP_MARGIN)
 report_slack after
 
@@ -91,8 +102,11 @@ foreach inst [$block getInsts] {
       set same 0
     }
   }
+  if {[string match ICG* [$old getName]]} {
+    set same 0
+  }
   if {!$same} {
-    puts "taken back: $name from [$old getName] to [$new getName], whose outline or pins differ"
+    puts "taken back: $name from [$old getName] to [$new getName], a clock gate or a cell whose outline or pins differ"
     $inst swapMaster $old
     incr reverted
     continue

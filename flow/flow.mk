@@ -45,20 +45,21 @@ OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 OPENROAD_PY := openroad -python -no_splash -threads $(FLOW_THREADS) -exit
 YOSYS := TMPDIR=/tmp yosys -q -l
 
-.PHONY: synth synth-units floorplan pdn scan_swap scan_stitch place ir layout-image doc-image doc-image-routed ci-place flow-clean
+.PHONY: synth synth-units floorplan pdn scan_swap scan_stitch spares place ir layout-image doc-image doc-image-routed ci-place flow-clean
 
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_floorplan.odb
 pdn: $(FLOW_OUT)/3_pdn.odb
 scan_swap: $(FLOW_OUT)/4_scan_swap.odb
 scan_stitch: $(FLOW_OUT)/5_2_scan_stitch.odb
+spares: $(FLOW_OUT)/5_2_spares.odb
 place: $(FLOW_OUT)/5_place.odb
 ir: $(FLOW_OUT)/reports/ir.txt
 layout-image: $(FLOW_OUT)/5_place.png
 
 # Unpack the slow, typical and fast Liberty
 # (the platform's releases, flow/liberty.mk)
-$(FLOW_LIB)/.unpacked: flow/liberty.mk
+$(FLOW_LIB)/.unpacked: flow/liberty.mk flow/icg_arcs.py
 	rm -rf $(FLOW_LIB)
 	mkdir -p $(FLOW_LIB)
 	for group in $(LIBERTY_GROUPS); do \
@@ -73,6 +74,7 @@ $(FLOW_LIB)/.unpacked: flow/liberty.mk
 	  done; \
 	done
 	cp $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(FLOW_LIB)/
+	python3 flow/icg_arcs.py $(FLOW_LIB)/asap7sc7p5t_SEQ_*.lib
 	touch $@
 
 # Synthesis
@@ -116,9 +118,16 @@ $(FLOW_OUT)/5_2_scan_stitch.odb: $(FLOW_OUT)/5_1_global_place.odb flow/scan_stit
 	$(OPENROAD_PY) flow/scan_stitch.py 2>&1 | tee $(FLOW_OUT)/logs/5_2_scan_stitch.log
 	test -f $@
 
+# Spare cell clusters, after the scan stitch so that no spare flop joins a
+# chain
+$(FLOW_OUT)/5_2_spares.odb: $(FLOW_OUT)/5_2_scan_stitch.odb flow/spares.py
+	rm -f $@
+	$(OPENROAD_PY) flow/spares.py 2>&1 | tee $(FLOW_OUT)/logs/5_2_spares.log
+	test -f $@
+
 # Repair in each mode
-$(FLOW_OUT)/5_3_repair_func.odb: $(FLOW_OUT)/5_2_scan_stitch.odb flow/repair.tcl flow/libs.tcl flow/layer_rc.tcl $(SDC_FILES)
-	REPAIR_IN=5_2_scan_stitch REPAIR_OUT=5_3_repair_func REPAIR_SDC=$(FUNC_SDC) \
+$(FLOW_OUT)/5_3_repair_func.odb: $(FLOW_OUT)/5_2_spares.odb flow/repair.tcl flow/libs.tcl flow/layer_rc.tcl $(SDC_FILES)
+	REPAIR_IN=5_2_spares REPAIR_OUT=5_3_repair_func REPAIR_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/repair.tcl -log $(FLOW_OUT)/logs/5_3_repair_func.log
 $(FLOW_OUT)/5_4_repair_mbist.odb: $(FLOW_OUT)/5_3_repair_func.odb flow/repair.tcl flow/libs.tcl flow/layer_rc.tcl $(SDC_FILES)
 	REPAIR_IN=5_3_repair_func REPAIR_OUT=5_4_repair_mbist REPAIR_SDC=$(MBIST_SDC) \
@@ -162,7 +171,7 @@ $(FLOW_OUT)/reports/ir.txt: $(FLOW_OUT)/5_place.odb flow/ir.tcl flow/libs.tcl fl
 # Flow through global placement and the scan stitch for CI, with its checks.
 # Every mode is checked before the target fails, so that one mode's failure
 # does not hide another's.
-CI_DB := $(FLOW_OUT)/5_2_scan_stitch.odb
+CI_DB := $(FLOW_OUT)/5_2_spares.odb
 ci-place: $(CI_DB)
 	@status=0; \
 	$(OPENROAD_PY) flow/ci_layout.py $< || status=1; \

@@ -18,9 +18,16 @@ proc set_flow_rc {} {
   set_wire_rc -clock -layer M5
 }
 
+# Clock gate sizes that repair may choose, in one threshold flavour. The
+# netlist checks model each of them.
+set clock_gate_cells {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+
 # Cells that repair may not use
 proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+  foreach cell $::clock_gate_cells {
+    unset_dont_use [get_lib_cells */$cell]
+  }
 }
 
 # Load limit of the flow's repairs. Sign-off holds slew and capacitance,

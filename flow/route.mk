@@ -27,6 +27,21 @@ export FIX_TIE_FANOUT FIX_SLEW_MARGIN CLOCK_SPLIT_SLEW CLOCK_SPLIT_SINKS
 ECO_SETUP_MARGIN ?= 5
 export ECO_SETUP_MARGIN
 
+# Clock input buffer at each clock pin, and how far inside the die edge it
+# sits. A BUFx16f drives the 120 to 250 um trunk to the tree's first branch
+# point, where the DPU's BUFx4 drove it across half the die in release 1.0.
+CLOCK_INPUT_BUFFER ?= BUFx16f_ASAP7_75t_L
+CLOCK_INPUT_INSET ?= 4
+export CLOCK_INPUT_BUFFER CLOCK_INPUT_INSET
+
+# Window clock gate size, and the arrival window (ps) of the leaf trim. An
+# ICGx3 drives the root buffer of its tree, which the tree builder may put
+# 20 to 40 um away before the flow moves it beside the gate; on release 1.0's
+# placement the gated trees then spread 57 ps against 73 ps with ICGx1.
+CLOCK_GATE_CELL ?= ICGx3_ASAP7_75t_R
+CLOCK_TRIM ?= 8
+export CLOCK_GATE_CELL CLOCK_TRIM
+
 STAGE_DEPS := flow/libs.tcl flow/layer_rc.tcl $(SDC_FILES) $(FLOW_LIB)/.unpacked
 # Every routing session drops repeated global-route guides (flow/guides.tcl)
 ROUTE_DEPS := flow/guides.tcl

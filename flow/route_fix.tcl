@@ -97,6 +97,10 @@ if {$::env(FIX_STEP) eq "edit"} {
     if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
+    # Leave the spare cells' ties as they were made
+    if {[[$driver getInst] isDoNotTouch]} {
+      continue
+    }
     set master [[$driver getInst] getMaster]
     set output [[$driver getMTerm] getName]
     set loads {}
