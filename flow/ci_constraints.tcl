@@ -97,11 +97,12 @@ proc behind_open_gate {register} {
 }
 
 # Sort the endpoints that check_setup calls unconstrained
-# OpenSTA passes no clock edge through an ICG whose ENA or SE is held at 1, so
-# in shift it lists the registers behind the window clock gates and the chain
-# bits that they launch, which sign-off times. It also lists endpoints that
-# only a set_max_delay bounds. Both kinds are counted apart, and any other
-# endpoint fails the check.
+# It lists endpoints that only a set_max_delay bounds, which are counted
+# apart. With the kit's Liberty, OpenSTA passes no clock edge through an ICG
+# whose ENA or SE is held at 1, so in shift it would also list the registers
+# behind the window clock gates, which sign-off times. The flow's Liberty
+# drops the condition that causes this (flow/icg_arcs.py), so such an
+# endpoint is counted apart and fails the check too.
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints
 set endpoint_log [utl::teeStringEnd]
@@ -144,12 +145,11 @@ foreach line [split $endpoint_log "\n"] {
   }
   if {[behind_open_gate $register] || [behind_open_gate [driving_cell $net]]} {
     incr behind_gate
-    continue
   }
   lappend unconstrained $name
 }
 puts "$mode: $bounded endpoints bounded by set_max_delay alone"
-puts "$mode: $behind_gate endpoints behind or launched behind a clock gate held open, not timed by OpenSTA"
+puts "$mode: $behind_gate endpoints behind or launched behind a clock gate held open, not timed by OpenSTA (counted as unconstrained)"
 puts "$mode: [llength $unconstrained] unconstrained endpoints"
 foreach name [lrange $unconstrained 0 19] {
   puts "$mode:   $name"
