@@ -120,7 +120,7 @@ $(FLOW_OUT)/5_2_scan_stitch.odb: $(FLOW_OUT)/5_1_global_place.odb flow/scan_stit
 
 # Spare cell clusters, after the scan stitch so that no spare flop joins a
 # chain
-$(FLOW_OUT)/5_2_spares.odb: $(FLOW_OUT)/5_2_scan_stitch.odb flow/spares.py
+$(FLOW_OUT)/5_2_spares.odb: $(FLOW_OUT)/5_2_scan_stitch.odb flow/spares.py flow/spare_mix.py
 	rm -f $@
 	$(OPENROAD_PY) flow/spares.py 2>&1 | tee $(FLOW_OUT)/logs/5_2_spares.log
 	test -f $@
