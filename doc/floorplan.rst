@@ -207,3 +207,68 @@ clock trees and the hold buffers (``runs/route-third.rst``).
 
 The picture shows cell outlines in grey, the macros in blue, the reserved M7
 bands hatched in green, and the M8 and M9 straps over them.
+
+Spare cells
+-----------
+
+A fix after tapeout changes metal only, so the base layers carry spare
+cells for it. ``flow/spares.py`` adds them after the scan stitch, in
+clusters on a grid over the core. A cluster point that falls on a macro or
+within 3 um of it moves to the nearest side of that keep-out, which puts
+clusters in the bank channels, and a point with no room on any side is
+dropped.
+
+The pitch comes from how far a fix wire can run in one cycle. On the fitted
+M2 figures of the flow (56 ohm and 0.19 fF a micron) a 30 um wire adds
+5.7 fF, which costs an x1 NAND2 at SS about 37 ps, and the wire itself adds
+about 5 ps. A fix runs out to the spare and back, so two such wires take
+about 85 ps, under a tenth of the 1 ns period. With clusters 30 um apart no
+point of the core is more than 30 um (Manhattan) from one. The grid is 8 by
+5 points over the 252 x 138 um core (31.5 by 27.6 um), and 37 of its 40
+points hold a cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Each cluster
+     - Reason
+   * - ``INVx2``, ``BUFx2``
+     - 2, 2
+     - Polarity and drive fixes, delay on a hold path
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 3
+     - Gating a term with an enable or a reset
+   * - ``NAND3x1``, ``NOR3x1``
+     - 2, 2
+     - Wider terms of a decode
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 2, 2, 1, 1
+     - A mux or a set and clear term in one cell
+   * - ``XOR2x1``
+     - 2
+     - Parity and compare fixes
+   * - ``DFFHQNx1``
+     - 2
+     - A pipeline stage or a sticky bit
+   * - ``TIELOx1``
+     - 2
+     - One for the gates' inputs, one for the flops' D
+
+Every spare input is tied low. The gates share one tie cell and the flops
+another, so that a metal fix cuts a cell's inputs off its tie net and
+leaves the rest of the cluster as it was. Gates and tie cells carry
+``dont_touch``, so no repair resizes, moves to another net or removes them,
+and the fix stage's tie split skips the nets of ``dont_touch`` tie cells.
+Outputs are left open. A spare flop is not ``dont_touch``, because the tree
+builder stops on such a flop. Its clock pin is on the ``clk_core`` port net
+when the tree is built, so the tree builder hangs it on a nearby leaf, which
+keeps it a clocked register for ``check_setup``. The spares are made after
+the chains are stitched and are no scan flops, so no spare joins a chain.
+``make spare-cells`` checks every cluster on the final database: the mix,
+``dont_touch``, the tie nets, the open outputs and the flops' clock.
+
+On release 1.0's stitched database the clusters hold 851 cells and 74 tie
+cells, 115.4 um2 in all, 1.15% of the standard-cell area, and the
+utilization rises from 53.56% to 53.89%, within the 54 +/- 1% band of
+``make check-targets``.
