@@ -354,9 +354,9 @@ the controller's broadcast next to its SRAM, and its own ``bist_active``
 register switches the SRAM pins between the function and MBIST. Case analysis
 does not pass through a register, so it is set on the output of every
 register whose name contains ``bist_active``, with the value inverted on a QN
-output. Synthesis merges the 13 identical copies into one, and the name still
-finds it. The name also finds the controller's own ``active`` flag where
-synthesis names that register after the top-level net ``mbist_active``, which
+output. Synthesis keeps all 13 copies, so the name matches 13 registers. The
+name also finds the controller's own ``active`` flag where synthesis names
+that register after the top-level net ``mbist_active``, which
 holds the functional readies low during a run, so the case analysis agrees
 with the mode there too. ``func`` then times only the functional paths into the SRAMs and
 ``mbist`` only the MBIST paths. If no register matches, the mode file stops

@@ -192,7 +192,7 @@ Global placement is timing-driven with the ``func`` SDC at a target density
 of 0.62. Repair then runs with the ``func``, the ``mbist`` and last the
 ``capture`` SDC, since each mode's case analysis holds different nets
 constant and the repair skips a constant net. Only ``capture`` leaves the
-collars' ``bist_active`` register free, and it times the reset inputs through
+collars' ``bist_active`` registers free, and it times the reset inputs through
 the test-mode bypass. Setup is repaired with a 40 ps margin for what the
 clock trees and the routed wires take later. The chains are stitched between
 global placement and repair (:doc:`specification`, Test).

@@ -125,9 +125,9 @@ $(FLOW_OUT)/8_drt.odb: $(FLOW_OUT)/7_fixed.odb flow/route.tcl $(ROUTE_DEPS)
 # input's path through the synchronizers' bypass to one core period from the
 # port, which func does not time (run route-sixth: -79.0 ps in shift and
 # capture), and shift times the same path as capture. The SRAM write-data
-# inputs are timed from the MBIST collars in mbist only. Synthesis merges the
-# collars' equal data registers, so one register in a log SRAM's collar
-# drives the write data of SRAMs across the die, and in run route-eighth that
+# inputs are timed from the MBIST collars in mbist only. In run route-eighth
+# synthesis still merged the collars' equal data registers, so one register in
+# a log SRAM's collar drove the write data of SRAMs across the die, and that
 # path read -9.1 ps on the global routes and -7.2 ps after the fix stage.
 # Swaps change no wire, so every round reads the one extraction.
 $(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/8_drt.odb flow/eco.tcl flow/eco_apply.py $(STAGE_DEPS)

@@ -40,6 +40,9 @@ module kp_bist_collar #(
   assign in_range = 32'(bist.addr) < WORDS;
 
   // Register the broadcast near the SRAM
+  // The registers here and in the compare carry keep, because synthesis would
+  // otherwise merge the 13 collars' equal copies into one far from most SRAMs.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       bist_active <= 1'b0;
@@ -52,6 +55,7 @@ module kp_bist_collar #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     bist_we <= bist.we;
     bist_addr <= bist.addr[ADDR_W-1:0];
@@ -66,6 +70,7 @@ module kp_bist_collar #(
   assign mem_wdata = bist_active ? {64{bist_data}} : wdata;
 
   // Compare the read data on the cycle after the read
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       read_check <= 1'b0;
@@ -74,6 +79,7 @@ module kp_bist_collar #(
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     read_expect <= bist_expect;
   end
