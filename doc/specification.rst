@@ -197,9 +197,10 @@ it. The default was to be the depth whose instance count came nearest the
 first estimate of 50,000 instances. That estimate was low. The first
 full-size synthesis gave 69,020 instances at depth 2, the smallest depth,
 79,000 at 4 and 106,000 at 8 (``runs/synth-depth.rst``), and the design has
-69,348 since the window select was split in commit 7c5cf56. The default is
-therefore 2, and the planned size is about 70,000 instances. The design is
-neither padded nor cut to meet either figure.
+69,348 since the window select was split in commit 7c5cf56. In release 1.1,
+where each MBIST collar keeps its own registers, ``make synth`` gives 69,946
+(11,640 flops). The default is therefore 2, and the planned size is about
+70,000 instances. The design is neither padded nor cut to meet either figure.
 
 The table gives the standard cells of each unit, from ``make synth-units``.
 That synthesis keeps the units apart until their cells are mapped, so it
@@ -279,7 +280,7 @@ synthesis that the flow uses.
      - 100%
    * - Total, flat synthesis
      -
-     - 69,335
+     - 69,933
      -
 
 Memories

@@ -158,6 +158,15 @@ operation, so in MBIST the functional inputs are ignored and the macro sees
 one operation per cycle from the controller. The read data leave the wrapper
 unchanged in both modes.
 
+Each macro has its own set of collar registers, so that placement can put
+them near the macro. A set is the 16 flops of the registered operation and the expected
+value (15 at the queue-state SRAM, whose address has 7 bits), besides the
+fail flag. The 13 collars register the same broadcast, so synthesis would
+merge their equal registers into one set that drives the pins of SRAMs
+across the die. The registers carry the keep attribute to avoid that. The
+broadcast then crosses the die only from the controller's register to the
+collars, in a full core period.
+
 For a read that must be checked, the collar registers the expected value
 together with the read, and on the next edge compares all 64 bits of the read
 data with it. A mismatch sets ``bist_fail``, which then stays set. It is
