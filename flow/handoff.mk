@@ -35,9 +35,12 @@ $(HANDOFF_OUT)/kingpost.gds: $(FLOW_OUT)/final.gds
 	cp $< $@
 
 # Abstract LEF
-$(HANDOFF_OUT)/kingpost.lef: $(HANDOFF_DB) flow/handoff_lef.py
+# The clock ports of design.json get USE CLOCK. The old abstract is removed
+# first, because the log's pipe hides the generator's exit status.
+$(HANDOFF_OUT)/kingpost.lef: $(HANDOFF_DB) $(DESIGN_JSON) flow/handoff_lef.py
 	mkdir -p $(HANDOFF_OUT)/logs
-	$(HANDOFF_ODB) flow/handoff_lef.py $< $@ 2>&1 | tee $(HANDOFF_OUT)/logs/lef.log
+	rm -f $@
+	$(HANDOFF_ODB) flow/handoff_lef.py $< $(DESIGN_JSON) $@ 2>&1 | tee $(HANDOFF_OUT)/logs/lef.log
 	test -f $@
 
 # Netlists and the constraints of each mode

@@ -1,4 +1,5 @@
 # Kingpost abstract LEF
+import json
 import math
 import os
 import sys
@@ -13,7 +14,8 @@ SUPPLY_LAYERS = ("M8", "M9")
 SUPPLY_CUTS = ("V7", "V8")
 
 database = sys.argv[1]
-lef_path = sys.argv[2]
+design_path = sys.argv[2]
+lef_path = sys.argv[3]
 
 
 def fail(message):
@@ -42,6 +44,11 @@ def rect(box):
     return f"RECT {um(box[0])} {um(box[1])} {um(box[2])} {um(box[3])} ;"
 
 
+# Find the clock ports of the design
+with open(design_path) as handle:
+    clock_ports = {clock["port"] for clock in json.load(handle)["clocks"]}
+print(f"handoff-lef: clock ports {' '.join(sorted(clock_ports))} from {design_path}", flush=True)
+
 # Collect the signal pins
 pins = []
 for port in sorted(block.getBTerms(), key=lambda port: port.getName()):
@@ -53,8 +60,19 @@ for port in sorted(block.getBTerms(), key=lambda port: port.getName()):
             boxes.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
     if not boxes:
         fail(f"port {port.getName()} has no pin shape")
-    pins.append((port.getName().replace("\\", ""), port.getIoType(), port.getSigType(), boxes))
+    name = port.getName().replace("\\", "")
+    use = "CLOCK" if name in clock_ports else port.getSigType()
+    pins.append((name, port.getIoType(), use, boxes))
 print(f"handoff-lef: {len(pins)} signal pins", flush=True)
+
+# Check that every clock port is an input pin
+for port in sorted(clock_ports):
+    found = [pin for pin in pins if pin[0] == port]
+    if not found:
+        fail(f"the clock port {port} has no pin in the database")
+    if found[0][1] != "INPUT":
+        fail(f"the clock port {port} is {found[0][1]}, not INPUT")
+print(f"handoff-lef: {len(clock_ports)} pins with USE CLOCK", flush=True)
 
 # Collect the supply straps and their cuts
 straps = {"VDD": [], "VSS": []}
