@@ -15,10 +15,11 @@ if {$step eq "drive"} {
   report_worst_slack -max
 
   # Copy the constraints without drivers and loads
-  # write_timing_model counts an input's driving cell into its setup and hold
-  # arcs and an output's set_load into its delay tables, and the top level
-  # adds its own drivers and loads on top. The model is therefore written
-  # with ideal clock ports, undriven data inputs and unloaded outputs.
+  # write_timing_model counts an input's driving cell into every arc from
+  # that input, the clock ports' insertion delay included, and an output's
+  # set_load into its delay tables, and the top level adds its own drivers
+  # and loads on top. The model is therefore written with undriven inputs
+  # and unloaded outputs.
   set source [open $out/kingpost_func.sdc]
   set target [open $model_sdc w]
   set drivers 0
@@ -42,26 +43,29 @@ if {$step eq "drive"} {
       found $drivers drivers and $loads loads"
   }
 
-  # Keep the BUFx4 transition at each data input
-  # The setup and hold arcs are single values, so the transition that the
-  # driver gives at the port is fixed here to keep the first stages inside
-  # as fast as in flat timing. The clock ports stay ideal.
+  # Keep the BUFx4 transition at every input
+  # The arcs are single values in the input transition, so the transition
+  # that the driver gives at the port is fixed here. It keeps the first stages
+  # inside as fast as in flat timing, and on the clock ports it gives the
+  # first clock buffer the driver's slope in place of an ideal edge. The
+  # driver's delay stays out of the model.
+  set clock_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
   set transitions 0
   foreach port $inputs {
     set name [get_full_name $port]
-    if {$name in {clk_core clk_cfg tck}} {
-      continue
-    }
     foreach side {max min} {
       foreach edge {rise fall} {
         set slew [get_property $port slew_${side}_$edge]
         puts $target [format "set_input_transition -%s -%s %.4f \[get_ports {%s}\]" $side $edge $slew $name]
         incr transitions
+        if {$name in $clock_ports} {
+          puts [format "handoff-model: clock port %s %s %s transition %.1f ps" $name $side $edge $slew]
+        }
       }
     }
   }
   close $target
-  puts "handoff-model: dropped $drivers input drivers and $loads output loads, kept $transitions data input transitions in $model_sdc"
+  puts "handoff-model: dropped $drivers input drivers and $loads output loads, kept $transitions input transitions in $model_sdc"
   exit
 }
 
