@@ -126,16 +126,31 @@ timing-model-check: $(HANDOFF_LIBS)
 
 # Slow the harv_ group by 20 ps in a copy of the late model, and then in a copy of
 # the early model, which makes its hold optimistic as a late arc would. The
-# check must mark that group's setup and then its hold OFF.
+# check must mark that group's setup and then its hold OFF, and the group's
+# difference must move by at least 15 ps from the unchanged models' run,
+# since at SS that group may be OFF already.
+TIMING_MODEL_FAULT_MOVE := 15
+timing_model_difference = sed -n 's/^timing-model: SS $(1) .* difference *\([-0-9.]*\) ps .*/\1/p' $(2)
+define timing_model_moved
+unchanged=$$($(call timing_model_difference,$(1),$(HANDOFF_CHECKS)/model_SS.log)); \
+perturbed=$$($(call timing_model_difference,$(1),$(2))); \
+echo "timing-model-fault: SS $(1) difference $$unchanged ps unchanged, $$perturbed ps perturbed"; \
+awk -v unchanged="$$unchanged" -v perturbed="$$perturbed" -v move=$(TIMING_MODEL_FAULT_MOVE) \
+  'BEGIN {exit !(unchanged != "" && perturbed != "" && (perturbed - unchanged >= move || unchanged - perturbed >= move))}'
+endef
+
 timing-model-check-fault: $(HANDOFF_OUT)/kingpost_func_SS.lib $(HANDOFF_OUT)/kingpost_func_SS_early.lib
 	mkdir -p $(HANDOFF_CHECKS)
 	test -f $(HANDOFF_CHECKS)/flat_SS.txt || { echo "run make timing-model-check first for the flat figures"; exit 1; }
+	test -f $(HANDOFF_CHECKS)/model_SS.log || { echo "run make timing-model-check first for the unchanged figures"; exit 1; }
 	python3 tests/cases/model_arc_perturbed.py $(HANDOFF_OUT)/kingpost_func_SS.lib $(HANDOFF_CHECKS)/kingpost_func_SS_perturbed.lib 20
 	$(call expect_fail,$(HANDOFF_CHECKS)/perturbed.log,FAIL timing-model,HANDOFF_CORNER=SS HANDOFF_STEP=model HANDOFF_LIB=$(HANDOFF_CHECKS)/kingpost_func_SS_perturbed.lib HANDOFF_LIB_EARLY=$(HANDOFF_OUT)/kingpost_func_SS_early.lib $(HANDOFF_STA) flow/handoff_timing.tcl)
 	grep "^timing-model: SS harv_ output max .* OFF " $(HANDOFF_CHECKS)/perturbed.log
+	$(call timing_model_moved,harv_ output max,$(HANDOFF_CHECKS)/perturbed.log)
 	python3 tests/cases/model_arc_perturbed.py $(HANDOFF_OUT)/kingpost_func_SS_early.lib $(HANDOFF_CHECKS)/kingpost_func_SS_early_perturbed.lib 20
 	$(call expect_fail,$(HANDOFF_CHECKS)/perturbed_early.log,FAIL timing-model,HANDOFF_CORNER=SS HANDOFF_STEP=model HANDOFF_LIB=$(HANDOFF_OUT)/kingpost_func_SS.lib HANDOFF_LIB_EARLY=$(HANDOFF_CHECKS)/kingpost_func_SS_early_perturbed.lib $(HANDOFF_STA) flow/handoff_timing.tcl)
 	grep "^timing-model: SS harv_ output min .* OFF " $(HANDOFF_CHECKS)/perturbed_early.log
+	$(call timing_model_moved,harv_ output min,$(HANDOFF_CHECKS)/perturbed_early.log)
 
 # Picture of the units, pins and reserved bands
 DOC_IMAGE_UNITS := doc/layout.png
