@@ -182,14 +182,34 @@ flow-clean:
 power-sources: $(FLOW_OUT)/3_pdn.odb flow/power_sources.py
 	$(OPENROAD_PY) flow/power_sources.py $<
 
-# Insertion delay and skew of each clock on the final database, in func and
-# shift at SS and FF
+# Insertion delay and spread of each clock on the final database, in func and
+# shift at SS and FF, with and without the timing derates. The spread
+# without derates in func at SS is held to the targets of release 1.1 (ps).
+CLOCK_SPREAD_TARGETS := clk_core:35 clk_cfg:45
 .PHONY: clock-figures
 clock-figures: $(FLOW_OUT)/final.odb
+	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
 	@for mode in func shift; do \
 	  for corner in SS FF; do \
+	    echo "clock-figures: $$mode $$corner"; \
+	    rm -f $(FLOW_OUT)/reports/clock_figures_$${mode}_$$corner.txt; \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=$(SDC_DIR)/$$mode.sdc \
-	      $(OPENROAD) flow/clock_figures.tcl -log $(FLOW_OUT)/logs/clock_figures_$${mode}_$$corner.log > /dev/null || exit 1; \
-	    grep -E '^(func|shift) ' $(FLOW_OUT)/reports/clock_figures_$${mode}_$$corner.txt; \
+	      $(OPENROAD) flow/clock_figures.tcl > $(FLOW_OUT)/logs/clock_figures_$${mode}_$$corner.log 2>&1 || \
+	      { grep "Error" $(FLOW_OUT)/logs/clock_figures_$${mode}_$$corner.log; echo "FAIL clock-figures: $$mode $$corner"; exit 1; }; \
+	    grep -E "^$$mode $$corner " $(FLOW_OUT)/reports/clock_figures_$${mode}_$$corner.txt || \
+	      { echo "FAIL clock-figures: no summary of $$mode $$corner"; exit 1; }; \
 	  done; \
 	done
+	@failed=0; \
+	for target in $(CLOCK_SPREAD_TARGETS); do \
+	  clock=$${target%:*}; limit=$${target#*:}; \
+	  spread=$$(sed -n "s/^func SS $$clock .* spread_ps \([0-9.]*\) .*/\1/p" $(FLOW_OUT)/reports/clock_figures_func_SS.txt); \
+	  if [ -z "$$spread" ]; then echo "FAIL clock-figures: no func SS spread of $$clock"; exit 1; fi; \
+	  if awk -v spread=$$spread -v limit=$$limit 'BEGIN {exit !(spread <= limit)}'; then \
+	    echo "clock-figures: func SS $$clock spread $$spread ps within $$limit ps"; \
+	  else \
+	    echo "clock-figures: func SS $$clock spread $$spread ps over $$limit ps"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL clock-figures: spread without derates over its target"; exit 1; fi; \
+	echo "PASS clock-figures: spread without derates within its targets"
