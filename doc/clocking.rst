@@ -143,57 +143,149 @@ Clock trees
 -----------
 
 The flow builds one tree for each clock with ``BUFx12f`` buffers, estimated
-on M5, and puts the SRAMs' clock pins on the register tree. This page sets
-no insertion-delay target. The limits that apply to the trees are sign-off's
-clock-pin slew (60 ps at TT) and the spread of the port registers' clocks (5%
-of the period or 30 ps). ``make clock-figures`` reads the final database with
-one corner loaded and reports, for each clock, the earliest and latest
-arrival at its sinks and their difference. The difference is the spread over
-every sink of the clock, not the skew between a launching and a capturing
-register. The table gives run route-eighth at commit d7a79c5.
+on M5, and puts the SRAMs' clock pins on the register tree. The limits that
+sign-off applies to the trees are the clock-pin slew (60 ps at TT) and the
+spread of the port registers' clocks (5% of the period or 30 ps).
+
+``make clock-figures`` reads the final database with one corner loaded, in
+``func`` and ``shift`` at SS and FF. For each clock it reports the earliest
+and the latest arrival at its sinks and their difference, the spread, once
+without the timing derates and once with the 5% derates of the constraints.
+The spread covers every sink of the clock, so it is not the skew between a
+launching and a capturing register. The target also reports the spread over
+the port registers alone, which are the registers at the ends of the timed
+paths from the data inputs and to the outputs. This figure is not the port
+skew that sign-off checks.
+
+The derates act early on the earliest sink and late on the latest, on both
+sides of the trunk that every sink shares, so at SS they add 27 to 30 ps to
+the spread of ``clk_core`` and ``clk_cfg`` whatever the tree does. The
+spread without derates is the figure that a change to a tree moves. Release
+1.1 holds it in ``func`` at SS to at most 35 ps for ``clk_core`` and 45 ps
+for ``clk_cfg``, and ``make clock-figures`` fails when either is over its
+target or when a report can't be read. Each figure goes in one line a clock,
+mode and corner, which starts with the mode, the corner and the clock and
+names each figure (``spread_ps``, ``derated_spread_ps``, ``port_spread_ps``
+and so on), so that you can pick it out with grep. The reports are in
+``build/flow/reports/clock_figures_MODE_CORNER.txt``.
+
+The table gives the final database of run route-ninth (commit 76c633c), which
+is the same as run route-eighth's. The sinks are 9,847 for ``clk_core``,
+1,567 for ``clk_cfg`` and 52 for ``tck``, and the port registers 894 for
+``clk_core`` in ``func`` and 920 in ``shift``, 108 for ``clk_cfg`` and 8 for
+``tck``.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Sinks
      - Mode
-     - SS insertion (ps)
-     - SS spread (ps)
-     - FF insertion (ps)
-     - FF spread (ps)
+     - Corner
+     - Insertion (ps)
+     - Spread (ps)
+     - Insertion, derated (ps)
+     - Spread, derated (ps)
+     - Port registers, spread (ps)
+     - Port registers, spread derated (ps)
    * - ``clk_core``
-     - 9,847
-     - ``func``, ``shift``
+     - ``func``
+     - SS
+     - 242.5 to 297.4
+     - 54.9
      - 230.4 to 312.3
      - 81.9
+     - 46.2
+     - 73.5
+   * - ``clk_core``
+     - ``shift``
+     - SS
+     - 242.5 to 297.4
+     - 54.9
+     - 230.4 to 312.3
+     - 81.9
+     - 50.4
+     - 77.5
+   * - ``clk_core``
+     - ``func``
+     - FF
+     - 143.2 to 183.2
+     - 40.0
      - 136.0 to 192.3
      - 56.3
+     - 32.8
+     - 49.4
+   * - ``clk_core``
+     - ``shift``
+     - FF
+     - 143.2 to 183.2
+     - 40.0
+     - 136.0 to 192.3
+     - 56.3
+     - 35.8
+     - 52.1
    * - ``clk_cfg``
-     - 1,567
      - ``func``
+     - SS
+     - 237.9 to 371.8
+     - 133.9
      - 226.0 to 390.3
      - 164.3
-     - 130.3 to 227.1
-     - 96.8
+     - 25.2
+     - 52.3
    * - ``clk_cfg``
-     - 1,567
      - ``shift``
+     - SS
+     - 258.9 to 284.6
+     - 25.6
      - 246.0 to 298.8
      - 52.8
+     - 25.2
+     - 52.3
+   * - ``clk_cfg``
+     - ``func``
+     - FF
+     - 137.1 to 216.2
+     - 79.1
+     - 130.3 to 227.1
+     - 96.8
+     - 18.2
+     - 34.0
+   * - ``clk_cfg``
+     - ``shift``
+     - FF
+     - 148.9 to 167.6
+     - 18.7
      - 141.4 to 176.0
      - 34.5
+     - 18.2
+     - 34.0
    * - ``tck``
-     - 52
      - ``func``, ``shift``
+     - SS
+     - 132.8 to 143.6
+     - 10.7
      - 126.2 to 150.7
      - 24.5
+     - 13.7
+     - 27.4
+   * - ``tck``
+     - ``func``, ``shift``
+     - FF
+     - 78.0 to 84.0
+     - 6.0
      - 74.1 to 88.2
      - 14.1
+     - 11.3
+     - 19.1
 
-``clk_cfg`` spreads further in ``func`` than in ``shift``, and twice as far as
-in run route-sixth (79.0 ps at SS). Sign-off's clock slew and port skew
-checks pass. The next section gives the cause.
+Both targets of release 1.1 are missed on this database, by ``clk_core`` at
+54.9 ps and by ``clk_cfg`` at 133.9 ps. ``clk_cfg`` spreads further in
+``func`` than in ``shift``, and with the derates twice as far as in run
+route-sixth (79.0 ps at SS). Sign-off's clock slew and port skew checks
+pass. The next section gives the cause. The spread over the ``tck`` port
+registers is wider than that over all its sinks, because it includes the TDO
+register, which an inverted ``tck`` clocks. The spread over all sinks is
+read on the rising edge of the clock and leaves that register out.
 
 Window clock gates
 ------------------

@@ -66,7 +66,10 @@ Abstract
 --------
 
 The abstract gives the block's size, its signal pins as drawn, its supply
-pins and its obstructions, all from the final database.
+pins and its obstructions, all from the final database. The clock pins
+``clk_core``, ``clk_cfg`` and ``tck`` are the clocks that ``design.json``
+names, and they carry ``USE CLOCK``. Every other signal pin carries ``USE
+SIGNAL``.
 
 .. list-table::
    :header-rows: 1
@@ -148,11 +151,11 @@ The constraints are the hand-off ``func`` SDC with its boundary conditions
 taken out, because ``write_timing_model`` would otherwise count them into
 arcs to which the top level adds its own driver or load:
 
-* the clock ports have no driving cell, so the models assume ideal clock
-  ports;
-* the data inputs have no driving cell either, but keep the transition that
-  the BUFx4 of the port budgets gives at each port, which an earlier session
-  at the same corner measures;
+* the inputs have no driving cell, but keep the transition that the BUFx4
+  of the port budgets gives at each port, which an earlier session at the
+  same corner measures. At the clock ports this gives the first clock buffer
+  the BUFx4's slope in place of an ideal edge, while the BUFx4's delay is
+  left to the driver that the top level connects;
 * the outputs have no load, so the tables count only the load that you
   connect.
 
@@ -213,9 +216,13 @@ The first run slows the clock-to-output arcs of every ``harv_`` output by 20
 ps in a copy of the late model and must mark setup at the ``harv_`` outputs
 ``OFF``. The second slows the same arcs by 20 ps in a copy of the early model,
 which makes hold at the ``harv_`` outputs optimistic as a late arc would, and
-must mark it ``OFF``. On run route-eighth's final database both runs failed
-as they must, with the ``harv_`` outputs 15.9 ps off in setup and 16.2 ps off
-in hold.
+must mark it ``OFF``. Because the group may be off before the change, each
+run must also move the group's difference by at least 15 ps from the run of
+``make timing-model-check``. On run route-eighth's final database with ideal
+clock ports both runs failed as they must, with the ``harv_`` outputs 15.9 ps
+off in setup and 16.2 ps off in hold. On run route-ninth's final database
+with the BUFx4 transition at the clock ports the ``harv_`` outputs moved from
+6.7 to 26.7 ps off in setup and from 6.9 to 26.9 ps off in hold.
 
 On the final database of run route-fifth, with the late model alone, the
 check failed. The table gives the model's worst slack less the flat one, so
@@ -250,21 +257,54 @@ a positive figure means that the model is optimistic.
      - +1.2 ps
      - +4.7 ps
 
-The early models take the place of the last column. On the final database
-of run route-eighth (commit d7a79c5), with both models, the check passes at
-FF, where every group lies within 3.5 ps of flat timing. At SS it fails on 13
-of 32 figures, by 5.8 to 11.0 ps. Every ``axil_`` and ``tap_`` figure is off
-(7.3 to 11.0 ps), and so are ``ring_in_`` output setup and hold and input
-hold, and hold at the ``wtap_`` and ``cev_`` outputs (5.8 to 8.6 ps). The
-``harv_`` and ``ring_out_`` groups lie within 4.1 ps, and output hold, which
-the late model alone read 10.6 to 28.5 ps optimistic, is within 8.2 ps in
-every group. The check stays a listed miss.
+The early models take the place of the last column. The next table gives
+the worst difference of the port groups of each clock on the final database
+of run route-ninth (commit 76c633c), the same as run route-eighth's, first with
+ideal clock ports as in release 1.0 and then with the BUFx4's transition at
+the clock ports. The ``clk_core`` groups are ``wtap_``, ``ring_in_``,
+``ring_out_``, ``cev_`` and ``harv_``, the ``clk_cfg`` group is ``axil_``
+and the ``tck`` group is ``tap_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups of
+     - SS, ideal clock ports
+     - SS, BUFx4 transition
+     - FF, ideal clock ports
+     - FF, BUFx4 transition
+   * - ``clk_core``
+     - 8.6 ps
+     - 8.1 ps
+     - 3.5 ps
+     - 5.5 ps
+   * - ``clk_cfg``
+     - 11.0 ps
+     - 7.9 ps
+     - 0.9 ps
+     - 6.2 ps
+   * - ``tck``
+     - 10.4 ps
+     - 3.4 ps
+     - 2.8 ps
+     - 2.5 ps
+   * - Figures off
+     - 13 of 32
+     - 19 of 32
+     - none
+     - 12 of 32
+
+With ideal clock ports the models read every clock early, and with the
+transition they read ``clk_core`` and ``clk_cfg`` late. Only the ``tap_``
+group, whose port net is the shortest, comes within 5 ps at both corners.
+The check stays a listed miss.
 
 The remaining differences come from the port nets, which a Liberty pin
 carries only as a capacitance. In the wrapper the BUFx4 drives the model's
 clock pin as a lumped capacitance, while the model's arcs hold the port
 net's wire delay from an ideal port. The table gives the clock arrival at
-each reference register through the wrapper less the flat one, at SS.
+each reference register through the wrapper less the flat one, at SS, with
+ideal clock ports.
 
 .. list-table::
    :header-rows: 1
@@ -288,17 +328,55 @@ the capacitance, so the wrapper's clock is late. This grows with the port
 net, and on the global routes the ``clk_core`` port net took 104 ps to reach
 its first buffer from an ideal port. The ideal port also gives the first
 clock buffer a sharper edge than the BUFx4 does, so the wrapper's clock is
-early by up to about 6 ps, which is most of what ``tck`` shows. A clock port
-transition can carry the second effect but not the first. Keeping the
-BUFx4's own transition at the clock ports moved the wrapper's clock 8 to 10
-ps later on the clock-tree database, to 3 to 7 ps after flat timing, because
-the timing tool adds the wire's slope to a transition set at an ideal port,
-so the clock ports stay ideal. The data inputs keep that transition, which
-makes them read late in the model by up to about 4 ps at the ``tap_``
-inputs. On the clock-tree database the clock-to-output arcs of ``wtap_``,
-``ring_in_`` and ``cev_`` were also about 9 ps early at the wrapper's load,
-because their port wires were still long and unbuffered, and the top's load
-at the far end of a wire adds delay that the driver's table does not hold.
+early. A clock port transition carries the second effect but not the first.
+The timing tool adds the port net's own slope to a transition set at an
+ideal port, whereas the BUFx4's transition already counts the whole net, so
+on a long port net the first buffer gets a slower edge than in flat timing.
+The table gives the first buffer of each clock on run route-ninth's final
+database at SS. The input arrival is that through the wrapper less the flat
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First buffer
+     - Port net from an ideal port
+     - Input arrival
+     - Input slew, flat, ideal, BUFx4 transition
+     - Delay, flat, ideal, BUFx4 transition
+   * - ``clkbuf_0_clk_core``
+     - 16.5 ps
+     - +2.7 ps
+     - 116.0, 49.7, 149.9 ps
+     - 38.9, 31.4, 41.9 ps
+   * - ``clkbuf_0_clk_cfg``
+     - 12.7 ps
+     - +0.9 ps
+     - 101.9, 38.4, 129.6 ps
+     - 33.2, 25.5, 35.6 ps
+   * - ``delaybuf_0_clk_cfg``
+     - 2.0 ps
+     - +4.5 ps
+     - 91.5, 6.0, 97.3 ps
+     - 30.6, 15.8, 31.0 ps
+   * - ``clkbuf_0_tck``
+     - 4.9 ps
+     - -0.4 ps
+     - 55.8, 14.7, 67.8 ps
+     - 27.8, 19.8, 29.4 ps
+
+The transition thus turns a first buffer that was 7.5 to 14.8 ps fast into
+one that is 0.4 to 3.0 ps slow, and on ``clk_core`` and ``clk_cfg`` the
+lumped capacitance, which the ideal edge used to offset, now adds to that.
+Release 1.1 puts a clock input buffer a few um from each clock pin, so its
+port nets will be shorter than that of ``tck`` here, and the transition is
+written for that design. The data inputs keep the transition
+too, which makes them read late in the model by up to about 4 ps at the
+``tap_`` inputs. On the clock-tree database the clock-to-output arcs of
+``wtap_``, ``ring_in_`` and ``cev_`` were also about 9 ps early at the
+wrapper's load, because their port wires were still long and unbuffered, and
+the top's load at the far end of a wire adds delay that the driver's table
+does not hold.
 
 Netlists and constraints
 ------------------------
