@@ -13,6 +13,9 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
 SYNC_FIRST_STAGE = "first_stage"
 OUT_GATE = re.compile(r"^AND2")
+TIE = re.compile(r"^TIE(LO|HI)")
+SPARE_PREFIX = "spare_"
+SPARE_CLOCK = "clk_core"
 
 
 def plain(name):
@@ -125,7 +128,11 @@ if block is None:
     fail(f"{args.database} holds no block")
 ports = {plain(port.getName()): port for port in block.getBTerms()}
 scan_flops = [inst for inst in block.getInsts() if inst.findITerm("SI") is not None]
-print(f"scan-chains: {len(scan_flops)} scan flops in {block.getName()}", flush=True)
+registers = [inst for inst in block.getInsts()
+             if inst.findITerm("CLK") is not None and not CLOCK_GATE.match(inst.getMaster().getName())]
+spare_flops = [inst for inst in registers if plain(inst.getName()).startswith(SPARE_PREFIX)]
+print(f"scan-chains: {len(scan_flops)} scan flops in {block.getName()}, {len(spare_flops)} registers named {SPARE_PREFIX}*",
+      flush=True)
 
 # Trace every chain from scan_in to scan_out
 chains = []
@@ -208,6 +215,43 @@ left_out = [inst.getName() for inst in scan_flops if inst.getId() not in reached
 if left_out:
     problems.append(f"{len(left_out)} scan flops on no chain, first {left_out[0]}")
 
+# Keep the spare flops off the chains
+# A spare flop is left out by its name and must also look spare: a non-scan
+# master, D on a tie cell, every output open and a clk_core clock.
+spares_left_out = 0
+for inst in spare_flops:
+    name = inst.getName()
+    master = inst.getMaster().getName()
+    faults = []
+    if inst.findITerm("SI") is not None or inst.findITerm("SE") is not None:
+        faults.append(f"has the scan master {master}")
+    data = inst.findITerm("D")
+    net = data.getNet() if data else None
+    drivers = [term for term in net.getITerms() if term.isOutputSignal()] if net else []
+    if len(drivers) != 1 or not TIE.match(drivers[0].getInst().getMaster().getName()) or net.getBTerms():
+        faults.append(f"has D on {net.getName() if net else 'no net'}, which no tie cell alone drives")
+    for term in inst.getITerms():
+        net = term.getNet()
+        if not term.isOutputSignal() or net is None:
+            continue
+        loads = [other for other in net.getITerms() if other.getId() != term.getId()]
+        if loads or net.getBTerms():
+            faults.append(f"drives {len(loads) + len(net.getBTerms())} loads from {term.getMTerm().getName()}")
+    clock, _ = clock_of(inst)
+    if clock != SPARE_CLOCK:
+        faults.append(f"is clocked from {clock or 'no clock port'}, not {SPARE_CLOCK}")
+    if inst.getId() in reached:
+        faults.append("is on a chain")
+    for fault in faults:
+        problems.append(f"spare flop {name} {fault}")
+    spares_left_out += not faults
+if spare_flops:
+    print(f"scan-chains: {spares_left_out} of {len(spare_flops)} spare flops left off the chains"
+          f" ({SPARE_PREFIX}* name, non-scan master, D on a tie cell, outputs open, {SPARE_CLOCK} clock)", flush=True)
+others = [inst for inst in registers if inst.getId() not in reached and inst.findITerm("SI") is None
+          and not plain(inst.getName()).startswith(SPARE_PREFIX)]
+print(f"scan-chains: {len(others)} other non-scan registers, not named {SPARE_PREFIX}*", flush=True)
+
 # Write the chain definition
 if args.definition:
     os.makedirs(os.path.dirname(os.path.abspath(args.definition)), exist_ok=True)
@@ -232,4 +276,5 @@ for problem in problems[:20]:
     print(f"scan-chains: {problem}", flush=True)
 if problems:
     fail(f"{figure}, {len(problems)} problems")
-print(f"PASS scan-chains: {figure}, {sum(lengths)} flops, balanced within {spread}", flush=True)
+print(f"PASS scan-chains: {figure}, {sum(lengths)} flops, balanced within {spread};"
+      f" {spares_left_out} spare flops left off", flush=True)
