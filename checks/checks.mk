@@ -6,8 +6,8 @@ CHECKS_THREADS ?= 2
 CHECKS_ODB := openroad -python -no_splash -threads 1 -exit
 CHECKS_FAULTS := $(CHECKS_OUT)/faults
 
-NETLIST_CHECKS := scan-chains scan-shift four-state vt-share m7-bands mbist-netlist
-NETLIST_FAULTS := $(addsuffix -fault,$(NETLIST_CHECKS))
+NETLIST_CHECKS := scan-chains scan-shift four-state vt-share m7-bands mbist-netlist spare-cells
+NETLIST_FAULTS := $(addsuffix -fault,$(NETLIST_CHECKS)) scan-json-fault tap-json-fault clock-gate-fault
 
 .PHONY: netlist-checks netlist-faults $(NETLIST_CHECKS) $(NETLIST_FAULTS)
 
@@ -28,8 +28,20 @@ if $(3) > $(1) 2>&1; then cat $(1); echo "$(2) was expected and the check passed
 grep "^$(2)" $(1)
 endef
 
-# Chains traced in the stitched database
-SCAN_DB ?= $(FLOW_OUT)/5_place.odb
+# Fail unless a database is the one that the hand-off views are written from
+# $(1) database, $(2) check
+define handoff_database
+@test "$$(realpath -e $(1))" = "$$(realpath -e $(HANDOFF_DB))" || { echo "FAIL $(2): $(1) is not $(HANDOFF_DB), from which the hand-off views are written"; exit 1; }
+endef
+
+# Netlist runs share their compiled benches when the sources are the same
+NETLIST_SIM := python3 checks/netlist_sim.py
+NETLIST_SIM_OPTIONS = --threads $(CHECKS_THREADS) --models $(CHECKS_OUT)/models
+SCAN_VIEW = $(HANDOFF_OUT)/kingpost_scan.json
+TAP_VIEW = $(HANDOFF_OUT)/kingpost_tap.json
+
+# Chains traced in the final database
+SCAN_DB ?= $(FLOW_OUT)/final.odb
 
 scan-chains:
 	$(CHECKS_ODB) checks/scan_chains.py $(SCAN_DB) --definition $(CHECKS_OUT)/scan_chains.txt
@@ -41,15 +53,60 @@ scan-chains-fault:
 	$(CHECKS_ODB) tests/cases/scan_chain_faults.py sync_end $(SCAN_DB) $(CHECKS_FAULTS)/sync_end.odb
 	$(call expect_fail,$(CHECKS_FAULTS)/sync_end.log,scan-chains: chain 0 ends on the synchronizer,$(CHECKS_ODB) checks/scan_chains.py $(CHECKS_FAULTS)/sync_end.odb)
 
-# Shift simulation of the netlist written from the same database. The fault
-# ties one flop's SE low, which the trace does not see.
+# Shift simulation of the netlist written from the same database, following
+# the hand-off scan view of that database. The fault ties one flop's SE low,
+# which the trace does not see.
 scan-shift:
-	python3 checks/netlist_sim.py shift $(SCAN_DB) $(CHECKS_OUT)/scan_shift --threads $(CHECKS_THREADS)
+	$(call handoff_database,$(SCAN_DB),scan-shift)
+	$(NETLIST_SIM) shift $(SCAN_DB) $(CHECKS_OUT)/scan_shift --scan-json $(SCAN_VIEW) $(NETLIST_SIM_OPTIONS)
 
 scan-shift-fault:
 	mkdir -p $(CHECKS_FAULTS)
 	$(CHECKS_ODB) tests/cases/scan_enable_tied.py $(SCAN_DB) $(CHECKS_FAULTS)/enable_tied.odb
-	$(call expect_fail,$(CHECKS_FAULTS)/scan_shift.log,FAIL scan-shift,python3 checks/netlist_sim.py shift $(CHECKS_FAULTS)/enable_tied.odb $(CHECKS_FAULTS)/scan_shift --threads $(CHECKS_THREADS))
+	$(call expect_fail,$(CHECKS_FAULTS)/scan_shift.log,FAIL scan-shift,$(NETLIST_SIM) shift $(CHECKS_FAULTS)/enable_tied.odb $(CHECKS_FAULTS)/scan_shift --scan-json $(SCAN_VIEW) $(NETLIST_SIM_OPTIONS))
+
+# Damaged copies of the scan view on the good netlist: two scan-out ports
+# swapped, the lockup latch listed one flop late, and a chain one flop longer
+# than its cell list
+scan-json-fault:
+	$(call handoff_database,$(SCAN_DB),scan-json-fault)
+	mkdir -p $(CHECKS_FAULTS)
+	python3 tests/cases/scan_view_damage.py swap_out $(SCAN_VIEW) $(CHECKS_FAULTS)/scan_swap_out.json
+	$(call expect_fail,$(CHECKS_FAULTS)/scan_swap_out.log,FAIL scan-shift: 2 of 16 chains,$(NETLIST_SIM) shift $(SCAN_DB) $(CHECKS_FAULTS)/scan_swap_out --scan-json $(CHECKS_FAULTS)/scan_swap_out.json $(NETLIST_SIM_OPTIONS))
+	python3 tests/cases/scan_view_damage.py lockup_moved $(SCAN_VIEW) $(CHECKS_FAULTS)/scan_lockup_moved.json
+	$(call expect_fail,$(CHECKS_FAULTS)/scan_lockup_moved.log,FAIL scan-shift: .* 1 of [0-9]* listed cells are not at their place,$(NETLIST_SIM) shift $(SCAN_DB) $(CHECKS_FAULTS)/scan_lockup_moved --scan-json $(CHECKS_FAULTS)/scan_lockup_moved.json $(NETLIST_SIM_OPTIONS))
+	python3 tests/cases/scan_view_damage.py length $(SCAN_VIEW) $(CHECKS_FAULTS)/scan_length.json
+	$(call expect_fail,$(CHECKS_FAULTS)/scan_length.log,FAIL scan-shift: 1 problems in the scan chain definition,$(NETLIST_SIM) shift $(SCAN_DB) $(CHECKS_FAULTS)/scan_length --scan-json $(CHECKS_FAULTS)/scan_length.json $(NETLIST_SIM_OPTIONS))
+
+# A window clock gate in a flavour that has no model
+clock-gate-fault:
+	mkdir -p $(CHECKS_FAULTS)
+	$(CHECKS_ODB) tests/cases/clock_gate_sizes.py other $(SCAN_DB) $(CHECKS_FAULTS)/gate_flavour.odb
+	$(call expect_fail,$(CHECKS_FAULTS)/clock_gate.log,FAIL scan-shift: the netlist holds the clock gate ICGx1_ASAP7_75t_SL,$(NETLIST_SIM) shift $(CHECKS_FAULTS)/gate_flavour.odb $(CHECKS_FAULTS)/clock_gate --scan-json $(SCAN_VIEW) $(NETLIST_SIM_OPTIONS))
+
+# Spare clusters and window clock gates of every allowed size, added to a
+# copy of SCAN_DB: the trace leaves the spare flops out, and the shift and
+# MBIST runs pass with them
+SPARE_OUT = $(CHECKS_OUT)/spare_cells
+SPARE_DB = $(SPARE_OUT)/spares.odb
+
+spare-cells:
+	mkdir -p $(SPARE_OUT)
+	$(CHECKS_ODB) tests/cases/clock_gate_sizes.py allowed $(SCAN_DB) $(SPARE_OUT)/gates.odb
+	$(CHECKS_ODB) tests/cases/spare_flops.py good $(SPARE_OUT)/gates.odb $(SPARE_DB)
+	$(CHECKS_ODB) checks/scan_chains.py $(SPARE_DB)
+	$(CHECKS_ODB) flow/handoff_scan.py $(SPARE_DB) $(SPARE_OUT)/kingpost_scan.json
+	$(NETLIST_SIM) shift $(SPARE_DB) $(SPARE_OUT)/scan_shift --scan-json $(SPARE_OUT)/kingpost_scan.json $(NETLIST_SIM_OPTIONS)
+	$(NETLIST_SIM) mbist $(SPARE_DB) $(SPARE_OUT)/mbist_netlist --tap-json $(TAP_VIEW) $(NETLIST_SIM_OPTIONS)
+
+# Three broken spare flops: a scan master, a load on QN and a clock on a tie cell
+spare-cells-fault:
+	mkdir -p $(CHECKS_FAULTS)
+	$(CHECKS_ODB) tests/cases/spare_flops.py broken $(SCAN_DB) $(CHECKS_FAULTS)/spares_broken.odb
+	$(call expect_fail,$(CHECKS_FAULTS)/spares_broken.log,FAIL scan-chains,$(CHECKS_ODB) checks/scan_chains.py $(CHECKS_FAULTS)/spares_broken.odb)
+	grep "^scan-chains: spare flop spare_c[0-9]*_dff_1 has the scan master" $(CHECKS_FAULTS)/spares_broken.log
+	grep "^scan-chains: spare flop spare_c[0-9]*_dff_2 drives 1 loads from QN" $(CHECKS_FAULTS)/spares_broken.log
+	grep "^scan-chains: spare flop spare_c[0-9]*_dff_3 is clocked from no clock port" $(CHECKS_FAULTS)/spares_broken.log
 
 # Control outputs after reset, on the RTL
 four-state:
@@ -84,14 +141,23 @@ m7-bands-fault:
 	$(CHECKS_ODB) tests/cases/m7_band_wire.py $(BANDS_DB) $(CHECKS_FAULTS)/band_wire.odb
 	$(call expect_fail,$(CHECKS_FAULTS)/band_wire.log,FAIL m7-bands,$(CHECKS_ODB) checks/m7_bands.py $(CHECKS_FAULTS)/band_wire.odb)
 
-# MBIST through the TAP on the netlist. The fault is a stuck-at bit in the
-# model of bank 6, which the run must report.
+# MBIST through the TAP on the netlist, following the hand-off TAP view. The
+# fault is a stuck-at bit in the model of bank 6, which the run must report
+# by the instance that the view gives for its mask bit.
 MBIST_DB ?= $(SCAN_DB)
 MBIST_FAULT := --plusarg +fault_macro=6 --plusarg +fault_addr=100 --plusarg +fault_bit=7 --plusarg +fault_value=1
 
 mbist-netlist:
-	python3 checks/netlist_sim.py mbist $(MBIST_DB) $(CHECKS_OUT)/mbist_netlist --threads $(CHECKS_THREADS)
+	$(NETLIST_SIM) mbist $(MBIST_DB) $(CHECKS_OUT)/mbist_netlist --tap-json $(TAP_VIEW) $(NETLIST_SIM_OPTIONS)
 
 mbist-netlist-fault:
 	mkdir -p $(CHECKS_FAULTS)
-	$(call expect_fail,$(CHECKS_FAULTS)/mbist_netlist.log,FAIL mbist-netlist,python3 checks/netlist_sim.py mbist $(MBIST_DB) $(CHECKS_FAULTS)/mbist_netlist --threads $(CHECKS_THREADS) $(MBIST_FAULT))
+	$(call expect_fail,$(CHECKS_FAULTS)/mbist_netlist.log,FAIL mbist-netlist: .* failing macros u_mark.u_bank.6..u_ram.u_macro ,$(NETLIST_SIM) mbist $(MBIST_DB) $(CHECKS_FAULTS)/mbist_netlist --tap-json $(TAP_VIEW) $(NETLIST_SIM_OPTIONS) $(MBIST_FAULT))
+
+# Damaged copies of the TAP view: MBIST_CTRL on an unused code, and another IDCODE
+tap-json-fault:
+	mkdir -p $(CHECKS_FAULTS)
+	python3 tests/cases/tap_view_damage.py ctrl_opcode $(TAP_VIEW) $(CHECKS_FAULTS)/tap_ctrl_opcode.json
+	$(call expect_fail,$(CHECKS_FAULTS)/tap_ctrl_opcode.log,FAIL mbist-netlist: .* no DONE,$(NETLIST_SIM) mbist $(MBIST_DB) $(CHECKS_FAULTS)/tap_ctrl_opcode --tap-json $(CHECKS_FAULTS)/tap_ctrl_opcode.json $(NETLIST_SIM_OPTIONS))
+	python3 tests/cases/tap_view_damage.py idcode $(TAP_VIEW) $(CHECKS_FAULTS)/tap_idcode.json
+	$(call expect_fail,$(CHECKS_FAULTS)/tap_idcode.log,FAIL mbist-netlist: .* IDCODE read,$(NETLIST_SIM) mbist $(MBIST_DB) $(CHECKS_FAULTS)/tap_idcode --tap-json $(CHECKS_FAULTS)/tap_idcode.json $(NETLIST_SIM_OPTIONS))

@@ -4,11 +4,34 @@ module mbist_netlist_tb;
 
   import kp_mem_pkg::*;
 
+  localparam string STATUS_NAMES [5] = '{"DONE", "FAIL", "FAIL_MASK", "BUSY", "CYCLES"};
+
   localparam int CYCLE_BOUND = 20000;
   localparam int STATUS_POLLS = 40;
-  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
-  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h14B5_0001;
+  localparam int MASK_LIMIT = 32;
+
+  // Settings from the TAP instruction list
+  string problems = "";
+  string missing = "";
+  int ir_length;
+  logic [31:0] ir_capture;
+  logic [31:0] idcode_opcode;
+  int idcode_length;
+  logic [31:0] idcode_value;
+  logic [31:0] start_opcode;
+  int start_length;
+  logic [31:0] start_value;
+  logic [31:0] status_opcode;
+  int status_length;
+  int done_value;
+  logic [31:0] release_opcode;
+  int release_length;
+  logic [31:0] release_value;
+  int field_low [string];
+  int field_high [string];
+  int macros;
+  int macro_bit [MASK_LIMIT];
+  string macro_name [MASK_LIMIT];
 
   // Clocks, with clk_cfg rising on every other rising edge of clk_core
   logic clk_core = 1'b0;
@@ -82,16 +105,22 @@ module mbist_netlist_tb;
     tdo = tap_tdo;
   endtask
 
-  task automatic load_instruction(input logic [3:0] code);
+  // Load an instruction and check what the IR captured
+  task automatic load_instruction(input logic [31:0] code);
     logic tdo;
+    logic [31:0] captured = '0;
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
-    for (int index = 0; index < 4; index++)
-      tap_step(index == 3, code[index], tdo);
+    for (int index = 0; index < ir_length; index++) begin
+      tap_step(index == ir_length - 1, code[index], tdo);
+      captured[index] = tdo;
+    end
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
+    if (captured !== ir_capture)
+      problems = {problems, $sformatf(" IR captured %0b, not %0b;", captured, ir_capture)};
   endtask
 
   task automatic shift_data(input logic [31:0] value, input int length, output logic [31:0] shifted);
@@ -108,9 +137,32 @@ module mbist_netlist_tb;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
+  // Read one setting, noting it when it is missing
+  function automatic logic [31:0] setting(string name, string format = "%d");
+    logic [31:0] value = '0;
+    if (!$value$plusargs({name, "=", format}, value))
+      missing = {missing, " +", name};
+    return value;
+  endfunction
+
+  // Take one status field
+  function automatic logic [31:0] field(logic [31:0] word, string name);
+    return (word >> field_low[name]) & ((64'd1 << (field_high[name] - field_low[name] + 1)) - 1);
+  endfunction
+
+  // Name the macros of a failing-macro mask as the list gives them
+  function automatic string mask_names(logic [31:0] mask);
+    string names = "";
+    for (int macro = 0; macro < macros; macro++)
+      if (mask[macro_bit[macro] - field_low["FAIL_MASK"]] === 1'b1)
+        names = {names, names == "" ? "" : " ", macro_name[macro]};
+    return names == "" ? "none" : names;
+  endfunction
+
   initial begin
     logic [31:0] status;
     logic [31:0] idcode;
+    logic [31:0] idcode_loaded;
     logic [31:0] run_bit;
     int start_cycle;
     int polls = 0;
@@ -118,7 +170,50 @@ module mbist_netlist_tb;
     int fault_addr = 0;
     int fault_bit = 0;
     int fault_value = 1;
-    string problems = "";
+    logic [NUM_MACROS-1:0] listed = '0;
+
+    // Read the TAP instruction list
+    ir_length = setting("ir_length");
+    ir_capture = setting("ir_capture", "%b");
+    idcode_opcode = setting("idcode_opcode", "%b");
+    idcode_length = setting("idcode_length");
+    idcode_value = setting("idcode", "%h");
+    start_opcode = setting("start_opcode", "%b");
+    start_length = setting("start_length");
+    start_value = setting("start_value");
+    status_opcode = setting("status_opcode", "%b");
+    status_length = setting("status_length");
+    done_value = setting("done_value");
+    release_opcode = setting("release_opcode", "%b");
+    release_length = setting("release_length");
+    release_value = setting("release_value");
+    foreach (STATUS_NAMES[name]) begin
+      field_low[STATUS_NAMES[name]] = setting({STATUS_NAMES[name].tolower(), "_low"});
+      field_high[STATUS_NAMES[name]] = setting({STATUS_NAMES[name].tolower(), "_high"});
+    end
+    macros = setting("macros");
+    for (int macro = 0; macro < macros && macro < MASK_LIMIT; macro++) begin
+      macro_bit[macro] = setting($sformatf("macro_bit%0d", macro));
+      if (!$value$plusargs($sformatf("macro_name%0d=%%s", macro), macro_name[macro]))
+        missing = {missing, $sformatf(" +macro_name%0d", macro)};
+    end
+    if (missing != "") begin
+      $display("FAIL the TAP instruction list lacks%0s", missing);
+      $finish;
+    end
+    $display("tap: IR %0d bits, IDCODE %08h, RUN by opcode %0b, status by opcode %0b, %0d macros", ir_length,
+             idcode_value, start_opcode, status_opcode, macros);
+
+    // Match every listed macro with an SRAM model
+    for (int macro = 0; macro < macros && macro < MASK_LIMIT; macro++) begin
+      automatic int index = kp_mem_pkg::macro_index(macro_name[macro]);
+      if (index < 0 || listed[index])
+        problems = {problems, $sformatf(" the list names %0s, which matches no other SRAM model;", macro_name[macro])};
+      else
+        listed[index] = 1'b1;
+    end
+    if (macros != NUM_MACROS || listed !== '1)
+      problems = {problems, $sformatf(" the list gives %0d macros for the %0d SRAM models;", macros, NUM_MACROS)};
 
     // Plant a stuck-at bit when asked
     kp_mem_pkg::clear_statistics();
@@ -145,45 +240,48 @@ module mbist_netlist_tb;
       @(posedge clk_core);
     $display("tap: resets released at cycle %0d, %0d SRAM models found", core_cycles, $countones(registered));
 
-    // Read IDCODE from Test-Logic-Reset
+    // Read IDCODE from Test-Logic-Reset, and again by its opcode
     begin
       logic tdo;
       tap_step(1'b1, 1'b0, tdo);
       tap_step(1'b0, 1'b0, tdo);
     end
-    shift_data(32'd0, 32, idcode);
-    $display("tap: IDCODE %08h", idcode);
+    shift_data(32'd0, idcode_length, idcode);
+    load_instruction(idcode_opcode);
+    shift_data(32'd0, idcode_length, idcode_loaded);
+    $display("tap: IDCODE %08h after reset, %08h by its opcode", idcode, idcode_loaded);
 
     // Set RUN, counting SRAM accesses from here on
-    load_instruction(IR_MBIST_CTRL);
+    load_instruction(start_opcode);
     kp_mem_pkg::clear_statistics();
-    shift_data(32'd1, 1, run_bit);
+    shift_data(start_value, start_length, run_bit);
     start_cycle = core_cycles;
     $display("tap: RUN set at cycle %0d", start_cycle);
 
-    // Poll MBIST_STATUS until DONE
-    load_instruction(IR_MBIST_STATUS);
+    // Poll the status until DONE
+    load_instruction(status_opcode);
     do begin
-      shift_data(32'd0, 32, status);
+      shift_data(32'd0, status_length, status);
       polls++;
       $display("status %08h after %0d core cycles", status, core_cycles - start_cycle);
-    end while (!status[0] && polls < STATUS_POLLS);
+    end while (field(status, "DONE") !== done_value && polls < STATUS_POLLS);
 
     // Give the SRAMs back
-    load_instruction(IR_MBIST_CTRL);
-    shift_data(32'd0, 1, run_bit);
+    load_instruction(release_opcode);
+    shift_data(release_value, release_length, run_bit);
 
     // Judge the run
-    if (idcode !== IDCODE_VALUE)
-      problems = {problems, $sformatf(" IDCODE read %08h;", idcode)};
-    if (status[0] !== 1'b1)
+    if (idcode !== idcode_value || idcode_loaded !== idcode_value)
+      problems = {problems, $sformatf(" IDCODE read %08h and %08h;", idcode, idcode_loaded)};
+    if (field(status, "DONE") !== done_value)
       problems = {problems, $sformatf(" no DONE after %0d polls;", polls)};
-    if (status[1] !== 1'b0 || status[14:2] !== '0)
-      problems = {problems, $sformatf(" FAIL %b with failing-macro mask %013b;", status[1], status[14:2])};
-    if (status[15] !== 1'b0)
+    if (field(status, "FAIL") !== 0 || field(status, "FAIL_MASK") !== 0)
+      problems = {problems, $sformatf(" FAIL %0d with failing macros %0s (mask %0b);", field(status, "FAIL"),
+                                      mask_names(field(status, "FAIL_MASK")), field(status, "FAIL_MASK"))};
+    if (field(status, "BUSY") !== 0)
       problems = {problems, " BUSY with DONE;"};
-    if (status[31:16] === '0 || status[31:16] >= CYCLE_BOUND || $isunknown(status[31:16]))
-      problems = {problems, $sformatf(" cycle count %0d against the bound of %0d;", status[31:16], CYCLE_BOUND)};
+    if (field(status, "CYCLES") === 0 || field(status, "CYCLES") >= CYCLE_BOUND || $isunknown(field(status, "CYCLES")))
+      problems = {problems, $sformatf(" cycle count %0d against the bound of %0d;", field(status, "CYCLES"), CYCLE_BOUND)};
     if (registered !== '1 || unknown_paths != 0 || duplicate_paths != 0)
       problems = {problems, $sformatf(" SRAM models found %013b;", registered)};
     for (int macro = 0; macro < NUM_MACROS; macro++)
@@ -192,10 +290,10 @@ module mbist_netlist_tb;
     for (int macro = 0; macro < NUM_MACROS; macro++)
       $display("macro %0d: %0d reads, %0d writes", macro, reads[macro], writes[macro]);
 
-    $display("FIGURE mbist_cycles %0d", status[31:16]);
+    $display("FIGURE mbist_cycles %0d", field(status, "CYCLES"));
     if (problems == "")
       $display("PASS MBIST on all %0d macros in %0d core cycles (bound %0d), read through the TAP after %0d polls",
-               NUM_MACROS, status[31:16], CYCLE_BOUND, polls);
+               NUM_MACROS, field(status, "CYCLES"), CYCLE_BOUND, polls);
     else
       $display("FAIL MBIST status %08h:%0s", status, problems);
     $finish;

@@ -2,20 +2,24 @@
 `timescale 1ns/1ps
 module scan_shift_tb;
 
-  localparam int CHAINS = 16;
+  localparam int PORTS = 16;
   localparam int HALF_PERIOD_NS = 5;
   localparam int MARKER_AT = 16;
   localparam int MARKER_BITS = 16;
   localparam int TAIL = 64;
+  localparam int REPORTED = 8;
 
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
-  logic [15:0] scan_in = '0;
-  logic [15:0] scan_out;
+  logic [PORTS-1:0] scan_in = '0;
+  logic [PORTS-1:0] scan_out;
 
-  int expected_length [CHAINS];
-  bit expected_invert [CHAINS];
-  bit seen [CHAINS][$];
+  int chains = 0;
+  int chain_in [PORTS];
+  int chain_out [PORTS];
+  int expected_length [PORTS];
+  bit expected_invert [PORTS];
+  bit seen [PORTS][$];
   int longest = 0;
   int cycles = 0;
 
@@ -54,6 +58,16 @@ module scan_shift_tb;
     .scan_out      (scan_out)
   );
 
+  // Outputs of every cell in the scan chain definition
+  `include "scan_probes.svh"
+
+  int probe_chain [PROBES];
+  int probe_place [PROBES];
+  bit probe_latch [PROBES];
+  string probe_name [PROBES];
+  int probe_same [PROBES];
+  int probe_inverse [PROBES];
+
   // Both scan clocks at 100 MHz, in phase
   always #(HALF_PERIOD_NS) begin
     clk_core = ~clk_core;
@@ -70,69 +84,141 @@ module scan_shift_tb;
     return (cycle % 4) >= 2;
   endfunction
 
-  function automatic int mismatches(int chain, int delay, bit invert);
+  function automatic int mismatches(int observed, int chain, int delay, bit invert);
     int count = 0;
     for (int cycle = delay; cycle < cycles; cycle++)
-      if (seen[chain][cycle] != (pattern(chain, cycle - delay) ^ invert))
+      if (seen[observed][cycle] != (pattern(chain, cycle - delay) ^ invert))
         count++;
     return count;
   endfunction
 
+  // Compare the flops or the lockup latches with the pattern their place gives
+  task automatic compare_probes(int cycle, bit latches);
+    for (int probe = 0; probe < PROBES; probe++) begin
+      if (probe_latch[probe] != latches || cycle < probe_place[probe])
+        continue;
+      if (probe_value[probe] != pattern(probe_chain[probe], cycle - probe_place[probe]))
+        probe_same[probe]++;
+      else
+        probe_inverse[probe]++;
+    end
+  endtask
+
+  // Read one setting, noting it when it is missing
+  string missing = "";
+
+  function automatic int setting(string name);
+    int value = 0;
+    if (!$value$plusargs({name, "=%d"}, value))
+      missing = {missing, " +", name};
+    return value;
+  endfunction
+
   initial begin
     int failures = 0;
+    int misplaced = 0;
     int shortest = 0;
+    int table_handle;
+    string table_path;
 
     // Read the chain definition
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      automatic int invert = 0;
-      if (!$value$plusargs($sformatf("length%0d=%%d", chain), expected_length[chain]))
-        expected_length[chain] = 0;
-      if ($value$plusargs($sformatf("invert%0d=%%d", chain), invert))
-        expected_invert[chain] = invert != 0;
+    chains = setting("chains");
+    if (chains != PORTS) begin
+      $display("FAIL %0d chains given for %0d scan ports", chains, PORTS);
+      $finish;
+    end
+    for (int chain = 0; chain < chains; chain++) begin
+      chain_in[chain] = setting($sformatf("in%0d", chain));
+      chain_out[chain] = setting($sformatf("out%0d", chain));
+      expected_length[chain] = setting($sformatf("length%0d", chain));
+      expected_invert[chain] = setting($sformatf("invert%0d", chain)) != 0;
       if (expected_length[chain] > longest)
         longest = expected_length[chain];
     end
+    if (missing != "") begin
+      $display("FAIL the chain definition lacks%0s", missing);
+      $finish;
+    end
     cycles = longest + MARKER_AT + MARKER_BITS + TAIL;
-    $display("shifting %0d cycles through %0d chains", cycles, CHAINS);
 
-    // Sample each output, then drive the next bit, on the falling edge
+    // Read the place of every probed cell
+    if (!$value$plusargs("probes=%s", table_path)) begin
+      $display("FAIL no +probes was given");
+      $finish;
+    end
+    table_handle = $fopen(table_path, "r");
+    if (table_handle == 0) begin
+      $display("FAIL the probe table %0s can't be read", table_path);
+      $finish;
+    end
+    for (int probe = 0; probe < PROBES; probe++) begin
+      int latch;
+      if ($fscanf(table_handle, "%d %d %d %s\n", probe_chain[probe], probe_place[probe], latch, probe_name[probe]) != 4) begin
+        $display("FAIL the probe table %0s ends at line %0d of %0d", table_path, probe + 1, PROBES);
+        $finish;
+      end
+      probe_latch[probe] = latch != 0;
+    end
+    $fclose(table_handle);
+    $display("shifting %0d cycles through %0d chains, probing %0d cells", cycles, chains, PROBES);
+
+    // Sample the outputs and flops, drive the next bit, then sample the lockup latches while they hold
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk_core);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        seen[chain].push_back(scan_out[chain]);
-        scan_in[chain] = pattern(chain, cycle);
+      for (int chain = 0; chain < chains; chain++) begin
+        seen[chain].push_back(scan_out[chain_out[chain]]);
+        scan_in[chain_in[chain]] = pattern(chain, cycle);
       end
+      compare_probes(cycle, 1'b0);
+      #(3 * HALF_PERIOD_NS / 2);
+      compare_probes(cycle, 1'b1);
       if (cycle % 200 == 0)
         $display("cycle %0d", cycle);
     end
 
     // Compare every chain after its own length
     shortest = longest;
-    for (int chain = 0; chain < CHAINS; chain++) begin
+    for (int chain = 0; chain < chains; chain++) begin
       automatic int length = expected_length[chain];
-      automatic int errors = length > 0 ? mismatches(chain, length, expected_invert[chain]) : cycles;
+      automatic int errors = length > 0 ? mismatches(chain, chain, length, expected_invert[chain]) : cycles;
       if (length < shortest)
         shortest = length;
       if (errors == 0) begin
-        $display("chain %0d length %0d %0s: pattern and marker out after exactly %0d cycles", chain, length,
+        $display("chain %0d scan_in[%0d] to scan_out[%0d] length %0d %0s: pattern and marker out after exactly %0d cycles",
+                 chain, chain_in[chain], chain_out[chain], length,
                  expected_invert[chain] ? "inverting" : "non-inverting", length);
         continue;
       end
       failures++;
-      $display("chain %0d length %0d: %0d of %0d bits wrong", chain, length, errors, cycles - length);
+      $display("chain %0d scan_in[%0d] to scan_out[%0d] length %0d: %0d of %0d bits wrong", chain, chain_in[chain],
+               chain_out[chain], length, errors, cycles - length);
 
-      // Find the delay and polarity that the chain really has
-      for (int delay = 0; delay + MARKER_AT + MARKER_BITS < cycles; delay++)
-        for (int invert = 0; invert < 2; invert++)
-          if (mismatches(chain, delay, invert[0]) == 0)
-            $display("measured chain %0d shifts in %0d cycles, %0s", chain, delay, invert ? "inverting" : "non-inverting");
+      // Find the chain, delay and polarity that the port really shows
+      for (int source = 0; source < chains; source++)
+        for (int delay = 0; delay + MARKER_AT + MARKER_BITS < cycles; delay++)
+          for (int invert = 0; invert < 2; invert++)
+            if (mismatches(chain, source, delay, invert[0]) == 0)
+              $display("measured scan_out[%0d] shows the pattern of scan_in[%0d] after %0d cycles, %0s",
+                       chain_out[chain], chain_in[source], delay, invert ? "inverting" : "non-inverting");
     end
 
-    if (failures == 0)
-      $display("PASS %0d chains of %0d to %0d flops shift 0011 and their marker in exactly their length", CHAINS,
-               shortest, longest);
+    // Judge every probed cell at its place, in either polarity
+    for (int probe = 0; probe < PROBES; probe++) begin
+      if (probe_same[probe] == 0 || probe_inverse[probe] == 0)
+        continue;
+      misplaced++;
+      if (misplaced <= REPORTED)
+        $display("probe %0s, chain %0d after flop %0d: %0d of %0d samples off the pattern", probe_name[probe],
+                 probe_chain[probe], probe_place[probe], probe_same[probe] < probe_inverse[probe] ?
+                 probe_same[probe] : probe_inverse[probe], probe_same[probe] + probe_inverse[probe]);
+    end
+
+    if (failures == 0 && misplaced == 0)
+      $display("PASS %0d chains of %0d to %0d flops shift 0011 and their marker in exactly their length, and all %0d cells of the definition show it at their place",
+               chains, shortest, longest, PROBES);
     else
-      $display("FAIL %0d of %0d chains do not shift their pattern in their traced length", failures, CHAINS);
+      $display("FAIL %0d of %0d chains do not shift their pattern in their listed length, %0d of %0d listed cells are not at their place",
+               failures, chains, misplaced, PROBES);
     $finish;
   end
 

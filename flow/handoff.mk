@@ -91,6 +91,10 @@ $(HANDOFF_OUT)/kingpost_tap.json: flow/handoff_tap.py rtl/kp_tap.sv rtl/kp_pkg.s
 	mkdir -p $(HANDOFF_OUT)
 	python3 flow/handoff_tap.py $@
 
+# The netlist checks follow the scan and TAP views
+scan-shift scan-shift-fault scan-json-fault clock-gate-fault: $(HANDOFF_OUT)/kingpost_scan.json
+mbist-netlist mbist-netlist-fault tap-json-fault spare-cells: $(HANDOFF_OUT)/kingpost_tap.json
+
 # Copy the abstract and the models into the repository
 handoff-commit: $(HANDOFF_OUT)/kingpost.lef $(HANDOFF_LIBS)
 	mkdir -p $(HANDOFF_COMMITTED)
