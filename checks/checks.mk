@@ -61,6 +61,7 @@ scan-shift:
 	$(NETLIST_SIM) shift $(SCAN_DB) $(CHECKS_OUT)/scan_shift --scan-json $(SCAN_VIEW) $(NETLIST_SIM_OPTIONS)
 
 scan-shift-fault:
+	$(call handoff_database,$(SCAN_DB),scan-shift-fault)
 	mkdir -p $(CHECKS_FAULTS)
 	$(CHECKS_ODB) tests/cases/scan_enable_tied.py $(SCAN_DB) $(CHECKS_FAULTS)/enable_tied.odb
 	$(call expect_fail,$(CHECKS_FAULTS)/scan_shift.log,FAIL scan-shift,$(NETLIST_SIM) shift $(CHECKS_FAULTS)/enable_tied.odb $(CHECKS_FAULTS)/scan_shift --scan-json $(SCAN_VIEW) $(NETLIST_SIM_OPTIONS))
@@ -80,6 +81,7 @@ scan-json-fault:
 
 # A window clock gate in a flavour that has no model
 clock-gate-fault:
+	$(call handoff_database,$(SCAN_DB),clock-gate-fault)
 	mkdir -p $(CHECKS_FAULTS)
 	$(CHECKS_ODB) tests/cases/clock_gate_sizes.py other $(SCAN_DB) $(CHECKS_FAULTS)/gate_flavour.odb
 	$(call expect_fail,$(CHECKS_FAULTS)/clock_gate.log,FAIL scan-shift: the netlist holds the clock gate ICGx1_ASAP7_75t_SL,$(NETLIST_SIM) shift $(CHECKS_FAULTS)/gate_flavour.odb $(CHECKS_FAULTS)/clock_gate --scan-json $(SCAN_VIEW) $(NETLIST_SIM_OPTIONS))
