@@ -48,10 +48,11 @@ Views
      - Extracted parasitics
      - ``extract_parasitics`` in the flow's last stage, copied
    * - ``kingpost_scan.json``
-     - Scan chain definition
+     - Scan chain definition, which the netlist check ``scan-shift`` follows
      - ``flow/handoff_scan.py``, with the trace of ``checks/scan_chains.py``
    * - ``kingpost_tap.json``
-     - TAP instruction list
+     - TAP instruction list, which the netlist check ``mbist-netlist``
+       follows
      - ``flow/handoff_tap.py`` from the RTL's codes
 
 GDS
@@ -339,7 +340,10 @@ captures on the rising edge of its clock. The test setup (``scan_mode``, ``scan_
 the clocks, the resets and ``trst_n``) is given with the chains and in
 :doc:`integration`. The chains are traced on the final database by the same
 code as the netlist check ``scan-chains``, and the file is not written if that
-trace finds a fault.
+trace finds a fault. The file lists no spare flop, since the trace leaves
+every ``spare_`` register off the chains. The netlist check ``scan-shift``
+reads the file back and shifts the netlist by it alone, so a wrong port,
+length, polarity or cell place fails there (:doc:`verification`).
 
 The table gives the file that ``make handoff`` wrote from run
 route-eighth's final database.
@@ -394,7 +398,9 @@ MBIST_CTRL and shift 1, then load MBIST_STATUS and capture until DONE reads 1,
 read FAIL, the mask and the cycle count from that word, and load MBIST_CTRL
 and shift 0 to give the SRAMs back to the function. Bit 2 + i of the mask is
 macro i, where macros 0 to 7 are the bitmap banks, 8 to 11 the inflight log
-SRAMs and 12 the queue-state SRAM, as the file lists by instance.
+SRAMs and 12 the queue-state SRAM, as the file lists by instance. The netlist
+check ``mbist-netlist`` runs MBIST on the netlist with the codes, fields and
+sequences of this file alone, so a wrong code or field fails there.
 
 Checks
 ------
@@ -422,6 +428,18 @@ Checks
      - Slows one bus's arcs in a copy of the slow late model and then in a
        copy of the slow early model, and expects the check to mark setup and
        then hold at the ``harv_`` outputs ``OFF``
+   * - ``make scan-shift``
+     - Shifts the final netlist by ``kingpost_scan.json`` alone
+       (:doc:`verification`)
+   * - ``make scan-json-fault``
+     - Shifts the netlist by three damaged copies of ``kingpost_scan.json``
+       and expects each run to fail
+   * - ``make mbist-netlist``
+     - Runs MBIST on the final netlist through the TAP by
+       ``kingpost_tap.json`` alone
+   * - ``make tap-json-fault``
+     - Runs MBIST by two damaged copies of ``kingpost_tap.json`` and expects
+       each run to fail
 
 The integration check reads the abstract as a top-level tool would, so it
 does not show that the abstract is true of the layout. The generator's own

@@ -614,6 +614,13 @@ database, a parse error or a time-out counts as a failure. ``make
 netlist-faults`` runs every check on a broken copy of its input and succeeds
 only if each check fails there.
 
+``SCAN_DB`` and ``MBIST_DB`` are the final database unless you set them.
+``scan-shift`` and ``mbist-netlist`` follow the hand-off views of
+:doc:`handoff` rather than figures of their own, so make builds
+``kingpost_scan.json`` and ``kingpost_tap.json`` in ``HANDOFF_OUT`` first.
+The scan view is written from the final database, and ``scan-shift`` fails
+unless ``SCAN_DB`` is that same database.
+
 .. list-table::
    :header-rows: 1
 
@@ -625,14 +632,17 @@ only if each check fails there.
      - 16 chains run from ``scan_in[i]`` to ``scan_out[i]`` within one flop
        of each other, every scan flop is on a chain, a ``DLLx1`` on the
        launching clock sits at each change between the ``clk_cfg`` and
-       ``clk_core`` trees, and no chain ends on a synchronizer's first stage.
-       The check also writes the chain definition (order, polarity, lockup
-       latches).
+       ``clk_core`` trees, no chain ends on a synchronizer's first stage,
+       and every spare flop is left out as described below. The check also
+       writes the chain definition (order, polarity, lockup latches).
    * - ``scan-shift``
-     - netlist of ``SCAN_DB``
+     - netlist of ``SCAN_DB``, ``kingpost_scan.json``
      - With ``scan_mode`` and ``scan_en`` high and both clocks at 100 MHz in
-       phase, every ``scan_out`` shows its chain's 0011 pattern and marker
-       exactly its traced length later, with the traced polarity.
+       phase, each chain of the scan view is driven at its ``scan_in`` port
+       with a 0011 pattern and a marker that names it. Its ``scan_out`` port
+       shows them exactly its listed length later, with its listed polarity,
+       and every cell that the view lists shows the pattern exactly as many
+       cycles late as there are flops up to it.
    * - ``four-state``
      - RTL, in Icarus
      - From the time each reset has been held for four edges of its clock
@@ -651,15 +661,116 @@ only if each check fails there.
        x = 9.6 k to 9.6 k + 3.168 um from the die origin. On a database with
        global routes only, an M7 guide that lies inside a band fails.
    * - ``mbist-netlist``
-     - netlist of ``MBIST_DB``
-     - Driving only the TAP, RUN is set, MBIST_STATUS is polled to DONE, FAIL
-       and the mask read 0, the cycle count is under 20,000, and every SRAM
-       model has been read and written.
+     - netlist of ``MBIST_DB``, ``kingpost_tap.json``
+     - Driving only the TAP with the codes and the sequence of the TAP view,
+       IDCODE reads the view's value after reset and by its opcode, the IR
+       captures the view's value, RUN is set, the status is polled to DONE,
+       FAIL and the mask read 0, the cycle count is under 20,000, and every
+       SRAM model has been read and written.
+   * - ``spare-cells``
+     - copy of ``SCAN_DB``
+     - Eight spare clusters are added and the 16 window clock gates are
+       stepped through ``ICGx1`` to ``ICGx4``. ``scan-chains`` then passes
+       and leaves the eight spare flops out, and ``scan-shift`` (with a scan
+       view written from the copy) and ``mbist-netlist`` pass on it.
+
+The scan view gives no polarity inside a chain, so a listed cell passes in
+either polarity, while the ``scan_out`` port must show the chain's listed
+one. A lockup latch is sampled while its clock is high and a flop at the
+falling edge. Before the run, the scan view must list each scan port once,
+give each chain as many flops as its length, place each lockup latch after
+the flop count it gives, agree with its own clock runs, and name cells that
+the netlist holds with the same master. The TAP view must give the three
+instructions with distinct codes, the five status fields, one macro for
+each mask bit and the three sequences, and every step of a sequence must be
+one that the bench can follow. Anything else in either file fails the run
+before it starts.
+
+Spare flops
+~~~~~~~~~~~
+
+``scan-chains`` leaves a register off the chains only if its instance name
+begins with ``spare_``, and it fails on such a register unless it also meets
+every rule of the table. It reports how many spare flops it left out. A scan
+flop that is on no chain fails as before, whatever its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin or property
+     - Rule
+   * - Master
+     - A non-scan flop, with no ``SI`` or ``SE`` pin (for example
+       ``DFFHQNx1_ASAP7_75t_L``)
+   * - ``D``
+     - On a net that a ``TIELO`` or ``TIEHI`` cell alone drives, with no port
+   * - ``Q`` or ``QN``
+     - Open, or on a net with no other pin and no port
+   * - ``CLK``
+     - Traced through buffers, inverters and clock gates to the ``clk_core``
+       port, as from a leaf net of its tree
+
+Netlist models
+~~~~~~~~~~~~~~
 
 The netlist runs use Verilator with cell models built from the kit's TT
-Liberty, a model of ``ICGx1`` for the clock gates and the testbench's SRAM
-models, all without delays. They check connectivity and function. Shift hold
-timing is judged by sign-off.
+Liberty, models of the clock gates and the testbench's SRAM models, all
+without delays. They check connectivity and function. Shift hold timing is
+judged by sign-off. Yosys does not turn the kit's clock gate statetable into
+a model, so ``checks/clock_gate_cells.v`` models ``ICGx1_ASAP7_75t_R`` to
+``ICGx4_ASAP7_75t_R``, the sizes that the repairs may give a window clock
+gate. Each run first reads the kit's SEQ RVT Liberty and stops unless each of
+these cells is a ``latch_posedge_precontrol`` gate with ICGx1's statetable,
+and it stops with a FAIL line that names the cell if the netlist holds any
+other ICG cell, such as another flavour from a threshold swap. Verilator has
+no unknown state, so the spare cells' tied inputs and open outputs are judged
+by the chain trace, and the runs only show that they compile and pass with
+them.
+
+Runs whose netlist, models and bench are the same share one compiled bench
+under ``CHECKS_OUT/models``, since compiling takes about three minutes and
+the view fault cases change only the bench's inputs.
+
+Fault cases
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Broken input
+     - Expected failure
+   * - ``scan-chains-fault``
+     - A scan flop's ``SI`` opened, and the last flop of chain 0 named as a
+       synchronizer's first stage
+     - ``FAIL scan-chains``, and the line that names the synchronizer
+   * - ``scan-shift-fault``
+     - One flop's ``SE`` tied low, which the trace does not see
+     - ``FAIL scan-shift``
+   * - ``scan-json-fault``
+     - Copies of the scan view with ``scan_out[4]`` and ``scan_out[5]``
+       swapped, with the lockup latch one flop late, and with chain 7 a flop
+       longer than its cell list
+     - ``FAIL scan-shift`` for two chains, for one misplaced cell, and for
+       the view itself
+   * - ``mbist-netlist-fault``
+     - A stuck-at bit in the SRAM model of bank 6
+     - ``FAIL mbist-netlist`` naming ``u_mark.u_bank[6].u_ram.u_macro`` by
+       the TAP view's mask bit
+   * - ``tap-json-fault``
+     - Copies of the TAP view with MBIST_CTRL at 1010, and with IDCODE
+       0x14B50002
+     - ``FAIL mbist-netlist`` with no DONE, and with the IDCODE read
+   * - ``clock-gate-fault``
+     - One window clock gate made ``ICGx1_ASAP7_75t_SL``
+     - ``FAIL scan-shift`` naming that cell
+   * - ``spare-cells-fault``
+     - Three broken spare flops: a scan master, a load on ``QN``, and a
+       clock on a tie cell
+     - ``FAIL scan-chains``, with a line for each of the three
+
+Results
+~~~~~~~
 
 On the final database of run route-ninth (commit 76c633c, ``make signoff``
 from a fresh clone, ``runs/signoff-seventh.rst``), every check passed and
@@ -671,3 +782,53 @@ in 2,565 cycles with no failure. Hold buffers are found by
 their instance name, so buffers that an ECO adds under other names would not
 be counted, and the four-state run uses the testbench's models of the
 asynchronous flop and the clock gate.
+
+The checks of commit 0d8061a, which follow the hand-off views, were then run
+on that same database, one target at a time in the order of the table, with
+``CHECKS_THREADS=4`` and an empty ``CHECKS_OUT``. The views were rebuilt from
+the database and equal those of release 1.0. Each time includes the make
+steps before the check. Five runs compiled a bench (the good netlist and the
+spare copy for each bench, and the netlist with a tied ``SE``), and the other
+runs used one of these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``scan-chains``
+     - PASS, 16 chains of 712 to 713 flops, one lockup latch, no spare flops
+     - 7 s
+   * - ``scan-shift``
+     - PASS, every chain in its listed length and polarity, all 11,397
+       listed cells at their place
+     - 205 s
+   * - ``mbist-netlist``
+     - PASS, 2,565 cycles, IDCODE 0x14B50001 after reset and by its opcode
+     - 172 s
+   * - ``spare-cells``
+     - PASS, eight spare flops left out, four gates of each size; shift and
+       MBIST pass on the copy
+     - 344 s
+   * - ``scan-chains-fault``
+     - failed as expected
+     - 20 s
+   * - ``scan-shift-fault``
+     - failed as expected, chain 10 and 288 of its listed cells off
+     - 171 s
+   * - ``scan-json-fault``
+     - failed as expected in all three copies
+     - 31 s
+   * - ``mbist-netlist-fault``
+     - failed as expected, naming bank 6's macro
+     - 9 s
+   * - ``tap-json-fault``
+     - failed as expected in both copies
+     - 20 s
+   * - ``clock-gate-fault``
+     - failed as expected, naming ``ICGx1_ASAP7_75t_SL``
+     - 12 s
+   * - ``spare-cells-fault``
+     - failed as expected, one line for each broken spare flop
+     - 12 s
