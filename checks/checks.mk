@@ -6,8 +6,8 @@ CHECKS_THREADS ?= 2
 CHECKS_ODB := openroad -python -no_splash -threads 1 -exit
 CHECKS_FAULTS := $(CHECKS_OUT)/faults
 
-NETLIST_CHECKS := scan-chains scan-shift four-state vt-share m7-bands mbist-netlist spare-cells
-NETLIST_FAULTS := $(addsuffix -fault,$(NETLIST_CHECKS)) scan-json-fault tap-json-fault clock-gate-fault
+NETLIST_CHECKS := scan-chains scan-shift four-state vt-share m7-bands mbist-netlist spare-cells gate-sizes
+NETLIST_FAULTS := $(addsuffix -fault,$(NETLIST_CHECKS)) scan-json-fault tap-json-fault
 
 .PHONY: netlist-checks netlist-faults $(NETLIST_CHECKS) $(NETLIST_FAULTS)
 
@@ -80,30 +80,40 @@ scan-json-fault:
 	$(call expect_fail,$(CHECKS_FAULTS)/scan_length.log,FAIL scan-shift: 1 problems in the scan chain definition,$(NETLIST_SIM) shift $(SCAN_DB) $(CHECKS_FAULTS)/scan_length --scan-json $(CHECKS_FAULTS)/scan_length.json $(NETLIST_SIM_OPTIONS))
 
 # A window clock gate in a flavour that has no model
-clock-gate-fault:
-	$(call handoff_database,$(SCAN_DB),clock-gate-fault)
+gate-sizes-fault:
+	$(call handoff_database,$(SCAN_DB),gate-sizes-fault)
 	mkdir -p $(CHECKS_FAULTS)
 	$(CHECKS_ODB) tests/cases/clock_gate_sizes.py other $(SCAN_DB) $(CHECKS_FAULTS)/gate_flavour.odb
 	$(call expect_fail,$(CHECKS_FAULTS)/clock_gate.log,FAIL scan-shift: the netlist holds the clock gate ICGx1_ASAP7_75t_SL,$(NETLIST_SIM) shift $(CHECKS_FAULTS)/gate_flavour.odb $(CHECKS_FAULTS)/clock_gate --scan-json $(SCAN_VIEW) $(NETLIST_SIM_OPTIONS))
 
-# Spare clusters and window clock gates of every allowed size, added to a
-# copy of SCAN_DB: the trace leaves the spare flops out, and the shift and
-# MBIST runs pass with them
-SPARE_OUT = $(CHECKS_OUT)/spare_cells
-SPARE_DB = $(SPARE_OUT)/spares.odb
+# Window clock gates of every allowed size and one more spare cluster, added
+# to a copy of SCAN_DB: the trace leaves the spare flops out, and the shift
+# and MBIST runs pass with them
+GATE_SIZES_OUT = $(CHECKS_OUT)/gate_sizes
+GATE_SIZES_DB = $(GATE_SIZES_OUT)/gate_sizes.odb
+
+gate-sizes:
+	mkdir -p $(GATE_SIZES_OUT)
+	$(CHECKS_ODB) tests/cases/clock_gate_sizes.py allowed $(SCAN_DB) $(GATE_SIZES_OUT)/gates.odb
+	$(CHECKS_ODB) tests/cases/spare_flops.py good $(GATE_SIZES_OUT)/gates.odb $(GATE_SIZES_DB)
+	$(CHECKS_ODB) checks/scan_chains.py $(GATE_SIZES_DB)
+	$(CHECKS_ODB) flow/handoff_scan.py $(GATE_SIZES_DB) $(GATE_SIZES_OUT)/kingpost_scan.json
+	$(NETLIST_SIM) shift $(GATE_SIZES_DB) $(GATE_SIZES_OUT)/scan_shift --scan-json $(GATE_SIZES_OUT)/kingpost_scan.json $(NETLIST_SIM_OPTIONS)
+	$(NETLIST_SIM) mbist $(GATE_SIZES_DB) $(GATE_SIZES_OUT)/mbist_netlist --tap-json $(TAP_VIEW) $(NETLIST_SIM_OPTIONS)
+
+# Spare clusters of the final database: mix, dont_touch, ties, open outputs
+# and the flops' clock
+SPARE_DB ?= $(FLOW_OUT)/final.odb
 
 spare-cells:
-	mkdir -p $(SPARE_OUT)
-	$(CHECKS_ODB) tests/cases/clock_gate_sizes.py allowed $(SCAN_DB) $(SPARE_OUT)/gates.odb
-	$(CHECKS_ODB) tests/cases/spare_flops.py good $(SPARE_OUT)/gates.odb $(SPARE_DB)
-	$(CHECKS_ODB) checks/scan_chains.py $(SPARE_DB)
-	$(CHECKS_ODB) flow/handoff_scan.py $(SPARE_DB) $(SPARE_OUT)/kingpost_scan.json
-	$(NETLIST_SIM) shift $(SPARE_DB) $(SPARE_OUT)/scan_shift --scan-json $(SPARE_OUT)/kingpost_scan.json $(NETLIST_SIM_OPTIONS)
-	$(NETLIST_SIM) mbist $(SPARE_DB) $(SPARE_OUT)/mbist_netlist --tap-json $(TAP_VIEW) $(NETLIST_SIM_OPTIONS)
+	$(CHECKS_ODB) checks/spare_cells.py $(SPARE_DB)
 
-# Three broken spare flops: a scan master, a load on QN and a clock on a tie cell
+# A spare input wired to logic, and three broken spare flops that the chain
+# trace must refuse: a scan master, a load on QN and a clock on a tie cell
 spare-cells-fault:
 	mkdir -p $(CHECKS_FAULTS)
+	$(CHECKS_ODB) tests/cases/spare_wired.py $(SPARE_DB) $(CHECKS_FAULTS)/spare_wired.odb
+	$(call expect_fail,$(CHECKS_FAULTS)/spare_wired.log,FAIL spare-cells,$(CHECKS_ODB) checks/spare_cells.py $(CHECKS_FAULTS)/spare_wired.odb)
 	$(CHECKS_ODB) tests/cases/spare_flops.py broken $(SCAN_DB) $(CHECKS_FAULTS)/spares_broken.odb
 	$(call expect_fail,$(CHECKS_FAULTS)/spares_broken.log,FAIL scan-chains,$(CHECKS_ODB) checks/scan_chains.py $(CHECKS_FAULTS)/spares_broken.odb)
 	grep "^scan-chains: spare flop spare_c[0-9]*_dff_1 has the scan master" $(CHECKS_FAULTS)/spares_broken.log

@@ -668,8 +668,14 @@ unless ``SCAN_DB`` is that same database.
        FAIL and the mask read 0, the cycle count is under 20,000, and every
        SRAM model has been read and written.
    * - ``spare-cells``
+     - ``SPARE_DB`` (the final database)
+     - Every spare cluster holds the mix of :doc:`floorplan`, its gates and
+       tie cells are ``dont_touch`` and its flops are not, every spare input
+       is on the cluster's own tie net, no spare output drives a load, and
+       every spare flop is clocked from the ``clk_core`` tree.
+   * - ``gate-sizes``
      - copy of ``SCAN_DB``
-     - Eight spare clusters are added and the 16 window clock gates are
+     - Eight more spare clusters are added and the 16 window clock gates are
        stepped through ``ICGx1`` to ``ICGx4``. ``scan-chains`` then passes
        and leaves the eight spare flops out, and ``scan-shift`` (with a scan
        view written from the copy) and ``mbist-netlist`` pass on it.
@@ -761,13 +767,15 @@ Fault cases
      - Copies of the TAP view with MBIST_CTRL at 1010, and with IDCODE
        0x14B50002
      - ``FAIL mbist-netlist`` with no DONE, and with the IDCODE read
-   * - ``clock-gate-fault``
+   * - ``gate-sizes-fault``
      - One window clock gate made ``ICGx1_ASAP7_75t_SL``
      - ``FAIL scan-shift`` naming that cell
    * - ``spare-cells-fault``
-     - Three broken spare flops: a scan master, a load on ``QN``, and a
-       clock on a tie cell
-     - ``FAIL scan-chains``, with a line for each of the three
+     - One spare NAND2 input moved onto a flop's output net, and three
+       broken spare flops: a scan master, a load on ``QN``, and a clock on a
+       tie cell
+     - ``FAIL spare-cells``, and ``FAIL scan-chains`` with a line for each
+       of the three flops
 
 Results
 ~~~~~~~
@@ -807,7 +815,7 @@ runs used one of these.
    * - ``mbist-netlist``
      - PASS, 2,565 cycles, IDCODE 0x14B50001 after reset and by its opcode
      - 172 s
-   * - ``spare-cells``
+   * - ``gate-sizes`` (then named ``spare-cells``)
      - PASS, eight spare flops left out, four gates of each size; shift and
        MBIST pass on the copy
      - 344 s
@@ -826,9 +834,9 @@ runs used one of these.
    * - ``tap-json-fault``
      - failed as expected in both copies
      - 20 s
-   * - ``clock-gate-fault``
+   * - ``gate-sizes-fault`` (then named ``clock-gate-fault``)
      - failed as expected, naming ``ICGx1_ASAP7_75t_SL``
      - 12 s
-   * - ``spare-cells-fault``
+   * - ``spare-cells-fault``, the broken flops alone
      - failed as expected, one line for each broken spare flop
      - 12 s

@@ -95,8 +95,8 @@ $(HANDOFF_OUT)/kingpost_tap.json: flow/handoff_tap.py rtl/kp_tap.sv rtl/kp_pkg.s
 	python3 flow/handoff_tap.py $@
 
 # The netlist checks follow the scan and TAP views
-scan-shift scan-shift-fault scan-json-fault clock-gate-fault: $(HANDOFF_OUT)/kingpost_scan.json
-mbist-netlist mbist-netlist-fault tap-json-fault spare-cells: $(HANDOFF_OUT)/kingpost_tap.json
+scan-shift scan-shift-fault scan-json-fault gate-sizes-fault: $(HANDOFF_OUT)/kingpost_scan.json
+mbist-netlist mbist-netlist-fault tap-json-fault gate-sizes: $(HANDOFF_OUT)/kingpost_tap.json
 
 # Copy the abstract and the models into the repository
 handoff-commit: $(HANDOFF_OUT)/kingpost.lef $(HANDOFF_LIBS)
