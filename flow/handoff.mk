@@ -87,6 +87,7 @@ $(HANDOFF_EARLY_LIBS): $(HANDOFF_OUT)/kingpost_func_%_early.lib: $(HANDOFF_OUT)/
 # Scan chains and the TAP instructions
 $(HANDOFF_OUT)/kingpost_scan.json: $(HANDOFF_DB) flow/handoff_scan.py checks/scan_chains.py
 	mkdir -p $(HANDOFF_OUT)/logs
+	rm -f $@
 	$(HANDOFF_ODB) flow/handoff_scan.py $< $@ 2>&1 | tee $(HANDOFF_OUT)/logs/scan.log
 	test -f $@
 
