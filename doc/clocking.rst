@@ -142,10 +142,24 @@ between the domains, in both directions and in every mode.
 Clock trees
 -----------
 
-The flow builds one tree for each clock with ``BUFx12f`` buffers, estimated
-on M5, and puts the SRAMs' clock pins on the register tree. The limits that
-sign-off applies to the trees are the clock-pin slew (60 ps at TT) and the
-spread of the port registers' clocks (5% of the period or 30 ps).
+Each clock port drives one ``BUFx16f`` clock input buffer, placed 4 um
+inside the die edge beside its pin, and that buffer is the root of the
+clock's tree. The port net is a few microns long, so a top level sees the
+clock pin as one buffer input, and the trunk to the tree's first branch
+point, 120 to 250 um away, is driven from inside the block. The tree
+builder skips a net that a buffer of its own list already drives, so the
+input buffer is a size that the list leaves out. The flow builds the trees
+with ``BUFx12f`` buffers, estimated on M5, and puts the SRAMs' clock pins
+on the register tree (``flow/cts.tcl``). The limits that sign-off applies to
+the trees are the clock-pin slew (60 ps at TT) and the spread of the port
+registers' clocks (5% of the period or 30 ps).
+
+After the trees are built, each leaf buffer whose registers receive the edge
+more than 8 ps before the median leaf of its clock is moved from LVT to RVT,
+and each one more than 8 ps after it to SLVT. The swaps keep every cell's
+outline and pins, and they narrow the leaves' spread, which the tree
+builder's own balancing leaves at about 50 ps for ``clk_core``
+(``runs/clock-trials.rst``).
 
 ``make clock-figures`` reads the final database with one corner loaded, in
 ``func`` and ``shift`` at SS and FF. For each clock it reports the earliest
@@ -290,72 +304,42 @@ read on the rising edge of the clock and leaves that register out.
 Window clock gates
 ------------------
 
-The spread of ``clk_cfg`` in ``func`` comes from six of the sixteen window
-clock gates. ``flow/clock_gates.tcl``, a diagnostic outside the flow and
-outside sign-off, groups a clock's registers by the gate above them and gives
-each gate's clock arrival in and out and the distance to its load. The table
-is its reading of run route-eighth's final database, ``clk_cfg`` in ``func``
-at SS. The gate delay is the arrival at the gate's output less that at its
-clock input.
+Each of the sixteen window registers of ``clk_cfg`` (88 or 89 registers a
+function, spread over the south half of the die) is clocked through its own
+clock gate, an ``ICGx3``. The tree builder starts each gated tree at the
+centre of its registers' box, which falls on bank macro 6, and moves the
+tree's root off the macro, at times 20 to 40 um from the gate. The flow
+therefore places each gate at that centre before the tree is built, which
+the legalizer moves beside the macro, and after the tree is built it moves
+each tree's root buffer beside its gate, so that the gate drives one buffer
+input over a micron of wire and the root buffer drives the wire to the
+tree's first branches. Release 1.0 left the gates as ``ICGx1`` where
+placement put them, and six of them drove their roots 35 to 39 um away in
+67 to 78 ps, against 36 to 40 ps beside their roots, so their registers
+arrived 40 to 90 ps after the rest.
 
-.. list-table::
-   :header-rows: 1
+The gate is sized before the tree, because the tree builder balances each
+gated branch against the free one with the gate's delay as it then is. With
+``ICGx1`` gates the moved roots left their trees about 30 ps early, and the
+spread of ``clk_cfg`` at the clock tree was 73 ps against 57 ps with
+``ICGx3`` (``runs/clock-trials.rst``). The repairs may resize a gate among
+``ICGx1`` to ``ICGx4`` in the RVT flavour (``clock_gate_cells`` in
+``flow/libs.tcl``), the netlist checks model each of these four, and the
+ECO's threshold swaps leave every clock gate alone.
 
-   * - Registers
-     - Count
-     - Below a split leaf
-     - Arrival (ps)
-     - Gate delay (ps)
-     - Gate to its load (um)
-   * - Not gated
-     - 158
-     - 0
-     - 284.3 to 298.8
-     - none
-     - none
-   * - Gates 1, 4 to 8, 10, 11, 14, 15
-     - 88 each, 89 at gate 11
-     - 0 to 16 a gate
-     - 267.6 to 302.8
-     - 35.9 to 39.8
-     - 0.8 to 3.1
-   * - Gates 12, 13
-     - 88 each
-     - 27 a gate
-     - 308.4 to 359.1
-     - 67.2 to 70.6
-     - 35.5 to 39.0
-   * - Gates 0, 2, 3, 9
-     - 88 each
-     - 27 to 37 a gate
-     - 347.3 to 390.3
-     - 76.9 to 77.8
-     - 39.4
-
-Each gate is the kit's ``ICGx1``, and its one load is the root buffer of the
-tree below it. Where the tree builder put that root 35 to 39 um from the
-gate, the gate takes 67 to 78 ps to drive the wire, against 36 to 40 ps where
-the root sits beside it, because the flow's repairs may not resize a clock
-gate (``set_flow_dont_use`` in ``flow/libs.tcl``). The same six trees are the
-ones that the fix stage split most (``clkbuf_split_*`` buffers above 27 to 37
-of their registers), and their registers arrive 40 to 90 ps after the rest.
-The tree builder balances gated branches against the free ones only coarsely:
-it put eight delay buffers in series on the free branch to the ``clk_cfg``
-registers outside the window. Placing each gate beside its tree's root once
-the tree is built, or letting the repair size the gates up, is the likely
-fix, and has not been tried. The spread fails no check: clock slew and port
-skew pass, and so do setup and hold between the window registers and the
-rest. Run route-sixth's database was not read this way, so why its figure was
-half this one is not known.
-
-In ``shift`` the gates' test enable, ``scan_en``, is held at 1, and OpenSTA
-passes no clock edge through such a gate. The 1,409 gated registers then read
-no arrival: the ``shift`` row of the table above covers the other sinks
-only, and the flow's repairs in ``shift`` do not see the shift paths into or
-out of those registers. The constraint check of CI counts such endpoints
-apart (``flow/ci_constraints.tcl``). Sign-off times them, and passes setup
-and hold in ``shift``. In ``capture`` ``scan_en`` is 0 and the gates pass the
-clock.
+In ``shift`` the gates' test enable, ``scan_en``, is held at 1. The kit's
+Liberty gives the gate's falling clock arc a condition on ENA and SE, with
+which OpenSTA passes no clock edge through a gate held open, so with that
+Liberty the 1,409 gated registers read no arrival in ``shift`` and the
+flow's repairs in ``shift`` would not see the shift paths into or out of
+them. Sign-off times them. The flow's copy of the Liberty drops that
+condition (``flow/icg_arcs.py``, run when the Liberty is unpacked), so the
+flow times every gated register in ``shift`` as sign-off does, and the
+constraint check of CI fails on any endpoint behind a gate held open
+(``flow/ci_constraints.tcl``). On release 1.0's placement with the spare
+cells, that check counts 1,408 such endpoints in ``shift`` with the kit's
+Liberty and none with the flow's copy. In ``capture`` ``scan_en`` is 0 and
+the gates pass the clock.
 
 Ports
 -----
