@@ -194,3 +194,128 @@ faulty rule kept behind a switch in that Murphi model, which must catch it
        setup and hold uncertainty between the domains in every mode, and the
        top level must meet it (:doc:`clocking`, :doc:`integration`).
      - ``signoff`` timing in every mode at both corners.
+
+Release 1.1
+-----------
+
+Release 1.0 was read again as a chip-integration owner and a metal-fix
+engineer would read it, and rows 17 to 23 give what that reading found. The
+plan of release 1.1 was then reviewed against the requirements, the released
+project and the sign-off command's help, and rows 24 to 28 give that
+review's cases (rows 12 to 16 of the section "Release 1.1 plan" in
+*Kingpost-DTE design review of the first plan*). Run route-tenth built
+release 1.1's design (``runs/route-tenth.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 17
+     - Each clock port drove its tree's root near the die's centre across
+       half the die, 61 to 69 ps of wire on the global routes. A Liberty pin
+       carries such a net only as a capacitance, so the timing models
+       missed flat timing at SS by up to 11.0 ps.
+     - Serious
+     - A ``BUFx16f`` clock input buffer 4 um inside each clock pin roots the
+       tree. The clock pins are ``USE CLOCK`` in the abstract.
+     - ``make clock-figures`` and ``make timing-model-check`` on run
+       route-tenth's final database.
+   * - 18
+     - Six of the sixteen window gates (``ICGx1``) drove their tree's root
+       35 to 39 um away in 67 to 78 ps, and ``clk_cfg`` spread over
+       164.3 ps in ``func``.
+     - Moderate
+     - Each gate is placed at its registers' centre before the tree and
+       sized to ``ICGx3``, and each tree's root is moved beside its gate
+       after it (:doc:`clocking`).
+     - ``runs/clock-trials.rst``. ``make clock-figures`` on run
+       route-tenth's final database.
+   * - 19
+     - The flow's timing of ``shift`` saw no clock at the 1,409 registers
+       below the window gates, because the kit's Liberty gives the gate's
+       falling arc a condition that disables it when ``SE`` is held at 1.
+       Sign-off times them, so ``shift`` passed by luck in the flow.
+     - Moderate
+     - The flow's copy of the Liberty drops that condition
+       (``flow/icg_arcs.py``), and CI's constraint check fails on any
+       endpoint behind a gate held open.
+     - CI's ``shift`` constraint check. Run route-tenth's ``shift`` hold
+       repair on the global routes.
+   * - 20
+     - Synthesis merged the 13 MBIST collars' equal registers, so one
+       register in a log SRAM's collar drove the write data of SRAMs across
+       the die (-9.1 ps on the global routes in ``mbist``).
+     - Moderate
+     - The collar registers carry keep, so each macro has its own 16 (15 at
+       the queue-state SRAM). This changes the RTL after the freeze.
+     - ``signoff`` equiv, bench, coverage and mutants. ``mbist`` setup of
+       run route-tenth on the global routes.
+   * - 21
+     - The base held no spare cells, so a fix after tapeout could change
+       metal only where no gate was needed.
+     - Serious
+     - 37 clusters of 23 gates and 2 flops with their tie cells, 30 um
+       apart, about 1% of the standard-cell area (:doc:`floorplan`).
+     - ``make spare-cells`` and ``make check-targets`` on run route-tenth.
+   * - 22
+     - ``kingpost_scan.json`` and ``kingpost_tap.json`` were written and
+       never read back, so a wrong view passed.
+     - Moderate
+     - The netlist shift run takes its chains from the scan view, and the
+       netlist MBIST run takes its codes and sequences from the TAP view.
+     - ``scan-shift``, ``mbist-netlist``, ``scan-json-fault`` and
+       ``tap-json-fault`` (:doc:`verification`).
+   * - 23
+     - Hold at FF had 0.2 ps of margin on ``ring_in_valid`` and setup 9.2 ps
+       in ``func``, and moving the clock roots moves every input's hold.
+     - Moderate
+     - Both margins are reported for each run and must stay at 0 or above.
+     - ``signoff`` slack on run route-tenth.
+   * - 24
+     - A spare flop with its clock pin on a tie cell is an unclocked
+       register, so ``check_setup`` is no longer clean.
+     - Serious
+     - Each spare flop is on the ``clk_core`` port net when the tree is
+       built, with D tied, off the chains, made after the scan stitch and
+       not ``dont_touch``.
+     - ``check_setup`` in CI and in ``signoff`` constrained.
+       ``scan-chains`` leaves spare flops out by name and by form.
+   * - 25
+     - One tie cell feeds a cluster's spare inputs, the fix stage's tie
+       split gives every tie load its own cell and can't change a
+       ``dont_touch`` cell's pins. Spares at 2% with the per-macro collar
+       registers would leave the stitched design's 54 +/- 1% band.
+     - Serious
+     - The split skips the nets of ``dont_touch`` tie cells. Spares are
+       1.15% of the standard-cell area at the stitch.
+     - ``make check-targets`` on the stitched database. ``spare-cells`` on
+       the final database.
+   * - 26
+     - A repair sizes a window gate to ``ICGx2``. The netlist checks model
+       ``ICGx1`` alone, so ``scan-shift`` and ``mbist-netlist`` stop, and
+       the threshold-swap ECO may pick other flavours of the gate.
+     - Serious
+     - ``ICGx1`` to ``ICGx4`` in the RVT flavour are allowed and modelled,
+       and the ECO holds every clock gate.
+     - ``gate-sizes`` and ``gate-sizes-fault`` in ``make netlist-checks``.
+   * - 27
+     - ``make clock-figures`` read latency with the 5% derates on both sides
+       of a shared trunk of about 290 ps, so about 29 ps of each spread was
+       derate that no tree change removes.
+     - Moderate
+     - The spread is read without the derates, with the derated figure
+       beside it, and the 1.0 figures are restated so (:doc:`clocking`).
+     - ``make clock-figures`` on run route-tenth's final database.
+   * - 28
+     - The models assumed an ideal edge at the clock ports, against the
+       slope of the DPU's ``BUFx4``, which left up to about 6 ps on every
+       clock.
+     - Moderate
+     - With the port net a few microns long, the models are written with
+       that driver's transition at the clock ports.
+     - ``make timing-model-check`` at SS and FF on run route-tenth.
