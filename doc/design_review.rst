@@ -259,7 +259,7 @@ release 1.1's design (``runs/route-tenth.rst``).
      - The base held no spare cells, so a fix after tapeout could change
        metal only where no gate was needed.
      - Serious
-     - 37 clusters of 23 gates and 2 flops with their tie cells, 30 um
+     - 37 clusters of 21 gates and 2 flops with their tie cells, 30 um
        apart, about 1% of the standard-cell area (:doc:`floorplan`).
      - ``make spare-cells`` and ``make check-targets`` on run route-tenth.
    * - 22
