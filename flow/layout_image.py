@@ -41,7 +41,7 @@ if units:
 
     # Units by instance name, first match wins
     unit_names = [
-        ("Spare cells", r"^spare_c", 0x000000),
+        ("Spare cells", r"^spare_c", 0x00e5ff),
         ("Clock input buffers", r"^clock_input_", 0xff00ff),
         ("Write-tap ingress", r"^u_mark\.u_ingress\[", 0xd1495b),
         ("Mark crossbar", r"^u_mark\.u_xbar\.", 0xedae49),
