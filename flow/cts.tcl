@@ -81,6 +81,9 @@ if {$::env(CTS_TREE)} {
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clock_input_$port -net_name clock_root_$port
     set buffer [$block findInst [get_full_name [get_cells clock_input_${port}*]]]
+
+    # Connect the supplies first, since global_connect skips a dont_touch cell
+    global_connect
     $buffer setDoNotTouch 1
     puts "clock input buffer [$buffer getName] for $port at [format {%.2f %.2f} [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]"
   }

@@ -101,7 +101,8 @@ def tie_cell(name, x, y):
     tie = odb.dbInst_create(block, masters[TIE_MASTER], name)
     tie.setLocation(int(x), int(y))
     tie.setPlacementStatus("PLACED")
-    net = odb.dbNet_create(block, name)
+    # The net takes another name than the cell, since Verilog keeps both in one scope
+    net = odb.dbNet_create(block, f"{name}_net")
     tie.findITerm("L").connect(net)
     fixed.append(tie)
     return net

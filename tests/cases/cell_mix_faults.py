@@ -11,7 +11,7 @@ block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 logic = [inst for inst in block.getInsts()
          if not inst.getMaster().isBlock() and re.search(r"_ASAP7_75t_(L|R|SL)$", inst.getMaster().getName())
-         and not inst.getMaster().getName().startswith("TAPCELL")]
+         and not inst.getMaster().getName().startswith("TAPCELL") and not inst.isDoNotTouch()]
 
 if kind == "slvt":
     # Swap every RVT cell to its SLVT twin

@@ -38,7 +38,8 @@ def tie(name, x, y, high=False):
 # Find the clk_core leaves by the place of their buffers
 leaves = []
 for net in block.getNets():
-    if re.fullmatch(r"clknet_leaf_\d+_clk_core", net.getName()):
+    # The tree below the clock input buffer is named after its root net
+    if re.fullmatch(r"clknet_leaf_\d+_(clk_core|clock_root_clk_core\d*)", net.getName()):
         driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
         if driver is not None:
             leaves.append((driver.getInst().getLocation(), net))
