@@ -61,3 +61,11 @@ route-ninth,76c633c,grt-fixes,func,22.6,0.0,10.0,0,,57,19999,,as route-eighth
 route-ninth,76c633c,drt,func,-10.6,-0.016,-1.7,,0,,,,extracted before the ECO; 9 iterations as route-eighth; 1 h 7 min on 12 threads; 36.4 GB peak
 route-ninth,76c633c,eco,func,5.5,0.0,-1.7,,,,,,the same 5 threshold swaps in func
 route-ninth,76c633c,final,func,5.5,0.0,-0.1,,,57,19999,,final netlist identical to route-eighth's; GDS at 2 h 54 min; sign-off +9.2 setup and +0.2 hold (signoff-seventh)
+clock-trials,31687c0,cts,func,,,,,,,,,trees on route-ninth's placement; underated SS spread clk_core 54.7 to 38.1 ps and clk_cfg 133.7 to 51.2 ps; runs/clock-trials.rst
+route-tenth,b7be211,place,func,30.6,0.0,,,,54.22,,69946,release 1.1 trial; fresh clone; per-macro collars; 37 spare clusters; utilization of the stitched database
+route-tenth,b7be211,cts,func,-0.5,-0.0005,10.0,,,,,,after hold repair; clock input buffers; gates at their registers' centre as ICGx3; leaf trim
+route-tenth,b7be211,grt,func,25.1,0.0,10.0,0,,,,,mbist +23.0 ps (route-eighth -9.1 ps)
+route-tenth,b7be211,grt-fixes,func,22.0,0.0,10.0,0,,,,,74 clock leaves split with 109 buffers
+route-tenth,b7be211,drt,func,-25.0,-0.085,-7.6,,0,,,,extracted before the ECO; 8 iterations; 68 min on 12 threads; 36.5 GB peak
+route-tenth,b7be211,eco,func,6.9,0.0,-7.6,,,,,,9 threshold swaps in func; clock gates held
+route-tenth,b7be211,final,func,6.9,0.0,-4.0,,,57.84,11235,,GDS at 2 h 37 min; sign-off +9.0 setup and -3.6 hold at FF (signoff-eighth); clk_core 48.8 ps and clk_cfg 68.6 ps spread
