@@ -225,6 +225,15 @@ off in setup and 16.2 ps off in hold. On run route-ninth's final database
 with the BUFx4 transition at the clock ports the ``harv_`` outputs moved from
 6.7 to 26.7 ps off in setup and from 6.9 to 26.9 ps off in hold.
 
+On the final database of run route-tenth, the first with a clock input
+buffer at each clock pin, 31 of the 32 figures at SS and 30 of 32 at FF lie
+within 5 ps of flat timing. Three are off: hold at the ``cev_`` outputs is
+6.9 ps optimistic at SS and 11.2 ps at FF, and setup at the ``harv_``
+outputs is 5.9 ps pessimistic at FF. Their cause was not looked into. The
+fault case failed as it must on that database. On run route-ninth's
+database, whose clock ports drove 61 to 69 ps of port net, 13 of 32 figures
+were off at SS.
+
 On the final database of run route-fifth, with the late model alone, the
 check failed. The table gives the model's worst slack less the flat one, so
 a positive figure means that the model is optimistic.
