@@ -271,4 +271,7 @@ the chains are stitched and are no scan flops, so no spare joins a chain.
 On release 1.0's stitched database the clusters hold 851 cells and 74 tie
 cells, 115.4 um2 in all, 1.15% of the standard-cell area, and the
 utilization rises from 53.56% to 53.89%, within the 54 +/- 1% band of
-``make check-targets``.
+``make check-targets``. In run route-tenth, with the per-macro collar
+registers as well, the stitched database fills 54.22% of the core, and the
+same clusters come through every repair unchanged, 1.03% of the 11,235 um2
+of standard cells on the final database (``runs/route-tenth.rst``).
