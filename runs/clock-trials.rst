@@ -95,3 +95,31 @@ hold up to 15 registers spread over 40 um, which take 19 to 67 ps. These
 trials stop at the clock tree, so the later repairs, the fix stage's split
 leaves and the routed wires are not in them. Run route-tenth gives the
 figures of the final database.
+
+After run route-tenth
+---------------------
+
+Run route-tenth built the trees above into a full layout and ended at
+48.8 ps for ``clk_core`` and 68.6 ps for ``clk_cfg`` on its final database
+(``runs/route-tenth.rst``). The same leaf trim, applied again as a probe
+outside the flow (every leaf buffer, not only the tree builder's), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database and parasitics
+     - ``clk_core`` (ps)
+     - ``clk_cfg`` (ps)
+   * - After the fix stage, placement parasitics, before and after a second trim
+     - 40.8, 40.8
+     - 64.3, 53.7
+   * - Final, extracted, before and after a trim on the extracted wires
+     - 48.8, 46.8
+     - 68.6, 53.4
+
+A trim on the extracted wires changes no wire, so it could run as a round of
+the ECO. It would bring ``clk_cfg`` within about 8 ps of its target and
+leaves ``clk_core`` 12 ps over it, where the leaves are no longer the cause:
+the early and late arrivals at one sink differ by about 14 ps, and the
+upper levels of the tree spread the leaves' inputs by some 28 ps. Neither
+probe checked setup and hold after its swaps, and neither is in the flow.
