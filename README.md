@@ -126,7 +126,7 @@ Run route-tenth built release 1.1's design by `make gds FLOW_THREADS=12` from a 
 
 To finish release 1.1, a fresh clone of the final commit must pass one `make signoff FLOW_THREADS=12` with `--record`, then `make handoff`, the hand-off checks and `signoff run signoff/kingpost.toml --release`, and be tagged `release-1.1`. These stand in the way, each in `signoff/pending`:
 - Hold at FF misses by 3.6 ps on `ring_in_valid` to `u_mark.post_seen_reg/D`, the input path that had 0.2 ps in release 1.0. `post_seen_reg` receives the edge 22.7 ps after the mean arrival at the port registers, from which the input's minimum delay of 0 counts. The flow repairs hold on the global routes to a 10 ps margin, the extracted routes read -7.6 ps before the ECO, and the ECO swaps thresholds for setup only.
-- The clock spreads miss their release 1.1 targets: 48.8 ps for `clk_core` (35) and 68.6 ps for `clk_cfg` (45), without derates. Three changes at their causes were made (input buffers, gates and roots, leaf trim; `runs/clock-trials.rst`). After the tree the figures were 40.8 and 48.1 ps; the fix stage's split clock leaves, which copy an LVT leaf buffer to a new place, then arrive latest, and the leaf trim runs before them.
+- The clock spreads miss their release 1.1 targets: 48.8 ps for `clk_core` (35) and 68.6 ps for `clk_cfg` (45), without derates. Three changes at their causes were made (input buffers, gates and roots, leaf trim; `runs/clock-trials.rst`). After the tree the figures were 40.8 and 48.1 ps; the fix stage's split clock leaves, which copy an LVT leaf buffer to a new place, then arrive latest, and the leaf trim runs before them. A probe that trimmed the leaves again on the extracted final database, which changes no wire and could be an ECO round, reached 46.8 and 53.4 ps; it is not in the flow and its effect on setup and hold was not checked.
 - The timing models miss flat timing on three figures: `cev_` output min 6.9 ps early at SS and 11.2 ps at FF, and `harv_` output max 5.9 ps late at FF. The cause was not looked into.
 - `record` failed on the unrecorded figures of the new design (`excepted_endpoints` 13,944 against 13,764; the 180 were not attributed to an exception), which a `--record` run takes.
 
