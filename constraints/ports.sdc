@@ -7,12 +7,20 @@ set_load 10 [all_outputs]
 # Count budgets from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
+# The flow's input hold passes set ::input_hold_margin to read every input that
+# many ps early, because the clock at the input registers moves against the
+# port registers' mean from the global routes to the extracted wires.
+# Sign-off never sets it.
 proc port_budget {pattern clock budget} {
   set outside [at_mean_arrival $clock]
   set inputs [get_ports -filter "direction == input" $pattern]
   set outputs [get_ports -filter "direction == output" $pattern]
+  set early 0
+  if {[info exists ::input_hold_margin]} {
+    set early [expr {-$::input_hold_margin}]
+  }
   set_input_delay {*}$outside -max $budget $inputs
-  set_input_delay {*}$outside -min 0 $inputs
+  set_input_delay {*}$outside -min $early $inputs
   set_output_delay {*}$outside -max $budget $outputs
   set_output_delay {*}$outside -min 0 $outputs
 }

@@ -23,6 +23,13 @@ CLOCK_SPLIT_SLEW ?= 40
 CLOCK_SPLIT_SINKS ?= 7
 export FIX_TIE_FANOUT FIX_SLEW_MARGIN CLOCK_SPLIT_SLEW CLOCK_SPLIT_SINKS
 
+# Extra hold margin (ps) of the input paths in the input hold passes, on top of
+# their 10 ps. The clock at u_mark.post_seen_reg moved 17.6 ps against the
+# port registers' mean from the fix stage's global routes to the extracted
+# wires of run route-tenth, and its input path read -7.6 ps.
+INPUT_HOLD_MARGIN ?= 15
+export INPUT_HOLD_MARGIN
+
 # Setup margin (ps) of the ECO's threshold swaps on the extracted wires
 ECO_SETUP_MARGIN ?= 5
 export ECO_SETUP_MARGIN
@@ -101,7 +108,8 @@ $(FLOW_OUT)/7_grt.odb: $(FLOW_OUT)/7_1_grt_func_setup.odb flow/route.tcl $(ROUTE
 
 # Fixes on the global routes: a tie cell for each load of a tie net, port
 # buffers, split clock leaves, slew repair with signal wires estimated as M2
-# and a setup pass in func; then hold in each mode, a setup pass in capture
+# and a setup pass in func; then hold in each mode, hold on the inputs with
+# INPUT_HOLD_MARGIN more in each mode, a setup pass in capture
 # and in shift, a last setup pass in func and a func report. The test-mode
 # setup passes are here because in run route-sixth the reset input's path
 # through the synchronizers' bypass and the reset tree, which the test modes
@@ -120,7 +128,15 @@ $(FLOW_OUT)/7_fixed.odb: $(FLOW_OUT)/7_grt.odb flow/route_fix.tcl flow/route.tcl
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_11_fixed_shift_hold.log
 	ROUTE_STEP=repair ROUTE_REPAIR=hold ROUTE_IN=7_11_fixed_shift_hold ROUTE_OUT=7_12_fixed_capture_hold ROUTE_SDC=$(CAPTURE_SDC) \
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_12_fixed_capture_hold.log
-	ROUTE_STEP=repair ROUTE_REPAIR=setup_final ROUTE_IN=7_12_fixed_capture_hold ROUTE_OUT=7_13_fixed_capture_setup ROUTE_SDC=$(CAPTURE_SDC) \
+	ROUTE_STEP=repair ROUTE_REPAIR=input_hold ROUTE_IN=7_12_fixed_capture_hold ROUTE_OUT=7_12_fixed_func_input_hold ROUTE_SDC=$(FUNC_SDC) \
+	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_12_fixed_func_input_hold.log
+	ROUTE_STEP=repair ROUTE_REPAIR=input_hold ROUTE_IN=7_12_fixed_func_input_hold ROUTE_OUT=7_12_fixed_mbist_input_hold ROUTE_SDC=$(MBIST_SDC) \
+	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_12_fixed_mbist_input_hold.log
+	ROUTE_STEP=repair ROUTE_REPAIR=input_hold ROUTE_IN=7_12_fixed_mbist_input_hold ROUTE_OUT=7_12_fixed_shift_input_hold ROUTE_SDC=$(SHIFT_SDC) \
+	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_12_fixed_shift_input_hold.log
+	ROUTE_STEP=repair ROUTE_REPAIR=input_hold ROUTE_IN=7_12_fixed_shift_input_hold ROUTE_OUT=7_12_fixed_capture_input_hold ROUTE_SDC=$(CAPTURE_SDC) \
+	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_12_fixed_capture_input_hold.log
+	ROUTE_STEP=repair ROUTE_REPAIR=setup_final ROUTE_IN=7_12_fixed_capture_input_hold ROUTE_OUT=7_13_fixed_capture_setup ROUTE_SDC=$(CAPTURE_SDC) \
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_13_fixed_capture_setup.log
 	ROUTE_STEP=repair ROUTE_REPAIR=setup_final ROUTE_IN=7_13_fixed_capture_setup ROUTE_OUT=7_13_fixed_shift_setup ROUTE_SDC=$(SHIFT_SDC) \
 	  $(OPENROAD) flow/route.tcl -log $(FLOW_OUT)/logs/7_13_fixed_shift_setup.log

@@ -76,6 +76,13 @@ foreach {corner flavour} $corners {
 set_flow_rc
 set_flow_dont_use
 set_flow_fanout
+
+# Read the inputs early in the input hold passes. In run route-tenth the
+# input path from ring_in_valid to u_mark.post_seen_reg had the 10 ps margin
+# on the global routes and read -7.6 ps on the extracted wires.
+if {$repair eq "input_hold"} {
+  set ::input_hold_margin $::env(INPUT_HOLD_MARGIN)
+}
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -126,6 +133,11 @@ if {$repair eq "setup"} {
   repair_timing -setup -max_passes 30 -setup_margin $::env(SETUP_MARGIN_GRT_FINAL)
 } elseif {$repair eq "hold"} {
   repair_timing -hold -hold_margin 10
+} elseif {$repair eq "input_hold"} {
+  # Keep the setup margin of the global routes, because a hold buffer at an
+  # input pin also delays the input's setup paths (ring_out_ready lost 18 ps
+  # to one in a trial without it)
+  repair_timing -hold -hold_margin 10 -setup_margin $::env(SETUP_MARGIN_GRT)
 }
 if {$repair ne ""} {
   global_route -resistance_aware -start_incremental
