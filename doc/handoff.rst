@@ -28,12 +28,12 @@ Views
      - ``flow/handoff_lef.py`` on the final database
    * - ``kingpost_func_SS.lib``, ``kingpost_func_FF.lib``
      - Late timing models in ``func`` at the slow and the fast corner
-     - ``write_timing_model`` in ``flow/handoff_model.tcl``, two sessions a
+     - ``write_timing_model`` in ``flow/handoff_model.tcl``, four sessions a
        corner
    * - ``kingpost_func_SS_early.lib``, ``kingpost_func_FF_early.lib``
      - Early timing models in ``func`` at the slow and the fast corner
-     - ``flow/handoff_early.py`` from the late model and a third session of
-       ``flow/handoff_model.tcl``
+     - ``flow/handoff_early.py`` from the late model and the arrivals that
+       the third session of ``flow/handoff_model.tcl`` records
    * - ``kingpost.v``
      - Final netlist, without fillers and tap cells
      - ``write_verilog`` in the flow's last stage, copied
@@ -160,6 +160,20 @@ arcs to which the top level adds its own driver or load:
 * the outputs have no load, so the tables count only the load that you
   connect.
 
+``write_timing_model`` builds each output's table from the table of the
+cell that drives the port, evaluated into a lumped load. The port wire
+between that cell and the pin is resistive, and a load at its far end adds
+delay that a lumped load does not. A fourth session at each corner therefore
+records the arrivals at the outputs with the hand-off SDC's load of 10 fF on
+every output, and each output table gets the delay that it misses, taken as
+proportional to the external load. The correction is zero at the pin's own
+capacitance, so each table still gives the unloaded arrival there, and it is
+exact at 10 fF. Note that the session sets the loads before it first times
+the block, because OpenROAD keeps a net's reduced parasitics with the load
+that stood when they were made. The transition tables are left as written,
+so they give the driver's slew into a lumped load rather than the slew at the
+pin.
+
 ``write_timing_model`` makes the setup and hold constraints from the max and
 the min paths, but it makes every clock-to-output and input-to-output arc
 from the latest path alone, and a timing tool that reads one model uses that
@@ -226,13 +240,41 @@ with the BUFx4 transition at the clock ports the ``harv_`` outputs moved from
 6.7 to 26.7 ps off in setup and from 6.9 to 26.9 ps off in hold.
 
 On the final database of run route-tenth, the first with a clock input
-buffer at each clock pin, 31 of the 32 figures at SS and 30 of 32 at FF lie
-within 5 ps of flat timing. Three are off: hold at the ``cev_`` outputs is
-6.9 ps optimistic at SS and 11.2 ps at FF, and setup at the ``harv_``
-outputs is 5.9 ps pessimistic at FF. Their cause was not looked into. The
-fault case failed as it must on that database. On run route-ninth's
-database, whose clock ports drove 61 to 69 ps of port net, 13 of 32 figures
-were off at SS.
+buffer at each clock pin, the models without the port wire delays gave 31 of
+the 32 figures at SS and 30 of 32 at FF within 5 ps of flat timing. Three
+were off. Hold at the ``cev_`` outputs was 6.9 ps pessimistic at SS and 11.2
+ps at FF, and setup at the ``harv_`` outputs was 5.9 ps optimistic at FF. In
+each case the model's arrival at the pin was early, because the tables held
+no port wire delay. At FF, ``cev_hold[6]`` rose 23.0 ps later with its 10 fF
+load than without it, where its table gave 11.6 ps, and ``harv_tvalid`` fell
+16.5 ps later, where its table gave 10.5 ps. The BUFx2 that drives
+``harv_tvalid`` sits about 45 um from its pin, behind 1.6 kOhm of wire. The
+same effect put ``ring_out_data[27]`` 19.0 ps early at FF, but not at its
+group's worst slack, so the check did not show it. The clock ports were not
+a cause. The models hold no delay of the BUFx4, which the wrapper adds once,
+2.8 ps into the model's ``clk_core`` pin at FF against 3.1 ps into the flat
+port net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Without port wire delays
+     - With port wire delays
+   * - SS
+     - 31 of 32 within 5 ps, worst -6.9 ps (``cev_`` outputs, hold)
+     - 32 of 32 within 5 ps, worst +3.9 ps (``wtap_`` inputs, hold)
+   * - FF
+     - 30 of 32 within 5 ps, worst -11.2 ps (``cev_`` outputs, hold)
+     - 32 of 32 within 5 ps, worst +2.5 ps (``wtap_`` inputs, hold)
+
+With the port wire delays, the arrival at every output through the models
+also lies within 4.3 ps of flat timing at both corners. Before, 31 of the
+518 earliest and latest arrivals at SS and 51 at FF were more than 5 ps
+off. The fault case failed as it must, with the ``harv_`` outputs moved from
+-0.2 to -20.2 ps in setup and from 2.9 to 22.9 ps in hold. On run
+route-ninth's database, whose clock ports drove 61 to 69 ps of port net, 13
+of 32 figures were off at SS.
 
 On the final database of run route-fifth, with the late model alone, the
 check failed. The table gives the model's worst slack less the flat one, so
@@ -386,7 +428,8 @@ too, which makes them read late in the model by up to about 4 ps at the
 ``wtap_``, ``ring_in_`` and ``cev_`` were also about 9 ps early at the
 wrapper's load, because their port wires were still long and unbuffered, and
 the top's load at the far end of a wire adds delay that the driver's table
-does not hold.
+does not hold. The models now carry that delay, as the section Timing models
+describes.
 
 Netlists and constraints
 ------------------------

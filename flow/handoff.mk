@@ -64,24 +64,30 @@ $(HANDOFF_OUT)/kingpost.spef: $(FLOW_OUT)/final.spef
 	mkdir -p $(HANDOFF_OUT)
 	cp $< $@
 
-# Late timing models in func, two sessions a corner
+# Late timing models in func, four sessions a corner
 # The first measures the input transitions under the drivers and writes the
-# constraints of the model, the second writes the model from them.
+# constraints of the model, and the second writes the model from them. The
+# third records the arrivals at the unloaded outputs and the fourth those at
+# the hand-off loads, from which the output tables get their port wire
+# delays.
 $(HANDOFF_LATE_LIBS): $(HANDOFF_OUT)/kingpost_func_%.lib: $(HANDOFF_OUT)/kingpost_func.sdc $(HANDOFF_OUT)/kingpost.spef flow/handoff_model.tcl
 	mkdir -p $(HANDOFF_OUT)/logs
+	rm -f $@
 	HANDOFF_CORNER=$* HANDOFF_STEP=drive HANDOFF_DB=$(HANDOFF_DB) \
 	  $(HANDOFF_STA) flow/handoff_model.tcl -log $(HANDOFF_OUT)/logs/model_drive_$*.log
 	HANDOFF_CORNER=$* HANDOFF_STEP=model HANDOFF_DB=$(HANDOFF_DB) \
 	  $(HANDOFF_STA) flow/handoff_model.tcl -log $(HANDOFF_OUT)/logs/model_$*.log
+	HANDOFF_CORNER=$* HANDOFF_STEP=early HANDOFF_DB=$(HANDOFF_DB) \
+	  $(HANDOFF_STA) flow/handoff_model.tcl -log $(HANDOFF_OUT)/logs/model_early_$*.log
+	HANDOFF_CORNER=$* HANDOFF_STEP=load HANDOFF_DB=$(HANDOFF_DB) \
+	  $(HANDOFF_STA) flow/handoff_model.tcl -log $(HANDOFF_OUT)/logs/model_load_$*.log
 	test -f $@
 
 # Early timing models for minimum analysis
-# write_timing_model keeps only the latest path to each output, so a third
-# session records the earliest and latest arrivals at the outputs, and the
-# late model's output arcs are moved by their spread.
+# write_timing_model keeps only the latest path to each output, so the late
+# model's output arcs are moved by the spread between the earliest and the
+# latest arrivals that the third session recorded.
 $(HANDOFF_EARLY_LIBS): $(HANDOFF_OUT)/kingpost_func_%_early.lib: $(HANDOFF_OUT)/kingpost_func_%.lib flow/handoff_early.py
-	HANDOFF_CORNER=$* HANDOFF_STEP=early HANDOFF_DB=$(HANDOFF_DB) \
-	  $(HANDOFF_STA) flow/handoff_model.tcl -log $(HANDOFF_OUT)/logs/model_early_$*.log
 	python3 flow/handoff_early.py $< $(HANDOFF_OUT)/kingpost_func_arrivals_$*.txt $@
 
 # Scan chains and the TAP instructions
@@ -116,7 +122,7 @@ integration-check-fault: $(HANDOFF_OUT)/kingpost.lef
 	$(call expect_fail,$(HANDOFF_CHECKS)/band_obstructed.log,FAIL integration,$(HANDOFF_ODB) flow/handoff_integration.py $(HANDOFF_TECH_LEF) $(HANDOFF_CHECKS)/band_obstructed.lef)
 
 # Timing models against flat timing, at each corner
-timing-model-check: $(HANDOFF_LIBS)
+timing-model-check: $(HANDOFF_LIBS) $(HANDOFF_OUT)/kingpost.lef $(HANDOFF_OUT)/kingpost.v
 	mkdir -p $(HANDOFF_CHECKS)
 	@failed=""; \
 	for corner in $(HANDOFF_CORNERS); do \
@@ -144,7 +150,7 @@ awk -v unchanged="$$unchanged" -v perturbed="$$perturbed" -v move=$(TIMING_MODEL
   'BEGIN {exit !(unchanged != "" && perturbed != "" && (perturbed - unchanged >= move || unchanged - perturbed >= move))}'
 endef
 
-timing-model-check-fault: $(HANDOFF_OUT)/kingpost_func_SS.lib $(HANDOFF_OUT)/kingpost_func_SS_early.lib
+timing-model-check-fault: $(HANDOFF_OUT)/kingpost_func_SS.lib $(HANDOFF_OUT)/kingpost_func_SS_early.lib $(HANDOFF_OUT)/kingpost.lef $(HANDOFF_OUT)/kingpost.v
 	mkdir -p $(HANDOFF_CHECKS)
 	test -f $(HANDOFF_CHECKS)/flat_SS.txt || { echo "run make timing-model-check first for the flat figures"; exit 1; }
 	test -f $(HANDOFF_CHECKS)/model_SS.log || { echo "run make timing-model-check first for the unchanged figures"; exit 1; }

@@ -10,6 +10,68 @@ read_db $::env(HANDOFF_DB)
 read_spef $out/kingpost.spef
 set model_sdc $out/kingpost_func_model_$corner.sdc
 
+# Record the arrivals at the outputs
+proc record_arrivals {figures_path} {
+  # Record the edges of each clock
+  set figures [open $figures_path w]
+  foreach clock [all_clocks] {
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    set edges [lmap time [$clock waveform] {format %.4f [sta::time_sta_ui $time]}]
+    puts $figures "clock [get_name $clock] $port $edges"
+  }
+
+  # Record the earliest and latest arrival at each output by launching edge
+  # These are the arrivals that write_timing_model merges by clock edge, and
+  # of which it keeps only the latest.
+  set clocked 0
+  set unclocked {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    sta::redirect_string_begin
+    report_arrival -digits 4 $port
+    set report [sta::redirect_string_end]
+    foreach line [split $report "\n"] {
+      if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_min rise_max fall_min fall_max]} {
+        set edge [expr {$edge eq "^" ? "rise" : "fall"}]
+        puts $figures "clocked $name $clock $edge rise $rise_min $rise_max"
+        puts $figures "clocked $name $clock $edge fall $fall_min $fall_max"
+        incr clocked
+      } elseif {[regexp {^ r \S+:\S+ f \S+:\S+$} $line]} {
+        lappend unclocked $port
+      } elseif {[string trim $line] ne ""} {
+        close $figures
+        error "unparsed arrival of $name: $line"
+      }
+    }
+  }
+
+  # Record the earliest and latest delay from each input to such an output
+  set combinational 0
+  foreach port $unclocked {
+    set name [get_full_name $port]
+    foreach input [get_fanin -to $port -startpoints_only -flat] {
+      if {![sta::Pin_is_top_level_port $input]} {
+        continue
+      }
+      set source_name [get_full_name $input]
+      foreach edge {rise fall} {
+        set delays {}
+        foreach side {min max} {
+          set ends [find_timing_paths -from $input -${edge}_to $port -path_delay $side -unconstrained]
+          lappend delays [expr {[llength $ends] ? [format %.4f [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]] : "---"}]
+        }
+        puts $figures "combinational $name $source_name $edge [join $delays]"
+      }
+      incr combinational
+    }
+  }
+  close $figures
+  if {!$clocked} {
+    error "found no clocked arrival at the outputs"
+  }
+  puts "handoff-model: recorded $clocked clocked and $combinational combinational output arrivals in $figures_path"
+}
+
 if {$step eq "drive"} {
   read_sdc $out/kingpost_func.sdc
   report_worst_slack -max
@@ -102,65 +164,146 @@ if {$step eq "early"} {
   read_sdc $early_sdc
   puts "handoff-model: dropped $dropped input delays, derates and hold false paths in $early_sdc"
 
-  # Record the edges of each clock
-  set figures_path $out/kingpost_func_arrivals_$corner.txt
-  set figures [open $figures_path w]
-  foreach clock [all_clocks] {
-    set port [get_full_name [lindex [get_property $clock sources] 0]]
-    set edges [lmap time [$clock waveform] {format %.4f [sta::time_sta_ui $time]}]
-    puts $figures "clock [get_name $clock] $port $edges"
-  }
+  record_arrivals $out/kingpost_func_arrivals_$corner.txt
+  exit
+}
 
-  # Record the earliest and latest arrival at each output by launching edge
-  # These are the arrivals that write_timing_model merges by clock edge, and
-  # of which it keeps only the latest.
-  set clocked 0
-  set unclocked {}
-  foreach port [all_outputs] {
-    set name [get_full_name $port]
-    sta::redirect_string_begin
-    report_arrival -digits 4 $port
-    set report [sta::redirect_string_end]
-    foreach line [split $report "\n"] {
-      if {[regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} $line -> clock edge rise_min rise_max fall_min fall_max]} {
-        set edge [expr {$edge eq "^" ? "rise" : "fall"}]
-        puts $figures "clocked $name $clock $edge rise $rise_min $rise_max"
-        puts $figures "clocked $name $clock $edge fall $fall_min $fall_max"
-        incr clocked
-      } elseif {[regexp {^ r \S+:\S+ f \S+:\S+$} $line]} {
-        lappend unclocked $port
-      } elseif {[string trim $line] ne ""} {
-        close $figures
-        error "unparsed arrival of $name: $line"
-      }
+if {$step eq "load"} {
+  # Load each output as the hand-off constraints do
+  # The loads are set before the first timing update, because a net's
+  # reduced parasitics keep the load that stood when they were made, and a
+  # later set_load is either lost or taken without the port wire.
+  read_sdc $out/kingpost_func_early_$corner.sdc
+  set loads {}
+  set source [open $out/kingpost_func.sdc]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$} $line -> load name]} {
+      dict set loads $name $load
     }
   }
+  close $source
+  if {[dict size $loads] != [llength [all_outputs]]} {
+    error "found loads on [dict size $loads] of [llength [all_outputs]] outputs in kingpost_func.sdc"
+  }
+  dict for {name load} $loads {
+    set_load -pin_load $load [get_ports $name]
+  }
+  set loaded_path $out/kingpost_func_arrivals_loaded_$corner.txt
+  record_arrivals $loaded_path
 
-  # Record the earliest and latest delay from each input to such an output
-  set combinational 0
-  foreach port $unclocked {
-    set name [get_full_name $port]
-    foreach input [get_fanin -to $port -startpoints_only -flat] {
-      if {![sta::Pin_is_top_level_port $input]} {
-        continue
-      }
-      set source_name [get_full_name $input]
-      foreach edge {rise fall} {
-        set delays {}
-        foreach side {min max} {
-          set ends [find_timing_paths -from $input -${edge}_to $port -path_delay $side -unconstrained]
-          lappend delays [expr {[llength $ends] ? [format %.4f [sta::time_sta_ui [[[lindex $ends 0] path] arrival]]] : "---"}]
+  # Read the latest arrivals without and with the loads
+  proc read_latest {path} {
+    set latest {}
+    set source [open $path]
+    while {[gets $source line] >= 0} {
+      switch [lindex $line 0] {
+        clock {
+          dict set latest clock [lindex $line 2] [lindex $line 1]
         }
-        puts $figures "combinational $name $source_name $edge [join $delays]"
+        clocked {
+          dict set latest clocked [lrange $line 1 4] [lindex $line 6]
+        }
+        combinational {
+          dict set latest combinational [lrange $line 1 3] [lindex $line 5]
+        }
       }
-      incr combinational
     }
+    close $source
+    return $latest
   }
-  close $figures
-  if {!$clocked} {
-    error "found no clocked arrival at the outputs"
+  set unloaded [read_latest $out/kingpost_func_arrivals_$corner.txt]
+  set loaded [read_latest $loaded_path]
+
+  # Add the port wire's delay to each output table
+  # write_timing_model builds an output's table from its driver's table
+  # into a lumped load, so a load behind a resistive port wire arrives
+  # early, by up to 20 ps at 10 fF on this block. Each table gets the
+  # missing delay per fF of external load, measured at the hand-off load.
+  # The change is zero at the pin's own capacitance, so the unloaded arrival
+  # that the early model checks stays as it is.
+  proc table_at {index values load} {
+    set segment 0
+    while {$segment < [llength $index] - 2 && $load > [lindex $index [expr {$segment + 1}]]} {
+      incr segment
+    }
+    set low [lindex $index $segment]
+    set high [lindex $index [expr {$segment + 1}]]
+    set low_value [lindex $values $segment]
+    set high_value [lindex $values [expr {$segment + 1}]]
+    return [expr {$low_value + ($high_value - $low_value) * ($load - $low) / ($high - $low)}]
   }
-  puts "handoff-model: recorded $clocked clocked and $combinational combinational output arrivals in $figures_path"
+  set name kingpost_func_$corner
+  set source [open $out/${name}_lumped.lib]
+  set target [open $out/$name.lib.part w]
+  set tables 0
+  set moved 0
+  set largest 0.0
+  set largest_arc ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin]} {
+      set direction ""
+    }
+    regexp {^\s*direction : (\w+);} $line -> direction
+    regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance
+    regexp {^\s*related_pin : "([^"]+)";} $line -> related
+    regexp {^\s*timing_type : (\w+);} $line -> kind
+    if {[regexp {^\s*cell_(rise|fall)\(} $line -> transition] && $direction eq "output"} {
+      set table $transition
+      set index {}
+    }
+    if {[regexp {^\s*index_1\("([^"]+)"\);} $line -> index_text]} {
+      set index [split [string map {" " ""} $index_text] ,]
+    }
+    if {[info exists table] && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values_text tail]} {
+      set values [split $values_text ,]
+      if {[llength $index] < 2 || [llength $index] != [llength $values]} {
+        error "the cell_$table table of $pin from $related has no load axis"
+      }
+      switch $kind {
+        rising_edge - falling_edge {
+          set edge [expr {$kind eq "rising_edge" ? "rise" : "fall"}]
+          set key [list clocked [list $pin [dict get $loaded clock $related] $edge $table]]
+        }
+        combinational {
+          set key [list combinational [list $pin $related $table]]
+        }
+        default {
+          error "$pin has a $kind arc from $related, which the port wire correction does not cover"
+        }
+      }
+      if {![dict exists $unloaded {*}$key] || ![dict exists $loaded {*}$key]} {
+        error "no unloaded and loaded arrival for the cell_$table arc of $pin from $related"
+      }
+      if {![string is double -strict [dict get $unloaded {*}$key]] || ![string is double -strict [dict get $loaded {*}$key]]} {
+        error "no unloaded and loaded arrival for the cell_$table arc of $pin from $related"
+      }
+      set load [dict get $loads $pin]
+      set measured [expr {[dict get $loaded {*}$key] - [dict get $unloaded {*}$key]}]
+      set lumped [expr {[table_at $index $values [expr {$capacitance + $load}]] - [table_at $index $values $capacitance]}]
+      set slope [expr {($measured - $lumped) / $load}]
+      set new_values [lmap point $index value $values {format %.5f [expr {$value + $slope * ($point - $capacitance)}]}]
+      set line "$head[join $new_values ,]$tail"
+      incr tables
+      if {abs($measured - $lumped) > 0.05} {
+        incr moved
+      }
+      if {abs($measured - $lumped) > abs($largest)} {
+        set largest [expr {$measured - $lumped}]
+        set largest_arc "cell_$table of $pin from $related"
+      }
+      unset table
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  if {!$tables} {
+    error "found no output delay table in $out/${name}_lumped.lib"
+  }
+  file rename -force $out/$name.lib.part $out/$name.lib
+  puts [format "handoff-model: moved %d of %d output delay tables for their port wires, by up to %.1f ps at the hand-off load (%s)" \
+    $moved $tables $largest $largest_arc]
+  puts "handoff-model: wrote $out/$name.lib"
   exit
 }
 
@@ -176,7 +319,8 @@ write_timing_model -library_name $name $raw
 
 # Say what the model rests on
 set note "Timing model of kingpost in func mode at the $corner corner, written by write_timing_model\
-  from the final database with extracted parasitics (flow/handoff_model.tcl). Arcs through the SRAM\
+  from the final database with extracted parasitics (flow/handoff_model.tcl), its output tables\
+  moved for the delay of the port wires. Arcs through the SRAM\
   macros rest on their typical views and are estimates. Each clock-to-output and input-to-output arc\
   is the latest path, so read ${name}_early.lib with this model for minimum analysis."
 set source [open $raw]
@@ -185,8 +329,8 @@ close $source
 if {![regsub {comment\s*:\s*"";} $text "comment : \"$note\";" text]} {
   error "no comment line in $raw"
 }
-set target [open $out/$name.lib w]
+set target [open $out/${name}_lumped.lib w]
 puts -nonewline $target $text
 close $target
 file delete $raw
-puts "handoff-model: wrote $out/$name.lib"
+puts "handoff-model: wrote $out/${name}_lumped.lib"
