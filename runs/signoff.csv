@@ -6,16 +6,16 @@ kingpost,bench_marks_per_kcycle,2261
 kingpost,bench_mbist_cycles,2565
 kingpost,bench_merge_bubbles,0
 kingpost,bench_post_pass_cycles_max,4
-kingpost,cell_area_um2,11060.9
+kingpost,cell_area_um2,11277.8
 kingpost,core_area_um2,34876.3
 kingpost,die_area_um2,36582
-kingpost,excepted_endpoints,13764
+kingpost,excepted_endpoints,13944
 kingpost,exceptions,17
-kingpost,hold_slack_ns,0.000207
+kingpost,hold_slack_ns,7.2e-05
 kingpost,max_delays_ns,1
 kingpost,period_ns,1
-kingpost,power_mw,101.133
-kingpost,setup_slack_ns,0.009176
-kingpost,synth_cells,69335
-kingpost,timed_endpoints,96367
-kingpost,wire_length_um,709369
+kingpost,power_mw,101.747
+kingpost,setup_slack_ns,0.009772
+kingpost,synth_cells,69933
+kingpost,timed_endpoints,97836
+kingpost,wire_length_um,701492
