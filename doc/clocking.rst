@@ -298,8 +298,8 @@ Both targets of release 1.1 are missed on this database, by ``clk_core`` at
 route-sixth (79.0 ps at SS). Sign-off's clock slew and port skew checks
 pass. The next section gives the cause.
 
-Run route-tenth (commit b7be211) built the trees of release 1.1. Its final
-database gives the figures below, the same in ``func`` and ``shift``
+Run route-eleventh (commit ad82696) built the trees of release 1.1. Its
+final database gives the figures below, the same in ``func`` and ``shift``
 because the flow's Liberty passes the clock through the gates in both. The
 sinks are 10,109 for ``clk_core``, which now include the per-macro collar
 registers and the spare flops, 1,567 for ``clk_cfg`` and 52 for ``tck``.
@@ -315,47 +315,52 @@ registers and the spare flops, 1,567 for ``clk_cfg`` and 52 for ``tck``.
      - Port registers, spread (ps)
    * - ``clk_core``
      - SS
-     - 244.9 to 293.7
-     - 48.8
-     - 75.7
-     - 45.9
+     - 245.7 to 292.2
+     - 46.5
+     - 73.4
+     - 44.6
    * - ``clk_core``
      - FF
-     - 155.1 to 193.9
-     - 38.8
-     - 56.2
-     - 34.8
+     - 155.5 to 192.6
+     - 37.1
+     - 54.5
+     - 33.4
    * - ``clk_cfg``
      - SS
-     - 226.6 to 295.2
-     - 68.6
-     - 94.7
-     - 17.2 (``func``), 31.4 (``shift``)
+     - 227.6 to 291.1
+     - 63.5
+     - 89.5
+     - 17.4 (``func``), 31.7 (``shift``)
    * - ``clk_cfg``
      - FF
-     - 137.2 to 191.9
-     - 54.7
-     - 71.2
-     - 10.6 (``func``), 23.1 (``shift``)
+     - 138.2 to 191.1
+     - 53.0
+     - 69.5
+     - 10.6 (``func``), 22.0 (``shift``)
    * - ``tck``
      - SS
-     - 133.9 to 145.7
-     - 11.8
-     - 25.8
-     - 12.1
+     - 133.8 to 145.8
+     - 12.0
+     - 26.0
+     - 12.0
    * - ``tck``
      - FF
      - 82.5 to 89.1
-     - 6.6
-     - 15.1
-     - 10.5
+     - 6.7
+     - 15.2
+     - 10.6
 
-Both release 1.1 targets are still missed, by ``clk_core`` at 48.8 ps and
-by ``clk_cfg`` at 68.6 ps. At the clock tree the same run read 40.8 and
-48.1 ps. The fix stage on the global routes splits slow clock leaves into
-copies of their LVT leaf buffer at new places on the same input net, and
-the registers below those copies now arrive last. The leaf trim runs before
-the split and does not see them (``runs/route-tenth.rst``). The spread over the ``tck`` port
+Both release 1.1 targets are missed, by ``clk_core`` at 46.5 ps and by
+``clk_cfg`` at 63.5 ps (run route-tenth: 48.8 and 68.6 ps). At the clock
+tree the same design read 40.8 and 48.1 ps. The fix stage on the global
+routes splits slow clock leaves into copies of their LVT leaf buffer at new
+places on the same input net, and the registers below those copies arrive
+last. The leaf trim runs before the split and does not see them
+(``runs/route-tenth.rst``). A trim on the extracted wires, which changes no
+wire and could be a round of the ECO, reached 53.4 ps for ``clk_cfg`` on
+run route-tenth's database as a probe (``runs/clock-trials.rst``). Past the
+leaves, ``clk_core`` is limited by its upper tree, which spreads the
+leaves' inputs by about 28 ps. The spread over the ``tck`` port
 registers is wider than that over all its sinks, because it includes the TDO
 register, which an inverted ``tck`` clocks. The spread over all sinks is
 read on the rising edge of the clock and leaves that register out.

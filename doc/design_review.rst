@@ -204,7 +204,9 @@ plan of release 1.1 was then reviewed against the requirements, the released
 project and the sign-off command's help, and rows 24 to 28 give that
 review's cases (rows 12 to 16 of the section "Release 1.1 plan" in
 *Kingpost-DTE design review of the first plan*). Run route-tenth built
-release 1.1's design (``runs/route-tenth.rst``).
+release 1.1's design first (``runs/route-tenth.rst``), and rows 29 and 30
+give what its sign-off and hand-off checks found. Run route-eleventh is the
+release build (``runs/route-eleventh.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +321,25 @@ release 1.1's design (``runs/route-tenth.rst``).
      - With the port net a few microns long, the models are written with
        that driver's transition at the clock ports.
      - ``make timing-model-check`` at SS and FF on run route-tenth.
+   * - 29
+     - Run route-tenth's input path from ``ring_in_valid`` to
+       ``u_mark.post_seen_reg`` had the flow's 10 ps hold margin on the fix
+       stage's global routes and missed hold at FF by 3.6 ps at sign-off.
+       The register's clock moved 17.6 ps later against the port registers'
+       mean, from which the input's minimum delay of 0 counts.
+     - Serious
+     - The fix stage ends with a hold pass on the inputs in each mode, which
+       reads every input 15 ps early (``INPUT_HOLD_MARGIN``) and keeps the
+       25 ps setup margin of the global routes. Sign-off reads the inputs as
+       before.
+     - ``signoff`` slack at FF on run route-eleventh.
+   * - 30
+     - The timing models missed flat timing at the ``cev_`` and ``harv_``
+       outputs by 5.9 to 11.2 ps, because ``write_timing_model`` evaluates
+       the driving cell's table into a lumped load and leaves out the port
+       wire's delay into the top's load.
+     - Moderate
+     - Each output table gets the port wire's delay, measured at the
+       hand-off load of 10 fF (:doc:`handoff`).
+     - ``make timing-model-check`` at SS and FF on runs route-tenth and
+       route-eleventh.

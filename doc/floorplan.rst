@@ -274,4 +274,6 @@ utilization rises from 53.56% to 53.89%, within the 54 +/- 1% band of
 ``make check-targets``. In run route-tenth, with the per-macro collar
 registers as well, the stitched database fills 54.22% of the core, and the
 same clusters come through every repair unchanged, 1.03% of the 11,235 um2
-of standard cells on the final database (``runs/route-tenth.rst``).
+of standard cells on the final database (``runs/route-tenth.rst``). In run
+route-eleventh, release 1.1's build, they are 1.02% of 11,278 um2
+(``runs/route-eleventh.rst``).

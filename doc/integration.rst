@@ -164,13 +164,14 @@ must allow for, is given at each corner in :doc:`handoff`.
 
 The minimum input and output delay in sign-off is 0: an input may change at
 the clock edge at the port registers, and an output is held for nothing
-after it. The block's hold margin at FF is thinnest on an input, 0.2 ps from
-``ring_in_valid`` to ``u_mark.post_seen_reg`` in release 1.0 (runs
-route-eighth and route-ninth, sign-off runs signoff-sixth and
-signoff-seventh), and its worst output hold is 47.5 ps, on
-``axil_rresp[1]``. On release 1.1's trial database (run route-tenth) the
-same input path misses hold at FF by 3.6 ps, which release 1.1 must close
-before its hand-off. The top level must therefore deliver every input no
+after it. In release 1.1 (run route-eleventh, sign-off run signoff-ninth)
+the block's worst hold at FF on an input is 2.1 ps, from ``wtap_func[0]``
+to ``u_mark.u_ingress[0].u_lane.window_func_q[0]_reg``, and 9.3 ps from
+``ring_in_valid`` to ``u_mark.post_seen_reg``, the path that had 0.2 ps in
+release 1.0 and missed by 3.6 ps in the trial run route-tenth. The flow
+repairs the inputs' hold with 15 ps more margin than the registers' for
+that reason. Its worst output hold is 47.5 ps, on ``axil_rresp[1]``, in
+release 1.0. The top level must therefore deliver every input no
 earlier than the port registers' clock edge, through at least a BUFx4's
 delay, and should time the block flat with its netlist and SPEF to see hold
 across the edge.

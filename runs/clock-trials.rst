@@ -123,3 +123,18 @@ leaves ``clk_core`` 12 ps over it, where the leaves are no longer the cause:
 the early and late arrivals at one sink differ by about 14 ps, and the
 upper levels of the tree spread the leaves' inputs by some 28 ps. Neither
 probe checked setup and hold after its swaps, and neither is in the flow.
+
+A later probe repeated the trim on the extracted wires of route-tenth's ECO
+database in a session with both corners and the ``func`` constraints, as an
+ECO round would, and read the slack before and after it. Two rounds moved
+49 ``clk_core`` leaves to RVT and 81 to SLVT, and 33 ``clk_cfg`` leaves to
+RVT and 55 to SLVT. The flow's figures did not move:
+
+.. code-block:: text
+
+   before slow setup 6.9 tns 0.0 slow hold 4.6 ... fast hold -7.6 tns -14.4
+   after  slow setup 6.9 tns 0.0 slow hold 4.6 ... fast hold -7.6 tns -12.6
+
+So a trim round in the ECO costs neither setup nor hold on that database.
+It was not run in release 1.1's build, which was started before the probe,
+and it stays the next step for ``clk_cfg``.

@@ -69,3 +69,9 @@ route-tenth,b7be211,grt-fixes,func,22.0,0.0,10.0,0,,,,,74 clock leaves split wit
 route-tenth,b7be211,drt,func,-25.0,-0.085,-7.6,,0,,,,extracted before the ECO; 8 iterations; 68 min on 12 threads; 36.5 GB peak
 route-tenth,b7be211,eco,func,6.9,0.0,-7.6,,,,,,9 threshold swaps in func; clock gates held
 route-tenth,b7be211,final,func,6.9,0.0,-4.0,,,57.84,11235,,GDS at 2 h 37 min; sign-off +9.0 setup and -3.6 hold at FF (signoff-eighth); clk_core 48.8 ps and clk_cfg 68.6 ps spread
+route-eleventh,ad82696,placed,func,30.6,0.0,-7.0,,,54.22,,69946,release 1.1 build (make signoff FLOW_THREADS=12 in a fresh clone); stitched utilization with spares
+route-eleventh,ad82696,grt,func,25.1,0.0,10.0,0,,,,,mbist +23.0
+route-eleventh,ad82696,grt-fixes,func,22.0,0.0,10.0,0,,,,,74 clock leaves split with 109 buffers; input hold passes added 274/11/7/1 buffers in func/mbist/shift/capture
+route-eleventh,ad82696,drt,func,-32.2,-0.082,-2.3,,0,,,,extracted before the ECO; 8 iterations; 63 min on 12 threads; 36.9 GB peak
+route-eleventh,ad82696,eco,func,5.7,0.0,-2.3,,,,,,11 threshold swaps in func; clock gates held
+route-eleventh,ad82696,final,func,5.7,0.0,-1.6,,,57.96,11278,79496,GDS at 2 h 45 min; sign-off +9.8 setup and +0.07 hold at FF (signoff-ninth); clk_core 46.5 ps and clk_cfg 63.5 ps spread
