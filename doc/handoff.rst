@@ -276,6 +276,12 @@ off. The fault case failed as it must, with the ``harv_`` outputs moved from
 route-ninth's database, whose clock ports drove 61 to 69 ps of port net, 13
 of 32 figures were off at SS.
 
+On the final database of run route-eleventh, release 1.1's build, the views
+in ``handoff/`` give every figure within 5 ps of flat timing at both
+corners, the worst 3.9 ps at SS and 2.5 ps at FF (``wtap_`` inputs, hold),
+and the fault case fails with the ``harv_`` outputs moved from -0.2 to
+-20.2 ps in setup and from 2.9 to 22.9 ps in hold.
+
 On the final database of run route-fifth, with the late model alone, the
 check failed. The table gives the model's worst slack less the flat one, so
 a positive figure means that the model is optimistic.
