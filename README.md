@@ -2,58 +2,60 @@
 
 Kingpost-DTE is the DPU's dirty-tracking engine for live migration. It records which 4 KB guest pages the DPU's emulated virtio-blk and NVMe functions write, holds ring posts until those pages are marked, logs inflight commands, and streams the dirty bitmap and the quiesce snapshot to host software. It is a flat ASAP7 block, `kingpost`, at 1.0 GHz with 13 SRAM macros. Its planned size is about 70,000 standard-cell instances (the first estimate, 50,000, was low), and it synthesizes to 69,946 at `COALESCE_DEPTH` 2.
 
-Release 1.0 (commit 76c633c, tag `release-1.0`) is signed off. Release 1.1 rebuilds the base layers with a clock input buffer at each clock pin, window clock gates beside their trees' roots, MBIST collar registers for each macro, spare cells, and hand-off views that the netlist checks read back. Its design has been built once, by run route-tenth, and is not yet signed off or tagged (see Status).
+Release 1.1 (tag `release-1.1`) rebuilds the base layers of release 1.0 with a clock input buffer at each clock pin, window clock gates beside their trees' roots, MBIST collar registers for each macro, spare cells, hand-off views that the netlist checks read back, and timing models that match flat timing. It changes no port and no function. One target of the release is missed and stands in `signoff/pending`: the clock spreads without derates (see Status). Release 1.0 (commit 76c633c, tag `release-1.0`) is the release before it.
 
 <img src="doc/layout.png" alt="Layout of kingpost by unit" width="900">
 
-The picture is the final database of run route-tenth (`runs/route-tenth.rst`, commit b7be211), drawn by `make doc-image-units`: the SRAM macros, the standard cells coloured by unit where their names carry one (registers; the other cells are grey), the 37 spare cell clusters in cyan, the pins and the reserved M7 bands. `doc/layout_routed.png` (`make doc-image-routed`) shows the same database with its routed wires.
+The picture is the final database of run route-eleventh (`runs/route-eleventh.rst`, commit ad82696), release 1.1's build, drawn by `make doc-image-units`: the SRAM macros, the standard cells coloured by unit where their names carry one (registers; the other cells are grey), the 37 spare cell clusters in cyan, the pins and the reserved M7 bands. `doc/layout_routed.png` (`make doc-image-routed`) shows the same database with its routed wires.
 
 ## Targets and results
 
-Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and the clock uncertainty in. The SRAM macros have typical views only, so figures that rest on their timing or power are estimates. "Flow" figures come from the project's flow reports; "sign-off" figures from a complete `signoff` run. The release 1.0 column is run route-ninth and its sign-off, `runs/signoff-seventh.rst`, from one `make signoff` in a fresh clone of 76c633c. The release 1.1 column is run route-tenth, built by `make gds` from a fresh clone of b7be211, and its sign-off, `runs/signoff-eighth.rst`. Figures marked "patched copy" come from a copy of route-tenth's final database with the two faults of commit 23af993 mended by a probe script, and stand only until a fresh-clone run of the fixed commit repeats them.
+Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and the clock uncertainty in. The SRAM macros have typical views only, so figures that rest on their timing or power are estimates. "Flow" figures come from the project's flow reports; "sign-off" figures from a complete `signoff` run. The release 1.0 column is run route-ninth and its sign-off, `runs/signoff-seventh.rst`, from one `make signoff` in a fresh clone of 76c633c. The release 1.1 column is run route-eleventh and its sign-off, `runs/signoff-ninth.rst`, from one `make signoff FLOW_THREADS=12` in a fresh clone of ad82696, with the hand-off views and checks of `make handoff` (`runs/release-1.1.rst`).
 
-| Target | Limit | Release 1.0 | Release 1.1 trial |
+| Target | Limit | Release 1.0 | Release 1.1 |
 | --- | --- | --- | --- |
 | Setup WNS, placed (flow, ideal clocks) | about -50 ps or better | +29.5 ps | +30.6 ps |
 | Setup WNS on the global routes, and after the fixes on them (flow) | >= 0 at sign-off | +24.6 ps, +22.6 ps | +25.1 ps, +22.0 ps; `mbist` +23.0 ps (-9.1 ps in run route-eighth) |
-| Setup WNS routed, before and after the ECO (flow, extracted) | >= 0 at sign-off | -10.6 ps, +5.5 ps (5 swaps) | -25.0 ps, +6.9 ps (9 swaps) |
-| Setup at SS, worst over every group (sign-off) | >= 0 | +9.2 ps in `func` and `mbist`, +25.4 ps in `shift` and `capture` | +9.0 ps in `func` and `mbist`, +25.1 ps in `shift` and `capture` |
-| Hold at FF and SS (sign-off) | >= 0 | +0.2 ps at FF, +14.6 ps at SS | **-3.6 ps at FF** on `ring_in_valid` to `u_mark.post_seen_reg/D`, +9.6 ps at SS |
-| Slew, capacitance, clock slew, port skew (sign-off) | Liberty and kit limits | pass (25 of 25, 44 of 44) | pass (25 of 25, 44 of 44); clock slew 45.0 ps, port skew 20.3 ps |
-| Clock spread without derates, `func` at SS (`make clock-figures`) | `clk_core` <= 35 ps, `clk_cfg` <= 45 ps (release 1.1) | 54.9 ps, 133.9 ps (derated 81.9, 164.3) | **48.8 ps, 68.6 ps** (derated 75.7, 94.7) |
-| Timing models against flat timing (`make timing-model-check`) | every group within 5 ps | SS 13 of 32 off by up to 11.0 ps, FF pass | SS 1 of 32 off (6.9 ps), FF 2 of 32 off (11.2 and 5.9 ps) |
+| Setup WNS routed, before and after the ECO (flow, extracted) | >= 0 at sign-off | -10.6 ps, +5.5 ps (5 swaps) | -32.2 ps, +5.7 ps (11 swaps) |
+| Setup at SS, worst over every group (sign-off) | >= 0 | +9.2 ps in `func` and `mbist`, +25.4 ps in `shift` and `capture` | +9.8 ps in `func` and `mbist`, +25.0 ps in `shift` and `capture` |
+| Hold at FF and SS (sign-off) | >= 0 | +0.2 ps at FF, +14.6 ps at SS | +0.07 ps at FF (a scan path into `u_regfile.g_window[11].pages_q[12]_reg/SI`; the worst input, `wtap_func[0]`, +2.1 ps), +11.6 ps at SS |
+| Slew, capacitance, clock slew, port skew (sign-off) | Liberty and kit limits | pass (25 of 25, 44 of 44) | pass (25 of 25, 44 of 44); clock slew 45.4 ps, port skew 18.9 ps |
+| Clock spread without derates, `func` at SS (`make clock-figures`) | `clk_core` <= 35 ps, `clk_cfg` <= 45 ps (release 1.1) | 54.9 ps, 133.9 ps (derated 81.9, 164.3) | **46.5 ps, 63.5 ps** (derated 73.4, 89.5), pending |
+| Timing models against flat timing (`make timing-model-check`) | every group within 5 ps | SS 13 of 32 off by up to 11.0 ps, FF pass | SS and FF 32 of 32, worst 3.9 ps and 2.5 ps |
 | Instances after synthesis | about 70,000 | 69,348 (11,452 flops) | 69,946 (11,640 flops) |
 | Die area (`die_area_um2`, locked goal) | 36,550 to 36,600 um2 | 36,582 um2 (256.608 x 142.560 um) | 36,582 um2 |
-| Utilization of the stitched database, aspect ratio | 54 +/- 1%, 1.8:1 | 53.56%, 1.8:1 | 54.22% with the spares, 1.8:1; 57.8% routed |
-| Spare cells | about 1% of the standard-cell area | none | 37 clusters, 777 gates, 74 flops and 74 tie cells, 115.4 um2, 1.03% routed (`make spare-cells`) |
+| Utilization of the stitched database, aspect ratio | 54 +/- 1%, 1.8:1 | 53.56%, 1.8:1 | 54.22% with the spares, 1.8:1; 58.0% routed |
+| Spare cells | about 1% of the standard-cell area | none | 37 clusters, 777 gates, 74 flops and 74 tie cells, 115.4 um2, 1.02% routed (`make spare-cells`) |
 | Sustained marks, harvest rate (`marks_per_kcycle`, `harvest_bits_per_cycle`) | >= 2,000, >= 64 | 2,261, 64 | 2,261, 64 |
 | Mark commit while a post waits, post with nothing pending | <= 8, <= 4 cycles | 5, 4 | 5, 4 |
 | Merge of back-to-back marks (`merge_bubbles`) | 0 | 0 | 0 |
-| MBIST through the TAP (`mbist_cycles`) | < 20,000 cycles | 2,565 | 2,565, on the netlist too (patched copy) |
-| Bench at `COALESCE_DEPTH` 4 and 8 | every run passes | 13 of 13 each | 13 of 13 each (CI, 23af993) |
+| MBIST through the TAP (`mbist_cycles`) | < 20,000 cycles | 2,565 | 2,565, on the netlist too |
+| Bench at `COALESCE_DEPTH` 4 and 8 | every run passes | 13 of 13 each | 13 of 13 each (CI, 069988e) |
 | Coverage, lines and branches | 90% | 98.9%, 96.2% | 98.86%, 96.20% |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 100%, 100% |
-| Static IR drop per rail at the workload's own power | <= 2.4% | VSS 1.86%, VDD 1.52% at 101.1 mW | 1.88% at the worst rail, 101.7 mW (patched copy) |
-| SLVT cells, hold buffer area | <= 25%, < 10% | 8.05%, 3.17% | 8.10% of 78,909 cells, 3.01% (4,638 buffers) |
-| Scan chains | 16, balanced within one flop | 712 or 713 flops, one lockup latch | 724 flops each, one lockup latch, 74 spare flops off the chains; shift passes with the scan view (patched copy) |
-| M7 reserved bands | a third of M7 free of block metal | 27 bands clean | 27 bands clean |
-| Router DRC, antenna | 0 | 0 after 9 iterations, 0 antenna | 0 after 8 iterations (68 min on 12 threads, 36.5 GB peak), 0 antenna; sign-off's routing check passes |
-| Complete `signoff` run | SIGNOFF PASS | SIGNOFF PASS with `--record` (29) and `--release` (30) | SIGNOFF FAIL (19 passed); see Status |
+| Static IR drop per rail at the workload's own power | <= 2.4% | VSS 1.86%, VDD 1.52% at 101.1 mW | 1.88% at the worst rail, 101.7 mW |
+| SLVT cells, hold buffer area | <= 25%, < 10% | 8.05%, 3.17% | 8.04% of 79,496 cells, 3.38% (5,225 buffers) |
+| Scan chains | 16, balanced within one flop | 712 or 713 flops, one lockup latch | 724 flops each, one lockup latch, 74 spare flops off the chains; shift passes with the scan view |
+| M7 reserved bands | a third of M7 free of block metal | 27 bands clean | 27 bands clean (79,073 routed nets) |
+| Router DRC, antenna | 0 | 0 after 9 iterations, 0 antenna | 0 after 8 iterations (63 min on 12 threads, 36.9 GB peak), 0 antenna; sign-off's routing check passes |
+| Complete `signoff` run | SIGNOFF PASS | SIGNOFF PASS with `--record` (29) and `--release` (30) | `--record`: SIGNOFF FAIL, 27 passed, failed `slack` and `rebuilt` only as Status explains; `--release` on the release commit: `runs/release-1.1.rst` |
 
 ## Changes since release 1.0
 
-Each change answers a finding of the second reading of release 1.0 or of the review of the release 1.1 plan (`doc/design_review.rst`, rows 17 to 28). None changes a port, the function, the outline, the pins, the macro places or a locked limit.
+Each change answers a finding of the second reading of release 1.0, of the review of the release 1.1 plan, or of run route-tenth's sign-off and hand-off checks (`doc/design_review.rst`, rows 17 to 30). None changes a port, the function, the outline, the pins, the macro places or a locked limit.
 
 | Change | Reason | Figure it moved | Run |
 | --- | --- | --- | --- |
 | A `BUFx16f` clock input buffer 4 um inside each clock pin roots its tree (`flow/cts.tcl`); the clock pins are `USE CLOCK` in the abstract, and the models carry the DPU's `BUFx4` transition at the clock ports | The port nets ran 61 to 69 ps across half the die, which a Liberty pin holds only as a capacitance | timing models: SS figures off 13 of 32 to 1 of 32 | clock-trials, route-tenth |
-| Window gates placed at their registers' centre before the tree, sized `ICGx3`, roots moved beside them; repairs may size gates among `ICGx1` to `ICGx4` RVT, which the netlist checks model, and the ECO holds every gate | Six `ICGx1` gates drove roots 35 to 39 um away in 67 to 78 ps | `clk_cfg` spread 133.9 to 68.6 ps | clock-trials, route-tenth |
-| Leaf threshold trim after the tree (8 ps window) | The tree builder's own balance left about 50 ps between `clk_core` leaves | `clk_core` spread 54.9 to 48.8 ps (40.8 ps at the tree) | clock-trials, route-tenth |
+| Window gates placed at their registers' centre before the tree, sized `ICGx3`, roots moved beside them; repairs may size gates among `ICGx1` to `ICGx4` RVT, which the netlist checks model, and the ECO holds every gate | Six `ICGx1` gates drove roots 35 to 39 um away in 67 to 78 ps | `clk_cfg` spread 133.9 to 63.5 ps | clock-trials, route-eleventh |
+| Leaf threshold trim after the tree (8 ps window) | The tree builder's own balance left about 50 ps between `clk_core` leaves | `clk_core` spread 54.9 to 46.5 ps (40.8 ps at the tree) | clock-trials, route-eleventh |
 | The flow's Liberty copy drops the condition on the clock gates' falling arc (`flow/icg_arcs.py`), and CI's constraint check fails on an endpoint behind a gate held open | The flow's `shift` repairs saw no clock at the 1,409 gated registers, which sign-off times | gated clock pins clocked in the flow's `shift`: 0 of 1,460 to 1,481 of 1,481 | route-tenth |
 | Each MBIST collar keeps its own registers (`rtl/kp_bist_collar.sv`) | One merged register drove SRAM write data across the die | `mbist` setup on the global routes -9.1 to +23.0 ps | route-tenth |
 | 37 spare clusters after the scan stitch, 30 um apart (`flow/spares.py`, `doc/floorplan.rst`), checked by `make spare-cells` | A fix after tapeout changes metal only | spare cells 0 to 1.03% of the standard-cell area | route-tenth |
 | `scan-shift` takes its chains from `kingpost_scan.json` and `mbist-netlist` its codes and sequences from `kingpost_tap.json`, each with fault cases | The views were written and never read | five damaged views (three scan, two TAP) fail as they must | signoff-eighth |
 | `make clock-figures` reads the spread without derates, with the derated figure beside it, and fails over the release 1.1 targets | About 29 ps of each 1.0 spread was derate on the shared trunk | 1.0 restated: 54.9 and 133.9 ps against 81.9 and 164.3 | route-ninth, route-tenth |
+| The fix stage ends with a hold pass on the inputs in each mode that reads every input 15 ps early (`INPUT_HOLD_MARGIN`) and keeps the global routes' 25 ps setup margin (`flow/route.tcl`, `constraints/ports.sdc`); sign-off reads the inputs as before | Route-tenth's input path from `ring_in_valid` had 10 ps on the global routes and missed hold at FF by 3.6 ps at sign-off, since its register's clock moved 17.6 ps against the port registers' mean | hold at FF on that path -3.6 to +9.3 ps; worst input path +2.1 ps (`wtap_func[0]`) | route-eleventh |
+| The timing models' output tables carry the port wire's delay into the top's load, measured at the hand-off load of 10 fF (`flow/handoff_model.tcl`) | `write_timing_model` evaluates the driving cell's table into a lumped load, so outputs behind resistive port wires arrived 5.9 to 11.2 ps early in the models | timing-model check on route-tenth's database: SS 31 to 32 of 32, FF 30 to 32 of 32 | route-tenth, route-eleventh |
 | Fixes from route-tenth's sign-off (commit 23af993): the clock input buffers get their supplies before `dont_touch`, and the spares' tie nets take names of their own | `grid` found 6 supply pins on no net; a tie cell and its net of one name broke the Verilog netlist | on the patched copy rtl, structure, crossings, equiv, grid, gatesim, parasitics, power and ir pass | signoff-eighth |
 
 The RTL was frozen at commit 24748c8. It changed in commits 7c5cf56 and a8db78c for release 1.0, and once more in commit b7be211 for a reason from run route-eighth's timing report: synthesis merged the 13 MBIST collars' equal registers, so one register in a log SRAM's collar drove write data across the die and missed by 9.1 ps in `mbist` on the global routes. `rtl/kp_bist_collar.sv` now gives its registers a keep attribute, and each macro has its own 16 (15 at the queue-state SRAM). A Yosys equivalence proof of the collar before and after proves all 93 points at 256 words and all 91 at 128, and fails with one unproven point when one address bit is inverted. The bench passes its twelve runs, coverage is 98.86% of lines and 96.20% of branches, the mutant and control draws are caught in full, and the depth-4 and depth-8 runs and the four-state check pass, as before. The outline is fixed at 1.8:1 and 54% utilization, die 256.608 x 142.560 um and core 252.288 x 138.240 um.
@@ -63,19 +65,19 @@ The RTL was frozen at commit 24748c8. It changed in commits 7c5cf56 and a8db78c 
 | Release | Commit | Tag | State |
 | --- | --- | --- | --- |
 | 1.0 | 76c633c | `release-1.0` | signed off and released (`runs/signoff-seventh.rst`, `runs/release-1.0.rst`) |
-| 1.1 | | | in progress: built once by run route-tenth, not signed off |
+| 1.1 | the commit of tag `release-1.1` | `release-1.1` | released with the clock spread target missed (`runs/signoff-ninth.rst`, `runs/release-1.1.rst`) |
 
-To build release 1.0, clone the repository beside the lock, check out its tag and build from an empty `build/` at 12 threads, the thread count of its record, since the flow repeats a run exactly only at a fixed count:
+To build a release, clone the repository beside the lock, check out its tag and build from an empty `build/` at 12 threads, the thread count of its record, since the flow repeats a run exactly only at a fixed count:
 
 ```
-git clone <repository> kingpost-1.0 && cd kingpost-1.0
-git checkout release-1.0          # commit 76c633c
+git clone <repository> kingpost-1.1 && cd kingpost-1.1
+git checkout release-1.1          # or release-1.0 (commit 76c633c)
 make signoff FLOW_THREADS=12      # flow to GDS, signoff --record, netlist checks
 make handoff integration-check timing-model-check
 signoff run signoff/kingpost.toml --release
 ```
 
-Release 1.0's `make signoff` took 3 h 40 min on 12 threads with a 36 GB peak. Its `make test` runs that release's checks.
+Release 1.0's `make signoff` took 3 h 40 min on 12 threads with a 36 GB peak, and release 1.1's 3 h 48 min with a 37 GB peak. Each tag's `make test` runs that release's checks. The abstract and models committed at release 1.1's tag were built from its own run's final database by the tag's scripts, so a `make signoff` of the tag is expected to find them equal in `rebuilt`; no build of the tag itself has run yet, and in the release's own run they were not yet committed (`runs/release-1.1.rst`).
 
 ## Tools
 
@@ -104,31 +106,30 @@ The documents start at [doc/index.rst](doc/index.rst), with the specification in
 
 ## Hand-off views
 
-`make handoff` builds these from the final database into `build/handoff/` ([doc/handoff.rst](doc/handoff.rst) says how each is made and what it leaves out). The sizes are those of run route-tenth. The abstract and the four Liberty models are committed in `handoff/`, built from that run's final database, and `signoff`'s `rebuilt` check shows whether they equal the views built from the final database.
+`make handoff` builds these from the final database into `build/handoff/` ([doc/handoff.rst](doc/handoff.rst) says how each is made and what it leaves out). The sizes are those of run route-eleventh. The abstract and the four Liberty models are committed in `handoff/`, built from that run's final database, and `signoff`'s `rebuilt` check shows whether they equal the views built from the final database.
 
 | View | File | Size | Checked by |
 | --- | --- | --- | --- |
 | GDS, SRAMs as empty cells (the kit has no SRAM layout) | `kingpost.gds` | 172 MB | `signoff` `drc`, `lvs` |
 | Abstract, clock pins `USE CLOCK` | `kingpost.lef` | 311 KB | `make integration-check` (passes; its fault case fails), `rebuilt` |
-| Late timing models, func, SS and FF | `kingpost_func_SS.lib`, `kingpost_func_FF.lib` | 648 KB, 647 KB | `make timing-model-check` (fails on 1 figure at SS and 2 at FF), `rebuilt` |
-| Early timing models for minimum analysis | `kingpost_func_SS_early.lib`, `kingpost_func_FF_early.lib` | 648 KB, 647 KB | as above |
+| Late timing models, func, SS and FF | `kingpost_func_SS.lib`, `kingpost_func_FF.lib` | 647 KB, 646 KB | `make timing-model-check` (passes at SS and FF; its fault case fails), `rebuilt` |
+| Early timing models for minimum analysis | `kingpost_func_SS_early.lib`, `kingpost_func_FF_early.lib` | 647 KB, 646 KB | as above |
 | Netlist, and with the physical cells | `kingpost.v`, `kingpost_physical.v` | 10.1 MB, 41 MB | `signoff` `equiv`, `gatesim` |
 | Constraints of each mode as signed off | `kingpost_{func,mbist,shift,capture}.sdc` | about 410 KB each | `signoff` `sdc` |
-| Parasitics (one rule set serves every corner) | `kingpost.spef` | 181 MB | `signoff` `parasitics` |
+| Parasitics (one rule set serves every corner) | `kingpost.spef` | 182 MB | `signoff` `parasitics` |
 | Scan chains | `kingpost_scan.json` | 1.6 MB | `scan-shift` shifts every chain as the file lists it; `scan-json-fault` |
 | TAP instructions and MBIST sequences | `kingpost_tap.json` | 3 KB | `mbist-netlist` drives the TAP with the file's codes and sequences; `tap-json-fault` |
 
 ## Status
 
-Release 1.0 is the signed-off release. Release 1.1 is not signed off.
+Release 1.1 is released with one target missed, the clock spreads, so it is not signed off on every target of its issue. Release 1.0 is the last release signed off on all of them.
 
-Run route-tenth built release 1.1's design by `make gds FLOW_THREADS=12` from a fresh clone of commit b7be211, in 2 h 37 min. Sign-off of its final database read SIGNOFF FAIL with 19 checks passed (`runs/signoff-eighth.rst`). Two faults of the flow caused every failure but `slack` and `record`: the clock input buffers had no supply connection, and each spare cluster's tie cells shared their names with their nets, which no Verilog netlist can hold, so the netlist-based checks could not run. Commit 23af993 fixes both. On a copy of the final database with the same two changes made by a probe script, the seven netlist-based sign-off checks, parasitics, power and IR passed, and so did every netlist check, with every fault case failing as it must. The hand-off abstract and timing models in `handoff/` are those built from route-tenth's database; the fixes change net names and supply connections only, so the views of a fresh build are expected to equal them, which sign-off's `rebuilt` check will show. CI (`.ci/run`, empty HOME, fresh clone at 23af993, three cores) passed its five steps in 22 minutes.
+Run route-eleventh built release 1.1 by one `make signoff FLOW_THREADS=12` in a fresh clone of commit ad82696 beside the lock, in 3 h 48 min (flow to GDS 2 h 45 min). Its `signoff --record` run read SIGNOFF FAIL with 27 checks passed, for two reasons that the release commit removes (`runs/signoff-ninth.rst`). `slack` passed all 90 timing items and failed only on the pending row of route-tenth's hold miss, under which nothing failed any more. `rebuilt` found route-tenth's models in `handoff/`, since the views of a new design can be committed only once it is built. The netlist checks and their fault cases passed. The release commit then holds the views that `make handoff` built from this run's database, the record that the run wrote, and `signoff/pending` without the hold and timing-model rows. `make handoff` and the hand-off checks ran on that database, and `signoff run signoff/kingpost.toml --release` ran last (`runs/release-1.1.rst`). Between ad82696 and the release commit, only the hand-off model scripts, the committed views, `signoff/pending`, the documents and `runs/` changed, and none of them is read by the flow. CI (`.ci/run`, empty HOME, fresh clone at 069988e, three cores) passed its five steps in 22 minutes.
 
-To finish release 1.1, a fresh clone of the final commit must pass one `make signoff FLOW_THREADS=12` with `--record`, then `make handoff`, the hand-off checks and `signoff run signoff/kingpost.toml --release`, and be tagged `release-1.1`. These stand in the way, each in `signoff/pending`:
-- Hold at FF misses by 3.6 ps on `ring_in_valid` to `u_mark.post_seen_reg/D`, the input path that had 0.2 ps in release 1.0. `post_seen_reg` receives the edge 22.7 ps after the mean arrival at the port registers, from which the input's minimum delay of 0 counts. The flow repairs hold on the global routes to a 10 ps margin, the extracted routes read -7.6 ps before the ECO, and the ECO swaps thresholds for setup only.
-- The clock spreads miss their release 1.1 targets: 48.8 ps for `clk_core` (35) and 68.6 ps for `clk_cfg` (45), without derates. Three changes at their causes were made (input buffers, gates and roots, leaf trim; `runs/clock-trials.rst`). After the tree the figures were 40.8 and 48.1 ps; the fix stage's split clock leaves, which copy an LVT leaf buffer to a new place, then arrive latest, and the leaf trim runs before them. A probe that trimmed the leaves again on the extracted final database, which changes no wire and could be an ECO round, reached 46.8 and 53.4 ps; it is not in the flow and its effect on setup and hold was not checked.
-- The timing models miss flat timing on three figures: `cev_` output min 6.9 ps early at SS and 11.2 ps at FF, and `harv_` output max 5.9 ps late at FF. The cause was not looked into.
-- `record` failed on the unrecorded figures of the new design (`excepted_endpoints` 13,944 against 13,764; the 180 were not attributed to an exception), which a `--record` run takes.
+These stand open in `signoff/pending` or are known:
+- The clock spreads miss their release 1.1 targets: 46.5 ps for `clk_core` (35) and 63.5 ps for `clk_cfg` (45), without derates (derated 73.4 and 89.5). Three changes at their causes were made and recorded (input buffers, gates beside their roots, leaf trim; `runs/clock-trials.rst`), and the release keeps the best figures. After the tree the spreads were 40.8 and 48.1 ps. The fix stage's split leaves, which copy an LVT leaf buffer to a new place, then arrive latest, since the leaf trim runs before them, and `clk_core` past its leaves is limited by the upper tree (about 28 ps at the leaves' inputs) and by about 14 ps between one sink's early and late arrivals. A probe that trimmed the leaves again on route-tenth's extracted wires reached 46.8 and 53.4 ps there and left the flow's setup and hold as they were, so a trim round in the ECO is the next step for `clk_cfg`.
+- Hold at FF has 0.07 ps of margin, on a scan path into `u_regfile.g_window[11].pages_q[12]_reg/SI`, where the flow's own extracted reading was -1.6 ps. The flow repairs hold on the global routes to 10 ps, and such register paths lose up to about 12 ps by the extracted wires. The ECO swaps thresholds for setup only, and RVT hold buffers have no slower flavour to swap to.
+- The timing models' output tables carry the port wire's delay as proportional to the external load, exact at the hand-off load of 10 fF and an estimate at others, and their transition tables still give the driver's slew rather than the slew at the pin (`doc/handoff.rst`).
 
 Still open from release 1.0, unchanged:
 - An ECO that adds cells on the routed database was tried (`runs/eco-reroute.rst`). Its router works through the whole die at full-route memory, and it is not part of the flow.
