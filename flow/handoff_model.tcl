@@ -233,7 +233,7 @@ if {$step eq "load"} {
     return [expr {$low_value + ($high_value - $low_value) * ($load - $low) / ($high - $low)}]
   }
   set name kingpost_func_$corner
-  set source [open $out/${name}_lumped.lib]
+  set source [open $out/kingpost_lumped_func_$corner.lib]
   set target [open $out/$name.lib.part w]
   set tables 0
   set moved 0
@@ -298,7 +298,7 @@ if {$step eq "load"} {
   close $source
   close $target
   if {!$tables} {
-    error "found no output delay table in $out/${name}_lumped.lib"
+    error "found no output delay table in $out/kingpost_lumped_func_$corner.lib"
   }
   file rename -force $out/$name.lib.part $out/$name.lib
   puts [format "handoff-model: moved %d of %d output delay tables for their port wires, by up to %.1f ps at the hand-off load (%s)" \
@@ -329,8 +329,8 @@ close $source
 if {![regsub {comment\s*:\s*"";} $text "comment : \"$note\";" text]} {
   error "no comment line in $raw"
 }
-set target [open $out/${name}_lumped.lib w]
+set target [open $out/kingpost_lumped_func_$corner.lib w]
 puts -nonewline $target $text
 close $target
 file delete $raw
-puts "handoff-model: wrote $out/${name}_lumped.lib"
+puts "handoff-model: wrote $out/kingpost_lumped_func_$corner.lib"
