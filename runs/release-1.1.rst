@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is the commit tagged ``release-1.1``. Its design was built by
+Release 1.1 is commit 1f502c8, tagged ``release-1.1``. Its design was built by
 one ``make signoff`` in a fresh clone of commit ad82696, placed beside the
 lock, with ``build/`` linked to a new, empty folder:
 
@@ -55,5 +55,31 @@ What it does not hold
 Release run
 -----------
 
-The verdict of the ``--release`` run on the tagged commit is added to this
-record after the run.
+The first ``--release`` run, on commit 868a253, stopped at ``rebuilt``:
+the hand-off model scripts wrote each model before its port wire delays as
+``kingpost_func_<corner>_lumped.lib``, which the glob
+``build/handoff/kingpost_func_*.lib`` also matched, so it found six built
+files against four committed. Commit 1f502c8 names that file
+``kingpost_lumped_func_<corner>.lib`` and changes nothing else. In the same
+clone, pulled to 1f502c8, ``make -k handoff integration-check
+integration-check-fault timing-model-check timing-model-check-fault``
+rebuilt the models (exit 0; byte for byte equal to ``handoff/``; both
+timing-model corners and the integration check pass, and both fault cases
+fail), and the ``--release`` run read:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  slack        90 of 90 items passed, 694 s
+   PASS  electrical   25 of 25 items passed, 687 s
+   PASS  clocks       44 of 44 items passed, 1444 s
+   PASS  routing      6 of 6 items passed, 1682 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS kingpost: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The run's report marks the release as granted. It took 28 minutes.
+``record`` compared the run's figures with ``runs/signoff.csv`` as the
+``--record`` run had written it from the same databases. The sign-off
+command does not judge the project's own row in ``signoff/pending``, the
+clock spread, which stays open beside this verdict.

@@ -2,7 +2,7 @@
 
 Kingpost-DTE is the DPU's dirty-tracking engine for live migration. It records which 4 KB guest pages the DPU's emulated virtio-blk and NVMe functions write, holds ring posts until those pages are marked, logs inflight commands, and streams the dirty bitmap and the quiesce snapshot to host software. It is a flat ASAP7 block, `kingpost`, at 1.0 GHz with 13 SRAM macros. Its planned size is about 70,000 standard-cell instances (the first estimate, 50,000, was low), and it synthesizes to 69,946 at `COALESCE_DEPTH` 2.
 
-Release 1.1 (tag `release-1.1`) rebuilds the base layers of release 1.0 with a clock input buffer at each clock pin, window clock gates beside their trees' roots, MBIST collar registers for each macro, spare cells, hand-off views that the netlist checks read back, and timing models that match flat timing. It changes no port and no function. One target of the release is missed and stands in `signoff/pending`: the clock spreads without derates (see Status). Release 1.0 (commit 76c633c, tag `release-1.0`) is the release before it.
+Release 1.1 (commit 1f502c8, tag `release-1.1`) rebuilds the base layers of release 1.0 with a clock input buffer at each clock pin, window clock gates beside their trees' roots, MBIST collar registers for each macro, spare cells, hand-off views that the netlist checks read back, and timing models that match flat timing. It changes no port and no function. One target of the release is missed and stands in `signoff/pending`: the clock spreads without derates (see Status). Release 1.0 (commit 76c633c, tag `release-1.0`) is the release before it.
 
 <img src="doc/layout.png" alt="Layout of kingpost by unit" width="900">
 
@@ -38,7 +38,7 @@ Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and th
 | Scan chains | 16, balanced within one flop | 712 or 713 flops, one lockup latch | 724 flops each, one lockup latch, 74 spare flops off the chains; shift passes with the scan view |
 | M7 reserved bands | a third of M7 free of block metal | 27 bands clean | 27 bands clean (79,073 routed nets) |
 | Router DRC, antenna | 0 | 0 after 9 iterations, 0 antenna | 0 after 8 iterations (63 min on 12 threads, 36.9 GB peak), 0 antenna; sign-off's routing check passes |
-| Complete `signoff` run | SIGNOFF PASS | SIGNOFF PASS with `--record` (29) and `--release` (30) | `--record`: SIGNOFF FAIL, 27 passed, failed `slack` and `rebuilt` only as Status explains; `--release` on the release commit: `runs/release-1.1.rst` |
+| Complete `signoff` run | SIGNOFF PASS | SIGNOFF PASS with `--record` (29) and `--release` (30) | `--record`: SIGNOFF FAIL, 27 passed, failed `slack` and `rebuilt` only as Status explains; `--release` at 1f502c8: SIGNOFF PASS (30) |
 
 ## Changes since release 1.0
 
@@ -56,7 +56,7 @@ Each change answers a finding of the second reading of release 1.0, of the revie
 | `make clock-figures` reads the spread without derates, with the derated figure beside it, and fails over the release 1.1 targets | About 29 ps of each 1.0 spread was derate on the shared trunk | 1.0 restated: 54.9 and 133.9 ps against 81.9 and 164.3 | route-ninth, route-tenth |
 | The fix stage ends with a hold pass on the inputs in each mode that reads every input 15 ps early (`INPUT_HOLD_MARGIN`) and keeps the global routes' 25 ps setup margin (`flow/route.tcl`, `constraints/ports.sdc`); sign-off reads the inputs as before | Route-tenth's input path from `ring_in_valid` had 10 ps on the global routes and missed hold at FF by 3.6 ps at sign-off, since its register's clock moved 17.6 ps against the port registers' mean | hold at FF on that path -3.6 to +9.3 ps; worst input path +2.1 ps (`wtap_func[0]`) | route-eleventh |
 | The timing models' output tables carry the port wire's delay into the top's load, measured at the hand-off load of 10 fF (`flow/handoff_model.tcl`) | `write_timing_model` evaluates the driving cell's table into a lumped load, so outputs behind resistive port wires arrived 5.9 to 11.2 ps early in the models | timing-model check on route-tenth's database: SS 31 to 32 of 32, FF 30 to 32 of 32 | route-tenth, route-eleventh |
-| Fixes from route-tenth's sign-off (commit 23af993): the clock input buffers get their supplies before `dont_touch`, and the spares' tie nets take names of their own | `grid` found 6 supply pins on no net; a tie cell and its net of one name broke the Verilog netlist | on the patched copy rtl, structure, crossings, equiv, grid, gatesim, parasitics, power and ir pass | signoff-eighth |
+| Fixes from route-tenth's sign-off (commit 23af993): the clock input buffers get their supplies before `dont_touch`, and the spares' tie nets take names of their own | `grid` found 6 supply pins on no net; a tie cell and its net of one name broke the Verilog netlist | rtl, structure, crossings, equiv, grid, gatesim, parasitics, power and ir pass (on a patched copy of route-tenth, then on route-eleventh) | signoff-eighth, signoff-ninth |
 
 The RTL was frozen at commit 24748c8. It changed in commits 7c5cf56 and a8db78c for release 1.0, and once more in commit b7be211 for a reason from run route-eighth's timing report: synthesis merged the 13 MBIST collars' equal registers, so one register in a log SRAM's collar drove write data across the die and missed by 9.1 ps in `mbist` on the global routes. `rtl/kp_bist_collar.sv` now gives its registers a keep attribute, and each macro has its own 16 (15 at the queue-state SRAM). A Yosys equivalence proof of the collar before and after proves all 93 points at 256 words and all 91 at 128, and fails with one unproven point when one address bit is inverted. The bench passes its twelve runs, coverage is 98.86% of lines and 96.20% of branches, the mutant and control draws are caught in full, and the depth-4 and depth-8 runs and the four-state check pass, as before. The outline is fixed at 1.8:1 and 54% utilization, die 256.608 x 142.560 um and core 252.288 x 138.240 um.
 
@@ -65,19 +65,19 @@ The RTL was frozen at commit 24748c8. It changed in commits 7c5cf56 and a8db78c 
 | Release | Commit | Tag | State |
 | --- | --- | --- | --- |
 | 1.0 | 76c633c | `release-1.0` | signed off and released (`runs/signoff-seventh.rst`, `runs/release-1.0.rst`) |
-| 1.1 | the commit of tag `release-1.1` | `release-1.1` | released with the clock spread target missed (`runs/signoff-ninth.rst`, `runs/release-1.1.rst`) |
+| 1.1 | 1f502c8 | `release-1.1` | signed off and released (SIGNOFF PASS with `--release`), with the clock spread target missed (`runs/signoff-ninth.rst`, `runs/release-1.1.rst`) |
 
 To build a release, clone the repository beside the lock, check out its tag and build from an empty `build/` at 12 threads, the thread count of its record, since the flow repeats a run exactly only at a fixed count:
 
 ```
 git clone <repository> kingpost-1.1 && cd kingpost-1.1
-git checkout release-1.1          # or release-1.0 (commit 76c633c)
+git checkout release-1.1          # commit 1f502c8; or release-1.0 (commit 76c633c)
 make signoff FLOW_THREADS=12      # flow to GDS, signoff --record, netlist checks
 make handoff integration-check timing-model-check
 signoff run signoff/kingpost.toml --release
 ```
 
-Release 1.0's `make signoff` took 3 h 40 min on 12 threads with a 36 GB peak, and release 1.1's 3 h 48 min with a 37 GB peak. Each tag's `make test` runs that release's checks. The abstract and models committed at release 1.1's tag were built from its own run's final database by the tag's scripts, so a `make signoff` of the tag is expected to find them equal in `rebuilt`; no build of the tag itself has run yet, and in the release's own run they were not yet committed (`runs/release-1.1.rst`).
+Release 1.0's `make signoff` took 3 h 40 min on 12 threads with a 36 GB peak, and release 1.1's 3 h 48 min with a 37 GB peak. Each tag's `make test` runs that release's checks. The abstract and models committed at release 1.1's tag were built from its own run's final database by the tag's scripts, and in the release clone at the tag `make handoff` rebuilt them byte for byte and `rebuilt` passed. In the release's `--record` run they were not yet committed, and no fresh `make signoff` of the tag itself has run (`runs/release-1.1.rst`).
 
 ## Tools
 
@@ -122,9 +122,9 @@ The documents start at [doc/index.rst](doc/index.rst), with the specification in
 
 ## Status
 
-Release 1.1 is released with one target missed, the clock spreads, so it is not signed off on every target of its issue. Release 1.0 is the last release signed off on all of them.
+Release 1.1 is signed off by `signoff` (SIGNOFF PASS with `--release`) and released, with one of its own targets missed, the clock spreads, which the command does not judge.
 
-Run route-eleventh built release 1.1 by one `make signoff FLOW_THREADS=12` in a fresh clone of commit ad82696 beside the lock, in 3 h 48 min (flow to GDS 2 h 45 min). Its `signoff --record` run read SIGNOFF FAIL with 27 checks passed, for two reasons that the release commit removes (`runs/signoff-ninth.rst`). `slack` passed all 90 timing items and failed only on the pending row of route-tenth's hold miss, under which nothing failed any more. `rebuilt` found route-tenth's models in `handoff/`, since the views of a new design can be committed only once it is built. The netlist checks and their fault cases passed. The release commit then holds the views that `make handoff` built from this run's database, the record that the run wrote, and `signoff/pending` without the hold and timing-model rows. `make handoff` and the hand-off checks ran on that database, and `signoff run signoff/kingpost.toml --release` ran last (`runs/release-1.1.rst`). Between ad82696 and the release commit, only the hand-off model scripts, the committed views, `signoff/pending`, the documents and `runs/` changed, and none of them is read by the flow. CI (`.ci/run`, empty HOME, fresh clone at 069988e, three cores) passed its five steps in 22 minutes.
+Run route-eleventh built release 1.1 by one `make signoff FLOW_THREADS=12` in a fresh clone of commit ad82696 beside the lock, in 3 h 48 min (flow to GDS 2 h 45 min). Its `signoff --record` run read SIGNOFF FAIL with 27 checks passed, for two reasons that the release commit removes (`runs/signoff-ninth.rst`). `slack` passed all 90 timing items and failed only on the pending row of route-tenth's hold miss, under which nothing failed any more. `rebuilt` found route-tenth's models in `handoff/`, since the views of a new design can be committed only once it is built. The netlist checks and their fault cases passed. The release commit then holds the views that `make handoff` built from this run's database, the record that the run wrote, and `signoff/pending` without the hold and timing-model rows. `make handoff` and the hand-off checks ran on that database, and `signoff run signoff/kingpost.toml --release` ran last and read SIGNOFF PASS with 30 checks passed, at commit 1f502c8 (`runs/release-1.1.rst`). Its first attempt, at 868a253, failed `rebuilt` on an intermediate model file that the views' glob matched, which 1f502c8 renames. Between ad82696 and the release commit, only the hand-off model scripts, the committed views, `signoff/pending`, the documents and `runs/` changed, and none of them is read by the flow. CI (`.ci/run`, empty HOME, fresh clone at 069988e, three cores) passed its five steps in 22 minutes.
 
 These stand open in `signoff/pending` or are known:
 - The clock spreads miss their release 1.1 targets: 46.5 ps for `clk_core` (35) and 63.5 ps for `clk_cfg` (45), without derates (derated 73.4 and 89.5). Three changes at their causes were made and recorded (input buffers, gates beside their roots, leaf trim; `runs/clock-trials.rst`), and the release keeps the best figures. After the tree the spreads were 40.8 and 48.1 ps. The fix stage's split leaves, which copy an LVT leaf buffer to a new place, then arrive latest, since the leaf trim runs before them, and `clk_core` past its leaves is limited by the upper tree (about 28 ps at the leaves' inputs) and by about 14 ps between one sink's early and late arrivals. A probe that trimmed the leaves again on route-tenth's extracted wires reached 46.8 and 53.4 ps there and left the flow's setup and hold as they were, so a trim round in the ECO is the next step for `clk_cfg`.
