@@ -6,10 +6,16 @@ CHECKS_THREADS ?= 2
 CHECKS_ODB := openroad -python -no_splash -threads 1 -exit
 CHECKS_FAULTS := $(CHECKS_OUT)/faults
 
-NETLIST_CHECKS := scan-chains scan-shift four-state vt-share m7-bands mbist-netlist spare-cells gate-sizes
-NETLIST_FAULTS := $(addsuffix -fault,$(NETLIST_CHECKS)) scan-json-fault tap-json-fault
+# Spare cells that a metal ECO uses, as listed by the ECO. The chain and
+# spare checks also read it from the environment, where make puts it when
+# it is set on the command line.
+SPARES_USED ?=
+SPARES_USED_OPTION = $(if $(SPARES_USED),--spares-used $(SPARES_USED))
 
-.PHONY: netlist-checks netlist-faults $(NETLIST_CHECKS) $(NETLIST_FAULTS)
+NETLIST_CHECKS := scan-chains scan-shift four-state vt-share m7-bands mbist-netlist spare-cells gate-sizes
+NETLIST_FAULTS := $(addsuffix -fault,$(NETLIST_CHECKS)) scan-json-fault tap-json-fault $(if $(SPARES_USED),spare-list-fault)
+
+.PHONY: netlist-checks netlist-faults $(NETLIST_CHECKS) $(NETLIST_FAULTS) spare-list-fault
 
 # Run every check, or every fault case, and fail at the end if one failed
 netlist-checks netlist-faults:
@@ -44,7 +50,7 @@ TAP_VIEW = $(HANDOFF_OUT)/kingpost_tap.json
 SCAN_DB ?= $(FLOW_OUT)/final.odb
 
 scan-chains:
-	$(CHECKS_ODB) checks/scan_chains.py $(SCAN_DB) --definition $(CHECKS_OUT)/scan_chains.txt
+	$(CHECKS_ODB) checks/scan_chains.py $(SCAN_DB) --definition $(CHECKS_OUT)/scan_chains.txt $(SPARES_USED_OPTION)
 
 scan-chains-fault:
 	mkdir -p $(CHECKS_FAULTS)
@@ -106,7 +112,7 @@ gate-sizes:
 SPARE_DB ?= $(FLOW_OUT)/final.odb
 
 spare-cells:
-	$(CHECKS_ODB) checks/spare_cells.py $(SPARE_DB)
+	$(CHECKS_ODB) checks/spare_cells.py $(SPARE_DB) $(SPARES_USED_OPTION)
 
 # A spare input wired to logic, and three broken spare flops that the chain
 # trace must refuse: a scan master, a load on QN and a clock on a tie cell
@@ -119,6 +125,20 @@ spare-cells-fault:
 	grep "^scan-chains: spare flop spare_c[0-9]*_dff_1 has the scan master" $(CHECKS_FAULTS)/spares_broken.log
 	grep "^scan-chains: spare flop spare_c[0-9]*_dff_2 drives 1 loads from QN" $(CHECKS_FAULTS)/spares_broken.log
 	grep "^scan-chains: spare flop spare_c[0-9]*_dff_3 is clocked from no clock port" $(CHECKS_FAULTS)/spares_broken.log
+
+# Copies of the ECO's spare list with one used cell left off, first a gate
+# and then the flop, so that the unlisted cell is a spare wired to logic
+spare-list-fault:
+	@test -n "$(SPARES_USED)" || { echo "FAIL spare-list-fault: SPARES_USED names no list of spares in use"; exit 1; }
+	mkdir -p $(CHECKS_FAULTS)
+	python3 tests/cases/spare_list_drop.py $(SPARES_USED) $(CHECKS_FAULTS)/spares_no_gate.tsv gate
+	$(call expect_fail,$(CHECKS_FAULTS)/spares_no_gate.log,FAIL spare-cells,$(CHECKS_ODB) checks/spare_cells.py $(SPARE_DB) --spares-used $(CHECKS_FAULTS)/spares_no_gate.tsv)
+	grep "^spare-cells: spare_c[0-9]*_[a-z0-9]*_[0-9]*/[A-Z]* drives a load" $(CHECKS_FAULTS)/spares_no_gate.log
+	python3 tests/cases/spare_list_drop.py $(SPARES_USED) $(CHECKS_FAULTS)/spares_no_flop.tsv flop
+	$(call expect_fail,$(CHECKS_FAULTS)/spares_no_flop_cells.log,FAIL spare-cells,$(CHECKS_ODB) checks/spare_cells.py $(SPARE_DB) --spares-used $(CHECKS_FAULTS)/spares_no_flop.tsv)
+	grep "^spare-cells: spare_c[0-9]*_dff_[0-9]*/QN drives a load" $(CHECKS_FAULTS)/spares_no_flop_cells.log
+	$(call expect_fail,$(CHECKS_FAULTS)/spares_no_flop_chains.log,FAIL scan-chains,$(CHECKS_ODB) checks/scan_chains.py $(SCAN_DB) --spares-used $(CHECKS_FAULTS)/spares_no_flop.tsv)
+	grep "^scan-chains: spare flop spare_c[0-9]*_dff_[0-9]* has D on .*, which no tie cell alone drives" $(CHECKS_FAULTS)/spares_no_flop_chains.log
 
 # Control outputs after reset, on the RTL
 four-state:

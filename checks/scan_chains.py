@@ -6,6 +6,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_list  # noqa: E402
+
 CHAINS = 16
 LOCKUP = re.compile(r"^DLLx\d")
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -111,7 +114,22 @@ def gated_by_scan_mode(inst, term):
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
 parser.add_argument("--definition", help="write the chain definition to this file")
+parser.add_argument("--spares-used", help="spare cells that a metal ECO uses (default $SPARES_USED)")
 args = parser.parse_args()
+
+# Read the list of spares in use
+# flow/handoff_scan.py imports this check with fixed arguments, so the list
+# also comes from the environment.
+used = {}
+used_path = spare_list.path_from(args.spares_used)
+if used_path:
+    print(f"scan-chains: reading the spares in use from {used_path}", flush=True)
+    try:
+        used = spare_list.read(used_path)
+    except spare_list.ListError as error:
+        fail(str(error))
+    print(f"scan-chains: {len(used)} spares in use, "
+          f"{sum(entry['role'] == 'flop' for entry in used.values())} of them flops", flush=True)
 
 # Read the database
 print(f"scan-chains: reading {args.database}", flush=True)
@@ -133,10 +151,11 @@ registers = [inst for inst in block.getInsts()
 spare_flops = [inst for inst in registers if plain(inst.getName()).startswith(SPARE_PREFIX)]
 print(f"scan-chains: {len(scan_flops)} scan flops in {block.getName()}, {len(spare_flops)} registers named {SPARE_PREFIX}*",
       flush=True)
+list_problems = spare_list.verify(block, used)
 
 # Trace every chain from scan_in to scan_out
 chains = []
-problems = []
+problems = [f"spare list: {problem}" for problem in list_problems]
 reached = set()
 for index in range(CHAINS):
     port = ports.get(f"scan_in[{index}]")
@@ -217,36 +236,50 @@ if left_out:
 
 # Keep the spare flops off the chains
 # A spare flop is left out by its name and must also look spare: a non-scan
-# master, D on a tie cell, every output open and a clk_core clock.
+# master, D on a tie cell, every output open and a clk_core clock. A spare
+# flop on the list of spares in use is a functional register that a metal
+# ECO made, so its D may be on logic and its QN may drive loads.
 spares_left_out = 0
+functional = []
 for inst in spare_flops:
     name = inst.getName()
     master = inst.getMaster().getName()
+    listed = name in used
     faults = []
     if inst.findITerm("SI") is not None or inst.findITerm("SE") is not None:
         faults.append(f"has the scan master {master}")
     data = inst.findITerm("D")
     net = data.getNet() if data else None
     drivers = [term for term in net.getITerms() if term.isOutputSignal()] if net else []
-    if len(drivers) != 1 or not TIE.match(drivers[0].getInst().getMaster().getName()) or net.getBTerms():
+    if listed:
+        if not drivers and not (net and net.getBTerms()):
+            faults.append(f"has D on {net.getName() if net else 'no net'}, which nothing drives")
+    elif len(drivers) != 1 or not TIE.match(drivers[0].getInst().getMaster().getName()) or net.getBTerms():
         faults.append(f"has D on {net.getName() if net else 'no net'}, which no tie cell alone drives")
+    loads = 0
     for term in inst.getITerms():
         net = term.getNet()
         if not term.isOutputSignal() or net is None:
             continue
-        loads = [other for other in net.getITerms() if other.getId() != term.getId()]
-        if loads or net.getBTerms():
-            faults.append(f"drives {len(loads) + len(net.getBTerms())} loads from {term.getMTerm().getName()}")
+        loads = len([other for other in net.getITerms() if other.getId() != term.getId()]) + len(net.getBTerms())
+        if loads and not listed:
+            faults.append(f"drives {loads} loads from {term.getMTerm().getName()}")
     clock, _ = clock_of(inst)
     if clock != SPARE_CLOCK:
         faults.append(f"is clocked from {clock or 'no clock port'}, not {SPARE_CLOCK}")
     if inst.getId() in reached:
         faults.append("is on a chain")
     for fault in faults:
-        problems.append(f"spare flop {name} {fault}")
-    spares_left_out += not faults
+        problems.append(f"{'listed' if listed else 'spare'} flop {name} {fault}")
+    if listed:
+        functional.append(name)
+        if not faults:
+            print(f"scan-chains: functional register {name} ({master}) off the chains, {SPARE_CLOCK} clock,"
+                  f" D on {plain(data.getNet().getName())}, {loads} loads on QN", flush=True)
+    else:
+        spares_left_out += not faults
 if spare_flops:
-    print(f"scan-chains: {spares_left_out} of {len(spare_flops)} spare flops left off the chains"
+    print(f"scan-chains: {spares_left_out} of {len(spare_flops) - len(functional)} spare flops left off the chains"
           f" ({SPARE_PREFIX}* name, non-scan master, D on a tie cell, outputs open, {SPARE_CLOCK} clock)", flush=True)
 others = [inst for inst in registers if inst.getId() not in reached and inst.findITerm("SI") is None
           and not plain(inst.getName()).startswith(SPARE_PREFIX)]
@@ -276,5 +309,8 @@ for problem in problems[:20]:
     print(f"scan-chains: {problem}", flush=True)
 if problems:
     fail(f"{figure}, {len(problems)} problems")
+registers_off = ""
+if used_path:
+    registers_off = f", {len(functional)} functional registers off the chains ({', '.join(functional) or 'none'})"
 print(f"PASS scan-chains: {figure}, {sum(lengths)} flops, balanced within {spread};"
-      f" {spares_left_out} spare flops left off", flush=True)
+      f" {spares_left_out} spare flops left off{registers_off}", flush=True)
