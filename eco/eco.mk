@@ -56,8 +56,23 @@ eco_corner = $(lastword $(subst _, ,$(1)))
 ECO_BEFORE := $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(ECO_OUT)/timing/before_$(mode)_$(corner).txt))
 ECO_AFTER := $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(ECO_OUT)/timing/after_$(mode)_$(corner).txt))
 
+# The start must be release 1.1's database: its files' digests against a
+# clean build of release 1.1, and its abstract and models byte-equal to the
+# committed views
+.PHONY: eco-start eco-start-fault
+eco-start: $(ECO_OUT)/start.txt
+$(ECO_OUT)/start.txt: $(ECO_BASE) $(HANDOFF_OUT)/kingpost.lef $(HANDOFF_LIBS) eco/start_check.sh eco/start.sha256
+	mkdir -p $(ECO_OUT)
+	eco/start_check.sh $(FLOW_OUT) $(HANDOFF_OUT) > $@.log; status=$$?; cat $@.log; test $$status -eq 0
+	mv $@.log $@
+
+# A digest list with one digest changed must fail the start check
+eco-start-fault: $(ECO_OUT)/start.txt
+	sed '1s/^[0-7]/f/;t;1s/^./0/' eco/start.sha256 > $(ECO_OUT)/start_damaged.sha256
+	$(call expect_fail,$(ECO_OUT)/start_damaged.log,FAIL eco-start,eco/start_check.sh $(FLOW_OUT) $(HANDOFF_OUT) $(ECO_OUT)/start_damaged.sha256)
+
 # Nets of the patch and the endpoints that it feeds
-$(ECO_OUT)/timing_points.txt: $(ECO_BASE) eco/patch.py eco/netlogic.py flow/spare_mix.py
+$(ECO_OUT)/timing_points.txt: $(ECO_OUT)/start.txt eco/patch.py eco/netlogic.py flow/spare_mix.py
 	mkdir -p $(ECO_OUT)/logs
 	rm -f $@
 	ECO_PATCH_STEP=select ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD_PY) eco/patch.py 2>&1 | tee $(ECO_OUT)/logs/1_1_select.log

@@ -155,7 +155,68 @@ keep = ["base_layers", "clock_tree", "pins", "pin_order", "ports", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 reason = "The release 1.2 patch rewires spare cells and routes these nets again in a scratch session with every other net held as special wiring: the nets that the patch creates, the existing nets that gain or lose a patched pin, and the spare tie nets whose cells were taken from them."
 # Patched nets, written by eco/frozen_list.py
-except = []
+except = [
+  "_012350_",
+  "_012360_",
+  "_013323_",
+  "_013324_",
+  "_013325_",
+  "_013326_",
+  "_013327_",
+  "_013328_",
+  "_013329_",
+  "_013330_",
+  "_013331_",
+  "_013332_",
+  "_013333_",
+  "_013334_",
+  "_013335_",
+  "_013336_",
+  "_013337_",
+  "_015626_",
+  "_015627_",
+  "_020923_",
+  "_032663_",
+  "_037938_",
+  "_037956_",
+  "_037973_",
+  "_039983_",
+  "_050699_",
+  "_050711_",
+  "eco_overflow_any_n",
+  "eco_overflow_any_next",
+  "eco_overflow_any_next_0",
+  "eco_overflow_any_next_1",
+  "eco_overflow_any_next_2",
+  "eco_overflow_any_next_3",
+  "eco_overflow_any_next_4",
+  "eco_overflow_any_next_5",
+  "eco_overflow_any_next_6",
+  "eco_rdata0_next",
+  "eco_rdata0_next_13",
+  "eco_rdata0_next_14",
+  "eco_rdata0_next_15",
+  "eco_rdata0_next_16",
+  "eco_rdata10_next",
+  "eco_rdata10_next_10",
+  "eco_rdata10_next_11",
+  "eco_rdata10_next_8",
+  "eco_rdata10_next_9",
+  "eco_tap_dr28_next",
+  "eco_tap_dr28_next_18",
+  "eco_tap_dr28_next_19",
+  "eco_tap_dr28_next_20",
+  "eco_tap_dr29_next",
+  "eco_tap_dr29_next_22",
+  "eco_tap_dr29_next_23",
+  "eco_tap_dr29_next_24",
+  "spare_c13_tie_gates_net",
+  "spare_c20_tie_gates_net",
+  "spare_c21_tie_flops_net",
+  "spare_c21_tie_gates_net",
+  "spare_c23_tie_gates_net",
+  "spare_c31_tie_gates_net",
+]
 # End of the patched nets
 
 # A metal-only change: every cell stays where it is, as it is, and exactly
@@ -178,5 +239,11 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 0
-max = 0
+min = 60
+max = 60
+
+# The copy's bench must fail on release 1.1's RTL, so that its new checks
+# are seen to catch the missing change
+[[fault]]
+patch = "tests/faults/eco_rtl_as_released.patch"
+fails = "bench"
