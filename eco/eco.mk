@@ -78,15 +78,25 @@ $(ECO_OUT)/timing_points.txt: $(ECO_OUT)/start.txt eco/patch.py eco/netlogic.py 
 	ECO_PATCH_STEP=select ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD_PY) eco/patch.py 2>&1 | tee $(ECO_OUT)/logs/1_1_select.log
 	test -f $@
 
-$(ECO_OUT)/timing/before_%.txt: $(ECO_OUT)/timing_points.txt eco/timing.tcl $(ECO_BASE)
+# Parasitics of the start and of the patched database, with the vias'
+# resistance as sign-off extracts them
+$(ECO_OUT)/timing/start.spef: $(ECO_OUT)/start.txt eco/extract.tcl
 	mkdir -p $(ECO_OUT)/timing/logs
-	TIMING_DB=$(ECO_BASE) TIMING_SPEF=$(FLOW_OUT)/final.spef TIMING_SDC=$(SDC_DIR)/$(call eco_mode,$*).sdc \
+	EXTRACT_DB=$(ECO_BASE) EXTRACT_SPEF=$@ $(ECO_OPENROAD) eco/extract.tcl -log $(ECO_OUT)/timing/logs/extract_start.log
+
+$(ECO_OUT)/timing/final.spef: $(ECO_OUT)/final.odb eco/extract.tcl
+	mkdir -p $(ECO_OUT)/timing/logs
+	EXTRACT_DB=$(ECO_OUT)/final.odb EXTRACT_SPEF=$@ $(ECO_OPENROAD) eco/extract.tcl -log $(ECO_OUT)/timing/logs/extract_final.log
+
+$(ECO_OUT)/timing/before_%.txt: $(ECO_OUT)/timing_points.txt eco/timing.tcl $(ECO_OUT)/timing/start.spef
+	mkdir -p $(ECO_OUT)/timing/logs
+	TIMING_DB=$(ECO_BASE) TIMING_SPEF=$(ECO_OUT)/timing/start.spef TIMING_SDC=$(SDC_DIR)/$(call eco_mode,$*).sdc \
 	  TIMING_CORNER=$(call eco_corner,$*) TIMING_POINTS=$(ECO_OUT)/timing_points.txt TIMING_REPORT=$@ \
 	  $(ECO_TIMING_OPENROAD) eco/timing.tcl -log $(ECO_OUT)/timing/logs/before_$*.log
 
-$(ECO_OUT)/timing/after_%.txt: $(ECO_OUT)/final.odb $(ECO_OUT)/timing_points.txt eco/timing.tcl
+$(ECO_OUT)/timing/after_%.txt: $(ECO_OUT)/timing/final.spef $(ECO_OUT)/timing_points.txt eco/timing.tcl
 	mkdir -p $(ECO_OUT)/timing/logs
-	TIMING_DB=$(ECO_OUT)/final.odb TIMING_SPEF=$(ECO_OUT)/final.spef TIMING_SDC=$(SDC_DIR)/$(call eco_mode,$*).sdc \
+	TIMING_DB=$(ECO_OUT)/final.odb TIMING_SPEF=$(ECO_OUT)/timing/final.spef TIMING_SDC=$(SDC_DIR)/$(call eco_mode,$*).sdc \
 	  TIMING_CORNER=$(call eco_corner,$*) TIMING_POINTS=$(ECO_OUT)/timing_points.txt TIMING_REPORT=$@ \
 	  $(ECO_TIMING_OPENROAD) eco/timing.tcl -log $(ECO_OUT)/timing/logs/after_$*.log
 
