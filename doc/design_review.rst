@@ -343,3 +343,112 @@ release build (``runs/route-eleventh.rst``).
        hand-off load of 10 fF (:doc:`handoff`).
      - ``make timing-model-check`` at SS and FF on runs route-tenth and
        route-eleventh.
+
+Release 1.2
+-----------
+
+Release 1.1 was read again before its first metal-only change, and rows 31
+to 33 give what that reading found. The plan of release 1.2 was then reviewed
+against the requirements, the released project and the sign-off command's
+help, and rows 34 to 38 give that review's cases (rows 17 to 21 of the
+section "Release 1.2 plan" in *Kingpost-DTE design review of the first
+plan*). Run route-twelfth rebuilt release 1.1's database as the start
+(``runs/route-twelfth.rst``), and run metal-eco-first made the ECO on it
+(``runs/metal-eco-first.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 31
+     - The build steps checked out ``release-1.1``, but tags do not survive
+       a landing, so a fresh clone of the repository has no tags and the
+       steps stop.
+     - Moderate
+     - The README builds each release by its commit: 1.0 at 76c633c, 1.1 at
+       1f502c8.
+     - The README's build steps.
+   * - 32
+     - Release 1.1's setup in ``func`` falls from +22.0 ps after the fixes on
+       the global routes to -32.2 ps on the extracted wires, and the 11
+       threshold swaps of the ECO bring it back. A metal-only release can
+       swap no threshold.
+     - Moderate
+     - Analysis only, for the next respin of the base: the ten endpoints
+       that lose most are on long repair-buffer nets of the commit tracker
+       and the harvest collection, which the router moved partly from M6
+       and M7 to M3 and M4 with more vias and coupling. The clocks carry
+       almost none of it. Nothing in the base changes.
+     - ``runs/route-twelfth.rst``, section "Setup lost between the fix
+       stage and extraction".
+   * - 33
+     - Hold at FF reads +0.07 ps at sign-off and -1.6 ps in the flow on the
+       scan path into ``u_regfile.g_window[11].pages_q[12]_reg/SI``, beside
+       the register file's patched read terms.
+     - Serious
+     - The cause is the extraction, not the corners: the flow extracts with
+       the vias as shorts, and sign-off sets each cut layer to the
+       platform's via resistance first. The ECO stage extracts as sign-off
+       does and reads each mode at one corner a session, and then reads
+       +0.07 ps before and +0.01 ps after the patch on that path.
+     - ``make metal-eco-timing`` (``runs/metal-eco-first.rst``); ``signoff``
+       slack at FF on the ECO's database.
+   * - 34
+     - The spare flop wired to STATUS[10] has D on logic and drives a load,
+       so the scan-chain check fails it, the scan view is not written, and
+       the spare-cell check fails every used gate.
+     - Serious
+     - The ECO writes the spares it uses to ``eco/spares_used.tsv``, which
+       both checks take. A listed flop is a functional register off the
+       chains and a listed gate may drive logic. The spare figures are given
+       less the list.
+     - ``make eco-netlist-checks``; ``spare-list-fault`` with a used gate,
+       then the flop, left off the list.
+   * - 35
+     - No digest of release 1.1's database was recorded, the models allow
+       small differences, and the flow defaults to 8 threads, so a rebuilt
+       start with other wires could pass as release 1.1's.
+     - Serious
+     - The start is built at 12 threads from an empty ``build/`` and
+       checked by ``make eco-start`` against the digests of a clean build of
+       1f502c8 and the views committed in ``handoff/``.
+     - ``make eco-start`` and its fault case ``eco-start-fault``;
+       ``runs/route-twelfth.rst``.
+   * - 36
+     - Detailed routing on the routed database moves neighbouring nets and
+       clock trunks, and ``[frozen]`` holding only M8 and M9 would let moved
+       wires pass. The thin FF hold path sits in the register file beside
+       the patched read terms.
+     - Serious
+     - The patched nets are routed in a scratch session with every other net
+       held as special wiring and copied into the database. ``[frozen]``
+       holds M1 to M9 with the 60 patched nets excepted.
+     - ``frozen`` in the ECO's sign-off (``nets_rerouted`` 60); hold at FF
+       on that path, +0.01 ps after the patch.
+   * - 37
+     - Editing ``rtl/`` in place stops ``make`` from rebuilding release
+       1.1's database, and keeping it as it is makes the TAP view carry
+       IDCODE 0x14B50001 and the ``rtl`` check fail on the new bits.
+     - Serious
+     - The RTL and test changes are ``eco/release-1.2.patch``, applied to a
+       copy whose synthesis, design description, bench and TAP view
+       generator serve the ECO's sign-off and netlist checks.
+     - ``equiv``, ``rtl`` and ``gatesim`` in the ECO's sign-off;
+       ``mbist-netlist`` with the copy's TAP view.
+   * - 38
+     - A difference of two syntheses renames every gate, and the layout's
+       netlist differs from synthesis by scan, hold, leaf and port buffers
+       and threshold swaps, so "the difference of the netlists" is no
+       defined patch.
+     - Moderate
+     - The patch comes from the fan-in cones of the changed registers,
+       evaluated as functions on the layout's own nets, with ``equiv`` as
+       its proof. The slack at each patched endpoint is read on the start
+       before its term is placed.
+     - ``equiv``; ``make metal-eco-timing`` and
+       ``runs/metal-eco-first.rst``.

@@ -35,3 +35,4 @@ quiesce snapshot to host software.
    power_plan
    integration
    handoff
+   eco

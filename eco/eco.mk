@@ -147,7 +147,10 @@ $(ECO_HANDOFF_OUT)/kingpost_tap.json: $(ECO_TREE)/.patched
 	mkdir -p $(ECO_HANDOFF_OUT)
 	python3 $(ECO_TREE)/flow/handoff_tap.py $@
 
+# The sub-make is told not to look at the database, so views of an older
+# database are removed first
 $(ECO_HANDOFF_OUT)/.views: $(ECO_OUT)/final.gds $(ECO_HANDOFF_OUT)/kingpost_tap.json
+	find $(ECO_HANDOFF_OUT) -mindepth 1 ! -name kingpost_tap.json -delete
 	SPARES_USED=$(ECO_SPARES) $(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VIEWS_ARGS)
 	touch $@
 
@@ -184,3 +187,8 @@ eco-netlist-faults: $(ECO_HANDOFF_OUT)/.views
 .PHONY: eco-frozen-list
 eco-frozen-list: $(ECO_OUT)/1_patch.odb eco/frozen_list.py
 	python3 eco/frozen_list.py $(ECO_OUT)/changed_nets.txt $(ECO_CONFIG)
+
+# Readable list of the spares used, with each one's purpose
+.PHONY: eco-patch-doc
+eco-patch-doc: $(ECO_OUT)/1_patch.odb eco/patch_doc.py
+	python3 eco/patch_doc.py $(ECO_OUT)/reports/patch.txt eco/spares_used.rst

@@ -75,3 +75,7 @@ route-eleventh,ad82696,grt-fixes,func,22.0,0.0,10.0,0,,,,,74 clock leaves split 
 route-eleventh,ad82696,drt,func,-32.2,-0.082,-2.3,,0,,,,extracted before the ECO; 8 iterations; 63 min on 12 threads; 36.9 GB peak
 route-eleventh,ad82696,eco,func,5.7,0.0,-2.3,,,,,,11 threshold swaps in func; clock gates held
 route-eleventh,ad82696,final,func,5.7,0.0,-1.6,,,57.96,11278,79496,GDS at 2 h 45 min; sign-off +9.8 setup and +0.07 hold at FF (signoff-ninth); clk_core 46.5 ps and clk_cfg 63.5 ps spread
+route-twelfth,1d8b370,synth,,,,,,,,,69946,release 1.1 rebuilt as the ECO's start; 12 threads; synthesis digest equal to a clean build of 1f502c8
+route-twelfth,1d8b370,drt,func,-32.2,-0.082,,,0,,,,extracted before the flow's ECO; 8 iterations 55302 to 0 as route-eleventh; 57 min; 36.1 GB peak
+route-twelfth,1d8b370,final,func,5.7,0.0,-1.6,,0,57.96,,79496,GDS at 2 h 38 min; DEF netlist and SPEF digests equal to 1f502c8; sign-off +9.772 setup and +0.072 hold at FF; 11 swaps
+metal-eco-first,e77968e,eco,func,9.77,0.0,0.01,,0,,,79496,release 1.2 on route-twelfth; 26 spare gates and 1 spare flop; 60 nets rerouted in a scratch session with 0 router violations; timing from via-resistance extraction (before +9.77 and +0.07 at FF)
