@@ -840,3 +840,65 @@ runs used one of these.
    * - ``spare-cells-fault``, the broken flops alone
      - failed as expected, one line for each broken spare flop
      - 12 s
+
+Release 1.2
+-----------
+
+Release 1.2's bench is in the patch of :doc:`eco` and runs on the patched copy
+of the tree, with its case files. It keeps the twelve runs and adds these
+checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Runs
+   * - ``ID_VALUE`` is 0x4B500101 and ``IDCODE_VALUE`` 0x24B50001, in every
+       existing ID and IDCODE check (after Test-Logic-Reset, by its opcode,
+       after a TMS reset and after ``trst_n``, and during traffic)
+     - ``window``, ``resets``, ``tap_reset``
+   * - Every masked STATUS read covers bit 10 where the flags are known, and
+       agrees with the OVERFLOW read that follows it where a flag is in doubt
+       and no page dropped meanwhile; the end-of-run check expects
+       STATUS[10] = (OVERFLOW != 0)
+     - all twelve
+   * - The model's STATUS carries bit 10 after each drain and each W1C of
+       OVERFLOW
+     - ``window``, ``quiesce``, ``random``
+   * - One flag at a time for all 16 functions: set by an out-of-window
+       write, kept while another flag is set, cleared by the W1C of the last
+       flag
+     - ``window``
+   * - Set and clear of one flag in the same cycle, over 24 offsets that must
+       fall on both sides of the meeting point: bit 10 follows the flag, or
+       stays 1 while another flag is held set
+     - ``window``
+   * - Same edge as the flags: OVERFLOW and STATUS read at every offset from
+       -7 to +12 edges from a drop first show it at the same offset
+     - ``window``
+   * - Core reset clears bit 10 with the flags, also with ``scan_mode`` high,
+       and a ``clk_cfg`` reset leaves it set
+     - ``resets``
+
+On release 1.1's RTL these checks fail: ``window`` (STATUS reads 00000000
+where 00000400 is expected, ID reads 4b500100), ``resets``, ``tap_reset``
+(IDCODE reads 14b50001) and the three ``random`` runs. Sign-off of the ECO's
+configuration keeps that case as the fault ``eco_rtl_as_released``. On the
+copy every run passes, lines and branches are covered to 98.86% and 96.20%,
+and the default mutant draw is caught in full (30 of 30 and 20 of 20). No
+mutant of that draw, nor of draws with ``--seed 2`` and ``--seed 3``, falls
+on the new lines. Mutants made by hand there were caught (STATUS[10] stuck or
+inverted, an OR input stuck at 0, the bit taken from the flags' present
+state, its reset lost, ID bits 0 and 8 and IDCODE bits 28 and 29 inverted),
+except two: a clear that wins over a same-cycle set, and a clear one cycle
+late. Each shows for one core cycle after a W1C, which no register read can
+reach, since the register file serves no read until the W1C's response. The
+draws with ``--seed 2`` and ``--seed 3`` catch 24 and 25 of 30, and every
+survivor there lies in logic of release 1.1 and survives release 1.1's bench
+too. These are listed misses of the bench, not of the change.
+
+The netlist checks run on the ECO's database with ``eco/spares_used.tsv``
+(``make eco-netlist-checks``, ``make eco-netlist-faults``). The spare flop
+``spare_c21_dff_1`` is reported as the one functional register off the
+chains, the scan view is byte-equal to release 1.1's, and ``mbist-netlist``
+reads IDCODE 0x24B50001 through the TAP view of the copy.

@@ -10,7 +10,8 @@ ECO_THREADS ?= $(FLOW_THREADS)
 ECO_OPENROAD := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_OPENROAD_PY := openroad -python -no_splash -threads $(ECO_THREADS) -exit
 ECO_TREE_PATHS := design.json rtl tb model tests checks flow constraints 'doc/*.rst'
-ECO_TREE_FILES := $(shell git ls-files $(ECO_TREE_PATHS) 2>/dev/null)
+# The documents are copied for the patch's pages and are no input of the build
+ECO_TREE_FILES := $(shell git ls-files $(filter-out 'doc/*.rst',$(ECO_TREE_PATHS)) 2>/dev/null)
 
 export ECO_OUT ECO_THREADS
 
@@ -28,12 +29,18 @@ metal-eco: $(ECO_OUT)/final.gds
 # The copy serves the design, bench, synthesis and TAP view of release 1.2,
 # while rtl/ and the flow scripts stay as released so that make still
 # rebuilds release 1.1's database.
+# A copy whose files come out the same keeps its date, so that an edit of
+# another document does not rebuild the copy's synthesis and views.
 $(ECO_TREE)/.patched: $(ECO_PATCH) $(ECO_TREE_FILES)
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	git ls-files -z $(ECO_TREE_PATHS) | xargs -0 cp --parents -t $(ECO_TREE)
-	patch -d $(ECO_TREE) -p1 --forward --batch < $(ECO_PATCH)
-	touch $@
+	rm -rf $(ECO_TREE).new
+	mkdir -p $(ECO_TREE).new
+	git ls-files -z $(ECO_TREE_PATHS) | xargs -0 cp --parents -t $(ECO_TREE).new
+	patch -d $(ECO_TREE).new -p1 --forward --batch < $(ECO_PATCH)
+	if [ -f $@ ] && diff -rq -x .patched $(ECO_TREE) $(ECO_TREE).new > /dev/null; then \
+	  rm -rf $(ECO_TREE).new; echo "eco-tree: the copy is unchanged"; \
+	else \
+	  rm -rf $(ECO_TREE) && mv $(ECO_TREE).new $(ECO_TREE) && touch $@; \
+	fi
 
 # Design description of the copy, its paths taken from the project's root
 $(ECO_OUT)/design.json: $(ECO_TREE)/.patched eco/design_json.py
@@ -60,16 +67,17 @@ ECO_AFTER := $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(ECO_O
 # clean build of release 1.1, and its abstract and models byte-equal to the
 # committed views
 .PHONY: eco-start eco-start-fault
+ECO_START_HANDOFF := build/handoff
 eco-start: $(ECO_OUT)/start.txt
-$(ECO_OUT)/start.txt: $(ECO_BASE) $(HANDOFF_OUT)/kingpost.lef $(HANDOFF_LIBS) eco/start_check.sh eco/start.sha256
+$(ECO_OUT)/start.txt: $(ECO_BASE) $(ECO_START_HANDOFF)/kingpost.lef $(ECO_START_HANDOFF)/kingpost_func_SS.lib eco/start_check.sh eco/start.sha256
 	mkdir -p $(ECO_OUT)
-	eco/start_check.sh $(FLOW_OUT) $(HANDOFF_OUT) > $@.log; status=$$?; cat $@.log; test $$status -eq 0
+	eco/start_check.sh $(FLOW_OUT) $(ECO_START_HANDOFF) > $@.log; status=$$?; cat $@.log; test $$status -eq 0
 	mv $@.log $@
 
 # A digest list with one digest changed must fail the start check
 eco-start-fault: $(ECO_OUT)/start.txt
 	sed '1s/^[0-7]/f/;t;1s/^./0/' eco/start.sha256 > $(ECO_OUT)/start_damaged.sha256
-	$(call expect_fail,$(ECO_OUT)/start_damaged.log,FAIL eco-start,eco/start_check.sh $(FLOW_OUT) $(HANDOFF_OUT) $(ECO_OUT)/start_damaged.sha256)
+	$(call expect_fail,$(ECO_OUT)/start_damaged.log,FAIL eco-start,eco/start_check.sh $(FLOW_OUT) $(ECO_START_HANDOFF) $(ECO_OUT)/start_damaged.sha256)
 
 # Nets of the patch and the endpoints that it feeds
 $(ECO_OUT)/timing_points.txt: $(ECO_OUT)/start.txt eco/patch.py eco/netlogic.py flow/spare_mix.py
@@ -106,13 +114,16 @@ $(ECO_OUT)/1_patch.odb: $(ECO_BEFORE) eco/patch.py eco/netlogic.py flow/spare_mi
 	ECO_PATCH_STEP=apply ECO_BASE=$(ECO_BASE) ECO_SPARES=$(ECO_SPARES) $(ECO_OPENROAD_PY) eco/patch.py 2>&1 | tee $(ECO_OUT)/logs/1_2_patch.log
 	test -f $@
 
-# Route the patched nets in a scratch session with every other net held, and splice them in
+# Route the patched nets in a scratch session with every other net held, splice
+# them in, and check them with the router's rules
 $(ECO_OUT)/2_route.odb: $(ECO_OUT)/1_patch.odb eco/route.py eco/wires.py
 	rm -f $@
 	ECO_ROUTE_STEP=prepare $(ECO_OPENROAD_PY) eco/route.py 2>&1 | tee $(ECO_OUT)/logs/2_1_prepare.log
 	ECO_ROUTE_STEP=scratch ECO_THREADS=$(ECO_THREADS) $(ECO_OPENROAD_PY) eco/route.py 2>&1 | tee $(ECO_OUT)/logs/2_2_scratch.log
 	test -f $(ECO_OUT)/2_2_scratch.odb
 	ECO_ROUTE_STEP=splice ECO_BASE=$(ECO_BASE) $(ECO_OPENROAD_PY) eco/route.py 2>&1 | tee $(ECO_OUT)/logs/2_3_splice.log
+	ECO_ROUTE_STEP=check $(ECO_OPENROAD_PY) eco/route.py > $(ECO_OUT)/logs/2_4_check.log 2>&1; status=$$?; grep "eco-route" $(ECO_OUT)/logs/2_4_check.log; \
+	  if [ $$status -ne 0 ]; then mv $@ $(ECO_OUT)/2_route_failed.odb; exit 1; fi
 	test -f $@
 
 # Final database, netlist and parasitics
@@ -169,6 +180,7 @@ eco-integration-check eco-timing-model-check: eco-%: $(ECO_HANDOFF_OUT)/.views
 ECO_CHECK_ARGS := SCAN_DB=$(ECO_OUT)/final.odb SPARE_DB=$(ECO_OUT)/final.odb MIX_DB=$(ECO_OUT)/final.odb \
   BANDS_DB=$(ECO_OUT)/final.odb HANDOFF_OUT=$(ECO_HANDOFF_OUT) HANDOFF_DB=$(ECO_OUT)/final.odb \
   CHECKS_OUT=$(ECO_OUT)/netlist-checks SPARES_USED=$(ECO_SPARES) \
+  -o $(ECO_OUT)/final.odb -o $(ECO_HANDOFF_OUT)/kingpost_scan.json -o $(ECO_HANDOFF_OUT)/kingpost_tap.json \
   NETLIST_CHECKS="$(filter-out four-state,$(NETLIST_CHECKS))" \
   NETLIST_FAULTS="$(filter-out four-state-fault,$(NETLIST_FAULTS)) spare-list-fault"
 

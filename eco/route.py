@@ -7,7 +7,7 @@ import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from wires import copy_wire, layer_lengths, make_special  # noqa: E402
+from wires import copy_wire, layer_lengths, make_obstruction, shapes  # noqa: E402
 
 out = os.environ["ECO_OUT"]
 step = os.environ["ECO_ROUTE_STEP"]
@@ -65,14 +65,14 @@ elif step == "scratch":
     block = design.getBlock()
     say("read 2_1_unrouted.def")
 
-    # Hold every other net as special wiring, which the router never moves
+    # Hold every other net's wires as obstructions, which the router never moves
     wanted = set(changed)
     held = 0
     for net in block.getNets():
         if net.getName() in wanted or net.isSpecial():
             continue
-        held += make_special(net)
-    say(f"{held} routed nets held as special wiring, {len(wanted)} left to route")
+        held += make_obstruction(net)
+    say(f"{held} routed nets held as obstructions, {len(wanted)} left to route")
 
     # Route the patched nets on the flow's layers
     design.evalTclString(f"set_thread_count {threads}")
@@ -123,6 +123,48 @@ elif step == "splice":
     total = sum(row[2] for row in rows)
     say(f"{len(rows)} nets rerouted, {total:.1f} um of wire after against {sum(row[1] for row in rows):.1f} um before")
     say(f"{len(changed)} nets spliced into 2_route.odb")
+
+elif step == "check":
+    # Check the spliced wires with the router's own rules, around the patched nets
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(f"{out}/2_route.odb")
+    block = design.getBlock()
+    margin = 2 * block.getDbUnitsPerMicron()
+    boxes = []
+    for name in changed:
+        metal, _ = shapes(block.findNet(name).getWire())
+        box = [min(item[1] for item in metal) - margin, min(item[2] for item in metal) - margin,
+               max(item[3] for item in metal) + margin, max(item[4] for item in metal) + margin]
+        for other in boxes:
+            if box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]:
+                other[:] = [min(box[0], other[0]), min(box[1], other[1]), max(box[2], other[2]), max(box[3], other[3])]
+                break
+        else:
+            boxes.append(box)
+    design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
+    wanted = set(changed)
+    found = []
+    for index, box in enumerate(boxes):
+        report = f"{out}/reports/2_4_check_{index}.rpt"
+        design.evalTclString(f"drt::check_drc -box {{{' '.join(str(value) for value in box)}}} -output_file {report}")
+        kind = None
+        with open(report) as handle:
+            for line in handle:
+                if line.startswith("violation type:"):
+                    kind = line.split(":", 1)[1].strip()
+                elif "srcs:" in line:
+                    nets = [item[4:] for item in line.split()[1:] if item.startswith("net:")]
+                    if wanted.intersection(nets):
+                        found.append(f"{kind} {' '.join(nets)}")
+    # Markers between untouched nets are the checker's own at its tile edges,
+    # since the detailed router and sign-off's deck found none there
+    found = sorted(set(found))
+    say(f"checked {len(boxes)} areas around the patched nets: {len(found)} violations on them")
+    for line in found:
+        print(f"eco-route: violation {line}", flush=True)
+    if found:
+        fail(f"{len(found)} violations on the patched nets")
 
 else:
     fail(f"unknown step {step}")

@@ -81,21 +81,6 @@ def shapes(wire):
     return boxes, vias
 
 
-def make_special(net):
-    """Hold a net's wires as special wiring, which the detailed router leaves alone."""
-    wire = net.getWire()
-    if wire is not None:
-        boxes, vias = shapes(wire)
-        special = odb.dbSWire_create(net, "ROUTED")
-        for layer, x1, y1, x2, y2 in boxes:
-            odb.dbSBox_create(special, layer, x1, y1, x2, y2, "NONE")
-        for via, x, y in vias:
-            odb.dbSBox_create(special, via, x, y, "NONE")
-        odb.dbWire_destroy(wire)
-    net.setSpecial()
-    return wire is not None
-
-
 def copy_wire(source_net, target_net):
     """Rebuild a wire of one database on the net of the same name in another."""
     target_block = target_net.getBlock()
@@ -190,3 +175,27 @@ def layer_lengths(wire):
             points[data["id"]] = last
             layer = op_layer
     return lengths
+
+
+def make_obstruction(net):
+    """Hold a net's wires as routing obstructions and keep the net from the router.
+
+    Held as special wiring, the shapes were kept, but the router checked no
+    corner spacing against them, and nine corners of the patched wires came
+    within 20 nm of held M3 corners. The router keeps that rule against
+    obstructions.
+    """
+    wire = net.getWire()
+    block = net.getBlock()
+    if wire is not None:
+        boxes, vias = shapes(wire)
+        for layer, x1, y1, x2, y2 in boxes:
+            odb.dbObstruction_create(block, layer, x1, y1, x2, y2)
+        for via, x, y in vias:
+            for box in via.getBoxes():
+                layer = box.getTechLayer()
+                if layer is not None:
+                    odb.dbObstruction_create(block, layer, x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+        odb.dbWire_destroy(wire)
+    net.setSpecial()
+    return wire is not None
