@@ -353,8 +353,8 @@ against the requirements, the released project and the sign-off command's
 help, and rows 34 to 38 give that review's cases (rows 17 to 21 of the
 section "Release 1.2 plan" in *Kingpost-DTE design review of the first
 plan*). Run route-twelfth rebuilt release 1.1's database as the start
-(``runs/route-twelfth.rst``), and run metal-eco-first made the ECO on it
-(``runs/metal-eco-first.rst``).
+(``runs/route-twelfth.rst``), and runs metal-eco-first and metal-eco-second
+made the ECO on it (``runs/metal-eco-first.rst``, ``runs/metal-eco-second.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -395,9 +395,9 @@ plan*). Run route-twelfth rebuilt release 1.1's database as the start
        the vias as shorts, and sign-off sets each cut layer to the
        platform's via resistance first. The ECO stage extracts as sign-off
        does and reads each mode at one corner a session, and then reads
-       +0.07 ps before and +0.01 ps after the patch on that path.
-     - ``make metal-eco-timing`` (``runs/metal-eco-first.rst``); ``signoff``
-       slack at FF on the ECO's database.
+       +0.07 ps before and +0.05 ps after the patch on that path.
+     - ``make metal-eco-timing`` (``runs/metal-eco-second.rst``);
+       ``signoff`` slack at FF on the ECO's database.
    * - 34
      - The spare flop wired to STATUS[10] has D on logic and drives a load,
        so the scan-chain check fails it, the scan view is not written, and
@@ -426,10 +426,14 @@ plan*). Run route-twelfth rebuilt release 1.1's database as the start
        the patched read terms.
      - Serious
      - The patched nets are routed in a scratch session with every other net
-       held as special wiring and copied into the database. ``[frozen]``
-       holds M1 to M9 with the 60 patched nets excepted.
-     - ``frozen`` in the ECO's sign-off (``nets_rerouted`` 60); hold at FF
-       on that path, +0.01 ps after the patch.
+       held as routing obstructions and copied into the database, and the
+       router's checker must find no violation on them. Held as special
+       wiring, the other nets let 14 corner-spacing pairs through to
+       sign-off. ``[frozen]`` holds M1 to M9 with the 60 patched nets
+       excepted.
+     - ``frozen``, ``routing`` and ``drc`` in the ECO's sign-off
+       (``runs/signoff-eleventh.rst``, ``nets_rerouted`` 60); hold at FF on
+       that path after the patch.
    * - 37
      - Editing ``rtl/`` in place stops ``make`` from rebuilding release
        1.1's database, and keeping it as it is makes the TAP view carry
@@ -451,4 +455,4 @@ plan*). Run route-twelfth rebuilt release 1.1's database as the start
        its proof. The slack at each patched endpoint is read on the start
        before its term is placed.
      - ``equiv``; ``make metal-eco-timing`` and
-       ``runs/metal-eco-first.rst``.
+       ``runs/metal-eco-second.rst``.

@@ -135,12 +135,21 @@ Routing only the patched nets
 The detailed router, started on a routed database, works through every tile
 and moves neighbouring nets and clock trunks (``runs/eco-reroute.rst``). The
 patched nets are therefore routed apart. ``eco/route.py`` takes their wires
-and guides off and writes a DEF. A scratch session reads that DEF, holds
-every other net's wires as special wiring, which the router never moves,
-and routes the patched nets on the flow's layers (signals M2 to M7). Their
-wires are then copied into the database, opcode by opcode, so every other
-net keeps its wires exactly. ``build/eco/reports/2_route_nets.txt`` gives
-each rerouted net's length by layer before and after.
+and guides off and writes a DEF. A scratch session reads that DEF, turns
+every other net's wires into routing obstructions, which the router never
+moves, and routes the patched nets on the flow's layers (signals M2 to M7).
+Their wires are then copied into the database, opcode by opcode, so every
+other net keeps its wires exactly. ``build/eco/reports/2_route_nets.txt``
+gives each rerouted net's length by layer before and after.
+
+The other nets were first held as special wiring. The router then kept no
+corner spacing against them, and sign-off found patched wire corners within
+20 nm of held M3 corners (``runs/signoff-tenth.rst``). The router keeps that
+rule against obstructions. The route stage ends by running the router's own
+checker around the patched nets on the spliced database, and fails on any
+violation that names a patched net. Markers between untouched nets there
+are the checker's own at its tile edges, where the full route and sign-off
+found none.
 
 Sign-off's ``frozen`` check compares the ECO's final database with the
 start. It keeps base layers, clock tree, pins, pin order, ports and outline,

@@ -11,6 +11,15 @@ committed copies (the sign-off check ``rebuilt``). After a new final run,
 ``handoff/``. How the top level places the block and what it must provide is
 given in :doc:`integration`.
 
+Release 1.2 is handed off from the metal ECO's database (:doc:`eco`).
+``make eco-handoff`` builds the same views with the same rules into
+``build/eco/handoff/``, and its abstract and models are committed in
+``eco/handoff/``. The abstract equals release 1.1's, since the patch moves no
+pin and the abstract's obstructions cover the same metal layers. The models
+are written anew from the patched database and are not byte-equal to release
+1.1's. The TAP view gives IDCODE 0x24B50001, and the scan view equals release
+1.1's.
+
 Views
 -----
 

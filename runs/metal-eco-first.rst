@@ -199,3 +199,12 @@ Start check under a second, selection and the start's slack 4 minutes (eight
 sessions, three at a time), patch 1 minute, routing 4 minutes (scratch
 session 3), finish and extraction 3 minutes, GDS 9 minutes, the patched
 database's slack 5 minutes, hand-off views 25 minutes.
+
+Sign-off and what followed
+--------------------------
+
+Sign-off of this database failed ``routing`` and ``drc`` on corner spacing
+between patched and held wires, with every other check passing
+(``runs/signoff-tenth.rst``). The scratch session now holds the other nets
+as obstructions, and run metal-eco-second replaced this database
+(``runs/metal-eco-second.rst``).

@@ -2,11 +2,13 @@
 
 Kingpost-DTE is the DPU's dirty-tracking engine for live migration. It records which 4 KB guest pages the DPU's emulated virtio-blk and NVMe functions write, holds ring posts until those pages are marked, logs inflight commands, and streams the dirty bitmap and the quiesce snapshot to host software. It is a flat ASAP7 block, `kingpost`, at 1.0 GHz with 13 SRAM macros. Its planned size is about 70,000 standard-cell instances (the first estimate, 50,000, was low), and it synthesizes to 69,946 at `COALESCE_DEPTH` 2.
 
-Release 1.1 (commit 1f502c8, tag `release-1.1`) rebuilds the base layers of release 1.0 with a clock input buffer at each clock pin, window clock gates beside their trees' roots, MBIST collar registers for each macro, spare cells, hand-off views that the netlist checks read back, and timing models that match flat timing. It changes no port and no function. One target of the release is missed and stands in `signoff/pending`: the clock spreads without derates (see Status). Release 1.0 (commit 76c633c, tag `release-1.0`) is the release before it.
+Release 1.2 is a metal-only change on release 1.1's base layers: STATUS[10] reads OVERFLOW_ANY, 1 exactly when some OVERFLOW flag is 1, ID reads 0x4B500101 and the TAP IDCODE 0x24B50001 ([doc/eco.rst](doc/eco.rst), [doc/interface.rst](doc/interface.rst) in the patched copy). Its RTL, bench, model and specification changes are the patch `eco/release-1.2.patch`, which `make` applies to a copy of the tree, while `rtl/` and the flow scripts stay as released so that `make` rebuilds release 1.1's database. The change is 26 spare gates and one spare flop, wired on 60 rerouted nets. Release 1.2 is not yet released: its sign-off from a fresh clone, hand-off, `--release` and tag stand open (see Status).
+
+Release 1.1 (commit 1f502c8) rebuilt the base layers of release 1.0 with a clock input buffer at each clock pin, window clock gates beside their trees' roots, MBIST collar registers for each macro, spare cells, hand-off views that the netlist checks read back, and timing models that match flat timing. It changed no port and no function. One of its targets is missed and stands in `signoff/pending`: the clock spreads without derates (see Status). Release 1.0 is at commit 76c633c.
 
 <img src="doc/layout.png" alt="Layout of kingpost by unit" width="900">
 
-The picture is the final database of run route-eleventh (`runs/route-eleventh.rst`, commit ad82696), release 1.1's build, drawn by `make doc-image-units`: the SRAM macros, the standard cells coloured by unit where their names carry one (registers; the other cells are grey), the 37 spare cell clusters in cyan, the pins and the reserved M7 bands. `doc/layout_routed.png` (`make doc-image-routed`) shows the same database with its routed wires.
+The picture is the final database of run route-eleventh (`runs/route-eleventh.rst`, commit ad82696), release 1.1's build, which release 1.2 keeps in every cell and in every wire but the 60 patched nets, drawn by `make doc-image-units`: the SRAM macros, the standard cells coloured by unit where their names carry one (registers; the other cells are grey), the 37 spare cell clusters in cyan, the pins and the reserved M7 bands. `doc/layout_routed.png` (`make doc-image-routed`) shows the same database with its routed wires.
 
 ## Targets and results
 
@@ -40,6 +42,17 @@ Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and th
 | Router DRC, antenna | 0 | 0 after 9 iterations, 0 antenna | 0 after 8 iterations (63 min on 12 threads, 36.9 GB peak), 0 antenna; sign-off's routing check passes |
 | Complete `signoff` run | SIGNOFF PASS | SIGNOFF PASS with `--record` (29) and `--release` (30) | `--record`: SIGNOFF FAIL, 27 passed, failed `slack` and `rebuilt` only as Status explains; `--release` at 1f502c8: SIGNOFF PASS (30) |
 
+## Changes since release 1.1
+
+| Change | Reason | Figure | Run |
+| --- | --- | --- | --- |
+| STATUS[10] OVERFLOW_ANY, ID 0x4B500101 and IDCODE 0x24B50001 in `eco/release-1.2.patch` (RTL, bench, model, cases, specification pages), applied to a copy in `build/eco/tree/` | Software needs one read for any overflow and a revision that tells the change apart, and `rtl/` must stay as released | the copy's bench passes its twelve runs and fails six on release 1.1's RTL (sign-off fault `eco_rtl_as_released`) | metal-eco-first |
+| `make eco-start` checks the start against a clean build of 1f502c8 | A rebuilt start with other wires could pass as release 1.1's | synthesis, netlist, DEF and SPEF digests equal, abstract and models byte-equal; the database file's digest differs and is noted | route-twelfth |
+| `eco/patch.py` finds the terms as functions of the layout's own nets and maps them onto 26 spare gates and one spare flop | A difference of two syntheses is no defined patch | `equiv` proves the patched netlist against the copy's synthesis | metal-eco-first |
+| `eco/route.py` routes the 60 patched nets with every other net held as obstructions, copies their wires in and checks them with the router's rules | Rerouting on the routed database moves neighbours; special wiring let 14 corner-spacing pairs through | `frozen` holds M1 to M9 outside the 60 nets; no marker on a patched net | metal-eco-second, signoff-tenth, signoff-eleventh |
+| The ECO's timing extracts with the platform's via resistance, one mode and corner a session | The flow read -1.6 ps of FF hold where sign-off reads +0.07 ps, because its extraction takes vias as shorts | start +0.07 ps, patched +0.05 ps at FF on the same path, setup unchanged | metal-eco-second |
+| The scan-chain and spare-cell checks take `eco/spares_used.tsv`, with `spare-list-fault` | A used spare flop and used gates are not spares any more | one functional register off the chains; 751 gates, 73 flops and 74 ties left as spares | metal-eco-first |
+
 ## Changes since release 1.0
 
 Each change answers a finding of the second reading of release 1.0, of the review of the release 1.1 plan, or of run route-tenth's sign-off and hand-off checks (`doc/design_review.rst`, rows 17 to 30). None changes a port, the function, the outline, the pins, the macro places or a locked limit.
@@ -62,22 +75,31 @@ The RTL was frozen at commit 24748c8. It changed in commits 7c5cf56 and a8db78c 
 
 ## Releases
 
-| Release | Commit | Tag | State |
-| --- | --- | --- | --- |
-| 1.0 | 76c633c | `release-1.0` | signed off and released (`runs/signoff-seventh.rst`, `runs/release-1.0.rst`) |
-| 1.1 | 1f502c8 | `release-1.1` | signed off and released (SIGNOFF PASS with `--release`), with the clock spread target missed (`runs/signoff-ninth.rst`, `runs/release-1.1.rst`) |
+| Release | Commit | State |
+| --- | --- | --- |
+| 1.0 | 76c633c | signed off and released (`runs/signoff-seventh.rst`, `runs/release-1.0.rst`) |
+| 1.1 | 1f502c8 | signed off and released (SIGNOFF PASS with `--release`), with the clock spread target missed (`runs/signoff-ninth.rst`, `runs/release-1.1.rst`) |
+| 1.2 | not yet released | ECO made and signed off on a rebuild of release 1.1 (`runs/route-twelfth.rst`, `runs/metal-eco-second.rst`, `runs/signoff-eleventh.rst`); the fresh-clone run, hand-off, `--release` and tag are open |
 
-To build a release, clone the repository beside the lock, check out its tag and build from an empty `build/` at 12 threads, the thread count of its record, since the flow repeats a run exactly only at a fixed count:
+Tags do not survive in a fresh clone, so each release is built by its commit. Clone the repository beside the lock, check out the commit and build from an empty `build/` at 12 threads, the thread count of the records, since the flow repeats a run exactly only at a fixed count:
 
 ```
 git clone <repository> kingpost-1.1 && cd kingpost-1.1
-git checkout release-1.1          # commit 1f502c8; or release-1.0 (commit 76c633c)
+git checkout 1f502c8              # release 1.1; release 1.0 is 76c633c
 make signoff FLOW_THREADS=12      # flow to GDS, signoff --record, netlist checks
 make handoff integration-check timing-model-check
 signoff run signoff/kingpost.toml --release
 ```
 
-Release 1.0's `make signoff` took 3 h 40 min on 12 threads with a 36 GB peak, and release 1.1's 3 h 48 min with a 37 GB peak. Each tag's `make test` runs that release's checks. The abstract and models committed at release 1.1's tag were built from its own run's final database by the tag's scripts, and in the release clone at the tag `make handoff` rebuilt them byte for byte and `rebuilt` passed. In the release's `--record` run they were not yet committed, and no fresh `make signoff` of the tag itself has run (`runs/release-1.1.rst`).
+At release 1.2's commit the same `make signoff FLOW_THREADS=12` rebuilds release 1.1's database, makes the ECO on it and signs off the ECO's configuration (`signoff/kingpost_eco.toml`), and `make signoff-base` signs off release 1.1 on that database with its own configuration:
+
+```
+make signoff FLOW_THREADS=12      # release 1.1 rebuilt, the ECO, signoff --record on the ECO, netlist checks
+make eco-handoff eco-integration-check eco-timing-model-check
+signoff run signoff/kingpost_eco.toml --release
+```
+
+Release 1.0's `make signoff` took 3 h 40 min on 12 threads with a 36 GB peak, and release 1.1's 3 h 48 min with a 37 GB peak. The rebuild of release 1.1 as release 1.2's start took 2 h 38 min to GDS (run route-twelfth) and gave the same synthesis, netlist, DEF and parasitics as a clean build of 1f502c8, byte for byte, and the same abstract and models as `handoff/`. The database file's own digest differed from that build's (`runs/route-twelfth.rst`).
 
 ## Tools
 
@@ -92,21 +114,23 @@ You need these on the PATH, with the ASAP7 platform in `$FLOW_HOME` (`/opt/orfs/
 
 ## Running
 
-`make test` is the test command, and CI (`.ci/run`) calls it. It runs five steps, each even when an earlier one fails, and fails at the end if any failed:
+`make test` is the test command, and CI (`.ci/run`) calls it. It runs seven steps, each even when an earlier one fails, and fails at the end if any failed:
 
 1. `signoff run signoff/kingpost.toml --only lock,design,bench,coverage,mutants`, the twelve bench runs, coverage and the mutants (about 4 minutes)
 2. `make ci-depths`, the twelve bench runs and random seed 19 at `COALESCE_DEPTH` 4 and 8 (about 1 minute)
-3. `make ci-place`, the flow through the scan stitch and the spare cells, which fails on an unconstrained endpoint (an endpoint behind a clock gate held open included), a constraint that matches nothing, an illegal macro or an unconnected supply (about 7 minutes)
-4. `signoff run signoff/kingpost.toml --early` on the stitched database
-5. `make check-targets check-targets-fault`, which holds the placed design to the floorplan and scan targets and checks that a rotated macro fails them
+3. `make ci-eco-bench`, the same sign-off checks on release 1.2's patched copy with `signoff/kingpost_eco.toml` (about 5 minutes)
+4. `make ci-eco-depths`, the copy's bench at depths 4 and 8 (about 1 minute)
+5. `make ci-place`, the flow through the scan stitch and the spare cells, which fails on an unconstrained endpoint (an endpoint behind a clock gate held open included), a constraint that matches nothing, an illegal macro or an unconnected supply (about 7 minutes)
+6. `signoff run signoff/kingpost.toml --early` on the stitched database
+7. `make check-targets check-targets-fault`, which holds the placed design to the floorplan and scan targets and checks that a rotated macro fails them
 
-`make model` runs the Murphi models, and `make mutant-proof` the SymbiYosys proofs of the harvest request list (about 7 minutes), both outside CI. `signoff` judges power and IR on the peak functional workload; the MBIST workload is judged by a second run, `signoff run signoff/kingpost.toml -D power_workload=test=mbist --only power,ir`. The IR sources under the bumps are written into `signoff/kingpost.toml` by `make power-sources`. `make netlist-checks` runs the project's own netlist and layout checks (scan chains, shift with the scan view, four-state reset, Vt share and hold buffers, M7 bands, MBIST on the netlist with the TAP view, the spare clusters, and shift and MBIST with every allowed clock-gate size; `doc/verification.rst`), and `make netlist-faults` their fault cases, and `make signoff` builds the design to GDS, runs the complete `signoff` and then those checks on the final database. `make place`, `make spares`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` and `make gds` run the flow stage by stage, with a database after each one in `build/flow/`. Every global route is resistance-aware. `make route` first makes the fixes on the global routes (`flow/route_fix.tcl`: a tie cell for each load of a tie net, port buffers, split clock leaves, slew repair with a margin, then hold in every mode and setup in `capture`, `shift` and `func`), since the ECO on the routed database only swaps thresholds, in `func`, `capture` and `mbist` (`runs/eco-reroute.rst` gives the trial of an ECO that adds cells). Every slew repair holds nets to 20 loads and 120 um, and the global-route parasitics use the layer RC fitted to extraction (`flow/layer_rc.tcl`, from `flow/fit_layer_rc.py`). `make synth-units` counts the standard cells of each unit, and `make clock-figures` reports the insertion delay and spread of each clock on the final database, without and with the derates, and fails when a `func` spread at SS is over its release 1.1 target. `make handoff` builds the views for chip integration in `build/handoff/` ([doc/handoff.rst](doc/handoff.rst)), `make integration-check` places the abstract in a top level on the fabric's M7 tracks and bump grid, and `make timing-model-check` compares the Liberty models with flat timing; each has a `-fault` target that must fail. `make doc-image-units` draws the layout by unit and `make doc-image-routed` the routed layout. Build products go under `build/`.
+`make model` runs the Murphi models, and `make mutant-proof` the SymbiYosys proofs of the harvest request list (about 7 minutes), both outside CI. `signoff` judges power and IR on the peak functional workload; the MBIST workload is judged by a second run, `signoff run signoff/kingpost.toml -D power_workload=test=mbist --only power,ir`. The IR sources under the bumps are written into `signoff/kingpost.toml` by `make power-sources`. `make netlist-checks` runs the project's own netlist and layout checks (scan chains, shift with the scan view, four-state reset, Vt share and hold buffers, M7 bands, MBIST on the netlist with the TAP view, the spare clusters, and shift and MBIST with every allowed clock-gate size; `doc/verification.rst`), and `make netlist-faults` their fault cases, and `make signoff` builds the design to GDS, makes release 1.2's ECO, runs the complete `signoff` on the ECO's configuration and then those checks on the ECO's database (`make eco-netlist-checks`, `make eco-netlist-faults`, with the list of used spares). The ECO's stages are `make eco-start` (the start is release 1.1's), `make metal-eco-patch`, `make metal-eco-route`, `make metal-eco-finish`, `make metal-eco-gds` and `make metal-eco-timing` (slack before and after, read as sign-off reads it), in `build/eco/` ([doc/eco.rst](doc/eco.rst)). `make place`, `make spares`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` and `make gds` run the flow stage by stage, with a database after each one in `build/flow/`. Every global route is resistance-aware. `make route` first makes the fixes on the global routes (`flow/route_fix.tcl`: a tie cell for each load of a tie net, port buffers, split clock leaves, slew repair with a margin, then hold in every mode and setup in `capture`, `shift` and `func`), since the ECO on the routed database only swaps thresholds, in `func`, `capture` and `mbist` (`runs/eco-reroute.rst` gives the trial of an ECO that adds cells). Every slew repair holds nets to 20 loads and 120 um, and the global-route parasitics use the layer RC fitted to extraction (`flow/layer_rc.tcl`, from `flow/fit_layer_rc.py`). `make synth-units` counts the standard cells of each unit, and `make clock-figures` reports the insertion delay and spread of each clock on the final database, without and with the derates, and fails when a `func` spread at SS is over its release 1.1 target. `make handoff` builds the views for chip integration in `build/handoff/` ([doc/handoff.rst](doc/handoff.rst)), `make integration-check` places the abstract in a top level on the fabric's M7 tracks and bump grid, and `make timing-model-check` compares the Liberty models with flat timing; each has a `-fault` target that must fail. `make doc-image-units` draws the layout by unit and `make doc-image-routed` the routed layout. Build products go under `build/`.
 
 The documents start at [doc/index.rst](doc/index.rst), with the specification in [doc/specification.rst](doc/specification.rst), the bench in [doc/verification.rst](doc/verification.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Hand-off views
 
-`make handoff` builds these from the final database into `build/handoff/` ([doc/handoff.rst](doc/handoff.rst) says how each is made and what it leaves out). The sizes are those of run route-eleventh. The abstract and the four Liberty models are committed in `handoff/`, built from that run's final database, and `signoff`'s `rebuilt` check shows whether they equal the views built from the final database.
+`make handoff` builds these from release 1.1's final database into `build/handoff/`, and `make eco-handoff` from release 1.2's into `build/eco/handoff/`, with release 1.2's abstract and models committed in `eco/handoff/` and its TAP view giving IDCODE 0x24B50001 ([doc/handoff.rst](doc/handoff.rst) says how each is made and what it leaves out). The sizes are those of run route-eleventh. The abstract and the four Liberty models are committed in `handoff/`, built from that run's final database, and `signoff`'s `rebuilt` check shows whether they equal the views built from the final database.
 
 | View | File | Size | Checked by |
 | --- | --- | --- | --- |
@@ -121,6 +145,20 @@ The documents start at [doc/index.rst](doc/index.rst), with the specification in
 | TAP instructions and MBIST sequences | `kingpost_tap.json` | 3 KB | `mbist-netlist` drives the TAP with the file's codes and sequences; `tap-json-fault` |
 
 ## Status
+
+Release 1.2's change is made, checked and signed off on a rebuild of release 1.1, and is not yet released. Run route-twelfth rebuilt release 1.1 at 12 threads from an empty `build/` and gave the same synthesis, netlist, DEF and parasitics as a clean build of 1f502c8, the same abstract and models as `handoff/`, the same router iterations, swaps and spares, and SIGNOFF PASS on release 1.1's configuration. Run metal-eco-second made the ECO on it, and its sign-off on `signoff/kingpost_eco.toml` is `runs/signoff-eleventh.rst`: @VERDICT@.
+
+These stand open for release 1.2:
+- The release itself: one `make signoff FLOW_THREADS=12` from a fresh clone of the final commit with an empty `build/` and `--record`, then `make eco-handoff`, the hand-off checks and `signoff run signoff/kingpost_eco.toml --release`, and the tag `release-1.2`. The ECO's runs here were made in the working checkout on run route-twelfth's database, and the commits after it change only the ECO's scripts, documents and records, not the flow of release 1.1.
+- The clock spreads of release 1.1, which a metal-only change keeps (`signoff/pending`).
+- Hold at FF keeps a thin margin on the scan path into `u_regfile.g_window[11].pages_q[12]_reg/SI` (+0.07 ps on release 1.1, +0.05 ps after the patch, read as sign-off reads it).
+- The digest of release 1.1's `final.odb` differs from that of the clean build while its DEF, netlist and SPEF are equal; the cause was not found, since that build's file is not here.
+- The OVERFLOW_ANY flop is the one functional register off the chains. Its D cone is unobserved in capture and its output is an unknown at `axil_rdata[10]_reg` unless a pattern holds the STATUS select low ([doc/eco.rst](doc/eco.rst)).
+- Two mutants of the new logic, a clear that wins over a same-cycle set and a clear one cycle late, show for one core cycle only and no register read reaches them. Mutant draws with other seeds (2 and 3) catch 24 and 25 of 30, on survivors in release 1.1's logic ([doc/verification.rst](doc/verification.rst)).
+- Sign-off's `drc` judges 78 of the die's 390 windows, as before.
+
+Release 1.1:
+
 
 Release 1.1 is signed off by `signoff` (SIGNOFF PASS with `--release`) and released, with one of its own targets missed, the clock spreads, which the command does not judge.
 
