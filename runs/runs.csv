@@ -80,3 +80,5 @@ route-twelfth,1d8b370,drt,func,-32.2,-0.082,,,0,,,,extracted before the flow's E
 route-twelfth,1d8b370,final,func,5.7,0.0,-1.6,,0,57.96,,79496,GDS at 2 h 38 min; DEF netlist and SPEF digests equal to 1f502c8; sign-off +9.772 setup and +0.072 hold at FF; 11 swaps
 metal-eco-first,e77968e,eco,func,9.77,0.0,0.01,,0,,,79496,release 1.2 on route-twelfth; 26 spare gates and 1 spare flop; 60 nets rerouted in a scratch session with 0 router violations; timing from via-resistance extraction (before +9.77 and +0.07 at FF)
 metal-eco-second,0ac6b1a,eco,func,9.77,0.0,0.05,,0,,,79496,same patch as metal-eco-first; other nets held as obstructions; 0 router violations and 0 checker violations on the 60 patched nets; 1013.1 um of patched wire
+signoff-tenth,e77968e,signoff,all,9.77,0.0,0.05,,14,,,79496,kingpost_eco on metal-eco-first: SIGNOFF FAIL 29 passed; routing 14 corner-spacing markers on M2 and M3 and drc 5 M3.S.6 between patched and held wires
+signoff-eleventh,764b5db,signoff,all,9.772,0.0,0.052,,0,,,79496,kingpost_eco on metal-eco-second: 30 passed and rebuilt failed on views still being built; --only rebuilt 5 of 5 after them; netlist and hand-off checks pass

@@ -31,11 +31,11 @@ kingpost_eco,core_area_um2,34876.3
 kingpost_eco,die_area_um2,36582
 kingpost_eco,excepted_endpoints,13948
 kingpost_eco,exceptions,17
-kingpost_eco,hold_slack_ns,1.3e-05
+kingpost_eco,hold_slack_ns,5.2e-05
 kingpost_eco,max_delays_ns,1
 kingpost_eco,period_ns,1
 kingpost_eco,power_mw,101.747
 kingpost_eco,setup_slack_ns,0.009772
 kingpost_eco,synth_cells,71200
 kingpost_eco,timed_endpoints,97840
-kingpost_eco,wire_length_um,702209
+kingpost_eco,wire_length_um,702205

@@ -2,7 +2,7 @@
 
 Kingpost-DTE is the DPU's dirty-tracking engine for live migration. It records which 4 KB guest pages the DPU's emulated virtio-blk and NVMe functions write, holds ring posts until those pages are marked, logs inflight commands, and streams the dirty bitmap and the quiesce snapshot to host software. It is a flat ASAP7 block, `kingpost`, at 1.0 GHz with 13 SRAM macros. Its planned size is about 70,000 standard-cell instances (the first estimate, 50,000, was low), and it synthesizes to 69,946 at `COALESCE_DEPTH` 2.
 
-Release 1.2 is a metal-only change on release 1.1's base layers: STATUS[10] reads OVERFLOW_ANY, 1 exactly when some OVERFLOW flag is 1, ID reads 0x4B500101 and the TAP IDCODE 0x24B50001 ([doc/eco.rst](doc/eco.rst), [doc/interface.rst](doc/interface.rst) in the patched copy). Its RTL, bench, model and specification changes are the patch `eco/release-1.2.patch`, which `make` applies to a copy of the tree, while `rtl/` and the flow scripts stay as released so that `make` rebuilds release 1.1's database. The change is 26 spare gates and one spare flop, wired on 60 rerouted nets. Release 1.2 is not yet released: its sign-off from a fresh clone, hand-off, `--release` and tag stand open (see Status).
+Release 1.2 is a metal-only change on release 1.1's base layers: STATUS[10] reads OVERFLOW_ANY, 1 exactly when some OVERFLOW flag is 1, ID reads 0x4B500101 and the TAP IDCODE 0x24B50001 ([doc/eco.rst](doc/eco.rst), [doc/interface.rst](doc/interface.rst) in the patched copy). Its RTL, bench, model and specification changes are the patch `eco/release-1.2.patch`, which `make` applies to a copy of the tree, while `rtl/` and the flow scripts stay as released so that `make` rebuilds release 1.1's database. The change is 26 spare gates and one spare flop, wired on 60 rerouted nets. Release 1.2 is not yet signed off or released: its sign-off from a fresh clone, hand-off, `--release` and tag stand open (see Status).
 
 Release 1.1 (commit 1f502c8) rebuilt the base layers of release 1.0 with a clock input buffer at each clock pin, window clock gates beside their trees' roots, MBIST collar registers for each macro, spare cells, hand-off views that the netlist checks read back, and timing models that match flat timing. It changed no port and no function. One of its targets is missed and stands in `signoff/pending`: the clock spreads without derates (see Status). Release 1.0 is at commit 76c633c.
 
@@ -12,40 +12,40 @@ The picture is the final database of run route-eleventh (`runs/route-eleventh.rs
 
 ## Targets and results
 
-Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and the clock uncertainty in. The SRAM macros have typical views only, so figures that rest on their timing or power are estimates. "Flow" figures come from the project's flow reports; "sign-off" figures from a complete `signoff` run. The release 1.0 column is run route-ninth and its sign-off, `runs/signoff-seventh.rst`, from one `make signoff` in a fresh clone of 76c633c. The release 1.1 column is run route-eleventh and its sign-off, `runs/signoff-ninth.rst`, from one `make signoff FLOW_THREADS=12` in a fresh clone of ad82696, with the hand-off views and checks of `make handoff` (`runs/release-1.1.rst`).
+Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and the clock uncertainty in. The SRAM macros have typical views only, so figures that rest on their timing or power are estimates. "Flow" figures come from the project's flow reports; "sign-off" figures from a complete `signoff` run. The release 1.0 column is run route-ninth and its sign-off, `runs/signoff-seventh.rst`, from one `make signoff` in a fresh clone of 76c633c. The release 1.1 column is run route-eleventh and its sign-off, `runs/signoff-ninth.rst`, from one `make signoff FLOW_THREADS=12` in a fresh clone of ad82696, with the hand-off views and checks of `make handoff` (`runs/release-1.1.rst`). The release 1.2 column is run metal-eco-second on run route-twelfth's rebuild of release 1.1 and its sign-off on `signoff/kingpost_eco.toml`, `runs/signoff-eleventh.rst`, made in the working checkout and not yet from a fresh clone.
 
-| Target | Limit | Release 1.0 | Release 1.1 |
-| --- | --- | --- | --- |
-| Setup WNS, placed (flow, ideal clocks) | about -50 ps or better | +29.5 ps | +30.6 ps |
-| Setup WNS on the global routes, and after the fixes on them (flow) | >= 0 at sign-off | +24.6 ps, +22.6 ps | +25.1 ps, +22.0 ps; `mbist` +23.0 ps (-9.1 ps in run route-eighth) |
-| Setup WNS routed, before and after the ECO (flow, extracted) | >= 0 at sign-off | -10.6 ps, +5.5 ps (5 swaps) | -32.2 ps, +5.7 ps (11 swaps) |
-| Setup at SS, worst over every group (sign-off) | >= 0 | +9.2 ps in `func` and `mbist`, +25.4 ps in `shift` and `capture` | +9.8 ps in `func` and `mbist`, +25.0 ps in `shift` and `capture` |
-| Hold at FF and SS (sign-off) | >= 0 | +0.2 ps at FF, +14.6 ps at SS | +0.07 ps at FF (a scan path into `u_regfile.g_window[11].pages_q[12]_reg/SI`; the worst input, `wtap_func[0]`, +2.1 ps), +11.6 ps at SS |
-| Slew, capacitance, clock slew, port skew (sign-off) | Liberty and kit limits | pass (25 of 25, 44 of 44) | pass (25 of 25, 44 of 44); clock slew 45.4 ps, port skew 18.9 ps |
-| Clock spread without derates, `func` at SS (`make clock-figures`) | `clk_core` <= 35 ps, `clk_cfg` <= 45 ps (release 1.1) | 54.9 ps, 133.9 ps (derated 81.9, 164.3) | **46.5 ps, 63.5 ps** (derated 73.4, 89.5), pending |
-| Timing models against flat timing (`make timing-model-check`) | every group within 5 ps | SS 13 of 32 off by up to 11.0 ps, FF pass | SS and FF 32 of 32, worst 3.9 ps and 2.5 ps |
-| Instances after synthesis | about 70,000 | 69,348 (11,452 flops) | 69,946 (11,640 flops) |
-| Die area (`die_area_um2`, locked goal) | 36,550 to 36,600 um2 | 36,582 um2 (256.608 x 142.560 um) | 36,582 um2 |
-| Utilization of the stitched database, aspect ratio | 54 +/- 1%, 1.8:1 | 53.56%, 1.8:1 | 54.22% with the spares, 1.8:1; 58.0% routed |
-| Spare cells | about 1% of the standard-cell area | none | 37 clusters, 777 gates, 74 flops and 74 tie cells, 115.4 um2, 1.02% routed (`make spare-cells`) |
-| Sustained marks, harvest rate (`marks_per_kcycle`, `harvest_bits_per_cycle`) | >= 2,000, >= 64 | 2,261, 64 | 2,261, 64 |
-| Mark commit while a post waits, post with nothing pending | <= 8, <= 4 cycles | 5, 4 | 5, 4 |
-| Merge of back-to-back marks (`merge_bubbles`) | 0 | 0 | 0 |
-| MBIST through the TAP (`mbist_cycles`) | < 20,000 cycles | 2,565 | 2,565, on the netlist too |
-| Bench at `COALESCE_DEPTH` 4 and 8 | every run passes | 13 of 13 each | 13 of 13 each (CI, 069988e) |
-| Coverage, lines and branches | 90% | 98.9%, 96.2% | 98.86%, 96.20% |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 100%, 100% |
-| Static IR drop per rail at the workload's own power | <= 2.4% | VSS 1.86%, VDD 1.52% at 101.1 mW | 1.88% at the worst rail, 101.7 mW |
-| SLVT cells, hold buffer area | <= 25%, < 10% | 8.05%, 3.17% | 8.04% of 79,496 cells, 3.38% (5,225 buffers) |
-| Scan chains | 16, balanced within one flop | 712 or 713 flops, one lockup latch | 724 flops each, one lockup latch, 74 spare flops off the chains; shift passes with the scan view |
-| M7 reserved bands | a third of M7 free of block metal | 27 bands clean | 27 bands clean (79,073 routed nets) |
-| Router DRC, antenna | 0 | 0 after 9 iterations, 0 antenna | 0 after 8 iterations (63 min on 12 threads, 36.9 GB peak), 0 antenna; sign-off's routing check passes |
-| Complete `signoff` run | SIGNOFF PASS | SIGNOFF PASS with `--record` (29) and `--release` (30) | `--record`: SIGNOFF FAIL, 27 passed, failed `slack` and `rebuilt` only as Status explains; `--release` at 1f502c8: SIGNOFF PASS (30) |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (ECO) |
+| --- | --- | --- | --- | --- |
+| Setup WNS, placed (flow, ideal clocks) | about -50 ps or better | +29.5 ps | +30.6 ps | release 1.1's base |
+| Setup WNS on the global routes, and after the fixes on them (flow) | >= 0 at sign-off | +24.6 ps, +22.6 ps | +25.1 ps, +22.0 ps; `mbist` +23.0 ps (-9.1 ps in run route-eighth) | release 1.1's base |
+| Setup WNS routed, before and after the ECO (flow, extracted) | >= 0 at sign-off | -10.6 ps, +5.5 ps (5 swaps) | -32.2 ps, +5.7 ps (11 swaps) | release 1.1's base; the metal ECO's own reading +9.77 ps before and after (`make metal-eco-timing`) |
+| Setup at SS, worst over every group (sign-off) | >= 0 | +9.2 ps in `func` and `mbist`, +25.4 ps in `shift` and `capture` | +9.8 ps in `func` and `mbist`, +25.0 ps in `shift` and `capture` | +9.8 ps in `func` and `mbist`, +25.0 ps in `shift` and `capture` (unchanged) |
+| Hold at FF and SS (sign-off) | >= 0 | +0.2 ps at FF, +14.6 ps at SS | +0.07 ps at FF (a scan path into `u_regfile.g_window[11].pages_q[12]_reg/SI`; the worst input, `wtap_func[0]`, +2.1 ps), +11.6 ps at SS | +0.05 ps at FF (the same scan path, +0.07 ps before the patch), +11.4 ps at SS |
+| Slew, capacitance, clock slew, port skew (sign-off) | Liberty and kit limits | pass (25 of 25, 44 of 44) | pass (25 of 25, 44 of 44); clock slew 45.4 ps, port skew 18.9 ps | pass (25 of 25, 44 of 44); clock slew 45.4 ps, port skew 18.9 ps |
+| Clock spread without derates, `func` at SS (`make clock-figures`) | `clk_core` <= 35 ps, `clk_cfg` <= 45 ps (release 1.1) | 54.9 ps, 133.9 ps (derated 81.9, 164.3) | **46.5 ps, 63.5 ps** (derated 73.4, 89.5), pending | release 1.1's trees, unchanged (`clock_tree` kept in `frozen`), pending |
+| Timing models against flat timing (`make timing-model-check`) | every group within 5 ps | SS 13 of 32 off by up to 11.0 ps, FF pass | SS and FF 32 of 32, worst 3.9 ps and 2.5 ps | SS and FF every group within 5 ps, worst 3.9 ps and 2.5 ps; fault cases fail |
+| Instances after synthesis | about 70,000 | 69,348 (11,452 flops) | 69,946 (11,640 flops) | 71,213 in the copy's synthesis, the layout's 79,496 cells unchanged |
+| Die area (`die_area_um2`, locked goal) | 36,550 to 36,600 um2 | 36,582 um2 (256.608 x 142.560 um) | 36,582 um2 | 36,582 um2 (outline kept in `frozen`) |
+| Utilization of the stitched database, aspect ratio | 54 +/- 1%, 1.8:1 | 53.56%, 1.8:1 | 54.22% with the spares, 1.8:1; 58.0% routed | release 1.1's |
+| Spare cells | about 1% of the standard-cell area | none | 37 clusters, 777 gates, 74 flops and 74 tie cells, 115.4 um2, 1.02% routed (`make spare-cells`) | 26 gates and 1 flop used; 751 gates, 73 flops and 74 tie cells left (`make eco-netlist-checks`) |
+| Sustained marks, harvest rate (`marks_per_kcycle`, `harvest_bits_per_cycle`) | >= 2,000, >= 64 | 2,261, 64 | 2,261, 64 | 2,261, 64 |
+| Mark commit while a post waits, post with nothing pending | <= 8, <= 4 cycles | 5, 4 | 5, 4 | 5, 4 |
+| Merge of back-to-back marks (`merge_bubbles`) | 0 | 0 | 0 | 0 |
+| MBIST through the TAP (`mbist_cycles`) | < 20,000 cycles | 2,565 | 2,565, on the netlist too | 2,565, on the netlist too, IDCODE 0x24B50001 |
+| Bench at `COALESCE_DEPTH` 4 and 8 | every run passes | 13 of 13 each | 13 of 13 each (CI, 069988e) | 13 of 13 each on the copy |
+| Coverage, lines and branches | 90% | 98.9%, 96.2% | 98.86%, 96.20% | 98.86%, 96.20% on the copy |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 100%, 100% | 30 of 30, 20 of 20 on the copy |
+| Static IR drop per rail at the workload's own power | <= 2.4% | VSS 1.86%, VDD 1.52% at 101.1 mW | 1.88% at the worst rail, 101.7 mW | 1.88% at the worst rail, 101.7 mW |
+| SLVT cells, hold buffer area | <= 25%, < 10% | 8.05%, 3.17% | 8.04% of 79,496 cells, 3.38% (5,225 buffers) | 8.04%, 3.38% |
+| Scan chains | 16, balanced within one flop | 712 or 713 flops, one lockup latch | 724 flops each, one lockup latch, 74 spare flops off the chains; shift passes with the scan view | release 1.1's chains and scan view; one functional register off the chains (`spare_c21_dff_1`) |
+| M7 reserved bands | a third of M7 free of block metal | 27 bands clean | 27 bands clean (79,073 routed nets) | 27 bands clean |
+| Router DRC, antenna | 0 | 0 after 9 iterations, 0 antenna | 0 after 8 iterations (63 min on 12 threads, 36.9 GB peak), 0 antenna; sign-off's routing check passes | 60 patched nets routed with 0 violations, and 0 on them in the router's check; sign-off's routing and drc pass |
+| Complete `signoff` run | SIGNOFF PASS | SIGNOFF PASS with `--record` (29) and `--release` (30) | `--record`: SIGNOFF FAIL, 27 passed, failed `slack` and `rebuilt` only as Status explains; `--release` at 1f502c8: SIGNOFF PASS (30) | `--record` on run metal-eco-second: SIGNOFF FAIL, 30 passed, failed `rebuilt` alone while the views were still being built; `--only rebuilt` after them: 5 of 5 (not from a fresh clone, not `--release`) |
 
 ## Changes since release 1.1
 
 | Change | Reason | Figure | Run |
-| --- | --- | --- | --- |
+| --- | --- | --- | --- | --- |
 | STATUS[10] OVERFLOW_ANY, ID 0x4B500101 and IDCODE 0x24B50001 in `eco/release-1.2.patch` (RTL, bench, model, cases, specification pages), applied to a copy in `build/eco/tree/` | Software needs one read for any overflow and a revision that tells the change apart, and `rtl/` must stay as released | the copy's bench passes its twelve runs and fails six on release 1.1's RTL (sign-off fault `eco_rtl_as_released`) | metal-eco-first |
 | `make eco-start` checks the start against a clean build of 1f502c8 | A rebuilt start with other wires could pass as release 1.1's | synthesis, netlist, DEF and SPEF digests equal, abstract and models byte-equal; the database file's digest differs and is noted | route-twelfth |
 | `eco/patch.py` finds the terms as functions of the layout's own nets and maps them onto 26 spare gates and one spare flop | A difference of two syntheses is no defined patch | `equiv` proves the patched netlist against the copy's synthesis | metal-eco-first |
@@ -58,7 +58,7 @@ Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and th
 Each change answers a finding of the second reading of release 1.0, of the review of the release 1.1 plan, or of run route-tenth's sign-off and hand-off checks (`doc/design_review.rst`, rows 17 to 30). None changes a port, the function, the outline, the pins, the macro places or a locked limit.
 
 | Change | Reason | Figure it moved | Run |
-| --- | --- | --- | --- |
+| --- | --- | --- | --- | --- |
 | A `BUFx16f` clock input buffer 4 um inside each clock pin roots its tree (`flow/cts.tcl`); the clock pins are `USE CLOCK` in the abstract, and the models carry the DPU's `BUFx4` transition at the clock ports | The port nets ran 61 to 69 ps across half the die, which a Liberty pin holds only as a capacitance | timing models: SS figures off 13 of 32 to 1 of 32 | clock-trials, route-tenth |
 | Window gates placed at their registers' centre before the tree, sized `ICGx3`, roots moved beside them; repairs may size gates among `ICGx1` to `ICGx4` RVT, which the netlist checks model, and the ECO holds every gate | Six `ICGx1` gates drove roots 35 to 39 um away in 67 to 78 ps | `clk_cfg` spread 133.9 to 63.5 ps | clock-trials, route-eleventh |
 | Leaf threshold trim after the tree (8 ps window) | The tree builder's own balance left about 50 ps between `clk_core` leaves | `clk_core` spread 54.9 to 46.5 ps (40.8 ps at the tree) | clock-trials, route-eleventh |
@@ -79,7 +79,7 @@ The RTL was frozen at commit 24748c8. It changed in commits 7c5cf56 and a8db78c 
 | --- | --- | --- |
 | 1.0 | 76c633c | signed off and released (`runs/signoff-seventh.rst`, `runs/release-1.0.rst`) |
 | 1.1 | 1f502c8 | signed off and released (SIGNOFF PASS with `--release`), with the clock spread target missed (`runs/signoff-ninth.rst`, `runs/release-1.1.rst`) |
-| 1.2 | not yet released | ECO made and signed off on a rebuild of release 1.1 (`runs/route-twelfth.rst`, `runs/metal-eco-second.rst`, `runs/signoff-eleventh.rst`); the fresh-clone run, hand-off, `--release` and tag are open |
+| 1.2 | not yet released | ECO made and checked on a rebuild of release 1.1, no SIGNOFF PASS yet (`runs/route-twelfth.rst`, `runs/metal-eco-second.rst`, `runs/signoff-eleventh.rst`); the fresh-clone run, hand-off, `--release` and tag are open |
 
 Tags do not survive in a fresh clone, so each release is built by its commit. Clone the repository beside the lock, check out the commit and build from an empty `build/` at 12 threads, the thread count of the records, since the flow repeats a run exactly only at a fixed count:
 
@@ -133,7 +133,7 @@ The documents start at [doc/index.rst](doc/index.rst), with the specification in
 `make handoff` builds these from release 1.1's final database into `build/handoff/`, and `make eco-handoff` from release 1.2's into `build/eco/handoff/`, with release 1.2's abstract and models committed in `eco/handoff/` and its TAP view giving IDCODE 0x24B50001 ([doc/handoff.rst](doc/handoff.rst) says how each is made and what it leaves out). The sizes are those of run route-eleventh. The abstract and the four Liberty models are committed in `handoff/`, built from that run's final database, and `signoff`'s `rebuilt` check shows whether they equal the views built from the final database.
 
 | View | File | Size | Checked by |
-| --- | --- | --- | --- |
+| --- | --- | --- | --- | --- |
 | GDS, SRAMs as empty cells (the kit has no SRAM layout) | `kingpost.gds` | 172 MB | `signoff` `drc`, `lvs` |
 | Abstract, clock pins `USE CLOCK` | `kingpost.lef` | 311 KB | `make integration-check` (passes; its fault case fails), `rebuilt` |
 | Late timing models, func, SS and FF | `kingpost_func_SS.lib`, `kingpost_func_FF.lib` | 647 KB, 646 KB | `make timing-model-check` (passes at SS and FF; its fault case fails), `rebuilt` |
@@ -141,12 +141,12 @@ The documents start at [doc/index.rst](doc/index.rst), with the specification in
 | Netlist, and with the physical cells | `kingpost.v`, `kingpost_physical.v` | 10.1 MB, 41 MB | `signoff` `equiv`, `gatesim` |
 | Constraints of each mode as signed off | `kingpost_{func,mbist,shift,capture}.sdc` | about 410 KB each | `signoff` `sdc` |
 | Parasitics (one rule set serves every corner) | `kingpost.spef` | 182 MB | `signoff` `parasitics` |
-| Scan chains | `kingpost_scan.json` | 1.6 MB | `scan-shift` shifts every chain as the file lists it; `scan-json-fault` |
+| Scan chains | `kingpost_scan.json` | 1.6 MB | `scan-shift` shifts every chain as the file lists it; `scan-json-fault` | release 1.1's chains and scan view; one functional register off the chains (`spare_c21_dff_1`) |
 | TAP instructions and MBIST sequences | `kingpost_tap.json` | 3 KB | `mbist-netlist` drives the TAP with the file's codes and sequences; `tap-json-fault` |
 
 ## Status
 
-Release 1.2's change is made, checked and signed off on a rebuild of release 1.1, and is not yet released. Run route-twelfth rebuilt release 1.1 at 12 threads from an empty `build/` and gave the same synthesis, netlist, DEF and parasitics as a clean build of 1f502c8, the same abstract and models as `handoff/`, the same router iterations, swaps and spares, and SIGNOFF PASS on release 1.1's configuration. Run metal-eco-second made the ECO on it, and its sign-off on `signoff/kingpost_eco.toml` is `runs/signoff-eleventh.rst`: @VERDICT@.
+Release 1.2's change is made and checked on a rebuild of release 1.1, and is neither signed off (no SIGNOFF PASS yet) nor released. Run route-twelfth rebuilt release 1.1 at 12 threads from an empty `build/` and gave the same synthesis, netlist, DEF and parasitics as a clean build of 1f502c8, the same abstract and models as `handoff/`, the same router iterations, swaps and spares, and SIGNOFF PASS on release 1.1's configuration. Run metal-eco-second made the ECO on it, and its sign-off on `signoff/kingpost_eco.toml` is `runs/signoff-eleventh.rst`: SIGNOFF FAIL, 30 passed, failed `rebuilt` alone while the views were still being built; `--only rebuilt` after them: 5 of 5 (not from a fresh clone, not `--release`).
 
 These stand open for release 1.2:
 - The release itself: one `make signoff FLOW_THREADS=12` from a fresh clone of the final commit with an empty `build/` and `--record`, then `make eco-handoff`, the hand-off checks and `signoff run signoff/kingpost_eco.toml --release`, and the tag `release-1.2`. The ECO's runs here were made in the working checkout on run route-twelfth's database, and the commits after it change only the ECO's scripts, documents and records, not the flow of release 1.1.
