@@ -155,7 +155,9 @@ These stand open for release 1.2:
 - The digest of release 1.1's `final.odb` differs from that of the clean build while its DEF, netlist and SPEF are equal; the cause was not found, since that build's file is not here.
 - The OVERFLOW_ANY flop is the one functional register off the chains. Its D cone is unobserved in capture and its output is an unknown at `axil_rdata[10]_reg` unless a pattern holds the STATUS select low ([doc/eco.rst](doc/eco.rst)).
 - Two mutants of the new logic, a clear that wins over a same-cycle set and a clear one cycle late, show for one core cycle only and no register read reaches them. Mutant draws with other seeds (2 and 3) catch 24 and 25 of 30, on survivors in release 1.1's logic ([doc/verification.rst](doc/verification.rst)).
-- Sign-off's `drc` judges 78 of the die's 390 windows, as before.
+- Sign-off's `drc` judges 78 of the die's 390 windows, as before, and the MBIST workload's power and IR were not run again on the ECO's database.
+
+CI (`.ci/run`, empty HOME, fresh clone at da588ba, 15 cores) passed its seven steps in 22 minutes, the copy's bench, coverage, mutants and depth runs included.
 
 Release 1.1:
 
