@@ -69,7 +69,9 @@ ECO_AFTER := $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(ECO_O
 .PHONY: eco-start eco-start-fault
 ECO_START_HANDOFF := build/handoff
 eco-start: $(ECO_OUT)/start.txt
-$(ECO_OUT)/start.txt: $(ECO_BASE) $(ECO_START_HANDOFF)/kingpost.lef $(ECO_START_HANDOFF)/kingpost_func_SS.lib eco/start_check.sh eco/start.sha256
+ECO_START_VIEWS := $(ECO_START_HANDOFF)/kingpost.lef \
+  $(foreach view,SS FF SS_early FF_early,$(ECO_START_HANDOFF)/kingpost_func_$(view).lib)
+$(ECO_OUT)/start.txt: $(ECO_BASE) $(ECO_START_VIEWS) eco/start_check.sh eco/start.sha256
 	mkdir -p $(ECO_OUT)
 	eco/start_check.sh $(FLOW_OUT) $(ECO_START_HANDOFF) > $@.log; status=$$?; cat $@.log; test $$status -eq 0
 	mv $@.log $@
