@@ -456,3 +456,13 @@ made the ECO on it (``runs/metal-eco-first.rst``, ``runs/metal-eco-second.rst``)
        before its term is placed.
      - ``equiv``; ``make metal-eco-timing`` and
        ``runs/metal-eco-second.rst``.
+   * - 39
+     - The start check's rule named the abstract and the SS model as its
+       only prerequisites. In the working checkout every view had been built
+       before, but in a fresh clone's empty ``build/`` make built those two
+       alone, and the check found the FF and early models missing and
+       stopped the release run after the base's GDS.
+     - Moderate
+     - All four release 1.1 models are prerequisites of ``make eco-start``.
+     - ``runs/release-1.2.rst``: the start check passes in the release's
+       fresh clone, every model byte-equal to ``handoff/``.

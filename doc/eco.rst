@@ -74,6 +74,8 @@ Stages
 ``signoff/kingpost_eco.toml`` with ``--record``, and runs the netlist checks
 and their fault cases on the ECO's database. ``make signoff-base`` signs off
 release 1.1 on the same rebuilt database with its own configuration.
+Release 1.2's own build, sign-off and release run, in a fresh clone, are
+recorded in ``runs/release-1.2.rst``.
 
 The start
 ---------

@@ -82,3 +82,7 @@ metal-eco-first,e77968e,eco,func,9.77,0.0,0.01,,0,,,79496,release 1.2 on route-t
 metal-eco-second,0ac6b1a,eco,func,9.77,0.0,0.05,,0,,,79496,same patch as metal-eco-first; other nets held as obstructions; 0 router violations and 0 checker violations on the 60 patched nets; 1013.1 um of patched wire
 signoff-tenth,e77968e,signoff,all,9.77,0.0,0.05,,14,,,79496,kingpost_eco on metal-eco-first: SIGNOFF FAIL 29 passed; routing 14 corner-spacing markers on M2 and M3 and drc 5 M3.S.6 between patched and held wires
 signoff-eleventh,764b5db,signoff,all,9.772,0.0,0.052,,0,,,79496,kingpost_eco on metal-eco-second: 30 passed and rebuilt failed on views still being built; --only rebuilt 5 of 5 after them; netlist and hand-off checks pass
+route-thirteenth,614f616,final,func,5.7,0.0,-1.6,,0,,,79496,release 1.2's fresh clone; log equal to route-twelfth's but for times; DEF netlist SPEF digests equal to 1f502c8; final.odb a3d79a91 differs from both earlier builds; GDS at 2 h 40 min; 37.7 GB peak
+metal-eco-third,5b284cc,eco,func,9.77,0.0,0.05,,0,,,79496,release 1.2's fresh clone; same patch; patched DEF netlist views and timing table equal to metal-eco-second; 60 nets 1013.1 um; 0 router and 0 checker violations
+signoff-twelfth,5b284cc,signoff,all,9.772,0.0,0.052,,0,,,79496,kingpost_eco --record on metal-eco-third: SIGNOFF PASS 31; frozen 0/0/0/0 and 60 nets; netlist and hand-off checks pass; record byte-equal to signoff-eleventh's
+signoff-eco-mbist,614f616,signoff,func,,,,,,,,79496,kingpost_eco -D power_workload=test=mbist --only power ir on metal-eco-second: 98.063 mW and 1.837% IR; both pass

@@ -2,7 +2,7 @@
 
 Kingpost-DTE is the DPU's dirty-tracking engine for live migration. It records which 4 KB guest pages the DPU's emulated virtio-blk and NVMe functions write, holds ring posts until those pages are marked, logs inflight commands, and streams the dirty bitmap and the quiesce snapshot to host software. It is a flat ASAP7 block, `kingpost`, at 1.0 GHz with 13 SRAM macros. Its planned size is about 70,000 standard-cell instances (the first estimate, 50,000, was low), and it synthesizes to 69,946 at `COALESCE_DEPTH` 2.
 
-Release 1.2 is a metal-only change on release 1.1's base layers: STATUS[10] reads OVERFLOW_ANY, 1 exactly when some OVERFLOW flag is 1, ID reads 0x4B500101 and the TAP IDCODE 0x24B50001 ([doc/eco.rst](doc/eco.rst), [doc/interface.rst](doc/interface.rst) in the patched copy). Its RTL, bench, model and specification changes are the patch `eco/release-1.2.patch`, which `make` applies to a copy of the tree, while `rtl/` and the flow scripts stay as released so that `make` rebuilds release 1.1's database. The change is 26 spare gates and one spare flop, wired on 60 rerouted nets. Release 1.2 is not yet signed off or released: its sign-off from a fresh clone, hand-off, `--release` and tag stand open (see Status).
+Release 1.2 is a metal-only change on release 1.1's base layers: STATUS[10] reads OVERFLOW_ANY, 1 exactly when some OVERFLOW flag is 1, ID reads 0x4B500101 and the TAP IDCODE 0x24B50001 ([doc/eco.rst](doc/eco.rst), [doc/interface.rst](doc/interface.rst) in the patched copy). Its RTL, bench, model and specification changes are the patch `eco/release-1.2.patch`, which `make` applies to a copy of the tree, while `rtl/` and the flow scripts stay as released so that `make` rebuilds release 1.1's database. The change is 26 spare gates and one spare flop, wired on 60 rerouted nets. Release 1.2 is commit 5b284cc, signed off by `signoff` on `signoff/kingpost_eco.toml` (SIGNOFF PASS with `--record` and with `--release`) from a fresh clone, and released (`runs/release-1.2.rst`).
 
 Release 1.1 (commit 1f502c8) rebuilt the base layers of release 1.0 with a clock input buffer at each clock pin, window clock gates beside their trees' roots, MBIST collar registers for each macro, spare cells, hand-off views that the netlist checks read back, and timing models that match flat timing. It changed no port and no function. One of its targets is missed and stands in `signoff/pending`: the clock spreads without derates (see Status). Release 1.0 is at commit 76c633c.
 
@@ -12,7 +12,7 @@ The picture is the final database of run route-eleventh (`runs/route-eleventh.rs
 
 ## Targets and results
 
-Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and the clock uncertainty in. The SRAM macros have typical views only, so figures that rest on their timing or power are estimates. "Flow" figures come from the project's flow reports; "sign-off" figures from a complete `signoff` run. The release 1.0 column is run route-ninth and its sign-off, `runs/signoff-seventh.rst`, from one `make signoff` in a fresh clone of 76c633c. The release 1.1 column is run route-eleventh and its sign-off, `runs/signoff-ninth.rst`, from one `make signoff FLOW_THREADS=12` in a fresh clone of ad82696, with the hand-off views and checks of `make handoff` (`runs/release-1.1.rst`). The release 1.2 column is run metal-eco-second on run route-twelfth's rebuild of release 1.1 and its sign-off on `signoff/kingpost_eco.toml`, `runs/signoff-eleventh.rst`, made in the working checkout and not yet from a fresh clone.
+Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and the clock uncertainty in. The SRAM macros have typical views only, so figures that rest on their timing or power are estimates. "Flow" figures come from the project's flow reports; "sign-off" figures from a complete `signoff` run. The release 1.0 column is run route-ninth and its sign-off, `runs/signoff-seventh.rst`, from one `make signoff` in a fresh clone of 76c633c. The release 1.1 column is run route-eleventh and its sign-off, `runs/signoff-ninth.rst`, from one `make signoff FLOW_THREADS=12` in a fresh clone of ad82696, with the hand-off views and checks of `make handoff` (`runs/release-1.1.rst`). The release 1.2 column is run metal-eco-third on run route-thirteenth's rebuild of release 1.1 and its sign-off on `signoff/kingpost_eco.toml`, signoff-twelfth, from `make signoff FLOW_THREADS=12` in a fresh clone of 614f616 pulled to 5b284cc, with the hand-off checks and the `--release` run at 5b284cc (`runs/release-1.2.rst`); its figures equal those of the earlier runs metal-eco-second and signoff-eleventh in the working checkout.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 (ECO) |
 | --- | --- | --- | --- | --- |
@@ -40,7 +40,7 @@ Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and th
 | Scan chains | 16, balanced within one flop | 712 or 713 flops, one lockup latch | 724 flops each, one lockup latch, 74 spare flops off the chains; shift passes with the scan view | release 1.1's chains and scan view; one functional register off the chains (`spare_c21_dff_1`) |
 | M7 reserved bands | a third of M7 free of block metal | 27 bands clean | 27 bands clean (79,073 routed nets) | 27 bands clean |
 | Router DRC, antenna | 0 | 0 after 9 iterations, 0 antenna | 0 after 8 iterations (63 min on 12 threads, 36.9 GB peak), 0 antenna; sign-off's routing check passes | 60 patched nets routed with 0 violations, and 0 on them in the router's check; sign-off's routing and drc pass |
-| Complete `signoff` run | SIGNOFF PASS | SIGNOFF PASS with `--record` (29) and `--release` (30) | `--record`: SIGNOFF FAIL, 27 passed, failed `slack` and `rebuilt` only as Status explains; `--release` at 1f502c8: SIGNOFF PASS (30) | `--record` on run metal-eco-second: SIGNOFF FAIL, 30 passed, failed `rebuilt` alone while the views were still being built; `--only rebuilt` after them: 5 of 5 (not from a fresh clone, not `--release`) |
+| Complete `signoff` run | SIGNOFF PASS | SIGNOFF PASS with `--record` (29) and `--release` (30) | `--record`: SIGNOFF FAIL, 27 passed, failed `slack` and `rebuilt` only as Status explains; `--release` at 1f502c8: SIGNOFF PASS (30) | `--record` (signoff-twelfth): SIGNOFF PASS (31); `--release` at 5b284cc: SIGNOFF PASS (32) |
 
 ## Changes since release 1.1
 
@@ -48,6 +48,7 @@ Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and th
 | --- | --- | --- | --- | --- |
 | STATUS[10] OVERFLOW_ANY, ID 0x4B500101 and IDCODE 0x24B50001 in `eco/release-1.2.patch` (RTL, bench, model, cases, specification pages), applied to a copy in `build/eco/tree/` | Software needs one read for any overflow and a revision that tells the change apart, and `rtl/` must stay as released | the copy's bench passes its twelve runs and fails six on release 1.1's RTL (sign-off fault `eco_rtl_as_released`) | metal-eco-first |
 | `make eco-start` checks the start against a clean build of 1f502c8 | A rebuilt start with other wires could pass as release 1.1's | synthesis, netlist, DEF and SPEF digests equal, abstract and models byte-equal; the database file's digest differs and is noted | route-twelfth |
+| `make eco-start` builds all four release 1.1 models before it compares them (commit 5b284cc) | In the release's fresh clone the check found the FF and early models unbuilt and stopped the build after the base's GDS | the start check passes in that clone, every model byte-equal to `handoff/` | route-thirteenth |
 | `eco/patch.py` finds the terms as functions of the layout's own nets and maps them onto 26 spare gates and one spare flop | A difference of two syntheses is no defined patch | `equiv` proves the patched netlist against the copy's synthesis | metal-eco-first |
 | `eco/route.py` routes the 60 patched nets with every other net held as obstructions, copies their wires in and checks them with the router's rules | Rerouting on the routed database moves neighbours; special wiring let 14 corner-spacing pairs through | `frozen` holds M1 to M9 outside the 60 nets; no marker on a patched net | metal-eco-second, signoff-tenth, signoff-eleventh |
 | The ECO's timing extracts with the platform's via resistance, one mode and corner a session | The flow read -1.6 ps of FF hold where sign-off reads +0.07 ps, because its extraction takes vias as shorts | start +0.07 ps, patched +0.05 ps at FF on the same path, setup unchanged | metal-eco-second |
@@ -79,19 +80,19 @@ The RTL was frozen at commit 24748c8. It changed in commits 7c5cf56 and a8db78c 
 | --- | --- | --- |
 | 1.0 | 76c633c | signed off and released (`runs/signoff-seventh.rst`, `runs/release-1.0.rst`) |
 | 1.1 | 1f502c8 | signed off and released (SIGNOFF PASS with `--release`), with the clock spread target missed (`runs/signoff-ninth.rst`, `runs/release-1.1.rst`) |
-| 1.2 | not yet released | ECO made and checked on a rebuild of release 1.1, no SIGNOFF PASS yet (`runs/route-twelfth.rst`, `runs/metal-eco-second.rst`, `runs/signoff-eleventh.rst`); the fresh-clone run, hand-off, `--release` and tag are open |
+| 1.2 | 5b284cc | signed off and released (SIGNOFF PASS with `--record` and `--release` on `signoff/kingpost_eco.toml`), a metal-only ECO on release 1.1's base layers, with release 1.1's clock spread target still missed (`runs/release-1.2.rst`) |
 
 Tags do not survive in a fresh clone, so each release is built by its commit. Clone the repository beside the lock, check out the commit and build from an empty `build/` at 12 threads, the thread count of the records, since the flow repeats a run exactly only at a fixed count:
 
 ```
 git clone <repository> kingpost-1.1 && cd kingpost-1.1
-git checkout 1f502c8              # release 1.1; release 1.0 is 76c633c
+git checkout 1f502c8              # release 1.1; release 1.0 is 76c633c; release 1.2 is 5b284cc, below
 make signoff FLOW_THREADS=12      # flow to GDS, signoff --record, netlist checks
 make handoff integration-check timing-model-check
 signoff run signoff/kingpost.toml --release
 ```
 
-At release 1.2's commit the same `make signoff FLOW_THREADS=12` rebuilds release 1.1's database, makes the ECO on it and signs off the ECO's configuration (`signoff/kingpost_eco.toml`), and `make signoff-base` signs off release 1.1 on that database with its own configuration:
+At release 1.2's commit, 5b284cc (`git checkout 5b284cc` in the same way), the same `make signoff FLOW_THREADS=12` rebuilds release 1.1's database, makes the ECO on it and signs off the ECO's configuration (`signoff/kingpost_eco.toml`), and `make signoff-base` signs off release 1.1 on that database with its own configuration:
 
 ```
 make signoff FLOW_THREADS=12      # release 1.1 rebuilt, the ECO, signoff --record on the ECO, netlist checks
@@ -99,7 +100,7 @@ make eco-handoff eco-integration-check eco-timing-model-check
 signoff run signoff/kingpost_eco.toml --release
 ```
 
-Release 1.0's `make signoff` took 3 h 40 min on 12 threads with a 36 GB peak, and release 1.1's 3 h 48 min with a 37 GB peak. The rebuild of release 1.1 as release 1.2's start took 2 h 38 min to GDS (run route-twelfth) and gave the same synthesis, netlist, DEF and parasitics as a clean build of 1f502c8, byte for byte, and the same abstract and models as `handoff/`. The database file's own digest differed from that build's (`runs/route-twelfth.rst`).
+Release 1.0's `make signoff` took 3 h 40 min on 12 threads with a 36 GB peak, and release 1.1's 3 h 48 min with a 37 GB peak. Release 1.2's build took 2 h 40 min to release 1.1's GDS (run route-thirteenth, 37.7 GB peak), 20 minutes for the ECO and its views and 37 for its sign-off, and gave the same synthesis, netlist, DEF and parasitics as a clean build of 1f502c8, byte for byte, the same abstract and models as `handoff/`, and the same patched DEF, netlist and views as run metal-eco-second. The database file's own digest differs from build to build, on this machine too (`runs/release-1.2.rst`).
 
 ## Tools
 
@@ -146,16 +147,15 @@ The documents start at [doc/index.rst](doc/index.rst), with the specification in
 
 ## Status
 
-Release 1.2's change is made and checked on a rebuild of release 1.1, and is neither signed off (no SIGNOFF PASS yet) nor released. Run route-twelfth rebuilt release 1.1 at 12 threads from an empty `build/` and gave the same synthesis, netlist, DEF and parasitics as a clean build of 1f502c8, the same abstract and models as `handoff/`, the same router iterations, swaps and spares, and SIGNOFF PASS on release 1.1's configuration. Run metal-eco-second made the ECO on it, and its sign-off on `signoff/kingpost_eco.toml` is `runs/signoff-eleventh.rst`: SIGNOFF FAIL, 30 passed, failed `rebuilt` alone while the views were still being built; `--only rebuilt` after them: 5 of 5 (not from a fresh clone, not `--release`).
+Release 1.2 is signed off by `signoff` on `signoff/kingpost_eco.toml` (SIGNOFF PASS with `--record`, 31 passed, and with `--release`) and released at commit 5b284cc. It was built in a fresh clone of 614f616 beside the lock with an empty `build/` at 12 threads (`runs/release-1.2.rst`). The first `make signoff` rebuilt release 1.1 to GDS (run route-thirteenth) and stopped at the start check, whose rule did not make the FF and early models before comparing them; commit 5b284cc adds them as prerequisites and changes nothing else, and a second `make signoff` in the same clone, pulled to it, found the flow up to date, made the ECO (run metal-eco-third), signed it off (signoff-twelfth) and ran the netlist checks. The hand-off checks and the `--release` run followed at 5b284cc. A single uninterrupted `make signoff` of 5b284cc has not run. The start's synthesis, netlist, DEF and parasitics equal the clean build of 1f502c8, its abstract and models equal `handoff/`, and the patched DEF, netlist, views and timing tables equal those of runs metal-eco-second and signoff-eleventh.
 
 These stand open for release 1.2:
-- The release itself: one `make signoff FLOW_THREADS=12` from a fresh clone of the final commit with an empty `build/` and `--record`, then `make eco-handoff`, the hand-off checks and `signoff run signoff/kingpost_eco.toml --release`, and the tag `release-1.2`. The ECO's runs here were made in the working checkout on run route-twelfth's database, and the commits after it change only the ECO's scripts, documents and records, not the flow of release 1.1.
 - The clock spreads of release 1.1, which a metal-only change keeps (`signoff/pending`).
-- Hold at FF keeps a thin margin on the scan path into `u_regfile.g_window[11].pages_q[12]_reg/SI` (+0.07 ps on release 1.1, +0.05 ps after the patch, read as sign-off reads it).
-- The digest of release 1.1's `final.odb` differs from that of the clean build while its DEF, netlist and SPEF are equal; the cause was not found, since that build's file is not here.
+- Hold at FF keeps a thin margin on the scan path into `u_regfile.g_window[11].pages_q[12]_reg/SI` (+0.072 ps on release 1.1, +0.052 ps after the patch, at sign-off).
+- The digest of `final.odb` differs from build to build (65a7ed55... on the clean build of 1f502c8, a753d1eb... in run route-twelfth, a3d79a91... in run route-thirteenth) while the DEF, netlist and SPEF written from it are equal; an object-by-object comparison of the last two found their cells, nets, guides, access points, properties and markers equal, and the difference (308 bytes) lies in a part of the file that it does not reach. `make eco-start` notes that digest and judges the others.
 - The OVERFLOW_ANY flop is the one functional register off the chains. Its D cone is unobserved in capture and its output is an unknown at `axil_rdata[10]_reg` unless a pattern holds the STATUS select low ([doc/eco.rst](doc/eco.rst)).
 - Two mutants of the new logic, a clear that wins over a same-cycle set and a clear one cycle late, show for one core cycle only and no register read reaches them. Mutant draws with other seeds (2 and 3) catch 24 and 25 of 30, on survivors in release 1.1's logic ([doc/verification.rst](doc/verification.rst)).
-- Sign-off's `drc` judges 78 of the die's 390 windows, as before, and the MBIST workload's power and IR were not run again on the ECO's database.
+- Sign-off's `drc` judges 78 of the die's 390 windows, as before. The MBIST workload's power and IR (98.063 mW, 1.837%) were read on run metal-eco-second's database, whose DEF equals the release's, not on the release clone's.
 
 CI (`.ci/run`, empty HOME, fresh clone at da588ba, 15 cores) passed its seven steps in 22 minutes, the copy's bench, coverage, mutants and depth runs included.
 
