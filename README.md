@@ -100,7 +100,7 @@ make eco-handoff eco-integration-check eco-timing-model-check
 signoff run signoff/kingpost_eco.toml --release
 ```
 
-Release 1.0's `make signoff` took 3 h 40 min on 12 threads with a 36 GB peak, and release 1.1's 3 h 48 min with a 37 GB peak. Release 1.2's build took 2 h 40 min to release 1.1's GDS (run route-thirteenth, 37.7 GB peak), 20 minutes for the ECO and its views and 37 for its sign-off, and gave the same synthesis, netlist, DEF and parasitics as a clean build of 1f502c8, byte for byte, the same abstract and models as `handoff/`, and the same patched DEF, netlist and views as run metal-eco-second. The database file's own digest differs from build to build, on this machine too (`runs/release-1.2.rst`).
+Release 1.0's `make signoff` took 3 h 40 min on 12 threads with a 36 GB peak, and release 1.1's 3 h 48 min with a 37 GB peak. Release 1.2's build took 2 h 40 min to release 1.1's GDS (run route-thirteenth, 37.7 GB peak), 39 minutes for the start check, the ECO with its slack before the patch, the copy's synthesis and the ECO's views, and 37 for its sign-off, and gave the same synthesis, netlist, DEF and parasitics as a clean build of 1f502c8, byte for byte, the same abstract and models as `handoff/`, and the same patched DEF, netlist and views as run metal-eco-second. The database file's own digest differs from build to build, on this machine too (`runs/release-1.2.rst`).
 
 ## Tools
 
@@ -157,7 +157,7 @@ These stand open for release 1.2:
 - Two mutants of the new logic, a clear that wins over a same-cycle set and a clear one cycle late, show for one core cycle only and no register read reaches them. Mutant draws with other seeds (2 and 3) catch 24 and 25 of 30, on survivors in release 1.1's logic ([doc/verification.rst](doc/verification.rst)).
 - Sign-off's `drc` judges 78 of the die's 390 windows, as before. The MBIST workload's power and IR (98.063 mW, 1.837%) were read on run metal-eco-second's database, whose DEF equals the release's, not on the release clone's.
 
-CI (`.ci/run`, empty HOME, fresh clone at da588ba, 15 cores) passed its seven steps in 22 minutes, the copy's bench, coverage, mutants and depth runs included.
+CI (`.ci/run`, empty HOME, fresh clone at 6e4b268, 15 cores) passed its seven steps in 17 minutes, the copy's bench, coverage, mutants and depth runs included.
 
 Release 1.1:
 
