@@ -73,6 +73,9 @@ requires.
 Sticky flags (OVERFLOW, HARV_ERR, SNAP_ERR) and the counters take their set
 and increment inputs through one register. A flag is updated as
 ``(flag & ~clear) | set``, so a set in the same core cycle as a clear wins.
+STATUS.OVERFLOW_ANY is a register loaded with the OR of the next state of the
+16 OVERFLOW flags, so it changes at the same edge as the flags and resets with
+them.
 
 .. list-table::
    :header-rows: 1

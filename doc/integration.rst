@@ -197,7 +197,7 @@ Test access port and scan
 
 Connect ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi`` and ``tap_tdo`` into the
 chip's 1149.1 chain. ``tap_tdo`` changes on the falling edge of ``tck``. The
-instruction register has 4 bits, and IDCODE reads 0x14B50001. MBIST is
+instruction register has 4 bits, and IDCODE reads 0x24B50001. MBIST is
 started and read back through the TAP with the instructions of the TAP
 instruction list (:doc:`handoff`). While a run is in progress the functional
 ports accept nothing.

@@ -379,7 +379,8 @@ write. Fields not listed read 0.
    * - 0x000
      - ID
      - RO
-     - 0x4B500100
+     - 0x4B500101, with [31:16] 0x4B50, [15:8] major revision (1) and [7:0]
+       minor revision (1)
    * - 0x004
      - CONFIG
      - RO
@@ -388,7 +389,8 @@ write. Fields not listed read 0.
      - STATUS
      - RO, W1C
      - [0] INIT, [1] CORE_RESET, [2] HARV_BUSY, [3] SNAP_BUSY, [4] POST_WAIT,
-       [5] MBIST_ACTIVE, [8] HARV_ERR (W1C), [9] SNAP_ERR (W1C)
+       [5] MBIST_ACTIVE, [8] HARV_ERR (W1C), [9] SNAP_ERR (W1C),
+       [10] OVERFLOW_ANY
    * - 0x010
      - HARV_BASE
      - RW
@@ -455,6 +457,17 @@ only read by the register file. A flag that is set in the same core cycle as a
 write clears it stays set. Each write of START, RELEASE or a W1C bit acts
 exactly once in the core.
 
+STATUS.OVERFLOW_ANY is 1 exactly when some bit of OVERFLOW is 1, and it is
+reset to 0 with the flags by the core reset. It is loaded from the next state
+of the flags, so it changes at the same core edge as OVERFLOW. A W1C write that
+clears the last set flag clears OVERFLOW_ANY at the same edge. A flag that is
+set in the same core cycle as its clear stays set, and OVERFLOW_ANY stays 1
+with it.
+
+STATUS.OVERFLOW_ANY, the minor revision in ID and the version field of IDCODE
+came in release 1.2 by a metal-only change. In release 1.1, STATUS[10] reads
+0, ID reads 0x4B500100 and IDCODE is 0x14B50001.
+
 Test access port
 ----------------
 
@@ -469,7 +482,7 @@ loads IDCODE. The instruction register captures 0b0001.
      - Data register
    * - 0b0001
      - IDCODE
-     - 32 bits, 0x14B50001
+     - 32 bits, 0x24B50001 (version 2 in [31:28])
    * - 0b1000
      - MBIST_CTRL
      - 1 bit, RUN

@@ -206,7 +206,7 @@ The instruction register is 4 bits long and captures 0b0001 in Capture-IR.
    * - 0b0001
      - IDCODE
      - 32
-     - 0x14B50001
+     - 0x24B50001
      - none
    * - 0b1000
      - MBIST_CTRL

@@ -196,9 +196,9 @@ class Engine:
 
     def read_register(self, addr):
         if addr == ID:
-            return 0x4B500100
+            return 0x4B500101
         if addr == STATUS:
-            return int(self.snap_err) << 9
+            return (int(self.overflow != 0) << 10) | (int(self.snap_err) << 9)
         if addr == HARV_BASE:
             return self.harv_base
         if addr == HARV_COUNT:
@@ -276,6 +276,7 @@ class Script:
     def expect_counters(self):
         for addr in (MARK_COUNT, DROP_COUNT, POST_COUNT, EVENT_COUNT, OVERFLOW):
             self.reg_expect(addr)
+        self.reg_expect(STATUS, 1 << 10)
         for func in range(NUM_FUNCS):
             self.reg_expect(INFLIGHT + 4 * func)
 
@@ -293,6 +294,10 @@ class Script:
 
     def harvest_wait(self):
         self.op(OP_HARVEST_WAIT)
+
+    def expect_overflow(self):
+        self.reg_expect(OVERFLOW)
+        self.reg_expect(STATUS, 1 << 10)
 
     def quiesce(self, func):
         self.engine.hold |= 1 << func
@@ -360,6 +365,7 @@ class EventSource:
 def window_case():
     script = Script("window and overflow case")
     rng = random.Random(7)
+    script.reg_expect(ID)
 
     # Program windows with their edge cases
     script.window(0, 0x100, 4096, 0)
@@ -409,9 +415,9 @@ def window_case():
 
     # Clear some flags, leave the others
     script.reg_write(OVERFLOW, 0x0018)
-    script.reg_expect(OVERFLOW)
+    script.expect_overflow()
     script.reg_write(OVERFLOW, 0xFFFF, strobe=0x2)
-    script.reg_expect(OVERFLOW)
+    script.expect_overflow()
 
     # Move a window while its function is idle
     script.window(0, 0x7000, 256, 500)
@@ -426,7 +432,23 @@ def window_case():
     script.harvest(2040, 16)
     script.harvest(12, BITMAP_WORDS - 20)
     script.reg_write(OVERFLOW, 0xFFFF)
-    script.reg_expect(OVERFLOW)
+    script.expect_overflow()
+
+    # Walk one flag at a time through OVERFLOW_ANY, clearing each flag while the next is set
+    page = 1 << 30
+    for func in range(NUM_FUNCS):
+        if script.engine.bit_index(func, page) is not None:
+            raise ValueError(f"page {page:#x} is in the window of function {func}")
+        script.tap_write(func % NUM_TAPS, func, (page << 12) | (func << 4), 1)
+        script.drain()
+        script.expect_overflow()
+        if func:
+            script.reg_write(OVERFLOW, 1 << (func - 1))
+            script.expect_overflow()
+    script.reg_write(OVERFLOW, 0x7FFF)
+    script.expect_overflow()
+    script.reg_write(OVERFLOW, 0x8000)
+    script.expect_overflow()
     return script
 
 
@@ -495,7 +517,7 @@ def random_case(seed):
             script.harvest(rng.randrange(BITMAP_WORDS), rng.randrange(1, BITMAP_WORDS + 1))
         flags = rng.getrandbits(16)
         script.reg_write(OVERFLOW, flags)
-        script.reg_expect(OVERFLOW)
+        script.expect_overflow()
         if phase == 1:
             random_windows(script, rng)
     return script
@@ -520,9 +542,9 @@ def quiesce_case():
     script.quiesce(2)
     script.reg_expect(HOLD)
     script.quiesce_ignored(3)
-    script.reg_expect(STATUS, 1 << 9)
+    script.reg_expect(STATUS, 3 << 9)
     script.reg_write(STATUS, 1 << 9)
-    script.reg_expect(STATUS, 1 << 9)
+    script.reg_expect(STATUS, 3 << 9)
     script.reg_expect(HOLD)
     for _ in range(20):
         event = events.complete(avoid={0, 1, 3, 4})

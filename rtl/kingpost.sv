@@ -130,7 +130,7 @@ module kingpost #(
   logic [3:0]  quiesce_func;
 
   // Core registers read by the register file
-  logic [9:0]       core_status;
+  logic [10:0]      core_status;
   logic [15:0]      core_overflow;
   logic [31:0]      core_mark_count;
   logic [31:0]      core_drop_count;

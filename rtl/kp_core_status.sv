@@ -34,7 +34,7 @@ module kp_core_status (
   input  logic         mbist_active,
 
   // Registers read by the register file
-  output logic [9:0]   status,
+  output logic [10:0]  status,
   output logic [15:0]  overflow,
   output logic [31:0]  mark_count,
   output logic [31:0]  drop_count,
@@ -58,6 +58,8 @@ module kp_core_status (
   logic        post_out_q;
   logic        event_inc_q;
   logic [1:0]  err_set_q;
+
+  logic [15:0] overflow_next;
 
   // Detect command edges
   // The detectors leave reset at 1, so a command that is already high when the
@@ -117,12 +119,14 @@ module kp_core_status (
   end
 
   // Sticky flags, set wins over clear
+  assign overflow_next = (overflow & ~overflow_clear_q) | overflow_set_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       overflow <= '0;
       err_q <= '0;
     end else begin
-      overflow <= (overflow & ~overflow_clear_q) | overflow_set_q;
+      overflow <= overflow_next;
       err_q <= (err_q & ~err_clear_q) | err_set_q;
     end
   end
@@ -143,11 +147,13 @@ module kp_core_status (
   end
 
   // Status word
+  // OVERFLOW_ANY takes the flags' next state, so that it changes at the edge at
+  // which the flags do.
   always_ff @(posedge clk) begin
     if (rst) begin
-      status <= 10'b00_0000_0010;
+      status <= 11'b000_0000_0010;
     end else begin
-      status <= {err_q, 2'b00, mbist_active, post_wait, snap_busy, harv_busy, 1'b0, init_busy};
+      status <= {|overflow_next, err_q, 2'b00, mbist_active, post_wait, snap_busy, harv_busy, 1'b0, init_busy};
     end
   end
 

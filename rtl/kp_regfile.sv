@@ -44,7 +44,7 @@ module kp_regfile #(
   output logic [1:0]        cmd_err_clear,
 
   // Core registers, read on timed paths from clk_core flops
-  input  logic [9:0]        core_status,
+  input  logic [10:0]       core_status,
   input  logic [15:0]       core_hold,
   input  logic [15:0]       core_overflow,
   input  logic [31:0]       core_mark_count,
@@ -57,7 +57,7 @@ module kp_regfile #(
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B50_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4B50_0101;
   localparam logic [3:0] DEPTH_FIELD = 4'(COALESCE_DEPTH);
   localparam logic [31:0] CONFIG_VALUE = {11'd0, 5'd16, 4'd0, 4'd8, 4'd4, DEPTH_FIELD};
 
@@ -219,7 +219,7 @@ module kp_regfile #(
       case (read_addr_q)
         ADDR_ID: read_value = ID_VALUE;
         ADDR_CONFIG: read_value = CONFIG_VALUE;
-        ADDR_STATUS: read_value = {22'd0, core_status};
+        ADDR_STATUS: read_value = {21'd0, core_status};
         ADDR_HARV_BASE: read_value = {21'd0, harv_base_q};
         ADDR_HARV_COUNT: read_value = {20'd0, harv_count_q};
         ADDR_HOLD: read_value = {16'd0, core_hold};

@@ -17,7 +17,7 @@ module kp_tap (
   input  logic [15:0]                   mbist_cycles
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h14B5_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h24B5_0001;
 
   // Instructions
   localparam logic [3:0] IDCODE = 4'b0001;

@@ -1,5 +1,10 @@
 // Kingpost-DTE top-level testbench
 `timescale 1ns/1ps
+
+// Folder of the case files, from the project's root
+`ifndef KP_CASES
+`define KP_CASES "tests/cases/"
+`endif
 module kingpost_tb;
 
   import kp_mem_pkg::*;
@@ -24,8 +29,8 @@ module kingpost_tb;
   localparam logic [11:0] REG_WIN_CTRL = 12'h10C;
   localparam logic [11:0] REG_INFLIGHT = 12'h200;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B500100;
-  localparam logic [31:0] IDCODE_VALUE = 32'h14B50001;
+  localparam logic [31:0] ID_VALUE = 32'h4B500101;
+  localparam logic [31:0] IDCODE_VALUE = 32'h24B50001;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -37,6 +42,7 @@ module kingpost_tb;
   localparam int STATUS_MBIST_ACTIVE = 5;
   localparam int STATUS_HARV_ERR = 8;
   localparam int STATUS_SNAP_ERR = 9;
+  localparam int STATUS_OVERFLOW_ANY = 10;
 
   // TAP instructions
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -289,6 +295,9 @@ module kingpost_tb;
   logic [15:0] overflow_may = '0;
   int last_w1c_edge [16];
   int last_drop_edge [16];
+  int overflow_set_edge [16];
+  int overflow_any_checked = 0;
+  int overflow_any_open = 0;
   bit harv_err_expect = 1'b0;
   bit snap_err_expect = 1'b0;
 
@@ -339,8 +348,11 @@ module kingpost_tb;
   endfunction
 
   function automatic void note_drop(int func, int accept, bit own);
-    if (accept >= last_w1c_edge[func] + W1C_SETTLE)
+    if (accept >= last_w1c_edge[func] + W1C_SETTLE) begin
+      if (!overflow_must[func])
+        overflow_set_edge[func] = accept;
       overflow_must[func] = 1'b1;
+    end
     else
       overflow_may[func] = 1'b1;
     last_drop_edge[func] = accept;
@@ -350,6 +362,30 @@ module kingpost_tb;
       void'(drop_edges[func].pop_front());
       void'(drop_own[func].pop_front());
     end
+  endfunction
+
+  // STATUS.OVERFLOW_ANY for a read that started at edge start. A flag made certain before
+  // then reads 1 whatever drops follow. Otherwise the bit is known only when no flag is in
+  // doubt and no page dropped, or may have dropped, near the read.
+  function automatic bit overflow_any(int start, output bit known);
+    bit held = 1'b0;
+    bit doubt = overflow_may != 16'd0;
+    for (int func = 0; func < 16; func++) begin
+      if (overflow_must[func] && overflow_set_edge[func] < start - W1C_SETTLE)
+        held = 1'b1;
+      if (last_drop_edge[func] >= start - W1C_SETTLE)
+        doubt = 1'b1;
+    end
+    known = held || !doubt;
+    return held || overflow_must != 16'd0;
+  endfunction
+
+  // No page dropped, or may have dropped, from shortly before edge start until now
+  function automatic bit overflow_quiet(int start);
+    for (int func = 0; func < 16; func++)
+      if (last_drop_edge[func] >= start - W1C_SETTLE)
+        return 1'b0;
+    return core_reset_edge < start && !core_in_reset;
   endfunction
 
   // Send one page through the window of its function
@@ -382,6 +418,7 @@ module kingpost_tb;
       if (may_drop) begin
         pages_uncertain++;
         overflow_may[func] = 1'b1;
+        last_drop_edge[func] = accept;
       end
       else
         marks_certain++;
@@ -974,6 +1011,7 @@ module kingpost_tb;
       last_post_accept[func] = -1000;
       last_w1c_edge[func] = -1000;
       last_drop_edge[func] = -1000;
+      overflow_set_edge[func] = -1000;
       drop_edges[func] = {};
       drop_own[func] = {};
       beat_edges[func] = {};
@@ -1764,6 +1802,35 @@ module kingpost_tb;
         fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, addr, data, value, mask));
     endtask
 
+    // STATUS with OVERFLOW_ANY added to the mask wherever the flags are known. Where a flag is
+    // in doubt, OVERFLOW is read next, and the two must agree if no page dropped meanwhile.
+    static task automatic status_expect(input logic [31:0] value, input logic [31:0] mask, input string what);
+      logic [31:0] data;
+      logic [31:0] flags;
+      int start = cycle;
+      bit known;
+      bit any;
+      reg_read(REG_STATUS, data);
+      any = overflow_any(start, known);
+      if (known) begin
+        value[STATUS_OVERFLOW_ANY] = any;
+        mask[STATUS_OVERFLOW_ANY] = 1'b1;
+      end
+      else if (!mask[STATUS_OVERFLOW_ANY]) begin
+        reg_read(REG_OVERFLOW, flags);
+        if (overflow_quiet(start)) begin
+          value[STATUS_OVERFLOW_ANY] = flags[15:0] != 16'd0;
+          mask[STATUS_OVERFLOW_ANY] = 1'b1;
+        end
+      end
+      if (mask[STATUS_OVERFLOW_ANY])
+        overflow_any_checked++;
+      else
+        overflow_any_open++;
+      if ((data & mask) !== (value & mask))
+        fail($sformatf("%s: STATUS reads %h, expected %h (mask %h)", what, data, value, mask));
+    endtask
+
     static task automatic set_window(input int func, input logic [51:0] base, input int pages, input int offset, input bit enable = 1'b1);
       reg_write(REG_WIN_BASE_LO + 12'(16 * func), base[31:0]);
       reg_write(REG_WIN_BASE_HI + 12'(16 * func), 32'(base[51:32]));
@@ -2008,8 +2075,9 @@ module kingpost_tb;
       for (int func = 0; func < 16; func++)
         reg_expect(REG_INFLIGHT + 12'(4 * func), 32'(inflight_model[func]), '1, $sformatf("%s, INFLIGHT[%0d]", what, func));
       reg_expect(REG_HOLD, 32'(hold_expect), '1, what);
-      reg_expect(REG_STATUS, {22'd0, snap_err_expect, harv_err_expect, 2'd0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0},
-                 (quiesce_state == 0) ? 32'h33F : 32'h337, what);
+      reg_expect(REG_STATUS, {21'd0, value[15:0] != 16'd0, snap_err_expect, harv_err_expect, 2'd0, 6'd0},
+                 (quiesce_state == 0) ? 32'h73F : 32'h737, what);
+      overflow_any_checked++;
     endtask
 
     static task automatic final_check();
@@ -2118,7 +2186,10 @@ module kingpost_tb;
       reg_expect(REG_HARV_COUNT, 32'd0, '1, "HARV_COUNT after rst_cfg_n with scan_mode high");
       check_windows("after rst_cfg_n with scan_mode high");
 
-      // Core reset
+      // Core reset, with a flag raised by a write that no window takes
+      send_write(0, 2, 64'h2000, 1);
+      drain();
+      status_expect(32'h400, 32'h400, "STATUS.OVERFLOW_ANY before the core reset with scan_mode high");
       reg_read(REG_MARK_COUNT, value);
       if (value == 32'd0)
         fail("MARK_COUNT is 0 before the core reset with scan_mode high, so the case tests nothing");
@@ -2133,6 +2204,8 @@ module kingpost_tb;
       note("rst_core_n released with scan_mode high");
       reg_expect(REG_MARK_COUNT, 32'd0, '1, "MARK_COUNT after rst_core_n with scan_mode high");
       reg_expect(REG_POST_COUNT, 32'd0, '1, "POST_COUNT after rst_core_n with scan_mode high");
+      reg_expect(REG_OVERFLOW, 32'd0, '1, "OVERFLOW after rst_core_n with scan_mode high");
+      status_expect(32'h0, 32'h400, "STATUS.OVERFLOW_ANY after rst_core_n with scan_mode high");
 
       // TAP reset, from BYPASS
       check_instruction(IR_BYPASS, "before trst_n with scan_mode high");
@@ -2170,7 +2243,7 @@ module kingpost_tb;
     endtask
 
     static task automatic run_script(input string name);
-      string path = {"tests/cases/", name};
+      string path = {`KP_CASES, name};
       int pc = 0;
       logic [7:0] op;
       logic [55:0] arg;
@@ -2339,9 +2412,9 @@ module kingpost_tb;
         random_single_page(write % 4, write % 2);
       drain();
       harvest_start(0, BITMAP_WORDS);
-      reg_expect(REG_STATUS, 32'h4, 32'h4, "HARV_BUSY during a harvest");
+      status_expect(32'h4, 32'h4, "HARV_BUSY during a harvest");
       harvest_wait();
-      reg_expect(REG_STATUS, 32'h0, 32'h4, "HARV_BUSY after a harvest");
+      status_expect(32'h0, 32'h4, "HARV_BUSY after a harvest");
       first = harvest_first_beat;
       last = harvest_last_beat;
       note($sformatf("2048 words from edge %0d to %0d", first, last));
@@ -2351,7 +2424,7 @@ module kingpost_tb;
       reg_write(REG_HARV_COUNT, 32'd0);
       harvest_go();
       wait_cycles(60);
-      reg_expect(REG_STATUS, 32'h0, 32'h104, "START with a count of 0");
+      status_expect(32'h0, 32'h104, "START with a count of 0");
       reg_expect(REG_HARV_COUNT, 32'd0, '1, "HARV_COUNT");
 
       // Wrap from word 2047 to word 0
@@ -2370,9 +2443,9 @@ module kingpost_tb;
       wait_cycles(40);
       harvest_go();
       harvest_wait();
-      reg_expect(REG_STATUS, 32'h100, 32'h100, "HARV_ERR after a START during a harvest");
+      status_expect(32'h100, 32'h100, "HARV_ERR after a START during a harvest");
       reg_write(REG_STATUS, 32'h100);
-      reg_expect(REG_STATUS, 32'h0, 32'h100, "HARV_ERR after its clear");
+      status_expect(32'h0, 32'h100, "HARV_ERR after its clear");
 
       // Back pressure on the stream
       for (int write = 0; write < 800; write++)
@@ -2816,6 +2889,10 @@ module kingpost_tb;
       bit cleared;
       int transition_low;
       int transition_high;
+      int first_set [2];
+      int last_clear [2];
+      int offset;
+      string source_name;
       logic [11:0] unlisted [7] = '{12'h00C, 12'h01C, 12'h040, 12'h0FC, 12'h240, 12'h800, 12'hFFC};
       logic [11:0] alias_page [3] = '{12'h300, 12'h500, 12'h900};
       note("window: windows, drops, overflow flags, counters and register access");
@@ -2893,13 +2970,16 @@ module kingpost_tb;
       reg_expect(REG_WIN_BASE_LO + 12'h70, 32'hCAFE_0001, '1, "register after the read and write together");
       set_window(7, 52'hABCDE12345, 1, 77777);
 
-      // Overflow flags set against a clear, in both clk_cfg phases
+      // Overflow flags set against a clear, in both clk_cfg phases. Flag 13 has no window and
+      // stays set in odd rounds, so OVERFLOW_ANY must then hold through the clear of flag 12.
       note("overflow set and W1C in both clk_cfg phases");
       set_window(12, 52'h10, 4, 0);
       transition_low = 1000;
       transition_high = -1000;
       for (int delay = 0; delay < 24; delay++) begin
         send_write(0, 12, 64'h4000, 1);
+        if (delay % 2 == 1)
+          send_write(2, 13, 64'h4000, 1);
         drain(4);
         check_counters($sformatf("W1C race %0d, before", delay));
         fork
@@ -2918,6 +2998,11 @@ module kingpost_tb;
         cleared = !value[12];
         note($sformatf("drop accepted at edge %0d, W1C accepted at edge %0d, response at edge %0d: flag %0s",
                        drop_edge, clear_edge, response_edge, cleared ? "cleared" : "set"));
+        if (value[13] !== (delay % 2 == 1))
+          fail($sformatf("W1C race %0d: OVERFLOW reads %h, flag 13 should be %b", delay, value, delay % 2 == 1));
+        reg_read(REG_STATUS, read_value);
+        if (read_value[STATUS_OVERFLOW_ANY] !== (!cleared || delay % 2 == 1))
+          fail($sformatf("W1C race %0d: STATUS reads %h after OVERFLOW read %h", delay, read_value, value));
         if (cleared && drop_edge >= response_edge + 2)
           fail("OVERFLOW lost a drop accepted after the W1C response");
         if (!cleared && drop_edge <= clear_edge - W1C_SETTLE)
@@ -2926,10 +3011,55 @@ module kingpost_tb;
           transition_high = drop_edge - clear_edge;
         if (!cleared && drop_edge - clear_edge < transition_low)
           transition_low = drop_edge - clear_edge;
-        reg_write(REG_OVERFLOW, 32'h1000);
+        reg_write(REG_OVERFLOW, 32'h3000);
+        status_expect(32'h0, 32'h400, $sformatf("W1C race %0d, after the clear of both flags", delay));
       end
       if (transition_high >= transition_low)
         fail($sformatf("OVERFLOW outcome is not monotonic in the drop time (cleared up to %0d, set from %0d)", transition_high, transition_low));
+      if (transition_low != transition_high + 1)
+        fail($sformatf("W1C race did not reach both sides of the edge at which set and clear meet (cleared up to %0d, set from %0d)",
+                       transition_high, transition_low));
+
+      // OVERFLOW_ANY is loaded from the flags' next state, so a read of STATUS must first show a
+      // drop at the same offset from it as a read of OVERFLOW does
+      note("OVERFLOW and STATUS read at each offset from a drop");
+      for (int source = 0; source < 2; source++) begin
+        source_name = (source == 0) ? "OVERFLOW" : "STATUS.OVERFLOW_ANY";
+        first_set[source] = 1000;
+        last_clear[source] = -1000;
+        for (int delay = 0; delay < 20; delay++) begin
+          fork
+            begin
+              wait_cycles(delay - delay % 2);
+              reg_read((source == 0) ? REG_OVERFLOW : REG_STATUS, value);
+            end
+            begin
+              wait_cycles(9 + delay % 2);
+              #(0.1 * period_ns);
+              send_write(1, 12, 64'h4000, 1);
+            end
+          join
+          drain(4);
+          offset = axi_read_edge - tap_last_accept[1];
+          if (((source == 0) ? value[12] : value[STATUS_OVERFLOW_ANY]) === 1'b1)
+            first_set[source] = (offset < first_set[source]) ? offset : first_set[source];
+          else
+            last_clear[source] = (offset > last_clear[source]) ? offset : last_clear[source];
+          reg_write(REG_OVERFLOW, 32'h1000);
+        end
+        if (first_set[source] == 1000)
+          fail($sformatf("%s never showed a drop in reads up to %0d edges after it", source_name, last_clear[source]));
+        else if (last_clear[source] == -1000)
+          fail($sformatf("%s showed a drop in every read, from %0d edges after it", source_name, first_set[source]));
+        else if (first_set[source] != last_clear[source] + 1)
+          fail($sformatf("%s reads show no single edge at which a drop appears (set from %0d edges after it, clear up to %0d)",
+                         source_name, first_set[source], last_clear[source]));
+        else
+          note($sformatf("%s first shows a drop in a read %0d edges after it", source_name, first_set[source]));
+      end
+      if (first_set[1] != first_set[0])
+        fail($sformatf("STATUS.OVERFLOW_ANY and OVERFLOW first show a drop at different edges (%0d and %0d edges after it)",
+                       first_set[1], first_set[0]));
 
       // Counters in both phases, one event a cycle
       for (int beat = 0; beat < 40; beat++)
@@ -3024,6 +3154,9 @@ module kingpost_tb;
       logic [31:0] written;
       logic [1:0] resp;
       bit lost;
+      bit known;
+      bit any;
+      int start;
       while (axi_loop_on) begin
         axi_read(REG_ID, value, resp, lost);
         if (!lost && (resp !== RESP_OKAY || value !== ID_VALUE))
@@ -3033,9 +3166,20 @@ module kingpost_tb;
         axi_read(REG_HARV_BASE, value, resp, lost);
         if (!lost && value !== mirror_read(REG_HARV_BASE))
           fail($sformatf("HARV_BASE reads %h, expected %h", value, mirror_read(REG_HARV_BASE)));
+        start = cycle;
         axi_read(REG_STATUS, value, resp, lost);
         if (!lost && core_in_reset && value[STATUS_CORE_RESET] !== 1'b1)
           fail("STATUS.CORE_RESET is not set during the core reset");
+
+        // Skip reads that a core reset may have overtaken
+        any = overflow_any(start, known);
+        if (!lost && known && !core_in_reset && core_reset_edge < start) begin
+          overflow_any_checked++;
+          if (value[STATUS_OVERFLOW_ANY] !== any)
+            fail($sformatf("STATUS reads %h during traffic, expected OVERFLOW_ANY %b", value, any));
+        end
+        else if (!lost)
+          overflow_any_open++;
       end
     endtask
 
@@ -3076,20 +3220,34 @@ module kingpost_tb;
       reg_write(REG_QUIESCE_CTRL, 32'h105);
       wait_cycles(600);
 
+      // Clear the flags, since pages taken while the windows settled may have dropped
+      reg_write(REG_OVERFLOW, 32'hFFFF);
+      status_expect(32'h0, 32'h400, "STATUS.OVERFLOW_ANY after the flags are cleared in traffic");
+
+      // Raise a flag that the core reset must clear
+      send_write(0, 9, 64'h9000, 1);
+      while (!overflow_must[9])
+        @(posedge clk_core);
+      wait_cycles(W1C_SETTLE);
+      reg_expect(REG_OVERFLOW, 32'h200, 32'h200, "OVERFLOW before the core reset");
+      status_expect(32'h400, 32'h400, "STATUS.OVERFLOW_ANY before the core reset");
+
       // Core reset alone
       note("rst_core_n asserted in mid-traffic");
       fork
         core_reset(120);
         begin
           wait_cycles(3);
-          reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS.CORE_RESET during the core reset");
+          status_expect(32'h2, 32'h402, "STATUS.CORE_RESET during the core reset");
           reg_expect(REG_MARK_COUNT, 32'h0, '1, "MARK_COUNT during the core reset");
+          reg_expect(REG_OVERFLOW, 32'h0, '1, "OVERFLOW during the core reset");
           reg_write(REG_HARV_COUNT, 32'd16);
           harvest_go();
         end
       join
       note("rst_core_n released");
-      reg_expect(REG_STATUS, 32'h1, 32'h3, "STATUS.INIT after the core reset");
+      status_expect(32'h1, 32'h403, "STATUS.INIT after the core reset");
+      reg_expect(REG_OVERFLOW, 32'h0, '1, "OVERFLOW after the core reset");
       wait_cycles(INIT_CYCLES + 200);
       wait_hold(5, 1'b0);
       wait_cycles(400);
@@ -3110,8 +3268,10 @@ module kingpost_tb;
       reg_read(REG_OVERFLOW, value);
       if (value[3:0] !== 4'hF)
         fail($sformatf("OVERFLOW is %h after the configuration reset disabled every window", value));
+      status_expect(32'h400, 32'h400, "STATUS.OVERFLOW_ANY after the configuration reset");
       full_windows(0, 3);
       reg_write(REG_OVERFLOW, 32'hFFFF);
+      status_expect(32'h0, 32'h0, "STATUS.OVERFLOW_ANY after the flags are cleared");
       axi_loop_on = 1'b1;
       fork
         background_axi();
@@ -3181,7 +3341,7 @@ module kingpost_tb;
       send_write(0, 0, 64'h1000, 1);
       post(0, 64'h2000);
       send_event(event_word(EV_QUEUE, 0, 3, 0, 41'h55));
-      reg_expect(REG_STATUS, 32'h20, 32'h20, "STATUS.MBIST_ACTIVE during a run");
+      status_expect(32'h20, 32'h20, "STATUS.MBIST_ACTIVE during a run");
       check_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
       do begin
         wait_cycles(500);
@@ -3309,7 +3469,7 @@ module kingpost_tb;
         fail($sformatf("MBIST_STATUS before any run: %h", status));
       functional_check("before MBIST");
       mbist_pass(1'b1);
-      reg_expect(REG_STATUS, 32'h0, 32'h20, "STATUS.MBIST_ACTIVE after the run");
+      status_expect(32'h0, 32'h20, "STATUS.MBIST_ACTIVE after the run");
       functional_check("after a passing run");
       mbist_fault(MACRO_BANK0 + 3, 17, 5, 1'b1);
       mbist_fault(MACRO_LOG0 + 2, 200, 63, 1'b0);
@@ -3392,7 +3552,7 @@ module kingpost_tb;
       wait_cycles(MBIST_HANDOVER);
       mbist_quiet = 1'b0;
       mbist_owns = 1'b0;
-      reg_expect(REG_STATUS, 32'h0, 32'h20, "STATUS.MBIST_ACTIVE after trst_n");
+      status_expect(32'h0, 32'h20, "STATUS.MBIST_ACTIVE after trst_n");
       core_reset(20);
       while (wtap_ready !== 4'hF)
         @(posedge clk_core);
@@ -3528,6 +3688,8 @@ module kingpost_tb;
                    posts_pending_at_accept, condition_pass_max, condition_pass_over));
     note($sformatf("marks admitted while a post was presented and not yet accepted: %0d, longest commit %0d cycles (no bound in the interface)",
                    presented_total, presented_latency_max));
+    note($sformatf("STATUS reads with OVERFLOW_ANY judged against the flags: %0d, left open while a drop was in doubt: %0d",
+                   overflow_any_checked, overflow_any_open));
     note($sformatf("%0d beats, %0d marks, %0d posts, %0d events, %0d harvests, %0d errors",
                    beats_seen, marks_certain, post_total, event_total, harvests_finished, errors));
     if (errors == 0)
