@@ -5,20 +5,40 @@ module kp_admit (
 
   // Requests from the lanes
   input  logic [3:0]     req,
+  input  logic [3:0]     hold,
   input  logic [4*3-1:0] bank0,
   input  logic [4*3-1:0] bank1,
   input  logic [3:0]     need0,
   input  logic [3:0]     need1,
   output logic [3:0]     grant,
 
+  // Own-page marks of ring posts
+  input  logic           post_leave,
+  input  logic           own_valid,
+  input  logic [2:0]     own_bank,
+
   // Bank reservations
   input  logic [7:0]     res_ok,
   output logic [7:0]     res_take_q
 );
 
+  // A lane that has held a looked-up beat for this many cycles becomes urgent
+  localparam int URGENT_AFTER = 6;
+
   logic [1:0] rr_q;
   logic [7:0] res_take;
   logic [3:0] eligible;
+
+  // An own-page mark takes its bank's reservation unasked, one edge after its
+  // post leaves, and lane 0 dispatches it an edge later. Nothing is granted
+  // in the cycle in which a post leaves, since its bank is known only at the
+  // next edge, and lane 0 and the own page's bank get no grant in the cycle
+  // of the own reservation.
+  logic [7:0] own_take;
+  logic [7:0] bank_free;
+
+  assign own_take = own_valid ? (8'd1 << own_bank) : 8'd0;
+  assign bank_free = res_ok & ~res_take_q & ~own_take;
 
   // A bank's flag is one cycle old, so a bank that took a reservation at the
   // last edge is skipped for one cycle.
@@ -28,21 +48,59 @@ module kp_admit (
       logic [2:0] second;
       first = bank0[3*i +: 3];
       second = bank1[3*i +: 3];
-      eligible[i] = req[i] &
-                    (~need0[i] | (res_ok[first] & ~res_take_q[first])) &
-                    (~need1[i] | (res_ok[second] & ~res_take_q[second]));
+      eligible[i] = req[i] & ~post_leave & ~(own_valid & (i == 0)) &
+                    (~need0[i] | bank_free[first]) &
+                    (~need1[i] | bank_free[second]);
     end
   end
 
-  // Grant one beat a cycle, round robin
+  // Count how long each lane has held its beat. Lane 0 stops asking while it
+  // dispatches an own-page mark, so the count follows the held beat instead.
+  logic [2:0] wait_q [4];
+  logic [3:0] urgent;
+  logic [7:0] urgent_banks;
+  logic [3:0] eligible_urgent;
+  logic [3:0] eligible_normal;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (rst || !hold[i] || grant[i])
+        wait_q[i] <= '0;
+      else if (int'(wait_q[i]) < URGENT_AFTER)
+        wait_q[i] <= wait_q[i] + 3'd1;
+    end
+  end
+
+  // Keep the banks of urgent lanes from the others, so that a lane can't be
+  // passed for as long as other lanes keep taking its bank
+  always_comb begin
+    urgent_banks = '0;
+    for (int i = 0; i < 4; i++) begin
+      urgent[i] = (int'(wait_q[i]) == URGENT_AFTER);
+      if (urgent[i] && need0[i])
+        urgent_banks[bank0[3*i +: 3]] = 1'b1;
+      if (urgent[i] && need1[i])
+        urgent_banks[bank1[3*i +: 3]] = 1'b1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      eligible_urgent[i] = eligible[i] & urgent[i];
+      eligible_normal[i] = eligible[i] & ~urgent[i] &
+                           (~need0[i] | ~urgent_banks[bank0[3*i +: 3]]) &
+                           (~need1[i] | ~urgent_banks[bank1[3*i +: 3]]);
+    end
+  end
+
+  // Grant one beat a cycle, round robin, urgent lanes first
   always_comb begin
     logic found;
+    logic [3:0] pick;
     grant = '0;
     found = 1'b0;
+    pick = (eligible_urgent != '0) ? eligible_urgent : eligible_normal;
     for (int k = 0; k < 4; k++) begin
       logic [1:0] lane;
       lane = rr_q + 2'(k);
-      if (!found && eligible[lane]) begin
+      if (!found && pick[lane]) begin
         grant[lane] = 1'b1;
         found = 1'b1;
       end
@@ -50,7 +108,7 @@ module kp_admit (
   end
 
   always_comb begin
-    res_take = '0;
+    res_take = own_take;
     for (int i = 0; i < 4; i++) begin
       if (grant[i]) begin
         if (need0[i])
@@ -76,5 +134,6 @@ module kp_admit (
 
   // Bounds
   assert property (@(posedge clk) disable iff (rst) (grant & (grant - 4'd1)) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst) !(post_leave && own_valid));
 
 endmodule

@@ -44,9 +44,10 @@ module kp_bank #(
   localparam int COUNT_W = 4;
   localparam int WORK_W = 6;
 
-  // A reservation is granted only while the accounted work leaves its
-  // insert a start edge within the deadline with one harvest slot to spare.
-  localparam int RES_WORK_MAX = 6;
+  // A tap's reservation is granted only while the accounted work leaves the
+  // own-page mark of a post, which reserves unasked and has two cycles less,
+  // a start edge within its deadline behind one harvest request.
+  localparam int RES_WORK_MAX = 3;
 
   // Bank input registers
   logic        b_valid;

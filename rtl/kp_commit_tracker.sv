@@ -38,7 +38,7 @@ module kp_commit_tracker (
   output logic [3:0]        own_func,
   output logic              own_epoch,
   output logic              own_gen,
-  input  logic              own_take,
+  output logic [2:0]        own_bank,
 
   // Own pages dropped by the window check
   output logic              own_drop_q,
@@ -68,6 +68,7 @@ module kp_commit_tracker (
   logic         active_q [POSTS];
   logic         old_q [POSTS];
   logic [1:0]   age_q [POSTS];
+  logic         fresh_q [POSTS];
   logic         sent_q [POSTS];
   logic         own_epoch_q [POSTS];
   logic         own_gen_q [POSTS];
@@ -204,7 +205,20 @@ module kp_commit_tracker (
   logic             send;
   logic             out_free;
 
-  assign out_free = ~ring_out_valid_q | ring_out_ready;
+  // Send only into an empty output register, so that posts leave at least
+  // two edges apart and a bank never gets own-page marks on consecutive
+  // edges. A post accepted with nothing ahead of it becomes ready two edges
+  // after acceptance, so no other post is sent one edge before that, which
+  // would hold it past its pass bound.
+  logic fresh_near;
+
+  always_comb begin
+    fresh_near = 1'b0;
+    for (int i = 0; i < POSTS; i++)
+      fresh_near = fresh_near | ((slot_q[i] == WAIT) & active_q[i] & fresh_q[i] & (age_q[i] == 2'd1));
+  end
+
+  assign out_free = ~ring_out_valid_q & ~fresh_near;
 
   always_comb begin
     for (int i = 0; i < POSTS; i++)
@@ -317,36 +331,24 @@ module kp_commit_tracker (
     end
   end
 
-  // Own page presented to lane 0, oldest first
+  // Own page to lane 0 and its bank, one edge after the post leaves. Posts
+  // leave at least two edges apart, so one register serves every own page.
   logic       own_valid_q;
   logic [1:0] own_slot_q;
-  logic       own_pick;
-  logic [1:0] own_pick_slot;
+  logic [1:0] leave_slot;
 
-  always_comb begin
-    own_pick = 1'b0;
-    own_pick_slot = 2'd0;
-    for (int i = 0; i < POSTS; i++) begin
-      logic oldest;
-      oldest = 1'b1;
-      for (int j = 0; j < POSTS; j++) begin
-        if (j != i && slot_q[j] == OWN && older_q[j][i] && !(own_valid_q && own_slot_q == 2'(j)))
-          oldest = 1'b0;
-      end
-      if (slot_q[i] == OWN && oldest && !(own_valid_q && own_slot_q == 2'(i))) begin
-        own_pick = 1'b1;
-        own_pick_slot = 2'(i);
-      end
-    end
-  end
+  assign leave_slot = out_slot_seen_q;
 
   always_ff @(posedge clk) begin
     if (rst)
       own_valid_q <= 1'b0;
-    else if (!own_valid_q || own_take) begin
-      own_valid_q <= own_pick;
-      own_slot_q <= own_pick_slot;
-    end
+    else
+      own_valid_q <= leave & own_hit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (leave)
+      own_slot_q <= leave_slot;
   end
 
   assign own_valid = own_valid_q;
@@ -354,6 +356,7 @@ module kp_commit_tracker (
   assign own_func = data_q[own_slot_q][67:64];
   assign own_epoch = own_epoch_q[own_slot_q];
   assign own_gen = own_gen_q[own_slot_q];
+  assign own_bank = own_index_q[own_slot_q][8:6];
 
   // Slot updates
   always_ff @(posedge clk) begin
@@ -373,7 +376,7 @@ module kp_commit_tracker (
           slot_q[i] <= FREE;
         active_q[i] <= 1'b0;
         sent_q[i] <= 1'b0;
-      end else if (own_take && own_valid_q && own_slot_q == 2'(i)) begin
+      end else if (own_valid_q && own_slot_q == 2'(i)) begin
         slot_q[i] <= FREE;
       end else begin
         if (activate[i])
@@ -390,9 +393,11 @@ module kp_commit_tracker (
         data_q[i] <= in_data_q;
         old_q[i] <= epoch_q[in_func];
         age_q[i] <= 2'd0;
+        fresh_q[i] <= activate_new;
       end else if (activate[i]) begin
         old_q[i] <= epoch_q[data_q[i][67:64]];
         age_q[i] <= 2'd0;
+        fresh_q[i] <= 1'b0;
       end else if (active_q[i] && age_q[i] != 2'd2) begin
         age_q[i] <= age_q[i] + 2'd1;
       end
@@ -450,11 +455,26 @@ module kp_commit_tracker (
     end
   end
 
+  // Accept posts at least four edges apart. Each post that leaves issues
+  // an own-page mark, and this keeps those marks to half of one bank's port
+  // over time, so that the taps keep a bounded wait in admission mode.
+  logic [1:0] since_accept_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      since_accept_q <= 2'd3;
+    else if (accept)
+      since_accept_q <= 2'd0;
+    else if (since_accept_q != 2'd3)
+      since_accept_q <= since_accept_q + 2'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst)
       ring_in_ready_q <= 1'b0;
     else
-      ring_in_ready_q <= (mode_q == ADMIT) & in_held & ~ring_in_ready_q & any_free & ~block;
+      ring_in_ready_q <= (mode_q == ADMIT) & in_held & ~ring_in_ready_q & any_free & ~block &
+                         (since_accept_q >= 2'd2);
   end
 
   assign post_wait = in_valid_q | any_post;
@@ -489,6 +509,7 @@ module kp_commit_tracker (
   // Bounds
   assert property (@(posedge clk) disable iff (rst) !(accept && !any_free));
   assert property (@(posedge clk) disable iff (rst) !(accept && mode_q != ADMIT));
-  assert property (@(posedge clk) disable iff (rst) !(own_take && !own_valid_q));
+  assert property (@(posedge clk) disable iff (rst) !(leave && own_valid_q));
+  assert property (@(posedge clk) disable iff (rst) !(send && ring_out_valid_q));
 
 endmodule

@@ -32,10 +32,10 @@ module kp_ingress #(
   input  logic [3:0]        own_func,
   input  logic              own_epoch,
   input  logic              own_gen,
-  output logic              own_take,
 
   // Admission
   output logic              adm_req,
+  output logic              adm_hold,
   output logic [2:0]        adm_bank0,
   output logic [2:0]        adm_bank1,
   output logic              adm_need0,
@@ -126,32 +126,18 @@ module kp_ingress #(
 
   assign tap_acc_stream = tap_valid_q & tap_rdy_q & ~tap_adm_q;
 
-  // Own-page copy
-  logic        own_sel_q;
+  // Own-page mark, already looked up and reserved by the ring path
+  logic        go_tap_q;
+  logic        go_own_q;
+  logic        disp_q;
+  logic        disp_tap_q;
   logic [16:0] own_index_q;
   logic [3:0]  own_func_q;
   logic        own_epoch_q;
   logic        own_gen_q;
-  logic        go_tap_q;
-  logic        go_own_q;
-  logic        disp_q;
-  logic        own_sel_set;
-  logic        own_inject;
-
-  assign own_sel_set = own_valid & ~own_sel_q & ~adm_grant & ~go_tap_q & ~go_own_q;
-  assign own_take = own_inject | go_own_q;
 
   always_ff @(posedge clk) begin
-    if (rst)
-      own_sel_q <= 1'b0;
-    else if (own_sel_set)
-      own_sel_q <= 1'b1;
-    else if (own_take)
-      own_sel_q <= 1'b0;
-  end
-
-  always_ff @(posedge clk) begin
-    if (own_sel_set) begin
+    if (own_valid) begin
       own_index_q <= own_index;
       own_func_q <= own_func;
       own_epoch_q <= own_epoch;
@@ -213,18 +199,12 @@ module kp_ingress #(
   assign page_less = tap_page[51:20] - 32'd1;
   assign page_more = tap_page[51:20] + 32'd1;
 
-  // Register the lookup. An own-page mark was looked up in its window by the
-  // ring path when its post left, so it takes an open window of the whole
-  // bitmap and keeps its bit index as the distance. The source is chosen
-  // after the tap's lookup, to keep the tap register's ready off that path,
-  // and each high compare is registered in two halves to keep the reduction
-  // after the window multiplexer short.
-  logic        src_own;
+  // Register the lookup. Each high compare is registered in two halves to
+  // keep the reduction after the window multiplexer short.
   logic        look_stream_q;
   logic [3:0]  look_func_q;
   logic        look_epoch_q;
   logic        look_gen_q;
-  logic        look_own_q;
   logic [19:0] look_dist_q;
   logic        look_borrow_q;
   logic [1:0]  look_high_same_q;
@@ -237,47 +217,27 @@ module kp_ingress #(
   logic [1:0]  look_pages_q;
   logic [COUNT_W-1:0] fifo_count_q;
 
-  assign src_own = own_sel_q & ~tap_acc_stream;
-  assign own_inject = src_own & ~admit_mode & (int'(fifo_count_q) + int'(look_stream_q) + 1 <= LANE_DEPTH);
-
   always_ff @(posedge clk) begin
     if (rst)
       look_stream_q <= 1'b0;
     else
-      look_stream_q <= tap_acc_stream | own_inject;
+      look_stream_q <= tap_acc_stream;
   end
 
   always_ff @(posedge clk) begin
-    look_own_q <= src_own;
-    if (src_own) begin
-      look_func_q <= own_func_q;
-      look_epoch_q <= own_epoch_q;
-      look_gen_q <= own_gen_q;
-      look_dist_q <= {3'd0, own_index_q};
-      look_borrow_q <= 1'b0;
-      look_high_same_q <= 2'b11;
-      look_high_above_q <= 2'b00;
-      look_high_below_q <= 2'b00;
-      look_limit_q <= 18'd131072;
-      look_offset_q <= '0;
-      look_offset_next_q <= 17'd64;
-      look_enable_q <= 1'b1;
-      look_pages_q <= 2'd1;
-    end else begin
-      look_func_q <= tap_func_q;
-      look_epoch_q <= epoch_copy_q[tap_func_q];
-      look_gen_q <= gen_copy_q;
-      look_dist_q <= tap_dist;
-      look_borrow_q <= tap_borrow;
-      look_high_same_q <= {tap_page[51:36] == tap_base[51:36], tap_page[35:20] == tap_base[35:20]};
-      look_high_above_q <= {page_less[31:16] == tap_base[51:36], page_less[15:0] == tap_base[35:20]};
-      look_high_below_q <= {page_more[31:16] == tap_base[51:36], page_more[15:0] == tap_base[35:20]};
-      look_limit_q <= tap_limit;
-      look_offset_q <= tap_offset;
-      look_offset_next_q <= tap_offset + 17'd64;
-      look_enable_q <= tap_enable;
-      look_pages_q <= tap_pages;
-    end
+    look_func_q <= tap_func_q;
+    look_epoch_q <= epoch_copy_q[tap_func_q];
+    look_gen_q <= gen_copy_q;
+    look_dist_q <= tap_dist;
+    look_borrow_q <= tap_borrow;
+    look_high_same_q <= {tap_page[51:36] == tap_base[51:36], tap_page[35:20] == tap_base[35:20]};
+    look_high_above_q <= {page_less[31:16] == tap_base[51:36], page_less[15:0] == tap_base[35:20]};
+    look_high_below_q <= {page_more[31:16] == tap_base[51:36], page_more[15:0] == tap_base[35:20]};
+    look_limit_q <= tap_limit;
+    look_offset_q <= tap_offset;
+    look_offset_next_q <= tap_offset + 17'd64;
+    look_enable_q <= tap_enable;
+    look_pages_q <= tap_pages;
   end
 
   // Check the bounds and split into word inserts
@@ -362,37 +322,36 @@ module kp_ingress #(
 
   // Held lookup for admission
   insert_t held_q;
-  logic    held_own_q;
   logic [1:0] held_marks_q;
   logic [1:0] held_drops_q;
   logic [1:0] age_q;
   logic    held_ok;
   logic    held_freeze;
 
-  assign held_freeze = adm_grant | go_tap_q | go_own_q;
-  assign held_ok = (age_q == 2'd2) & (own_sel_q | tap_valid_q);
+  assign held_freeze = adm_grant | go_tap_q;
+  assign held_ok = (age_q == 2'd2) & tap_valid_q;
 
   always_ff @(posedge clk) begin
     if (!held_freeze) begin
       held_q <= split;
-      held_own_q <= look_own_q;
       held_marks_q <= split_marks;
       held_drops_q <= split_drops;
     end
   end
 
-  // Count the cycles that the same source has been looked up
+  // Count the cycles that the same beat has been looked up
   always_ff @(posedge clk) begin
-    if (rst || own_sel_set || own_take)
+    if (rst)
       age_q <= 2'd0;
-    else if (own_sel_q || (tap_valid_q && !tap_rdy_q))
+    else if (tap_valid_q && !tap_rdy_q)
       age_q <= (age_q == 2'd2) ? 2'd2 : age_q + 2'd1;
     else
       age_q <= 2'd0;
   end
 
   // Ask for a reservation
-  assign adm_req = admit_mode & ~block & held_ok & ~go_tap_q & ~go_own_q & ~disp_q;
+  assign adm_hold = admit_mode & ~block & held_ok;
+  assign adm_req = adm_hold & ~go_tap_q & ~go_own_q & ~disp_q;
   assign adm_bank0 = held_q.word0[2:0];
   assign adm_bank1 = held_q.word1[2:0];
   assign adm_need0 = (held_q.bits0 != 3'd0);
@@ -403,11 +362,13 @@ module kp_ingress #(
       go_tap_q <= 1'b0;
       go_own_q <= 1'b0;
       disp_q <= 1'b0;
+      disp_tap_q <= 1'b0;
       adm_busy_q <= 1'b0;
     end else begin
-      go_tap_q <= adm_grant & ~own_sel_q;
-      go_own_q <= adm_grant & own_sel_q;
+      go_tap_q <= adm_grant;
+      go_own_q <= own_valid;
       disp_q <= go_tap_q | go_own_q;
+      disp_tap_q <= go_tap_q;
       adm_busy_q <= adm_grant | go_tap_q | go_own_q | disp_q;
     end
   end
@@ -471,24 +432,35 @@ module kp_ingress #(
       buf_q[wr_ptr_q] <= split;
   end
 
-  // Load the head register: a dispatched beat, the oldest buffer entry or the
-  // split beat itself. A dispatched beat is stamped with the epoch and the
-  // generation that the tap register captures at its acceptance edge.
+  // Load the head register: an own-page mark, a dispatched beat, the oldest
+  // buffer entry or the split beat itself. A dispatched beat is stamped with
+  // the epoch and the generation that the tap register captures at its
+  // acceptance edge.
   insert_t head_q;
   insert_t head_next;
+  insert_t own_insert;
   logic    head_next_need0;
   logic    head_next_need1;
-  logic    disp_epoch;
-  logic    disp_gen;
-
-  assign disp_epoch = held_own_q ? held_q.epoch : epoch[held_q.func];
-  assign disp_gen = held_own_q ? held_q.gen : gen;
 
   always_comb begin
-    if (dispatch) begin
+    own_insert = '0;
+    own_insert.func = own_func_q;
+    own_insert.epoch = own_epoch_q;
+    own_insert.gen = own_gen_q;
+    own_insert.word0 = own_index_q[16:6];
+    own_insert.pos = own_index_q[5:0];
+    own_insert.bits0 = 3'b001;
+  end
+
+  always_comb begin
+    if (go_own_q) begin
+      head_next = own_insert;
+      head_next_need0 = 1'b1;
+      head_next_need1 = 1'b0;
+    end else if (go_tap_q) begin
       head_next = held_q;
-      head_next.epoch = disp_epoch;
-      head_next.gen = disp_gen;
+      head_next.epoch = epoch[held_q.func];
+      head_next.gen = gen;
       head_next_need0 = (held_q.bits0 != 3'd0);
       head_next_need1 = (held_q.bits1 != 2'd0);
     end else if (buf_ready) begin
@@ -540,15 +512,15 @@ module kp_ingress #(
 
   assign ready_stream_q = tap_ready_q & ~ready_adm_q;
   assign lane_load = int'(fifo_count_q) + int'(look_stream_q) + int'(tap_acc_stream) + int'(ready_stream_q);
-  assign stream_ready = stream_mode & ~post_seen & ~block & ~own_valid & ~own_sel_q & (lane_load + 1 <= LANE_DEPTH);
+  assign stream_ready = stream_mode & ~post_seen & ~block & (lane_load + 1 <= LANE_DEPTH);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       tap_ready_q <= 1'b0;
       ready_adm_q <= 1'b0;
     end else begin
-      tap_ready_q <= stream_ready | (adm_grant & ~own_sel_q);
-      ready_adm_q <= adm_grant & ~own_sel_q;
+      tap_ready_q <= stream_ready | adm_grant;
+      ready_adm_q <= adm_grant;
     end
   end
 
@@ -566,6 +538,10 @@ module kp_ingress #(
     if (look_stream_q) begin
       rep_pairs[{look_func_q, look_epoch_q}] = 1'b1;
       rep_gens[look_gen_q] = 1'b1;
+    end
+    if (go_own_q) begin
+      rep_pairs[{own_func_q, own_epoch_q}] = 1'b1;
+      rep_gens[own_gen_q] = 1'b1;
     end
     for (int i = 0; i < BUF_DEPTH; i++) begin
       insert_t entry;
@@ -589,8 +565,7 @@ module kp_ingress #(
     end else begin
       rep_pairs_q <= rep_pairs;
       rep_gens_q <= rep_gens;
-      drained_q <= (fifo_count_q == '0) & ~tap_acc_stream & ~look_stream_q &
-                   ~ready_stream_q & ~((own_valid | own_sel_q) & ~admit_mode);
+      drained_q <= (fifo_count_q == '0) & ~tap_acc_stream & ~look_stream_q & ~ready_stream_q;
     end
   end
 
@@ -608,10 +583,12 @@ module kp_ingress #(
         mark_count_q <= split_marks;
         drop_count_q <= split_drops;
         overflow_q[look_func_q] <= (split_drops != 2'd0);
-      end else if (disp_q) begin
+      end else if (disp_tap_q) begin
         mark_count_q <= held_marks_q;
         drop_count_q <= held_drops_q;
         overflow_q[held_q.func] <= (held_drops_q != 2'd0);
+      end else if (go_own_q) begin
+        mark_count_q <= 2'd1;
       end
     end
   end
@@ -619,6 +596,7 @@ module kp_ingress #(
   // Bounds
   assert property (@(posedge clk) disable iff (rst) !(fifo_push && !stream_pop && int'(fifo_count_q) == LANE_DEPTH));
   assert property (@(posedge clk) disable iff (rst) !(look_stream_q && disp_q));
+  assert property (@(posedge clk) disable iff (rst) !(disp_tap_q && go_own_q));
   assert property (@(posedge clk) disable iff (rst) !(dispatch && (fifo_count_q != '0 || head_valid)));
   assert property (@(posedge clk) disable iff (rst) !(adm_grant && !adm_req));
   assert property (@(posedge clk) disable iff (rst)

@@ -89,6 +89,7 @@ module kp_mark_path #(
   logic [4*32-1:0] lane_pairs;
   logic [4*2-1:0]  lane_gens;
   logic [3:0]      adm_req;
+  logic [3:0]      adm_hold;
   logic [4*3-1:0]  adm_bank0;
   logic [4*3-1:0]  adm_bank1;
   logic [3:0]      adm_need0;
@@ -117,16 +118,14 @@ module kp_mark_path #(
   logic [3:0]  own_func;
   logic        own_epoch;
   logic        own_gen;
-  logic        own_take;
+  logic [2:0]  own_bank;
   logic [3:0]  lane_own_valid;
-  logic [3:0]  lane_own_take;
   logic [1:0]  own_gens;
   logic        own_drop;
   logic [3:0]  own_drop_func;
 
   // Only lane 0 sees own-page marks
   assign lane_own_valid = {3'b000, own_valid};
-  assign own_take = |lane_own_take;
 
   for (genvar i = 0; i < 4; i++) begin : u_ingress
     kp_ingress u_lane (
@@ -152,8 +151,8 @@ module kp_mark_path #(
       .own_func     (own_func),
       .own_epoch    (own_epoch),
       .own_gen      (own_gen),
-      .own_take     (lane_own_take[i]),
       .adm_req      (adm_req[i]),
+      .adm_hold     (adm_hold[i]),
       .adm_bank0    (adm_bank0[3*i +: 3]),
       .adm_bank1    (adm_bank1[3*i +: 3]),
       .adm_need0    (adm_need0[i]),
@@ -191,11 +190,15 @@ module kp_mark_path #(
     .clk        (clk),
     .rst        (rst),
     .req        (adm_req),
+    .hold       (adm_hold),
     .bank0      (adm_bank0),
     .bank1      (adm_bank1),
     .need0      (adm_need0),
     .need1      (adm_need1),
     .grant      (adm_grant),
+    .post_leave (post_out),
+    .own_valid  (own_valid),
+    .own_bank   (own_bank),
     .res_ok     (res_ok),
     .res_take_q (res_take)
   );
@@ -306,7 +309,7 @@ module kp_mark_path #(
     .own_func         (own_func),
     .own_epoch        (own_epoch),
     .own_gen          (own_gen),
-    .own_take         (own_take),
+    .own_bank         (own_bank),
     .own_drop_q       (own_drop),
     .own_drop_func_q  (own_drop_func),
     .post_out         (post_out),
