@@ -5,7 +5,6 @@ module kp_admit (
 
   // Requests from the lanes
   input  logic [3:0]     req,
-  input  logic [3:0]     hold,
   input  logic [4*3-1:0] bank0,
   input  logic [4*3-1:0] bank1,
   input  logic [3:0]     need0,
@@ -22,7 +21,7 @@ module kp_admit (
   output logic [7:0]     res_take_q
 );
 
-  // A lane that has held a looked-up beat for this many cycles becomes urgent
+  // A lane that has asked for this many cycles becomes urgent
   localparam int URGENT_AFTER = 6;
 
   logic [1:0] rr_q;
@@ -54,8 +53,7 @@ module kp_admit (
     end
   end
 
-  // Count how long each lane has held its beat. Lane 0 stops asking while it
-  // dispatches an own-page mark, so the count follows the held beat instead.
+  // Count how long each lane has asked
   logic [2:0] wait_q [4];
   logic [3:0] urgent;
   logic [7:0] urgent_banks;
@@ -64,16 +62,21 @@ module kp_admit (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (rst || !hold[i] || grant[i])
+      if (rst || !req[i] || grant[i])
         wait_q[i] <= '0;
       else if (int'(wait_q[i]) < URGENT_AFTER)
         wait_q[i] <= wait_q[i] + 3'd1;
     end
   end
 
-  // Keep the banks of urgent lanes from the others, so that a lane can't be
-  // passed for as long as other lanes keep taking its bank
+  // Keep the banks of urgent lanes from the other lanes, and the banks of the
+  // first urgent lane in round-robin order from the other urgent lanes too,
+  // so that no lane is passed for as long as others keep taking its banks
+  logic [3:0] leader;
+  logic [7:0] leader_banks;
+
   always_comb begin
+    logic found;
     urgent_banks = '0;
     for (int i = 0; i < 4; i++) begin
       urgent[i] = (int'(wait_q[i]) == URGENT_AFTER);
@@ -82,8 +85,25 @@ module kp_admit (
       if (urgent[i] && need1[i])
         urgent_banks[bank1[3*i +: 3]] = 1'b1;
     end
+    leader = '0;
+    leader_banks = '0;
+    found = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      logic [1:0] lane;
+      lane = rr_q + 2'(k);
+      if (!found && urgent[lane]) begin
+        leader[lane] = 1'b1;
+        found = 1'b1;
+        if (need0[lane])
+          leader_banks[bank0[3*lane +: 3]] = 1'b1;
+        if (need1[lane])
+          leader_banks[bank1[3*lane +: 3]] = 1'b1;
+      end
+    end
     for (int i = 0; i < 4; i++) begin
-      eligible_urgent[i] = eligible[i] & urgent[i];
+      eligible_urgent[i] = eligible[i] & urgent[i] &
+                           (leader[i] | ((~need0[i] | ~leader_banks[bank0[3*i +: 3]]) &
+                                         (~need1[i] | ~leader_banks[bank1[3*i +: 3]])));
       eligible_normal[i] = eligible[i] & ~urgent[i] &
                            (~need0[i] | ~urgent_banks[bank0[3*i +: 3]]) &
                            (~need1[i] | ~urgent_banks[bank1[3*i +: 3]]);

@@ -35,7 +35,6 @@ module kp_ingress #(
 
   // Admission
   output logic              adm_req,
-  output logic              adm_hold,
   output logic [2:0]        adm_bank0,
   output logic [2:0]        adm_bank1,
   output logic              adm_need0,
@@ -350,8 +349,7 @@ module kp_ingress #(
   end
 
   // Ask for a reservation
-  assign adm_hold = admit_mode & ~block & held_ok;
-  assign adm_req = adm_hold & ~go_tap_q & ~go_own_q & ~disp_q;
+  assign adm_req = admit_mode & ~block & held_ok & ~go_tap_q & ~disp_tap_q;
   assign adm_bank0 = held_q.word0[2:0];
   assign adm_bank1 = held_q.word1[2:0];
   assign adm_need0 = (held_q.bits0 != 3'd0);
@@ -597,7 +595,8 @@ module kp_ingress #(
   assert property (@(posedge clk) disable iff (rst) !(fifo_push && !stream_pop && int'(fifo_count_q) == LANE_DEPTH));
   assert property (@(posedge clk) disable iff (rst) !(look_stream_q && disp_q));
   assert property (@(posedge clk) disable iff (rst) !(disp_tap_q && go_own_q));
-  assert property (@(posedge clk) disable iff (rst) !(dispatch && (fifo_count_q != '0 || head_valid)));
+  assert property (@(posedge clk) disable iff (rst) !(dispatch && (fifo_count_q != '0 || !head_free)));
+  assert property (@(posedge clk) disable iff (rst) !(go_tap_q && go_own_q));
   assert property (@(posedge clk) disable iff (rst) !(adm_grant && !adm_req));
   assert property (@(posedge clk) disable iff (rst)
     !(head_res_q && ((head_need0_q && !head_take0) || (head_need1_q && !head_take1))));

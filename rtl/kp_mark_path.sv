@@ -89,7 +89,6 @@ module kp_mark_path #(
   logic [4*32-1:0] lane_pairs;
   logic [4*2-1:0]  lane_gens;
   logic [3:0]      adm_req;
-  logic [3:0]      adm_hold;
   logic [4*3-1:0]  adm_bank0;
   logic [4*3-1:0]  adm_bank1;
   logic [3:0]      adm_need0;
@@ -152,7 +151,6 @@ module kp_mark_path #(
       .own_epoch    (own_epoch),
       .own_gen      (own_gen),
       .adm_req      (adm_req[i]),
-      .adm_hold     (adm_hold[i]),
       .adm_bank0    (adm_bank0[3*i +: 3]),
       .adm_bank1    (adm_bank1[3*i +: 3]),
       .adm_need0    (adm_need0[i]),
@@ -190,7 +188,6 @@ module kp_mark_path #(
     .clk        (clk),
     .rst        (rst),
     .req        (adm_req),
-    .hold       (adm_hold),
     .bank0      (adm_bank0),
     .bank1      (adm_bank1),
     .need0      (adm_need0),
