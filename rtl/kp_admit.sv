@@ -56,7 +56,9 @@ module kp_admit (
   // Count how long each lane has asked
   logic [2:0] wait_q [4];
   logic [3:0] urgent;
-  logic [7:0] urgent_banks;
+  logic [7:0] lane_banks [4];
+  logic [3:0] leader;
+  logic [3:0] allowed;
   logic [3:0] eligible_urgent;
   logic [3:0] eligible_normal;
 
@@ -69,24 +71,17 @@ module kp_admit (
     end
   end
 
-  // Keep the banks of urgent lanes from the other lanes, and the banks of the
-  // first urgent lane in round-robin order from the other urgent lanes too,
-  // so that no lane is passed for as long as others keep taking its banks
-  logic [3:0] leader;
-  logic [7:0] leader_banks;
-
+  // Find the first urgent lane in round-robin order. Only it may take a bank
+  // that another urgent lane needs, and the pointer stays until it is
+  // granted, so no lane is passed for as long as others keep taking its banks.
   always_comb begin
     logic found;
-    urgent_banks = '0;
     for (int i = 0; i < 4; i++) begin
       urgent[i] = (int'(wait_q[i]) == URGENT_AFTER);
-      if (urgent[i] && need0[i])
-        urgent_banks[bank0[3*i +: 3]] = 1'b1;
-      if (urgent[i] && need1[i])
-        urgent_banks[bank1[3*i +: 3]] = 1'b1;
+      lane_banks[i] = (need0[i] ? (8'd1 << bank0[3*i +: 3]) : 8'd0) |
+                      (need1[i] ? (8'd1 << bank1[3*i +: 3]) : 8'd0);
     end
     leader = '0;
-    leader_banks = '0;
     found = 1'b0;
     for (int k = 0; k < 4; k++) begin
       logic [1:0] lane;
@@ -94,19 +89,17 @@ module kp_admit (
       if (!found && urgent[lane]) begin
         leader[lane] = 1'b1;
         found = 1'b1;
-        if (need0[lane])
-          leader_banks[bank0[3*lane +: 3]] = 1'b1;
-        if (need1[lane])
-          leader_banks[bank1[3*lane +: 3]] = 1'b1;
       end
     end
     for (int i = 0; i < 4; i++) begin
-      eligible_urgent[i] = eligible[i] & urgent[i] &
-                           (leader[i] | ((~need0[i] | ~leader_banks[bank0[3*i +: 3]]) &
-                                         (~need1[i] | ~leader_banks[bank1[3*i +: 3]])));
-      eligible_normal[i] = eligible[i] & ~urgent[i] &
-                           (~need0[i] | ~urgent_banks[bank0[3*i +: 3]]) &
-                           (~need1[i] | ~urgent_banks[bank1[3*i +: 3]]);
+      logic [7:0] others;
+      others = '0;
+      for (int j = 0; j < 4; j++)
+        if (j != i && urgent[j])
+          others = others | lane_banks[j];
+      allowed[i] = leader[i] | ((lane_banks[i] & others) == '0);
+      eligible_urgent[i] = eligible[i] & allowed[i] & urgent[i];
+      eligible_normal[i] = eligible[i] & allowed[i] & ~urgent[i];
     end
   end
 
@@ -146,7 +139,7 @@ module kp_admit (
     end else begin
       res_take_q <= res_take;
       for (int i = 0; i < 4; i++) begin
-        if (grant[i])
+        if (grant[i] && (leader == '0 || leader[i]))
           rr_q <= 2'(i) + 2'd1;
       end
     end
