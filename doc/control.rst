@@ -134,8 +134,9 @@ The quiesce controller runs one quiesce at a time:
    while the end beat waits for ``harv_tready``.
 
 Kept words wait in a four-entry beat buffer. A read is issued only while the
-buffer has room for every read in flight, so the read rate is four words in
-five cycles and a snapshot takes about 1,440 cycles with ``harv_tready``
+buffer has room for every read in flight, so reads run at four words in five
+cycles while no word is kept and at two in three while words are kept, and a
+snapshot takes from about 1,450 to about 1,740 cycles with ``harv_tready``
 high.
 
 Two cases are not fixed by the interface and are built as follows. A RELEASE
