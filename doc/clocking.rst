@@ -497,7 +497,7 @@ register whose name contains ``bist_active``, with the value inverted on a QN
 output. Synthesis keeps all 13 copies, so the name matches 13 registers. The
 name also finds the controller's own ``active`` flag where synthesis names
 that register after the top-level net ``mbist_active``, which
-holds the functional readies low during a run, so the case analysis agrees
+closes the functional readies one edge after it rises, so the case analysis agrees
 with the mode there too. ``func`` then times only the functional paths into the SRAMs and
 ``mbist`` only the MBIST paths. If no register matches, the mode file stops
 with an error, so that a renamed select can't leave both modes timing the

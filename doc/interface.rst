@@ -496,8 +496,10 @@ loads IDCODE. The instruction register captures 0b0001.
 Update-DR of MBIST_CTRL with RUN 1 starts a March C- run over all 13 SRAMs
 when RUN was 0 before. RUN 0 returns the controller to idle and gives the
 SRAMs back to the function, keeping the last status. A run takes the SRAMs for
-its whole length, and the functional ports accept nothing meanwhile. The SRAM
-contents are all zero after a run that passes.
+its whole length. The core ports close one edge after ``active``
+(STATUS.MBIST_ACTIVE) rises and stay closed while it is high, and a transfer
+that they accept in the first two cycles of a run is lost with the rest of the
+functional state. The SRAM contents are all zero after a run that passes.
 
 .. list-table::
    :header-rows: 1

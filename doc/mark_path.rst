@@ -165,9 +165,10 @@ The bank registers three flags for its neighbours every cycle:
 After the core reset each bank writes zero to its 256 words, one a cycle, and
 ``init_busy`` holds the taps and the ring input closed until it ends. The mark
 path closes them from a register of the banks' flags, so they open one cycle
-after the last word is written. While ``mbist_active`` is high the taps and
-the ring input accept nothing, and the banks finish their work against the
-collar, which ignores it.
+after the last word is written. The taps and the ring input close one edge
+after ``mbist_active`` rises, and a transfer that they accept in the first two
+cycles of a run is lost with the rest of the functional state. The banks
+finish their work against the collar, which ignores it.
 
 Reservation rule
 ----------------

@@ -95,14 +95,16 @@ Run control
 
 A run starts on a rising edge of RUN, after RUN has been brought into
 ``clk_core`` by a two-flop synchronizer. While RUN stays high after DONE, the
-collars keep the SRAMs and the functional ports keep accepting nothing. When
+collars keep the SRAMs and the core ports stay closed. When
 RUN falls, the controller returns to idle and keeps its status, and the SRAMs
 go back to the function. If RUN falls before DONE, the run is abandoned,
 DONE stays 0, and the contents of the SRAMs are undefined.
 
 ``active`` rises at S + 1, one cycle before the collars take the SRAMs, and
-falls at the edge at which they release them. The core units must accept no transfer while it is high,
-and the register file shows it as ``STATUS.MBIST_ACTIVE``.
+falls at the edge at which they release them. The core ports close one edge
+after ``active`` rises, and a transfer that they accept in the first two
+cycles of a run (at S + 1 or S + 2) is lost with the rest of the functional
+state. The register file shows ``active`` as ``STATUS.MBIST_ACTIVE``.
 
 Collars
 -------
