@@ -211,7 +211,9 @@ guest memory. ``ring_in_data`` is passed to ``ring_out_data`` unchanged.
 ``ring_in_ready`` is low by default and rises only after the engine has seen a
 post presented and has put the taps in admission mode, so a post is accepted
 some cycles after it is first presented. A post of function ``f`` accepted at
-edge P *waits* from P until the edge that accepts it on ``ring_out``.
+edge P *waits* from P until the edge that accepts it on ``ring_out``. A post no
+longer waits at the edge that accepts it on ``ring_out``, so its own-page mark
+has the 8-cycle bound only when another post waits at that edge.
 
 The *earlier marks* of that post are every mark of ``f`` accepted from a tap at
 an edge up to and including P, and the own-page mark of every earlier post of
