@@ -365,8 +365,10 @@ Registers
 ---------
 
 Registers are 32 bits at word-aligned byte addresses; address bits [1:0] are
-ignored. Writes honour ``axil_wstrb`` byte by byte. An address that is not
-listed reads 0 and returns SLVERR, and a write to it has no effect. The
+ignored. Writes honour ``axil_wstrb`` byte by byte. Every access to an
+address that is not listed returns SLVERR. A read of it returns 0, and a write
+to it has no effect. A write to a read-only (RO) register returns OKAY and has
+no effect. A read of a write-only (WO) register returns 0 with OKAY. The
 register file serves one request at a time. When a read and a write arrive in
 the same cycle, the read is served first and returns the value from before the
 write. Fields not listed read 0.
