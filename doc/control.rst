@@ -37,9 +37,11 @@ The register file takes one request at a time. While it is idle, ``arready``,
 ``awready`` and ``wready`` are all high. A read that is accepted at the same
 edge as a write address or write data is served first, and the write is held
 until the read response has been accepted. An address and its data may arrive
-in either order, and ``arready`` stays low from the first of them until the
-write response. The response becomes valid at the first ``clk_cfg`` edge
-after the request is complete, and can be accepted at the edge after that.
+in either order. From the first beat of a request until its response has been
+accepted, ``arready`` stays low, and ``awready`` or ``wready`` is high only to
+take the address or data that a held write still lacks. The response becomes
+valid at the first ``clk_cfg`` edge after the request is complete, and can be
+accepted at the edge after that.
 
 Every ready, valid, response and read-data output is a flop. The readies reset
 low and rise at the first edge after the synchronized reset ends.
