@@ -456,6 +456,12 @@ write. Fields not listed read 0.
      - RO
      - [10:0] inflight commands of function f
 
+HARV_BUSY is 1 from the accepted START until the last word has entered the
+two-entry output stage, so the last one or two beats can still wait on
+``harv_`` while it reads 0. SNAP_BUSY is 1 from the START of a quiesce until
+its end beat has been accepted, or until a RELEASE ends the quiesce before its
+HOLD_ACK. POST_WAIT is 1 while a post is presented on ``ring_in`` or waits.
+
 STATUS, OVERFLOW, the counters and HOLD are held in ``clk_core`` registers and
 only read by the register file. A flag that is set in the same core cycle as a
 write clears it stays set. Each write of START, RELEASE or a W1C bit acts

@@ -350,8 +350,9 @@ buffer holds at least the lead in words.
 
 With ``harv_tready`` held high, every word is in the buffer when its turn
 comes, so beats follow one a cycle from the first to the last, whatever the
-mark traffic. ``harv_busy`` falls at the edge that accepts the last beat. A
-count of 0 starts nothing.
+mark traffic. ``harv_busy`` falls at the edge at which the stream mux takes
+the last beat, not at the edge at which the port accepts it. A count of 0
+starts nothing.
 
 Timing of one unhindered mark
 -----------------------------
