@@ -156,7 +156,8 @@ until that owner's ``tlast`` beat has entered the output stage. A harvest
 START is accepted when no harvest is pending, owning the stream or running in
 the harvest controller. ``HARV_BASE`` and ``HARV_COUNT`` are copied at that
 point, so later register writes do not change it. A START while a harvest is
-in progress sets HARV_ERR, and a START with a count of 0 does nothing.
+in progress sets HARV_ERR whatever ``HARV_COUNT`` holds. Any other START with a
+count of 0 does nothing.
 
 When the stream is free, a pending harvest is granted ahead of a waiting
 snapshot. The grant of a harvest is the single-cycle ``harv_start`` pulse to

@@ -355,7 +355,8 @@ harvest. Every mark accepted after the write response (B) is returned by this
 harvest or a later one. For marks in between, either holds. Windows of two
 functions may overlap in the bitmap, and harvest then returns the union of
 their marks, with no record of which function set a bit. A START while a
-harvest is in progress is ignored and sets ``STATUS.HARV_ERR``.
+harvest is in progress is ignored and sets ``STATUS.HARV_ERR`` whatever
+``HARV_COUNT`` holds.
 
 Only one harvest or snapshot owns the stream at a time. Each runs to its
 ``tlast`` beat before the other starts. When both are ready to start in the
