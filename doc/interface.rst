@@ -534,7 +534,9 @@ when a capture shows DONE 1. A run finishes in under 20,000 core cycles.
 After a core reset with RUN still 1, a new run needs RUN written 0 and then 1.
 A run leaves the core's own state (pending marks, inflight counts, queue-state
 valid bits) out of step with the SRAMs, so ``rst_core_n`` must be applied after
-MBIST before functional traffic.
+MBIST before functional traffic. A harvest of an engine that was idle when the
+run started may come before that reset, and it reads the words as the run left
+them.
 
 ``trst_n`` resets the TAP asynchronously, with no ``tck`` edge, to
 Test-Logic-Reset with IDCODE and RUN 0, which aborts a run in progress. Its
