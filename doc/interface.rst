@@ -311,8 +311,9 @@ Each event is one beat of ``cev_data``.
        ``cev_hold[f]`` rose. No SRAM is written
 
 Events are applied in the order accepted, one per cycle. The front end must
-send COMPLETE only for an issued record. ``INFLIGHT[f]`` wraps at 11 bits.
-``EVENT_COUNT`` counts every accepted event.
+send COMPLETE only for an issued record. An ISSUE to a record that is still
+valid rewrites it and increments ``INFLIGHT[f]`` again. ``INFLIGHT[f]`` wraps
+at 11 bits. ``EVENT_COUNT`` counts every accepted event.
 
 ``cev_ready`` is low while the core clears its SRAMs after reset, while MBIST
 owns the SRAMs, and while a snapshot is being streamed.
