@@ -560,7 +560,9 @@ Resets
        RELEASE and W1C writes are accepted and have no effect. After release the
        core clears every bitmap, log and queue-state word (STATUS.INIT, 256
        cycles), and ``wtap_ready``, ``ring_in_ready`` and ``cev_ready`` stay low
-       until that ends.
+       until that ends. Counting the first ``clk_core`` edge after the release
+       as 1, ``cev_ready`` can accept from edge 260, and ``wtap_ready`` and
+       ``ring_in_ready`` from edge 261.
    * - ``rst_cfg_n``
      - The AXI4-Lite readies and valids fall at once. Registers return to their
        reset values, so every window is disabled and writes of every function
