@@ -197,12 +197,14 @@ Test access port and scan
 
 Connect ``tck``, ``trst_n``, ``tap_tms``, ``tap_tdi`` and ``tap_tdo`` into the
 chip's 1149.1 chain. ``tap_tdo`` changes on the falling edge of ``tck``. The
-instruction register has 4 bits, and IDCODE reads 0x24B50001. MBIST is
-started and read back through the TAP with the instructions of the TAP
-instruction list (:doc:`handoff`). The core ports close one edge after the
-MBIST controller's ``active`` flag (STATUS.MBIST_ACTIVE) rises and stay closed
-while it is high, and a transfer that they accept in the first two cycles of a
-run is lost with the rest of the functional state.
+TAP ignores the first two rising edges of ``tck`` after ``trst_n`` rises, so
+hold TMS high for them. The instruction register has 4 bits, and IDCODE reads
+0x24B50001. MBIST is started and read back through the TAP with the
+instructions of the TAP instruction list (:doc:`handoff`). The core ports
+close one edge after the MBIST controller's ``active`` flag
+(STATUS.MBIST_ACTIVE) rises and stay closed while it is high, and a transfer
+that they accept in the first two cycles of a run is lost with the rest of the
+functional state.
 
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 712
 or 713 flops (run route-eighth), with one lockup latch. All ``scan_`` pins are on the west edge.
