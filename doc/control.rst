@@ -37,9 +37,11 @@ The register file takes one request at a time. While it is idle, ``arready``,
 ``awready`` and ``wready`` are all high. A read that is accepted at the same
 edge as a write address or write data is served first, and the write is held
 until the read response has been accepted. An address and its data may arrive
-in either order, and ``arready`` stays low from the first of them until the
-write response. The response becomes valid at the first ``clk_cfg`` edge
-after the request is complete, and can be accepted at the edge after that.
+in either order. From the first beat of a request until its response has been
+accepted, ``arready`` stays low, and ``awready`` or ``wready`` is high only to
+take the address or data that a held write still lacks. The response becomes
+valid at the first ``clk_cfg`` edge after the request is complete, and can be
+accepted at the edge after that.
 
 Every ready, valid, response and read-data output is a flop. The readies reset
 low and rise at the first edge after the synchronized reset ends.
@@ -134,8 +136,9 @@ The quiesce controller runs one quiesce at a time:
    while the end beat waits for ``harv_tready``.
 
 Kept words wait in a four-entry beat buffer. A read is issued only while the
-buffer has room for every read in flight, so the read rate is four words in
-five cycles and a snapshot takes about 1,440 cycles with ``harv_tready``
+buffer has room for every read in flight, so reads run at four words in five
+cycles while no word is kept and at two in three while words are kept, and a
+snapshot takes from about 1,450 to about 1,740 cycles with ``harv_tready``
 high.
 
 Two cases are not fixed by the interface and are built as follows. A RELEASE
@@ -153,7 +156,8 @@ until that owner's ``tlast`` beat has entered the output stage. A harvest
 START is accepted when no harvest is pending, owning the stream or running in
 the harvest controller. ``HARV_BASE`` and ``HARV_COUNT`` are copied at that
 point, so later register writes do not change it. A START while a harvest is
-in progress sets HARV_ERR, and a START with a count of 0 does nothing.
+in progress sets HARV_ERR whatever ``HARV_COUNT`` holds. Any other START with a
+count of 0 does nothing.
 
 When the stream is free, a pending harvest is granted ahead of a waiting
 snapshot. The grant of a harvest is the single-cycle ``harv_start`` pulse to

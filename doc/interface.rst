@@ -211,7 +211,9 @@ guest memory. ``ring_in_data`` is passed to ``ring_out_data`` unchanged.
 ``ring_in_ready`` is low by default and rises only after the engine has seen a
 post presented and has put the taps in admission mode, so a post is accepted
 some cycles after it is first presented. A post of function ``f`` accepted at
-edge P *waits* from P until the edge that accepts it on ``ring_out``.
+edge P *waits* from P until the edge that accepts it on ``ring_out``. A post no
+longer waits at the edge that accepts it on ``ring_out``, so its own-page mark
+has the 8-cycle bound only when another post waits at that edge.
 
 The *earlier marks* of that post are every mark of ``f`` accepted from a tap at
 an edge up to and including P, and the own-page mark of every earlier post of
@@ -309,8 +311,9 @@ Each event is one beat of ``cev_data``.
        ``cev_hold[f]`` rose. No SRAM is written
 
 Events are applied in the order accepted, one per cycle. The front end must
-send COMPLETE only for an issued record. ``INFLIGHT[f]`` wraps at 11 bits.
-``EVENT_COUNT`` counts every accepted event.
+send COMPLETE only for an issued record. An ISSUE to a record that is still
+valid rewrites it and increments ``INFLIGHT[f]`` again. ``INFLIGHT[f]`` wraps
+at 11 bits. ``EVENT_COUNT`` counts every accepted event.
 
 ``cev_ready`` is low while the core clears its SRAMs after reset, while MBIST
 owns the SRAMs, and while a snapshot is being streamed.
@@ -353,7 +356,8 @@ harvest. Every mark accepted after the write response (B) is returned by this
 harvest or a later one. For marks in between, either holds. Windows of two
 functions may overlap in the bitmap, and harvest then returns the union of
 their marks, with no record of which function set a bit. A START while a
-harvest is in progress is ignored and sets ``STATUS.HARV_ERR``.
+harvest is in progress is ignored and sets ``STATUS.HARV_ERR`` whatever
+``HARV_COUNT`` holds.
 
 Only one harvest or snapshot owns the stream at a time. Each runs to its
 ``tlast`` beat before the other starts. When both are ready to start in the
@@ -363,8 +367,10 @@ Registers
 ---------
 
 Registers are 32 bits at word-aligned byte addresses; address bits [1:0] are
-ignored. Writes honour ``axil_wstrb`` byte by byte. An address that is not
-listed reads 0 and returns SLVERR, and a write to it has no effect. The
+ignored. Writes honour ``axil_wstrb`` byte by byte. Every access to an
+address that is not listed returns SLVERR. A read of it returns 0, and a write
+to it has no effect. A write to a read-only (RO) register returns OKAY and has
+no effect. A read of a write-only (WO) register returns 0 with OKAY. The
 register file serves one request at a time. When a read and a write arrive in
 the same cycle, the read is served first and returns the value from before the
 write. Fields not listed read 0.
@@ -452,6 +458,12 @@ write. Fields not listed read 0.
      - RO
      - [10:0] inflight commands of function f
 
+HARV_BUSY is 1 from the accepted START until the last word has entered the
+two-entry output stage, so the last one or two beats can still wait on
+``harv_`` while it reads 0. SNAP_BUSY is 1 from the START of a quiesce until
+its end beat has been accepted, or until a RELEASE ends the quiesce before its
+HOLD_ACK. POST_WAIT is 1 while a post is presented on ``ring_in`` or waits.
+
 STATUS, OVERFLOW, the counters and HOLD are held in ``clk_core`` registers and
 only read by the register file. A flag that is set in the same core cycle as a
 write clears it stays set. Each write of START, RELEASE or a W1C bit acts
@@ -496,8 +508,10 @@ loads IDCODE. The instruction register captures 0b0001.
 Update-DR of MBIST_CTRL with RUN 1 starts a March C- run over all 13 SRAMs
 when RUN was 0 before. RUN 0 returns the controller to idle and gives the
 SRAMs back to the function, keeping the last status. A run takes the SRAMs for
-its whole length, and the functional ports accept nothing meanwhile. The SRAM
-contents are all zero after a run that passes.
+its whole length. The core ports close one edge after ``active``
+(STATUS.MBIST_ACTIVE) rises and stay closed while it is high, and a transfer
+that they accept in the first two cycles of a run is lost with the rest of the
+functional state. The SRAM contents are all zero after a run that passes.
 
 .. list-table::
    :header-rows: 1
@@ -521,7 +535,9 @@ when a capture shows DONE 1. A run finishes in under 20,000 core cycles.
 After a core reset with RUN still 1, a new run needs RUN written 0 and then 1.
 A run leaves the core's own state (pending marks, inflight counts, queue-state
 valid bits) out of step with the SRAMs, so ``rst_core_n`` must be applied after
-MBIST before functional traffic.
+MBIST before functional traffic. A harvest of an engine that was idle when the
+run started may come before that reset, and it reads the words as the run left
+them.
 
 ``trst_n`` resets the TAP asynchronously, with no ``tck`` edge, to
 Test-Logic-Reset with IDCODE and RUN 0, which aborts a run in progress. Its
@@ -544,7 +560,9 @@ Resets
        RELEASE and W1C writes are accepted and have no effect. After release the
        core clears every bitmap, log and queue-state word (STATUS.INIT, 256
        cycles), and ``wtap_ready``, ``ring_in_ready`` and ``cev_ready`` stay low
-       until that ends.
+       until that ends. Counting the first ``clk_core`` edge after the release
+       as 1, ``cev_ready`` can accept from edge 260, and ``wtap_ready`` and
+       ``ring_in_ready`` from edge 261.
    * - ``rst_cfg_n``
      - The AXI4-Lite readies and valids fall at once. Registers return to their
        reset values, so every window is disabled and writes of every function
