@@ -179,6 +179,11 @@ Flow control has two modes.
   the next edge. Ready is never high in this mode while tap i has no valid
   beat. Admission mode is entered before any post is accepted.
 
+While a post waits, a beat on any tap is accepted at most 96 cycles after
+the later of the edge that first presents it and the edge that accepts the
+post, whatever the traffic on the other taps, on ``ring_in`` and on the
+stream. MBIST holds the taps closed as described under Test access port.
+
 Every mark accepted while a post waits, from the edge that accepts the post
 onwards, is committed at most 8 cycles after the edge that accepted it. The
 taps see ``ring_in_valid`` through a register. If ``ring_in_valid`` is first
@@ -210,7 +215,8 @@ guest memory. ``ring_in_data`` is passed to ``ring_out_data`` unchanged.
 
 ``ring_in_ready`` is low by default and rises only after the engine has seen a
 post presented and has put the taps in admission mode, so a post is accepted
-some cycles after it is first presented. A post of function ``f`` accepted at
+some cycles after it is first presented. Posts are accepted at least four
+edges apart. A post of function ``f`` accepted at
 edge P *waits* from P until the edge that accepts it on ``ring_out``. A post no
 longer waits at the edge that accepts it on ``ring_out``, so its own-page mark
 has the 8-cycle bound only when another post waits at that edge.
@@ -265,11 +271,14 @@ its function starts its own wait only at L + 1, because the engine sees the
 earlier post leave through a register. It can therefore also wait for marks of
 ``f`` accepted after P, up to and including L + 1.
 
-Only one post leaves at an edge. When several posts are ready in the same
-cycle, the one accepted last goes first, and each post that leaves ahead of a
-ready post moves it one edge past the table's figure. A post with nothing
-pending is never moved this way, because no later post can be ready in the
-same cycle.
+Posts leave at least three edges apart. When several posts are ready in the
+same cycle, the one accepted last goes first, and each post that leaves ahead
+of a ready post moves it three edges past the table's figure. When a post
+with no earlier post of its function waiting is accepted at edge P, no post
+is raised on ``ring_out_valid`` at edges P + 1 and P + 2, which moves a post
+that is ready then by up to two more edges. A post with nothing pending is
+never moved, because no later post can be ready in the same cycle and no
+other post leaves in the three edges before it.
 
 Command events
 --------------

@@ -84,14 +84,13 @@ generation of edge A, so they reach the crossbar in cycle A + 1. They are
 never stalled.
 
 Lane 0 also carries the own-page marks of the posts that leave. The commit
-tracker has already looked each one up in the window of its function and hands
-it over as a bit index, which the lane passes through an open window of the
-whole bitmap. While one is waiting, tap 0's ready stays low, the mark is
-copied into the lane and takes the place of the tap's lookup result at the
-lookup register, so the tap register's ready stays off the window path. In
-stream mode it enters the FIFO like a beat. In admission mode it goes through
-the held register and a reservation like a tap beat, and no tap ready is
-raised for it.
+tracker has already looked each one up in the window of its function, and its
+bank has already been reserved (see below), so the lane copies the bit index,
+function, epoch and generation into a register at the edge after the tracker
+presents them and loads a reserved one-bit insert into the head register at
+the next edge. The mark does not pass through the lookup or the held register,
+so tap 0's lookup goes on undisturbed. Own-page marks occur only in admission
+mode, since posts are accepted only there.
 
 Admission arbiter and crossbar
 ------------------------------
@@ -101,6 +100,59 @@ the lanes. A beat is eligible when every bank that it needs has its
 reservation flag set and was not granted in the previous cycle, because the
 flag is one cycle old. A beat with no insert is granted without a bank. The
 granted banks receive a reservation pulse from a register.
+
+The own-page mark of a post that leaves at edge L reserves its bank without
+asking. The tracker presents it from a register at L + 1, the arbiter adds its
+bank to the reservation pulses registered at L + 2, and lane 0 loads it into
+its head register at L + 3, so it follows the same path from the pulse as a
+tap's reserved insert. The bank is known only at L + 1, so no lane is granted
+in the cycle after L, and in the cycle after L + 1 neither lane 0 nor a lane
+that needs that bank is granted.
+
+A lane that has asked for six cycles without a grant becomes urgent. Only the
+first urgent lane in round-robin order, the leader, may be granted a bank that
+another urgent lane needs, and the round-robin pointer moves only when the
+leader is granted, so the leader keeps its place until it is granted. Every
+urgent lane therefore leads after at most three grants to other lanes, and
+while it leads only own-page marks and harvest requests add work to its
+banks. A lane whose banks no urgent lane needs is granted as before.
+
+This bounds a tap's wait while a post waits (:doc:`interface`, Write taps).
+The worst case has all four taps, every own page and a harvest on one bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycles
+     - Reason
+   * - 8
+     - Lookup (two cycles) and six cycles of asking
+   * - 15
+     - The four posts that may wait and the one in the output register leave
+       three edges apart. Each departure blocks every grant for one cycle and
+       the own page's bank for two more, so the bank has no free cycle
+   * - 12
+     - Work left in the bank after those departures: at most 9 when the lane
+       became urgent (a tap's reservation at the limit of 3, an own-page mark
+       and a harvest request, two cycles each), plus 10 for the five own-page
+       marks and 4 for two harvest requests, less the 15 cycles of port,
+       drained to the limit of 3 at a net two cycles in eight, because later
+       posts, accepted four edges apart, bring one own-page mark every four
+       cycles and harvest requests come once in eight
+   * - 24
+     - Up to three leaders ahead of it on the same bank, two port cycles each
+       at the same net rate
+   * - 4
+     - The next cycle in which no post leaves and no own-page mark takes the
+       bank
+   * - 2
+     - Grant to acceptance
+
+The rows sum to 65 cycles. The interface states 96, to leave margin over this
+estimate, which rounds every harvest request and own-page mark to whole port
+slots. The bench's stress phase measures the longest wait
+(:doc:`verification`).
 
 The crossbar has one round-robin arbiter per bank. A reserved insert wins
 outright, since at most one is dispatched in a cycle. Otherwise the pointer
@@ -179,31 +231,50 @@ adds two, and each reservation adds the slot of its insert, which can start
 two edges after the bank sees the pulse. The counter is an upper bound, because a merge, a take-over or an idle
 gap only makes the real port earlier. A bank sets ``res_ok_q`` when
 
-- c is at most 6, and
+- c is at most 3, and
 - buffer entries plus reservations in flight plus one fit in
   ``COALESCE_DEPTH``.
 
-The bound follows from the fixed path of a reserved insert:
+A limit of 3 still lets a bank take a tap's reservation every second cycle,
+since each one adds two and the counter falls by one a cycle, so it bounds
+the queue ahead of a reserved insert, not the rate. The own-page mark of a
+post reserves without checking the flag, and the limit is set for its shorter
+path. Both follow from the fixed path of a reserved insert, with R the edge at
+which the reservation pulse is registered:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Event
+     - Tap beat
+     - Own-page mark
    * - R
-     - Grant registered, tap ready raised, reservation pulse registered
-   * - R + 1 (A)
-     - Beat accepted
-   * - A + 1
-     - Insert in the bank input register
-   * - A + 2
-     - Earliest read
-   * - R + c + 2
-     - Latest read, with c registered at edge R - 1 and at most 6, and one
-       harvest request of two edges entering ahead of the insert. This is at
-       most A + 7
-   * - A + 8
-     - Latest write
+     - Grant registered, tap ready raised, pulse registered
+     - Pulse registered (the post left at R - 2)
+   * - R + 1
+     - Beat accepted (A)
+     - Insert in lane 0's head register
+   * - R + 2
+     - Insert in the bank input register, earliest read
+     - Insert in the bank input register, earliest read
+   * - R + c + h
+     - Latest read, with c registered at edge R - 1 and h two cycles for a
+       harvest request that enters after it (h = 0 when one is already in c)
+     - The same
+   * - Deadline
+     - Write by A + 8 = R + 9, read by R + 8
+     - Write by R + 6, read by R + 5
+
+A tap is granted only with c at most 3 at edge R - 1, which leaves its read at
+most at R + 5. For an own-page mark of a post that left at L = R - 2, no lane
+is granted in the cycle after L, so the last tap pulse that counts is
+registered at L, from a grant with c at most 3 at L - 1. At edge R - 1 = L + 1
+c is then at most 3, or at most 5 when a harvest request is already in it, so
+c + h is at most 5. Posts leave at least three edges apart, so an own-page
+mark of the same bank follows after three cycles at the earliest, when c has
+fallen by three and risen by two, and the sum stays at most 5 while harvest
+requests come once in eight cycles. Two own-page marks on consecutive
+departures two edges apart would leave no margin for a harvest request.
 
 A harvest request reaches a bank at most once in eight cycles, because the
 controller reads one word a cycle in word order, so at most one can enter
@@ -230,8 +301,10 @@ banks, and back to STREAM when no post waits or is presented, no own-page
 mark is left and no lane is in the middle of an admission.
 
 In ADMIT, ``ring_in_ready`` is raised for one cycle when a post was seen at
-the last edge, was not taken there, and a slot is free. The post is then
-certain to be accepted at the next edge (P). At P it takes a slot and, if no
+the last edge, was not taken there, a slot is free and no post was accepted in
+the last three edges. The post is then certain to be accepted at the next
+edge (P). Acceptances four edges apart keep the own-page marks of later posts
+to one every four cycles, which the bound on a tap's wait needs. At P it takes a slot and, if no
 earlier post of its function waits, becomes active and flips its function's
 epoch.
 
@@ -258,11 +331,16 @@ west banks cross the macro field to reach the tracker.
 
 When several posts are ready, the youngest is sent first, because a post with
 nothing pending is ready exactly three cycles after its acceptance and must
-not queue behind an older post that its marks held back. ``ring_out_ready``
-steers the valid and data flops directly, so posts can leave on consecutive
-edges. The tracker learns of an acceptance from its boundary register one
-edge later, and at that edge the next post of the same function becomes active
-and flips the epoch.
+not queue behind an older post that its marks held back. A post is sent only
+into an empty ring output register and not in the cycle in which the tracker
+sees a post leave, so posts leave at least three edges apart and one bank
+gets an own-page mark at most every three cycles. No post is sent while a post
+accepted with no earlier post of its function waiting is in its first two
+cycles, so that post finds the register empty when it is ready at P + 2.
+``ring_out_ready`` steers the valid and data flops directly, so that the sink
+never takes a post twice. The tracker learns of an acceptance from its
+boundary register one edge later, and at that edge the next post of the same
+function becomes active and flips the epoch.
 
 The tracker looks up the own page of the post in the ring output register in
 every cycle, in the same two steps as a lane. The window is selected and the
@@ -272,9 +350,11 @@ register as the post is loaded into the ring output register. The lookup
 registered at the edge that accepts the post decides, so the window is sampled
 at that edge. At the next edge an own page inside the window turns the slot
 into an own-page mark, stamped with the epoch before any flip at that edge,
-the current generation and the bit index. The tracker reports it until lane 0
-takes it, and the slot is free again only then, so ``ring_in_ready`` also
-stays low while four posts wait or have own-page marks not yet taken. An own
+the current generation and the bit index, and presents it to the admission
+arbiter and lane 0 from a register. The tracker reports it for that cycle, and
+the slot is free at the next edge, when lane 0 holds the mark and reports it.
+``ring_in_ready`` stays low while four posts wait or have own-page marks not
+yet handed over. An own
 page outside the window frees the slot at that edge and is counted in
 ``drop_inc`` and ``overflow_set``. The lookup sits in the tracker because lane
 0 needs at least five cycles to find a page outside the window, and longer

@@ -211,8 +211,13 @@ follow them, and :doc:`pipeline` should state them.
 9. ``cev_ready`` stays high while a quiesce waits for HOLD_ACK. Dropping it at
    the ``cev_hold`` rise stops HOLD_ACK from being applied (message variant 7).
 10. The own-page mark enters lane 0 while later posts may wait, so it needs a
-    reservation like a tap beat. The ring path should request it for lane 0
-    ahead of tap 0's next beat. The pipeline model does not cover this.
+    reservation like a tap beat, but it is accepted when its post leaves and
+    can't wait for one. It takes its bank's reservation without asking and
+    goes to lane 0's head register directly, and the taps' reservation limit,
+    the spacing of departures and the urgent-lane rule of :doc:`mark_path`
+    keep both its bound and the taps' waits. The pipeline model does not
+    cover this. The bench's ``post_bound`` run holds these marks to the bound
+    and measures the taps' waits under posts.
 
 Naive variants and bench cases
 ------------------------------

@@ -20,8 +20,8 @@ Each lane carries the one or two inserts of its beat. Each bank has one
 round-robin arbiter over the four lanes. Lanes whose insert targets the word
 of the winner in the same cycle are granted with it and their masks are ORed
 into one insert. A lane advances when all of its inserts are granted. The
-ring path's own-page marks enter lane 0 ahead of tap 0's next beat, so the
-crossbar stays four by eight.
+ring path's own-page marks are dispatched by lane 0 between tap 0's beats,
+without passing its lookup, so the crossbar stays four by eight.
 
 Bank
 ----
@@ -99,6 +99,19 @@ The taps therefore switch to admission mode as soon as a post is presented on
 4. The tap raises its ready for one cycle. The beat is accepted at the next
    edge and its inserts, taken from the held lookup, follow a fixed path with
    no stall to their banks.
+5. A post's own-page mark is accepted at the edge that accepts the post on
+   ``ring_out``, so it can't be admitted beforehand. It takes its bank's
+   reservation without asking, one edge after the post leaves, and reaches
+   the bank on a path two cycles shorter than a tap beat's. Taps reserve only
+   while the work ahead is small enough to leave such a mark its deadline,
+   posts leave at least three edges apart, so that one bank never gets own-page
+   marks faster than it writes them, and posts are accepted at least four edges
+   apart, so that the marks of a steady stream of posts leave the taps at least
+   half of a bank's port.
+6. A tap that has asked for six cycles becomes urgent, and the first urgent
+   tap in round-robin order keeps its banks from every other tap until it is
+   granted, so every tap's wait has a bound that no traffic on the other ports
+   can stretch.
 
 Because banks serve strictly in entry order, a reservation never lets a newer
 mark pass an older one, and harvest requests keep their place. An accepted

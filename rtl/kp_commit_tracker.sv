@@ -205,20 +205,21 @@ module kp_commit_tracker (
   logic             send;
   logic             out_free;
 
-  // Send only into an empty output register, so that posts leave at least
-  // two edges apart and a bank never gets own-page marks on consecutive
-  // edges. A post accepted with nothing ahead of it becomes ready two edges
-  // after acceptance, so no other post is sent one edge before that, which
-  // would hold it past its pass bound.
+  // Send only into an empty output register and not at the edge that sees a
+  // post leave, so that posts leave at least three edges apart and one bank
+  // gets an own-page mark at most every three cycles. A post accepted with
+  // nothing ahead of it becomes ready two edges after acceptance, so no other
+  // post is sent in the two cycles before, which would hold it past its pass
+  // bound.
   logic fresh_near;
 
   always_comb begin
     fresh_near = 1'b0;
     for (int i = 0; i < POSTS; i++)
-      fresh_near = fresh_near | ((slot_q[i] == WAIT) & active_q[i] & fresh_q[i] & (age_q[i] == 2'd1));
+      fresh_near = fresh_near | ((slot_q[i] == WAIT) & active_q[i] & fresh_q[i] & (age_q[i] != 2'd2));
   end
 
-  assign out_free = ~ring_out_valid_q & ~fresh_near;
+  assign out_free = ~ring_out_valid_q & ~leave & ~fresh_near;
 
   always_comb begin
     for (int i = 0; i < POSTS; i++)
