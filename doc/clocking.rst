@@ -545,6 +545,12 @@ period less that budget.
 The AXI4-Lite gates have 100 ps, so ``rst_cfg_n`` is placed on the east edge
 among the ``axil_`` pins and the gates sit next to their output pins.
 
+The last stage of the core and register reset synchronizers also drives the
+same gates. In ``func`` and ``mbist`` that is a path from a register of the
+domain to the output, timed against the output's budget. In ``shift`` and
+``capture``, ``scan_mode`` holds that input at 1, so no path runs from a reset
+port through the synchronizer's bypass to an output.
+
 What is not timed
 -----------------
 

@@ -178,19 +178,19 @@ Resets
    * - Reset
      - Behaviour of the control units
    * - ``rst_core_n``
-     - The port gates drop ``cev_ready`` and ``harv_tvalid`` at once. At the
-       next core edge every core control register resets: holds, a quiesce
-       or snapshot in progress, the stream owner and skid buffer, flags,
-       counters and INFLIGHT. STATUS reads 0x002 (CORE_RESET) until the
-       reset ends. Writes are still accepted by the register file, and
-       their command pulses are ignored. After release the five SRAMs are
-       cleared as above.
+     - The port gates drop ``cev_ready`` and ``harv_tvalid`` at once and hold
+       them low until the core leaves reset. At the next core edge every core
+       control register resets: holds, a quiesce or snapshot in progress, the
+       stream owner and skid buffer, flags, counters and INFLIGHT. STATUS
+       reads 0x002 (CORE_RESET) until the reset ends. Writes are still
+       accepted by the register file, and their command pulses are ignored.
+       After release the five SRAMs are cleared as above.
    * - ``rst_cfg_n``
-     - The port gates drop the AXI4-Lite readies and valids at once. The
-       register file returns to idle, every window and the harvest range
-       reset to 0, and no command pulse is sent. The core goes on: a pending
-       or running harvest keeps its copied range, and a quiesce or snapshot
-       completes.
+     - The port gates drop the AXI4-Lite readies and valids at once and hold
+       them low until the register file leaves reset. The register file
+       returns to idle, every window and the harvest range reset to 0, and no
+       command pulse is sent. The core goes on: a pending or running harvest
+       keeps its copied range, and a quiesce or snapshot completes.
    * - ``trst_n``
      - Nothing in the control units. ``trst_n`` reaches the TAP through its own
        reset synchronizer on ``tck``, which asserts asynchronously with no
@@ -201,4 +201,9 @@ Each reset input passes through ``kp_reset_sync`` in its own domain
 ``scan_mode`` high the raw reset is used. The AND gates between the unit flops
 and ``wtap_ready``, ``ring_in_ready``, ``ring_out_valid``, ``cev_ready``,
 ``harv_tvalid`` and the AXI4-Lite readies and valids are the only logic
-between a port and its flop.
+between a port and its flop. Each gate takes the raw reset of its domain and
+the synchronizer's ``port_enable``, which is its last stage, held at 1 while
+``scan_mode`` is high. The raw reset closes the gate at once. ``port_enable``
+keeps it closed until the logic leaves reset, two edges after the release,
+because after a pulse that ends between two edges the raw reset is already
+high at edges where the logic still resets.

@@ -103,8 +103,8 @@ faulty rule kept behind a switch in that Murphi model, which must catch it
        Every port and ``rst_cfg_n`` have the same fault.
      - Serious
      - Each ready and outgoing valid is gated after its flop by the raw reset
-       of its domain, the one exception to the buffer-only boundary rule,
-       with its path bounded.
+       of its domain and by its synchronized reset, the one exception to the
+       buffer-only boundary rule, with its path bounded.
      - ``resets``, asserting each reset mid-cycle during transfers on every
        port, with an access in the first cycle after release.
    * - 9

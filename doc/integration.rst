@@ -185,12 +185,14 @@ two-flop synchronizer in its own domain, so you may release it at any time
 as well. The domain's clock must then run for at least two edges before its
 logic leaves reset. No minimum assertion time is needed beyond that.
 
-Each ready and outgoing valid is gated by the raw reset of its domain. The
-block bounds the path from a reset port to the registers and to those gated
-outputs to one core period, 1000 ps, including the output's budget. A
-transfer is therefore never completed at a clock edge that comes 1000 ps or
-more after the reset port falls. ``trst_n`` resets the TAP with ``tck``
-stopped and returns the SRAMs to the function, as :doc:`interface` describes.
+Each ready and outgoing valid is gated by the raw reset of its domain and by
+the domain's synchronized reset. The block bounds the path from a reset port
+to the registers and to those gated outputs to one core period, 1000 ps,
+including the output's budget. A transfer is therefore never completed at a
+clock edge that comes 1000 ps or more after the reset port falls, nor at any
+later edge until the logic has left reset, however short the pulse.
+``trst_n`` resets the TAP with ``tck`` stopped and returns the SRAMs to the
+function, as :doc:`interface` describes.
 
 Test access port and scan
 -------------------------

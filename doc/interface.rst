@@ -19,9 +19,13 @@ register, with two exceptions. A ready input of an outgoing stream
 (``ring_out_ready``, ``harv_tready``, ``axil_bready``, ``axil_rready``) drives the
 load enable of its output registers directly, because a registered copy would
 let the sink take one beat twice. Each ready and each outgoing valid is the AND of
-its register with the raw reset input of its domain, so it falls as soon as
-the reset is asserted and no transfer completes at or after the edge at which
-the logic enters reset.
+its register with the raw reset input of its domain and with the domain's
+synchronized reset. It falls as soon as the reset is asserted and stays low
+until the logic leaves reset, which with ``scan_mode`` low is just after the
+second rising edge of the domain's clock that follows the release. No transfer
+therefore completes from the edge at which the logic enters reset until it has
+left reset, however short the reset pulse is and whether or not the clock runs
+during it.
 
 Ports
 -----

@@ -416,12 +416,18 @@ Each domain has its own reset: ``rst_core_n``, ``rst_cfg_n`` and ``trst_n``.
 A reset is asserted asynchronously and released through a synchronizer in its
 own domain, and the reset inputs are bounded by a maximum delay of one core
 period. Each ready and each outgoing valid is gated after its flop by the raw
-reset of its domain, so no port completes a transfer at or after the edge at
-which its logic enters reset. Every other port is registered at the boundary
-with no logic beyond a buffer, except the ready input of each outgoing stream,
-which drives the load enable of its output registers directly (see
-:doc:`interface`). What a reset of one domain alone does to the other two is
-also specified there.
+reset of its domain and by the last stage of the domain's reset synchronizer.
+The raw reset drops the handshake as soon as it is asserted, and the
+synchronizer holds it low until the logic leaves reset, so no port completes a
+transfer from the edge at which its logic enters reset until the logic has
+left it, even when the reset pulse ends before the next clock edge. The
+synchronizer's term is taken ahead of the reset's fanout to keep the port
+paths short. With ``scan_mode`` high it is held at 1, and the raw reset, which
+is then the logic's reset too, gates the ports alone. Every other port is
+registered at the boundary with no logic beyond a buffer, except the ready
+input of each outgoing stream, which drives the load enable of its output
+registers directly (see :doc:`interface`). What a reset of one domain alone
+does to the other two is also specified there.
 
 ASAP7 scan flops have no asynchronous reset, so every functional register has
 a synchronous reset or none. Asynchronous flops (``DFFASRHQNx1``) are used

@@ -382,7 +382,8 @@ wrappers.
    * - ``kp_reset_sync``
      - two ``kp_async_flop``
      - Asynchronous assert, release on the second edge, bypassed to the reset
-       port when ``scan_mode`` is high
+       port when ``scan_mode`` is high, with its last stage also enabling the
+       domain's port gates
    * - ``kp_sync``
      - two plain flops
      - Synchronizer for a single-bit level, with a synchronous reset and a

@@ -72,27 +72,32 @@ module kingpost #(
   logic rst_core;
   logic rst_cfg;
   logic rst_tck;
+  logic core_port_enable;
+  logic cfg_port_enable;
 
   // Reset synchronizers
   kp_reset_sync u_core_reset_sync (
-    .clk      (clk_core),
-    .rst_n    (rst_core_n),
-    .scan_mode(scan_mode),
-    .rst      (rst_core)
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .scan_mode  (scan_mode),
+    .rst        (rst_core),
+    .port_enable(core_port_enable)
   );
 
   kp_reset_sync u_cfg_reset_sync (
-    .clk      (clk_cfg),
-    .rst_n    (rst_cfg_n),
-    .scan_mode(scan_mode),
-    .rst      (rst_cfg)
+    .clk        (clk_cfg),
+    .rst_n      (rst_cfg_n),
+    .scan_mode  (scan_mode),
+    .rst        (rst_cfg),
+    .port_enable(cfg_port_enable)
   );
 
   kp_reset_sync u_tap_reset_sync (
-    .clk      (tck),
-    .rst_n    (trst_n),
-    .scan_mode(scan_mode),
-    .rst      (rst_tck)
+    .clk        (tck),
+    .rst_n      (trst_n),
+    .scan_mode  (scan_mode),
+    .rst        (rst_tck),
+    .port_enable()
   );
 
   // Unit readies and valids before reset gating
@@ -429,20 +434,22 @@ module kingpost #(
     .mbist_cycles   (mbist_cycles)
   );
 
-  // Gate readies and valids with the raw resets
-  // These AND gates are the only logic between a port flop and its pin. They
-  // drop a handshake at once when a reset is asserted, ahead of the
-  // synchronized reset.
-  assign wtap_ready = wtap_ready_q & {4{rst_core_n}};
-  assign ring_in_ready = ring_in_ready_q & rst_core_n;
-  assign ring_out_valid = ring_out_valid_q & rst_core_n;
-  assign cev_ready = cev_ready_q & rst_core_n;
-  assign harv_tvalid = harv_tvalid_q & rst_core_n;
-  assign axil_awready = axil_awready_q & rst_cfg_n;
-  assign axil_wready = axil_wready_q & rst_cfg_n;
-  assign axil_bvalid = axil_bvalid_q & rst_cfg_n;
-  assign axil_arready = axil_arready_q & rst_cfg_n;
-  assign axil_rvalid = axil_rvalid_q & rst_cfg_n;
+  // Gate readies and valids with the synchronized and the raw resets
+  // These AND gates are the only logic between a port flop and its pin. The
+  // raw reset drops a handshake at once, and the synchronizer's enable keeps
+  // it low until the logic behind the port leaves reset, since a pulse that
+  // ends between two edges leaves the raw reset high at edges where that
+  // logic still resets.
+  assign wtap_ready = wtap_ready_q & {4{core_port_enable}} & {4{rst_core_n}};
+  assign ring_in_ready = ring_in_ready_q & core_port_enable & rst_core_n;
+  assign ring_out_valid = ring_out_valid_q & core_port_enable & rst_core_n;
+  assign cev_ready = cev_ready_q & core_port_enable & rst_core_n;
+  assign harv_tvalid = harv_tvalid_q & core_port_enable & rst_core_n;
+  assign axil_awready = axil_awready_q & cfg_port_enable & rst_cfg_n;
+  assign axil_wready = axil_wready_q & cfg_port_enable & rst_cfg_n;
+  assign axil_bvalid = axil_bvalid_q & cfg_port_enable & rst_cfg_n;
+  assign axil_arready = axil_arready_q & cfg_port_enable & rst_cfg_n;
+  assign axil_rvalid = axil_rvalid_q & cfg_port_enable & rst_cfg_n;
 
   // Scan chains are stitched in the layout
   assign scan_out = '0;

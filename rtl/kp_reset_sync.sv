@@ -3,7 +3,8 @@ module kp_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst
+  output logic rst,
+  output logic port_enable
 );
 
   logic first_stage;
@@ -26,5 +27,11 @@ module kp_reset_sync (
 
   // Hand the reset to the tester in scan mode
   assign rst = scan_mode ? ~rst_n : ~released;
+
+  // Open the port gates with the release
+  // The gates take the last stage directly, not the reset tree, to keep the
+  // port paths short. In scan mode the raw reset at each gate does the job,
+  // so no path runs from the reset port through the bypass to an output.
+  assign port_enable = released | scan_mode;
 
 endmodule

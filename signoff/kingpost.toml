@@ -126,7 +126,7 @@ reason = "FAIL, the failing-macro mask and the cycle count change only when a ru
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n", "trst_n"]
 modes = ["func", "mbist"]
-reason = "Each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain (u_core_reset_sync, u_cfg_reset_sync, u_tap_reset_sync). The raw resets otherwise reach only the AND gates on the readies and outgoing valids, which drop a handshake at once."
+reason = "Each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain (u_core_reset_sync, u_cfg_reset_sync, u_tap_reset_sync). The raw resets otherwise reach only the AND gates on the readies and outgoing valids, which drop a handshake at once. The last stage of the core and cfg synchronizers reaches the same gates, ahead of the reset fanout, and holds them closed until the logic leaves reset."
 
 [[crossing]]
 scheme = "other"
