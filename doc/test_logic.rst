@@ -285,9 +285,11 @@ Resets
      - As for ``trst_n``
    * - ``rst_core_n`` low
      - Keeps its state
-     - Idle, status cleared, fail flags cleared and the SRAMs back to the
-       function at the next core edge. A RUN that is still high does not start
-       a new run after the reset, so you must shift RUN 0 and then 1
+     - Idle, DONE and BUSY cleared and the SRAMs back to the function at the
+       next core edge. FAIL, the mask and the cycle count keep the last run's
+       values, which MBIST_STATUS shows as 0 while DONE is 0. A RUN that is
+       still high does not start a new run after the reset, so you must shift
+       RUN 0 and then 1
    * - RUN shifted to 0
      - RUN 0
      - Idle with the status kept, and the SRAMs back to the function
@@ -354,14 +356,20 @@ is bounded by a maximum delay of one core period in the constraints.
      - reset
      - ``u_tap_reset_sync``
 
-The status fields are stable whenever the synchronized DONE is 1. They change
-only when a run starts or the core is reset, and both clear DONE in the same
-cycle. A run starts only after an Update-DR of RUN, and the earliest Capture-DR
-after it comes two ``tck`` cycles later. The core clears DONE at most four
-core cycles after RUN changes, well within the half ``tck`` period before the
-synchronizer's next sample, so the synchronized DONE is already 0 at that
-capture. A core reset does not wait for the TAP, so a capture within two
-``tck`` cycles of a core reset can show DONE 1 with cleared fields.
+The status fields are stable whenever the synchronized DONE is 1. They are
+cleared when a run starts, which clears DONE in the same cycle, and change
+during the run while DONE is 0. The run's last values are written at the edge
+at which DONE rises. A run starts only after an Update-DR of RUN, and the
+earliest Capture-DR after it comes two ``tck`` cycles later. The core clears
+DONE at most four core cycles after RUN changes, well within the half ``tck``
+period before the synchronizer's next sample, so the synchronized DONE is
+already 0 at that capture. A core reset does not wait for the TAP, and the
+synchronized DONE can still read 1 for two ``tck`` edges after it, so the
+core reset clears only DONE and BUSY and leaves the fields as they are. A
+capture therefore shows either DONE 1 with the last run's fields or DONE 0
+with the fields at 0, also right after a core reset. The fields have no reset
+value, so after power-up and the first core reset they read 0 until a run is
+done.
 
 Cell wrappers
 -------------

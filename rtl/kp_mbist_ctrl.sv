@@ -158,22 +158,29 @@ module kp_mbist_ctrl (
     if (rst) begin
       busy <= 1'b0;
       done <= 1'b0;
-      fail_any <= 1'b0;
-      fail_mask <= '0;
-      cycles <= '0;
     end else if (start) begin
       busy <= 1'b1;
       done <= 1'b0;
+    end else if (!run_sync) begin
+      busy <= 1'b0;
+    end else if (state == DRAIN && drain == 3'(DRAIN_CYCLES - 1)) begin
+      busy <= 1'b0;
+      done <= 1'b1;
+    end
+  end
+
+  // Keep the results through a core reset
+  // The TAP sees DONE two tck edges late and takes these fields while it still
+  // reads 1, so a core reset clears only DONE and BUSY. A start clears the
+  // fields, and the TAP masks them until the run is done.
+  always_ff @(posedge clk) begin
+    if (start) begin
       fail_any <= 1'b0;
       fail_mask <= '0;
       cycles <= '0;
-    end else if (!run_sync) begin
-      busy <= 1'b0;
     end else if ((state == MARCH) | (state == DRAIN)) begin
       cycles <= cycles + 16'(~&cycles);
       if (state == DRAIN && drain == 3'(DRAIN_CYCLES - 1)) begin
-        busy <= 1'b0;
-        done <= 1'b1;
         fail_any <= |fail_seen;
         fail_mask <= fail_seen;
       end

@@ -119,7 +119,7 @@ reason = "DONE and BUSY are levels of the MBIST controller, and each enters tck 
 [[crossing]]
 scheme = "qualified"
 from = ["mbist_fail_any_reg", "mbist_fail_mask*", "mbist_cycles*"]
-reason = "FAIL, the failing-macro mask and the cycle count change only when a run starts or the core is reset, and both clear DONE in the same cycle. The TAP loads them into its data register only while the synchronized DONE is 1, so they are held whenever they are read."
+reason = "FAIL, the failing-macro mask and the cycle count are cleared when a run starts, which clears DONE in the same cycle, change during the run while DONE is 0, and take their last values at the edge at which DONE rises. A core reset clears DONE and leaves them alone. A run starts only after an Update-DR of RUN, at least two tck cycles before the next Capture-DR, so the synchronized DONE is 0 by then. The TAP loads the fields into its data register only while the synchronized DONE is 1, so they are held whenever they are read."
 
 # Reset inputs
 [[crossing]]
