@@ -61,6 +61,9 @@ module kingpost_tb;
   // Admission of a lone beat to a quiet bank, from the mark path page
   localparam int ADMIT_IDLE = 4;
 
+  // Wait of a tap beat in admission mode, from the interface's Write taps section
+  localparam int ADMIT_WAIT_MAX = 32;
+
   // Allowances of the bench where the interface gives no cycle
   localparam int HOLD_LAG = 8;
   localparam int ADMISSION_ENTRY = 3;
@@ -261,6 +264,7 @@ module kingpost_tb;
   bit mark_optional [$];
   bit mark_own [$];
   bit mark_untimed [$];
+  bit mark_late [$];
   int mark_returned [$];
   int word_open [BITMAP_WORDS][$];
   int word_written [BITMAP_WORDS];
@@ -273,6 +277,7 @@ module kingpost_tb;
   int deferred [$];
   int pending_total = 0;
   int commit_latency_max = 0;
+  int bound_misses = 0;
   int bounded_total = 0;
   int bounded_untimed = 0;
   int posts_unsure = 0;
@@ -303,6 +308,10 @@ module kingpost_tb;
 
   typedef int int_queue_t [$];
 
+  // Misses of the mark bound listed one by one before the rest are only counted, so that a
+  // run goes on to its later cases
+  localparam int BOUND_MISSES_LISTED = 5;
+
   // Bound classes of a mark
   localparam int BOUND_NONE = 0;
   localparam int BOUND_CHECKED = 1;
@@ -327,6 +336,7 @@ module kingpost_tb;
     mark_optional.push_back(optional);
     mark_own.push_back(own);
     mark_untimed.push_back(untimed);
+    mark_late.push_back(1'b0);
     mark_returned.push_back(-1);
     word_open[index >> 6].push_back(id);
     if (optional || untimed)
@@ -451,9 +461,12 @@ module kingpost_tb;
     if (mark_bounded[id]) begin
       if (!mark_untimed[id] && latency > commit_latency_max)
         commit_latency_max = latency;
-      if (latency > MARK_BOUND)
-        fail($sformatf("mark bound (Write taps): mark of function %0d at bit %0d accepted at edge %0d while a post waits was committed at edge %0d, %0d cycles later",
-                       mark_func[id], mark_bit[id], mark_accept[id], at, latency));
+      if (latency > MARK_BOUND && !mark_late[id]) begin
+        bound_misses++;
+        if (bound_misses <= BOUND_MISSES_LISTED)
+          fail($sformatf("mark bound (Write taps): %0s of function %0d at bit %0d accepted at edge %0d while a post waits was committed at edge %0d, %0d cycles later",
+                         mark_own[id] ? "own-page mark" : "mark", mark_func[id], mark_bit[id], mark_accept[id], at, latency));
+      end
     end
   endfunction
 
@@ -600,6 +613,15 @@ module kingpost_tb;
   bit inject_pending [4];
   beat_t inject_beat [4];
 
+  // Waits of tap beats in admission mode, from the first edge that samples a beat or the first
+  // edge of admission mode, whichever is later, to the edge that accepts it
+  int tap_present_edge [4];
+  int admission_since = 0;
+  bit admit_watch = 1'b0;
+  int admit_wait_worst [4];
+  int admit_beats [4];
+  bit admit_over [4];
+
   function automatic void drive_ports();
     for (int tap = 0; tap < 4; tap++) begin
       if (tap_fired[tap])
@@ -608,11 +630,13 @@ module kingpost_tb;
       if (!tap_busy[tap] && inject_pending[tap]) begin
         tap_beat[tap] = inject_beat[tap];
         tap_busy[tap] = 1'b1;
+        tap_present_edge[tap] = cycle + 1;
         inject_pending[tap] = 1'b0;
       end
       if (!tap_busy[tap] && tap_queue[tap].size() > 0 && !chance(tap_gap_percent)) begin
         tap_beat[tap] = tap_queue[tap].pop_front();
         tap_busy[tap] = 1'b1;
+        tap_present_edge[tap] = cycle + 1;
       end
       wtap_valid[tap] = tap_busy[tap];
       if (tap_busy[tap]) begin
@@ -988,9 +1012,11 @@ module kingpost_tb;
         deferred.push_back(id);
       end
       else begin
-        fail($sformatf("mark bound (Write taps): mark of function %0d at bit %0d accepted at edge %0d while a post waits is not committed %0d cycles later",
-                       mark_func[id], mark_bit[id], mark_accept[id], MARK_BOUND));
-        mark_bounded[id] = 1'b0;
+        bound_misses++;
+        if (bound_misses <= BOUND_MISSES_LISTED)
+          fail($sformatf("mark bound (Write taps): %0s of function %0d at bit %0d accepted at edge %0d while a post waits is not committed %0d cycles later",
+                         mark_own[id] ? "own-page mark" : "mark", mark_func[id], mark_bit[id], mark_accept[id], MARK_BOUND));
+        mark_late[id] = 1'b1;
       end
     end
   endfunction
@@ -1111,6 +1137,8 @@ module kingpost_tb;
       end
     if (admission && admission_before && rst_core_n && $countones(wtap_ready) > 1)
       fail($sformatf("admission grants (Mark path): wtap_ready is %b, more than one grant in a cycle", wtap_ready));
+    if (admission && !admission_before)
+      admission_since = next_edge;
     ready_before = wtap_ready;
     admission_prior = admission_before;
     admission_before = admission;
@@ -1158,6 +1186,22 @@ module kingpost_tb;
           bubbles++;
   endfunction
 
+  function automatic int admission_wait(int tap, int at);
+    return at - ((tap_present_edge[tap] > admission_since) ? tap_present_edge[tap] : admission_since);
+  endfunction
+
+  // Hold one tap's wait in admission mode to the bound, with one failure a tap
+  function automatic void note_admission_wait(int tap, int at, bit held);
+    int waited = admission_wait(tap, at);
+    if (waited > admit_wait_worst[tap])
+      admit_wait_worst[tap] = waited;
+    if (waited > ADMIT_WAIT_MAX && !admit_over[tap]) begin
+      admit_over[tap] = 1'b1;
+      fail($sformatf("admission wait (Write taps): beat on tap %0d sampled from edge %0d %0s %0d edges in admission mode, over %0d",
+                     tap, at - waited, held ? "is still held after" : "was accepted after", waited, ADMIT_WAIT_MAX));
+    end
+  endfunction
+
   // A write beat is accepted
   function automatic void accept_beat(int tap, int accept, int bound);
     beat_t beat = tap_beat[tap];
@@ -1175,6 +1219,11 @@ module kingpost_tb;
     end
     tap_accepted[tap]++;
     tap_last_accept[tap] = accept;
+    if (admit_watch) begin
+      admit_beats[tap]++;
+      if (admission_before)
+        note_admission_wait(tap, accept, 1'b0);
+    end
     if (bubble_count_on)
       bubble_started[tap] = 1'b1;
   endfunction
@@ -1254,7 +1303,10 @@ module kingpost_tb;
     history_accept.push_back(post.accept);
     history_leave.push_back(leave);
     post_total++;
-    route_page(post.func, post.data[63:12], leave, BOUND_NONE, 1'b1, 0);
+
+    // The own page counts as a one-byte write accepted at this edge, where the post itself no
+    // longer waits, so it is bounded only while another post waits
+    route_page(post.func, post.data[63:12], leave, (posts_waiting.size() > 0) ? BOUND_CHECKED : BOUND_NONE, 1'b1, 0);
   endfunction
 
   function automatic void accept_event(int accept);
@@ -1563,6 +1615,8 @@ module kingpost_tb;
   // Keep the taps busy with spread single-page writes
   bit feeder_on = 1'b0;
   int feeder_funcs = 4;
+  bit own_load_on = 1'b0;
+  bit stress_on = 1'b0;
 
   // ------------------------------------------------------------------
   // Script runner for the reference model's cases
@@ -2600,6 +2654,179 @@ module kingpost_tb;
       drain(8);
     endtask
 
+    // Single-page writes of functions 2 and 3 on every tap, and of function 0 when asked. The
+    // pages of function 0 stay clear of bitmap words 0 and 1, which hold the own pages of the case.
+    static task automatic own_page_load(input bit with_own);
+      int func;
+      while (own_load_on) begin
+        for (int tap = 0; tap < 4; tap++)
+          while (tap_queue[tap].size() < 2) begin
+            func = (with_own && below(3) == 0) ? 0 : 2 + below(2);
+            if (func == 0)
+              send_write(tap, 0, ((64'h1080 + 64'(below(3968))) << 12) | 64'(below(4096)), 1);
+            else
+              send_write(tap, func, ((64'd4096 + 64'(below(BITMAP_BITS - 4096))) << 12) | 64'(below(4096)), 1);
+          end
+        @(posedge clk_core);
+      end
+    endtask
+
+    // Post A of function 0 (own page bit 5, bank 0, word 0) leaves on ring_out at edge L while a
+    // second post waits: B of function 0 (bit 100) in even variants, a post of function 1 in odd
+    // ones, and from variant 2 on with every tap loaded. A's own-page mark must be written by
+    // L + 8, and B must leave by the later of L + 5 and C + 4. The load of variant 3 has no
+    // marks of function 0, so that A has nothing pending and leaves while the other post waits.
+    static task automatic own_page_while_waiting(input int variant);
+      int history_start = history_func.size();
+      int first_id = mark_bit.size();
+      int second_func = variant % 2;
+      int own_id = -1;
+      int first_accept = -1;
+      int first_leave = -1;
+      int second_accept = -1;
+      int second_leave = -1;
+      int latest;
+      int limit;
+      int waited = 0;
+      bit unsure = 1'b0;
+      note($sformatf("own page case %0d: post of function 0 leaves while a post of function %0d waits%0s",
+                     variant, second_func, (variant >= 2) ? ", taps loaded" : ", taps idle"));
+
+      // Clear the words of both own pages, so that each mark is timed by its own write
+      harvest(0, 2);
+      if (variant >= 2) begin
+        own_load_on = 1'b1;
+        fork
+          own_page_load(variant == 2);
+        join_none
+        wait_cycles(40);
+      end
+      post(0, 64'h1005000);
+      post(second_func, (second_func == 0) ? 64'h1064000 : page_address(3, 40 + variant, 7));
+      while (history_func.size() < history_start + 2) begin
+        @(posedge clk_core);
+        if (++waited == 2000) begin
+          fail($sformatf("own page case %0d: the two posts did not leave", variant));
+          break;
+        end
+      end
+      own_load_on = 1'b0;
+      drain();
+
+      // The two posts, first of function 0 and then the other
+      for (int entry = history_start; entry < history_func.size(); entry++)
+        if (history_func[entry] == 0 && first_leave < 0) begin
+          first_accept = history_accept[entry];
+          first_leave = history_leave[entry];
+        end
+        else if (history_func[entry] == second_func) begin
+          second_accept = history_accept[entry];
+          second_leave = history_leave[entry];
+        end
+      for (int id = first_id; id < mark_bit.size(); id++)
+        if (mark_own[id] && mark_func[id] == 0 && mark_bit[id] == 5 && mark_accept[id] == first_leave)
+          own_id = id;
+      if (first_leave < 0 || second_leave < 0 || own_id < 0) begin
+        fail($sformatf("own page case %0d: posts or the own-page mark are missing", variant));
+        return;
+      end
+      note($sformatf("own page case %0d: A accepted at edge %0d and left at L = %0d, its own-page mark written at L + %0d; second post accepted at edge %0d, left at edge %0d",
+                     variant, first_accept, first_leave, mark_commit[own_id] - first_leave, second_accept, second_leave));
+      if (second_accept >= first_leave || second_leave <= first_leave)
+        fail($sformatf("own page case %0d: the second post waited from edge %0d to %0d, not at L, so the case tests nothing",
+                       variant, second_accept, second_leave));
+      if (mark_optional[own_id] || mark_untimed[own_id] || !mark_bounded[own_id])
+        fail($sformatf("own page case %0d: A's own-page mark was not held to the mark bound", variant));
+      if (mark_commit[own_id] < 0 || mark_commit[own_id] > first_leave + MARK_BOUND)
+        fail($sformatf("own page (Ring posts): own-page mark of the post that left at edge %0d, while a post of function %0d waited, was written at edge %0d, later than L + %0d",
+                       first_leave, second_func, mark_commit[own_id], MARK_BOUND));
+      if (second_func != 0)
+        return;
+
+      // Marks that count for C: those of function 0 accepted up to L + 1 and still uncommitted
+      // at B's acceptance or accepted after it, and A's own-page mark
+      latest = -1;
+      for (int id = first_id; id < mark_bit.size(); id++) begin
+        if (mark_func[id] != 0 || mark_accept[id] > first_leave + 1 || (mark_own[id] && id != own_id))
+          continue;
+        if (mark_commit[id] <= second_accept && mark_accept[id] <= second_accept)
+          continue;
+        if (mark_optional[id] || mark_untimed[id])
+          unsure = 1'b1;
+        if (mark_commit[id] > latest)
+          latest = mark_commit[id];
+      end
+      limit = (first_leave + 5 > latest + 4) ? first_leave + 5 : latest + 4;
+      if (unsure)
+        note($sformatf("own page case %0d: a mark that counts for C has an unknown commit edge, so B's pass time is not judged", variant));
+      else if (second_leave > limit)
+        fail($sformatf("post pass bound (Ring posts, Pass time): post of function 0 accepted at edge %0d behind the post that left at L = %0d left at edge %0d, after the later of L + 5 and C + 4 (C = %0d)",
+                       second_accept, first_leave, second_leave, latest));
+    endtask
+
+    // Four taps present single-page writes of random functions with no gap, and ring_in presents
+    // a new post as soon as the last is taken, so the taps stay in admission mode
+    static task automatic stress_feeder();
+      int func;
+      while (stress_on) begin
+        for (int tap = 0; tap < 4; tap++)
+          while (tap_queue[tap].size() < 2) begin
+            func = below(16);
+            send_write(tap, func, ((64'h10000 * 64'(func) + 64'(below(4096))) << 12) | 64'(below(4096)), 1);
+          end
+        if (ring_queue.size() == 0) begin
+          func = below(16);
+          post(func, ((64'h10000 * 64'(func) + 64'(below(4096))) << 12) | 64'(below(4096)));
+        end
+        @(posedge clk_core);
+      end
+    endtask
+
+    // Every beat's wait in admission mode is bounded, and no tap is starved of its share
+    static task automatic admission_stress(input int edges);
+      int beats [4];
+      int busiest = 0;
+      int fewest;
+      int posts_before = post_total;
+      note($sformatf("admission under continuous posts for %0d edges: every function on every tap, a new post as soon as the last is taken", edges));
+      for (int func = 0; func < 16; func++)
+        set_window(func, 52'h10000 * func, 4096, 4096 * func);
+      for (int tap = 0; tap < 4; tap++) begin
+        admit_wait_worst[tap] = -1;
+        admit_beats[tap] = 0;
+        admit_over[tap] = 1'b0;
+      end
+      admit_watch = 1'b1;
+      stress_on = 1'b1;
+      fork
+        stress_feeder();
+      join_none
+      wait_cycles(edges);
+      stress_on = 1'b0;
+
+      // Beats taken over the phase, and the wait so far of beats still held
+      for (int tap = 0; tap < 4; tap++) begin
+        beats[tap] = admit_beats[tap];
+        if (tap_busy[tap] && admission_before)
+          note_admission_wait(tap, cycle + 1, 1'b1);
+      end
+      drain();
+      admit_watch = 1'b0;
+      note($sformatf("admission stress: %0d posts; beats taken by taps 0 to 3: %0d, %0d, %0d, %0d; worst wait in admission mode: %0d, %0d, %0d, %0d edges (bound %0d)",
+                     post_total - posts_before, beats[0], beats[1], beats[2], beats[3],
+                     admit_wait_worst[0], admit_wait_worst[1], admit_wait_worst[2], admit_wait_worst[3], ADMIT_WAIT_MAX));
+      for (int tap = 0; tap < 4; tap++)
+        if (beats[tap] > busiest)
+          busiest = beats[tap];
+      fewest = busiest;
+      for (int tap = 0; tap < 4; tap++)
+        if (beats[tap] < fewest)
+          fewest = beats[tap];
+      if (2 * fewest < busiest)
+        fail($sformatf("admission share (Write taps): under continuous posts one tap took %0d beats and the busiest %0d, fewer than half",
+                       fewest, busiest));
+    endtask
+
     static task automatic test_post_bound();
       int first_leave;
       int own_commit;
@@ -2798,6 +3025,13 @@ module kingpost_tb;
         else if (!mark_bounded[id])
           fail("C4: a mark accepted while a post waited was not held to the 8-cycle bound");
       end
+
+      // Own-page marks issued while another post waits, with window 0 at pages 0x1000 to 0x1FFF
+      set_window(0, 52'h1000, 4096, 0);
+      for (int variant = 0; variant < 4; variant++)
+        own_page_while_waiting(variant);
+
+      admission_stress(3000);
 
       final_check();
       note($sformatf("%0d marks accepted while a post waited, %0d posts measured with nothing pending", bounded_total, post_pass_measured));
@@ -3690,6 +3924,8 @@ module kingpost_tb;
                    presented_total, presented_latency_max));
     note($sformatf("STATUS reads with OVERFLOW_ANY judged against the flags: %0d, left open while a drop was in doubt: %0d",
                    overflow_any_checked, overflow_any_open));
+    if (bound_misses > BOUND_MISSES_LISTED)
+      fail($sformatf("mark bound (Write taps): %0d marks missed the bound in all, the first %0d listed above", bound_misses, BOUND_MISSES_LISTED));
     note($sformatf("%0d beats, %0d marks, %0d posts, %0d events, %0d harvests, %0d errors",
                    beats_seen, marks_certain, post_total, event_total, harvests_finished, errors));
     if (errors == 0)
