@@ -161,6 +161,13 @@ module kingpost_tb;
   real sample_delay = 0.8;
   bit tck_enable = 1'b0;
   bit checks_on = 1'b0;
+  bit clocks_stopped = 1'b0;
+
+  // Core readies and valids ({wtap_ready, ring_in_ready, cev_ready, ring_out_valid, harv_tvalid})
+  // as the last clk_core edge sampled them, and the AXI4-Lite ones ({awready, wready, arready,
+  // bvalid, rvalid}) as the last clk_cfg edge did
+  logic [7:0] core_before_edge = '0;
+  logic [4:0] cfg_before_edge = '0;
 
   // Progress and errors
   function automatic void note(string message);
@@ -1630,6 +1637,7 @@ module kingpost_tb;
 
   // Background traffic on every port for the reset run
   bit background_on = 1'b0;
+  bit background_harvests = 1'b1;
   bit jtag_loop_on = 1'b0;
   bit jtag_loop_running = 1'b0;
   bit harvest_launching = 1'b0;
@@ -1658,12 +1666,44 @@ module kingpost_tb;
   logic [11:0] drv_axil_araddr = '0;
   logic drv_axil_rready = 1'b1;
   logic drv_scan_mode = 1'b0;
+  bit ring_out_forced = 1'b0;
+
+  // Reset pulses placed to the picosecond after a chosen clk_core edge, finer than the 50 ps
+  // step of the port process, which ANDs them into the resets it applies
+  logic pulse_core_n = 1'b1;
+  logic pulse_cfg_n = 1'b1;
+  int pulse_edge = -1;
+  bit pulse_cfg = 1'b0;
+  real pulse_start = 0.0;
+  real pulse_width = 0.0;
+
+  initial forever begin
+    @(posedge clk_core);
+    if (cycle == pulse_edge) begin
+      #(pulse_start);
+      if (pulse_cfg) begin
+        pulse_cfg_n = 1'b0;
+        rst_cfg_n = 1'b0;
+      end
+      else begin
+        pulse_core_n = 1'b0;
+        rst_core_n = 1'b0;
+      end
+      #(pulse_width);
+      pulse_core_n = 1'b1;
+      pulse_cfg_n = 1'b1;
+      rst_core_n = drv_rst_core_n;
+      rst_cfg_n = drv_rst_cfg_n;
+    end
+  end
 
   initial begin
     #(0.01);
     forever begin
-    rst_core_n = drv_rst_core_n;
-    rst_cfg_n = drv_rst_cfg_n;
+    rst_core_n = drv_rst_core_n && pulse_core_n;
+    rst_cfg_n = drv_rst_cfg_n && pulse_cfg_n;
+    if (ring_out_forced)
+      ring_out_ready = 1'b1;
     trst_n = drv_trst_n;
     tap_tms = drv_tap_tms;
     tap_tdi = drv_tap_tdi;
@@ -2166,43 +2206,49 @@ module kingpost_tb;
       end
     endtask
 
-    // Reset pulses, asserted and released between clock edges
-    static task automatic core_reset(input int length);
-      @(posedge clk_core);
-      #(0.45 * period_ns);
-      drv_rst_core_n = 1'b0;
+    // Model of a core reset at its assertion and at its release
+    static function automatic void core_reset_enter();
       core_in_reset = 1'b1;
       core_reset_edge = cycle + 1;
       mbist_quiet = 1'b0;
       mbist_owns = 1'b0;
       lose_core_state();
+    endfunction
+
+    static function automatic void core_reset_leave();
+      core_in_reset = 1'b0;
+      core_quiet_until = cycle + 1 + INIT_CYCLES;
+      for (int macro = 0; macro < NUM_MACROS; macro++)
+        init_written[macro] = '0;
+      init_tracking = 1'b1;
+      ring_out_held = 1'b0;
+      stream_held = 1'b0;
+      lose_core_state();
+    endfunction
+
+    // Reset pulses, asserted and released between clock edges
+    static task automatic core_reset(input int length);
+      @(posedge clk_core);
+      #(0.45 * period_ns);
+      drv_rst_core_n = 1'b0;
+      core_reset_enter();
       #(0.05 * period_ns);
       if (wtap_ready != 4'd0 || ring_in_ready || cev_ready || ring_out_valid || harv_tvalid)
         fail("core readies and valids did not fall when rst_core_n was asserted");
       wait_cycles(length);
       #(0.3 * period_ns);
       drv_rst_core_n = 1'b1;
-      core_in_reset = 1'b0;
-      core_quiet_until = cycle + 1 + INIT_CYCLES;
-      for (int macro = 0; macro < NUM_MACROS; macro++)
-        init_written[macro] = '0;
-      init_tracking = 1'b1;
-      lose_core_state();
+      core_reset_leave();
     endtask
 
-    static task automatic cfg_reset(input int length, input bit mid_transfer = 1'b1);
-      // Announce the cleared windows before the reset can reach the core
+    // Announce the cleared windows before a configuration reset can reach the core
+    static function automatic void cfg_reset_announce();
       for (int func = 0; func < 16; func++)
         window_change(func, '0);
-      wait_cycles(WINDOW_LEAD);
+    endfunction
 
-      // Assert mid-cycle, while an AXI4-Lite transfer is under way when asked
-      while (mid_transfer && !axi_busy)
-        @(posedge clk_core);
-      wait_cycles(1);
-      #(0.4 * period_ns);
-      note($sformatf("rst_cfg_n asserted before edge %0d with awvalid %b, wvalid %b, arvalid %b, bvalid %b, rvalid %b",
-                     cycle + 1, axil_awvalid, axil_wvalid, axil_arvalid, axil_bvalid, axil_rvalid));
+    // Model of a configuration reset at its assertion
+    static function automatic void cfg_reset_enter();
       for (int func = 0; func < 16; func++) begin
         window_settle(func, cycle + 1);
         win_base[func] = '0;
@@ -2213,6 +2259,20 @@ module kingpost_tb;
       end
       harv_base_reg = '0;
       harv_count_reg = '0;
+    endfunction
+
+    static task automatic cfg_reset(input int length, input bit mid_transfer = 1'b1);
+      cfg_reset_announce();
+      wait_cycles(WINDOW_LEAD);
+
+      // Assert mid-cycle, while an AXI4-Lite transfer is under way when asked
+      while (mid_transfer && !axi_busy)
+        @(posedge clk_core);
+      wait_cycles(1);
+      #(0.4 * period_ns);
+      note($sformatf("rst_cfg_n asserted before edge %0d with awvalid %b, wvalid %b, arvalid %b, bvalid %b, rvalid %b",
+                     cycle + 1, axil_awvalid, axil_wvalid, axil_arvalid, axil_bvalid, axil_rvalid));
+      cfg_reset_enter();
       drv_rst_cfg_n = 1'b0;
       #(0.05 * period_ns);
       if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)
@@ -3371,7 +3431,8 @@ module kingpost_tb;
           else
             send_event(event_word(EV_QUEUE, below(5), below(128), 0, 41'(random32())));
         end
-        if (!harvest_active && !harvest_launching && !core_in_reset && cycle > core_quiet_until + 8 && cycle > harvest_end_edge + 16)
+        if (background_harvests && !harvest_active && !harvest_launching && !core_in_reset && cycle > core_quiet_until + 8 &&
+            cycle > harvest_end_edge + 16)
           fork
             begin
               harvest_launching = 1'b1;
@@ -3551,7 +3612,306 @@ module kingpost_tb;
       reg_write(REG_QUIESCE_CTRL, 32'h205);
       wait_hold(5, 1'b0);
       scan_mode_resets();
+      reset_pulses();
       final_check();
+    endtask
+
+    // Stop both clocks before the next rising edge of clk_core, and start them again
+    static task automatic clocks_stop();
+      clocks_stopped = 1'b1;
+      #(2.0 * period_ns);
+    endtask
+
+    static task automatic clocks_start();
+      clocks_stopped = 1'b0;
+      @(posedge clk_core);
+    endtask
+
+    static function automatic string core_outputs(logic [7:0] outputs);
+      return $sformatf("wtap_ready %b, ring_in_ready %b, cev_ready %b, ring_out_valid %b, harv_tvalid %b",
+                       outputs[7:4], outputs[3], outputs[2], outputs[1], outputs[0]);
+    endfunction
+
+    static function automatic string cfg_outputs(logic [4:0] outputs);
+      return $sformatf("awready %b, wready %b, arready %b, bvalid %b, rvalid %b",
+                       outputs[4], outputs[3], outputs[2], outputs[1], outputs[0]);
+    endfunction
+
+    // Present a read of ID or a write of HARV_BASE and return the edge that accepts it, with
+    // the port still held. A pulse_after of 0 or more arms a rst_cfg_n pulse from 600 ps to
+    // 1,500 ps after the clk_cfg edge that many core cycles after the accepting edge.
+    static task automatic axi_request(input bit write, input int pulse_after, output int accept);
+      bit address_done = 1'b0;
+      bit data_done = 1'b0;
+      int waited = 0;
+      axi_acquire();
+      drv_axil_bready = 1'b1;
+      drv_axil_rready = 1'b1;
+      if (write) begin
+        drv_axil_awvalid = 1'b1;
+        drv_axil_awaddr = REG_HARV_BASE;
+        drv_axil_wvalid = 1'b1;
+        drv_axil_wdata = 32'h5A3;
+        drv_axil_wstrb = 4'hF;
+      end
+      else begin
+        drv_axil_arvalid = 1'b1;
+        drv_axil_araddr = REG_ID;
+      end
+      accept = -1;
+      while (accept < 0) begin
+        cfg_sample();
+        if (drv_axil_awvalid && axil_awready)
+          address_done = 1'b1;
+        if (drv_axil_wvalid && axil_wready)
+          data_done = 1'b1;
+        if ((write && address_done && data_done) || (!write && drv_axil_arvalid && axil_arready))
+          accept = cycle + 1;
+        if (accept >= 0 && pulse_after >= 0) begin
+          pulse_cfg = 1'b1;
+          pulse_start = 0.6 * period_ns;
+          pulse_width = 0.9 * period_ns;
+          pulse_edge = accept + pulse_after;
+        end
+        cfg_drive();
+        if (address_done)
+          drv_axil_awvalid = 1'b0;
+        if (data_done)
+          drv_axil_wvalid = 1'b0;
+        if (accept >= 0)
+          drv_axil_arvalid = 1'b0;
+        if (++waited == 4000) begin
+          fail($sformatf("AXI4-Lite %0s was not accepted", write ? "write of HARV_BASE" : "read of ID"));
+          drv_axil_awvalid = 1'b0;
+          drv_axil_wvalid = 1'b0;
+          drv_axil_arvalid = 1'b0;
+          return;
+        end
+      end
+      if (write)
+        write_accepted(REG_HARV_BASE, 32'h5A3, 4'hF, accept);
+    endtask
+
+    // No response may follow for a request that a reset dropped
+    static task automatic no_late_response(input string what);
+      repeat (8) begin
+        @(posedge clk_cfg);
+        if (cfg_before_edge[1:0] != 2'b00)
+          fail($sformatf("resets (Resets): %s, a response came at edge %0d with no request outstanding (%s)",
+                         what, cycle, cfg_outputs(cfg_before_edge)));
+      end
+    endtask
+
+    // A post held in the ring_out register while both clocks stop and rst_core_n pulses for 20 ns.
+    // The clocks start with ring_out_ready high, and the first clk_core edge must find every core
+    // ready and valid low.
+    static task automatic core_pulse_clocks_stopped();
+      int waited = 0;
+      note("rst_core_n pulsed for 20 ns with the clocks stopped and a post held on ring_out");
+      ring_out_ready_mode = 0;
+      post(3, page_address(2, 180, 7));
+      while (!(posts_waiting.size() > 0 && ring_out_valid)) begin
+        @(posedge clk_core);
+        if (++waited == 200) begin
+          fail("no post reached ring_out with ring_out_ready low");
+          break;
+        end
+      end
+      wait_cycles(2);
+      clocks_stop();
+      drv_rst_core_n = 1'b0;
+      core_reset_enter();
+      #(20.0);
+      drv_rst_core_n = 1'b1;
+      core_reset_leave();
+      ring_out_forced = 1'b1;
+      ring_out_ready_mode = 1;
+      #(3.0);
+      clocks_start();
+      note($sformatf("clocks started at edge %0d: %s", cycle, core_outputs(core_before_edge)));
+      if (core_before_edge != 8'd0)
+        fail($sformatf("resets (Conventions): at the first clk_core edge after rst_core_n pulsed with the clocks stopped, %s",
+                       core_outputs(core_before_edge)));
+      lose_core_state();
+      ring_out_forced = 1'b0;
+      wait_core_ready("the pulse with the clocks stopped");
+    endtask
+
+    static task automatic wait_core_ready(input string what);
+      int waited = 0;
+      while (wtap_ready !== 4'hF) begin
+        @(posedge clk_core);
+        if (++waited == 2000) begin
+          fail($sformatf("wtap_ready did not rise after %s", what));
+          return;
+        end
+      end
+    endtask
+
+    // A read of ID or a write of HARV_BASE is accepted, and delay core cycles later both clocks
+    // stop while rst_cfg_n pulses for 20 ns. The response may then be outstanding, valid or done.
+    static task automatic cfg_pulse_clocks_stopped(input bit write, input int delay, inout int outstanding, inout int missed);
+      int accept;
+      int answered = -1;
+      string what;
+      string state;
+      cfg_reset_announce();
+      wait_cycles(WINDOW_LEAD);
+      axi_request(write, -1, accept);
+      what = $sformatf("rst_cfg_n pulsed with the clocks stopped %0d core cycles after a %0s was accepted at edge %0d",
+                       delay, write ? "write of HARV_BASE" : "read of ID", accept);
+      while (cycle < accept + delay) begin
+        @(posedge clk_core);
+        if (clk_cfg && cfg_before_edge[1:0] != 2'b00)
+          answered = cycle;
+      end
+      #(0.1 * period_ns);
+      if (answered >= 0)
+        state = $sformatf("taken at edge %0d", answered);
+      else if (axil_rvalid || axil_bvalid)
+        state = "valid";
+      else begin
+        state = "outstanding";
+        outstanding++;
+      end
+      clocks_stop();
+      drv_rst_cfg_n = 1'b0;
+      cfg_reset_enter();
+      #(20.0);
+      drv_rst_cfg_n = 1'b1;
+      #(3.0);
+      clocks_stopped = 1'b0;
+      @(posedge clk_cfg);
+      note($sformatf("%s: response %0s at the stop, at the first clk_cfg edge %s", what, state, cfg_outputs(cfg_before_edge)));
+      if (cfg_before_edge != 5'd0)
+        missed++;
+      if (cfg_before_edge != 5'd0 && missed == 1)
+        fail($sformatf("resets (Conventions): %s, at the first clk_cfg edge %s", what, cfg_outputs(cfg_before_edge)));
+      no_late_response(what);
+      axi_release();
+    endtask
+
+    // Clocks running: a read of ID or a write of HARV_BASE is accepted at edge a, and rst_cfg_n is
+    // low from 600 ps to 1,500 ps after the clk_cfg edge a + offset. The clk_cfg edge after the
+    // pulse must find every AXI4-Lite ready and valid low.
+    static task automatic cfg_pulse_after_request(input bit write, input int offset, inout int missed);
+      int accept;
+      int answered = -1;
+      string what;
+      cfg_reset_announce();
+      wait_cycles(WINDOW_LEAD);
+      axi_request(write, offset, accept);
+      while (cycle < accept + offset) begin
+        @(posedge clk_core);
+        if (clk_cfg && cfg_before_edge[1:0] != 2'b00)
+          answered = cycle;
+      end
+      #(0.6 * period_ns);
+      cfg_reset_enter();
+      while (cycle < accept + offset + 2)
+        @(posedge clk_core);
+      what = $sformatf("rst_cfg_n low from 600 to 1500 ps after edge %0d, %0d cycles after a %0s was accepted",
+                       accept + offset, offset, write ? "write of HARV_BASE" : "read of ID");
+      note($sformatf("%s: response %0s, at edge %0d %s", what, (answered < 0) ? "outstanding" : $sformatf("at edge %0d", answered),
+                     cycle, cfg_outputs(cfg_before_edge)));
+      if (cfg_before_edge != 5'd0)
+        missed++;
+      if (cfg_before_edge != 5'd0 && missed == 1)
+        fail($sformatf("resets (Conventions): %s, at the next clk_cfg edge %s", what, cfg_outputs(cfg_before_edge)));
+      no_late_response(what);
+      axi_release();
+    endtask
+
+    // Taps, posts and events under way while rst_core_n is low for width ns from start ns after a
+    // clk_core edge. The next edge must find every core ready and valid low.
+    static task automatic core_pulse_in_traffic(input real start, input real width, inout int missed);
+      int pulse_at;
+      string what;
+
+      // Posts hold the taps in admission mode, so the end of the clear is taken from the model
+      while (cycle < core_quiet_until + 16)
+        @(posedge clk_core);
+      harvest_start(below(BITMAP_WORDS), BITMAP_WORDS);
+      wait_cycles(20 + below(20));
+      pulse_at = cycle + 2;
+      pulse_cfg = 1'b0;
+      pulse_start = start;
+      pulse_width = width;
+      pulse_edge = pulse_at;
+      while (cycle < pulse_at)
+        @(posedge clk_core);
+      #(start);
+      core_reset_enter();
+      #(width);
+      core_reset_leave();
+      @(posedge clk_core);
+      what = $sformatf("rst_core_n low from %0d to %0d ps after edge %0d", int'(start * 1000.0), int'((start + width) * 1000.0), pulse_at);
+      note($sformatf("%s: at edge %0d %s", what, cycle, core_outputs(core_before_edge)));
+      if (core_before_edge != 8'd0)
+        missed++;
+      if (core_before_edge != 8'd0 && missed == 1)
+        fail($sformatf("resets (Conventions): %s, at edge %0d %s", what, cycle, core_outputs(core_before_edge)));
+
+      // Transfers that the edge after the pulse may have taken are lost with the core state
+      lose_core_state();
+    endtask
+
+    static task automatic reset_pulses();
+      int outstanding = 0;
+      int missed = 0;
+      real pulse_starts [8] = '{0.001, 0.100, 0.250, 0.450, 0.790, 0.810, 0.900, 0.600};
+      real pulse_widths [8] = '{0.998, 0.001, 0.050, 0.300, 0.020, 0.150, 0.099, 0.390};
+      full_windows(0, 3);
+
+      // Core reset with the clocks stopped
+      core_pulse_clocks_stopped();
+
+      // Configuration reset with the clocks stopped
+      note("rst_cfg_n pulsed for 20 ns with the clocks stopped, 1 to 6 core cycles after a request");
+      for (int write = 0; write < 2; write++)
+        for (int delay = 1; delay <= 6; delay++)
+          cfg_pulse_clocks_stopped(write == 1, delay, outstanding, missed);
+      note($sformatf("rst_cfg_n pulses with the clocks stopped: %0d of 12 with a ready or valid high at the first clk_cfg edge, %0d stopped before the response",
+                     missed, outstanding));
+      if (missed > 1)
+        fail($sformatf("resets (Conventions): %0d of 12 rst_cfg_n pulses with the clocks stopped left a ready or valid high, the first listed above", missed));
+      if (outstanding == 0)
+        fail("no request was stopped before its response, so the clock stop cases miss that state");
+
+      // Configuration reset pulses with the clocks running
+      note("rst_cfg_n pulsed for 900 ps with the clocks running, 0 to 10 core cycles after a request");
+      missed = 0;
+      for (int write = 0; write < 2; write++)
+        for (int offset = 0; offset <= 10; offset += 2)
+          cfg_pulse_after_request(write == 1, offset, missed);
+      note($sformatf("rst_cfg_n pulses after a request: %0d of 12 with a ready or valid high at the next clk_cfg edge", missed));
+      if (missed > 1)
+        fail($sformatf("resets (Conventions): %0d of 12 rst_cfg_n pulses after a request left a ready or valid high, the first listed above", missed));
+      reg_expect(REG_HARV_BASE, 32'd0, '1, "HARV_BASE after the rst_cfg_n pulses");
+      check_windows("after the rst_cfg_n pulses");
+      full_windows(0, 3);
+
+      // Core reset pulses shorter than a cycle, in traffic
+      note("rst_core_n pulsed for 1 to 998 ps between two clk_core edges, in traffic");
+      missed = 0;
+      background_harvests = 1'b0;
+      background_on = 1'b1;
+      feeder_on = 1'b1;
+      fork
+        feeder();
+        background_posts_and_events();
+      join_none
+      foreach (pulse_starts[trial])
+        core_pulse_in_traffic(pulse_starts[trial], pulse_widths[trial], missed);
+      note($sformatf("rst_core_n pulses in traffic: %0d of %0d with a ready or valid high at the next edge", missed, $size(pulse_starts)));
+      if (missed > 1)
+        fail($sformatf("resets (Conventions): %0d of %0d rst_core_n pulses in traffic left a ready or valid high, the first listed above", missed, $size(pulse_starts)));
+      while (cycle < core_quiet_until + 100)
+        @(posedge clk_core);
+      background_on = 1'b0;
+      feeder_on = 1'b0;
+      background_harvests = 1'b1;
+      drain();
     endtask
 
     // Start a run through the TAP and poll MBIST_STATUS until DONE
@@ -3857,9 +4217,15 @@ module kingpost_tb;
     $display("kingpost_tb: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
 
     fork
-      // Core clock, with clk_cfg rising on every other core edge
+      // Core clock, with clk_cfg rising on every other core edge. A stop holds both clocks
+      // before a rising edge of clk_core, so they keep their phase when they start again.
       forever begin
         #(period_ns / 2.0);
+        while (clocks_stopped)
+          #(0.05);
+        core_before_edge = {wtap_ready, ring_in_ready, cev_ready, ring_out_valid, harv_tvalid};
+        if (!clk_cfg)
+          cfg_before_edge = {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid};
         cycle = cycle + 1;
         clk_core = 1'b1;
         clk_cfg = ~clk_cfg;
