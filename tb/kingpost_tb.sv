@@ -774,6 +774,7 @@ module kingpost_tb;
   int march_writes [NUM_MACROS];
   bit march_wrong [NUM_MACROS];
   bit late_fault_armed = 1'b0;
+  int mbist_count = 0;
 
   function automatic int macro_words(int macro);
     return (macro == MACRO_QSTATE) ? 128 : 256;
@@ -4028,7 +4029,75 @@ module kingpost_tb;
         fail($sformatf("after a passing run %0d SRAM words were never written and %0d were left nonzero", unwritten, nonzero));
       if (figure)
         $display("FIGURE mbist_cycles %0d", status[31:16]);
+      mbist_count = int'(status[31:16]);
       mbist_finish();
+    endtask
+
+    // Capture MBIST_STATUS from Run-Test/Idle while rst_core_n is low for width ns from start ns
+    // after the rising edge of tck that enters Select-DR-Scan. The capture edge comes two tck
+    // periods after that edge.
+    static task automatic capture_with_core_pulse(input real start, input real width, output logic [31:0] captured);
+      bit tdo;
+      captured = '0;
+      jtag_start();
+      jtag_step(1'b1, 1'b0, tdo);
+      fork
+        begin
+          #(start);
+          drv_rst_core_n = 1'b0;
+          core_reset_enter();
+          #(width);
+          drv_rst_core_n = 1'b1;
+          core_reset_leave();
+        end
+        begin
+          jtag_step(1'b0, 1'b0, tdo);
+          jtag_step(1'b0, 1'b0, tdo);
+          for (int index = 0; index < 32; index++) begin
+            jtag_step(index == 31, 1'b0, tdo);
+            captured[index] = tdo;
+          end
+          jtag_step(1'b1, 1'b0, tdo);
+          jtag_step(1'b0, 1'b0, tdo);
+        end
+      join
+    endtask
+
+    // A run, passing or with a stuck-at fault in bank 5, then RUN 0, which keeps the status, and a
+    // capture of MBIST_STATUS with a core reset pulse in the two tck periods before its capture
+    // edge. The capture must show the run's own status or DONE 0 with every other field 0.
+    static task automatic status_after_core_pulse(input bit faulty, input real start, input real width, inout int missed);
+      logic [31:0] shifted;
+      logic [31:0] kept;
+      logic [31:0] captured;
+      string what;
+      fault_on = faulty;
+      late_fault_armed = 1'b0;
+      fault_macro = MACRO_BANK0 + 5;
+      fault_addr = 33;
+      fault_bit = 9;
+      fault_value = 1'b1;
+      check_instruction(IR_MBIST_CTRL, "MBIST_CTRL");
+      mbist_begin();
+      jtag_dr(32'd1, 1, shifted);
+      wait_cycles(MBIST_HANDOVER);
+      mbist_quiet = 1'b1;
+      wait_cycles(mbist_count + 100);
+      jtag_dr(32'd0, 1, shifted);
+      check_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
+      fault_on = 1'b0;
+      kept = {16'(mbist_count), 1'b0, faulty ? 13'(1 << (MACRO_BANK0 + 5)) : 13'd0, faulty, 1'b1};
+      capture_with_core_pulse(start, width, captured);
+      what = $sformatf("MBIST_STATUS captured after a %0s run with rst_core_n low from %0.1f to %0.1f ns after the edge that enters Select-DR-Scan",
+                       faulty ? "failing" : "passing", start, start + width);
+      note($sformatf("%s: %h, the run's status %h", what, captured, kept));
+      if (captured !== kept && captured !== 32'd0) begin
+        missed++;
+        if (missed == 1)
+          fail($sformatf("MBIST status (Test access port): %s reads %h, expected the run's status %h or 0", what, captured, kept));
+      end
+      while (wtap_ready !== 4'hF)
+        @(posedge clk_core);
     endtask
 
     static task automatic functional_check(input string what);
@@ -4055,6 +4124,9 @@ module kingpost_tb;
       logic [31:0] status;
       int span;
       int window;
+      int missed = 0;
+      real pulse_starts [8] = '{0.0, 4.3, 9.1, 14.7, 19.4, 24.0, 28.8, 33.5};
+      real pulse_widths [8] = '{3.0, 8.0, 4.5, 6.0, 3.5, 7.0, 5.0, 6.0};
       note("mbist: March C- through the TAP, with and without a stuck-at fault");
       full_windows(0, 3);
       check_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
@@ -4086,6 +4158,15 @@ module kingpost_tb;
       check_instruction(IR_MBIST_CTRL, "MBIST_CTRL");
       jtag_dr(32'd0, 1, status);
       mbist_pass(1'b0);
+
+      // A core reset just before a capture of the kept status
+      note("MBIST_STATUS captured with a core reset pulse in the two tck periods before the capture edge");
+      foreach (pulse_starts[trial])
+        status_after_core_pulse(trial % 3 == 2, pulse_starts[trial], pulse_widths[trial], missed);
+      note($sformatf("captures after a core reset pulse: %0d of %0d neither the run's status nor 0", missed, $size(pulse_starts)));
+      if (missed > 1)
+        fail($sformatf("MBIST status (Test access port): %0d of %0d captures after a core reset pulse were neither the run's status nor 0, the first listed above",
+                       missed, $size(pulse_starts)));
       final_check();
     endtask
 
