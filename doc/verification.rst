@@ -25,6 +25,14 @@ process applies them every 50 ps. The AXI4-Lite master serves its callers in the
 because a background loop that releases the port and asks again in the same
 time step would otherwise hold it for good.
 
+The clock process can stop ``clk_core`` and ``clk_cfg`` before a rising edge
+of ``clk_core`` and start them again later, so ``clk_cfg`` keeps its phase.
+Just before each ``clk_core`` edge it records the core readies and outgoing
+valids, and before each ``clk_cfg`` edge the AXI4-Lite ones, which is how the
+reset pulse cases see what an edge samples. A reset pulse that must be placed
+to the picosecond after an edge is driven by a module process of its own, and
+the 50 ps process ANDs it into the reset that it applies.
+
 The bench keeps its own account of what the ports have seen:
 
 * every accepted page, as a mark with its bit index, function, acceptance
@@ -55,7 +63,10 @@ Runs
 ----
 
 Every run ends with a drain, a harvest of all 2,048 words and a check of the
-counters and flags. The six figures are printed by exactly one run each.
+counters and flags. The six figures are printed by exactly one run each. A
+run lists the first five misses of the mark bound, and the first failing
+trial of each reset or MBIST sweep, and then counts the rest in one more
+failure line, so that it reaches its later cases.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +93,10 @@ counters and flags. The six figures are printed by exactly one run each.
        bank, four taps marking each bank in turn while a post waits and a
        harvest runs, pairs of beats that need one bank presented together, a
        lone beat to each bank soon after stream traffic to it, back-to-back
-       posts of one function under continuous marks, cases C1 to C4
+       posts of one function under continuous marks, cases C1 to C4, own-page
+       cases 0 to 3, 3,000 edges of admission stress
      - Mark bound, post rules, admission readies, admission grants, quiet
-       admission
+       admission, own page, admission wait, admission share
      - ``mark_commit_cycles_max``, ``post_pass_cycles_max``
    * - ``merge``
      - 64 marks to one word from one tap, 128 KB transfers as 32 single-page
@@ -111,10 +123,12 @@ counters and flags. The six figures are printed by exactly one run each.
      - Traffic on every port, then each reset alone asserted mid-cycle:
        ``rst_core_n`` for 120 cycles, ``rst_cfg_n`` for 11 cycles during an
        AXI4-Lite transfer, ``trst_n`` during a scan. Then each reset alone
-       again with ``scan_mode`` high
+       again with ``scan_mode`` high, and the reset pulses of the table
+       below
      - Reset rules, accesses in the first cycles after release, register
        reads during the core reset, registers, counters and the TAP
-       instruction cleared by each reset in scan mode
+       instruction cleared by each reset in scan mode, every ready and valid
+       of the domain low at the edge after each pulse
      -
    * - ``tap_reset``
      - ``trst_n`` low with ``tck`` stopped from power-up under traffic, then the
@@ -126,16 +140,50 @@ counters and flags. The six figures are printed by exactly one run each.
      - A March C- run through the TAP, runs with a stuck-at fault in bank 3,
        inflight-log SRAM 2 and the queue-state SRAM, a run with a fault in
        word 255 of bank 6 that appears only after the last write of element
-       M4, a core reset during a run
+       M4, a core reset during a run, eight captures of MBIST_STATUS with a
+       core reset pulse just before the capture edge
      - DONE, FAIL and mask, cycle count against SRAM activity, the word order
        and data of every March write, five writes a word, every word left at
-       0, traffic held off during a run
+       0, traffic held off during a run, MBIST status after a core reset
      - ``mbist_cycles``
    * - ``random``, seeds 1 to 3
      - Case ``random_N.hex`` with gaps on the taps and events (25%), random
        ``harv_tready`` (70%), ``ring_out_ready`` (60%) and AXI4-Lite readies
      - Every rule, harvests and snapshots against the reference model
      -
+
+The ``resets`` run ends with four sweeps of reset pulses. In each trial the
+edge in question must find every ready and outgoing valid of the domain low,
+so that nothing is transferred there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Traffic
+     - Pulse
+     - Edge in question
+   * - A post held on ``ring_out`` with ``ring_out_ready`` low
+     - Both clocks stopped, ``rst_core_n`` low for 20 ns, clocks started with
+       ``ring_out_ready`` high
+     - The first ``clk_core`` edge
+   * - A read of ID or a write of HARV_BASE, accepted 1 to 6 core cycles
+       before the clocks stop (12 trials)
+     - Both clocks stopped, ``rst_cfg_n`` low for 20 ns, clocks started with
+       ``axil_rready`` and ``axil_bready`` high
+     - The first ``clk_cfg`` edge, and no response in the next 8
+   * - The same requests with the clocks running (12 trials)
+     - ``rst_cfg_n`` low from 600 ps to 1,500 ps after the ``clk_cfg`` edge
+       0, 2, 4, 6, 8 or 10 core cycles after the accepting edge
+     - The next ``clk_cfg`` edge, and no response in the next 8
+   * - Taps, posts, events and a harvest under way
+     - ``rst_core_n`` low for 1 to 998 ps between two ``clk_core`` edges, at
+       8 widths and offsets
+     - The next ``clk_core`` edge
+
+After each pulse the bench's model takes the reset of that domain as the
+Resets table of :doc:`interface` gives it, as for the longer resets of the
+run.
 
 Figures as measured with the command above:
 
@@ -160,7 +208,7 @@ Figures as measured with the command above:
      - under 20,000
    * - ``mark_commit_cycles_max``
      - ``post_bound``
-     - 5
+     - 23 (see Results)
      - at most 8
    * - ``post_pass_cycles_max``
      - ``post_bound``
@@ -188,8 +236,34 @@ another page is given.
    * - mark bound
      - A mark accepted while a post waits, from the edge that accepts the
        post up to and including the edge at which it leaves, is committed at
-       most 8 cycles after its acceptance.
+       most 8 cycles after its acceptance. A post's own-page mark counts as
+       accepted at the edge L that accepts the post on ``ring_out``, and is
+       held to the bound when another post of any function waits at L. A mark
+       that misses the bound still counts in ``mark_commit_cycles_max``.
+     - Write taps, Ring posts
+   * - own page
+     - In the own-page cases of ``post_bound``, post A of function 0 (page
+       0x1005 in a window from page 0x1000) leaves at L while post B of
+       function 0, or a post of function 1, waits, with the taps idle and
+       loaded. A's own-page mark is written by L + 8, and B leaves by the
+       later of L + 5 and C + 4.
+     - Ring posts, Pass time
+   * - admission wait
+     - In admission mode, a beat on tap i is accepted at most
+       ``ADMIT_WAIT_MAX`` edges after the later of the first edge that samples
+       it and the first edge of admission mode. The bench measures every beat
+       of the admission stress of ``post_bound`` and prints the worst wait of
+       each tap.
      - Write taps
+   * - admission share
+     - Over the admission stress, no tap takes fewer than half the beats of
+       the busiest tap.
+     - Write taps
+   * - reset pulses
+     - After each pulse of the table above, every ready and outgoing valid of
+       the domain is low at the edge in question, and no AXI4-Lite response
+       follows for a request that the pulse dropped.
+     - Conventions, Resets
    * - admission readies
      - From the second cycle of admission mode on, ``wtap_ready[i]`` is never
        high without a valid beat and never high for two cycles running.
@@ -266,6 +340,14 @@ another page is given.
        20,000 cycles that leaves every word at 0, and ``trst_n`` without
        ``tck``.
      - Test access port
+   * - MBIST status after a core reset
+     - After a run and RUN 0, with MBIST_STATUS in the instruction register
+       and the TAP in Run-Test/Idle, ``rst_core_n`` is low for 3 to 8 ns
+       within the two ``tck`` periods before the capture edge. The capture
+       reads the run's own status (DONE 1, the cycle count, FAIL and the
+       failing mask) or 0. Five trials follow passing runs and three follow
+       runs with a stuck-at bit in bank 5.
+     - Test access port, Resets
    * - March order
      - Every SRAM write of a run belongs to the element that its number
        gives (M0 up with 0, M1 up with 1, M2 up with 0, M3 down with 1, M4
@@ -306,6 +388,10 @@ The bench allows these margins where the interface gives no cycle count.
      - 3,000 cycles
      - A tap or post waiting longer for its ready fails, as does a post that
        waits 400 cycles with ``ring_out_ready`` high.
+   * - ``ADMIT_WAIT_MAX``
+     - 32 edges
+     - The longest wait of a tap beat in admission mode (admission wait
+       rule).
 
 Readings of the interface
 -------------------------
@@ -322,6 +408,13 @@ and checks what the interface requires, namely that a mark accepted once the pos
 waits is held to the bound and that the post leaves only after these earlier
 marks are committed. Marks admitted while a post is presented but not yet
 accepted are measured the same way, and each run prints their longest commit.
+
+A post's own-page mark is issued at the edge L that accepts the post on
+``ring_out``, as if a one-byte write were accepted there. The post no longer
+waits at L, so its own-page mark is held to the 8-cycle bound exactly when
+another post of any function waits at L, a post accepted at L included. The
+exclusions of the next paragraphs (a bit already set, a page of uncertain
+window) apply to own-page marks as to tap marks.
 
 The post pass bound covers only posts that have nothing pending at P. The
 bench used to require every post to leave within 4 cycles of its last
@@ -352,6 +445,37 @@ clears after its next write of the word, at edge 12238, and the post leaves
 at edge 12242, which is C + 4 in :doc:`interface`, so the design is correct.
 Random seed 29 at depth 8 failed the same way, on the own-page mark of an
 earlier post of function 12.
+
+The second row of the Pass time table (a post behind an earlier post of its
+function) is judged only in the own-page cases, where the bench knows every
+mark that counts for C. There C is the last commit among the marks of
+function 0 accepted up to L + 1 that are still uncommitted at B's acceptance
+or accepted after it, and A's own-page mark. A case in which such a mark has
+an unknown commit edge is printed and not judged.
+
+A reset may be asserted at any time, with or without a clock, and needs no
+minimum assertion time (:doc:`integration`, Resets). The logic of the domain
+is therefore in reset from the assertion until its synchronizer releases it
+two edges after the reset port rises, and the bench requires every ready and
+outgoing valid of the domain low at the first edge after a pulse, whatever
+the state of the port. This covers the readies of an idle AXI4-Lite port and
+a response that was valid before the pulse and not yet taken. In the
+stopped-clock sweep, a request stopped 1 core cycle after its acceptance still
+waits for its response, at 2 and 3 cycles the response is valid, and from 4
+cycles on it has been taken. Every trial is judged.
+
+The capture edge of MBIST_STATUS is the rising edge of ``tck`` at which the
+TAP is in Capture-DR, two ``tck`` periods after the edge that enters
+Select-DR-Scan from Run-Test/Idle. A core reset loses a run in progress, and
+the interface does not say whether it clears the status of a finished run, so
+the bench accepts either the run's own status or a capture of 0, never DONE 1
+with other fields.
+
+The wait of a beat in admission mode runs from the later of the first edge
+that samples it and the first edge at which the bench counts admission mode
+(``ADMISSION_ENTRY``), to the edge that accepts it. Only beats accepted in
+admission mode are measured, and a beat still held at the end of the stress
+counts with its wait so far.
 
 No time horizon is needed for a page of uncertain window. A window register
 write accepted on AXI4-Lite at edge a loads the window at edge a + 2, and the
@@ -417,7 +541,8 @@ Review cases
    * - 8
      - ``resets``
      - Each reset alone, asserted mid-cycle during transfers on every port,
-       with accesses in the first cycles after its release.
+       with accesses in the first cycles after its release, and the reset
+       pulses of 1 ps to 20 ns, with the clocks running or stopped.
    * - 9
      - ``window``
      - Overflow drops against a W1C in both ``clk_cfg`` phases, and counters
@@ -439,9 +564,50 @@ the harvest completes, not their time in the bank.
 Results
 -------
 
-Every run passes, with the figures given above. The twelve runs simulate
-220 us together and take about 3.6 seconds one after another on one core, well
-inside the 40 seconds that sign-off allows.
+On the current RTL eight of the twelve runs fail, each on a rule of the
+tables above. These are misses of the RTL, and the checks stay in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Run
+     - Rules that fail
+     - What the ports show
+   * - ``post_bound``
+     - own page, mark bound, admission wait, admission share
+     - A's own-page mark is written at L + 10, 10, 10 and 12 in the four
+       own-page cases, where B leaves at C + 4. In the admission stress tap 0
+       takes 8 beats against 577 to 579 on the other taps and waits up to
+       1,011 edges, while the others wait at most 9. 311 marks miss the bound
+       in all, and ``mark_commit_cycles_max`` reads 23 (10 before the
+       admission stress).
+   * - ``window``, ``tap_reset``, ``random`` seeds 1 to 3
+     - mark bound
+     - Own-page marks issued while another post waits are written 9 or more
+       cycles after L.
+   * - ``resets``
+     - reset pulses, mark bound
+     - ``ring_out_valid`` and ``cev_ready`` are 1 at the first edge after the
+       stopped-clock core pulse, so the held post is taken. 10 of 12
+       stopped-clock trials and 10 of 12 running trials leave ``rvalid``,
+       ``bvalid`` or the AXI4-Lite readies high. All 8 short core pulses leave
+       a ready or valid high.
+   * - ``mbist``
+     - MBIST status after a core reset
+     - All 8 captures read 00000001, against 0a050001 after a passing run and
+       0a050083 after a run with the stuck-at bit.
+
+On RTL whose port gates also take the last stage of their domain's reset
+synchronizer, and whose MBIST results survive a core reset, every reset sweep
+passes (0 of 12, 0 of 12, 0 of 8), every capture reads the run's own status,
+and the ``mbist`` run passes. The other failures remain there.
+
+The twelve runs simulate 266 us together and took 12.9 seconds one after
+another on one core in the last sign-off run, inside the 40 seconds that
+sign-off allows. The own-page cases and the admission stress add about
+4,300 cycles to ``post_bound``, the reset pulses about 4,600 to ``resets``,
+and the MBIST captures about 32,500 to ``mbist``.
 
 The architecture accepts ``COALESCE_DEPTH`` 2 to 8, and sign-off runs the
 bench only at the default of 2. ``make ci-depths``, a step of ``make test``,
@@ -452,7 +618,10 @@ normally with ``BENCH PASS`` as its last line, with no ``BENCH FAIL``, error
 or failed assertion. It takes about 32 seconds a depth on four threads, of
 which 20 seconds are the build. The step fails on a copy of the RTL whose
 ring path takes one more cycle for every post (nine of the thirteen runs fail
-at depth 8), and when it can't find the depth in the top.
+at depth 8), and when it can't find the depth in the top. On the current RTL
+the runs that fail at the default depth fail at 4 and 8 as well (18 of 26),
+on the same rules. The own-page marks are written at L + 10, 10, 12 and 12 at
+both depths, and tap 0 takes 12 and 14 beats in the admission stress.
 
 Mutants and coverage
 --------------------
@@ -461,7 +630,9 @@ You run the bench, coverage and mutant checks together with::
 
    signoff run signoff/kingpost.toml --only lock,design,bench,coverage,mutants --out build/signoff-mut
 
-The last run gave these results.
+Both checks need every run to pass with no mutant on. On the current RTL,
+where the runs listed under Results fail, they stop at the first failing run
+and give no figure. The last run with a passing bench gave these results.
 
 .. list-table::
    :header-rows: 1

@@ -2821,7 +2821,7 @@ module kingpost_tb;
       if (unsure)
         note($sformatf("own page case %0d: a mark that counts for C has an unknown commit edge, so B's pass time is not judged", variant));
       else if (second_leave > limit)
-        fail($sformatf("post pass bound (Ring posts, Pass time): post of function 0 accepted at edge %0d behind the post that left at L = %0d left at edge %0d, after the later of L + 5 and C + 4 (C = %0d)",
+        fail($sformatf("own page (Ring posts, Pass time): post of function 0 accepted at edge %0d behind the post that left at L = %0d left at edge %0d, after the later of L + 5 and C + 4 (C = %0d)",
                        second_accept, first_leave, second_leave, latest));
     endtask
 
@@ -3698,7 +3698,7 @@ module kingpost_tb;
       repeat (8) begin
         @(posedge clk_cfg);
         if (cfg_before_edge[1:0] != 2'b00)
-          fail($sformatf("resets (Resets): %s, a response came at edge %0d with no request outstanding (%s)",
+          fail($sformatf("reset pulses (Resets): %s, a response came at edge %0d with no request outstanding (%s)",
                          what, cycle, cfg_outputs(cfg_before_edge)));
       end
     endtask
@@ -3731,7 +3731,7 @@ module kingpost_tb;
       clocks_start();
       note($sformatf("clocks started at edge %0d: %s", cycle, core_outputs(core_before_edge)));
       if (core_before_edge != 8'd0)
-        fail($sformatf("resets (Conventions): at the first clk_core edge after rst_core_n pulsed with the clocks stopped, %s",
+        fail($sformatf("reset pulses (Conventions): at the first clk_core edge after rst_core_n pulsed with the clocks stopped, %s",
                        core_outputs(core_before_edge)));
       lose_core_state();
       ring_out_forced = 1'b0;
@@ -3787,7 +3787,7 @@ module kingpost_tb;
       if (cfg_before_edge != 5'd0)
         missed++;
       if (cfg_before_edge != 5'd0 && missed == 1)
-        fail($sformatf("resets (Conventions): %s, at the first clk_cfg edge %s", what, cfg_outputs(cfg_before_edge)));
+        fail($sformatf("reset pulses (Conventions): %s, at the first clk_cfg edge %s", what, cfg_outputs(cfg_before_edge)));
       no_late_response(what);
       axi_release();
     endtask
@@ -3818,7 +3818,7 @@ module kingpost_tb;
       if (cfg_before_edge != 5'd0)
         missed++;
       if (cfg_before_edge != 5'd0 && missed == 1)
-        fail($sformatf("resets (Conventions): %s, at the next clk_cfg edge %s", what, cfg_outputs(cfg_before_edge)));
+        fail($sformatf("reset pulses (Conventions): %s, at the next clk_cfg edge %s", what, cfg_outputs(cfg_before_edge)));
       no_late_response(what);
       axi_release();
     endtask
@@ -3851,7 +3851,7 @@ module kingpost_tb;
       if (core_before_edge != 8'd0)
         missed++;
       if (core_before_edge != 8'd0 && missed == 1)
-        fail($sformatf("resets (Conventions): %s, at edge %0d %s", what, cycle, core_outputs(core_before_edge)));
+        fail($sformatf("reset pulses (Conventions): %s, at edge %0d %s", what, cycle, core_outputs(core_before_edge)));
 
       // Transfers that the edge after the pulse may have taken are lost with the core state
       lose_core_state();
@@ -3875,7 +3875,7 @@ module kingpost_tb;
       note($sformatf("rst_cfg_n pulses with the clocks stopped: %0d of 12 with a ready or valid high at the first clk_cfg edge, %0d stopped before the response",
                      missed, outstanding));
       if (missed > 1)
-        fail($sformatf("resets (Conventions): %0d of 12 rst_cfg_n pulses with the clocks stopped left a ready or valid high, the first listed above", missed));
+        fail($sformatf("reset pulses (Conventions): %0d of 12 rst_cfg_n pulses with the clocks stopped left a ready or valid high, the first listed above", missed));
       if (outstanding == 0)
         fail("no request was stopped before its response, so the clock stop cases miss that state");
 
@@ -3887,7 +3887,7 @@ module kingpost_tb;
           cfg_pulse_after_request(write == 1, offset, missed);
       note($sformatf("rst_cfg_n pulses after a request: %0d of 12 with a ready or valid high at the next clk_cfg edge", missed));
       if (missed > 1)
-        fail($sformatf("resets (Conventions): %0d of 12 rst_cfg_n pulses after a request left a ready or valid high, the first listed above", missed));
+        fail($sformatf("reset pulses (Conventions): %0d of 12 rst_cfg_n pulses after a request left a ready or valid high, the first listed above", missed));
       reg_expect(REG_HARV_BASE, 32'd0, '1, "HARV_BASE after the rst_cfg_n pulses");
       check_windows("after the rst_cfg_n pulses");
       full_windows(0, 3);
@@ -3906,7 +3906,7 @@ module kingpost_tb;
         core_pulse_in_traffic(pulse_starts[trial], pulse_widths[trial], missed);
       note($sformatf("rst_core_n pulses in traffic: %0d of %0d with a ready or valid high at the next edge", missed, $size(pulse_starts)));
       if (missed > 1)
-        fail($sformatf("resets (Conventions): %0d of %0d rst_core_n pulses in traffic left a ready or valid high, the first listed above", missed, $size(pulse_starts)));
+        fail($sformatf("reset pulses (Conventions): %0d of %0d rst_core_n pulses in traffic left a ready or valid high, the first listed above", missed, $size(pulse_starts)));
       while (cycle < core_quiet_until + 100)
         @(posedge clk_core);
       background_on = 1'b0;
@@ -4094,7 +4094,7 @@ module kingpost_tb;
       if (captured !== kept && captured !== 32'd0) begin
         missed++;
         if (missed == 1)
-          fail($sformatf("MBIST status (Test access port): %s reads %h, expected the run's status %h or 0", what, captured, kept));
+          fail($sformatf("MBIST status after a core reset (Test access port): %s reads %h, expected the run's status %h or 0", what, captured, kept));
       end
       while (wtap_ready !== 4'hF)
         @(posedge clk_core);
@@ -4165,7 +4165,7 @@ module kingpost_tb;
         status_after_core_pulse(trial % 3 == 2, pulse_starts[trial], pulse_widths[trial], missed);
       note($sformatf("captures after a core reset pulse: %0d of %0d neither the run's status nor 0", missed, $size(pulse_starts)));
       if (missed > 1)
-        fail($sformatf("MBIST status (Test access port): %0d of %0d captures after a core reset pulse were neither the run's status nor 0, the first listed above",
+        fail($sformatf("MBIST status after a core reset (Test access port): %0d of %0d captures after a core reset pulse were neither the run's status nor 0, the first listed above",
                        missed, $size(pulse_starts)));
       final_check();
     endtask
