@@ -603,9 +603,10 @@ synchronizer, and whose MBIST results survive a core reset, every reset sweep
 passes (0 of 12, 0 of 12, 0 of 8), every capture reads the run's own status,
 and the ``mbist`` run passes. The other failures remain there.
 
-The twelve runs simulate 266 us together and took 12.9 seconds one after
-another on one core in the last sign-off run, inside the 40 seconds that
-sign-off allows. The own-page cases and the admission stress add about
+The twelve runs simulate 266 us together and take about 12.5 seconds one
+after another on one core, against about 9.5 seconds on the same machine
+without the own-page, admission stress, reset pulse and MBIST capture cases.
+Both are inside the 40 seconds that sign-off allows. The own-page cases and the admission stress add about
 4,300 cycles to ``post_bound``, the reset pulses about 4,600 to ``resets``,
 and the MBIST captures about 32,500 to ``mbist``.
 
