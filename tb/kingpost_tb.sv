@@ -61,6 +61,9 @@ module kingpost_tb;
   // Admission of a lone beat to a quiet bank, from the mark path page
   localparam int ADMIT_IDLE = 4;
 
+  // Wait of a tap beat in admission mode, from the interface's Write taps section
+  localparam int ADMIT_WAIT_MAX = 32;
+
   // Allowances of the bench where the interface gives no cycle
   localparam int HOLD_LAG = 8;
   localparam int ADMISSION_ENTRY = 3;
@@ -158,6 +161,13 @@ module kingpost_tb;
   real sample_delay = 0.8;
   bit tck_enable = 1'b0;
   bit checks_on = 1'b0;
+  bit clocks_stopped = 1'b0;
+
+  // Core readies and valids ({wtap_ready, ring_in_ready, cev_ready, ring_out_valid, harv_tvalid})
+  // as the last clk_core edge sampled them, and the AXI4-Lite ones ({awready, wready, arready,
+  // bvalid, rvalid}) as the last clk_cfg edge did
+  logic [7:0] core_before_edge = '0;
+  logic [4:0] cfg_before_edge = '0;
 
   // Progress and errors
   function automatic void note(string message);
@@ -261,6 +271,7 @@ module kingpost_tb;
   bit mark_optional [$];
   bit mark_own [$];
   bit mark_untimed [$];
+  bit mark_late [$];
   int mark_returned [$];
   int word_open [BITMAP_WORDS][$];
   int word_written [BITMAP_WORDS];
@@ -273,6 +284,7 @@ module kingpost_tb;
   int deferred [$];
   int pending_total = 0;
   int commit_latency_max = 0;
+  int bound_misses = 0;
   int bounded_total = 0;
   int bounded_untimed = 0;
   int posts_unsure = 0;
@@ -303,6 +315,10 @@ module kingpost_tb;
 
   typedef int int_queue_t [$];
 
+  // Misses of the mark bound listed one by one before the rest are only counted, so that a
+  // run goes on to its later cases
+  localparam int BOUND_MISSES_LISTED = 5;
+
   // Bound classes of a mark
   localparam int BOUND_NONE = 0;
   localparam int BOUND_CHECKED = 1;
@@ -327,6 +343,7 @@ module kingpost_tb;
     mark_optional.push_back(optional);
     mark_own.push_back(own);
     mark_untimed.push_back(untimed);
+    mark_late.push_back(1'b0);
     mark_returned.push_back(-1);
     word_open[index >> 6].push_back(id);
     if (optional || untimed)
@@ -451,9 +468,12 @@ module kingpost_tb;
     if (mark_bounded[id]) begin
       if (!mark_untimed[id] && latency > commit_latency_max)
         commit_latency_max = latency;
-      if (latency > MARK_BOUND)
-        fail($sformatf("mark bound (Write taps): mark of function %0d at bit %0d accepted at edge %0d while a post waits was committed at edge %0d, %0d cycles later",
-                       mark_func[id], mark_bit[id], mark_accept[id], at, latency));
+      if (latency > MARK_BOUND && !mark_late[id]) begin
+        bound_misses++;
+        if (bound_misses <= BOUND_MISSES_LISTED)
+          fail($sformatf("mark bound (Write taps): %0s of function %0d at bit %0d accepted at edge %0d while a post waits was committed at edge %0d, %0d cycles later",
+                         mark_own[id] ? "own-page mark" : "mark", mark_func[id], mark_bit[id], mark_accept[id], at, latency));
+      end
     end
   endfunction
 
@@ -600,6 +620,15 @@ module kingpost_tb;
   bit inject_pending [4];
   beat_t inject_beat [4];
 
+  // Waits of tap beats in admission mode, from the first edge that samples a beat or the first
+  // edge of admission mode, whichever is later, to the edge that accepts it
+  int tap_present_edge [4];
+  int admission_since = 0;
+  bit admit_watch = 1'b0;
+  int admit_wait_worst [4];
+  int admit_beats [4];
+  bit admit_over [4];
+
   function automatic void drive_ports();
     for (int tap = 0; tap < 4; tap++) begin
       if (tap_fired[tap])
@@ -608,11 +637,13 @@ module kingpost_tb;
       if (!tap_busy[tap] && inject_pending[tap]) begin
         tap_beat[tap] = inject_beat[tap];
         tap_busy[tap] = 1'b1;
+        tap_present_edge[tap] = cycle + 1;
         inject_pending[tap] = 1'b0;
       end
       if (!tap_busy[tap] && tap_queue[tap].size() > 0 && !chance(tap_gap_percent)) begin
         tap_beat[tap] = tap_queue[tap].pop_front();
         tap_busy[tap] = 1'b1;
+        tap_present_edge[tap] = cycle + 1;
       end
       wtap_valid[tap] = tap_busy[tap];
       if (tap_busy[tap]) begin
@@ -743,6 +774,7 @@ module kingpost_tb;
   int march_writes [NUM_MACROS];
   bit march_wrong [NUM_MACROS];
   bit late_fault_armed = 1'b0;
+  int mbist_count = 0;
 
   function automatic int macro_words(int macro);
     return (macro == MACRO_QSTATE) ? 128 : 256;
@@ -988,9 +1020,11 @@ module kingpost_tb;
         deferred.push_back(id);
       end
       else begin
-        fail($sformatf("mark bound (Write taps): mark of function %0d at bit %0d accepted at edge %0d while a post waits is not committed %0d cycles later",
-                       mark_func[id], mark_bit[id], mark_accept[id], MARK_BOUND));
-        mark_bounded[id] = 1'b0;
+        bound_misses++;
+        if (bound_misses <= BOUND_MISSES_LISTED)
+          fail($sformatf("mark bound (Write taps): %0s of function %0d at bit %0d accepted at edge %0d while a post waits is not committed %0d cycles later",
+                         mark_own[id] ? "own-page mark" : "mark", mark_func[id], mark_bit[id], mark_accept[id], MARK_BOUND));
+        mark_late[id] = 1'b1;
       end
     end
   endfunction
@@ -1111,6 +1145,8 @@ module kingpost_tb;
       end
     if (admission && admission_before && rst_core_n && $countones(wtap_ready) > 1)
       fail($sformatf("admission grants (Mark path): wtap_ready is %b, more than one grant in a cycle", wtap_ready));
+    if (admission && !admission_before)
+      admission_since = next_edge;
     ready_before = wtap_ready;
     admission_prior = admission_before;
     admission_before = admission;
@@ -1158,6 +1194,22 @@ module kingpost_tb;
           bubbles++;
   endfunction
 
+  function automatic int admission_wait(int tap, int at);
+    return at - ((tap_present_edge[tap] > admission_since) ? tap_present_edge[tap] : admission_since);
+  endfunction
+
+  // Hold one tap's wait in admission mode to the bound, with one failure a tap
+  function automatic void note_admission_wait(int tap, int at, bit held);
+    int waited = admission_wait(tap, at);
+    if (waited > admit_wait_worst[tap])
+      admit_wait_worst[tap] = waited;
+    if (waited > ADMIT_WAIT_MAX && !admit_over[tap]) begin
+      admit_over[tap] = 1'b1;
+      fail($sformatf("admission wait (Write taps): beat on tap %0d sampled from edge %0d %0s %0d edges in admission mode, over %0d",
+                     tap, at - waited, held ? "is still held after" : "was accepted after", waited, ADMIT_WAIT_MAX));
+    end
+  endfunction
+
   // A write beat is accepted
   function automatic void accept_beat(int tap, int accept, int bound);
     beat_t beat = tap_beat[tap];
@@ -1175,6 +1227,11 @@ module kingpost_tb;
     end
     tap_accepted[tap]++;
     tap_last_accept[tap] = accept;
+    if (admit_watch) begin
+      admit_beats[tap]++;
+      if (admission_before)
+        note_admission_wait(tap, accept, 1'b0);
+    end
     if (bubble_count_on)
       bubble_started[tap] = 1'b1;
   endfunction
@@ -1254,7 +1311,10 @@ module kingpost_tb;
     history_accept.push_back(post.accept);
     history_leave.push_back(leave);
     post_total++;
-    route_page(post.func, post.data[63:12], leave, BOUND_NONE, 1'b1, 0);
+
+    // The own page counts as a one-byte write accepted at this edge, where the post itself no
+    // longer waits, so it is bounded only while another post waits
+    route_page(post.func, post.data[63:12], leave, (posts_waiting.size() > 0) ? BOUND_CHECKED : BOUND_NONE, 1'b1, 0);
   endfunction
 
   function automatic void accept_event(int accept);
@@ -1563,6 +1623,8 @@ module kingpost_tb;
   // Keep the taps busy with spread single-page writes
   bit feeder_on = 1'b0;
   int feeder_funcs = 4;
+  bit own_load_on = 1'b0;
+  bit stress_on = 1'b0;
 
   // ------------------------------------------------------------------
   // Script runner for the reference model's cases
@@ -1576,6 +1638,7 @@ module kingpost_tb;
 
   // Background traffic on every port for the reset run
   bit background_on = 1'b0;
+  bit background_harvests = 1'b1;
   bit jtag_loop_on = 1'b0;
   bit jtag_loop_running = 1'b0;
   bit harvest_launching = 1'b0;
@@ -1604,12 +1667,44 @@ module kingpost_tb;
   logic [11:0] drv_axil_araddr = '0;
   logic drv_axil_rready = 1'b1;
   logic drv_scan_mode = 1'b0;
+  bit ring_out_forced = 1'b0;
+
+  // Reset pulses placed to the picosecond after a chosen clk_core edge, finer than the 50 ps
+  // step of the port process, which ANDs them into the resets it applies
+  logic pulse_core_n = 1'b1;
+  logic pulse_cfg_n = 1'b1;
+  int pulse_edge = -1;
+  bit pulse_cfg = 1'b0;
+  real pulse_start = 0.0;
+  real pulse_width = 0.0;
+
+  initial forever begin
+    @(posedge clk_core);
+    if (cycle == pulse_edge) begin
+      #(pulse_start);
+      if (pulse_cfg) begin
+        pulse_cfg_n = 1'b0;
+        rst_cfg_n = 1'b0;
+      end
+      else begin
+        pulse_core_n = 1'b0;
+        rst_core_n = 1'b0;
+      end
+      #(pulse_width);
+      pulse_core_n = 1'b1;
+      pulse_cfg_n = 1'b1;
+      rst_core_n = drv_rst_core_n;
+      rst_cfg_n = drv_rst_cfg_n;
+    end
+  end
 
   initial begin
     #(0.01);
     forever begin
-    rst_core_n = drv_rst_core_n;
-    rst_cfg_n = drv_rst_cfg_n;
+    rst_core_n = drv_rst_core_n && pulse_core_n;
+    rst_cfg_n = drv_rst_cfg_n && pulse_cfg_n;
+    if (ring_out_forced)
+      ring_out_ready = 1'b1;
     trst_n = drv_trst_n;
     tap_tms = drv_tap_tms;
     tap_tdi = drv_tap_tdi;
@@ -2112,43 +2207,49 @@ module kingpost_tb;
       end
     endtask
 
-    // Reset pulses, asserted and released between clock edges
-    static task automatic core_reset(input int length);
-      @(posedge clk_core);
-      #(0.45 * period_ns);
-      drv_rst_core_n = 1'b0;
+    // Model of a core reset at its assertion and at its release
+    static function automatic void core_reset_enter();
       core_in_reset = 1'b1;
       core_reset_edge = cycle + 1;
       mbist_quiet = 1'b0;
       mbist_owns = 1'b0;
       lose_core_state();
+    endfunction
+
+    static function automatic void core_reset_leave();
+      core_in_reset = 1'b0;
+      core_quiet_until = cycle + 1 + INIT_CYCLES;
+      for (int macro = 0; macro < NUM_MACROS; macro++)
+        init_written[macro] = '0;
+      init_tracking = 1'b1;
+      ring_out_held = 1'b0;
+      stream_held = 1'b0;
+      lose_core_state();
+    endfunction
+
+    // Reset pulses, asserted and released between clock edges
+    static task automatic core_reset(input int length);
+      @(posedge clk_core);
+      #(0.45 * period_ns);
+      drv_rst_core_n = 1'b0;
+      core_reset_enter();
       #(0.05 * period_ns);
       if (wtap_ready != 4'd0 || ring_in_ready || cev_ready || ring_out_valid || harv_tvalid)
         fail("core readies and valids did not fall when rst_core_n was asserted");
       wait_cycles(length);
       #(0.3 * period_ns);
       drv_rst_core_n = 1'b1;
-      core_in_reset = 1'b0;
-      core_quiet_until = cycle + 1 + INIT_CYCLES;
-      for (int macro = 0; macro < NUM_MACROS; macro++)
-        init_written[macro] = '0;
-      init_tracking = 1'b1;
-      lose_core_state();
+      core_reset_leave();
     endtask
 
-    static task automatic cfg_reset(input int length, input bit mid_transfer = 1'b1);
-      // Announce the cleared windows before the reset can reach the core
+    // Announce the cleared windows before a configuration reset can reach the core
+    static function automatic void cfg_reset_announce();
       for (int func = 0; func < 16; func++)
         window_change(func, '0);
-      wait_cycles(WINDOW_LEAD);
+    endfunction
 
-      // Assert mid-cycle, while an AXI4-Lite transfer is under way when asked
-      while (mid_transfer && !axi_busy)
-        @(posedge clk_core);
-      wait_cycles(1);
-      #(0.4 * period_ns);
-      note($sformatf("rst_cfg_n asserted before edge %0d with awvalid %b, wvalid %b, arvalid %b, bvalid %b, rvalid %b",
-                     cycle + 1, axil_awvalid, axil_wvalid, axil_arvalid, axil_bvalid, axil_rvalid));
+    // Model of a configuration reset at its assertion
+    static function automatic void cfg_reset_enter();
       for (int func = 0; func < 16; func++) begin
         window_settle(func, cycle + 1);
         win_base[func] = '0;
@@ -2159,6 +2260,20 @@ module kingpost_tb;
       end
       harv_base_reg = '0;
       harv_count_reg = '0;
+    endfunction
+
+    static task automatic cfg_reset(input int length, input bit mid_transfer = 1'b1);
+      cfg_reset_announce();
+      wait_cycles(WINDOW_LEAD);
+
+      // Assert mid-cycle, while an AXI4-Lite transfer is under way when asked
+      while (mid_transfer && !axi_busy)
+        @(posedge clk_core);
+      wait_cycles(1);
+      #(0.4 * period_ns);
+      note($sformatf("rst_cfg_n asserted before edge %0d with awvalid %b, wvalid %b, arvalid %b, bvalid %b, rvalid %b",
+                     cycle + 1, axil_awvalid, axil_wvalid, axil_arvalid, axil_bvalid, axil_rvalid));
+      cfg_reset_enter();
       drv_rst_cfg_n = 1'b0;
       #(0.05 * period_ns);
       if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid)
@@ -2600,6 +2715,179 @@ module kingpost_tb;
       drain(8);
     endtask
 
+    // Single-page writes of functions 2 and 3 on every tap, and of function 0 when asked. The
+    // pages of function 0 stay clear of bitmap words 0 and 1, which hold the own pages of the case.
+    static task automatic own_page_load(input bit with_own);
+      int func;
+      while (own_load_on) begin
+        for (int tap = 0; tap < 4; tap++)
+          while (tap_queue[tap].size() < 2) begin
+            func = (with_own && below(3) == 0) ? 0 : 2 + below(2);
+            if (func == 0)
+              send_write(tap, 0, ((64'h1080 + 64'(below(3968))) << 12) | 64'(below(4096)), 1);
+            else
+              send_write(tap, func, ((64'd4096 + 64'(below(BITMAP_BITS - 4096))) << 12) | 64'(below(4096)), 1);
+          end
+        @(posedge clk_core);
+      end
+    endtask
+
+    // Post A of function 0 (own page bit 5, bank 0, word 0) leaves on ring_out at edge L while a
+    // second post waits: B of function 0 (bit 100) in even variants, a post of function 1 in odd
+    // ones, and from variant 2 on with every tap loaded. A's own-page mark must be written by
+    // L + 8, and B must leave by the later of L + 5 and C + 4. The load of variant 3 has no
+    // marks of function 0, so that A has nothing pending and leaves while the other post waits.
+    static task automatic own_page_while_waiting(input int variant);
+      int history_start = history_func.size();
+      int first_id = mark_bit.size();
+      int second_func = variant % 2;
+      int own_id = -1;
+      int first_accept = -1;
+      int first_leave = -1;
+      int second_accept = -1;
+      int second_leave = -1;
+      int latest;
+      int limit;
+      int waited = 0;
+      bit unsure = 1'b0;
+      note($sformatf("own page case %0d: post of function 0 leaves while a post of function %0d waits%0s",
+                     variant, second_func, (variant >= 2) ? ", taps loaded" : ", taps idle"));
+
+      // Clear the words of both own pages, so that each mark is timed by its own write
+      harvest(0, 2);
+      if (variant >= 2) begin
+        own_load_on = 1'b1;
+        fork
+          own_page_load(variant == 2);
+        join_none
+        wait_cycles(40);
+      end
+      post(0, 64'h1005000);
+      post(second_func, (second_func == 0) ? 64'h1064000 : page_address(3, 40 + variant, 7));
+      while (history_func.size() < history_start + 2) begin
+        @(posedge clk_core);
+        if (++waited == 2000) begin
+          fail($sformatf("own page case %0d: the two posts did not leave", variant));
+          break;
+        end
+      end
+      own_load_on = 1'b0;
+      drain();
+
+      // The two posts, first of function 0 and then the other
+      for (int entry = history_start; entry < history_func.size(); entry++)
+        if (history_func[entry] == 0 && first_leave < 0) begin
+          first_accept = history_accept[entry];
+          first_leave = history_leave[entry];
+        end
+        else if (history_func[entry] == second_func) begin
+          second_accept = history_accept[entry];
+          second_leave = history_leave[entry];
+        end
+      for (int id = first_id; id < mark_bit.size(); id++)
+        if (mark_own[id] && mark_func[id] == 0 && mark_bit[id] == 5 && mark_accept[id] == first_leave)
+          own_id = id;
+      if (first_leave < 0 || second_leave < 0 || own_id < 0) begin
+        fail($sformatf("own page case %0d: posts or the own-page mark are missing", variant));
+        return;
+      end
+      note($sformatf("own page case %0d: A accepted at edge %0d and left at L = %0d, its own-page mark written at L + %0d; second post accepted at edge %0d, left at edge %0d",
+                     variant, first_accept, first_leave, mark_commit[own_id] - first_leave, second_accept, second_leave));
+      if (second_accept >= first_leave || second_leave <= first_leave)
+        fail($sformatf("own page case %0d: the second post waited from edge %0d to %0d, not at L, so the case tests nothing",
+                       variant, second_accept, second_leave));
+      if (mark_optional[own_id] || mark_untimed[own_id] || !mark_bounded[own_id])
+        fail($sformatf("own page case %0d: A's own-page mark was not held to the mark bound", variant));
+      if (mark_commit[own_id] < 0 || mark_commit[own_id] > first_leave + MARK_BOUND)
+        fail($sformatf("own page (Ring posts): own-page mark of the post that left at edge %0d, while a post of function %0d waited, was written at edge %0d, later than L + %0d",
+                       first_leave, second_func, mark_commit[own_id], MARK_BOUND));
+      if (second_func != 0)
+        return;
+
+      // Marks that count for C: those of function 0 accepted up to L + 1 and still uncommitted
+      // at B's acceptance or accepted after it, and A's own-page mark
+      latest = -1;
+      for (int id = first_id; id < mark_bit.size(); id++) begin
+        if (mark_func[id] != 0 || mark_accept[id] > first_leave + 1 || (mark_own[id] && id != own_id))
+          continue;
+        if (mark_commit[id] <= second_accept && mark_accept[id] <= second_accept)
+          continue;
+        if (mark_optional[id] || mark_untimed[id])
+          unsure = 1'b1;
+        if (mark_commit[id] > latest)
+          latest = mark_commit[id];
+      end
+      limit = (first_leave + 5 > latest + 4) ? first_leave + 5 : latest + 4;
+      if (unsure)
+        note($sformatf("own page case %0d: a mark that counts for C has an unknown commit edge, so B's pass time is not judged", variant));
+      else if (second_leave > limit)
+        fail($sformatf("own page (Ring posts, Pass time): post of function 0 accepted at edge %0d behind the post that left at L = %0d left at edge %0d, after the later of L + 5 and C + 4 (C = %0d)",
+                       second_accept, first_leave, second_leave, latest));
+    endtask
+
+    // Four taps present single-page writes of random functions with no gap, and ring_in presents
+    // a new post as soon as the last is taken, so the taps stay in admission mode
+    static task automatic stress_feeder();
+      int func;
+      while (stress_on) begin
+        for (int tap = 0; tap < 4; tap++)
+          while (tap_queue[tap].size() < 2) begin
+            func = below(16);
+            send_write(tap, func, ((64'h10000 * 64'(func) + 64'(below(4096))) << 12) | 64'(below(4096)), 1);
+          end
+        if (ring_queue.size() == 0) begin
+          func = below(16);
+          post(func, ((64'h10000 * 64'(func) + 64'(below(4096))) << 12) | 64'(below(4096)));
+        end
+        @(posedge clk_core);
+      end
+    endtask
+
+    // Every beat's wait in admission mode is bounded, and no tap is starved of its share
+    static task automatic admission_stress(input int edges);
+      int beats [4];
+      int busiest = 0;
+      int fewest;
+      int posts_before = post_total;
+      note($sformatf("admission under continuous posts for %0d edges: every function on every tap, a new post as soon as the last is taken", edges));
+      for (int func = 0; func < 16; func++)
+        set_window(func, 52'h10000 * func, 4096, 4096 * func);
+      for (int tap = 0; tap < 4; tap++) begin
+        admit_wait_worst[tap] = -1;
+        admit_beats[tap] = 0;
+        admit_over[tap] = 1'b0;
+      end
+      admit_watch = 1'b1;
+      stress_on = 1'b1;
+      fork
+        stress_feeder();
+      join_none
+      wait_cycles(edges);
+      stress_on = 1'b0;
+
+      // Beats taken over the phase, and the wait so far of beats still held
+      for (int tap = 0; tap < 4; tap++) begin
+        beats[tap] = admit_beats[tap];
+        if (tap_busy[tap] && admission_before)
+          note_admission_wait(tap, cycle + 1, 1'b1);
+      end
+      drain();
+      admit_watch = 1'b0;
+      note($sformatf("admission stress: %0d posts; beats taken by taps 0 to 3: %0d, %0d, %0d, %0d; worst wait in admission mode: %0d, %0d, %0d, %0d edges (bound %0d)",
+                     post_total - posts_before, beats[0], beats[1], beats[2], beats[3],
+                     admit_wait_worst[0], admit_wait_worst[1], admit_wait_worst[2], admit_wait_worst[3], ADMIT_WAIT_MAX));
+      for (int tap = 0; tap < 4; tap++)
+        if (beats[tap] > busiest)
+          busiest = beats[tap];
+      fewest = busiest;
+      for (int tap = 0; tap < 4; tap++)
+        if (beats[tap] < fewest)
+          fewest = beats[tap];
+      if (2 * fewest < busiest)
+        fail($sformatf("admission share (Write taps): under continuous posts one tap took %0d beats and the busiest %0d, fewer than half",
+                       fewest, busiest));
+    endtask
+
     static task automatic test_post_bound();
       int first_leave;
       int own_commit;
@@ -2798,6 +3086,13 @@ module kingpost_tb;
         else if (!mark_bounded[id])
           fail("C4: a mark accepted while a post waited was not held to the 8-cycle bound");
       end
+
+      // Own-page marks issued while another post waits, with window 0 at pages 0x1000 to 0x1FFF
+      set_window(0, 52'h1000, 4096, 0);
+      for (int variant = 0; variant < 4; variant++)
+        own_page_while_waiting(variant);
+
+      admission_stress(3000);
 
       final_check();
       note($sformatf("%0d marks accepted while a post waited, %0d posts measured with nothing pending", bounded_total, post_pass_measured));
@@ -3137,7 +3432,8 @@ module kingpost_tb;
           else
             send_event(event_word(EV_QUEUE, below(5), below(128), 0, 41'(random32())));
         end
-        if (!harvest_active && !harvest_launching && !core_in_reset && cycle > core_quiet_until + 8 && cycle > harvest_end_edge + 16)
+        if (background_harvests && !harvest_active && !harvest_launching && !core_in_reset && cycle > core_quiet_until + 8 &&
+            cycle > harvest_end_edge + 16)
           fork
             begin
               harvest_launching = 1'b1;
@@ -3317,7 +3613,306 @@ module kingpost_tb;
       reg_write(REG_QUIESCE_CTRL, 32'h205);
       wait_hold(5, 1'b0);
       scan_mode_resets();
+      reset_pulses();
       final_check();
+    endtask
+
+    // Stop both clocks before the next rising edge of clk_core, and start them again
+    static task automatic clocks_stop();
+      clocks_stopped = 1'b1;
+      #(2.0 * period_ns);
+    endtask
+
+    static task automatic clocks_start();
+      clocks_stopped = 1'b0;
+      @(posedge clk_core);
+    endtask
+
+    static function automatic string core_outputs(logic [7:0] outputs);
+      return $sformatf("wtap_ready %b, ring_in_ready %b, cev_ready %b, ring_out_valid %b, harv_tvalid %b",
+                       outputs[7:4], outputs[3], outputs[2], outputs[1], outputs[0]);
+    endfunction
+
+    static function automatic string cfg_outputs(logic [4:0] outputs);
+      return $sformatf("awready %b, wready %b, arready %b, bvalid %b, rvalid %b",
+                       outputs[4], outputs[3], outputs[2], outputs[1], outputs[0]);
+    endfunction
+
+    // Present a read of ID or a write of HARV_BASE and return the edge that accepts it, with
+    // the port still held. A pulse_after of 0 or more arms a rst_cfg_n pulse from 600 ps to
+    // 1,500 ps after the clk_cfg edge that many core cycles after the accepting edge.
+    static task automatic axi_request(input bit write, input int pulse_after, output int accept);
+      bit address_done = 1'b0;
+      bit data_done = 1'b0;
+      int waited = 0;
+      axi_acquire();
+      drv_axil_bready = 1'b1;
+      drv_axil_rready = 1'b1;
+      if (write) begin
+        drv_axil_awvalid = 1'b1;
+        drv_axil_awaddr = REG_HARV_BASE;
+        drv_axil_wvalid = 1'b1;
+        drv_axil_wdata = 32'h5A3;
+        drv_axil_wstrb = 4'hF;
+      end
+      else begin
+        drv_axil_arvalid = 1'b1;
+        drv_axil_araddr = REG_ID;
+      end
+      accept = -1;
+      while (accept < 0) begin
+        cfg_sample();
+        if (drv_axil_awvalid && axil_awready)
+          address_done = 1'b1;
+        if (drv_axil_wvalid && axil_wready)
+          data_done = 1'b1;
+        if ((write && address_done && data_done) || (!write && drv_axil_arvalid && axil_arready))
+          accept = cycle + 1;
+        if (accept >= 0 && pulse_after >= 0) begin
+          pulse_cfg = 1'b1;
+          pulse_start = 0.6 * period_ns;
+          pulse_width = 0.9 * period_ns;
+          pulse_edge = accept + pulse_after;
+        end
+        cfg_drive();
+        if (address_done)
+          drv_axil_awvalid = 1'b0;
+        if (data_done)
+          drv_axil_wvalid = 1'b0;
+        if (accept >= 0)
+          drv_axil_arvalid = 1'b0;
+        if (++waited == 4000) begin
+          fail($sformatf("AXI4-Lite %0s was not accepted", write ? "write of HARV_BASE" : "read of ID"));
+          drv_axil_awvalid = 1'b0;
+          drv_axil_wvalid = 1'b0;
+          drv_axil_arvalid = 1'b0;
+          return;
+        end
+      end
+      if (write)
+        write_accepted(REG_HARV_BASE, 32'h5A3, 4'hF, accept);
+    endtask
+
+    // No response may follow for a request that a reset dropped
+    static task automatic no_late_response(input string what);
+      repeat (8) begin
+        @(posedge clk_cfg);
+        if (cfg_before_edge[1:0] != 2'b00)
+          fail($sformatf("reset pulses (Resets): %s, a response came at edge %0d with no request outstanding (%s)",
+                         what, cycle, cfg_outputs(cfg_before_edge)));
+      end
+    endtask
+
+    // A post held in the ring_out register while both clocks stop and rst_core_n pulses for 20 ns.
+    // The clocks start with ring_out_ready high, and the first clk_core edge must find every core
+    // ready and valid low.
+    static task automatic core_pulse_clocks_stopped();
+      int waited = 0;
+      note("rst_core_n pulsed for 20 ns with the clocks stopped and a post held on ring_out");
+      ring_out_ready_mode = 0;
+      post(3, page_address(2, 180, 7));
+      while (!(posts_waiting.size() > 0 && ring_out_valid)) begin
+        @(posedge clk_core);
+        if (++waited == 200) begin
+          fail("no post reached ring_out with ring_out_ready low");
+          break;
+        end
+      end
+      wait_cycles(2);
+      clocks_stop();
+      drv_rst_core_n = 1'b0;
+      core_reset_enter();
+      #(20.0);
+      drv_rst_core_n = 1'b1;
+      core_reset_leave();
+      ring_out_forced = 1'b1;
+      ring_out_ready_mode = 1;
+      #(3.0);
+      clocks_start();
+      note($sformatf("clocks started at edge %0d: %s", cycle, core_outputs(core_before_edge)));
+      if (core_before_edge != 8'd0)
+        fail($sformatf("reset pulses (Conventions): at the first clk_core edge after rst_core_n pulsed with the clocks stopped, %s",
+                       core_outputs(core_before_edge)));
+      lose_core_state();
+      ring_out_forced = 1'b0;
+      wait_core_ready("the pulse with the clocks stopped");
+    endtask
+
+    static task automatic wait_core_ready(input string what);
+      int waited = 0;
+      while (wtap_ready !== 4'hF) begin
+        @(posedge clk_core);
+        if (++waited == 2000) begin
+          fail($sformatf("wtap_ready did not rise after %s", what));
+          return;
+        end
+      end
+    endtask
+
+    // A read of ID or a write of HARV_BASE is accepted, and delay core cycles later both clocks
+    // stop while rst_cfg_n pulses for 20 ns. The response may then be outstanding, valid or done.
+    static task automatic cfg_pulse_clocks_stopped(input bit write, input int delay, inout int outstanding, inout int missed);
+      int accept;
+      int answered = -1;
+      string what;
+      string state;
+      cfg_reset_announce();
+      wait_cycles(WINDOW_LEAD);
+      axi_request(write, -1, accept);
+      what = $sformatf("rst_cfg_n pulsed with the clocks stopped %0d core cycles after a %0s was accepted at edge %0d",
+                       delay, write ? "write of HARV_BASE" : "read of ID", accept);
+      while (cycle < accept + delay) begin
+        @(posedge clk_core);
+        if (clk_cfg && cfg_before_edge[1:0] != 2'b00)
+          answered = cycle;
+      end
+      #(0.1 * period_ns);
+      if (answered >= 0)
+        state = $sformatf("taken at edge %0d", answered);
+      else if (axil_rvalid || axil_bvalid)
+        state = "valid";
+      else begin
+        state = "outstanding";
+        outstanding++;
+      end
+      clocks_stop();
+      drv_rst_cfg_n = 1'b0;
+      cfg_reset_enter();
+      #(20.0);
+      drv_rst_cfg_n = 1'b1;
+      #(3.0);
+      clocks_stopped = 1'b0;
+      @(posedge clk_cfg);
+      note($sformatf("%s: response %0s at the stop, at the first clk_cfg edge %s", what, state, cfg_outputs(cfg_before_edge)));
+      if (cfg_before_edge != 5'd0)
+        missed++;
+      if (cfg_before_edge != 5'd0 && missed == 1)
+        fail($sformatf("reset pulses (Conventions): %s, at the first clk_cfg edge %s", what, cfg_outputs(cfg_before_edge)));
+      no_late_response(what);
+      axi_release();
+    endtask
+
+    // Clocks running: a read of ID or a write of HARV_BASE is accepted at edge a, and rst_cfg_n is
+    // low from 600 ps to 1,500 ps after the clk_cfg edge a + offset. The clk_cfg edge after the
+    // pulse must find every AXI4-Lite ready and valid low.
+    static task automatic cfg_pulse_after_request(input bit write, input int offset, inout int missed);
+      int accept;
+      int answered = -1;
+      string what;
+      cfg_reset_announce();
+      wait_cycles(WINDOW_LEAD);
+      axi_request(write, offset, accept);
+      while (cycle < accept + offset) begin
+        @(posedge clk_core);
+        if (clk_cfg && cfg_before_edge[1:0] != 2'b00)
+          answered = cycle;
+      end
+      #(0.6 * period_ns);
+      cfg_reset_enter();
+      while (cycle < accept + offset + 2)
+        @(posedge clk_core);
+      what = $sformatf("rst_cfg_n low from 600 to 1500 ps after edge %0d, %0d cycles after a %0s was accepted",
+                       accept + offset, offset, write ? "write of HARV_BASE" : "read of ID");
+      note($sformatf("%s: response %0s, at edge %0d %s", what, (answered < 0) ? "outstanding" : $sformatf("at edge %0d", answered),
+                     cycle, cfg_outputs(cfg_before_edge)));
+      if (cfg_before_edge != 5'd0)
+        missed++;
+      if (cfg_before_edge != 5'd0 && missed == 1)
+        fail($sformatf("reset pulses (Conventions): %s, at the next clk_cfg edge %s", what, cfg_outputs(cfg_before_edge)));
+      no_late_response(what);
+      axi_release();
+    endtask
+
+    // Taps, posts and events under way while rst_core_n is low for width ns from start ns after a
+    // clk_core edge. The next edge must find every core ready and valid low.
+    static task automatic core_pulse_in_traffic(input real start, input real width, inout int missed);
+      int pulse_at;
+      string what;
+
+      // Posts hold the taps in admission mode, so the end of the clear is taken from the model
+      while (cycle < core_quiet_until + 16)
+        @(posedge clk_core);
+      harvest_start(below(BITMAP_WORDS), BITMAP_WORDS);
+      wait_cycles(20 + below(20));
+      pulse_at = cycle + 2;
+      pulse_cfg = 1'b0;
+      pulse_start = start;
+      pulse_width = width;
+      pulse_edge = pulse_at;
+      while (cycle < pulse_at)
+        @(posedge clk_core);
+      #(start);
+      core_reset_enter();
+      #(width);
+      core_reset_leave();
+      @(posedge clk_core);
+      what = $sformatf("rst_core_n low from %0d to %0d ps after edge %0d", int'(start * 1000.0), int'((start + width) * 1000.0), pulse_at);
+      note($sformatf("%s: at edge %0d %s", what, cycle, core_outputs(core_before_edge)));
+      if (core_before_edge != 8'd0)
+        missed++;
+      if (core_before_edge != 8'd0 && missed == 1)
+        fail($sformatf("reset pulses (Conventions): %s, at edge %0d %s", what, cycle, core_outputs(core_before_edge)));
+
+      // Transfers that the edge after the pulse may have taken are lost with the core state
+      lose_core_state();
+    endtask
+
+    static task automatic reset_pulses();
+      int outstanding = 0;
+      int missed = 0;
+      real pulse_starts [8] = '{0.001, 0.100, 0.250, 0.450, 0.790, 0.810, 0.900, 0.600};
+      real pulse_widths [8] = '{0.998, 0.001, 0.050, 0.300, 0.020, 0.150, 0.099, 0.390};
+      full_windows(0, 3);
+
+      // Core reset with the clocks stopped
+      core_pulse_clocks_stopped();
+
+      // Configuration reset with the clocks stopped
+      note("rst_cfg_n pulsed for 20 ns with the clocks stopped, 1 to 6 core cycles after a request");
+      for (int write = 0; write < 2; write++)
+        for (int delay = 1; delay <= 6; delay++)
+          cfg_pulse_clocks_stopped(write == 1, delay, outstanding, missed);
+      note($sformatf("rst_cfg_n pulses with the clocks stopped: %0d of 12 with a ready or valid high at the first clk_cfg edge, %0d stopped before the response",
+                     missed, outstanding));
+      if (missed > 1)
+        fail($sformatf("reset pulses (Conventions): %0d of 12 rst_cfg_n pulses with the clocks stopped left a ready or valid high, the first listed above", missed));
+      if (outstanding == 0)
+        fail("no request was stopped before its response, so the clock stop cases miss that state");
+
+      // Configuration reset pulses with the clocks running
+      note("rst_cfg_n pulsed for 900 ps with the clocks running, 0 to 10 core cycles after a request");
+      missed = 0;
+      for (int write = 0; write < 2; write++)
+        for (int offset = 0; offset <= 10; offset += 2)
+          cfg_pulse_after_request(write == 1, offset, missed);
+      note($sformatf("rst_cfg_n pulses after a request: %0d of 12 with a ready or valid high at the next clk_cfg edge", missed));
+      if (missed > 1)
+        fail($sformatf("reset pulses (Conventions): %0d of 12 rst_cfg_n pulses after a request left a ready or valid high, the first listed above", missed));
+      reg_expect(REG_HARV_BASE, 32'd0, '1, "HARV_BASE after the rst_cfg_n pulses");
+      check_windows("after the rst_cfg_n pulses");
+      full_windows(0, 3);
+
+      // Core reset pulses shorter than a cycle, in traffic
+      note("rst_core_n pulsed for 1 to 998 ps between two clk_core edges, in traffic");
+      missed = 0;
+      background_harvests = 1'b0;
+      background_on = 1'b1;
+      feeder_on = 1'b1;
+      fork
+        feeder();
+        background_posts_and_events();
+      join_none
+      foreach (pulse_starts[trial])
+        core_pulse_in_traffic(pulse_starts[trial], pulse_widths[trial], missed);
+      note($sformatf("rst_core_n pulses in traffic: %0d of %0d with a ready or valid high at the next edge", missed, $size(pulse_starts)));
+      if (missed > 1)
+        fail($sformatf("reset pulses (Conventions): %0d of %0d rst_core_n pulses in traffic left a ready or valid high, the first listed above", missed, $size(pulse_starts)));
+      while (cycle < core_quiet_until + 100)
+        @(posedge clk_core);
+      background_on = 1'b0;
+      feeder_on = 1'b0;
+      background_harvests = 1'b1;
+      drain();
     endtask
 
     // Start a run through the TAP and poll MBIST_STATUS until DONE
@@ -3434,7 +4029,75 @@ module kingpost_tb;
         fail($sformatf("after a passing run %0d SRAM words were never written and %0d were left nonzero", unwritten, nonzero));
       if (figure)
         $display("FIGURE mbist_cycles %0d", status[31:16]);
+      mbist_count = int'(status[31:16]);
       mbist_finish();
+    endtask
+
+    // Capture MBIST_STATUS from Run-Test/Idle while rst_core_n is low for width ns from start ns
+    // after the rising edge of tck that enters Select-DR-Scan. The capture edge comes two tck
+    // periods after that edge.
+    static task automatic capture_with_core_pulse(input real start, input real width, output logic [31:0] captured);
+      bit tdo;
+      captured = '0;
+      jtag_start();
+      jtag_step(1'b1, 1'b0, tdo);
+      fork
+        begin
+          #(start);
+          drv_rst_core_n = 1'b0;
+          core_reset_enter();
+          #(width);
+          drv_rst_core_n = 1'b1;
+          core_reset_leave();
+        end
+        begin
+          jtag_step(1'b0, 1'b0, tdo);
+          jtag_step(1'b0, 1'b0, tdo);
+          for (int index = 0; index < 32; index++) begin
+            jtag_step(index == 31, 1'b0, tdo);
+            captured[index] = tdo;
+          end
+          jtag_step(1'b1, 1'b0, tdo);
+          jtag_step(1'b0, 1'b0, tdo);
+        end
+      join
+    endtask
+
+    // A run, passing or with a stuck-at fault in bank 5, then RUN 0, which keeps the status, and a
+    // capture of MBIST_STATUS with a core reset pulse in the two tck periods before its capture
+    // edge. The capture must show the run's own status or DONE 0 with every other field 0.
+    static task automatic status_after_core_pulse(input bit faulty, input real start, input real width, inout int missed);
+      logic [31:0] shifted;
+      logic [31:0] kept;
+      logic [31:0] captured;
+      string what;
+      fault_on = faulty;
+      late_fault_armed = 1'b0;
+      fault_macro = MACRO_BANK0 + 5;
+      fault_addr = 33;
+      fault_bit = 9;
+      fault_value = 1'b1;
+      check_instruction(IR_MBIST_CTRL, "MBIST_CTRL");
+      mbist_begin();
+      jtag_dr(32'd1, 1, shifted);
+      wait_cycles(MBIST_HANDOVER);
+      mbist_quiet = 1'b1;
+      wait_cycles(mbist_count + 100);
+      jtag_dr(32'd0, 1, shifted);
+      check_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
+      fault_on = 1'b0;
+      kept = {16'(mbist_count), 1'b0, faulty ? 13'(1 << (MACRO_BANK0 + 5)) : 13'd0, faulty, 1'b1};
+      capture_with_core_pulse(start, width, captured);
+      what = $sformatf("MBIST_STATUS captured after a %0s run with rst_core_n low from %0.1f to %0.1f ns after the edge that enters Select-DR-Scan",
+                       faulty ? "failing" : "passing", start, start + width);
+      note($sformatf("%s: %h, the run's status %h", what, captured, kept));
+      if (captured !== kept && captured !== 32'd0) begin
+        missed++;
+        if (missed == 1)
+          fail($sformatf("MBIST status after a core reset (Test access port): %s reads %h, expected the run's status %h or 0", what, captured, kept));
+      end
+      while (wtap_ready !== 4'hF)
+        @(posedge clk_core);
     endtask
 
     static task automatic functional_check(input string what);
@@ -3461,6 +4124,9 @@ module kingpost_tb;
       logic [31:0] status;
       int span;
       int window;
+      int missed = 0;
+      real pulse_starts [8] = '{0.0, 4.3, 9.1, 14.7, 19.4, 24.0, 28.8, 33.5};
+      real pulse_widths [8] = '{3.0, 8.0, 4.5, 6.0, 3.5, 7.0, 5.0, 6.0};
       note("mbist: March C- through the TAP, with and without a stuck-at fault");
       full_windows(0, 3);
       check_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
@@ -3492,6 +4158,15 @@ module kingpost_tb;
       check_instruction(IR_MBIST_CTRL, "MBIST_CTRL");
       jtag_dr(32'd0, 1, status);
       mbist_pass(1'b0);
+
+      // A core reset just before a capture of the kept status
+      note("MBIST_STATUS captured with a core reset pulse in the two tck periods before the capture edge");
+      foreach (pulse_starts[trial])
+        status_after_core_pulse(trial % 3 == 2, pulse_starts[trial], pulse_widths[trial], missed);
+      note($sformatf("captures after a core reset pulse: %0d of %0d neither the run's status nor 0", missed, $size(pulse_starts)));
+      if (missed > 1)
+        fail($sformatf("MBIST status after a core reset (Test access port): %0d of %0d captures after a core reset pulse were neither the run's status nor 0, the first listed above",
+                       missed, $size(pulse_starts)));
       final_check();
     endtask
 
@@ -3623,9 +4298,15 @@ module kingpost_tb;
     $display("kingpost_tb: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
 
     fork
-      // Core clock, with clk_cfg rising on every other core edge
+      // Core clock, with clk_cfg rising on every other core edge. A stop holds both clocks
+      // before a rising edge of clk_core, so they keep their phase when they start again.
       forever begin
         #(period_ns / 2.0);
+        while (clocks_stopped)
+          #(0.05);
+        core_before_edge = {wtap_ready, ring_in_ready, cev_ready, ring_out_valid, harv_tvalid};
+        if (!clk_cfg)
+          cfg_before_edge = {axil_awready, axil_wready, axil_arready, axil_bvalid, axil_rvalid};
         cycle = cycle + 1;
         clk_core = 1'b1;
         clk_cfg = ~clk_cfg;
@@ -3690,6 +4371,8 @@ module kingpost_tb;
                    presented_total, presented_latency_max));
     note($sformatf("STATUS reads with OVERFLOW_ANY judged against the flags: %0d, left open while a drop was in doubt: %0d",
                    overflow_any_checked, overflow_any_open));
+    if (bound_misses > BOUND_MISSES_LISTED)
+      fail($sformatf("mark bound (Write taps): %0d marks missed the bound in all, the first %0d listed above", bound_misses, BOUND_MISSES_LISTED));
     note($sformatf("%0d beats, %0d marks, %0d posts, %0d events, %0d harvests, %0d errors",
                    beats_seen, marks_certain, post_total, event_total, harvests_finished, errors));
     if (errors == 0)
