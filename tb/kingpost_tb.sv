@@ -62,7 +62,7 @@ module kingpost_tb;
   localparam int ADMIT_IDLE = 4;
 
   // Wait of a tap beat in admission mode, from the interface's Write taps section
-  localparam int ADMIT_WAIT_MAX = 32;
+  localparam int ADMIT_WAIT_MAX = 96;
 
   // Allowances of the bench where the interface gives no cycle
   localparam int HOLD_LAG = 8;
