@@ -1,6 +1,6 @@
 # Kingpost-DTE build
 
-.PHONY: all test signoff signoff-base model ci-bench ci-depths ci-eco-bench ci-eco-depths ci-early ci-checks
+.PHONY: all test signoff model ci-bench ci-depths ci-early ci-checks
 all: place
 
 include model/model.mk
@@ -12,7 +12,6 @@ include flow/checks.mk
 include checks/checks.mk
 include formal/formal.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/kingpost.toml
 
@@ -20,14 +19,6 @@ SIGNOFF_CONFIG := signoff/kingpost.toml
 SIGNOFF_CI_OUT := build/signoff-ci
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI_OUT)
-
-# The same checks, and the bench at the other depths, on the release 1.2 copy
-SIGNOFF_ECO_CI_OUT := build/signoff-eco-ci
-ci-eco-bench: $(ECO_OUT)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_ECO_CI_OUT)
-
-ci-eco-depths: $(ECO_TREE)/.patched
-	python3 $(ECO_TREE)/tb/depth_bench.py build/bench-depths-eco $(addprefix --depth ,$(DEPTH_BENCH_DEPTHS)) $(addprefix --seed ,$(DEPTH_BENCH_SEEDS)) --jobs $(DEPTH_BENCH_JOBS)
 
 # Early sign-off of the constraints and taps on the placed design. The
 # database is taken after the scan stitch, because with the chains still open
@@ -46,7 +37,7 @@ ci-checks:
 # Tests run by CI
 # Every step runs even when an earlier one fails, so that one failure does
 # not hide the others, and the target fails at the end if any step failed.
-CI_STEPS := ci-bench ci-depths ci-eco-bench ci-eco-depths ci-place ci-early ci-checks
+CI_STEPS := ci-bench ci-depths ci-place ci-early ci-checks
 CI_LOG := build/ci
 test:
 	@mkdir -p $(CI_LOG); rm -f $(CI_LOG)/steps.txt; passed=0; failed=0; failures=""; \
@@ -66,26 +57,13 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off from a clean checkout: release 1.1's database rebuilt to GDS,
-# the release 1.2 ECO on it, the command's complete run on the ECO's
-# configuration, and the project's own netlist and layout checks on the
-# ECO's final database
+# Sign-off from a clean checkout: the flow to GDS, the command's complete
+# run, and the project's own netlist and layout checks on the final database
 SIGNOFF_FULL_OUT := build/signoff-full
-signoff: $(FLOW_OUT)/final.gds $(ECO_SIGNOFF_INPUTS)
+signoff: $(FLOW_OUT)/final.gds
 	@failed=""; \
-	signoff run $(ECO_CONFIG) --record --out $(SIGNOFF_FULL_OUT) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory eco-netlist-checks || failed="$$failed netlist-checks"; \
-	$(MAKE) --no-print-directory eco-netlist-faults || failed="$$failed netlist-faults"; \
-	echo "failed:$${failed:- none}"; \
-	test -z "$$failed"
-
-# Sign-off of release 1.1 on the same rebuilt database, with its own
-# configuration
-SIGNOFF_BASE_OUT := build/signoff-base
-signoff-base: $(FLOW_OUT)/final.gds $(HANDOFF_OUT)/kingpost.lef $(HANDOFF_LIBS)
-	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_BASE_OUT) || failed="$$failed signoff"; \
-	$(MAKE) --no-print-directory netlist-checks SCAN_DB=$(FLOW_OUT)/final.odb || failed="$$failed netlist-checks"; \
-	$(MAKE) --no-print-directory netlist-faults SCAN_DB=$(FLOW_OUT)/final.odb || failed="$$failed netlist-faults"; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_FULL_OUT) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory netlist-checks || failed="$$failed netlist-checks"; \
+	$(MAKE) --no-print-directory netlist-faults || failed="$$failed netlist-faults"; \
 	echo "failed:$${failed:- none}"; \
 	test -z "$$failed"

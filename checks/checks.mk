@@ -6,9 +6,10 @@ CHECKS_THREADS ?= 2
 CHECKS_ODB := openroad -python -no_splash -threads 1 -exit
 CHECKS_FAULTS := $(CHECKS_OUT)/faults
 
-# Spare cells that a metal ECO uses, as listed by the ECO. The chain and
-# spare checks also read it from the environment, where make puts it when
-# it is set on the command line.
+# Spare cells that a metal ECO uses, as listed by the ECO. The flow's own
+# database uses none, so the list is empty unless it is set on the command
+# line, where make also puts it in the environment for the chain and spare
+# checks.
 SPARES_USED ?=
 SPARES_USED_OPTION = $(if $(SPARES_USED),--spares-used $(SPARES_USED))
 

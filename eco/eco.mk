@@ -1,11 +1,14 @@
 # Release 1.2: metal-only ECO on release 1.1's final database
+# These stages run at commit 5b284cc, whose rtl/ is release 1.1's and whose
+# Makefile includes this file. Later commits build release 1.2's RTL with the
+# ordinary flow and leave it out.
 
 ECO_OUT := build/eco
 ECO_TREE := $(ECO_OUT)/tree
 ECO_PATCH := eco/release-1.2.patch
 ECO_BASE := $(FLOW_OUT)/final.odb
 ECO_SPARES := eco/spares_used.tsv
-ECO_CONFIG := signoff/kingpost_eco.toml
+ECO_CONFIG := eco/kingpost_eco.toml
 ECO_THREADS ?= $(FLOW_THREADS)
 ECO_OPENROAD := openroad -no_init -no_splash -threads $(ECO_THREADS) -exit
 ECO_OPENROAD_PY := openroad -python -no_splash -threads $(ECO_THREADS) -exit

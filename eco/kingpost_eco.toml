@@ -2,7 +2,8 @@ include = "signoff/kingpost.limits.toml"
 
 # Release 1.2, a metal-only ECO on release 1.1's final database. The design,
 # bench and synthesis are those of the tree copy that make patches with
-# eco/release-1.2.patch.
+# eco/release-1.2.patch. It is signed off at commit 5b284cc, where this file
+# is signoff/kingpost_eco.toml and the Makefile includes eco/eco.mk.
 design = "build/eco/design.json"
 
 # clk_cfg is divided from clk_core, and the SDC times the two together
