@@ -1,6 +1,6 @@
 # Kingpost-DTE build
 
-.PHONY: all test signoff model ci-bench ci-depths ci-early ci-checks
+.PHONY: all test signoff model ci-bench ci-depths ci-early ci-checks fault-patches
 all: place
 
 include model/model.mk
@@ -67,3 +67,17 @@ signoff: $(FLOW_OUT)/final.gds
 	$(MAKE) --no-print-directory netlist-faults || failed="$$failed netlist-faults"; \
 	echo "failed:$${failed:- none}"; \
 	test -z "$$failed"
+
+# Sign-off's fault case of the RTL mends: release 1.2's RTL put back in every
+# file of rtl/ that has changed since, which the bench must fail
+RELEASE_RTL_COMMIT := 67d6542
+RTL_FAULT_PATCH := tests/faults/rtl_as_released.patch
+fault-patches:
+	@git rev-parse --verify --quiet $(RELEASE_RTL_COMMIT)^{commit} > /dev/null || \
+	  { echo "FAIL fault-patches: commit $(RELEASE_RTL_COMMIT) is not in this clone"; exit 1; }
+	echo "deliberate test bug, written by make fault-patches: rtl/ as released in 1.2 (commit $(RELEASE_RTL_COMMIT)) in every file changed since" > $(RTL_FAULT_PATCH).new
+	git --no-pager diff -R --no-color --no-ext-diff --src-prefix=a/ --dst-prefix=b/ $(RELEASE_RTL_COMMIT) -- rtl/ >> $(RTL_FAULT_PATCH).new
+	mv $(RTL_FAULT_PATCH).new $(RTL_FAULT_PATCH)
+	@files=$$(git --no-pager diff --name-only $(RELEASE_RTL_COMMIT) -- rtl/); \
+	echo "fault-patches: wrote $(RTL_FAULT_PATCH), $$(echo $$files | wc -w) files of rtl/ set back to commit $(RELEASE_RTL_COMMIT)"; \
+	for file in $$files; do echo "fault-patches:   $$file"; done

@@ -142,3 +142,10 @@ built = "build/handoff/kingpost.lef"
 [[rebuilt]]
 committed = "handoff/kingpost_func_*.lib"
 built = "build/handoff/kingpost_func_*.lib"
+
+# The bench must fail on release 1.2's RTL, so that its checks of the RTL
+# mends are seen to catch the defects. make fault-patches writes the patch
+# from the files of rtl/ that have changed since release 1.2.
+[[fault]]
+patch = "tests/faults/rtl_as_released.patch"
+fails = "bench"
