@@ -8,6 +8,15 @@ on that database. Release 1.2 is the first such change. It adds
 OVERFLOW_ANY as STATUS[10] and moves ID to 0x4B500101 and IDCODE to
 0x24B50001 (:doc:`interface`), on release 1.1's base layers.
 
+Release 1.2 is built at commit 5b284cc, whose ``rtl/`` is release 1.1's and
+whose Makefile includes ``eco/eco.mk``. Later commits hold release 1.2's RTL
+in ``rtl/`` and build it with the ordinary flow, with OVERFLOW_ANY as an
+ordinary register on a scan chain, so the head of the tree no longer builds
+this ECO. Its scripts, patch, spare list and sign-off configuration stay in
+``eco/`` as the record of the released build. The configuration is
+``eco/kingpost_eco.toml`` here and ``signoff/kingpost_eco.toml`` at
+5b284cc. To run the stages below, check out commit 5b284cc.
+
 Sources of the change
 ---------------------
 
@@ -33,10 +42,11 @@ there. The copy serves everything that reads the RTL or the bench:
    * - Four-state run
      - the copy's ``checks/four_state.py``
 
-CI runs the copy's bench, coverage and mutants (``make ci-eco-bench``) and
-its bench at depths 4 and 8 (``make ci-eco-depths``) beside the released
-design's. Sign-off's fault case ``tests/faults/eco_rtl_as_released.patch``
-sets the copy's RTL back to release 1.1's, which the copy's bench must fail.
+At that commit CI runs the copy's bench, coverage and mutants
+(``make ci-eco-bench``) and its bench at depths 4 and 8
+(``make ci-eco-depths``) beside the released design's. The ECO's fault case
+``tests/faults/eco_rtl_as_released.patch`` sets the copy's RTL back to
+release 1.1's, which the copy's bench must fail.
 
 Stages
 ------
@@ -70,12 +80,12 @@ Stages
      - The hand-off views of the ECO's database, with the flow's own rules
      - ``handoff/``
 
-``make signoff`` builds release 1.1's database, runs these stages, signs off
-``signoff/kingpost_eco.toml`` with ``--record``, and runs the netlist checks
-and their fault cases on the ECO's database. ``make signoff-base`` signs off
-release 1.1 on the same rebuilt database with its own configuration.
-Release 1.2's own build, sign-off and release run, in a fresh clone, are
-recorded in ``runs/release-1.2.rst``.
+At commit 5b284cc, ``make signoff`` builds release 1.1's database, runs these
+stages, signs off the ECO's configuration with ``--record``, and runs the
+netlist checks and their fault cases on the ECO's database.
+``make signoff-base`` signs off release 1.1 on the same rebuilt database with
+its own configuration. Release 1.2's own build, sign-off and release run, in a fresh
+clone, are recorded in ``runs/release-1.2.rst``.
 
 The start
 ---------
@@ -175,16 +185,18 @@ the wire.
 Checks that know the patch
 --------------------------
 
-The scan-chain and spare-cell checks take ``eco/spares_used.tsv``
-(``SPARES_USED``). A listed flop is a functional register off the chains, and
-a listed gate may drive logic. Every other spare is checked as before, and
-``spare-cells`` prints the spare figures less the list. ``spare-list-fault``
-drops a used gate, and then the flop, from a copy of the list, and both checks
-must fail. The scan view and the scan chains are release 1.1's.
+The ECO's netlist checks give the scan-chain and spare-cell checks
+``eco/spares_used.tsv`` (``SPARES_USED``). A listed flop is a functional
+register off the chains, and a listed gate may drive logic. Every other spare
+is checked as before, and ``spare-cells`` prints the spare figures less the
+list. ``spare-list-fault`` drops a used gate, and then the flop, from a copy
+of the list, and both checks must fail. The scan view and the scan chains are
+release 1.1's. At the head of the tree no spare is in use, and the checks take
+no list.
 
-The one unscanned functional register, the OVERFLOW_ANY flop, is neither
-loaded nor observed by scan. Its D cone (the 16 flags' next states through
-seven gates) is unobserved in capture, and its QN reaches
+In release 1.2 the OVERFLOW_ANY flop is the one unscanned functional register.
+It is neither loaded nor observed by scan. Its D cone (the 16 flags' next
+states through seven gates) is unobserved in capture, and its QN reaches
 ``axil_rdata[10]_reg`` through the STATUS read term, where it is an unknown
 value at capture unless the pattern holds the STATUS select low. Test pattern
 generation must treat it as an X source and mask that capture.

@@ -11,14 +11,15 @@ committed copies (the sign-off check ``rebuilt``). After a new final run,
 ``handoff/``. How the top level places the block and what it must provide is
 given in :doc:`integration`.
 
-Release 1.2 is handed off from the metal ECO's database (:doc:`eco`).
-``make eco-handoff`` builds the same views with the same rules into
-``build/eco/handoff/``, and its abstract and models are committed in
-``eco/handoff/``. The abstract equals release 1.1's, since the patch moves no
-pin and the abstract's obstructions cover the same metal layers. The models
+Release 1.2 is handed off from the metal ECO's database (:doc:`eco`), at
+commit 5b284cc. There ``make eco-handoff`` builds the same views with the same
+rules into ``build/eco/handoff/``, and its abstract and models are committed
+in ``eco/handoff/``. The abstract equals release 1.1's, since the patch moves
+no pin and the abstract's obstructions cover the same metal layers. The models
 are written anew from the patched database and are not byte-equal to release
 1.1's. The TAP view gives IDCODE 0x24B50001, and the scan view equals release
-1.1's.
+1.1's. The head of the tree builds release 1.2's RTL with the ordinary flow,
+and ``make handoff`` writes its views from that final database.
 
 Views
 -----
@@ -522,7 +523,7 @@ the codes in the RTL, as :doc:`test_logic` specifies them.
    * - 0001
      - IDCODE
      - 32
-     - 0x14B50001
+     - 0x24B50001
    * - 1000
      - MBIST_CTRL
      - 1
