@@ -79,5 +79,5 @@ fault-patches:
 	git --no-pager diff -R --no-color --no-ext-diff --src-prefix=a/ --dst-prefix=b/ $(RELEASE_RTL_COMMIT) -- rtl/ >> $(RTL_FAULT_PATCH).new
 	mv $(RTL_FAULT_PATCH).new $(RTL_FAULT_PATCH)
 	@files=$$(git --no-pager diff --name-only $(RELEASE_RTL_COMMIT) -- rtl/); \
-	echo "fault-patches: wrote $(RTL_FAULT_PATCH), $$(echo $$files | wc -w) files of rtl/ set back to commit $(RELEASE_RTL_COMMIT)"; \
+	echo "fault-patches: wrote $(RTL_FAULT_PATCH), which sets $$(echo $$files | wc -w) of the files in rtl/ back to commit $(RELEASE_RTL_COMMIT)"; \
 	for file in $$files; do echo "fault-patches:   $$file"; done
