@@ -35,6 +35,12 @@ model = ["tb/kp_mem_pkg.sv", "tb/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/kp_mem_pkg.sv", "tb/models/fakeram7_128x64.sv"]
 
+# Admission stress on one bank, a run for each of four banks
+[[extra_bench]]
+top = "admission_stress_tb"
+files = ["tb/kp_mem_pkg.sv", "tests/admission_stress_tb.sv"]
+plusargs = ["+bank=0 +seed=1", "+bank=3 +seed=2", "+bank=5 +seed=3", "+bank=7 +seed=4"]
+
 # Power on the peak functional workload. The MBIST workload is run apart with
 # -D power_workload=test=mbist.
 [vars]
