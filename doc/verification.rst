@@ -773,6 +773,148 @@ fail on their starvation limits.
 Only Verilator runs these checks. The gate-level runs are a separate sign-off
 check and were not part of these measurements.
 
+Admission stress bench
+----------------------
+
+The worst case for the two admission bounds of :doc:`interface` (Write
+taps) puts every tap, every own page and a harvest on one bank, which the
+random functions and banks of ``post_bound`` rarely reach. A second bench of
+the same top, ``tests/admission_stress_tb.sv`` (module
+``admission_stress_tb``), drives that case. It is entered in
+``signoff/kingpost.toml`` as an ``[[extra_bench]]`` with four runs, banks 0, 3,
+5 and 7 with seeds 1 to 4, so the coverage and mutant checks run it, while the
+bench check and a release do not. It keeps the clocking, drive and sample
+times and reset release of the main bench, and judges only the ports and the
+SRAM write reports.
+
+Every function's window is enabled and holds 8,192 pages, and the bench picks
+only pages whose bit index has the chosen bank in bits [8:6]. For 6,000 edges
+it drives:
+
+* four taps that always hold a beat, each of a random function, a single page
+  or two pages of one bitmap word, one page in ten repeated so that some marks
+  fall on a bit already set, and one in four, while a harvest runs, just ahead
+  of its reads;
+* a post on ``ring_in`` in every cycle, with its own page on the same bank and
+  two posts in five of the function before it;
+* ``ring_out_ready`` low for 10 to 70 cycles and then high for 4 to 30, or for
+  150 to 400 one time in four, so that up to four posts wait and leave in
+  bursts three edges apart, and at other times pass one by one;
+* harvests of all 2,048 words with ``harv_tready`` high, each START written as
+  soon as the last beat of the one before is taken.
+
+A drain, a last full harvest and a check of ``MARK_COUNT``, ``DROP_COUNT``,
+``POST_COUNT``, ``OVERFLOW`` and ``HARV_ERR`` end each run.
+
+A mark is committed at the first SRAM write of its word that shows its bit. A
+harvest writes its word with zero, so a mark still uncommitted at that write
+was taken by the harvest when the harvest's beat of the word shows its bit,
+and is then committed at the zero write. Otherwise the next write that shows
+the bit commits it. A mark whose bit is already held by an open mark, or
+which shares a harvest's beat with another uncommitted mark of its bit, has
+its commit edge only as a lower limit, and the bench counts those marks
+apart. The sections in the table are those of :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Rule
+     - What the bench requires
+     - Section
+   * - own-page bound
+     - An own-page mark issued at the edge L that accepts its post on
+       ``ring_out``, while another post waits at L, is committed by L + 8.
+     - Ring posts, Write taps
+   * - mark bound
+     - A tap mark accepted at an edge A at which a post waits is committed by
+       A + 8.
+     - Write taps
+   * - admission wait
+     - While a post waits, a held beat is accepted within 96 edges of the
+       later of the first edge that samples it and the acceptance of the
+       first post of the current run of waiting posts.
+     - Write taps
+   * - admission share
+     - No tap takes fewer than half the beats of the busiest tap.
+     - Write taps
+   * - post order, post after marks
+     - Posts of one function leave in order. At the leave, every mark of the
+       function accepted from a tap up to the post's acceptance, and the
+       own-page mark of every earlier post of the function, is committed. A
+       mark that a harvest cleared before the leave is judged by that
+       harvest's beat.
+     - Ring posts
+   * - harvest
+     - A mark committed before a harvest's zero write of its word, and every
+       mark accepted before the START, is in that harvest. No bit comes back
+       that no mark set, every mark is returned by the end of the run, and
+       the 2,048 beats follow one a cycle.
+     - Harvest
+
+The rules were seen to fail on RTL changed by hand, in all four runs each. A
+lane 0 that never becomes urgent fails the admission wait, and the share in
+three runs. A harvest that clears bit 5 of every beat, or sets bit 9, fails
+the harvest rule. A post that leaves without waiting for its marks fails post
+after marks, and posts made active youngest first fail post order. A
+reservation limit of 7 or 13 instead of 3 fails the own-page bound (L + 9).
+The mark bound of tap marks shares its code with the own-page bound, and no
+change tried made a tap mark later than A + 5.
+
+These are the figures of the four runs on the current RTL. You get them with
+``signoff run signoff/kingpost.toml --only design,bench,coverage``, whose
+coverage check builds this bench and runs it, and each run's log is in
+``coverage/line1/`` under the output folder. The check runs the four even
+while a run of the main bench fails, though it then gives no coverage figure.
+The four runs take about 1.3 seconds together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst wait, taps 0 to 3 (edges)
+     - Own-page marks held to L + 8, worst, on a set bit
+     - Tap marks held to A + 8, worst
+     - Posts
+   * - ``bank=0,seed=1``
+     - 39, 39, 41, 39
+     - 807, L + 8, 96
+     - 1,874, A + 5
+     - 808
+   * - ``bank=3,seed=2``
+     - 41, 41, 41, 42
+     - 880, L + 8, 125
+     - 1,812, A + 5
+     - 881
+   * - ``bank=5,seed=3``
+     - 47, 49, 50, 49
+     - 869, L + 8, 117
+     - 1,804, A + 5
+     - 870
+   * - ``bank=7,seed=4``
+     - 45, 47, 47, 54
+     - 825, L + 8, 91
+     - 1,833, A + 5
+     - 826
+
+In each run every tap takes 341 to 360 beats, four full harvests run at one
+beat a cycle, and a harvest takes 3 to 5 marks from the bank. Own-page marks meet the bound with no cycle to spare. Over banks 0 to 7 and
+seeds 1 to 6, with ``COALESCE_DEPTH`` 2, 4 and 8 set in copies of the RTL as
+``make ci-depths`` sets it, all 144 runs pass, with a worst wait of 59 edges
+and every own-page mark by L + 8.
+
+On release 1.2's RTL (every file of ``rtl/`` that has changed since commit
+67d6542, taken from that commit) all four runs fail. Tap 0 takes 125 to 139
+beats against 567 to 569 on the others and waits up to 211, 277, 212 and 239
+edges, while the others wait at most 11. Own-page marks are written as late as
+L + 50, and 364 to 392 of them miss the bound in each run. Tap marks stay
+within A + 5.
+
+Where every run of the main bench passes, the four runs add no line or branch
+to the coverage (98.88% and 96.26% with or without them) and catch one
+control mutant that the main bench misses, the condition that moves the
+admission arbiter's round-robin pointer inverted.
+
 Netlist and layout checks
 -------------------------
 

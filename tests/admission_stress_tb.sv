@@ -100,10 +100,14 @@ module admission_stress_tb;
     $display("[%0d] %s", cycle, message);
   endfunction
 
+  // Stop at 25 errors. $finish ends the run only when the calling process yields, so later
+  // calls in the same step print nothing.
   function automatic void fail(string message);
+    if (errors >= 25)
+      return;
     errors++;
     $display("BENCH ERROR [%0d] %s", cycle, message);
-    if (errors >= 25) begin
+    if (errors == 25) begin
       $display("BENCH FAIL admission_stress: stopped after %0d errors", errors);
       $finish;
     end
