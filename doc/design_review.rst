@@ -466,3 +466,79 @@ made the ECO on it (``runs/metal-eco-first.rst``, ``runs/metal-eco-second.rst``)
      - All four release 1.1 models are prerequisites of ``make eco-start``.
      - ``runs/release-1.2.rst``: the start check passes in the release's
        fresh clone, every model byte-equal to ``handoff/``.
+
+Port defects of release 1.2
+---------------------------
+
+Simulation of release 1.2 at its ports found the defects in rows 40 to 43,
+and the bench's commit figure left out the marks of row 40 (row 44). The
+mends change the admission of the mark path, so the mended design was read
+again for cases that break it, and rows 45 onwards give those cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+
+   * - 40
+     - While another post waits, the own-page mark of a post that leaves at
+       edge L is looked up again in lane 0, waits for the lane's lookup and
+       admission and reaches its SRAM at L + 10, past the 8-cycle bound.
+     - Serious
+     - The tracker registers the own page at L + 1 and it takes its bank's
+       reservation without asking, so the bank has it at L + 4. Taps reserve
+       only while the bank's work count is at most 3, and posts leave at
+       least three edges apart, which leaves the own-page mark its deadline
+       behind one harvest request (:doc:`mark_path`, Reservation rule).
+     - ``post_bound`` own-page cases 0 to 5 (L + 10 to L + 14 on release
+       1.2's RTL); the extra bench ``tests/admission_stress_tb.sv``;
+       ``runs/admission-probe.rst``.
+   * - 41
+     - Each own-page mark enters lane 0 between admissions and drops tap 0's
+       held lookup, so tap 0 waits as long as posts keep coming (1,123 edges
+       over 3,000 with one post every 5.3 edges, while taps 1 to 3 took 579
+       beats each).
+     - Serious
+     - Own-page marks no longer pass through the lane's lookup. A lane that
+       asks for six cycles becomes urgent, and the first urgent lane in
+       round-robin order keeps its banks from the others until it is
+       granted. Posts are accepted at least four edges apart. The interface
+       states the wait bound: 96 cycles while a post waits.
+     - ``post_bound`` admission stress and the admission-wait check in every
+       run; the extra bench; ``runs/admission-probe.rst``.
+   * - 42
+     - A reset pulse that ends between two edges leaves the raw reset high
+       again at the next edge, while the synchronized reset still clears the
+       logic there, so that edge completes a transfer on a ready or valid
+       that the raw reset alone gates (``ring_out``, ``wtap``, the AXI4-Lite
+       responses).
+     - Serious
+     - Each gated ready and valid also takes the last stage of its domain's
+       reset synchronizer, which the pulse clears and which rises only when
+       the logic leaves reset.
+     - ``resets``: the four sweeps of reset pulses with the clocks stopped
+       and running.
+   * - 43
+     - A core reset clears the MBIST status fields at once, while the TAP
+       still sees DONE 1 through its synchronizer for two ``tck`` edges, so
+       a capture reads DONE 1 with the fields cleared, and a failing run
+       reads as a pass.
+     - Moderate
+     - A core reset clears only DONE and BUSY. The fields are cleared when a
+       run starts and are masked by the TAP while DONE is 0.
+     - ``mbist``: eight captures with a core reset pulse in the two ``tck``
+       periods before Capture-DR.
+   * - 44
+     - The bench entered every own-page mark with no bound, so the figure
+       ``mark_commit_cycles_max`` and the 8-cycle check left out the marks
+       of row 40.
+     - Moderate
+     - Own-page marks issued while another post waits are held to the bound
+       and counted in the figure.
+     - ``post_bound`` and the random runs; ``signoff`` ``goals``.
+
