@@ -220,7 +220,8 @@ guest memory. ``ring_in_data`` is passed to ``ring_out_data`` unchanged.
 ``ring_in_ready`` is low by default and rises only after the engine has seen a
 post presented and has put the taps in admission mode, so a post is accepted
 some cycles after it is first presented. Posts are accepted at least four
-edges apart. A post of function ``f`` accepted at
+edges apart, and not while a post is ready to leave and waits to be presented
+on ``ring_out`` unless ``ring_out_ready`` was low at the last edge. A post of function ``f`` accepted at
 edge P *waits* from P until the edge that accepts it on ``ring_out``. A post no
 longer waits at the edge that accepts it on ``ring_out``, so its own-page mark
 has the 8-cycle bound only when another post waits at that edge.
@@ -261,19 +262,19 @@ accepted after it. With no such mark, only the first figure applies.
    * - Post accepted at P
      - Marks that count for C
      - Latest edge on ``ring_out``
-   * - No earlier post of its function waits (L < P)
+   * - No earlier post of its function waits (L <= P)
      - Its earlier marks
      - the later of P + 4 and C + 4
-   * - An earlier post of its function waits (L >= P)
-     - Marks of ``f`` accepted up to and including L + 1, and the own-page mark
+   * - An earlier post of its function waits (L > P)
+     - Marks of ``f`` accepted up to and including L, and the own-page mark
        of the previous post
      - the later of L + 5 and C + 4
 
 A post with no earlier mark uncommitted at P and no earlier post of its
-function waiting therefore leaves by P + 4. A post behind an earlier post of
-its function starts its own wait only at L + 1, because the engine sees the
-earlier post leave through a register. It can therefore also wait for marks of
-``f`` accepted after P, up to and including L + 1.
+function waiting therefore leaves by P + 4, also when the previous post of its
+function leaves at P. A post behind an earlier post of its function starts its
+own wait only when that post is presented on ``ring_out``, so it can also wait
+for marks of ``f`` accepted after P, up to and including L.
 
 Posts leave at least three edges apart. When several posts are ready in the
 same cycle, the one accepted last goes first, and each post that leaves ahead
@@ -282,7 +283,9 @@ with no earlier post of its function waiting is accepted at edge P, no post
 is raised on ``ring_out_valid`` at edges P + 1 and P + 2, which moves a post
 that is ready then by up to two more edges. A post with nothing pending is
 never moved, because no later post can be ready in the same cycle and no
-other post leaves in the three edges before it.
+other post leaves in the three edges before it. No post is accepted while
+another is ready to leave, so at most three posts can leave ahead of a ready
+post.
 
 Command events
 --------------

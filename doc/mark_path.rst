@@ -132,7 +132,7 @@ The worst case has all four taps, every own page and a harvest on one bank:
      - The four posts that may wait and the one in the output register leave
        three edges apart. Each departure blocks every grant for one cycle and
        the own page's bank for two more, so the bank has no free cycle
-   * - 12
+   * - 20
      - Work left in the bank after those departures: at most 9 when the lane
        became urgent (a tap's reservation at the limit of 3, an own-page mark
        and a harvest request, two cycles each), plus 10 for the five own-page
@@ -149,7 +149,7 @@ The worst case has all four taps, every own page and a harvest on one bank:
    * - 2
      - Grant to acceptance
 
-The rows sum to 65 cycles. The interface states 96, to leave margin over this
+The rows sum to 73 cycles. The interface states 96, to leave margin over this
 estimate, which rounds every harvest request and own-page mark to whole port
 slots. The bench's stress phase measures the longest wait
 (:doc:`verification`).
@@ -255,8 +255,11 @@ which the reservation pulse is registered:
      - Beat accepted (A)
      - Insert in lane 0's head register
    * - R + 2
-     - Insert in the bank input register, earliest read
-     - Insert in the bank input register, earliest read
+     - Insert in the bank input register
+     - Insert in the bank input register
+   * - R + 3
+     - Earliest read
+     - Earliest read
    * - R + c + h
      - Latest read, with c registered at edge R - 1 and h two cycles for a
        harvest request that enters after it (h = 0 when one is already in c)
@@ -331,16 +334,29 @@ west banks cross the macro field to reach the tracker.
 
 When several posts are ready, the youngest is sent first, because a post with
 nothing pending is ready exactly three cycles after its acceptance and must
-not queue behind an older post that its marks held back. A post is sent only
+not queue behind an older post that its marks held back. While a post is
+ready and not yet sent, and the sink took the last post offered,
+``ring_in_ready`` stays low, so that freshly accepted posts, which go first,
+can't hold an older ready post back for as long as they keep coming. A post is sent only
 into an empty ring output register and not in the cycle in which the tracker
 sees a post leave, so posts leave at least three edges apart and one bank
 gets an own-page mark at most every three cycles. No post is sent while a post
 accepted with no earlier post of its function waiting is in its first two
 cycles, so that post finds the register empty when it is ready at P + 2.
 ``ring_out_ready`` steers the valid and data flops directly, so that the sink
-never takes a post twice. The tracker learns of an acceptance from its
-boundary register one edge later, and at that edge the next post of the same
-function becomes active and flips the epoch.
+never takes a post twice.
+
+A post becomes active, and flips its function's epoch, when it is accepted
+with no active post of its function left unsent, or at the edge after the
+earlier post of its function is loaded into the ring output register. That
+post waits for nothing more, and its own-page mark keeps the epoch of that
+post rather than the current one, so the later post still waits for it. The
+tracker sees the earlier post leave one edge late, through its boundary
+register, and its own-page mark appears in the pending report two edges after
+that, so the next post of the function is held from being sent for those
+three cycles. A post accepted at the edge at which the earlier post of its
+function leaves is therefore active at once and, with nothing pending, leaves
+four edges later.
 
 The tracker looks up the own page of the post in the ring output register in
 every cycle, in the same two steps as a lane. The window is selected and the
@@ -361,28 +377,14 @@ page outside the window frees the slot at that edge and is counted in
 behind other own-page marks, and the next post of the function would wait that
 long.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Event for a post behind an earlier post of its function
-   * - L
-     - Earlier post accepted on ``ring_out``
-   * - L + 1
-     - Tracker sees it. The post becomes active and flips the epoch, so marks
-       accepted up to L + 1 carry the old epoch
-   * - L + 2
-     - Lanes and banks register the cut taken after L + 1
-   * - L + 3
-     - The tracker registers it
-   * - L + 4
-     - No old-epoch pair reported, ``ring_out_valid`` raised
-   * - L + 5
-     - Post accepted on ``ring_out`` with ``ring_out_ready`` high
-
-Such a post leaves five edges after the earlier post, one more than a post
-with nothing pending needs after its own acceptance, and :doc:`interface`
-states the bound that way.
+A post behind an earlier post of its function becomes active at the edge after
+that post is loaded into the ring output register, which with
+``ring_out_ready`` high is the edge L at which the earlier post leaves or one
+before it. If the earlier post's own page is outside its window, the later post
+is ready by L + 2 and leaves by L + 4. Otherwise it waits for that own-page
+mark, which the pending report shows from L + 3 and which is committed at an
+edge C of at most L + 8, and it leaves by C + 4. :doc:`interface` states the
+bound as the later of L + 5 and C + 4.
 
 Harvest controller
 ------------------

@@ -148,16 +148,19 @@ module kp_commit_tracker (
     end
   end
 
-  // Posts that stay active after this edge
-  logic [15:0] active_left;
+  // Active posts not yet sent. A post of a function becomes active once the
+  // earlier one is in the ring output register, since that one waits for
+  // nothing more and its own-page mark keeps its own epoch, so a post accepted
+  // at the edge at which the earlier one leaves is not held an edge longer.
+  logic [15:0] active_unsent;
   logic [POSTS-1:0] leaving;
 
   always_comb begin
-    active_left = '0;
+    active_unsent = '0;
     for (int i = 0; i < POSTS; i++) begin
       leaving[i] = leave & (out_slot_seen_q == 2'(i));
-      if (slot_q[i] == WAIT && active_q[i] && !leaving[i])
-        active_left[data_q[i][67:64]] = 1'b1;
+      if (slot_q[i] == WAIT && active_q[i] && !sent_q[i])
+        active_unsent[data_q[i][67:64]] = 1'b1;
     end
   end
 
@@ -177,11 +180,11 @@ module kp_commit_tracker (
         if (j != i && slot_q[j] == WAIT && !active_q[j] && data_q[j][67:64] == func && older_q[j][i])
           oldest = 1'b0;
       end
-      activate[i] = (slot_q[i] == WAIT) & ~active_q[i] & ~active_left[func] & oldest;
+      activate[i] = (slot_q[i] == WAIT) & ~active_q[i] & ~active_unsent[func] & oldest;
       if (activate[i])
         flip[func] = 1'b1;
     end
-    activate_new = accept & ~active_left[in_func];
+    activate_new = accept & ~active_unsent[in_func];
     for (int i = 0; i < POSTS; i++) begin
       if (slot_q[i] == WAIT && !active_q[i] && data_q[i][67:64] == in_func)
         activate_new = 1'b0;
@@ -221,10 +224,12 @@ module kp_commit_tracker (
 
   assign out_free = ~ring_out_valid_q & ~leave & ~fresh_near;
 
+  logic [15:0] own_guard;
+
   always_comb begin
     for (int i = 0; i < POSTS; i++)
       ready_to_go[i] = (slot_q[i] == WAIT) & active_q[i] & ~sent_q[i] & (age_q[i] == 2'd2) &
-                       ~pend_q[{data_q[i][67:64], old_q[i]}];
+                       ~pend_q[{data_q[i][67:64], old_q[i]}] & ~own_guard[data_q[i][67:64]];
     send_slot = 2'd0;
     send = 1'b0;
     for (int i = 0; i < POSTS; i++) begin
@@ -322,6 +327,27 @@ module kp_commit_tracker (
                    (look_dist_q < {2'b00, look_limit_q});
   assign own_hit_index = look_offset_q + look_dist_q[16:0];
 
+  // Hold the next post of the function for the three cycles before the
+  // pending report shows the own-page mark of a post that left, since that
+  // post may already be active and aged
+  logic [15:0] own_left;
+  logic [15:0] own_left_q;
+  logic [15:0] own_left_2q;
+
+  assign own_left = (leave & own_hit) ? (16'd1 << look_func_q) : 16'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      own_left_q <= '0;
+      own_left_2q <= '0;
+    end else begin
+      own_left_q <= own_left;
+      own_left_2q <= own_left_q;
+    end
+  end
+
+  assign own_guard = own_left | own_left_q | own_left_2q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       own_drop_q <= 1'b0;
@@ -333,7 +359,7 @@ module kp_commit_tracker (
   end
 
   // Own page to lane 0 and its bank, one edge after the post leaves. Posts
-  // leave at least two edges apart, so one register serves every own page.
+  // leave at least three edges apart, so one register serves every own page.
   logic       own_valid_q;
   logic [1:0] own_slot_q;
   logic [1:0] leave_slot;
@@ -403,7 +429,7 @@ module kp_commit_tracker (
         age_q[i] <= age_q[i] + 2'd1;
       end
       if (leaving[i]) begin
-        own_epoch_q[i] <= epoch_q[data_q[i][67:64]];
+        own_epoch_q[i] <= ~old_q[i];
         own_gen_q[i] <= gen;
         own_index_q[i] <= own_hit_index;
       end
@@ -456,6 +482,13 @@ module kp_commit_tracker (
     end
   end
 
+  // Hold the ring input while a ready post is not yet sent and the sink took
+  // the last post offered, so that freshly accepted posts, which go first,
+  // can't keep an older ready post from leaving for as long as they come.
+  logic ready_held;
+
+  assign ready_held = (|ready_to_go) & ~(out_valid_seen_q & ~out_ready_seen_q);
+
   // Accept posts at least four edges apart. Each post that leaves issues
   // an own-page mark, and this keeps those marks to half of one bank's port
   // over time, so that the taps keep a bounded wait in admission mode.
@@ -475,7 +508,7 @@ module kp_commit_tracker (
       ring_in_ready_q <= 1'b0;
     else
       ring_in_ready_q <= (mode_q == ADMIT) & in_held & ~ring_in_ready_q & any_free & ~block &
-                         (since_accept_q >= 2'd2);
+                         (since_accept_q >= 2'd2) & ~ready_held;
   end
 
   assign post_wait = in_valid_q | any_post;
