@@ -541,4 +541,30 @@ again for cases that break it, and rows 45 onwards give those cases.
      - Own-page marks issued while another post waits are held to the bound
        and counted in the figure.
      - ``post_bound`` and the random runs; ``signoff`` ``goals``.
+   * - 45
+     - Posts of other functions with nothing pending, accepted every four
+       edges, each go first when ready and block the two send cycles before
+       them, so an older post that is ready waits as long as they keep
+       coming (1,492 cycles past its last condition, with
+       ``ring_out_ready`` high).
+     - Serious
+     - No post is accepted while a ready post waits to be sent, unless the
+       sink refused the last post offered.
+     - Probe case starve (8 cycles after the last condition);
+       ``post_bound``'s admission stress and the 400-cycle limit on every
+       post's wait; the pass-time check of a post with pending marks and no
+       other post waiting.
+   * - 46
+     - With posts accepted four edges apart and a 4-cycle pass, a post is
+       often accepted at the edge L at which the previous post of its
+       function leaves. The tracker sees that departure one edge late, so
+       the new post, with nothing pending, becomes active at L + 1 and
+       leaves at P + 5.
+     - Moderate
+     - A post becomes active once the earlier post of its function is in the
+       ring output register, and that post's own-page mark keeps its own
+       epoch. The next post is held for the three cycles before the pending
+       report shows that mark.
+     - Probe case b2b (17 posts judged, none over P + 4); the bench's
+       4-cycle check on every post with nothing pending.
 
