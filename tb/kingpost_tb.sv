@@ -2734,13 +2734,16 @@ module kingpost_tb;
 
     // Post A of function 0 (own page bit 5, bank 0, word 0) leaves on ring_out at edge L while a
     // second post waits: B of function 0 (bit 100) in even variants, a post of function 1 in odd
-    // ones, and from variant 2 on with every tap loaded. A's own-page mark must be written by
-    // L + 8, and B must leave by the later of L + 5 and C + 4. The load of variant 3 has no
-    // marks of function 0, so that A has nothing pending and leaves while the other post waits.
+    // ones. Variants 2 and 3 load every tap. The load of variant 3 has no marks of function 0, so
+    // that A has nothing pending and leaves while the other post waits. In variant 4 eight
+    // earlier marks in bank 2 hold A, so that B is accepted before L. In variant 5 eight marks of
+    // function 1 hold a post of function 1 that is accepted before A and leaves after it. A's
+    // own-page mark must be written by L + 8, and B must leave by the later of L + 5 and C + 4.
     static task automatic own_page_while_waiting(input int variant);
       int history_start = history_func.size();
       int first_id = mark_bit.size();
       int second_func = variant % 2;
+      bit held = variant >= 4;
       int own_id = -1;
       int first_accept = -1;
       int first_leave = -1;
@@ -2750,20 +2753,31 @@ module kingpost_tb;
       int limit;
       int waited = 0;
       bit unsure = 1'b0;
-      note($sformatf("own page case %0d: post of function 0 leaves while a post of function %0d waits%0s",
-                     variant, second_func, (variant >= 2) ? ", taps loaded" : ", taps idle"));
+      note($sformatf("own page case %0d: post of function 0 leaves while a post of function %0d waits%0s", variant, second_func,
+                     (variant == 5) ? ", the other post accepted first and held by earlier marks" :
+                     (variant == 4) ? ", A held by earlier marks" : (variant >= 2) ? ", taps loaded" : ", taps idle"));
 
-      // Clear the words of both own pages, so that each mark is timed by its own write
-      harvest(0, 2);
-      if (variant >= 2) begin
+      // Clear the words of both own pages, and of the earlier marks, so that each mark is timed
+      // by its own write
+      harvest(0, held ? 64 : 2);
+      if (held) begin
+        for (int tap = 0; tap < 4; tap++)
+          for (int beat = 0; beat < 2; beat++)
+            send_write(tap, second_func, ((second_func == 0) ? 64'h1000000 : 64'd0) + page_address(2, 2 * tap + beat, 8 * tap + beat), 1);
+        wait_cycles(2);
+      end
+      if (variant == 2 || variant == 3) begin
         own_load_on = 1'b1;
         fork
           own_page_load(variant == 2);
         join_none
         wait_cycles(40);
       end
+      if (variant == 5)
+        post(1, page_address(3, 40 + variant, 7));
       post(0, 64'h1005000);
-      post(second_func, (second_func == 0) ? 64'h1064000 : page_address(3, 40 + variant, 7));
+      if (variant != 5)
+        post(second_func, (second_func == 0) ? 64'h1064000 : page_address(3, 40 + variant, 7));
       while (history_func.size() < history_start + 2) begin
         @(posedge clk_core);
         if (++waited == 2000) begin
@@ -2793,9 +2807,12 @@ module kingpost_tb;
       end
       note($sformatf("own page case %0d: A accepted at edge %0d and left at L = %0d, its own-page mark written at L + %0d; second post accepted at edge %0d, left at edge %0d",
                      variant, first_accept, first_leave, mark_commit[own_id] - first_leave, second_accept, second_leave));
-      if (second_accept >= first_leave || second_leave <= first_leave)
-        fail($sformatf("own page case %0d: the second post waited from edge %0d to %0d, not at L, so the case tests nothing",
-                       variant, second_accept, second_leave));
+      if (second_accept > first_leave || second_leave <= first_leave)
+        fail($sformatf("own page case %0d: the second post waited from edge %0d to %0d, not at L = %0d, so the case tests nothing",
+                       variant, second_accept, second_leave, first_leave));
+      if (held && second_accept >= first_leave)
+        fail($sformatf("own page case %0d: A accepted at edge %0d left at L = %0d and the second post was accepted at edge %0d, not before L, so the case does not test a post that waits before L",
+                       variant, first_accept, first_leave, second_accept));
       if (mark_optional[own_id] || mark_untimed[own_id] || !mark_bounded[own_id])
         fail($sformatf("own page case %0d: A's own-page mark was not held to the mark bound", variant));
       if (mark_commit[own_id] < 0 || mark_commit[own_id] > first_leave + MARK_BOUND)
@@ -3089,7 +3106,7 @@ module kingpost_tb;
 
       // Own-page marks issued while another post waits, with window 0 at pages 0x1000 to 0x1FFF
       set_window(0, 52'h1000, 4096, 0);
-      for (int variant = 0; variant < 4; variant++)
+      for (int variant = 0; variant < 6; variant++)
         own_page_while_waiting(variant);
 
       admission_stress(3000);
