@@ -686,6 +686,7 @@ module kingpost_tb;
     logic [15:0] others_waiting;
     bit harvest_at_accept;
     int leave;
+    int ready_cycles;
   } post_t;
 
   post_t posts_waiting [$];
@@ -707,7 +708,7 @@ module kingpost_tb;
   int condition_pass_max = -1;
   int condition_pass_over = 0;
   bit ring_ready_history [1024];
-  int post_wait_high = 0;
+  int post_ready_wait_max = 0;
 
   // Stream state
   bit harvest_active = 1'b0;
@@ -1175,16 +1176,21 @@ module kingpost_tb;
       cev_wait = (cev_valid && !cev_ready) ? cev_wait + 1 : 0;
       if (cev_wait == 2 * STARVE_LIMIT)
         fail("an event has waited too long for cev_ready");
-      post_wait_high = (posts_waiting.size() > 0 && ring_out_ready) ? post_wait_high + 1 : 0;
-      if (post_wait_high == 400)
-        fail("a post has waited 400 cycles with ring_out_ready high");
+      if (ring_out_ready)
+        foreach (posts_waiting[slot]) begin
+          posts_waiting[slot].ready_cycles++;
+          if (posts_waiting[slot].ready_cycles > post_ready_wait_max)
+            post_ready_wait_max = posts_waiting[slot].ready_cycles;
+          if (posts_waiting[slot].ready_cycles == 400)
+            fail($sformatf("post of function %0d accepted at edge %0d has waited 400 cycles with ring_out_ready high",
+                           posts_waiting[slot].func, posts_waiting[slot].accept));
+        end
     end
     else begin
       for (int tap = 0; tap < 4; tap++)
         tap_wait[tap] = 0;
       ring_wait = 0;
       cev_wait = 0;
-      post_wait_high = 0;
     end
 
     // Merge bubbles in stream mode
@@ -1277,6 +1283,7 @@ module kingpost_tb;
     post.others_waiting = '0;
     post.harvest_at_accept = harvest_active;
     post.leave = -1;
+    post.ready_cycles = 0;
     foreach (posts_waiting[slot])
       if (posts_waiting[slot].func == post.func)
         post.behind_own = 1'b1;
@@ -4386,6 +4393,7 @@ module kingpost_tb;
                    posts_pending_at_accept, condition_pass_max, condition_pass_over));
     note($sformatf("marks admitted while a post was presented and not yet accepted: %0d, longest commit %0d cycles (no bound in the interface)",
                    presented_total, presented_latency_max));
+    note($sformatf("longest wait of a post with ring_out_ready high: %0d cycles (bench allowance 400)", post_ready_wait_max));
     note($sformatf("STATUS reads with OVERFLOW_ANY judged against the flags: %0d, left open while a drop was in doubt: %0d",
                    overflow_any_checked, overflow_any_open));
     if (bound_misses > BOUND_MISSES_LISTED)
