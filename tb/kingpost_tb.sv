@@ -620,14 +620,19 @@ module kingpost_tb;
   bit inject_pending [4];
   beat_t inject_beat [4];
 
-  // Waits of tap beats in admission mode, from the first edge that samples a beat or the first
-  // edge of admission mode, whichever is later, to the edge that accepts it
+  // Waits of tap beats while a post waits, from the later of the first edge that samples the
+  // beat and the edge that accepted the first post of the current run of waiting posts
   int tap_present_edge [4];
+  int post_run_start = -1;
+  int post_wait_worst [4] = '{-1, -1, -1, -1};
+  bit post_wait_over [4];
+
+  // The admission stress also measures from the first edge of admission mode, with no bound
   int admission_since = 0;
   bit admit_watch = 1'b0;
   int admit_wait_worst [4];
+  int admit_mode_worst [4];
   int admit_beats [4];
-  bit admit_over [4];
 
   function automatic void drive_ports();
     for (int tap = 0; tap < 4; tap++) begin
@@ -1200,19 +1205,39 @@ module kingpost_tb;
           bubbles++;
   endfunction
 
-  function automatic int admission_wait(int tap, int at);
-    return at - ((tap_present_edge[tap] > admission_since) ? tap_present_edge[tap] : admission_since);
+  // Wait of a stress beat from the first edge of admission mode, a measurement with no bound
+  function automatic void note_admission_wait(int tap, int at);
+    int waited = at - ((tap_present_edge[tap] > admission_since) ? tap_present_edge[tap] : admission_since);
+    if (waited > admit_mode_worst[tap])
+      admit_mode_worst[tap] = waited;
   endfunction
 
-  // Hold one tap's wait in admission mode to the bound, with one failure a tap
-  function automatic void note_admission_wait(int tap, int at, bit held);
-    int waited = admission_wait(tap, at);
-    if (waited > admit_wait_worst[tap])
-      admit_wait_worst[tap] = waited;
-    if (waited > ADMIT_WAIT_MAX && !admit_over[tap]) begin
-      admit_over[tap] = 1'b1;
-      fail($sformatf("admission wait (Write taps): beat on tap %0d sampled from edge %0d %0s %0d edges in admission mode, over %0d",
-                     tap, at - waited, held ? "is still held after" : "was accepted after", waited, ADMIT_WAIT_MAX));
+  // Hold every tap beat to the wait bound while a post waits, with one failure a tap. At each
+  // edge the run of waiting posts is known once that edge's acceptances and leaves are applied.
+  function automatic void check_tap_waits(logic [3:0] tap_fire, int at);
+    int from;
+    int waited;
+    if (posts_waiting.size() == 0 || core_in_reset || at < core_quiet_until || mbist_owns || mbist_quiet) begin
+      post_run_start = -1;
+      return;
+    end
+    if (post_run_start < 0)
+      post_run_start = posts_waiting[0].accept;
+    for (int tap = 0; tap < 4; tap++) begin
+      if (!tap_busy[tap])
+        continue;
+      from = (tap_present_edge[tap] > post_run_start) ? tap_present_edge[tap] : post_run_start;
+      waited = at - from;
+      if (waited > post_wait_worst[tap])
+        post_wait_worst[tap] = waited;
+      if (admit_watch && waited > admit_wait_worst[tap])
+        admit_wait_worst[tap] = waited;
+      if (waited > ADMIT_WAIT_MAX && !post_wait_over[tap]) begin
+        post_wait_over[tap] = 1'b1;
+        fail($sformatf("admission wait (Write taps): beat on tap %0d first sampled at edge %0d, with posts waiting from edge %0d, %0s at edge %0d, %0d cycles after the later of the two, over %0d",
+                       tap, tap_present_edge[tap], post_run_start, tap_fire[tap] ? "was accepted" : "is still held",
+                       at, waited, ADMIT_WAIT_MAX));
+      end
     end
   endfunction
 
@@ -1236,7 +1261,7 @@ module kingpost_tb;
     if (admit_watch) begin
       admit_beats[tap]++;
       if (admission_before)
-        note_admission_wait(tap, accept, 1'b0);
+        note_admission_wait(tap, accept);
     end
     if (bubble_count_on)
       bubble_started[tap] = 1'b1;
@@ -1472,6 +1497,7 @@ module kingpost_tb;
       stream_beat(next_edge);
     if (cev_fire)
       accept_event(next_edge);
+    check_tap_waits(tap_fire, next_edge);
     for (int tap = 0; tap < 4; tap++)
       tap_fired[tap] = tap_fire[tap];
     ring_in_fired = ring_in_fire;
@@ -2867,7 +2893,7 @@ module kingpost_tb;
       end
     endtask
 
-    // Every beat's wait in admission mode is bounded, and no tap is starved of its share
+    // Every beat's wait while a post waits is bounded, and no tap is starved of its share
     static task automatic admission_stress(input int edges);
       int beats [4];
       int busiest = 0;
@@ -2878,8 +2904,8 @@ module kingpost_tb;
         set_window(func, 52'h10000 * func, 4096, 4096 * func);
       for (int tap = 0; tap < 4; tap++) begin
         admit_wait_worst[tap] = -1;
+        admit_mode_worst[tap] = -1;
         admit_beats[tap] = 0;
-        admit_over[tap] = 1'b0;
       end
       admit_watch = 1'b1;
       stress_on = 1'b1;
@@ -2893,13 +2919,16 @@ module kingpost_tb;
       for (int tap = 0; tap < 4; tap++) begin
         beats[tap] = admit_beats[tap];
         if (tap_busy[tap] && admission_before)
-          note_admission_wait(tap, cycle + 1, 1'b1);
+          note_admission_wait(tap, cycle + 1);
       end
       drain();
       admit_watch = 1'b0;
-      note($sformatf("admission stress: %0d posts; beats taken by taps 0 to 3: %0d, %0d, %0d, %0d; worst wait in admission mode: %0d, %0d, %0d, %0d edges (bound %0d)",
-                     post_total - posts_before, beats[0], beats[1], beats[2], beats[3],
+      note($sformatf("admission stress: %0d posts; beats taken by taps 0 to 3: %0d, %0d, %0d, %0d",
+                     post_total - posts_before, beats[0], beats[1], beats[2], beats[3]));
+      note($sformatf("admission stress: worst wait while a post waits, taps 0 to 3: %0d, %0d, %0d, %0d edges (bound %0d)",
                      admit_wait_worst[0], admit_wait_worst[1], admit_wait_worst[2], admit_wait_worst[3], ADMIT_WAIT_MAX));
+      note($sformatf("admission stress: worst wait from the first edge of admission mode, taps 0 to 3: %0d, %0d, %0d, %0d edges (no bound in the interface)",
+                     admit_mode_worst[0], admit_mode_worst[1], admit_mode_worst[2], admit_mode_worst[3]));
       for (int tap = 0; tap < 4; tap++)
         if (beats[tap] > busiest)
           busiest = beats[tap];
@@ -4393,6 +4422,11 @@ module kingpost_tb;
                    posts_pending_at_accept, condition_pass_max, condition_pass_over));
     note($sformatf("marks admitted while a post was presented and not yet accepted: %0d, longest commit %0d cycles (no bound in the interface)",
                    presented_total, presented_latency_max));
+    if (post_wait_worst[0] < 0 && post_wait_worst[1] < 0 && post_wait_worst[2] < 0 && post_wait_worst[3] < 0)
+      note("no tap beat was held while a post waited");
+    else
+      note($sformatf("longest wait of a tap beat while a post waits, taps 0 to 3: %0d, %0d, %0d, %0d edges (bound %0d)",
+                     post_wait_worst[0], post_wait_worst[1], post_wait_worst[2], post_wait_worst[3], ADMIT_WAIT_MAX));
     note($sformatf("longest wait of a post with ring_out_ready high: %0d cycles (bench allowance 400)", post_ready_wait_max));
     note($sformatf("STATUS reads with OVERFLOW_ANY judged against the flags: %0d, left open while a drop was in doubt: %0d",
                    overflow_any_checked, overflow_any_open));
