@@ -58,8 +58,10 @@ module kingpost_tb;
   localparam int BITMAP_BITS = 131072;
   localparam int BITMAP_WORDS = 2048;
 
-  // Admission of a lone beat to a quiet bank, from the mark path page
+  // Admission of a lone beat to a quiet bank, and the earliest acceptance of an urgent beat,
+  // three edges in the tap register and six cycles of asking, from the mark path page
   localparam int ADMIT_IDLE = 4;
+  localparam int ADMIT_URGENT = 10;
 
   // Wait of a tap beat in admission mode, from the interface's Write taps section
   localparam int ADMIT_WAIT_MAX = 96;
@@ -2709,6 +2711,75 @@ module kingpost_tb;
       drain(8);
     endtask
 
+    // Present one beat on each of two taps at the same edge and wait until both are accepted
+    static task automatic present_together(input int first, input beat_t first_beat, input int second, input beat_t second_beat);
+      inject_beat[first] = first_beat;
+      inject_beat[second] = second_beat;
+      inject_pending[first] = 1'b1;
+      inject_pending[second] = 1'b1;
+      while (inject_pending[first] || tap_busy[first] || inject_pending[second] || tap_busy[second])
+        @(posedge clk_core);
+    endtask
+
+    // Round-robin order of the admission arbiter while a post waits. A lone beat on tap t moves
+    // the pointer to t + 1, so of two beats for quiet banks presented together on taps t + 1 and
+    // t + 3, tap t + 1 is granted first. Then four held posts with own pages in bank 7 leave
+    // three edges apart and keep that bank from every grant, so two beats for it on taps 2 and 3
+    // both become urgent, and tap 2, the first in round-robin order after a lone beat on tap 3,
+    // leads.
+    static task automatic admission_order();
+      int early;
+      int late;
+      int presented;
+      note("round-robin order of admission grants, and the leader among urgent taps");
+      ring_out_ready_mode = 0;
+      post(13, page_address(0, 221, 13));
+      while (posts_waiting.size() == 0)
+        @(posedge clk_core);
+      for (int tap = 0; tap < 4; tap++) begin
+        early = (tap + 1) % 4;
+        late = (tap + 3) % 4;
+        present_alone(tap, '{addr: page_address(4, 236 + tap, 0), len: 13'd1, func: 4'd13, tag: 0});
+        present_together(late, '{addr: page_address(5, 236 + tap, late), len: 13'd1, func: 4'd13, tag: 0},
+                         early, '{addr: page_address(6, 236 + tap, early), len: 13'd1, func: 4'd13, tag: 0});
+        if (tap_last_accept[early] >= tap_last_accept[late])
+          fail($sformatf("admission order (Mark path): after a lone beat on tap %0d, beats presented together on taps %0d and %0d were accepted at edges %0d and %0d, not tap %0d first",
+                         tap, early, late, tap_last_accept[early], tap_last_accept[late], early));
+      end
+      ring_out_ready_mode = 1;
+      drain(8);
+
+      // Four posts with own pages in bank 7, held until the pointer is set
+      ring_out_ready_mode = 0;
+      for (int number = 0; number < 4; number++)
+        post(4 + number, page_address(7, 236 + number, number));
+      while (posts_waiting.size() < 4)
+        @(posedge clk_core);
+      present_alone(3, '{addr: page_address(1, 240, 3), len: 13'd1, func: 4'd4, tag: 0});
+
+      // A second post of function 5, presented while the places are full, keeps the taps in
+      // admission mode after the four have left. The post of function 5 leaves last, since the
+      // post of function 4 is in the output register and the others leave youngest first.
+      post(5, page_address(3, 236, 5));
+      wait_cycles(4);
+
+      // Release the posts and present both beats for bank 7 at the edge of the first departure
+      #(0.1 * period_ns);
+      ring_out_ready_mode = 1;
+      presented = cycle + 1;
+      present_together(2, '{addr: page_address(7, 244, 2), len: 13'd1, func: 4'd5, tag: 0},
+                       3, '{addr: page_address(7, 245, 3), len: 13'd1, func: 4'd5, tag: 0});
+      note($sformatf("urgent taps 2 and 3, presented at edge %0d while the posts left: accepted at edges %0d and %0d",
+                     presented, tap_last_accept[2], tap_last_accept[3]));
+      if (tap_last_accept[2] < presented + ADMIT_URGENT || tap_last_accept[3] < presented + ADMIT_URGENT)
+        fail($sformatf("admission order: a beat for bank 7 was accepted before edge %0d, so the taps were not both urgent and the case tests nothing",
+                       presented + ADMIT_URGENT));
+      else if (tap_last_accept[2] >= tap_last_accept[3])
+        fail($sformatf("admission order (Mark path): of two urgent beats for one bank after a lone beat on tap 3, tap 3 was accepted at edge %0d, not after tap 2 at edge %0d",
+                       tap_last_accept[3], tap_last_accept[2]));
+      drain(8);
+    endtask
+
     // A post is accepted only once the stream marks have reached their banks, so the bank has
     // written them all and accounts no work by the end of the quiet time
     static task automatic admit_after_busy(input int bank, input int quiet);
@@ -2979,6 +3050,7 @@ module kingpost_tb;
       note($sformatf("%0d marks accepted in admission mode so far, longest commit %0d cycles", bounded_total, commit_latency_max));
 
       grant_pairs();
+      admission_order();
 
       // Lone beats for a bank that was busy a few cycles earlier
       note("lone beats admitted to each bank shortly after stream traffic to it");
