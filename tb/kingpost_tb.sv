@@ -4041,7 +4041,9 @@ module kingpost_tb;
     endtask
 
     // Start a run through the TAP and poll MBIST_STATUS until DONE
-    static task automatic mbist_run(output logic [31:0] status, output int span, output int window);
+    // With rescan, a scan of MBIST_CTRL during the run shifts 0 and then 1, so RUN stays 1 and
+    // the run goes on, since the register changes only at Update-DR
+    static task automatic mbist_run(output logic [31:0] status, output int span, output int window, input bit rescan = 1'b0);
       logic [31:0] shifted;
       int start_cycle;
       int polls = 0;
@@ -4061,6 +4063,10 @@ module kingpost_tb;
       send_write(0, 0, 64'h1000, 1);
       post(0, 64'h2000);
       send_event(event_word(EV_QUEUE, 0, 3, 0, 41'h55));
+      if (rescan) begin
+        note("MBIST_CTRL scanned with 0 and then 1 during the run");
+        jtag_dr(32'd2, 2, shifted);
+      end
       status_expect(32'h20, 32'h20, "STATUS.MBIST_ACTIVE during a run");
       check_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
       do begin
@@ -4101,35 +4107,39 @@ module kingpost_tb;
 
     // A late fault appears only once the macro has taken its last March write, so only the
     // reads of element M5 can find it
+    // A macro of -1 puts the fault in every macro
     static task automatic mbist_fault(input int macro, input int addr, input int position, input bit value, input bit late = 1'b0);
       logic [31:0] status;
+      logic [12:0] mask = (macro < 0) ? '1 : 13'(1 << macro);
       int span;
       int window;
       fault_on = !late;
+      fault_every = macro < 0;
       late_fault_armed = late;
       fault_macro = macro;
       fault_addr = addr;
       fault_bit = position;
       fault_value = value;
-      note($sformatf("MBIST with macro %0d word %0d bit %0d stuck at %0d%0s", macro, addr, position, value,
-                     late ? " from element M5 on" : ""));
+      note($sformatf("MBIST with %0s word %0d bit %0d stuck at %0d%0s", (macro < 0) ? "every macro" : $sformatf("macro %0d", macro),
+                     addr, position, value, late ? " from element M5 on" : ""));
       mbist_run(status, span, window);
       if (late && !fault_on)
         fail("March order (Test logic): the late fault was never turned on, since the macro did not take its five writes a word");
-      if (status[1] !== 1'b1 || status[14:2] !== 13'(1 << macro))
-        fail($sformatf("MBIST status %h with macro %0d faulty: FAIL %b, mask %b", status, macro, status[1], status[14:2]));
+      if (status[1] !== 1'b1 || status[14:2] !== mask)
+        fail($sformatf("MBIST status %h with mask %b faulty: FAIL %b, mask %b", status, mask, status[1], status[14:2]));
       fault_on = 1'b0;
+      fault_every = 1'b0;
       late_fault_armed = 1'b0;
       mbist_finish();
     endtask
 
-    static task automatic mbist_pass(input bit figure);
+    static task automatic mbist_pass(input bit figure, input bit rescan = 1'b0);
       logic [31:0] status;
       int span;
       int window;
       int unwritten = 0;
       int nonzero = 0;
-      mbist_run(status, span, window);
+      mbist_run(status, span, window, rescan);
       if (status[1] !== 1'b0 || status[14:2] !== 13'd0)
         fail($sformatf("MBIST failed with no fault injected: status %h", status));
       if (status[31:16] >= 16'(MBIST_BOUND) || status[31:16] < 16'(span) || int'(status[31:16]) > window)
@@ -4266,6 +4276,7 @@ module kingpost_tb;
       mbist_fault(MACRO_LOG0 + 2, 200, 63, 1'b0);
       mbist_fault(MACRO_QSTATE, 100, 0, 1'b1);
       mbist_fault(MACRO_BANK0 + 6, 255, 40, 1'b1, 1'b1);
+      mbist_fault(-1, 17, 5, 1'b1);
       functional_check("after the fault runs");
 
       // A core reset during a run gives the SRAMs back, and RUN must fall before the next run
@@ -4282,7 +4293,7 @@ module kingpost_tb;
       functional_check("after a core reset ended a run");
       check_instruction(IR_MBIST_CTRL, "MBIST_CTRL");
       jtag_dr(32'd0, 1, status);
-      mbist_pass(1'b0);
+      mbist_pass(1'b0, 1'b1);
 
       // A core reset just before a capture of the kept status
       note("MBIST_STATUS captured with a core reset pulse in the two tck periods before the capture edge");

@@ -31,8 +31,9 @@ package kp_mem_pkg;
   int first_access [NUM_MACROS];
   int last_access [NUM_MACROS];
 
-  // Stuck-at fault that the bench injects
+  // Stuck-at fault that the bench injects, in one macro or in every macro
   bit fault_on = 0;
+  bit fault_every = 0;
   int fault_macro = 0;
   int fault_addr = 0;
   int fault_bit = 0;
@@ -127,7 +128,7 @@ package kp_mem_pkg;
   // Apply the stuck-at fault to a word written or read
   function automatic logic [63:0] with_fault(int macro, int addr, logic [63:0] data);
     logic [63:0] result = data;
-    if (fault_on && macro == fault_macro && addr == fault_addr)
+    if (fault_on && (fault_every || macro == fault_macro) && addr == fault_addr)
       result[fault_bit] = fault_value;
     return result;
   endfunction
