@@ -3315,6 +3315,7 @@ module kingpost_tb;
       string source_name;
       logic [11:0] unlisted [7] = '{12'h00C, 12'h01C, 12'h040, 12'h0FC, 12'h240, 12'h800, 12'hFFC};
       logic [11:0] alias_page [3] = '{12'h300, 12'h500, 12'h900};
+      logic [31:0] saved_window [64];
       note("window: windows, drops, overflow flags, counters and register access");
       run_script("window.hex");
       drain();
@@ -3381,6 +3382,29 @@ module kingpost_tb;
         reg_write(addr, {written[31], 14'h0, ~written[16:0]}, 4'b1000);
         reg_expect(addr, written, '1, $sformatf("WIN_CTRL of window %0d with strobe 1000", func));
       end
+
+      // A write of one window register leaves the other three alone, in every window. In the
+      // first pass ENABLE is 1 and every write has bit 31 clear, in the second the other way
+      // round, so that a write that reached ENABLE would change it.
+      note("every window register written alone, with ENABLE set and then clear");
+      for (int func = 0; func < 16; func++)
+        for (int field = 0; field < 4; field++)
+          saved_window[4 * func + field] = mirror_read(REG_WIN_BASE_LO + 12'(16 * func + 4 * field));
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int func = 0; func < 16; func++) begin
+          logic [11:0] addr = REG_WIN_BASE_LO + 12'(16 * func);
+          logic [31:0] flip = (pass == 0) ? 32'd0 : 32'hFFFF_FFFF;
+          reg_write(addr + 12'hC, {pass == 0, 14'd0, 17'(32'h0_1234 ^ flip ^ 32'(func))});
+          reg_write(addr, 32'h1234_5678 ^ flip ^ 32'(func));
+          reg_write(addr + 12'h4, 32'h0007_6543 ^ flip ^ 32'(func));
+          reg_write(addr + 12'h8, 32'h0001_0000 ^ (flip & 32'hFFFF_0000) ^ 32'(func));
+        end
+        check_windows($sformatf("after each of its registers was written alone (pass %0d)", pass));
+      end
+      for (int func = 0; func < 16; func++)
+        for (int field = 0; field < 4; field++)
+          reg_write(REG_WIN_BASE_LO + 12'(16 * func + 4 * field), saved_window[4 * func + field]);
+      check_windows("restored");
 
       // A read and a write that arrive together
       note("a read and a write in the same cycle");
