@@ -290,6 +290,8 @@ module kingpost_tb;
   int bounded_total = 0;
   int bounded_untimed = 0;
   int posts_unsure = 0;
+  int lone_posts_judged = 0;
+  int lone_pass_max = -1;
   int presented_latency_max = -1;
   int presented_total = 0;
   int admit_latency_max = -1;
@@ -694,6 +696,7 @@ module kingpost_tb;
     bit harvest_at_accept;
     int leave;
     int ready_cycles;
+    bit crowded;
   } post_t;
 
   post_t posts_waiting [$];
@@ -985,6 +988,22 @@ module kingpost_tb;
                          post.func, post.accept, post.leave, post.leave - post.accept));
           explain_pass(post, latest);
         end
+      end
+
+      // A post that waited alone, with earlier marks pending and ring_out_ready high, is moved by
+      // no other post and leaves by the later of P + 4 and C + 4
+      ready_high = 1'b1;
+      for (int at = post.accept + 1; at <= post.leave; at++)
+        if (!ring_ready_history[at % 1024])
+          ready_high = 1'b0;
+      if (!post.behind_own && !post.crowded && !nothing_pending && !delayed && !unsure && ready_high) begin
+        lone_posts_judged++;
+        base = (latest > post.accept) ? latest : post.accept;
+        if (post.leave - base > lone_pass_max)
+          lone_pass_max = post.leave - base;
+        if (post.leave > base + POST_PASS_BOUND)
+          fail($sformatf("pass time (Ring posts, Pass time): post of function %0d accepted at edge %0d with no other post waiting left at edge %0d, after the later of P + 4 and C + 4 (C = %0d)",
+                         post.func, post.accept, post.leave, latest));
       end
 
       // Time from the last condition, a measurement with no bound in the interface
@@ -1311,6 +1330,9 @@ module kingpost_tb;
     post.harvest_at_accept = harvest_active;
     post.leave = -1;
     post.ready_cycles = 0;
+    post.crowded = posts_waiting.size() > 0;
+    foreach (posts_waiting[slot])
+      posts_waiting[slot].crowded = 1'b1;
     foreach (posts_waiting[slot])
       if (posts_waiting[slot].func == post.func)
         post.behind_own = 1'b1;
@@ -1657,6 +1679,8 @@ module kingpost_tb;
 
   // Keep the taps busy with spread single-page writes
   bit feeder_on = 1'b0;
+  bit lone_on = 1'b0;
+  int lone_next = 0;
   int feeder_funcs = 4;
   bit own_load_on = 1'b0;
   bit stress_on = 1'b0;
@@ -2238,6 +2262,18 @@ module kingpost_tb;
         for (int tap = 0; tap < 4; tap++)
           while (tap_queue[tap].size() < 4)
             random_single_page(tap, (feeder_funcs == 1) ? 0 : tap % feeder_funcs);
+        @(posedge clk_core);
+      end
+    endtask
+
+    // Marks of one function on every tap, each on a fresh bit of words 1536 to 2047
+    static task automatic lone_feeder(input int func);
+      while (lone_on) begin
+        for (int tap = 0; tap < 4; tap++)
+          while (tap_queue[tap].size() < 2) begin
+            send_write(tap, func, 64'(1536 * 64 + (lone_next * 67) % 32768) << 12, 1);
+            lone_next++;
+          end
         @(posedge clk_core);
       end
     endtask
@@ -3076,6 +3112,30 @@ module kingpost_tb;
       wait_cycles(200);
       feeder_on = 1'b0;
       drain();
+
+      // One post of each function alone, under marks of its function before and after it, so
+      // that it leaves by the later of P + 4 and C + 4 (pass time rule)
+      note("a lone post of each function under marks of its function");
+      harvest(1536, 512);
+      lone_next = 0;
+      for (int func = 0; func < 16; func++) begin
+        int posts_before = post_total;
+        int waited = 0;
+        lone_on = 1'b1;
+        fork
+          lone_feeder(func);
+        join_none
+        wait_cycles(12);
+        post(func, page_address(func % 8, 100, func));
+        while (post_total == posts_before && waited < 200) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        wait_cycles(20);
+        lone_on = 1'b0;
+        drain(4);
+      end
+      note($sformatf("lone posts: %0d judged so far, longest %0d cycles after the later of P and C", lone_posts_judged, lone_pass_max));
 
       // Case C1: the own page of a waiting post is not harvested before the post leaves
       note("C1: own page of a waiting post, a harvest meanwhile, and the next post behind it");
@@ -4523,6 +4583,8 @@ module kingpost_tb;
 
     note($sformatf("posts judged against P + 4 with nothing pending: %0d, longest %0d cycles", post_pass_measured, post_pass_max));
     note($sformatf("posts with nothing pending not judged, since a mark of unknown commit edge may be committed after P: %0d", posts_unsure));
+    note($sformatf("posts with earlier marks pending and no other post waiting, judged against the later of P + 4 and C + 4: %0d, longest %0d cycles after the later",
+                   lone_posts_judged, lone_pass_max));
     note($sformatf("marks accepted while a post waits: %0d, %0d of them on a bit already set and timed only as a lower limit",
                    bounded_total, bounded_untimed));
     note($sformatf("posts with earlier work pending: %0d, longest %0d cycles after the last condition, %0d over 4 (no bound in the interface)",
