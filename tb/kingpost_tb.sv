@@ -63,6 +63,9 @@ module kingpost_tb;
   localparam int ADMIT_IDLE = 4;
   localparam int ADMIT_URGENT = 10;
 
+  // Write of a lone stream-mode mark to a quiet bank, from the mark path page
+  localparam int UNHINDERED_COMMIT = 5;
+
   // Wait of a tap beat in admission mode, from the interface's Write taps section
   localparam int ADMIT_WAIT_MAX = 96;
 
@@ -3318,6 +3321,53 @@ module kingpost_tb;
       // Four taps, distinct words of one bank, bank by bank
       for (int bank = 0; bank < 8; bank++)
         share_one_bank(bank);
+
+      // Four taps, two-page writes that span the last page of a word in bank b and the first of
+      // the next word, so that the second insert of a lane often waits for its own grant
+      note("four taps, two-page writes across each pair of neighbouring banks");
+      for (int bank = 0; bank < 8; bank++)
+        for (int beat = 0; beat < 8; beat++)
+          for (int tap = 0; tap < 4; tap++)
+            send_write(tap, 0, page_address(bank, 180 + 8 * tap + beat, 63) + 64'd2048, 4096);
+      wait_taps_idle();
+
+      // Four taps, three words of one bank in random order, so that inserts merge into entries
+      // that wait in the bank's buffer, bank by bank
+      note("four taps, three words of each bank in random order");
+      for (int bank = 0; bank < 8; bank++)
+        for (int beat = 0; beat < 24; beat++)
+          for (int tap = 0; tap < 4; tap++)
+            send_write(tap, 0, page_address(bank, 120 + below(3), below(64)), 1);
+      wait_taps_idle();
+
+      // Two taps at a time present two-page writes that cross from bank 7 to bank 0 at
+      // neighbouring words, so that the second word of one is the first of the other. Each pair
+      // goes twice, since the pointer of bank 0 decides which of the two is granted first.
+      note("pairs of taps, two-page writes from bank 7 to bank 0 on neighbouring words");
+      for (int first = 0; first < 4; first++)
+        for (int second = 0; second < 4; second++)
+          for (int round = 0; round < 2 && second != first; round++) begin
+            int word = 140 + 3 * (8 * first + 2 * second + round);
+            present_together(first, '{addr: page_address(7, word, 63) + 64'd2048, len: 13'd4096, func: 4'd0, tag: 0},
+                             second, '{addr: page_address(7, word + 1, 63) + 64'd2048, len: 13'd4096, func: 4'd0, tag: 0});
+          end
+
+      // One mark to each quiet bank, on a cleared word
+      note("one mark to each quiet bank");
+      drain(8);
+      harvest(130 * 8, 8);
+      for (int bank = 0; bank < 8; bank++) begin
+        int_queue_t ids;
+        int latency;
+        wait_cycles(12);
+        send_write(bank % 4, 0, page_address(bank, 130, 2 * bank + 1), 1, 2000 + 4 * bank);
+        drain(8);
+        ids = tagged_marks(2000 + 4 * bank);
+        latency = (ids.size() == 1) ? mark_commit[ids[0]] - mark_accept[ids[0]] : -1;
+        if (latency != UNHINDERED_COMMIT)
+          fail($sformatf("unhindered mark (Mark path, Timing of one unhindered mark): a lone mark to quiet bank %0d was written %0d edges after its acceptance, not %0d",
+                         bank, latency, UNHINDERED_COMMIT));
+      end
       final_check();
       $display("FIGURE merge_bubbles %0d", bubbles);
     endtask
