@@ -2817,6 +2817,33 @@ module kingpost_tb;
         fail($sformatf("admission order (Mark path): of two urgent beats for one bank after a lone beat on tap 3, tap 3 was accepted at edge %0d, not after tap 2 at edge %0d",
                        tap_last_accept[3], tap_last_accept[2]));
       drain(8);
+
+      // One departing post keeps bank 7 from the grants for fewer cycles than make a tap urgent,
+      // so two beats for it on taps 2 and 3 are granted in round-robin order, tap 2 first
+      for (int offset = 0; offset < 4; offset++) begin
+        ring_out_ready_mode = 0;
+        post(4, page_address(7, 240 + offset, 4));
+        post(6, page_address(2, 240 + offset, 6));
+        while (posts_waiting.size() < 2)
+          @(posedge clk_core);
+        present_alone(3, '{addr: page_address(1, 244 + offset, 3), len: 13'd1, func: 4'd4, tag: 0});
+        wait_cycles(4);
+        #(0.1 * period_ns);
+        presented = cycle + 1;
+        fork
+          present_together(2, '{addr: page_address(7, 248 + offset, 2), len: 13'd1, func: 4'd5, tag: 0},
+                           3, '{addr: page_address(7, 252 + offset, 3), len: 13'd1, func: 4'd5, tag: 0});
+          begin
+            wait_cycles(offset);
+            #(0.1 * period_ns);
+            ring_out_ready_mode = 1;
+          end
+        join
+        if (tap_last_accept[2] >= tap_last_accept[3])
+          fail($sformatf("admission order (Mark path): beats for bank 7 presented together at edge %0d on taps 2 and 3 after a lone beat on tap 3, with one post leaving, were accepted at edges %0d and %0d, not tap 2 first",
+                         presented, tap_last_accept[2], tap_last_accept[3]));
+        drain(8);
+      end
     endtask
 
     // A post is accepted only once the stream marks have reached their banks, so the bank has
@@ -3274,6 +3301,21 @@ module kingpost_tb;
         else if (!mark_bounded[id])
           fail("C4: a mark accepted while a post waited was not held to the 8-cycle bound");
       end
+
+      // A post of function 11 accepted while stream marks of its function fill one bank's
+      // buffer, twice for each bank so that the marks carry either epoch. At a depth of 2 these
+      // marks are written by P + 4, and at larger depths the post must wait for the bank's own
+      // report of them.
+      note("posts accepted behind stream marks that fill each bank's buffer");
+      for (int bank = 0; bank < 8; bank++)
+        for (int round = 0; round < 2; round++) begin
+          for (int tap = 0; tap < 4; tap++)
+            for (int beat = 0; beat < 4; beat++)
+              send_write(tap, 11, page_address(bank, 160 + 16 * round + 4 * tap + beat, 8 * tap + beat), 1);
+          wait_cycles(2);
+          post(11, page_address((bank + 4) % 8, 200 + round, bank));
+          drain(8);
+        end
 
       // Own-page marks issued while another post waits, with window 0 at pages 0x1000 to 0x1FFF
       set_window(0, 52'h1000, 4096, 0);
