@@ -2818,6 +2818,42 @@ module kingpost_tb;
                        tap_last_accept[3], tap_last_accept[2]));
       drain(8);
 
+      // Tap 3 alone asks for bank 7 while four posts leave, becomes urgent and leads, so the
+      // pointer stays at tap 0 while a beat of tap 1 for a free bank is granted, seven edges
+      // later. Beats of taps 0 and 2 for free banks, presented one edge after that, then go to
+      // tap 0 first.
+      ring_out_ready_mode = 0;
+      for (int number = 0; number < 4; number++)
+        post(4 + number, page_address(7, 220 + number, number));
+      while (posts_waiting.size() < 4)
+        @(posedge clk_core);
+      present_alone(3, '{addr: page_address(1, 226, 3), len: 13'd1, func: 4'd4, tag: 0});
+      post(5, page_address(3, 226, 5));
+      wait_cycles(4);
+      #(0.1 * period_ns);
+      ring_out_ready_mode = 1;
+      presented = cycle + 1;
+      inject_beat[3] = '{addr: page_address(7, 228, 3), len: 13'd1, func: 4'd5, tag: 0};
+      inject_pending[3] = 1'b1;
+      wait_cycles(7);
+      #(0.1 * period_ns);
+      inject_beat[1] = '{addr: page_address(1, 228, 1), len: 13'd1, func: 4'd5, tag: 0};
+      inject_pending[1] = 1'b1;
+      wait_cycles(1);
+      #(0.1 * period_ns);
+      present_together(0, '{addr: page_address(5, 228, 0), len: 13'd1, func: 4'd5, tag: 0},
+                       2, '{addr: page_address(6, 228, 2), len: 13'd1, func: 4'd5, tag: 0});
+      while (inject_pending[3] || tap_busy[3] || inject_pending[1] || tap_busy[1])
+        @(posedge clk_core);
+      note($sformatf("lone urgent tap 3, presented at edge %0d: tap 1 accepted at edge %0d, taps 0 and 2 at edges %0d and %0d, tap 3 at edge %0d",
+                     presented, tap_last_accept[1], tap_last_accept[0], tap_last_accept[2], tap_last_accept[3]));
+      if (tap_last_accept[1] < presented + ADMIT_URGENT || tap_last_accept[3] <= tap_last_accept[1])
+        fail("admission order: tap 1 was not granted while tap 3 led, so the case tests nothing");
+      else if (tap_last_accept[0] >= tap_last_accept[2])
+        fail($sformatf("admission order (Mark path): with tap 3 leading, beats presented together on taps 0 and 2 were accepted at edges %0d and %0d, not tap 0 first, so the pointer moved with the grant of tap 1",
+                       tap_last_accept[0], tap_last_accept[2]));
+      drain(8);
+
       // One departing post keeps bank 7 from the grants for fewer cycles than make a tap urgent,
       // so two beats for it on taps 2 and 3 are granted in round-robin order, tap 2 first
       for (int offset = 0; offset < 4; offset++) begin
