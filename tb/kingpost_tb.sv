@@ -3419,15 +3419,19 @@ module kingpost_tb;
       wait_taps_idle();
 
       // Two taps at a time present two-page writes that cross from bank 7 to bank 0 at
-      // neighbouring words, so that the second word of one is the first of the other. Each pair
-      // goes twice, since the pointer of bank 0 decides which of the two is granted first.
+      // neighbouring words, so that the second word of one is the first of the other. A lone
+      // beat of the first tap to bank 0 moves that bank's pointer past it, so the second tap is
+      // granted bank 0 first.
       note("pairs of taps, two-page writes from bank 7 to bank 0 on neighbouring words");
       for (int first = 0; first < 4; first++)
         for (int second = 0; second < 4; second++)
-          for (int round = 0; round < 2 && second != first; round++) begin
-            int word = 140 + 3 * (8 * first + 2 * second + round);
+          if (second != first) begin
+            int word = 140 + 3 * (4 * first + second);
+            present_alone(first, '{addr: page_address(0, 139, 4 * first + second), len: 13'd1, func: 4'd0, tag: 0});
+            wait_cycles(8);
             present_together(first, '{addr: page_address(7, word, 63) + 64'd2048, len: 13'd4096, func: 4'd0, tag: 0},
                              second, '{addr: page_address(7, word + 1, 63) + 64'd2048, len: 13'd4096, func: 4'd0, tag: 0});
+            wait_cycles(8);
           end
 
       // One mark to each quiet bank, on a cleared word
