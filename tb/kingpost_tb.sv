@@ -295,6 +295,8 @@ module kingpost_tb;
   int posts_unsure = 0;
   int lone_posts_judged = 0;
   int lone_pass_max = -1;
+  int behind_posts_judged = 0;
+  int behind_pass_max = -1;
   int presented_latency_max = -1;
   int presented_total = 0;
   int admit_latency_max = -1;
@@ -700,6 +702,7 @@ module kingpost_tb;
     int leave;
     int ready_cycles;
     bit crowded;
+    bit others;
   } post_t;
 
   post_t posts_waiting [$];
@@ -1007,6 +1010,36 @@ module kingpost_tb;
         if (post.leave > base + POST_PASS_BOUND)
           fail($sformatf("pass time (Ring posts, Pass time): post of function %0d accepted at edge %0d with no other post waiting left at edge %0d, after the later of P + 4 and C + 4 (C = %0d)",
                          post.func, post.accept, post.leave, latest));
+      end
+
+      // A post behind an earlier post of its function, with no post of another function waiting
+      // while it waits, leaves by the later of L + 5 and C + 4, where C counts the marks of its
+      // function accepted up to L + 1 and still uncommitted at P
+      if (post.behind_own && !post.others && !delayed && !unsure && ready_high) begin
+        bit open = 1'b0;
+        int last = -1;
+        foreach (func_pending[post.func][slot])
+          if (mark_accept[func_pending[post.func][slot]] <= post.previous_leave + 1)
+            open = 1'b1;
+        foreach (func_unsure[post.func][slot])
+          if (mark_accept[func_unsure[post.func][slot]] > post.accept && mark_accept[func_unsure[post.func][slot]] <= post.previous_leave + 1)
+            open = 1'b1;
+        for (int slot = func_committed[post.func].size() - 1; slot >= 0; slot--) begin
+          id = func_committed[post.func][slot];
+          if (mark_commit[id] <= post.accept)
+            break;
+          if (mark_accept[id] <= post.previous_leave + 1 && mark_commit[id] > last)
+            last = mark_commit[id];
+        end
+        if (!open) begin
+          behind_posts_judged++;
+          base = (last + 4 > post.previous_leave + 5) ? last + 4 : post.previous_leave + 5;
+          if (post.leave - base > behind_pass_max)
+            behind_pass_max = post.leave - base;
+          if (post.leave > base)
+            fail($sformatf("pass time (Ring posts, Pass time): post of function %0d accepted at edge %0d behind the post that left at L = %0d left at edge %0d, after the later of L + 5 and C + 4 (C = %0d)",
+                           post.func, post.accept, post.previous_leave, post.leave, last));
+        end
       end
 
       // Time from the last condition, a measurement with no bound in the interface
@@ -1334,8 +1367,14 @@ module kingpost_tb;
     post.leave = -1;
     post.ready_cycles = 0;
     post.crowded = posts_waiting.size() > 0;
-    foreach (posts_waiting[slot])
+    post.others = 1'b0;
+    foreach (posts_waiting[slot]) begin
       posts_waiting[slot].crowded = 1'b1;
+      if (posts_waiting[slot].func != int'(ring_in_data[67:64])) begin
+        posts_waiting[slot].others = 1'b1;
+        post.others = 1'b1;
+      end
+    end
     foreach (posts_waiting[slot])
       if (posts_waiting[slot].func == post.func)
         post.behind_own = 1'b1;
@@ -3179,29 +3218,34 @@ module kingpost_tb;
       feeder_on = 1'b0;
       drain();
 
-      // One post of each function alone, under marks of its function before and after it, so
-      // that it leaves by the later of P + 4 and C + 4 (pass time rule)
-      note("a lone post of each function under marks of its function");
+      // One post of each function alone, and then four back to back, under marks of its
+      // function before and after them, so that each post leaves by the later of P + 4 and
+      // C + 4, or of L + 5 and C + 4 behind an earlier post (pass time rule). The four posts
+      // take every post slot in turn.
+      note("a lone post, and four posts back to back, of each function under marks of its function");
       harvest(1536, 512);
       lone_next = 0;
-      for (int func = 0; func < 16; func++) begin
-        int posts_before = post_total;
-        int waited = 0;
-        lone_on = 1'b1;
-        fork
-          lone_feeder(func);
-        join_none
-        wait_cycles(12);
-        post(func, page_address(func % 8, 100, func));
-        while (post_total == posts_before && waited < 200) begin
-          @(posedge clk_core);
-          waited++;
+      for (int func = 0; func < 16; func++)
+        for (int count = 1; count <= 4; count += 3) begin
+          int posts_before = post_total;
+          int waited = 0;
+          lone_on = 1'b1;
+          fork
+            lone_feeder(func);
+          join_none
+          wait_cycles(12);
+          for (int number = 0; number < count; number++)
+            post(func, page_address(func % 8, 100 + number, func));
+          while (post_total < posts_before + count && waited < 300) begin
+            @(posedge clk_core);
+            waited++;
+          end
+          wait_cycles(20);
+          lone_on = 1'b0;
+          drain(4);
         end
-        wait_cycles(20);
-        lone_on = 1'b0;
-        drain(4);
-      end
-      note($sformatf("lone posts: %0d judged so far, longest %0d cycles after the later of P and C", lone_posts_judged, lone_pass_max));
+      note($sformatf("lone posts: %0d judged so far, longest %0d cycles after the later of P and C; posts behind their function's post: %0d judged, longest %0d cycles after the later of L + 5 and C + 4",
+                     lone_posts_judged, lone_pass_max, behind_posts_judged, behind_pass_max));
 
       // Case C1: the own page of a waiting post is not harvested before the post leaves
       note("C1: own page of a waiting post, a harvest meanwhile, and the next post behind it");
@@ -4717,6 +4761,8 @@ module kingpost_tb;
     note($sformatf("posts with nothing pending not judged, since a mark of unknown commit edge may be committed after P: %0d", posts_unsure));
     note($sformatf("posts with earlier marks pending and no other post waiting, judged against the later of P + 4 and C + 4: %0d, longest %0d cycles after the later",
                    lone_posts_judged, lone_pass_max));
+    note($sformatf("posts behind an earlier post of their function with no other function's post waiting, judged against the later of L + 5 and C + 4: %0d, longest %0d cycles after it",
+                   behind_posts_judged, behind_pass_max));
     note($sformatf("marks accepted while a post waits: %0d, %0d of them on a bit already set and timed only as a lower limit",
                    bounded_total, bounded_untimed));
     note($sformatf("posts with earlier work pending: %0d, longest %0d cycles after the last condition, %0d over 4 (no bound in the interface)",
