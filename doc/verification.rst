@@ -91,18 +91,26 @@ failure line, so that it reaches its later cases.
    * - ``post_bound``
      - Posts with nothing pending, a post that passes one waiting on a full
        bank, four taps marking each bank in turn while a post waits and a
-       harvest runs, pairs of beats that need one bank presented together, a
-       lone beat to each bank soon after stream traffic to it, back-to-back
-       posts of one function under continuous marks, cases C1 to C4, own-page
-       cases 0 to 3, 3,000 edges of admission stress
-     - Mark bound, post rules, admission readies, admission grants, quiet
-       admission, own page, admission wait, admission share
+       harvest runs, pairs of beats that need one bank presented together,
+       the admission order case, a lone beat to each bank soon after stream
+       traffic to it, back-to-back posts of one function under continuous
+       marks, a lone post and four back-to-back posts of each function under
+       marks of that function, cases C1 to C4, posts behind stream marks that
+       fill each bank's buffer, own-page cases 0 to 5, 3,000 edges of
+       admission stress
+     - Mark bound, post rules, pass time, admission readies, admission
+       grants, admission order, quiet admission, own page, admission wait,
+       admission share
      - ``mark_commit_cycles_max``, ``post_pass_cycles_max``
    * - ``merge``
      - 64 marks to one word from one tap, 128 KB transfers as 32 single-page
        writes over four taps, 48 marks to one bit from each tap, four taps
-       sending to distinct words of each bank in turn
-     - Taps' readies stay high in stream mode, bank share
+       sending to distinct words of each bank in turn, two-page writes across
+       each pair of neighbouring banks from four taps, three words of each
+       bank in random order from four taps, pairs of taps with two-page writes
+       from bank 7 to bank 0 on neighbouring words, one mark to each quiet
+       bank
+     - Taps' readies stay high in stream mode, bank share, unhindered mark
      - ``merge_bubbles``
    * - ``quiesce``
      - Case ``quiesce.hex``: holds, HOLD_ACK, snapshots with commands
@@ -113,11 +121,12 @@ failure line, so that it reaches its later cases.
      - Case ``window.hex`` with writes that cross a boundary of 2\ :sup:`20`
        pages on every tap, register access, writes to unlisted addresses
        that differ from a window register in bit 9, 10 or 11, ``WIN_CTRL``
-       writes with strobes 0111 and 1000 in every window, a read and a write in
-       one cycle, an overflow W1C against a drop at 24 delays over both
-       ``clk_cfg`` phases, one mark or drop a cycle
+       writes with strobes 0111 and 1000 in every window, each window register
+       written alone in every window, a read and a write in one cycle, an
+       overflow W1C against a drop at 24 delays over both ``clk_cfg`` phases,
+       one mark or drop a cycle
      - Windows, drops, ``OVERFLOW``, counters, SLVERR, every window register
-       after the unlisted writes
+       after the unlisted writes and after each single-register write
      -
    * - ``resets``
      - Traffic on every port, then each reset alone asserted mid-cycle:
@@ -140,8 +149,10 @@ failure line, so that it reaches its later cases.
      - A March C- run through the TAP, runs with a stuck-at fault in bank 3,
        inflight-log SRAM 2 and the queue-state SRAM, a run with a fault in
        word 255 of bank 6 that appears only after the last write of element
-       M4, a core reset during a run, eight captures of MBIST_STATUS with a
-       core reset pulse just before the capture edge
+       M4, a run with a stuck-at bit in word 17 of all 13 macros, a core reset
+       during a run, a run during which MBIST_CTRL is scanned with 0 and then
+       1, eight captures of MBIST_STATUS with a core reset pulse just before
+       the capture edge
      - DONE, FAIL and mask, cycle count against SRAM activity, the word order
        and data of every March write, five writes a word, every word left at
        0, traffic held off during a run, MBIST status after a core reset
@@ -208,7 +219,7 @@ Figures as measured with the command above:
      - under 20,000
    * - ``mark_commit_cycles_max``
      - ``post_bound``
-     - 23 (see Results)
+     - 6
      - at most 8
    * - ``post_pass_cycles_max``
      - ``post_bound``
@@ -243,17 +254,36 @@ another page is given.
      - Write taps, Ring posts
    * - own page
      - In the own-page cases of ``post_bound``, post A of function 0 (page
-       0x1005 in a window from page 0x1000) leaves at L while post B of
-       function 0, or a post of function 1, waits, with the taps idle and
-       loaded. A's own-page mark is written by L + 8, and B leaves by the
-       later of L + 5 and C + 4.
+       0x1005 in a window from page 0x1000) leaves at L while a second post
+       waits there. It is post B of function 0 in cases 0, 2 and 4 and a post
+       of function 1 in cases 1, 3 and 5. The taps are idle in cases 0 and 1
+       and loaded in cases 2 and 3. In case 4 eight earlier marks of function
+       0 hold A, so that B is accepted before L, and in case 5 eight marks of
+       function 1 hold the post of function 1, which is accepted before A and
+       leaves after it. A's own-page mark is written by L + 8, and B leaves by
+       the later of L + 5 and C + 4. A case fails as testing nothing when its
+       second post is accepted after L or has left by L, and cases 4 and 5
+       also when it is accepted at L.
+     - Ring posts, Pass time
+   * - pass time
+     - A post whose earlier marks are still pending at P, with ``ring_out_ready``
+       high from P + 1 to its leave and no other post waiting at any edge of
+       its wait, leaves by the later of P + 4 and C + 4. A post behind an
+       earlier post of its function that left at L, with no post of another
+       function waiting during its wait, leaves by the later of L + 5 and
+       C + 4, where C counts the marks of its function accepted up to L + 1
+       and the own-page mark of the earlier post. A post with a mark of
+       unknown commit edge among these is not judged.
      - Ring posts, Pass time
    * - admission wait
-     - In admission mode, a beat on tap i is accepted at most
-       ``ADMIT_WAIT_MAX`` edges after the later of the first edge that samples
-       it and the first edge of admission mode. The bench measures every beat
-       of the admission stress of ``post_bound`` and prints the worst wait of
-       each tap.
+     - While a post waits, a beat on tap i is accepted at most
+       ``ADMIT_WAIT_MAX`` (96) cycles after the later of the first edge that
+       samples it and the edge that accepted the first post of the current
+       run of waiting posts. The bench checks every held beat at every edge of
+       every run, prints the worst wait of each tap at the end of each run,
+       and prints the worst waits of the admission stress of ``post_bound``
+       on this basis and, with no bound, from the first edge of admission
+       mode.
      - Write taps
    * - admission share
      - Over the admission stress, no tap takes fewer than half the beats of
@@ -275,6 +305,20 @@ another page is given.
        granted a reservation is skipped in the next cycle, because its flag
        is one cycle old. A beat whose window may still change is left out.
      - :doc:`mark_path`, Admission arbiter and crossbar
+   * - admission order
+     - In the admission order case of ``post_bound``, a lone beat on tap t
+       leaves the round-robin pointer at t + 1, and two beats for free banks
+       presented together on taps t + 1 and t + 3 are granted tap t + 1
+       first. Two beats for bank 7 on taps 2 and 3, which four departing
+       posts keep from the grants until both are urgent, go to tap 2 first,
+       the leader. With one departing post, which blocks bank 7 for fewer
+       cycles than make a tap urgent, they also go to tap 2 first. While tap 3
+       alone leads, a beat of tap 1 for a free bank is granted without moving
+       the pointer, so beats of taps 0 and 2 presented after it go to tap 0
+       first. Each part fails as testing nothing when its beats are accepted
+       earlier than the urgency it needs (``ADMIT_URGENT``, 10 edges from the
+       first sample).
+     - :doc:`mark_path`, Admission arbiter and crossbar
    * - quiet admission
      - A beat presented in admission mode while no other tap holds a beat, for
        a bank that has no work left, is accepted 4 edges after it is first
@@ -292,6 +336,10 @@ another page is given.
        stream mode never sees ``wtap_ready`` low once its first beat is
        accepted.
      - Write taps
+   * - unhindered mark
+     - In the ``merge`` run, a lone stream-mode mark to a quiet bank is written
+       ``UNHINDERED_COMMIT`` (5) edges after its acceptance, for every bank.
+     - :doc:`mark_path`, Timing of one unhindered mark
    * - post order
      - Posts of one function leave in the order they were accepted.
      - Ring posts
@@ -328,7 +376,9 @@ another page is given.
    * - registers
      - Counters, ``OVERFLOW`` (a set wins over a clear in the same cycle),
        ``INFLIGHT``, ``HOLD``, ``STATUS``, fields, strobes and SLVERR. A write
-       to an unlisted address changes no register.
+       to an unlisted address changes no register, and a write of one window
+       register changes none of the other three of its window or of any other
+       window.
      - Registers
    * - bank share
      - While four taps send marks to distinct words of one bank in stream
@@ -338,7 +388,10 @@ another page is given.
    * - TAP and MBIST
      - IR capture 0001, IDCODE, BYPASS, MBIST status fields, a run under
        20,000 cycles that leaves every word at 0, and ``trst_n`` without
-       ``tck``.
+       ``tck``. A stuck-at bit in every macro sets every bit of the failing
+       mask. A scan of MBIST_CTRL that shifts 0 and then 1 during a run leaves
+       RUN at 1 and the run going, because the register changes only at
+       Update-DR.
      - Test access port
    * - MBIST status after a core reset
      - After a run and RUN 0, with MBIST_STATUS in the instruction register
@@ -386,12 +439,9 @@ The bench allows these margins where the interface gives no cycle count.
      - From Update-DR of RUN to the SRAMs being held by MBIST.
    * - ``STARVE_LIMIT``
      - 3,000 cycles
-     - A tap or post waiting longer for its ready fails, as does a post that
-       waits 400 cycles with ``ring_out_ready`` high.
-   * - ``ADMIT_WAIT_MAX``
-     - 32 edges
-     - The longest wait of a tap beat in admission mode (admission wait
-       rule).
+     - A tap or post waiting longer for its ready fails, as does any post that
+       has waited 400 cycles with ``ring_out_ready`` high. Each run prints
+       the longest such wait of a post.
 
 Readings of the interface
 -------------------------
@@ -402,25 +452,30 @@ accepted in the first cycle of admission mode without a reservation, and
 nothing bounds it. Case C3 presents four marks of the post's function in the
 cycle after the post is presented. They are accepted at the first edge of
 admission mode and committed 5, 7, 9 and 11 cycles later, and the post is
-accepted some cycles after them. C3 used to hold these marks to the 8-cycle
-bound, which is stricter than the interface. It now prints their latencies
-and checks what the interface requires, namely that a mark accepted once the post
-waits is held to the bound and that the post leaves only after these earlier
-marks are committed. Marks admitted while a post is presented but not yet
-accepted are measured the same way, and each run prints their longest commit.
+accepted some cycles after them. C3 prints their latencies and checks what
+the interface requires, namely that a mark accepted once the post waits is
+held to the bound and that the post leaves only after these earlier marks
+are committed. Marks admitted while a post is presented but not yet accepted
+are measured the same way, and each run prints their longest commit.
 
 A post's own-page mark is issued at the edge L that accepts the post on
 ``ring_out``, as if a one-byte write were accepted there. The post no longer
 waits at L, so its own-page mark is held to the 8-cycle bound exactly when
-another post of any function waits at L, a post accepted at L included. The
-exclusions of the next paragraphs (a bit already set, a page of uncertain
-window) apply to own-page marks as to tap marks.
+another post of any function waits at L, a post accepted at L included. A
+post accepted at L therefore makes an own-page case as valid as one accepted
+before L. The exclusions of the next paragraphs (a bit already set, a page of
+uncertain window) apply to own-page marks as to tap marks.
 
-The post pass bound covers only posts that have nothing pending at P. The
-bench used to require every post to leave within 4 cycles of its last
-condition (acceptance, the earlier post's leave or the last earlier mark's
-commit), which the interface does not state. Each run now prints that time as
-a measurement, with the number of posts that took longer than 4 cycles.
+The post pass bound covers posts that have nothing pending at P. The Pass
+time table gives a post with pending marks its latest edge only before the
+moves that other posts make, and the bench holds a post to the table's
+figure only where no other post can move it (the pass time rule). For a
+post behind an earlier post of its function, posts of the same function
+never move it, since they leave in order and the earlier one has left at L.
+Every other post is measured from its last condition (acceptance, the
+earlier post's leave or the last earlier mark's commit), and each run prints
+the longest such time and the number of posts that took longer than 4
+cycles, with no bound.
 
 The SRAM writes don't show when some marks are committed. A mark whose bit
 an earlier mark has set, with no harvest since, shows in the next write of
@@ -439,19 +494,19 @@ longer counted.
 Random seed 19 at ``COALESCE_DEPTH`` 8 shows the case. Function 6 has marks
 for bits 40256 and 40257 accepted at edges 12233 and 12235, both bits already
 set by earlier marks. A write of their word at edge 12236 shows both bits,
-so the bench used to count the marks as committed there. The post of function
+which is only a lower limit of their commit edges. The post of function
 6 is accepted at edge 12236. The engine's pending report for function 6
 clears after its next write of the word, at edge 12238, and the post leaves
 at edge 12242, which is C + 4 in :doc:`interface`, so the design is correct.
-Random seed 29 at depth 8 failed the same way, on the own-page mark of an
-earlier post of function 12.
+Random seed 29 at depth 8 shows the same on the own-page mark of an earlier
+post of function 12.
 
-The second row of the Pass time table (a post behind an earlier post of its
-function) is judged only in the own-page cases, where the bench knows every
-mark that counts for C. There C is the last commit among the marks of
-function 0 accepted up to L + 1 that are still uncommitted at B's acceptance
-or accepted after it, and A's own-page mark. A case in which such a mark has
-an unknown commit edge is printed and not judged.
+For the second row of the Pass time table (a post behind an earlier post of
+its function), C is the last commit among the marks of the function accepted
+up to L + 1 that are still uncommitted at the post's acceptance or accepted
+after it, and the own-page mark of the earlier post. A post for which such a
+mark has an unknown commit edge, or is still uncommitted when the post
+leaves, is not judged.
 
 A reset may be asserted at any time, with or without a clock, and needs no
 minimum assertion time (:doc:`integration`, Resets). The logic of the domain
@@ -471,11 +526,27 @@ the interface does not say whether it clears the status of a finished run, so
 the bench accepts either the run's own status or a capture of 0, never DONE 1
 with other fields.
 
-The wait of a beat in admission mode runs from the later of the first edge
-that samples it and the first edge at which the bench counts admission mode
-(``ADMISSION_ENTRY``), to the edge that accepts it. Only beats accepted in
-admission mode are measured, and a beat still held at the end of the stress
-counts with its wait so far.
+The wait bound of :doc:`interface` (Write taps) counts from the later of the
+edge that first presents a beat and "the edge that accepts the post". While
+posts wait back to back, so that some post waits at every edge from one
+acceptance on, the bench takes the acceptance edge of the post that began
+that run of waiting posts, not that of the post accepted last. Under a steady
+supply of posts one is accepted every four edges, and a bound that started
+again with each of them would let a tap wait without limit. A run of waiting
+posts ends at the first edge at which no post waits. A post no longer waits
+at the edge that accepts it on ``ring_out``, and a post accepted at that edge
+does, so a departure and an acceptance at the same edge keep the run going.
+A beat is checked at every edge at which a post waits, whether it is then
+accepted or still held. The admission stress also measures each beat from
+the first edge of admission mode (``ADMISSION_ENTRY``), which is stricter,
+and prints that figure with no bound. A beat still held at the end of the
+stress counts with its wait so far.
+
+By this reading a tap can still be kept waiting for longer than the bound
+while posts are presented without a break, if the runs of waiting posts are
+shorter than 96 cycles and the next post is accepted only after the last one
+has left. The admission share rule and the measurement from the first edge
+of admission mode show that case.
 
 No time horizon is needed for a page of uncertain window. A window register
 write accepted on AXI4-Lite at edge a loads the window at edge a + 2, and the
@@ -564,51 +635,71 @@ the harvest completes, not their time in the bank.
 Results
 -------
 
-On the current RTL eight of the twelve runs fail, each on a rule of the
-tables above. These are misses of the RTL, and the checks stay in.
+On the current RTL every run passes at ``COALESCE_DEPTH`` 2, 4 and 8. With
+the command above, ``post_bound`` writes every own-page mark at L + 6 in the
+six own-page cases, and ``mark_commit_cycles_max`` is 6. Over the admission
+stress the taps take 437, 489, 489 and 496 beats, and their worst waits are
+12, 11, 12 and 11 cycles, the same whether measured from the first post of
+the run of waiting posts or from the first edge of admission mode. Over the
+whole run the worst waits are 12, 11, 14 and 16 cycles, against the bound of
+96. The longest wait of one post with ``ring_out_ready`` high is 192 cycles,
+in the admission stress, where younger posts keep going first. The pass time
+rule judges 16 lone posts and 37 posts behind an earlier post of their
+function in ``post_bound``, and none leaves later than the table's figure.
+
+These checks were written for defects at the ports of release 1.2's RTL that
+the current RTL mends: own-page marks written after the mark bound, a tap
+starved in admission mode, readies and valids that a short reset pulse left
+open, and MBIST results lost in a core reset. On a copy of the tree with the
+RTL files of release 1.2 (commit 67d6542), the command above fails eight of
+the twelve runs with these lines.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 26 54
+   :widths: 22 20 58
 
-   * - Run
-     - Rules that fail
-     - What the ports show
-   * - ``post_bound``
-     - own page, mark bound, admission wait, admission share
-     - A's own-page mark is written at L + 10, 10, 10 and 12 in the four
-       own-page cases, where B leaves at C + 4. In the admission stress tap 0
-       takes 8 beats against 577 to 579 on the other taps and waits up to
-       1,011 edges, while the others wait at most 9. 311 marks miss the bound
-       in all, and ``mark_commit_cycles_max`` reads 23 (10 before the
-       admission stress).
-   * - ``window``, ``tap_reset``, ``random`` seeds 1 to 3
-     - mark bound
+   * - Rule
+     - Runs
+     - Failing lines on release 1.2's RTL
+   * - own page
+     - ``post_bound``
+     - A's own-page mark is written at L + 10, 10, 10, 12, 10 and 14 in cases
+       0 to 5. In case 5 the post of function 1 leaves one edge before A, so
+       the case also reports that it tests nothing.
+   * - mark bound
+     - ``post_bound``, ``window``, ``resets``, ``tap_reset``, ``random``
+       seeds 1 to 3
      - Own-page marks issued while another post waits are written 9 or more
-       cycles after L.
-   * - ``resets``
-     - reset pulses, mark bound
-     - ``ring_out_valid`` and ``cev_ready`` are 1 at the first edge after the
-       stopped-clock core pulse, so the held post is taken. 10 of 12
-       stopped-clock trials and 10 of 12 running trials leave ``rvalid``,
-       ``bvalid`` or the AXI4-Lite readies high. All 8 short core pulses leave
-       a ready or valid high.
-   * - ``mbist``
-     - MBIST status after a core reset
+       cycles after L. In ``post_bound`` 373 marks miss the bound and
+       ``mark_commit_cycles_max`` reads 25.
+   * - admission share
+     - ``post_bound``
+     - In the admission stress tap 0 takes 8 beats against 577 to 580 on the
+       other taps.
+   * - admission wait
+     - ``post_bound``
+     - Passes. Tap 0 waits at most 56 cycles from the first post of a run of
+       waiting posts, because on this RTL posts stop waiting between
+       acceptances, but 1,199 cycles from the first edge of admission mode.
+   * - admission order
+     - ``post_bound``
+     - The beats for bank 7 are accepted before both taps can be urgent, and
+       tap 1 is not granted while tap 3 leads, since this RTL has no urgent
+       lanes, so both parts report that they test nothing.
+   * - reset pulses
+     - ``resets``
+     - ``ring_out_valid`` and ``cev_ready`` are 1 at the first edge after
+       the stopped-clock core pulse. 10 of 12 stopped-clock trials and 10 of
+       12 running trials leave ``rvalid``, ``bvalid`` or an AXI4-Lite ready
+       high, and all 8 short core pulses leave a ready or valid high.
+   * - MBIST status after a core reset
+     - ``mbist``
      - All 8 captures read 00000001, against 0a050001 after a passing run and
        0a050083 after a run with the stuck-at bit.
 
-On RTL whose port gates also take the last stage of their domain's reset
-synchronizer, and whose MBIST results survive a core reset, every reset sweep
-passes (0 of 12, 0 of 12, 0 of 8), every capture reads the run's own status,
-and the ``mbist`` run passes. The other failures remain there.
-
-The twelve runs simulate 266 us together and take about 12.5 seconds one
-after another on one core, against about 9.5 seconds on the same machine
-without the own-page, admission stress, reset pulse and MBIST capture cases.
-Both are inside the 40 seconds that sign-off allows. The own-page cases and the admission stress add about
-4,300 cycles to ``post_bound``, the reset pulses about 4,600 to ``resets``,
-and the MBIST captures about 32,500 to ``mbist``.
+The twelve runs simulate 281 us together and take 13 to 17 seconds one
+after another on one core, depending on the machine's load, inside the 40
+seconds that sign-off allows.
 
 The architecture accepts ``COALESCE_DEPTH`` 2 to 8, and sign-off runs the
 bench only at the default of 2. ``make ci-depths``, a step of ``make test``,
@@ -616,13 +707,11 @@ copies the RTL with the top's default set to 4 and to 8
 (``tb/depth_bench.py``), builds the bench with Verilator and runs the twelve
 runs and random seed 19 at each depth. A run passes only when it exits
 normally with ``BENCH PASS`` as its last line, with no ``BENCH FAIL``, error
-or failed assertion. It takes about 32 seconds a depth on four threads, of
-which 20 seconds are the build. The step fails on a copy of the RTL whose
-ring path takes one more cycle for every post (nine of the thirteen runs fail
-at depth 8), and when it can't find the depth in the top. On the current RTL
-the runs that fail at the default depth fail at 4 and 8 as well (18 of 26),
-on the same rules. The own-page marks are written at L + 10, 10, 12 and 12 at
-both depths, and tap 0 takes 12 and 14 beats in the admission stress.
+or failed assertion. The step fails on a copy of the RTL whose ring path
+takes one more cycle for every post (nine of the thirteen runs fail at depth
+8), and when it can't find the depth in the top. On the current RTL all 13
+runs pass at each depth, and the step takes 80 seconds on four threads, most
+of it the two builds.
 
 Mutants and coverage
 --------------------
@@ -631,32 +720,41 @@ You run the bench, coverage and mutant checks together with::
 
    signoff run signoff/kingpost.toml --only lock,design,bench,coverage,mutants --out build/signoff-mut
 
-Both checks need every run to pass with no mutant on. On the current RTL,
-where the runs listed under Results fail, they stop at the first failing run
-and give no figure. The last run with a passing bench gave these results.
+Both checks need every run to pass with no mutant on. The draws with
+``--seed 2`` and ``--seed 3`` are run with ``--only mutants`` and an output
+folder of their own. On the current RTL they give these results.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Bar
-     - Result
+     - Default draw
+     - ``--seed 2``
+     - ``--seed 3``
    * - Mutants, all logic
      - 26 of 30
-     - 29 of 30 (25 failed a run, 4 hung)
+     - 28 of 30
+     - 28 of 30, 3 proved equivalent and replaced
+     - 26 of 30, 1 proved equivalent and replaced
    * - Mutants, control logic
      - 14 of 20
-     - 20 of 20 (19 failed a run, 1 hung), after 2 proved equivalent were
-       replaced
+     - 20 of 20, 1 proved equivalent and replaced
+     - 17 of 20, 3 proved equivalent and replaced
+     - 19 of 20, 1 proved equivalent and replaced
    * - Line coverage
      - 90%
-     - 98.9% (1,384 of 1,400)
+     - 98.88% (1,412 of 1,428)
+     -
+     -
    * - Branch coverage
      - 90%
-     - 96.2% (583 of 606)
+     - 96.26% (592 of 615)
+     -
+     -
 
-These cases were added for mutants that had survived. With the mutant on,
-each case fails the run named.
+These cases catch mutants that the other runs let through. With the mutant
+on, each case fails the run named.
 
 .. list-table::
    :header-rows: 1
@@ -701,6 +799,45 @@ each case fails the run named.
        rate it climbs to its ceiling of 63. A lone beat presented once the
        bank is quiet then waits 46 edges instead of 4.
      - Quiet admission, with the lone beats after a busy bank, ``post_bound``
+   * - The round-robin pointer of the admission arbiter updated on every lane
+       that is not granted
+     - The pointer rests at tap 0 or tap 3, so grants do not rotate
+     - Admission order, ``post_bound``
+   * - The leader search skipping the lane two or three places after the
+       pointer
+     - Another urgent lane leads, or none, and the pointer moves with every
+       grant
+     - Admission order, ``post_bound``
+   * - Lane 3 counting its wait four at a time
+     - Tap 3 becomes urgent after two cycles and is granted ahead of tap 2
+     - Admission order with one departing post, ``post_bound``
+   * - The failure flag of one collar inverted
+     - The flag toggles while it holds, and the controller, which takes it
+       once at the end of the run, sees a stuck-at bit in every other word
+       as a pass
+     - A stuck-at bit in word 17 of every macro, ``mbist``
+   * - RUN taken from the data register in every TAP state, not at Update-DR
+     - A scan of MBIST_CTRL drops RUN while it shifts, so the run restarts
+     - MBIST_CTRL scanned with 0 and then 1 during a run, ``mbist``
+   * - A WIN_PAGES write of window 3 also loading ENABLE
+     - WIN_PAGES writes clear ENABLE, since bit 31 of the page count is 0
+     - Each window register written alone, ``window``
+   * - The epoch of function 8 flipped by the activation of a post of another
+       function in post slot 2, and not by its own
+     - A post of function 8 waits for marks accepted after it
+     - Four back-to-back posts of each function under its marks, pass time,
+       ``post_bound``
+   * - A lane's second insert taken before its grant
+     - The second page of a two-page write is lost when its bank is busy
+     - Two-page writes across neighbouring banks, ``merge``
+   * - A merge at bank 0 of one lane's second word with another lane's first
+       word
+     - A page of a write that crosses from bank 7 to bank 0 is written into
+       the next word
+     - Pairs of two-page writes from bank 7 to bank 0, ``merge``
+   * - A new insert never started straight from the input register in bank 3
+     - Every insert waits one cycle in the buffer
+     - One mark to each quiet bank, unhindered mark, ``merge``
 
 The pairs of beats are presented after a lone beat on the same tap, which
 moves the round-robin pointer past that tap, so the other tap is granted
@@ -708,9 +845,12 @@ first. The busy phase of the lone-beat case writes in four bursts, each shifted
 by one cycle against the bank's two-cycle slots, because the faulty count
 climbs in only one of those four alignments.
 
-In the draws up to the fifth complete sign-off run one mutant survived, and at
-``COALESCE_DEPTH`` 2 no test at the ports can catch it. The sixth run's draw
-did not contain it and caught 30 of 30. ``hs_tag[src]`` stuck at 1 in bank 1 sets the tag of the second
+The default draw has two survivors, and at ``COALESCE_DEPTH`` 2 no test at
+the ports can catch either. ``slot_q[i] == WAIT`` with bit 0 of ``slot_q[i]``
+stuck at 1 in the commit tracker's ``fresh_near`` also counts free slots, but
+a free slot always has ``active_q`` at 0, because every change of a slot to
+free clears it and only a waiting slot sets it, so the term is 0 there.
+``hs_tag[src]`` stuck at 1 in bank 1 sets the tag of the second
 waiting harvest request to 1 while that request waits. A bank at this depth
 has two request places, and a proof shows that the second is never written, so
 the wrong tag never reaches ``hret_tag``. You run it with ``make
@@ -762,13 +902,89 @@ bank, applied by hand, each fail a run at both depths. There a harvest request
 can wait 12 or 22 cycles, and the ``hs_tag[src]`` fault fails the ``workload``
 and ``harvest`` runs.
 
+The other draws leave the survivors of the next table. Each was applied by
+hand to a copy of the RTL and run with every run of the bench, which passes
+with it at the default depth, for the reasons given. Applied at depth 8, the
+first and the sixth fail ``post_bound`` there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Survivor
+     - Why no run at ``COALESCE_DEPTH`` 2 fails
+   * - ``--seed 2``: ``new_work == 2'd0`` stuck at 1 in bank 6, so the work
+       count leaves out stream entries and harvest requests
+     - At depth 2 a bank holds at most two stream entries when admission
+       starts and takes one harvest request in eight cycles, so a reserved
+       insert granted with the low count is still written within the mark
+       bound. At depth 8 the buffered stream entries push it past the bound,
+       and ``post_bound`` fails there.
+   * - ``--seed 2``: ``accept && any_free`` inverted in the age order of
+       slot 3 against slot 2
+     - The mutant writes the age bit in every cycle without an acceptance in
+       which slot 2 is the free slot that the next post would take, instead
+       of at the acceptance. ``ring_in_ready`` rises one edge after a free
+       slot is seen and the lowest free slot is taken, so slot 2 is taken
+       only after such a cycle. Slot 3 can't be taken in between, and if it
+       frees in between its age bits are cleared before it holds a post
+       again. The mutant changes no output.
+   * - ``--seed 2``: ``grant[b][i] & lane_res[i]`` inverted for lane 2 in
+       the reserved flag of bank 2
+     - Bank 2 takes lane 2's reserved inserts as stream inserts and adds two
+       more to its work count, which delays later reservations of that bank
+       by up to two cycles. The interface gives no admission time except the
+       wait bound, which this keeps by far.
+   * - ``--seed 2``: ``data_q[j][67:64] == func`` stuck at 1 in the
+       activation of waiting posts
+     - A post behind an earlier post of its function waits to become active
+       until every older post behind an earlier post of another function has
+       become active. That other function's earlier post has then not left,
+       and it leaves ahead of the held post, which the Pass time table allows
+       for with three edges for each post that leaves ahead. The bench judges
+       the second row of the table only where no post of another function
+       waits, so it does not see the delay, and no case has been found in
+       which the delay exceeds that allowance.
+   * - ``--seed 2``: ``u_run_sync.q`` stuck at 1 in the condition that keeps
+       DONE when RUN falls
+     - DONE differs only when RUN falls at the one core edge at which the run
+       ends, and the interface does not say whether a run that RUN ends at
+       that edge is done.
+   * - ``--seed 3``: bit 23 of bank 7's pending report (function 11, epoch 1)
+       stuck at 0
+     - At depth 2 every mark that only its bank reports is written by the
+       time the tracker, four edges behind the last report of the lane, lets
+       the post go: stream entries left in the bank when a post is accepted
+       are written by P + 4, and an admitted mark by A + 5. The posts behind
+       stream marks that fill each bank's buffer catch this fault at depth 8.
+   * - ``--seed 3``: ``done_sync`` inverted in bit 10 of the cycle count of
+       MBIST_STATUS
+     - The count of every complete run is 2565, whose bit 10 is 0, and the
+       field is not valid while DONE is 0.
+   * - ``--seed 3``: bit 4 of ``rob_valid_q & emit_select_q`` stuck at 1 in
+       the harvest controller
+     - The stream shows a word as valid whether or not it has returned. At
+       depth 2 ``hroom_q`` is set in every cycle outside reset and
+       initialization (the bank proof above), so the controller issues one
+       read a cycle and every word has returned within the lead before its
+       turn.
+   * - ``--seed 3``: ``b_merge_q`` stuck at 0 in the merge into the second
+       waiting buffer entry of bank 0
+     - At depth 2 the room flag lets a stream insert reach the bank with two
+       entries waiting only when the head entry leaves at that edge or the
+       next, and the reservation rule keeps a reserved insert to at most one
+       other entry, so a merge always finds its entry at the head. A probe on
+       every run of the bench found no merge into the second entry.
+   * - ``--seed 3``: ``same11`` for one pair of lanes stuck at 0
+     - Two lanes whose second words match are not merged, so one of
+       them waits a cycle. The interface promises merging without a lost
+       cycle only for writes to one word, and a second insert comes only from
+       a write that spans two words.
+
 A mutant that leaves ``split_any`` stuck at 1 puts an empty entry in a
-lane's FIFO for a beat whose pages are all dropped. On the RTL of an earlier
-draw it only lengthened times that the interface leaves open (from presenting
-a post to accepting it, and from START to the first harvest read), and it
-survived. On the current RTL the lane never drains after such an entry, so a
-presented post is never accepted, and the runs that present posts hang or
-fail on their starvation limits.
+lane's FIFO for a beat whose pages are all dropped. The lane never drains
+after such an entry, so a presented post is never accepted, and the runs
+that present posts hang or fail on their starvation limits.
 
 Only Verilator runs these checks. The gate-level runs are a separate sign-off
 check and were not part of these measurements.
@@ -1065,9 +1281,8 @@ state, its reset lost, ID bits 0 and 8 and IDCODE bits 28 and 29 inverted),
 except two: a clear that wins over a same-cycle set, and a clear one cycle
 late. Each shows for one core cycle after a W1C, which no register read can
 reach, since the register file serves no read until the W1C's response. The
-draws with ``--seed 2`` and ``--seed 3`` catch 24 and 25 of 30, and every
-survivor there lies in logic of release 1.1 and survives release 1.1's bench
-too. These are listed misses of the bench, not of the change.
+draws with ``--seed 2`` and ``--seed 3`` on the current tree, and the cases
+that catch their former survivors, are under Mutants and coverage.
 
 The netlist checks run on the ECO's database with ``eco/spares_used.tsv``
 (``make eco-netlist-checks``, ``make eco-netlist-faults``). The spare flop
