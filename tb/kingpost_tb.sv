@@ -2804,7 +2804,8 @@ module kingpost_tb;
     // t + 3, tap t + 1 is granted first. Then four held posts with own pages in bank 7 leave
     // three edges apart and keep that bank from every grant, so two beats for it on taps 2 and 3
     // both become urgent, and tap 2, the first in round-robin order after a lone beat on tap 3,
-    // leads.
+    // leads. The last two parts hold the pointer while tap 3 alone leads, and check the order
+    // when one departing post blocks bank 7 for too short a time to make a tap urgent.
     static task automatic admission_order();
       int early;
       int late;
