@@ -58,8 +58,13 @@ module kingpost_tb;
   localparam int BITMAP_BITS = 131072;
   localparam int BITMAP_WORDS = 2048;
 
-  // Admission of a lone beat to a quiet bank, from the mark path page
+  // Admission of a lone beat to a quiet bank, and the earliest acceptance of an urgent beat,
+  // three edges in the tap register and six cycles of asking, from the mark path page
   localparam int ADMIT_IDLE = 4;
+  localparam int ADMIT_URGENT = 10;
+
+  // Write of a lone stream-mode mark to a quiet bank, from the mark path page
+  localparam int UNHINDERED_COMMIT = 5;
 
   // Wait of a tap beat in admission mode, from the interface's Write taps section
   localparam int ADMIT_WAIT_MAX = 96;
@@ -288,6 +293,10 @@ module kingpost_tb;
   int bounded_total = 0;
   int bounded_untimed = 0;
   int posts_unsure = 0;
+  int lone_posts_judged = 0;
+  int lone_pass_max = -1;
+  int behind_posts_judged = 0;
+  int behind_pass_max = -1;
   int presented_latency_max = -1;
   int presented_total = 0;
   int admit_latency_max = -1;
@@ -620,14 +629,19 @@ module kingpost_tb;
   bit inject_pending [4];
   beat_t inject_beat [4];
 
-  // Waits of tap beats in admission mode, from the first edge that samples a beat or the first
-  // edge of admission mode, whichever is later, to the edge that accepts it
+  // Waits of tap beats while a post waits, from the later of the first edge that samples the
+  // beat and the edge that accepted the first post of the current run of waiting posts
   int tap_present_edge [4];
+  int post_run_start = -1;
+  int post_wait_worst [4] = '{-1, -1, -1, -1};
+  bit post_wait_over [4];
+
+  // The admission stress also measures from the first edge of admission mode, with no bound
   int admission_since = 0;
   bit admit_watch = 1'b0;
   int admit_wait_worst [4];
+  int admit_mode_worst [4];
   int admit_beats [4];
-  bit admit_over [4];
 
   function automatic void drive_ports();
     for (int tap = 0; tap < 4; tap++) begin
@@ -686,6 +700,9 @@ module kingpost_tb;
     logic [15:0] others_waiting;
     bit harvest_at_accept;
     int leave;
+    int ready_cycles;
+    bit crowded;
+    bit others;
   } post_t;
 
   post_t posts_waiting [$];
@@ -707,7 +724,7 @@ module kingpost_tb;
   int condition_pass_max = -1;
   int condition_pass_over = 0;
   bit ring_ready_history [1024];
-  int post_wait_high = 0;
+  int post_ready_wait_max = 0;
 
   // Stream state
   bit harvest_active = 1'b0;
@@ -979,6 +996,52 @@ module kingpost_tb;
         end
       end
 
+      // A post that waited alone, with earlier marks pending and ring_out_ready high, is moved by
+      // no other post and leaves by the later of P + 4 and C + 4
+      ready_high = 1'b1;
+      for (int at = post.accept + 1; at <= post.leave; at++)
+        if (!ring_ready_history[at % 1024])
+          ready_high = 1'b0;
+      if (!post.behind_own && !post.crowded && !nothing_pending && !delayed && !unsure && ready_high) begin
+        lone_posts_judged++;
+        base = (latest > post.accept) ? latest : post.accept;
+        if (post.leave - base > lone_pass_max)
+          lone_pass_max = post.leave - base;
+        if (post.leave > base + POST_PASS_BOUND)
+          fail($sformatf("pass time (Ring posts, Pass time): post of function %0d accepted at edge %0d with no other post waiting left at edge %0d, after the later of P + 4 and C + 4 (C = %0d)",
+                         post.func, post.accept, post.leave, latest));
+      end
+
+      // A post behind an earlier post of its function, with no post of another function waiting
+      // while it waits, leaves by the later of L + 5 and C + 4, where C counts the marks of its
+      // function accepted up to L + 1 and still uncommitted at P
+      if (post.behind_own && !post.others && !delayed && !unsure && ready_high) begin
+        bit open = 1'b0;
+        int last = -1;
+        foreach (func_pending[post.func][slot])
+          if (mark_accept[func_pending[post.func][slot]] <= post.previous_leave + 1)
+            open = 1'b1;
+        foreach (func_unsure[post.func][slot])
+          if (mark_accept[func_unsure[post.func][slot]] > post.accept && mark_accept[func_unsure[post.func][slot]] <= post.previous_leave + 1)
+            open = 1'b1;
+        for (int slot = func_committed[post.func].size() - 1; slot >= 0; slot--) begin
+          id = func_committed[post.func][slot];
+          if (mark_commit[id] <= post.accept)
+            break;
+          if (mark_accept[id] <= post.previous_leave + 1 && mark_commit[id] > last)
+            last = mark_commit[id];
+        end
+        if (!open) begin
+          behind_posts_judged++;
+          base = (last + 4 > post.previous_leave + 5) ? last + 4 : post.previous_leave + 5;
+          if (post.leave - base > behind_pass_max)
+            behind_pass_max = post.leave - base;
+          if (post.leave > base)
+            fail($sformatf("pass time (Ring posts, Pass time): post of function %0d accepted at edge %0d behind the post that left at L = %0d left at edge %0d, after the later of L + 5 and C + 4 (C = %0d)",
+                           post.func, post.accept, post.previous_leave, post.leave, last));
+        end
+      end
+
       // Time from the last condition, a measurement with no bound in the interface
       base = post.accept;
       if (post.previous_leave > base)
@@ -1175,16 +1238,21 @@ module kingpost_tb;
       cev_wait = (cev_valid && !cev_ready) ? cev_wait + 1 : 0;
       if (cev_wait == 2 * STARVE_LIMIT)
         fail("an event has waited too long for cev_ready");
-      post_wait_high = (posts_waiting.size() > 0 && ring_out_ready) ? post_wait_high + 1 : 0;
-      if (post_wait_high == 400)
-        fail("a post has waited 400 cycles with ring_out_ready high");
+      if (ring_out_ready)
+        foreach (posts_waiting[slot]) begin
+          posts_waiting[slot].ready_cycles++;
+          if (posts_waiting[slot].ready_cycles > post_ready_wait_max)
+            post_ready_wait_max = posts_waiting[slot].ready_cycles;
+          if (posts_waiting[slot].ready_cycles == 400)
+            fail($sformatf("post of function %0d accepted at edge %0d has waited 400 cycles with ring_out_ready high",
+                           posts_waiting[slot].func, posts_waiting[slot].accept));
+        end
     end
     else begin
       for (int tap = 0; tap < 4; tap++)
         tap_wait[tap] = 0;
       ring_wait = 0;
       cev_wait = 0;
-      post_wait_high = 0;
     end
 
     // Merge bubbles in stream mode
@@ -1194,19 +1262,39 @@ module kingpost_tb;
           bubbles++;
   endfunction
 
-  function automatic int admission_wait(int tap, int at);
-    return at - ((tap_present_edge[tap] > admission_since) ? tap_present_edge[tap] : admission_since);
+  // Wait of a stress beat from the first edge of admission mode, a measurement with no bound
+  function automatic void note_admission_wait(int tap, int at);
+    int waited = at - ((tap_present_edge[tap] > admission_since) ? tap_present_edge[tap] : admission_since);
+    if (waited > admit_mode_worst[tap])
+      admit_mode_worst[tap] = waited;
   endfunction
 
-  // Hold one tap's wait in admission mode to the bound, with one failure a tap
-  function automatic void note_admission_wait(int tap, int at, bit held);
-    int waited = admission_wait(tap, at);
-    if (waited > admit_wait_worst[tap])
-      admit_wait_worst[tap] = waited;
-    if (waited > ADMIT_WAIT_MAX && !admit_over[tap]) begin
-      admit_over[tap] = 1'b1;
-      fail($sformatf("admission wait (Write taps): beat on tap %0d sampled from edge %0d %0s %0d edges in admission mode, over %0d",
-                     tap, at - waited, held ? "is still held after" : "was accepted after", waited, ADMIT_WAIT_MAX));
+  // Hold every tap beat to the wait bound while a post waits, with one failure a tap. At each
+  // edge the run of waiting posts is known once that edge's acceptances and leaves are applied.
+  function automatic void check_tap_waits(logic [3:0] tap_fire, int at);
+    int from;
+    int waited;
+    if (posts_waiting.size() == 0 || core_in_reset || at < core_quiet_until || mbist_owns || mbist_quiet) begin
+      post_run_start = -1;
+      return;
+    end
+    if (post_run_start < 0)
+      post_run_start = posts_waiting[0].accept;
+    for (int tap = 0; tap < 4; tap++) begin
+      if (!tap_busy[tap])
+        continue;
+      from = (tap_present_edge[tap] > post_run_start) ? tap_present_edge[tap] : post_run_start;
+      waited = at - from;
+      if (waited > post_wait_worst[tap])
+        post_wait_worst[tap] = waited;
+      if (admit_watch && waited > admit_wait_worst[tap])
+        admit_wait_worst[tap] = waited;
+      if (waited > ADMIT_WAIT_MAX && !post_wait_over[tap]) begin
+        post_wait_over[tap] = 1'b1;
+        fail($sformatf("admission wait (Write taps): beat on tap %0d first sampled at edge %0d, with posts waiting from edge %0d, %0s at edge %0d, %0d cycles after the later of the two, over %0d",
+                       tap, tap_present_edge[tap], post_run_start, tap_fire[tap] ? "was accepted" : "is still held",
+                       at, waited, ADMIT_WAIT_MAX));
+      end
     end
   endfunction
 
@@ -1230,7 +1318,7 @@ module kingpost_tb;
     if (admit_watch) begin
       admit_beats[tap]++;
       if (admission_before)
-        note_admission_wait(tap, accept, 1'b0);
+        note_admission_wait(tap, accept);
     end
     if (bubble_count_on)
       bubble_started[tap] = 1'b1;
@@ -1277,6 +1365,16 @@ module kingpost_tb;
     post.others_waiting = '0;
     post.harvest_at_accept = harvest_active;
     post.leave = -1;
+    post.ready_cycles = 0;
+    post.crowded = posts_waiting.size() > 0;
+    post.others = 1'b0;
+    foreach (posts_waiting[slot]) begin
+      posts_waiting[slot].crowded = 1'b1;
+      if (posts_waiting[slot].func != int'(ring_in_data[67:64])) begin
+        posts_waiting[slot].others = 1'b1;
+        post.others = 1'b1;
+      end
+    end
     foreach (posts_waiting[slot])
       if (posts_waiting[slot].func == post.func)
         post.behind_own = 1'b1;
@@ -1465,6 +1563,7 @@ module kingpost_tb;
       stream_beat(next_edge);
     if (cev_fire)
       accept_event(next_edge);
+    check_tap_waits(tap_fire, next_edge);
     for (int tap = 0; tap < 4; tap++)
       tap_fired[tap] = tap_fire[tap];
     ring_in_fired = ring_in_fire;
@@ -1622,6 +1721,8 @@ module kingpost_tb;
 
   // Keep the taps busy with spread single-page writes
   bit feeder_on = 1'b0;
+  bit lone_on = 1'b0;
+  int lone_next = 0;
   int feeder_funcs = 4;
   bit own_load_on = 1'b0;
   bit stress_on = 1'b0;
@@ -2207,6 +2308,18 @@ module kingpost_tb;
       end
     endtask
 
+    // Marks of one function on every tap, each on a fresh bit of words 1536 to 2047
+    static task automatic lone_feeder(input int func);
+      while (lone_on) begin
+        for (int tap = 0; tap < 4; tap++)
+          while (tap_queue[tap].size() < 2) begin
+            send_write(tap, func, 64'(1536 * 64 + (lone_next * 67) % 32768) << 12, 1);
+            lone_next++;
+          end
+        @(posedge clk_core);
+      end
+    endtask
+
     // Model of a core reset at its assertion and at its release
     static function automatic void core_reset_enter();
       core_in_reset = 1'b1;
@@ -2676,6 +2789,139 @@ module kingpost_tb;
       drain(8);
     endtask
 
+    // Present one beat on each of two taps at the same edge and wait until both are accepted
+    static task automatic present_together(input int first, input beat_t first_beat, input int second, input beat_t second_beat);
+      inject_beat[first] = first_beat;
+      inject_beat[second] = second_beat;
+      inject_pending[first] = 1'b1;
+      inject_pending[second] = 1'b1;
+      while (inject_pending[first] || tap_busy[first] || inject_pending[second] || tap_busy[second])
+        @(posedge clk_core);
+    endtask
+
+    // Round-robin order of the admission arbiter while a post waits. A lone beat on tap t moves
+    // the pointer to t + 1, so of two beats for quiet banks presented together on taps t + 1 and
+    // t + 3, tap t + 1 is granted first. Then four held posts with own pages in bank 7 leave
+    // three edges apart and keep that bank from every grant, so two beats for it on taps 2 and 3
+    // both become urgent, and tap 2, the first in round-robin order after a lone beat on tap 3,
+    // leads. The last two parts hold the pointer while tap 3 alone leads, and check the order
+    // when one departing post blocks bank 7 for too short a time to make a tap urgent.
+    static task automatic admission_order();
+      int early;
+      int late;
+      int presented;
+      note("round-robin order of admission grants, and the leader among urgent taps");
+      ring_out_ready_mode = 0;
+      post(13, page_address(0, 221, 13));
+      while (posts_waiting.size() == 0)
+        @(posedge clk_core);
+      for (int tap = 0; tap < 4; tap++) begin
+        early = (tap + 1) % 4;
+        late = (tap + 3) % 4;
+        present_alone(tap, '{addr: page_address(4, 236 + tap, 0), len: 13'd1, func: 4'd13, tag: 0});
+        present_together(late, '{addr: page_address(5, 236 + tap, late), len: 13'd1, func: 4'd13, tag: 0},
+                         early, '{addr: page_address(6, 236 + tap, early), len: 13'd1, func: 4'd13, tag: 0});
+        if (tap_last_accept[early] >= tap_last_accept[late])
+          fail($sformatf("admission order (Mark path): after a lone beat on tap %0d, beats presented together on taps %0d and %0d were accepted at edges %0d and %0d, not tap %0d first",
+                         tap, early, late, tap_last_accept[early], tap_last_accept[late], early));
+      end
+      ring_out_ready_mode = 1;
+      drain(8);
+
+      // Four posts with own pages in bank 7, held until the pointer is set
+      ring_out_ready_mode = 0;
+      for (int number = 0; number < 4; number++)
+        post(4 + number, page_address(7, 236 + number, number));
+      while (posts_waiting.size() < 4)
+        @(posedge clk_core);
+      present_alone(3, '{addr: page_address(1, 240, 3), len: 13'd1, func: 4'd4, tag: 0});
+
+      // A second post of function 5, presented while the places are full, keeps the taps in
+      // admission mode after the four have left. The post of function 5 leaves last, since the
+      // post of function 4 is in the output register and the others leave youngest first.
+      post(5, page_address(3, 236, 5));
+      wait_cycles(4);
+
+      // Release the posts and present both beats for bank 7 at the edge of the first departure
+      #(0.1 * period_ns);
+      ring_out_ready_mode = 1;
+      presented = cycle + 1;
+      present_together(2, '{addr: page_address(7, 244, 2), len: 13'd1, func: 4'd5, tag: 0},
+                       3, '{addr: page_address(7, 245, 3), len: 13'd1, func: 4'd5, tag: 0});
+      note($sformatf("urgent taps 2 and 3, presented at edge %0d while the posts left: accepted at edges %0d and %0d",
+                     presented, tap_last_accept[2], tap_last_accept[3]));
+      if (tap_last_accept[2] < presented + ADMIT_URGENT || tap_last_accept[3] < presented + ADMIT_URGENT)
+        fail($sformatf("admission order: a beat for bank 7 was accepted before edge %0d, so the taps were not both urgent and the case tests nothing",
+                       presented + ADMIT_URGENT));
+      else if (tap_last_accept[2] >= tap_last_accept[3])
+        fail($sformatf("admission order (Mark path): of two urgent beats for one bank after a lone beat on tap 3, tap 3 was accepted at edge %0d, not after tap 2 at edge %0d",
+                       tap_last_accept[3], tap_last_accept[2]));
+      drain(8);
+
+      // Tap 3 alone asks for bank 7 while four posts leave, becomes urgent and leads, so the
+      // pointer stays at tap 0 while a beat of tap 1 for a free bank is granted, seven edges
+      // later. Beats of taps 0 and 2 for free banks, presented one edge after that, then go to
+      // tap 0 first.
+      ring_out_ready_mode = 0;
+      for (int number = 0; number < 4; number++)
+        post(4 + number, page_address(7, 220 + number, number));
+      while (posts_waiting.size() < 4)
+        @(posedge clk_core);
+      present_alone(3, '{addr: page_address(1, 226, 3), len: 13'd1, func: 4'd4, tag: 0});
+      post(5, page_address(3, 226, 5));
+      wait_cycles(4);
+      #(0.1 * period_ns);
+      ring_out_ready_mode = 1;
+      presented = cycle + 1;
+      inject_beat[3] = '{addr: page_address(7, 228, 3), len: 13'd1, func: 4'd5, tag: 0};
+      inject_pending[3] = 1'b1;
+      wait_cycles(7);
+      #(0.1 * period_ns);
+      inject_beat[1] = '{addr: page_address(1, 228, 1), len: 13'd1, func: 4'd5, tag: 0};
+      inject_pending[1] = 1'b1;
+      wait_cycles(1);
+      #(0.1 * period_ns);
+      present_together(0, '{addr: page_address(5, 228, 0), len: 13'd1, func: 4'd5, tag: 0},
+                       2, '{addr: page_address(6, 228, 2), len: 13'd1, func: 4'd5, tag: 0});
+      while (inject_pending[3] || tap_busy[3] || inject_pending[1] || tap_busy[1])
+        @(posedge clk_core);
+      note($sformatf("lone urgent tap 3, presented at edge %0d: tap 1 accepted at edge %0d, taps 0 and 2 at edges %0d and %0d, tap 3 at edge %0d",
+                     presented, tap_last_accept[1], tap_last_accept[0], tap_last_accept[2], tap_last_accept[3]));
+      if (tap_last_accept[1] < presented + ADMIT_URGENT || tap_last_accept[3] <= tap_last_accept[1])
+        fail("admission order: tap 1 was not granted while tap 3 led, so the case tests nothing");
+      else if (tap_last_accept[0] >= tap_last_accept[2])
+        fail($sformatf("admission order (Mark path): with tap 3 leading, beats presented together on taps 0 and 2 were accepted at edges %0d and %0d, not tap 0 first, so the pointer moved with the grant of tap 1",
+                       tap_last_accept[0], tap_last_accept[2]));
+      drain(8);
+
+      // One departing post keeps bank 7 from the grants for fewer cycles than make a tap urgent,
+      // so two beats for it on taps 2 and 3 are granted in round-robin order, tap 2 first
+      for (int offset = 0; offset < 4; offset++) begin
+        ring_out_ready_mode = 0;
+        post(4, page_address(7, 240 + offset, 4));
+        post(6, page_address(2, 240 + offset, 6));
+        while (posts_waiting.size() < 2)
+          @(posedge clk_core);
+        present_alone(3, '{addr: page_address(1, 244 + offset, 3), len: 13'd1, func: 4'd4, tag: 0});
+        wait_cycles(4);
+        #(0.1 * period_ns);
+        presented = cycle + 1;
+        fork
+          present_together(2, '{addr: page_address(7, 248 + offset, 2), len: 13'd1, func: 4'd5, tag: 0},
+                           3, '{addr: page_address(7, 252 + offset, 3), len: 13'd1, func: 4'd5, tag: 0});
+          begin
+            wait_cycles(offset);
+            #(0.1 * period_ns);
+            ring_out_ready_mode = 1;
+          end
+        join
+        if (tap_last_accept[2] >= tap_last_accept[3])
+          fail($sformatf("admission order (Mark path): beats for bank 7 presented together at edge %0d on taps 2 and 3 after a lone beat on tap 3, with one post leaving, were accepted at edges %0d and %0d, not tap 2 first",
+                         presented, tap_last_accept[2], tap_last_accept[3]));
+        drain(8);
+      end
+    endtask
+
     // A post is accepted only once the stream marks have reached their banks, so the bank has
     // written them all and accounts no work by the end of the quiet time
     static task automatic admit_after_busy(input int bank, input int quiet);
@@ -2734,13 +2980,16 @@ module kingpost_tb;
 
     // Post A of function 0 (own page bit 5, bank 0, word 0) leaves on ring_out at edge L while a
     // second post waits: B of function 0 (bit 100) in even variants, a post of function 1 in odd
-    // ones, and from variant 2 on with every tap loaded. A's own-page mark must be written by
-    // L + 8, and B must leave by the later of L + 5 and C + 4. The load of variant 3 has no
-    // marks of function 0, so that A has nothing pending and leaves while the other post waits.
+    // ones. Variants 2 and 3 load every tap. The load of variant 3 has no marks of function 0, so
+    // that A has nothing pending and leaves while the other post waits. In variant 4 eight
+    // earlier marks in bank 2 hold A, so that B is accepted before L. In variant 5 eight marks of
+    // function 1 hold a post of function 1 that is accepted before A and leaves after it. A's
+    // own-page mark must be written by L + 8, and B must leave by the later of L + 5 and C + 4.
     static task automatic own_page_while_waiting(input int variant);
       int history_start = history_func.size();
       int first_id = mark_bit.size();
       int second_func = variant % 2;
+      bit held = variant >= 4;
       int own_id = -1;
       int first_accept = -1;
       int first_leave = -1;
@@ -2750,20 +2999,31 @@ module kingpost_tb;
       int limit;
       int waited = 0;
       bit unsure = 1'b0;
-      note($sformatf("own page case %0d: post of function 0 leaves while a post of function %0d waits%0s",
-                     variant, second_func, (variant >= 2) ? ", taps loaded" : ", taps idle"));
+      note($sformatf("own page case %0d: post of function 0 leaves while a post of function %0d waits%0s", variant, second_func,
+                     (variant == 5) ? ", the other post accepted first and held by earlier marks" :
+                     (variant == 4) ? ", A held by earlier marks" : (variant >= 2) ? ", taps loaded" : ", taps idle"));
 
-      // Clear the words of both own pages, so that each mark is timed by its own write
-      harvest(0, 2);
-      if (variant >= 2) begin
+      // Clear the words of both own pages, and of the earlier marks, so that each mark is timed
+      // by its own write
+      harvest(0, held ? 64 : 2);
+      if (held) begin
+        for (int tap = 0; tap < 4; tap++)
+          for (int beat = 0; beat < 2; beat++)
+            send_write(tap, second_func, ((second_func == 0) ? 64'h1000000 : 64'd0) + page_address(2, 2 * tap + beat, 8 * tap + beat), 1);
+        wait_cycles(2);
+      end
+      if (variant == 2 || variant == 3) begin
         own_load_on = 1'b1;
         fork
           own_page_load(variant == 2);
         join_none
         wait_cycles(40);
       end
+      if (variant == 5)
+        post(1, page_address(3, 40 + variant, 7));
       post(0, 64'h1005000);
-      post(second_func, (second_func == 0) ? 64'h1064000 : page_address(3, 40 + variant, 7));
+      if (variant != 5)
+        post(second_func, (second_func == 0) ? 64'h1064000 : page_address(3, 40 + variant, 7));
       while (history_func.size() < history_start + 2) begin
         @(posedge clk_core);
         if (++waited == 2000) begin
@@ -2793,9 +3053,12 @@ module kingpost_tb;
       end
       note($sformatf("own page case %0d: A accepted at edge %0d and left at L = %0d, its own-page mark written at L + %0d; second post accepted at edge %0d, left at edge %0d",
                      variant, first_accept, first_leave, mark_commit[own_id] - first_leave, second_accept, second_leave));
-      if (second_accept >= first_leave || second_leave <= first_leave)
-        fail($sformatf("own page case %0d: the second post waited from edge %0d to %0d, not at L, so the case tests nothing",
-                       variant, second_accept, second_leave));
+      if (second_accept > first_leave || second_leave <= first_leave)
+        fail($sformatf("own page case %0d: the second post waited from edge %0d to %0d, not at L = %0d, so the case tests nothing",
+                       variant, second_accept, second_leave, first_leave));
+      if (held && second_accept >= first_leave)
+        fail($sformatf("own page case %0d: A accepted at edge %0d left at L = %0d and the second post was accepted at edge %0d, not before L, so the case does not test a post that waits before L",
+                       variant, first_accept, first_leave, second_accept));
       if (mark_optional[own_id] || mark_untimed[own_id] || !mark_bounded[own_id])
         fail($sformatf("own page case %0d: A's own-page mark was not held to the mark bound", variant));
       if (mark_commit[own_id] < 0 || mark_commit[own_id] > first_leave + MARK_BOUND)
@@ -2843,7 +3106,7 @@ module kingpost_tb;
       end
     endtask
 
-    // Every beat's wait in admission mode is bounded, and no tap is starved of its share
+    // Every beat's wait while a post waits is bounded, and no tap is starved of its share
     static task automatic admission_stress(input int edges);
       int beats [4];
       int busiest = 0;
@@ -2854,8 +3117,8 @@ module kingpost_tb;
         set_window(func, 52'h10000 * func, 4096, 4096 * func);
       for (int tap = 0; tap < 4; tap++) begin
         admit_wait_worst[tap] = -1;
+        admit_mode_worst[tap] = -1;
         admit_beats[tap] = 0;
-        admit_over[tap] = 1'b0;
       end
       admit_watch = 1'b1;
       stress_on = 1'b1;
@@ -2869,13 +3132,16 @@ module kingpost_tb;
       for (int tap = 0; tap < 4; tap++) begin
         beats[tap] = admit_beats[tap];
         if (tap_busy[tap] && admission_before)
-          note_admission_wait(tap, cycle + 1, 1'b1);
+          note_admission_wait(tap, cycle + 1);
       end
       drain();
       admit_watch = 1'b0;
-      note($sformatf("admission stress: %0d posts; beats taken by taps 0 to 3: %0d, %0d, %0d, %0d; worst wait in admission mode: %0d, %0d, %0d, %0d edges (bound %0d)",
-                     post_total - posts_before, beats[0], beats[1], beats[2], beats[3],
+      note($sformatf("admission stress: %0d posts; beats taken by taps 0 to 3: %0d, %0d, %0d, %0d",
+                     post_total - posts_before, beats[0], beats[1], beats[2], beats[3]));
+      note($sformatf("admission stress: worst wait while a post waits, taps 0 to 3: %0d, %0d, %0d, %0d edges (bound %0d)",
                      admit_wait_worst[0], admit_wait_worst[1], admit_wait_worst[2], admit_wait_worst[3], ADMIT_WAIT_MAX));
+      note($sformatf("admission stress: worst wait from the first edge of admission mode, taps 0 to 3: %0d, %0d, %0d, %0d edges (no bound in the interface)",
+                     admit_mode_worst[0], admit_mode_worst[1], admit_mode_worst[2], admit_mode_worst[3]));
       for (int tap = 0; tap < 4; tap++)
         if (beats[tap] > busiest)
           busiest = beats[tap];
@@ -2926,6 +3192,7 @@ module kingpost_tb;
       note($sformatf("%0d marks accepted in admission mode so far, longest commit %0d cycles", bounded_total, commit_latency_max));
 
       grant_pairs();
+      admission_order();
 
       // Lone beats for a bank that was busy a few cycles earlier
       note("lone beats admitted to each bank shortly after stream traffic to it");
@@ -2951,6 +3218,35 @@ module kingpost_tb;
       wait_cycles(200);
       feeder_on = 1'b0;
       drain();
+
+      // One post of each function alone, and then four back to back, under marks of its
+      // function before and after them, so that each post leaves by the later of P + 4 and
+      // C + 4, or of L + 5 and C + 4 behind an earlier post (pass time rule). The four posts
+      // take every post slot in turn.
+      note("a lone post, and four posts back to back, of each function under marks of its function");
+      harvest(1536, 512);
+      lone_next = 0;
+      for (int func = 0; func < 16; func++)
+        for (int count = 1; count <= 4; count += 3) begin
+          int posts_before = post_total;
+          int waited = 0;
+          lone_on = 1'b1;
+          fork
+            lone_feeder(func);
+          join_none
+          wait_cycles(12);
+          for (int number = 0; number < count; number++)
+            post(func, page_address(func % 8, 100 + number, func));
+          while (post_total < posts_before + count && waited < 300) begin
+            @(posedge clk_core);
+            waited++;
+          end
+          wait_cycles(20);
+          lone_on = 1'b0;
+          drain(4);
+        end
+      note($sformatf("lone posts: %0d judged so far, longest %0d cycles after the later of P and C; posts behind their function's post: %0d judged, longest %0d cycles after the later of L + 5 and C + 4",
+                     lone_posts_judged, lone_pass_max, behind_posts_judged, behind_pass_max));
 
       // Case C1: the own page of a waiting post is not harvested before the post leaves
       note("C1: own page of a waiting post, a harvest meanwhile, and the next post behind it");
@@ -3087,9 +3383,24 @@ module kingpost_tb;
           fail("C4: a mark accepted while a post waited was not held to the 8-cycle bound");
       end
 
+      // A post of function 11 accepted while stream marks of its function fill one bank's
+      // buffer, twice for each bank so that the marks carry either epoch. At a depth of 2 these
+      // marks are written by P + 4, and at larger depths the post must wait for the bank's own
+      // report of them.
+      note("posts accepted behind stream marks that fill each bank's buffer");
+      for (int bank = 0; bank < 8; bank++)
+        for (int round = 0; round < 2; round++) begin
+          for (int tap = 0; tap < 4; tap++)
+            for (int beat = 0; beat < 4; beat++)
+              send_write(tap, 11, page_address(bank, 160 + 16 * round + 4 * tap + beat, 8 * tap + beat), 1);
+          wait_cycles(2);
+          post(11, page_address((bank + 4) % 8, 200 + round, bank));
+          drain(8);
+        end
+
       // Own-page marks issued while another post waits, with window 0 at pages 0x1000 to 0x1FFF
       set_window(0, 52'h1000, 4096, 0);
-      for (int variant = 0; variant < 4; variant++)
+      for (int variant = 0; variant < 6; variant++)
         own_page_while_waiting(variant);
 
       admission_stress(3000);
@@ -3133,6 +3444,57 @@ module kingpost_tb;
       // Four taps, distinct words of one bank, bank by bank
       for (int bank = 0; bank < 8; bank++)
         share_one_bank(bank);
+
+      // Four taps, two-page writes that span the last page of a word in bank b and the first of
+      // the next word, so that the second insert of a lane often waits for its own grant
+      note("four taps, two-page writes across each pair of neighbouring banks");
+      for (int bank = 0; bank < 8; bank++)
+        for (int beat = 0; beat < 8; beat++)
+          for (int tap = 0; tap < 4; tap++)
+            send_write(tap, 0, page_address(bank, 180 + 8 * tap + beat, 63) + 64'd2048, 4096);
+      wait_taps_idle();
+
+      // Four taps, three words of one bank in random order, so that inserts merge into entries
+      // that wait in the bank's buffer, bank by bank
+      note("four taps, three words of each bank in random order");
+      for (int bank = 0; bank < 8; bank++)
+        for (int beat = 0; beat < 24; beat++)
+          for (int tap = 0; tap < 4; tap++)
+            send_write(tap, 0, page_address(bank, 120 + below(3), below(64)), 1);
+      wait_taps_idle();
+
+      // Two taps at a time present two-page writes that cross from bank 7 to bank 0 at
+      // neighbouring words, so that the second word of one is the first of the other. A lone
+      // beat of the first tap to bank 0 moves that bank's pointer past it, so the second tap is
+      // granted bank 0 first.
+      note("pairs of taps, two-page writes from bank 7 to bank 0 on neighbouring words");
+      for (int first = 0; first < 4; first++)
+        for (int second = 0; second < 4; second++)
+          if (second != first) begin
+            int word = 140 + 3 * (4 * first + second);
+            present_alone(first, '{addr: page_address(0, 139, 4 * first + second), len: 13'd1, func: 4'd0, tag: 0});
+            wait_cycles(8);
+            present_together(first, '{addr: page_address(7, word, 63) + 64'd2048, len: 13'd4096, func: 4'd0, tag: 0},
+                             second, '{addr: page_address(7, word + 1, 63) + 64'd2048, len: 13'd4096, func: 4'd0, tag: 0});
+            wait_cycles(8);
+          end
+
+      // One mark to each quiet bank, on a cleared word
+      note("one mark to each quiet bank");
+      drain(8);
+      harvest(130 * 8, 8);
+      for (int bank = 0; bank < 8; bank++) begin
+        int_queue_t ids;
+        int latency;
+        wait_cycles(12);
+        send_write(bank % 4, 0, page_address(bank, 130, 2 * bank + 1), 1, 2000 + 4 * bank);
+        drain(8);
+        ids = tagged_marks(2000 + 4 * bank);
+        latency = (ids.size() == 1) ? mark_commit[ids[0]] - mark_accept[ids[0]] : -1;
+        if (latency != UNHINDERED_COMMIT)
+          fail($sformatf("unhindered mark (Mark path, Timing of one unhindered mark): a lone mark to quiet bank %0d was written %0d edges after its acceptance, not %0d",
+                         bank, latency, UNHINDERED_COMMIT));
+      end
       final_check();
       $display("FIGURE merge_bubbles %0d", bubbles);
     endtask
@@ -3190,6 +3552,7 @@ module kingpost_tb;
       string source_name;
       logic [11:0] unlisted [7] = '{12'h00C, 12'h01C, 12'h040, 12'h0FC, 12'h240, 12'h800, 12'hFFC};
       logic [11:0] alias_page [3] = '{12'h300, 12'h500, 12'h900};
+      logic [31:0] saved_window [64];
       note("window: windows, drops, overflow flags, counters and register access");
       run_script("window.hex");
       drain();
@@ -3256,6 +3619,29 @@ module kingpost_tb;
         reg_write(addr, {written[31], 14'h0, ~written[16:0]}, 4'b1000);
         reg_expect(addr, written, '1, $sformatf("WIN_CTRL of window %0d with strobe 1000", func));
       end
+
+      // A write of one window register leaves the other three alone, in every window. In the
+      // first pass ENABLE is 1 and every write has bit 31 clear, in the second the other way
+      // round, so that a write that reached ENABLE would change it.
+      note("every window register written alone, with ENABLE set and then clear");
+      for (int func = 0; func < 16; func++)
+        for (int field = 0; field < 4; field++)
+          saved_window[4 * func + field] = mirror_read(REG_WIN_BASE_LO + 12'(16 * func + 4 * field));
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int func = 0; func < 16; func++) begin
+          logic [11:0] addr = REG_WIN_BASE_LO + 12'(16 * func);
+          logic [31:0] flip = (pass == 0) ? 32'd0 : 32'hFFFF_FFFF;
+          reg_write(addr + 12'hC, {pass == 0, 14'd0, 17'(32'h0_1234 ^ flip ^ 32'(func))});
+          reg_write(addr, 32'h1234_5678 ^ flip ^ 32'(func));
+          reg_write(addr + 12'h4, 32'h0007_6543 ^ flip ^ 32'(func));
+          reg_write(addr + 12'h8, 32'h0001_0000 ^ (flip & 32'hFFFF_0000) ^ 32'(func));
+        end
+        check_windows($sformatf("after each of its registers was written alone (pass %0d)", pass));
+      end
+      for (int func = 0; func < 16; func++)
+        for (int field = 0; field < 4; field++)
+          reg_write(REG_WIN_BASE_LO + 12'(16 * func + 4 * field), saved_window[4 * func + field]);
+      check_windows("restored");
 
       // A read and a write that arrive together
       note("a read and a write in the same cycle");
@@ -3916,7 +4302,9 @@ module kingpost_tb;
     endtask
 
     // Start a run through the TAP and poll MBIST_STATUS until DONE
-    static task automatic mbist_run(output logic [31:0] status, output int span, output int window);
+    // With rescan, a scan of MBIST_CTRL during the run shifts 0 and then 1, so RUN stays 1 and
+    // the run goes on, since the register changes only at Update-DR
+    static task automatic mbist_run(output logic [31:0] status, output int span, output int window, input bit rescan = 1'b0);
       logic [31:0] shifted;
       int start_cycle;
       int polls = 0;
@@ -3936,6 +4324,10 @@ module kingpost_tb;
       send_write(0, 0, 64'h1000, 1);
       post(0, 64'h2000);
       send_event(event_word(EV_QUEUE, 0, 3, 0, 41'h55));
+      if (rescan) begin
+        note("MBIST_CTRL scanned with 0 and then 1 during the run");
+        jtag_dr(32'd2, 2, shifted);
+      end
       status_expect(32'h20, 32'h20, "STATUS.MBIST_ACTIVE during a run");
       check_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
       do begin
@@ -3976,35 +4368,39 @@ module kingpost_tb;
 
     // A late fault appears only once the macro has taken its last March write, so only the
     // reads of element M5 can find it
+    // A macro of -1 puts the fault in every macro
     static task automatic mbist_fault(input int macro, input int addr, input int position, input bit value, input bit late = 1'b0);
       logic [31:0] status;
+      logic [12:0] mask = (macro < 0) ? '1 : 13'(1 << macro);
       int span;
       int window;
       fault_on = !late;
+      fault_every = macro < 0;
       late_fault_armed = late;
       fault_macro = macro;
       fault_addr = addr;
       fault_bit = position;
       fault_value = value;
-      note($sformatf("MBIST with macro %0d word %0d bit %0d stuck at %0d%0s", macro, addr, position, value,
-                     late ? " from element M5 on" : ""));
+      note($sformatf("MBIST with %0s word %0d bit %0d stuck at %0d%0s", (macro < 0) ? "every macro" : $sformatf("macro %0d", macro),
+                     addr, position, value, late ? " from element M5 on" : ""));
       mbist_run(status, span, window);
       if (late && !fault_on)
         fail("March order (Test logic): the late fault was never turned on, since the macro did not take its five writes a word");
-      if (status[1] !== 1'b1 || status[14:2] !== 13'(1 << macro))
-        fail($sformatf("MBIST status %h with macro %0d faulty: FAIL %b, mask %b", status, macro, status[1], status[14:2]));
+      if (status[1] !== 1'b1 || status[14:2] !== mask)
+        fail($sformatf("MBIST status %h with mask %b faulty: FAIL %b, mask %b", status, mask, status[1], status[14:2]));
       fault_on = 1'b0;
+      fault_every = 1'b0;
       late_fault_armed = 1'b0;
       mbist_finish();
     endtask
 
-    static task automatic mbist_pass(input bit figure);
+    static task automatic mbist_pass(input bit figure, input bit rescan = 1'b0);
       logic [31:0] status;
       int span;
       int window;
       int unwritten = 0;
       int nonzero = 0;
-      mbist_run(status, span, window);
+      mbist_run(status, span, window, rescan);
       if (status[1] !== 1'b0 || status[14:2] !== 13'd0)
         fail($sformatf("MBIST failed with no fault injected: status %h", status));
       if (status[31:16] >= 16'(MBIST_BOUND) || status[31:16] < 16'(span) || int'(status[31:16]) > window)
@@ -4141,6 +4537,7 @@ module kingpost_tb;
       mbist_fault(MACRO_LOG0 + 2, 200, 63, 1'b0);
       mbist_fault(MACRO_QSTATE, 100, 0, 1'b1);
       mbist_fault(MACRO_BANK0 + 6, 255, 40, 1'b1, 1'b1);
+      mbist_fault(-1, 17, 5, 1'b1);
       functional_check("after the fault runs");
 
       // A core reset during a run gives the SRAMs back, and RUN must fall before the next run
@@ -4157,7 +4554,7 @@ module kingpost_tb;
       functional_check("after a core reset ended a run");
       check_instruction(IR_MBIST_CTRL, "MBIST_CTRL");
       jtag_dr(32'd0, 1, status);
-      mbist_pass(1'b0);
+      mbist_pass(1'b0, 1'b1);
 
       // A core reset just before a capture of the kept status
       note("MBIST_STATUS captured with a core reset pulse in the two tck periods before the capture edge");
@@ -4363,12 +4760,22 @@ module kingpost_tb;
 
     note($sformatf("posts judged against P + 4 with nothing pending: %0d, longest %0d cycles", post_pass_measured, post_pass_max));
     note($sformatf("posts with nothing pending not judged, since a mark of unknown commit edge may be committed after P: %0d", posts_unsure));
+    note($sformatf("posts with earlier marks pending and no other post waiting, judged against the later of P + 4 and C + 4: %0d, longest %0d cycles after the later",
+                   lone_posts_judged, lone_pass_max));
+    note($sformatf("posts behind an earlier post of their function with no other function's post waiting, judged against the later of L + 5 and C + 4: %0d, longest %0d cycles after it",
+                   behind_posts_judged, behind_pass_max));
     note($sformatf("marks accepted while a post waits: %0d, %0d of them on a bit already set and timed only as a lower limit",
                    bounded_total, bounded_untimed));
     note($sformatf("posts with earlier work pending: %0d, longest %0d cycles after the last condition, %0d over 4 (no bound in the interface)",
                    posts_pending_at_accept, condition_pass_max, condition_pass_over));
     note($sformatf("marks admitted while a post was presented and not yet accepted: %0d, longest commit %0d cycles (no bound in the interface)",
                    presented_total, presented_latency_max));
+    if (post_wait_worst[0] < 0 && post_wait_worst[1] < 0 && post_wait_worst[2] < 0 && post_wait_worst[3] < 0)
+      note("no tap beat was held while a post waited");
+    else
+      note($sformatf("longest wait of a tap beat while a post waits, taps 0 to 3: %0d, %0d, %0d, %0d edges (bound %0d)",
+                     post_wait_worst[0], post_wait_worst[1], post_wait_worst[2], post_wait_worst[3], ADMIT_WAIT_MAX));
+    note($sformatf("longest wait of a post with ring_out_ready high: %0d cycles (bench allowance 400)", post_ready_wait_max));
     note($sformatf("STATUS reads with OVERFLOW_ANY judged against the flags: %0d, left open while a drop was in doubt: %0d",
                    overflow_any_checked, overflow_any_open));
     if (bound_misses > BOUND_MISSES_LISTED)
