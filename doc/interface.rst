@@ -183,10 +183,14 @@ Flow control has two modes.
   the next edge. Ready is never high in this mode while tap i has no valid
   beat. Admission mode is entered before any post is accepted.
 
-While a post waits, a beat on any tap is accepted at most 96 cycles after
-the later of the edge that first presents it and the edge that accepts the
-post, whatever the traffic on the other taps, on ``ring_in`` and on the
-stream. MBIST holds the taps closed as described under Test access port.
+In admission mode, a beat on any tap is accepted at most 192 cycles after the
+later of the edge that first presents it and the first edge of admission mode
+(X + 1 below), whatever the traffic on the other taps, on ``ring_in`` and on
+the stream. While a post waits, the bound is 96 cycles after the later of the
+edge that first presents the beat and the edge that accepts the first post of
+the current run of waiting posts. The difference is the time in which the
+marks that the taps took in stream mode reach their banks. MBIST holds the
+taps closed as described under Test access port.
 
 Every mark accepted while a post waits, from the edge that accepts the post
 onwards, is committed at most 8 cycles after the edge that accepted it. The

@@ -151,7 +151,12 @@ The worst case has all four taps, every own page and a harvest on one bank:
 
 The rows sum to 73 cycles. The interface states 96, to leave margin over this
 estimate, which rounds every harvest request and own-page mark to whole port
-slots. The bench's stress phase measures the longest wait
+slots. From the first edge of admission mode, the lanes first drain the beats
+that they took in stream mode: at most five beats of two inserts a lane, 40
+port slots of one bank (80 cycles), plus a harvest request every eight cycles,
+about 107 cycles in all, and the ring input then accepts the post within a few
+cycles. The interface states 192 cycles from the first edge of admission
+mode. The bench's stress phase measures the longest wait
 (:doc:`verification`).
 
 The crossbar has one round-robin arbiter per bank. A reserved insert wins
