@@ -2978,13 +2978,33 @@ module kingpost_tb;
       end
     endtask
 
+    // Keep ring_out_ready low until ring_in_ready rises for the post after the first, and raise
+    // it for the edge that accepts that post, so that the first post leaves there. The first post
+    // already waits in the ring output register, so the ring input is not held for it.
+    static task automatic release_at_next_accept();
+      int waited = 0;
+      while (posts_waiting.size() == 0 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      while (waited < 2000) begin
+        @(posedge clk_core);
+        #(0.1 * period_ns);
+        if (ring_in_valid && ring_in_ready)
+          break;
+        waited++;
+      end
+      ring_out_ready_mode = 1;
+    endtask
+
     // Post A of function 0 (own page bit 5, bank 0, word 0) leaves on ring_out at edge L while a
     // second post waits: B of function 0 (bit 100) in even variants, a post of function 1 in odd
-    // ones. Variants 2 and 3 load every tap. The load of variant 3 has no marks of function 0, so
-    // that A has nothing pending and leaves while the other post waits. In variant 4 eight
-    // earlier marks in bank 2 hold A, so that B is accepted before L. In variant 5 eight marks of
-    // function 1 hold a post of function 1 that is accepted before A and leaves after it. A's
-    // own-page mark must be written by L + 8, and B must leave by the later of L + 5 and C + 4.
+    // ones. Variants 2 and 3 load every tap. The load of variant 3 has no marks of function 0.
+    // In variants 0 to 3 A waits in the ring output register with ring_out_ready low until the
+    // edge that accepts the second post, and leaves there. In variant 4 eight earlier marks in
+    // bank 2 hold A, so that B is accepted before L. In variant 5 eight marks of function 1 hold
+    // a post of function 1 that is accepted before A and leaves after it. A's own-page mark must
+    // be written by L + 8, and B must leave by the Pass time table's figure.
     static task automatic own_page_while_waiting(input int variant);
       int history_start = history_func.size();
       int first_id = mark_bit.size();
@@ -3001,7 +3021,9 @@ module kingpost_tb;
       bit unsure = 1'b0;
       note($sformatf("own page case %0d: post of function 0 leaves while a post of function %0d waits%0s", variant, second_func,
                      (variant == 5) ? ", the other post accepted first and held by earlier marks" :
-                     (variant == 4) ? ", A held by earlier marks" : (variant >= 2) ? ", taps loaded" : ", taps idle"));
+                     (variant == 4) ? ", A held by earlier marks" :
+                     (variant >= 2) ? ", taps loaded, A released as the other post is accepted" :
+                     ", taps idle, A released as the other post is accepted"));
 
       // Clear the words of both own pages, and of the earlier marks, so that each mark is timed
       // by its own write
@@ -3019,11 +3041,15 @@ module kingpost_tb;
         join_none
         wait_cycles(40);
       end
+      if (!held)
+        ring_out_ready_mode = 0;
       if (variant == 5)
         post(1, page_address(3, 40 + variant, 7));
       post(0, 64'h1005000);
       if (variant != 5)
         post(second_func, (second_func == 0) ? 64'h1064000 : page_address(3, 40 + variant, 7));
+      if (!held)
+        release_at_next_accept();
       while (history_func.size() < history_start + 2) begin
         @(posedge clk_core);
         if (++waited == 2000) begin
@@ -3080,12 +3106,15 @@ module kingpost_tb;
         if (mark_commit[id] > latest)
           latest = mark_commit[id];
       end
-      limit = (first_leave + 5 > latest + 4) ? first_leave + 5 : latest + 4;
+      // B accepted at L has no earlier post of its function waiting (the table's first row)
+      limit = (second_accept >= first_leave) ? second_accept + 4 : first_leave + 5;
+      if (latest + 4 > limit)
+        limit = latest + 4;
       if (unsure)
         note($sformatf("own page case %0d: a mark that counts for C has an unknown commit edge, so B's pass time is not judged", variant));
       else if (second_leave > limit)
-        fail($sformatf("own page (Ring posts, Pass time): post of function 0 accepted at edge %0d behind the post that left at L = %0d left at edge %0d, after the later of L + 5 and C + 4 (C = %0d)",
-                       second_accept, first_leave, second_leave, latest));
+        fail($sformatf("own page (Ring posts, Pass time): post of function 0 accepted at edge %0d after A, which left at L = %0d, left at edge %0d, after the later of %0s and C + 4 (C = %0d)",
+                       second_accept, first_leave, second_leave, (second_accept >= first_leave) ? "P + 4" : "L + 5", latest));
     endtask
 
     // Four taps present single-page writes of random functions with no gap, and ring_in presents
