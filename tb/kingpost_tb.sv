@@ -1355,8 +1355,11 @@ module kingpost_tb;
     admitted_banks = banks;
   endfunction
 
-  function automatic void accept_post(int accept);
+  // A post that leaves at the accepting edge no longer waits there, so it neither holds nor
+  // crowds the new post
+  function automatic void accept_post(int accept, bit leave_now);
     post_t post;
+    bit skipped = 1'b0;
     post.data = ring_in_data;
     post.func = ring_in_data[67:64];
     post.accept = accept;
@@ -1366,20 +1369,23 @@ module kingpost_tb;
     post.harvest_at_accept = harvest_active;
     post.leave = -1;
     post.ready_cycles = 0;
-    post.crowded = posts_waiting.size() > 0;
+    post.crowded = 1'b0;
     post.others = 1'b0;
     foreach (posts_waiting[slot]) begin
-      posts_waiting[slot].crowded = 1'b1;
-      if (posts_waiting[slot].func != int'(ring_in_data[67:64])) begin
-        posts_waiting[slot].others = 1'b1;
-        post.others = 1'b1;
+      if (leave_now && !skipped && posts_waiting[slot].data == ring_out_data) begin
+        skipped = 1'b1;
+        continue;
       end
-    end
-    foreach (posts_waiting[slot])
+      post.crowded = 1'b1;
+      posts_waiting[slot].crowded = 1'b1;
       if (posts_waiting[slot].func == post.func)
         post.behind_own = 1'b1;
-      else
+      else begin
+        posts_waiting[slot].others = 1'b1;
+        post.others = 1'b1;
         post.others_waiting[posts_waiting[slot].func] = 1'b1;
+      end
+    end
     posts_waiting.push_back(post);
     last_post_accept[post.func] = accept;
   endfunction
@@ -1550,7 +1556,7 @@ module kingpost_tb;
     else
       bound = BOUND_NONE;
     if (ring_in_fire)
-      accept_post(next_edge);
+      accept_post(next_edge, ring_out_fire);
     for (int tap = 0; tap < 4; tap++)
       if (tap_fire[tap] && admission_prior && admission_before)
         check_admitted(tap, next_edge);
@@ -3117,6 +3123,41 @@ module kingpost_tb;
                        second_accept, first_leave, second_leave, (second_accept >= first_leave) ? "P + 4" : "L + 5", latest));
     endtask
 
+    // A post of the function waits in the ring output register with ring_out_ready low, its own
+    // page outside the window, and the next post of the function is accepted at the edge at which
+    // it leaves. Nothing is pending for the next post, so it must leave by P + 4.
+    static task automatic post_at_leave(input int func);
+      int history_start = history_func.size();
+      int first_leave = -1;
+      int second_accept = -1;
+      int second_leave = -1;
+      int waited = 0;
+      ring_out_ready_mode = 0;
+      post(func, 64'(BITMAP_BITS + 64 * func) << 12);
+      post(func, page_address(func % 8, 230, func));
+      release_at_next_accept();
+      while (history_func.size() < history_start + 2 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      drain(8);
+      if (history_func.size() < history_start + 2) begin
+        fail($sformatf("post at leave, function %0d: the two posts did not leave", func));
+        return;
+      end
+      first_leave = history_leave[history_start];
+      second_accept = history_accept[history_start + 1];
+      second_leave = history_leave[history_start + 1];
+      note($sformatf("post at leave, function %0d: first post left at L = %0d with its own page dropped, next post accepted at edge %0d, left at edge %0d",
+                     func, first_leave, second_accept, second_leave));
+      if (second_accept != first_leave)
+        fail($sformatf("post at leave, function %0d: the next post was accepted at edge %0d, not at L = %0d, so the case tests nothing",
+                       func, second_accept, first_leave));
+      else if (second_leave > second_accept + POST_PASS_BOUND)
+        fail($sformatf("pass time (Ring posts, Pass time): post of function %0d with nothing pending accepted at edge %0d, where the previous post of its function left, left at edge %0d, after P + 4",
+                       func, second_accept, second_leave));
+    endtask
+
     // Four taps present single-page writes of random functions with no gap, and ring_in presents
     // a new post as soon as the last is taken, so the taps stay in admission mode
     static task automatic stress_feeder();
@@ -3426,6 +3467,11 @@ module kingpost_tb;
           post(11, page_address((bank + 4) % 8, 200 + round, bank));
           drain(8);
         end
+
+      // A post accepted at the edge at which the previous post of its function leaves
+      note("a post accepted where the previous post of its function leaves, its own page dropped");
+      for (int func = 3; func < 16; func += 4)
+        post_at_leave(func);
 
       // Own-page marks issued while another post waits, with window 0 at pages 0x1000 to 0x1FFF
       set_window(0, 52'h1000, 4096, 0);
