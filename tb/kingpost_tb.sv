@@ -58,6 +58,14 @@ module kingpost_tb;
   localparam int BITMAP_BITS = 131072;
   localparam int BITMAP_WORDS = 2048;
 
+  // Moves of a ready post by the posts beside it, from the interface's Pass time section: at
+  // most three posts leave ahead of it, each three edges past its figure, and an acceptance keeps
+  // ring_out_valid low for two more edges
+  localparam int POSTS_AHEAD_MAX = 3;
+  localparam int LEAVE_SPACING = 3;
+  localparam int ACCEPT_GAP = 2;
+  localparam int PASS_MOVES = POSTS_AHEAD_MAX * LEAVE_SPACING + ACCEPT_GAP;
+
   // Admission of a lone beat to a quiet bank, and the earliest acceptance of an urgent beat,
   // three edges in the tap register and six cycles of asking, from the mark path page
   localparam int ADMIT_IDLE = 4;
@@ -297,6 +305,8 @@ module kingpost_tb;
   int lone_pass_max = -1;
   int behind_posts_judged = 0;
   int behind_pass_max = -1;
+  int moved_posts_judged = 0;
+  int moved_pass_max = -1000;
   int presented_latency_max = -1;
   int presented_total = 0;
   int admit_latency_max = -1;
@@ -906,6 +916,17 @@ module kingpost_tb;
                    ready, post.accept + 1));
   endfunction
 
+  // A post that waited beside other posts leaves by the table's figure plus the moves that
+  // they may make
+  function automatic void judge_moved(post_t post, int figure, string what);
+    moved_posts_judged++;
+    if (post.leave - figure > moved_pass_max)
+      moved_pass_max = post.leave - figure;
+    if (post.leave > figure + PASS_MOVES)
+      fail($sformatf("pass time (Ring posts, Pass time): post of function %0d accepted at edge %0d beside other posts left at edge %0d, more than %0d edges after %0s",
+                     post.func, post.accept, post.leave, PASS_MOVES, what));
+  endfunction
+
   // Check the posts that left at the last edge
   function automatic void check_leaves();
     post_t post;
@@ -918,6 +939,7 @@ module kingpost_tb;
     bit unsure;
     bit ready_high;
     int word;
+    int figure;
     while (posts_left.size() > 0 && posts_left[0].leave <= cycle) begin
       post = posts_left.pop_front();
       delayed = 1'b0;
@@ -996,26 +1018,31 @@ module kingpost_tb;
         end
       end
 
-      // A post that waited alone, with earlier marks pending and ring_out_ready high, is moved by
-      // no other post and leaves by the later of P + 4 and C + 4
+      // A post with earlier marks pending and ring_out_ready high leaves by the later of P + 4
+      // and C + 4. Other posts that wait beside it may move it by up to PASS_MOVES edges.
       ready_high = 1'b1;
       for (int at = post.accept + 1; at <= post.leave; at++)
         if (!ring_ready_history[at % 1024])
           ready_high = 1'b0;
-      if (!post.behind_own && !post.crowded && !nothing_pending && !delayed && !unsure && ready_high) begin
-        lone_posts_judged++;
+      if (!post.behind_own && !nothing_pending && !delayed && !unsure && ready_high) begin
         base = (latest > post.accept) ? latest : post.accept;
-        if (post.leave - base > lone_pass_max)
-          lone_pass_max = post.leave - base;
-        if (post.leave > base + POST_PASS_BOUND)
-          fail($sformatf("pass time (Ring posts, Pass time): post of function %0d accepted at edge %0d with no other post waiting left at edge %0d, after the later of P + 4 and C + 4 (C = %0d)",
-                         post.func, post.accept, post.leave, latest));
+        figure = base + POST_PASS_BOUND;
+        if (!post.crowded) begin
+          lone_posts_judged++;
+          if (post.leave - base > lone_pass_max)
+            lone_pass_max = post.leave - base;
+          if (post.leave > figure)
+            fail($sformatf("pass time (Ring posts, Pass time): post of function %0d accepted at edge %0d with no other post waiting left at edge %0d, after the later of P + 4 and C + 4 (C = %0d)",
+                           post.func, post.accept, post.leave, latest));
+        end
+        else
+          judge_moved(post, figure, $sformatf("the later of P + 4 and C + 4 (C = %0d)", latest));
       end
 
-      // A post behind an earlier post of its function, with no post of another function waiting
-      // while it waits, leaves by the later of L + 5 and C + 4, where C counts the marks of its
-      // function accepted up to L + 1 and still uncommitted at P
-      if (post.behind_own && !post.others && !delayed && !unsure && ready_high) begin
+      // A post behind an earlier post of its function leaves by the later of L + 5 and C + 4,
+      // where C counts the marks of its function accepted up to L + 1 and still uncommitted at P,
+      // and posts of other functions that wait beside it may move it by up to PASS_MOVES edges
+      if (post.behind_own && !delayed && !unsure && ready_high) begin
         bit open = 1'b0;
         int last = -1;
         foreach (func_pending[post.func][slot])
@@ -1031,15 +1058,17 @@ module kingpost_tb;
           if (mark_accept[id] <= post.previous_leave + 1 && mark_commit[id] > last)
             last = mark_commit[id];
         end
-        if (!open) begin
+        figure = (last + 4 > post.previous_leave + 5) ? last + 4 : post.previous_leave + 5;
+        if (!open && !post.others) begin
           behind_posts_judged++;
-          base = (last + 4 > post.previous_leave + 5) ? last + 4 : post.previous_leave + 5;
-          if (post.leave - base > behind_pass_max)
-            behind_pass_max = post.leave - base;
-          if (post.leave > base)
+          if (post.leave - figure > behind_pass_max)
+            behind_pass_max = post.leave - figure;
+          if (post.leave > figure)
             fail($sformatf("pass time (Ring posts, Pass time): post of function %0d accepted at edge %0d behind the post that left at L = %0d left at edge %0d, after the later of L + 5 and C + 4 (C = %0d)",
                            post.func, post.accept, post.previous_leave, post.leave, last));
         end
+        else if (!open)
+          judge_moved(post, figure, $sformatf("the later of L + 5 and C + 4 (L = %0d, C = %0d)", post.previous_leave, last));
       end
 
       // Time from the last condition, a measurement with no bound in the interface
@@ -2190,6 +2219,13 @@ module kingpost_tb;
       cev_queue.push_back(data);
     endtask
 
+    static function automatic bit left_since(input int history_start, input int func);
+      for (int entry = history_start; entry < history_func.size(); entry++)
+        if (history_func[entry] == func)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
     static task automatic wait_taps_idle();
       int waited = 0;
       while (!taps_idle()) begin
@@ -3158,6 +3194,110 @@ module kingpost_tb;
                        func, second_accept, second_leave));
     endtask
 
+    // Posts of functions 4 and 5 with nothing pending wait with ring_out_ready low, the first in
+    // the ring output register and the second ready behind it. A post of function 6 is first
+    // presented at the edge at which ring_out_ready rises and takes the first post. The second
+    // post is ready to leave and not yet presented, so the post of function 6 may be accepted
+    // only from the edge that presents it.
+    static task automatic ring_input_hold();
+      int history_start = history_func.size();
+      int waited = 0;
+      int second_leave = -1;
+      int third_accept = -1;
+      note("a post presented as ring_out_ready rises, while a ready post waits behind the one on ring_out");
+      ring_out_ready_mode = 0;
+      post(4, page_address(1, 232, 4));
+      post(5, page_address(2, 232, 5));
+      while (posts_waiting.size() < 2 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      wait_cycles(8);
+
+      // Release ring_out and present the third post for the same edge
+      #(0.1 * period_ns);
+      ring_out_ready_mode = 1;
+      post(6, page_address(3, 232, 6));
+      drain(8);
+      for (int entry = history_start; entry < history_func.size(); entry++) begin
+        if (history_func[entry] == 5)
+          second_leave = history_leave[entry];
+        if (history_func[entry] == 6)
+          third_accept = history_accept[entry];
+      end
+      note($sformatf("ring input hold: second post left at edge %0d, post of function 6 accepted at edge %0d", second_leave, third_accept));
+      if (second_leave < 0 || third_accept < 0)
+        fail("ring input hold: the posts did not leave");
+      else if (third_accept < second_leave)
+        fail($sformatf("ring input hold (Ring posts): post of function 6 accepted at edge %0d while the post of function 5, ready since before ring_out_ready rose, waited to be presented until edge %0d",
+                       third_accept, second_leave));
+    endtask
+
+    // Posts of other functions with nothing pending are presented back to back while post A of
+    // function 13 waits for eight earlier marks in bank 2. Once A is ready no post is accepted,
+    // so A must leave by the later of P + 4 and C + 4 plus the PASS_MOVES edges that the posts
+    // beside it may cost.
+    static task automatic ready_post_beside_fresh_posts();
+      int first_id = mark_bit.size();
+      int history_start = history_func.size();
+      int fresh = 0;
+      int fresh_accepted = 0;
+      int fresh_ahead = 0;
+      int post_accept = -1;
+      int post_leave = -1;
+      int latest = -1;
+      int figure;
+      int waited = 0;
+      note("a post held by earlier marks while posts of other functions with nothing pending are presented back to back");
+      harvest(120 * 8, 32 * 8);
+      for (int tap = 0; tap < 4; tap++)
+        for (int beat = 0; beat < 2; beat++)
+          send_write(tap, 13, page_address(2, 120 + 2 * tap + beat, 8 * tap + beat), 1);
+      wait_cycles(2);
+      post(13, page_address(6, 130, 13));
+
+      // Keep a post of another function presented until A leaves, or for 400 edges
+      while (!left_since(history_start, 13) && waited < 3000) begin
+        if (ring_queue.size() == 0 && waited < 400) begin
+          post(fresh % 13, page_address(3 + fresh % 5, 140 + fresh / 5 % 12, fresh % 64));
+          fresh++;
+        end
+        @(posedge clk_core);
+        waited++;
+      end
+      drain();
+
+      // A and the posts of other functions accepted while it waited
+      for (int entry = history_start; entry < history_func.size(); entry++)
+        if (history_func[entry] == 13) begin
+          post_accept = history_accept[entry];
+          post_leave = history_leave[entry];
+        end
+      if (post_leave < 0) begin
+        fail("ready post beside fresh posts: post A of function 13 did not leave");
+        return;
+      end
+      for (int entry = history_start; entry < history_func.size(); entry++)
+        if (history_func[entry] != 13 && history_accept[entry] > post_accept && history_accept[entry] < post_leave) begin
+          fresh_accepted++;
+          if (history_leave[entry] < post_leave)
+            fresh_ahead++;
+        end
+      for (int id = first_id; id < mark_bit.size(); id++)
+        if (mark_func[id] == 13 && !mark_own[id] && mark_accept[id] <= post_accept && mark_commit[id] > latest)
+          latest = mark_commit[id];
+      figure = ((latest > post_accept) ? latest : post_accept) + POST_PASS_BOUND;
+      note($sformatf("ready post beside fresh posts: A accepted at edge %0d, last earlier mark committed at C = %0d, left at edge %0d, %0d edges after the later of P + 4 and C + 4; %0d posts of other functions accepted while A waited, %0d of them left ahead of it",
+                     post_accept, latest, post_leave, post_leave - figure, fresh_accepted, fresh_ahead));
+      if (latest <= post_accept)
+        fail("ready post beside fresh posts: no earlier mark of A was pending at its acceptance, so the case tests nothing");
+      if (fresh_accepted == 0)
+        fail("ready post beside fresh posts: no post of another function was accepted while A waited, so the case tests nothing");
+      if (post_leave > figure + PASS_MOVES)
+        fail($sformatf("pass time (Ring posts, Pass time): post of function 13 accepted at edge %0d, its last earlier mark committed at edge %0d, left at edge %0d beside posts of other functions, more than %0d edges after the later of P + 4 and C + 4",
+                       post_accept, latest, post_leave, PASS_MOVES));
+    endtask
+
     // Four taps present single-page writes of random functions with no gap, and ring_in presents
     // a new post as soon as the last is taken, so the taps stay in admission mode
     static task automatic stress_feeder();
@@ -3468,10 +3608,13 @@ module kingpost_tb;
           drain(8);
         end
 
-      // A post accepted at the edge at which the previous post of its function leaves
+      // A post accepted at the edge at which the previous post of its function leaves, and a
+      // ready post beside posts that keep coming
       note("a post accepted where the previous post of its function leaves, its own page dropped");
       for (int func = 3; func < 16; func += 4)
         post_at_leave(func);
+      ring_input_hold();
+      ready_post_beside_fresh_posts();
 
       // Own-page marks issued while another post waits, with window 0 at pages 0x1000 to 0x1FFF
       set_window(0, 52'h1000, 4096, 0);
@@ -4839,6 +4982,11 @@ module kingpost_tb;
                    lone_posts_judged, lone_pass_max));
     note($sformatf("posts behind an earlier post of their function with no other function's post waiting, judged against the later of L + 5 and C + 4: %0d, longest %0d cycles after it",
                    behind_posts_judged, behind_pass_max));
+    if (moved_posts_judged == 0)
+      note("posts with earlier work pending beside other posts, judged against the table's figure plus moves: none");
+    else
+      note($sformatf("posts with earlier work pending beside other posts, judged against the table's figure plus %0d: %0d, longest %0d cycles after the figure",
+                     PASS_MOVES, moved_posts_judged, moved_pass_max));
     note($sformatf("marks accepted while a post waits: %0d, %0d of them on a bit already set and timed only as a lower limit",
                    bounded_total, bounded_untimed));
     note($sformatf("posts with earlier work pending: %0d, longest %0d cycles after the last condition, %0d over 4 (no bound in the interface)",
