@@ -74,7 +74,9 @@ module kingpost_tb;
   // Write of a lone stream-mode mark to a quiet bank, from the mark path page
   localparam int UNHINDERED_COMMIT = 5;
 
-  // Wait of a tap beat in admission mode, from the interface's Write taps section
+  // Waits of a tap beat in admission mode, from the interface's Write taps section: from the
+  // first edge of admission mode, and while a post waits
+  localparam int ADMIT_MODE_WAIT_MAX = 192;
   localparam int ADMIT_WAIT_MAX = 96;
 
   // Allowances of the bench where the interface gives no cycle
@@ -646,8 +648,13 @@ module kingpost_tb;
   int post_wait_worst [4] = '{-1, -1, -1, -1};
   bit post_wait_over [4];
 
-  // The admission stress also measures from the first edge of admission mode, with no bound
-  int admission_since = 0;
+  // Waits of tap beats in admission mode, from the later of the first edge that samples the
+  // beat and the first edge of admission mode, X + 1 when a post is first presented at X
+  int mode_start = -1;
+  int mode_wait_worst [4] = '{-1, -1, -1, -1};
+  bit mode_wait_over [4];
+
+  // Figures of the admission stress alone
   bit admit_watch = 1'b0;
   int admit_wait_worst [4];
   int admit_mode_worst [4];
@@ -1237,8 +1244,6 @@ module kingpost_tb;
       end
     if (admission && admission_before && rst_core_n && $countones(wtap_ready) > 1)
       fail($sformatf("admission grants (Mark path): wtap_ready is %b, more than one grant in a cycle", wtap_ready));
-    if (admission && !admission_before)
-      admission_since = next_edge;
     ready_before = wtap_ready;
     admission_prior = admission_before;
     admission_before = admission;
@@ -1291,19 +1296,44 @@ module kingpost_tb;
           bubbles++;
   endfunction
 
-  // Wait of a stress beat from the first edge of admission mode, a measurement with no bound
-  function automatic void note_admission_wait(int tap, int at);
-    int waited = at - ((tap_present_edge[tap] > admission_since) ? tap_present_edge[tap] : admission_since);
-    if (waited > admit_mode_worst[tap])
-      admit_mode_worst[tap] = waited;
-  endfunction
-
-  // Hold every tap beat to the wait bound while a post waits, with one failure a tap. At each
-  // edge the run of waiting posts is known once that edge's acceptances and leaves are applied.
+  // Hold every tap beat to the two wait bounds of admission mode, with one failure a tap for
+  // each. At each edge the posts that wait are known once that edge's acceptances and leaves
+  // are applied. Admission mode lasts while a post waits or is presented.
   function automatic void check_tap_waits(logic [3:0] tap_fire, int at);
     int from;
     int waited;
-    if (posts_waiting.size() == 0 || core_in_reset || at < core_quiet_until || mbist_owns || mbist_quiet) begin
+    if (core_in_reset || at < core_quiet_until || mbist_owns || mbist_quiet) begin
+      mode_start = -1;
+      post_run_start = -1;
+      return;
+    end
+
+    // From the first edge of admission mode
+    if (posts_waiting.size() == 0 && !ring_in_valid)
+      mode_start = -1;
+    else begin
+      if (mode_start < 0)
+        mode_start = at + 1;
+      for (int tap = 0; tap < 4; tap++) begin
+        if (!tap_busy[tap])
+          continue;
+        from = (tap_present_edge[tap] > mode_start) ? tap_present_edge[tap] : mode_start;
+        waited = at - from;
+        if (waited > mode_wait_worst[tap])
+          mode_wait_worst[tap] = waited;
+        if (admit_watch && waited > admit_mode_worst[tap])
+          admit_mode_worst[tap] = waited;
+        if (waited > ADMIT_MODE_WAIT_MAX && !mode_wait_over[tap]) begin
+          mode_wait_over[tap] = 1'b1;
+          fail($sformatf("admission wait (Write taps): beat on tap %0d first sampled at edge %0d, in admission mode from edge %0d, %0s at edge %0d, %0d cycles after the later of the two, over %0d",
+                         tap, tap_present_edge[tap], mode_start, tap_fire[tap] ? "was accepted" : "is still held",
+                         at, waited, ADMIT_MODE_WAIT_MAX));
+        end
+      end
+    end
+
+    // While a post waits
+    if (posts_waiting.size() == 0) begin
       post_run_start = -1;
       return;
     end
@@ -1344,11 +1374,8 @@ module kingpost_tb;
     end
     tap_accepted[tap]++;
     tap_last_accept[tap] = accept;
-    if (admit_watch) begin
+    if (admit_watch)
       admit_beats[tap]++;
-      if (admission_before)
-        note_admission_wait(tap, accept);
-    end
     if (bubble_count_on)
       bubble_started[tap] = 1'b1;
   endfunction
@@ -3338,20 +3365,17 @@ module kingpost_tb;
       wait_cycles(edges);
       stress_on = 1'b0;
 
-      // Beats taken over the phase, and the wait so far of beats still held
-      for (int tap = 0; tap < 4; tap++) begin
+      // Beats taken over the phase
+      for (int tap = 0; tap < 4; tap++)
         beats[tap] = admit_beats[tap];
-        if (tap_busy[tap] && admission_before)
-          note_admission_wait(tap, cycle + 1);
-      end
       drain();
       admit_watch = 1'b0;
       note($sformatf("admission stress: %0d posts; beats taken by taps 0 to 3: %0d, %0d, %0d, %0d",
                      post_total - posts_before, beats[0], beats[1], beats[2], beats[3]));
       note($sformatf("admission stress: worst wait while a post waits, taps 0 to 3: %0d, %0d, %0d, %0d edges (bound %0d)",
                      admit_wait_worst[0], admit_wait_worst[1], admit_wait_worst[2], admit_wait_worst[3], ADMIT_WAIT_MAX));
-      note($sformatf("admission stress: worst wait from the first edge of admission mode, taps 0 to 3: %0d, %0d, %0d, %0d edges (no bound in the interface)",
-                     admit_mode_worst[0], admit_mode_worst[1], admit_mode_worst[2], admit_mode_worst[3]));
+      note($sformatf("admission stress: worst wait from the first edge of admission mode, taps 0 to 3: %0d, %0d, %0d, %0d edges (bound %0d)",
+                     admit_mode_worst[0], admit_mode_worst[1], admit_mode_worst[2], admit_mode_worst[3], ADMIT_MODE_WAIT_MAX));
       for (int tap = 0; tap < 4; tap++)
         if (beats[tap] > busiest)
           busiest = beats[tap];
@@ -4993,6 +5017,11 @@ module kingpost_tb;
                    posts_pending_at_accept, condition_pass_max, condition_pass_over));
     note($sformatf("marks admitted while a post was presented and not yet accepted: %0d, longest commit %0d cycles (no bound in the interface)",
                    presented_total, presented_latency_max));
+    if (mode_wait_worst[0] < 0 && mode_wait_worst[1] < 0 && mode_wait_worst[2] < 0 && mode_wait_worst[3] < 0)
+      note("no tap beat was held in admission mode");
+    else
+      note($sformatf("longest wait of a tap beat from the first edge of admission mode, taps 0 to 3: %0d, %0d, %0d, %0d edges (bound %0d)",
+                     mode_wait_worst[0], mode_wait_worst[1], mode_wait_worst[2], mode_wait_worst[3], ADMIT_MODE_WAIT_MAX));
     if (post_wait_worst[0] < 0 && post_wait_worst[1] < 0 && post_wait_worst[2] < 0 && post_wait_worst[3] < 0)
       note("no tap beat was held while a post waited");
     else

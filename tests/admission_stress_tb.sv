@@ -21,6 +21,7 @@ module admission_stress_tb;
 
   // Bounds of the interface
   localparam int MARK_BOUND = 8;
+  localparam int ADMIT_MODE_WAIT_MAX = 192;
   localparam int ADMIT_WAIT_MAX = 96;
   localparam int BITMAP_WORDS = 2048;
 
@@ -544,8 +545,10 @@ module admission_stress_tb;
   bit tap_fired [4];
   int tap_present [4];
   bit tap_over [4];
+  bit tap_mode_over [4];
   int tap_beats [4];
   int tap_wait_worst [4];
+  int tap_mode_worst [4];
   logic [51:0] recent_page [16];
   int post_seq = 0;
   int last_post_func = 0;
@@ -614,6 +617,7 @@ module admission_stress_tb;
         tap_busy[tap] = 1'b1;
         tap_present[tap] = cycle + 1;
         tap_over[tap] = 1'b0;
+        tap_mode_over[tap] = 1'b0;
       end
       wtap_valid[tap] = tap_busy[tap];
       wtap_addr[64 * tap +: 64] = tap_beat[tap].addr;
@@ -651,13 +655,39 @@ module admission_stress_tb;
     harv_tready = 1'b1;
   endfunction
 
-  // While a post waits, a held beat is accepted within ADMIT_WAIT_MAX edges of the later of its
-  // first edge and the acceptance of the first post of the current run of waiting posts
+  // A held beat is accepted within ADMIT_MODE_WAIT_MAX edges of the later of its first edge and
+  // the first edge of admission mode, X + 1 when a post is first presented at X, and while a post
+  // waits within ADMIT_WAIT_MAX edges of the later of its first edge and the acceptance of the
+  // first post of the current run of waiting posts
+  int mode_start = -1;
   int wait_run_start = -1;
 
   function automatic void tap_waits(int at, logic [3:0] fire);
     int since;
     int waited;
+
+    // From the first edge of admission mode
+    if (posts_waiting.size() == 0 && !ring_in_valid)
+      mode_start = -1;
+    else begin
+      if (mode_start < 0)
+        mode_start = at + 1;
+      for (int tap = 0; tap < 4; tap++) begin
+        if (!tap_busy[tap])
+          continue;
+        since = (tap_present[tap] > mode_start) ? tap_present[tap] : mode_start;
+        waited = at - since;
+        if (waited > tap_mode_worst[tap])
+          tap_mode_worst[tap] = waited;
+        if (waited > ADMIT_MODE_WAIT_MAX && !tap_mode_over[tap]) begin
+          tap_mode_over[tap] = 1'b1;
+          fail($sformatf("admission wait (Write taps): beat on tap %0d sampled from edge %0d %0s at edge %0d, %0d edges after the later of that edge and edge %0d, the first edge of admission mode",
+                         tap, tap_present[tap], fire[tap] ? "was accepted" : "is still held", at, waited, mode_start));
+        end
+      end
+    end
+
+    // While a post waits
     if (posts_waiting.size() == 0) begin
       wait_run_start = -1;
       return;
@@ -671,10 +701,10 @@ module admission_stress_tb;
       waited = at - since;
       if (waited > tap_wait_worst[tap])
         tap_wait_worst[tap] = waited;
-      if (!fire[tap] && waited > ADMIT_WAIT_MAX && !tap_over[tap]) begin
+      if (waited > ADMIT_WAIT_MAX && !tap_over[tap]) begin
         tap_over[tap] = 1'b1;
-        fail($sformatf("admission wait (Write taps): beat on tap %0d sampled from edge %0d is still held at edge %0d, %0d edges after the later of that edge and edge %0d, where posts began to wait",
-                       tap, tap_present[tap], at, waited, wait_run_start));
+        fail($sformatf("admission wait (Write taps): beat on tap %0d sampled from edge %0d %0s at edge %0d, %0d edges after the later of that edge and edge %0d, where posts began to wait",
+                       tap, tap_present[tap], fire[tap] ? "was accepted" : "is still held", at, waited, wait_run_start));
       end
     end
   endfunction
@@ -935,6 +965,8 @@ module admission_stress_tb;
     note($sformatf("beats taken by taps 0 to 3: %0d, %0d, %0d, %0d; worst wait while a post waits: %0d, %0d, %0d, %0d edges (bound %0d)",
                    tap_beats[0], tap_beats[1], tap_beats[2], tap_beats[3],
                    tap_wait_worst[0], tap_wait_worst[1], tap_wait_worst[2], tap_wait_worst[3], ADMIT_WAIT_MAX));
+    note($sformatf("worst wait from the first edge of admission mode, taps 0 to 3: %0d, %0d, %0d, %0d edges (bound %0d)",
+                   tap_mode_worst[0], tap_mode_worst[1], tap_mode_worst[2], tap_mode_worst[3], ADMIT_MODE_WAIT_MAX));
     for (int tap = 0; tap < 4; tap++)
       if (tap_beats[tap] > busiest)
         busiest = tap_beats[tap];
@@ -979,8 +1011,10 @@ module admission_stress_tb;
       tap_fired[tap] = 1'b0;
       tap_present[tap] = 0;
       tap_over[tap] = 1'b0;
+      tap_mode_over[tap] = 1'b0;
       tap_beats[tap] = 0;
       tap_wait_worst[tap] = -1;
+      tap_mode_worst[tap] = -1;
       tap_beat[tap] = '0;
     end
     for (int func = 0; func < 16; func++)
