@@ -96,11 +96,14 @@ failure line, so that it reaches its later cases.
        traffic to it, back-to-back posts of one function under continuous
        marks, a lone post and four back-to-back posts of each function under
        marks of that function, cases C1 to C4, posts behind stream marks that
-       fill each bank's buffer, own-page cases 0 to 5, 3,000 edges of
+       fill each bank's buffer, posts accepted at the edge at which the
+       previous post of their function leaves, the ring input hold case, a
+       post held by earlier marks while posts of other functions are
+       presented back to back, own-page cases 0 to 5, 3,000 edges of
        admission stress
-     - Mark bound, post rules, pass time, admission readies, admission
-       grants, admission order, quiet admission, own page, admission wait,
-       admission share
+     - Mark bound, post rules, pass time, ring input hold, admission
+       readies, admission grants, admission order, quiet admission, own
+       page, admission wait, admission share
      - ``mark_commit_cycles_max``, ``post_pass_cycles_max``
    * - ``merge``
      - 64 marks to one word from one tap, 128 KB transfers as 32 single-page
@@ -256,14 +259,19 @@ another page is given.
      - In the own-page cases of ``post_bound``, post A of function 0 (page
        0x1005 in a window from page 0x1000) leaves at L while a second post
        waits there. It is post B of function 0 in cases 0, 2 and 4 and a post
-       of function 1 in cases 1, 3 and 5. The taps are idle in cases 0 and 1
-       and loaded in cases 2 and 3. In case 4 eight earlier marks of function
-       0 hold A, so that B is accepted before L, and in case 5 eight marks of
-       function 1 hold the post of function 1, which is accepted before A and
-       leaves after it. A's own-page mark is written by L + 8, and B leaves by
-       the later of L + 5 and C + 4. A case fails as testing nothing when its
-       second post is accepted after L or has left by L, and cases 4 and 5
-       also when it is accepted at L.
+       of function 1 in cases 1, 3 and 5. In cases 0 to 3 A is sent while
+       ``ring_out_ready`` is low and waits in the ring output register, so
+       the ring input is not held for it, and the bench raises
+       ``ring_out_ready`` for the edge that accepts the second post, so that A
+       leaves at that edge. The taps are idle in cases 0 and 1 and loaded in
+       cases 2 and 3. In case 4 eight earlier marks of function 0 hold A, so
+       that B is accepted before L, and in case 5 eight marks of function 1
+       hold the post of function 1, which is accepted before A and leaves
+       after it. A's own-page mark is written by L + 8, and B leaves by the
+       later of P + 4 and C + 4 when it is accepted at L, or of L + 5 and
+       C + 4 when it is accepted before L. A case fails as testing nothing
+       when its second post is accepted after L or has left by L, and cases 4
+       and 5 also when it is accepted at L.
      - Ring posts, Pass time
    * - pass time
      - A post whose earlier marks are still pending at P, with ``ring_out_ready``
@@ -272,18 +280,33 @@ another page is given.
        earlier post of its function that left at L, with no post of another
        function waiting during its wait, leaves by the later of L + 5 and
        C + 4, where C counts the marks of its function accepted up to L + 1
-       and the own-page mark of the earlier post. A post with a mark of
-       unknown commit edge among these is not judged.
+       and the own-page mark of the earlier post. Where other posts wait
+       beside it, a post of either kind may leave up to ``PASS_MOVES`` (11)
+       edges later, for three posts that leave ahead of it, three edges each,
+       and two edges after an acceptance. A post with a mark of unknown
+       commit edge among these is not judged. In ``post_bound`` a post of
+       function 13, held by eight earlier marks in bank 2, waits while posts
+       of other functions with nothing pending are presented back to back,
+       and must leave within the same allowance.
      - Ring posts, Pass time
+   * - ring input hold
+     - In ``post_bound`` posts of functions 4 and 5 with nothing pending wait
+       while ``ring_out_ready`` is low, the first in the ring output register
+       and the second ready behind it. A post of function 6 is first presented
+       at the edge at which ``ring_out_ready`` rises and takes the first post.
+       It must not be accepted before the edge that takes the second post.
+     - Ring posts
    * - admission wait
-     - While a post waits, a beat on tap i is accepted at most
-       ``ADMIT_WAIT_MAX`` (96) cycles after the later of the first edge that
-       samples it and the edge that accepted the first post of the current
-       run of waiting posts. The bench checks every held beat at every edge of
-       every run, prints the worst wait of each tap at the end of each run,
-       and prints the worst waits of the admission stress of ``post_bound``
-       on this basis and, with no bound, from the first edge of admission
-       mode.
+     - In admission mode, a beat on tap i is accepted at most
+       ``ADMIT_MODE_WAIT_MAX`` (192) cycles after the later of the first edge
+       that samples it and X + 1, where X is the edge at which a post is first
+       presented in the current admission mode. While a post waits, it is
+       accepted at most ``ADMIT_WAIT_MAX`` (96) cycles after the later of the
+       first edge that samples it and the edge that accepted the first post
+       of the current run of waiting posts. The bench checks every held beat
+       at every edge of every run against both bounds, prints the worst wait
+       of each tap on each basis at the end of each run, and prints both for
+       the admission stress of ``post_bound``.
      - Write taps
    * - admission share
      - Over the admission stress, no tap takes fewer than half the beats of
@@ -352,8 +375,12 @@ another page is given.
        earlier post of its function waiting leaves by P + 4 when
        ``ring_out_ready`` is high at edges P + 1 to P + 4. A post with an
        earlier mark of unknown commit edge is judged only when no write or
-       harvest of that mark's word falls from P + 1 to its leave.
-     - Ring posts
+       harvest of that mark's word falls from P + 1 to its leave. In
+       ``post_bound`` posts of functions 3, 7, 11 and 15 are accepted at the
+       edge at which the previous post of their function leaves, with its own
+       page outside the window, and each case fails as testing nothing when
+       the post is accepted at another edge.
+     - Ring posts, Pass time
    * - ring_in_ready
      - Low while four posts wait, and never high with no post presented.
      - Ring posts
@@ -466,16 +493,34 @@ post accepted at L therefore makes an own-page case as valid as one accepted
 before L. The exclusions of the next paragraphs (a bit already set, a page of
 uncertain window) apply to own-page marks as to tap marks.
 
+A post that leaves at edge L no longer waits at L, so a post of its function
+accepted at L has no earlier post of its function waiting, and the first row
+of the Pass time table applies to it. At an edge that accepts one post on
+``ring_in`` and another on ``ring_out``, the bench therefore takes the
+leaving post as neither ahead of the new post nor beside it, and a new post
+with nothing pending must leave by P + 4.
+
 The post pass bound covers posts that have nothing pending at P. The Pass
-time table gives a post with pending marks its latest edge only before the
-moves that other posts make, and the bench holds a post to the table's
-figure only where no other post can move it (the pass time rule). For a
-post behind an earlier post of its function, posts of the same function
-never move it, since they leave in order and the earlier one has left at L.
-Every other post is measured from its last condition (acceptance, the
-earlier post's leave or the last earlier mark's commit), and each run prints
-the longest such time and the number of posts that took longer than 4
-cycles, with no bound.
+time table gives a post with pending marks its latest edge before the moves
+that other posts make, and the section bounds those moves: at most three
+posts leave ahead of a ready post, each moving it three edges, and an
+acceptance keeps ``ring_out_valid`` low for two more. The bench holds a post
+to the table's figure where no other post waits beside it, and to the figure
+plus these 11 edges where others do (the pass time rule). For a post behind
+an earlier post of its function, posts of the same function never move it,
+since they leave in order and the earlier one has left at L. Every post with
+earlier work pending is also measured from its last condition (acceptance,
+the earlier post's leave or the last earlier mark's commit), and each run
+prints the longest such time and the number of posts that took longer than
+4 cycles, with no bound.
+
+No post is accepted while another is ready to leave and waits to be
+presented on ``ring_out``, unless ``ring_out_ready`` was low at the last
+edge. The bench does not see when a post becomes ready, so it checks this
+only in the ring input hold case, where the second post has been ready for
+several cycles when ``ring_out_ready`` rises. With ``ring_out_ready`` high,
+the edge that first presents the second post also takes it, and the new post
+may be accepted from that edge on.
 
 The SRAM writes don't show when some marks are committed. A mark whose bit
 an earlier mark has set, with no harvest since, shows in the next write of
@@ -526,27 +571,20 @@ the interface does not say whether it clears the status of a finished run, so
 the bench accepts either the run's own status or a capture of 0, never DONE 1
 with other fields.
 
-The wait bound of :doc:`interface` (Write taps) counts from the later of the
-edge that first presents a beat and "the edge that accepts the post". While
-posts wait back to back, so that some post waits at every edge from one
-acceptance on, the bench takes the acceptance edge of the post that began
-that run of waiting posts, not that of the post accepted last. Under a steady
-supply of posts one is accepted every four edges, and a bound that started
-again with each of them would let a tap wait without limit. A run of waiting
-posts ends at the first edge at which no post waits. A post no longer waits
-at the edge that accepts it on ``ring_out``, and a post accepted at that edge
-does, so a departure and an acceptance at the same edge keep the run going.
-A beat is checked at every edge at which a post waits, whether it is then
-accepted or still held. The admission stress also measures each beat from
-the first edge of admission mode (``ADMISSION_ENTRY``), which is stricter,
-and prints that figure with no bound. A beat still held at the end of the
-stress counts with its wait so far.
-
-By this reading a tap can still be kept waiting for longer than the bound
-while posts are presented without a break, if the runs of waiting posts are
-shorter than 96 cycles and the next post is accepted only after the last one
-has left. The admission share rule and the measurement from the first edge
-of admission mode show that case.
+The 96-cycle wait bound of :doc:`interface` (Write taps) counts from the
+acceptance of the first post of the current run of waiting posts. A run ends
+at the first edge at which no post waits. A post no longer waits at the edge
+that accepts it on ``ring_out``, and a post accepted at that edge does, so a
+departure and an acceptance at the same edge keep the run going. The
+192-cycle bound counts from X + 1, the first edge of admission mode.
+Admission mode lasts while a post waits or is presented, so it ends at the
+first edge at which neither holds, and X is the first edge after that at
+which ``ring_in_valid`` is high. A beat is checked against both bounds at
+every edge of admission mode, whether it is then accepted or still held, so
+a beat still held at the end of a run counts with its wait so far. The
+second bound covers a tap that runs of waiting posts shorter than 96 cycles
+would keep waiting while posts are presented without a break, which the
+admission share rule also shows.
 
 No time horizon is needed for a page of uncertain window. A window register
 write accepted on AXI4-Lite at edge a loads the window at edge a + 2, and the
@@ -626,6 +664,17 @@ Review cases
      - ``quiesce``
      - An ISSUE sent after ``cev_hold`` rises and before the HOLD_ACK, which
        the snapshot must contain.
+   * - 45
+     - ``post_bound``
+     - A post of function 13 held by earlier marks while posts of other
+       functions with nothing pending are presented back to back, the ring
+       input hold case, and the pass time rule on every post that waits
+       beside others.
+   * - 46
+     - ``post_bound``
+     - Posts of functions 3, 7, 11 and 15 accepted at the edge at which the
+       previous post of their function leaves, with nothing pending, held to
+       P + 4 by the post pass bound.
 
 Two model cases in :doc:`models` are checked more loosely than written. The
 bench allows a tap 3,000 cycles for its ready, not 32, and it cannot see when a
@@ -637,15 +686,25 @@ Results
 
 On the current RTL every run passes at ``COALESCE_DEPTH`` 2, 4 and 8. With
 the command above, ``post_bound`` writes every own-page mark at L + 6 in the
-six own-page cases, and ``mark_commit_cycles_max`` is 6. Over the admission
-stress the taps take 437, 489, 489 and 496 beats, and their worst waits are
-12, 11, 12 and 11 cycles, the same whether measured from the first post of
-the run of waiting posts or from the first edge of admission mode. Over the
-whole run the worst waits are 12, 11, 14 and 16 cycles, against the bound of
-96. The longest wait of one post with ``ring_out_ready`` high is 192 cycles,
-in the admission stress, where younger posts keep going first. The pass time
-rule judges 16 lone posts and 37 posts behind an earlier post of their
-function in ``post_bound``, and none leaves later than the table's figure.
+six own-page cases, and ``mark_commit_cycles_max`` is 6. In cases 0, 1 and 3
+the second post is accepted at L, and in case 2, where marks of function 0
+from the load hold A, three edges before it. The four posts accepted where
+the previous post of their function leaves pass in 4 cycles. In the ring
+input hold case the post of function 6 is accepted one edge after the
+second post leaves. The post of function 13 held by earlier marks leaves 5
+edges after the later of P + 4 and C + 4, behind one post of another
+function that was accepted while it waited.
+
+Over the admission stress the taps take 487, 528, 526 and 520 beats, and
+their worst waits are 12, 6, 8 and 8 cycles from the first post of the run
+of waiting posts and 13, 12, 13 and 13 cycles from the first edge of
+admission mode. Over the whole of ``post_bound`` the worst waits are 12, 11,
+13 and 13 cycles against the bound of 96, and 23, 25, 27 and 29 cycles
+against the bound of 192, the largest of any run. The longest wait of one
+post with ``ring_out_ready`` high is 25 cycles. The pass time rule judges 37
+lone posts, 36 posts behind an earlier post of their function and 149 posts
+beside other posts in ``post_bound``, and none leaves later than its figure.
+The posts beside others leave at most 7 edges after the table's figure.
 
 These checks were written for defects at the ports of release 1.2's RTL that
 the current RTL mends: own-page marks written after the mark bound, a tap
@@ -663,24 +722,30 @@ the twelve runs with these lines.
      - Failing lines on release 1.2's RTL
    * - own page
      - ``post_bound``
-     - A's own-page mark is written at L + 10, 10, 10, 12, 10 and 14 in cases
+     - A's own-page mark is written at L + 10, 10, 12, 12, 10 and 14 in cases
        0 to 5. In case 5 the post of function 1 leaves one edge before A, so
        the case also reports that it tests nothing.
    * - mark bound
      - ``post_bound``, ``window``, ``resets``, ``tap_reset``, ``random``
        seeds 1 to 3
      - Own-page marks issued while another post waits are written 9 or more
-       cycles after L. In ``post_bound`` 373 marks miss the bound and
+       cycles after L. In ``post_bound`` 385 marks miss the bound and
        ``mark_commit_cycles_max`` reads 25.
    * - admission share
      - ``post_bound``
-     - In the admission stress tap 0 takes 8 beats against 577 to 580 on the
+     - In the admission stress tap 0 takes 8 beats against 577 to 581 on the
        other taps.
    * - admission wait
      - ``post_bound``
-     - Passes. Tap 0 waits at most 56 cycles from the first post of a run of
-       waiting posts, because on this RTL posts stop waiting between
-       acceptances, but 1,199 cycles from the first edge of admission mode.
+     - A beat on tap 0 is still held 193 cycles after the first edge of
+       admission mode, and tap 0 waits up to 1,304 cycles on that basis.
+       From the first post of a run of waiting posts it waits at most 95
+       cycles, because on this RTL posts stop waiting between acceptances.
+   * - post pass bound
+     - ``post_bound``
+     - The next post of each function is accepted one edge before the
+       previous post leaves, so the four cases report that they test
+       nothing.
    * - admission order
      - ``post_bound``
      - The beats for bank 7 are accepted before both taps can be urgent, and
@@ -697,7 +762,18 @@ the twelve runs with these lines.
      - All 8 captures read 00000001, against 0a050001 after a passing run and
        0a050083 after a run with the stuck-at bit.
 
-The twelve runs simulate 281 us together and take 13 to 17 seconds one
+The commit tracker of commit 43b64d9 neither holds the ring input while a
+ready post waits to be sent nor activates a post before the earlier post of
+its function has left. On a copy of the tree with that tracker,
+``post_bound`` fails and the other eleven runs pass. The posts accepted
+where the previous post of their function leaves pass in 5 cycles (post pass
+bound and pass time), and the post of function 6 is accepted one edge before
+the second post leaves (ring input hold). The post of function 13 leaves 389
+edges after the later of P + 4 and C + 4, behind 97 posts of other
+functions, and in the admission stress more posts leave over 11 edges after
+their figure (pass time). The own-page cases pass there.
+
+The twelve runs simulate 280 us together and take 12 to 17 seconds one
 after another on one core, depending on the machine's load, inside the 40
 seconds that sign-off allows.
 
@@ -710,7 +786,7 @@ normally with ``BENCH PASS`` as its last line, with no ``BENCH FAIL``, error
 or failed assertion. The step fails on a copy of the RTL whose ring path
 takes one more cycle for every post (nine of the thirteen runs fail at depth
 8), and when it can't find the depth in the top. On the current RTL all 13
-runs pass at each depth, and the step takes 80 seconds on four threads, most
+runs pass at each depth, and the step takes 75 seconds on four threads, most
 of it the two builds.
 
 Mutants and coverage
@@ -734,9 +810,9 @@ folder of their own. On the current RTL they give these results.
      - ``--seed 3``
    * - Mutants, all logic
      - 26 of 30
-     - 28 of 30
+     - 29 of 30, 1 set aside and replaced
      - 28 of 30, 3 proved equivalent and replaced
-     - 26 of 30, 1 proved equivalent and replaced
+     - 25 of 30, 1 proved equivalent and replaced
    * - Mutants, control logic
      - 14 of 20
      - 20 of 20, 1 proved equivalent and replaced
@@ -744,14 +820,17 @@ folder of their own. On the current RTL they give these results.
      - 19 of 20, 1 proved equivalent and replaced
    * - Line coverage
      - 90%
-     - 98.88% (1,412 of 1,428)
+     - 98.89% (1,422 of 1,438)
      -
      -
    * - Branch coverage
      - 90%
-     - 96.26% (592 of 615)
+     - 96.28% (596 of 619)
      -
      -
+
+The draw with ``--seed 3`` misses the bar of the default draw by one mutant.
+Its five survivors are listed with their reasons below.
 
 These cases catch mutants that the other runs let through. With the mutant
 on, each case fails the run named.
@@ -838,6 +917,11 @@ on, each case fails the run named.
    * - A new insert never started straight from the input register in bank 3
      - Every insert waits one cycle in the buffer
      - One mark to each quiet bank, unhindered mark, ``merge``
+   * - ``~out_ready_seen_q`` stuck at 1 in the commit tracker's
+       ``ready_held``
+     - The ring input opens in the cycle after every post leaves, so a post
+       presented then is accepted while a ready post still waits to be sent
+     - Ring input hold, ``post_bound``
 
 The pairs of beats are presented after a lone beat on the same tap, which
 moves the round-robin pointer past that tap, so the other tap is granted
@@ -845,12 +929,13 @@ first. The busy phase of the lone-beat case writes in four bursts, each shifted
 by one cycle against the bank's two-cycle slots, because the faulty count
 climbs in only one of those four alignments.
 
-The default draw has two survivors, and at ``COALESCE_DEPTH`` 2 no test at
-the ports can catch either. ``slot_q[i] == WAIT`` with bit 0 of ``slot_q[i]``
-stuck at 1 in the commit tracker's ``fresh_near`` also counts free slots, but
-a free slot always has ``active_q`` at 0, because every change of a slot to
-free clears it and only a waiting slot sets it, so the term is 0 there.
-``hs_tag[src]`` stuck at 1 in bank 1 sets the tag of the second
+The default draw has one survivor, which no test at the ports can catch at
+``COALESCE_DEPTH`` 2. Sign-off sets aside and replaces one more mutant,
+``slot_q[i] == WAIT`` with bit 0 of ``slot_q[i]`` stuck at 1 in the commit
+tracker's ``fresh_near``, which also counts free slots but changes nothing,
+since a free slot always has ``active_q`` at 0. Every change of a slot to
+free clears it, and only a waiting slot sets it. The survivor,
+``hs_tag[src]`` stuck at 1 in bank 1, sets the tag of the second
 waiting harvest request to 1 while that request waits. A bank at this depth
 has two request places, and a proof shows that the second is never written, so
 the wrong tag never reaches ``hret_tag``. You run it with ``make
@@ -940,11 +1025,10 @@ first and the sixth fail ``post_bound`` there.
      - A post behind an earlier post of its function waits to become active
        until every older post behind an earlier post of another function has
        become active. That other function's earlier post has then not left,
-       and it leaves ahead of the held post, which the Pass time table allows
-       for with three edges for each post that leaves ahead. The bench judges
-       the second row of the table only where no post of another function
-       waits, so it does not see the delay, and no case has been found in
-       which the delay exceeds that allowance.
+       and it leaves ahead of the held post, which the Pass time section
+       allows for with three edges for each post that leaves ahead. The pass
+       time rule holds such a post to the table's figure plus that allowance,
+       and no run exceeds it.
    * - ``--seed 2``: ``u_run_sync.q`` stuck at 1 in the condition that keeps
        DONE when RUN falls
      - DONE differs only when RUN falls at the one core edge at which the run
@@ -980,6 +1064,17 @@ first and the sixth fail ``post_bound`` there.
        them waits a cycle. The interface promises merging without a lost
        cycle only for writes to one word, and a second insert comes only from
        a write that spans two words.
+   * - ``--seed 3``: bit 1 of the slot number inverted where a post in slot 2
+       that becomes active clears its ``fresh_q``, so slot 0's flag is cleared
+       instead
+     - Slot 2's flag is already 0, since that post was accepted behind an
+       earlier post of its function. It becomes active at the edge after the
+       earlier post is sent, and a post accepted with nothing ahead of it is
+       then at most one edge old, because no post is accepted in the cycle
+       after a ready post is sent. In the next cycle no post can be sent,
+       since the earlier post is still in the ring output register or the
+       tracker sees it leave, and after that the fresh post's flag no longer
+       counts. The mutant changes no output.
 
 A mutant that leaves ``split_any`` stuck at 1 puts an empty entry in a
 lane's FIFO for a beat whose pages are all dropped. The lane never drains
@@ -1047,9 +1142,11 @@ apart. The sections in the table are those of :doc:`interface`.
        A + 8.
      - Write taps
    * - admission wait
-     - While a post waits, a held beat is accepted within 96 edges of the
-       later of the first edge that samples it and the acceptance of the
-       first post of the current run of waiting posts.
+     - A held beat is accepted within 192 edges of the later of the first edge
+       that samples it and the first edge of admission mode, and while a post
+       waits within 96 edges of the later of the first edge that samples it
+       and the acceptance of the first post of the current run of waiting
+       posts. Each beat that is held too long fails once on each basis.
      - Write taps
    * - admission share
      - No tap takes fewer than half the beats of the busiest tap.
@@ -1082,54 +1179,59 @@ These are the figures of the four runs on the current RTL. You get them with
 coverage check builds this bench and runs it, and each run's log is in
 ``coverage/line1/`` under the output folder. The check runs the four even
 while a run of the main bench fails, though it then gives no coverage figure.
-The four runs take about 1.3 seconds together.
+The four runs take about 2 seconds together.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Worst wait, taps 0 to 3 (edges)
+     - Worst wait while a post waits, and from the first edge of admission
+       mode, taps 0 to 3 (edges)
      - Own-page marks held to L + 8, worst, on a set bit
      - Tap marks held to A + 8, worst
      - Posts
    * - ``bank=0,seed=1``
-     - 39, 39, 41, 39
-     - 807, L + 8, 96
-     - 1,874, A + 5
-     - 808
+     - 30, 30, 30, 30; 35, 34, 31, 35
+     - 653, L + 8, 75
+     - 1,865, A + 5
+     - 777
    * - ``bank=3,seed=2``
-     - 41, 41, 41, 42
-     - 880, L + 8, 125
-     - 1,812, A + 5
-     - 881
+     - 28, 31, 32, 34; 32, 35, 34, 34
+     - 588, L + 8, 68
+     - 1,957, A + 5
+     - 711
    * - ``bank=5,seed=3``
-     - 47, 49, 50, 49
-     - 869, L + 8, 117
-     - 1,804, A + 5
-     - 870
+     - 29, 33, 33, 33; 30, 33, 33, 33
+     - 546, L + 8, 62
+     - 1,980, A + 5
+     - 691
    * - ``bank=7,seed=4``
-     - 45, 47, 47, 54
-     - 825, L + 8, 91
-     - 1,833, A + 5
-     - 826
+     - 32, 30, 29, 36; 34, 34, 31, 37
+     - 614, L + 8, 91
+     - 1,893, A + 5
+     - 760
 
-In each run every tap takes 341 to 360 beats, four full harvests run at one
-beat a cycle, and a harvest takes 3 to 5 marks from the bank. Own-page marks meet the bound with no cycle to spare. Over banks 0 to 7 and
-seeds 1 to 6, with ``COALESCE_DEPTH`` 2, 4 and 8 set in copies of the RTL as
-``make ci-depths`` sets it, all 144 runs pass, with a worst wait of 59 edges
-and every own-page mark by L + 8.
+In each run every tap takes 362 to 385 beats, four full harvests run at one
+beat a cycle, and a harvest takes 3 to 7 marks from the bank. Own-page marks
+meet the bound with no cycle to spare. Over banks 0 to 7 and seeds 1 to 6,
+with ``COALESCE_DEPTH`` 2, 4 and 8 set in copies of the RTL as ``make
+ci-depths`` sets it, all 144 runs pass, with a worst wait of 41 edges on
+either basis, every own-page mark by L + 8 and every tap mark by A + 5.
 
 On release 1.2's RTL (every file of ``rtl/`` that has changed since commit
-67d6542, taken from that commit) all four runs fail. Tap 0 takes 125 to 139
-beats against 567 to 569 on the others and waits up to 211, 277, 212 and 239
-edges, while the others wait at most 11. Own-page marks are written as late as
-L + 50, and 364 to 392 of them miss the bound in each run. Tap marks stay
-within A + 5.
+67d6542, taken from that commit) all four runs fail. In each, beats of tap 0
+are held past both wait bounds and own-page marks miss their bound. The runs
+on banks 0 and 5 reach their end: tap 0 takes 136 and 131 beats against 567
+and 569 on each other tap, and waits up to 211 and 212 edges while a post
+waits and 373 and 359 edges from the first edge of admission mode, while the
+other taps wait at most 11 and 22 edges on the two bases. Own-page marks are written as late as L + 50, 373
+and 386 of them miss the bound, and tap marks stay within A + 5. The runs on
+banks 3 and 7 stop at their 25th error.
 
-Where every run of the main bench passes, the four runs add no line or branch
-to the coverage (98.88% and 96.26% with or without them) and catch one
-control mutant that the main bench misses, the condition that moves the
-admission arbiter's round-robin pointer inverted.
+Where every run of the main bench passes, the four runs add no coverage and
+catch no mutant of the default draw that the main bench misses: sign-off
+reports the same 98.9% of lines, 96.3% of branches and 29 of 30 and 19 of 20
+mutants for the main bench alone.
 
 Netlist and layout checks
 -------------------------
