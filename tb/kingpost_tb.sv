@@ -58,6 +58,14 @@ module kingpost_tb;
   localparam int BITMAP_BITS = 131072;
   localparam int BITMAP_WORDS = 2048;
 
+  // Moves of a ready post by the posts beside it, from the interface's Pass time section: at
+  // most three posts leave ahead of it, each three edges past its figure, and an acceptance keeps
+  // ring_out_valid low for two more edges
+  localparam int POSTS_AHEAD_MAX = 3;
+  localparam int LEAVE_SPACING = 3;
+  localparam int ACCEPT_GAP = 2;
+  localparam int PASS_MOVES = POSTS_AHEAD_MAX * LEAVE_SPACING + ACCEPT_GAP;
+
   // Admission of a lone beat to a quiet bank, and the earliest acceptance of an urgent beat,
   // three edges in the tap register and six cycles of asking, from the mark path page
   localparam int ADMIT_IDLE = 4;
@@ -66,7 +74,9 @@ module kingpost_tb;
   // Write of a lone stream-mode mark to a quiet bank, from the mark path page
   localparam int UNHINDERED_COMMIT = 5;
 
-  // Wait of a tap beat in admission mode, from the interface's Write taps section
+  // Waits of a tap beat in admission mode, from the interface's Write taps section: from the
+  // first edge of admission mode, and while a post waits
+  localparam int ADMIT_MODE_WAIT_MAX = 192;
   localparam int ADMIT_WAIT_MAX = 96;
 
   // Allowances of the bench where the interface gives no cycle
@@ -297,6 +307,8 @@ module kingpost_tb;
   int lone_pass_max = -1;
   int behind_posts_judged = 0;
   int behind_pass_max = -1;
+  int moved_posts_judged = 0;
+  int moved_pass_max = -1000;
   int presented_latency_max = -1;
   int presented_total = 0;
   int admit_latency_max = -1;
@@ -636,8 +648,13 @@ module kingpost_tb;
   int post_wait_worst [4] = '{-1, -1, -1, -1};
   bit post_wait_over [4];
 
-  // The admission stress also measures from the first edge of admission mode, with no bound
-  int admission_since = 0;
+  // Waits of tap beats in admission mode, from the later of the first edge that samples the
+  // beat and the first edge of admission mode, X + 1 when a post is first presented at X
+  int mode_start = -1;
+  int mode_wait_worst [4] = '{-1, -1, -1, -1};
+  bit mode_wait_over [4];
+
+  // Figures of the admission stress alone
   bit admit_watch = 1'b0;
   int admit_wait_worst [4];
   int admit_mode_worst [4];
@@ -906,6 +923,17 @@ module kingpost_tb;
                    ready, post.accept + 1));
   endfunction
 
+  // A post that waited beside other posts leaves by the table's figure plus the moves that
+  // they may make
+  function automatic void judge_moved(post_t post, int figure, string what);
+    moved_posts_judged++;
+    if (post.leave - figure > moved_pass_max)
+      moved_pass_max = post.leave - figure;
+    if (post.leave > figure + PASS_MOVES)
+      fail($sformatf("pass time (Ring posts, Pass time): post of function %0d accepted at edge %0d beside other posts left at edge %0d, more than %0d edges after %0s",
+                     post.func, post.accept, post.leave, PASS_MOVES, what));
+  endfunction
+
   // Check the posts that left at the last edge
   function automatic void check_leaves();
     post_t post;
@@ -918,6 +946,7 @@ module kingpost_tb;
     bit unsure;
     bit ready_high;
     int word;
+    int figure;
     while (posts_left.size() > 0 && posts_left[0].leave <= cycle) begin
       post = posts_left.pop_front();
       delayed = 1'b0;
@@ -996,26 +1025,31 @@ module kingpost_tb;
         end
       end
 
-      // A post that waited alone, with earlier marks pending and ring_out_ready high, is moved by
-      // no other post and leaves by the later of P + 4 and C + 4
+      // A post with earlier marks pending and ring_out_ready high leaves by the later of P + 4
+      // and C + 4. Other posts that wait beside it may move it by up to PASS_MOVES edges.
       ready_high = 1'b1;
       for (int at = post.accept + 1; at <= post.leave; at++)
         if (!ring_ready_history[at % 1024])
           ready_high = 1'b0;
-      if (!post.behind_own && !post.crowded && !nothing_pending && !delayed && !unsure && ready_high) begin
-        lone_posts_judged++;
+      if (!post.behind_own && !nothing_pending && !delayed && !unsure && ready_high) begin
         base = (latest > post.accept) ? latest : post.accept;
-        if (post.leave - base > lone_pass_max)
-          lone_pass_max = post.leave - base;
-        if (post.leave > base + POST_PASS_BOUND)
-          fail($sformatf("pass time (Ring posts, Pass time): post of function %0d accepted at edge %0d with no other post waiting left at edge %0d, after the later of P + 4 and C + 4 (C = %0d)",
-                         post.func, post.accept, post.leave, latest));
+        figure = base + POST_PASS_BOUND;
+        if (!post.crowded) begin
+          lone_posts_judged++;
+          if (post.leave - base > lone_pass_max)
+            lone_pass_max = post.leave - base;
+          if (post.leave > figure)
+            fail($sformatf("pass time (Ring posts, Pass time): post of function %0d accepted at edge %0d with no other post waiting left at edge %0d, after the later of P + 4 and C + 4 (C = %0d)",
+                           post.func, post.accept, post.leave, latest));
+        end
+        else
+          judge_moved(post, figure, $sformatf("the later of P + 4 and C + 4 (C = %0d)", latest));
       end
 
-      // A post behind an earlier post of its function, with no post of another function waiting
-      // while it waits, leaves by the later of L + 5 and C + 4, where C counts the marks of its
-      // function accepted up to L + 1 and still uncommitted at P
-      if (post.behind_own && !post.others && !delayed && !unsure && ready_high) begin
+      // A post behind an earlier post of its function leaves by the later of L + 5 and C + 4,
+      // where C counts the marks of its function accepted up to L + 1 and still uncommitted at P,
+      // and posts of other functions that wait beside it may move it by up to PASS_MOVES edges
+      if (post.behind_own && !delayed && !unsure && ready_high) begin
         bit open = 1'b0;
         int last = -1;
         foreach (func_pending[post.func][slot])
@@ -1031,15 +1065,17 @@ module kingpost_tb;
           if (mark_accept[id] <= post.previous_leave + 1 && mark_commit[id] > last)
             last = mark_commit[id];
         end
-        if (!open) begin
+        figure = (last + 4 > post.previous_leave + 5) ? last + 4 : post.previous_leave + 5;
+        if (!open && !post.others) begin
           behind_posts_judged++;
-          base = (last + 4 > post.previous_leave + 5) ? last + 4 : post.previous_leave + 5;
-          if (post.leave - base > behind_pass_max)
-            behind_pass_max = post.leave - base;
-          if (post.leave > base)
+          if (post.leave - figure > behind_pass_max)
+            behind_pass_max = post.leave - figure;
+          if (post.leave > figure)
             fail($sformatf("pass time (Ring posts, Pass time): post of function %0d accepted at edge %0d behind the post that left at L = %0d left at edge %0d, after the later of L + 5 and C + 4 (C = %0d)",
                            post.func, post.accept, post.previous_leave, post.leave, last));
         end
+        else if (!open)
+          judge_moved(post, figure, $sformatf("the later of L + 5 and C + 4 (L = %0d, C = %0d)", post.previous_leave, last));
       end
 
       // Time from the last condition, a measurement with no bound in the interface
@@ -1208,8 +1244,6 @@ module kingpost_tb;
       end
     if (admission && admission_before && rst_core_n && $countones(wtap_ready) > 1)
       fail($sformatf("admission grants (Mark path): wtap_ready is %b, more than one grant in a cycle", wtap_ready));
-    if (admission && !admission_before)
-      admission_since = next_edge;
     ready_before = wtap_ready;
     admission_prior = admission_before;
     admission_before = admission;
@@ -1262,19 +1296,44 @@ module kingpost_tb;
           bubbles++;
   endfunction
 
-  // Wait of a stress beat from the first edge of admission mode, a measurement with no bound
-  function automatic void note_admission_wait(int tap, int at);
-    int waited = at - ((tap_present_edge[tap] > admission_since) ? tap_present_edge[tap] : admission_since);
-    if (waited > admit_mode_worst[tap])
-      admit_mode_worst[tap] = waited;
-  endfunction
-
-  // Hold every tap beat to the wait bound while a post waits, with one failure a tap. At each
-  // edge the run of waiting posts is known once that edge's acceptances and leaves are applied.
+  // Hold every tap beat to the two wait bounds of admission mode, with one failure a tap for
+  // each. At each edge the posts that wait are known once that edge's acceptances and leaves
+  // are applied. Admission mode lasts while a post waits or is presented.
   function automatic void check_tap_waits(logic [3:0] tap_fire, int at);
     int from;
     int waited;
-    if (posts_waiting.size() == 0 || core_in_reset || at < core_quiet_until || mbist_owns || mbist_quiet) begin
+    if (core_in_reset || at < core_quiet_until || mbist_owns || mbist_quiet) begin
+      mode_start = -1;
+      post_run_start = -1;
+      return;
+    end
+
+    // From the first edge of admission mode
+    if (posts_waiting.size() == 0 && !ring_in_valid)
+      mode_start = -1;
+    else begin
+      if (mode_start < 0)
+        mode_start = at + 1;
+      for (int tap = 0; tap < 4; tap++) begin
+        if (!tap_busy[tap])
+          continue;
+        from = (tap_present_edge[tap] > mode_start) ? tap_present_edge[tap] : mode_start;
+        waited = at - from;
+        if (waited > mode_wait_worst[tap])
+          mode_wait_worst[tap] = waited;
+        if (admit_watch && waited > admit_mode_worst[tap])
+          admit_mode_worst[tap] = waited;
+        if (waited > ADMIT_MODE_WAIT_MAX && !mode_wait_over[tap]) begin
+          mode_wait_over[tap] = 1'b1;
+          fail($sformatf("admission wait (Write taps): beat on tap %0d first sampled at edge %0d, in admission mode from edge %0d, %0s at edge %0d, %0d cycles after the later of the two, over %0d",
+                         tap, tap_present_edge[tap], mode_start, tap_fire[tap] ? "was accepted" : "is still held",
+                         at, waited, ADMIT_MODE_WAIT_MAX));
+        end
+      end
+    end
+
+    // While a post waits
+    if (posts_waiting.size() == 0) begin
       post_run_start = -1;
       return;
     end
@@ -1315,11 +1374,8 @@ module kingpost_tb;
     end
     tap_accepted[tap]++;
     tap_last_accept[tap] = accept;
-    if (admit_watch) begin
+    if (admit_watch)
       admit_beats[tap]++;
-      if (admission_before)
-        note_admission_wait(tap, accept);
-    end
     if (bubble_count_on)
       bubble_started[tap] = 1'b1;
   endfunction
@@ -1355,8 +1411,11 @@ module kingpost_tb;
     admitted_banks = banks;
   endfunction
 
-  function automatic void accept_post(int accept);
+  // A post that leaves at the accepting edge no longer waits there, so it neither holds nor
+  // crowds the new post
+  function automatic void accept_post(int accept, bit leave_now);
     post_t post;
+    bit skipped = 1'b0;
     post.data = ring_in_data;
     post.func = ring_in_data[67:64];
     post.accept = accept;
@@ -1366,20 +1425,23 @@ module kingpost_tb;
     post.harvest_at_accept = harvest_active;
     post.leave = -1;
     post.ready_cycles = 0;
-    post.crowded = posts_waiting.size() > 0;
+    post.crowded = 1'b0;
     post.others = 1'b0;
     foreach (posts_waiting[slot]) begin
-      posts_waiting[slot].crowded = 1'b1;
-      if (posts_waiting[slot].func != int'(ring_in_data[67:64])) begin
-        posts_waiting[slot].others = 1'b1;
-        post.others = 1'b1;
+      if (leave_now && !skipped && posts_waiting[slot].data == ring_out_data) begin
+        skipped = 1'b1;
+        continue;
       end
-    end
-    foreach (posts_waiting[slot])
+      post.crowded = 1'b1;
+      posts_waiting[slot].crowded = 1'b1;
       if (posts_waiting[slot].func == post.func)
         post.behind_own = 1'b1;
-      else
+      else begin
+        posts_waiting[slot].others = 1'b1;
+        post.others = 1'b1;
         post.others_waiting[posts_waiting[slot].func] = 1'b1;
+      end
+    end
     posts_waiting.push_back(post);
     last_post_accept[post.func] = accept;
   endfunction
@@ -1550,7 +1612,7 @@ module kingpost_tb;
     else
       bound = BOUND_NONE;
     if (ring_in_fire)
-      accept_post(next_edge);
+      accept_post(next_edge, ring_out_fire);
     for (int tap = 0; tap < 4; tap++)
       if (tap_fire[tap] && admission_prior && admission_before)
         check_admitted(tap, next_edge);
@@ -2183,6 +2245,13 @@ module kingpost_tb;
     static task automatic send_event(input logic [63:0] data);
       cev_queue.push_back(data);
     endtask
+
+    static function automatic bit left_since(input int history_start, input int func);
+      for (int entry = history_start; entry < history_func.size(); entry++)
+        if (history_func[entry] == func)
+          return 1'b1;
+      return 1'b0;
+    endfunction
 
     static task automatic wait_taps_idle();
       int waited = 0;
@@ -2978,13 +3047,33 @@ module kingpost_tb;
       end
     endtask
 
+    // Keep ring_out_ready low until ring_in_ready rises for the post after the first, and raise
+    // it for the edge that accepts that post, so that the first post leaves there. The first post
+    // already waits in the ring output register, so the ring input is not held for it.
+    static task automatic release_at_next_accept();
+      int waited = 0;
+      while (posts_waiting.size() == 0 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      while (waited < 2000) begin
+        @(posedge clk_core);
+        #(0.1 * period_ns);
+        if (ring_in_valid && ring_in_ready)
+          break;
+        waited++;
+      end
+      ring_out_ready_mode = 1;
+    endtask
+
     // Post A of function 0 (own page bit 5, bank 0, word 0) leaves on ring_out at edge L while a
     // second post waits: B of function 0 (bit 100) in even variants, a post of function 1 in odd
-    // ones. Variants 2 and 3 load every tap. The load of variant 3 has no marks of function 0, so
-    // that A has nothing pending and leaves while the other post waits. In variant 4 eight
-    // earlier marks in bank 2 hold A, so that B is accepted before L. In variant 5 eight marks of
-    // function 1 hold a post of function 1 that is accepted before A and leaves after it. A's
-    // own-page mark must be written by L + 8, and B must leave by the later of L + 5 and C + 4.
+    // ones. Variants 2 and 3 load every tap. The load of variant 3 has no marks of function 0.
+    // In variants 0 to 3 A waits in the ring output register with ring_out_ready low until the
+    // edge that accepts the second post, and leaves there. In variant 4 eight earlier marks in
+    // bank 2 hold A, so that B is accepted before L. In variant 5 eight marks of function 1 hold
+    // a post of function 1 that is accepted before A and leaves after it. A's own-page mark must
+    // be written by L + 8, and B must leave by the Pass time table's figure.
     static task automatic own_page_while_waiting(input int variant);
       int history_start = history_func.size();
       int first_id = mark_bit.size();
@@ -3001,7 +3090,9 @@ module kingpost_tb;
       bit unsure = 1'b0;
       note($sformatf("own page case %0d: post of function 0 leaves while a post of function %0d waits%0s", variant, second_func,
                      (variant == 5) ? ", the other post accepted first and held by earlier marks" :
-                     (variant == 4) ? ", A held by earlier marks" : (variant >= 2) ? ", taps loaded" : ", taps idle"));
+                     (variant == 4) ? ", A held by earlier marks" :
+                     (variant >= 2) ? ", taps loaded, A released as the other post is accepted" :
+                     ", taps idle, A released as the other post is accepted"));
 
       // Clear the words of both own pages, and of the earlier marks, so that each mark is timed
       // by its own write
@@ -3019,11 +3110,15 @@ module kingpost_tb;
         join_none
         wait_cycles(40);
       end
+      if (!held)
+        ring_out_ready_mode = 0;
       if (variant == 5)
         post(1, page_address(3, 40 + variant, 7));
       post(0, 64'h1005000);
       if (variant != 5)
         post(second_func, (second_func == 0) ? 64'h1064000 : page_address(3, 40 + variant, 7));
+      if (!held)
+        release_at_next_accept();
       while (history_func.size() < history_start + 2) begin
         @(posedge clk_core);
         if (++waited == 2000) begin
@@ -3080,12 +3175,154 @@ module kingpost_tb;
         if (mark_commit[id] > latest)
           latest = mark_commit[id];
       end
-      limit = (first_leave + 5 > latest + 4) ? first_leave + 5 : latest + 4;
+      // B accepted at L has no earlier post of its function waiting (the table's first row)
+      limit = (second_accept >= first_leave) ? second_accept + 4 : first_leave + 5;
+      if (latest + 4 > limit)
+        limit = latest + 4;
       if (unsure)
         note($sformatf("own page case %0d: a mark that counts for C has an unknown commit edge, so B's pass time is not judged", variant));
       else if (second_leave > limit)
-        fail($sformatf("own page (Ring posts, Pass time): post of function 0 accepted at edge %0d behind the post that left at L = %0d left at edge %0d, after the later of L + 5 and C + 4 (C = %0d)",
-                       second_accept, first_leave, second_leave, latest));
+        fail($sformatf("own page (Ring posts, Pass time): post of function 0 accepted at edge %0d after A, which left at L = %0d, left at edge %0d, after the later of %0s and C + 4 (C = %0d)",
+                       second_accept, first_leave, second_leave, (second_accept >= first_leave) ? "P + 4" : "L + 5", latest));
+    endtask
+
+    // A post of the function waits in the ring output register with ring_out_ready low, its own
+    // page outside the window, and the next post of the function is accepted at the edge at which
+    // it leaves. Nothing is pending for the next post, so it must leave by P + 4.
+    static task automatic post_at_leave(input int func);
+      int history_start = history_func.size();
+      int first_leave = -1;
+      int second_accept = -1;
+      int second_leave = -1;
+      int waited = 0;
+      ring_out_ready_mode = 0;
+      post(func, 64'(BITMAP_BITS + 64 * func) << 12);
+      post(func, page_address(func % 8, 230, func));
+      release_at_next_accept();
+      while (history_func.size() < history_start + 2 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      drain(8);
+      if (history_func.size() < history_start + 2) begin
+        fail($sformatf("post at leave, function %0d: the two posts did not leave", func));
+        return;
+      end
+      first_leave = history_leave[history_start];
+      second_accept = history_accept[history_start + 1];
+      second_leave = history_leave[history_start + 1];
+      note($sformatf("post at leave, function %0d: first post left at L = %0d with its own page dropped, next post accepted at edge %0d, left at edge %0d",
+                     func, first_leave, second_accept, second_leave));
+      if (second_accept != first_leave)
+        fail($sformatf("post at leave, function %0d: the next post was accepted at edge %0d, not at L = %0d, so the case tests nothing",
+                       func, second_accept, first_leave));
+      else if (second_leave > second_accept + POST_PASS_BOUND)
+        fail($sformatf("pass time (Ring posts, Pass time): post of function %0d with nothing pending accepted at edge %0d, where the previous post of its function left, left at edge %0d, after P + 4",
+                       func, second_accept, second_leave));
+    endtask
+
+    // Posts of functions 4 and 5 with nothing pending wait with ring_out_ready low, the first in
+    // the ring output register and the second ready behind it. A post of function 6 is first
+    // presented at the edge at which ring_out_ready rises and takes the first post. The second
+    // post is ready to leave and not yet presented, so the post of function 6 may be accepted
+    // only from the edge that presents it.
+    static task automatic ring_input_hold();
+      int history_start = history_func.size();
+      int waited = 0;
+      int second_leave = -1;
+      int third_accept = -1;
+      note("a post presented as ring_out_ready rises, while a ready post waits behind the one on ring_out");
+      ring_out_ready_mode = 0;
+      post(4, page_address(1, 232, 4));
+      post(5, page_address(2, 232, 5));
+      while (posts_waiting.size() < 2 && waited < 2000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      wait_cycles(8);
+
+      // Release ring_out and present the third post for the same edge
+      #(0.1 * period_ns);
+      ring_out_ready_mode = 1;
+      post(6, page_address(3, 232, 6));
+      drain(8);
+      for (int entry = history_start; entry < history_func.size(); entry++) begin
+        if (history_func[entry] == 5)
+          second_leave = history_leave[entry];
+        if (history_func[entry] == 6)
+          third_accept = history_accept[entry];
+      end
+      note($sformatf("ring input hold: second post left at edge %0d, post of function 6 accepted at edge %0d", second_leave, third_accept));
+      if (second_leave < 0 || third_accept < 0)
+        fail("ring input hold: the posts did not leave");
+      else if (third_accept < second_leave)
+        fail($sformatf("ring input hold (Ring posts): post of function 6 accepted at edge %0d while the post of function 5, ready since before ring_out_ready rose, waited to be presented until edge %0d",
+                       third_accept, second_leave));
+    endtask
+
+    // Posts of other functions with nothing pending are presented back to back while post A of
+    // function 13 waits for eight earlier marks in bank 2. Once A is ready no post is accepted,
+    // so A must leave by the later of P + 4 and C + 4 plus the PASS_MOVES edges that the posts
+    // beside it may cost.
+    static task automatic ready_post_beside_fresh_posts();
+      int first_id = mark_bit.size();
+      int history_start = history_func.size();
+      int fresh = 0;
+      int fresh_accepted = 0;
+      int fresh_ahead = 0;
+      int post_accept = -1;
+      int post_leave = -1;
+      int latest = -1;
+      int figure;
+      int waited = 0;
+      note("a post held by earlier marks while posts of other functions with nothing pending are presented back to back");
+      harvest(120 * 8, 32 * 8);
+      for (int tap = 0; tap < 4; tap++)
+        for (int beat = 0; beat < 2; beat++)
+          send_write(tap, 13, page_address(2, 120 + 2 * tap + beat, 8 * tap + beat), 1);
+      wait_cycles(2);
+      post(13, page_address(6, 130, 13));
+
+      // Keep a post of another function presented until A leaves, or for 400 edges
+      while (!left_since(history_start, 13) && waited < 3000) begin
+        if (ring_queue.size() == 0 && waited < 400) begin
+          post(fresh % 13, page_address(3 + fresh % 5, 140 + fresh / 5 % 12, fresh % 64));
+          fresh++;
+        end
+        @(posedge clk_core);
+        waited++;
+      end
+      drain();
+
+      // A and the posts of other functions accepted while it waited
+      for (int entry = history_start; entry < history_func.size(); entry++)
+        if (history_func[entry] == 13) begin
+          post_accept = history_accept[entry];
+          post_leave = history_leave[entry];
+        end
+      if (post_leave < 0) begin
+        fail("ready post beside fresh posts: post A of function 13 did not leave");
+        return;
+      end
+      for (int entry = history_start; entry < history_func.size(); entry++)
+        if (history_func[entry] != 13 && history_accept[entry] > post_accept && history_accept[entry] < post_leave) begin
+          fresh_accepted++;
+          if (history_leave[entry] < post_leave)
+            fresh_ahead++;
+        end
+      for (int id = first_id; id < mark_bit.size(); id++)
+        if (mark_func[id] == 13 && !mark_own[id] && mark_accept[id] <= post_accept && mark_commit[id] > latest)
+          latest = mark_commit[id];
+      figure = ((latest > post_accept) ? latest : post_accept) + POST_PASS_BOUND;
+      note($sformatf("ready post beside fresh posts: A accepted at edge %0d, last earlier mark committed at C = %0d, left at edge %0d, %0d edges after the later of P + 4 and C + 4; %0d posts of other functions accepted while A waited, %0d of them left ahead of it",
+                     post_accept, latest, post_leave, post_leave - figure, fresh_accepted, fresh_ahead));
+      if (latest <= post_accept)
+        fail("ready post beside fresh posts: no earlier mark of A was pending at its acceptance, so the case tests nothing");
+      if (fresh_accepted == 0)
+        fail("ready post beside fresh posts: no post of another function was accepted while A waited, so the case tests nothing");
+      if (post_leave > figure + PASS_MOVES)
+        fail($sformatf("pass time (Ring posts, Pass time): post of function 13 accepted at edge %0d, its last earlier mark committed at edge %0d, left at edge %0d beside posts of other functions, more than %0d edges after the later of P + 4 and C + 4",
+                       post_accept, latest, post_leave, PASS_MOVES));
     endtask
 
     // Four taps present single-page writes of random functions with no gap, and ring_in presents
@@ -3128,20 +3365,17 @@ module kingpost_tb;
       wait_cycles(edges);
       stress_on = 1'b0;
 
-      // Beats taken over the phase, and the wait so far of beats still held
-      for (int tap = 0; tap < 4; tap++) begin
+      // Beats taken over the phase
+      for (int tap = 0; tap < 4; tap++)
         beats[tap] = admit_beats[tap];
-        if (tap_busy[tap] && admission_before)
-          note_admission_wait(tap, cycle + 1);
-      end
       drain();
       admit_watch = 1'b0;
       note($sformatf("admission stress: %0d posts; beats taken by taps 0 to 3: %0d, %0d, %0d, %0d",
                      post_total - posts_before, beats[0], beats[1], beats[2], beats[3]));
       note($sformatf("admission stress: worst wait while a post waits, taps 0 to 3: %0d, %0d, %0d, %0d edges (bound %0d)",
                      admit_wait_worst[0], admit_wait_worst[1], admit_wait_worst[2], admit_wait_worst[3], ADMIT_WAIT_MAX));
-      note($sformatf("admission stress: worst wait from the first edge of admission mode, taps 0 to 3: %0d, %0d, %0d, %0d edges (no bound in the interface)",
-                     admit_mode_worst[0], admit_mode_worst[1], admit_mode_worst[2], admit_mode_worst[3]));
+      note($sformatf("admission stress: worst wait from the first edge of admission mode, taps 0 to 3: %0d, %0d, %0d, %0d edges (bound %0d)",
+                     admit_mode_worst[0], admit_mode_worst[1], admit_mode_worst[2], admit_mode_worst[3], ADMIT_MODE_WAIT_MAX));
       for (int tap = 0; tap < 4; tap++)
         if (beats[tap] > busiest)
           busiest = beats[tap];
@@ -3397,6 +3631,14 @@ module kingpost_tb;
           post(11, page_address((bank + 4) % 8, 200 + round, bank));
           drain(8);
         end
+
+      // A post accepted at the edge at which the previous post of its function leaves, and a
+      // ready post beside posts that keep coming
+      note("a post accepted where the previous post of its function leaves, its own page dropped");
+      for (int func = 3; func < 16; func += 4)
+        post_at_leave(func);
+      ring_input_hold();
+      ready_post_beside_fresh_posts();
 
       // Own-page marks issued while another post waits, with window 0 at pages 0x1000 to 0x1FFF
       set_window(0, 52'h1000, 4096, 0);
@@ -4764,12 +5006,22 @@ module kingpost_tb;
                    lone_posts_judged, lone_pass_max));
     note($sformatf("posts behind an earlier post of their function with no other function's post waiting, judged against the later of L + 5 and C + 4: %0d, longest %0d cycles after it",
                    behind_posts_judged, behind_pass_max));
+    if (moved_posts_judged == 0)
+      note("posts with earlier work pending beside other posts, judged against the table's figure plus moves: none");
+    else
+      note($sformatf("posts with earlier work pending beside other posts, judged against the table's figure plus %0d: %0d, longest %0d cycles after the figure",
+                     PASS_MOVES, moved_posts_judged, moved_pass_max));
     note($sformatf("marks accepted while a post waits: %0d, %0d of them on a bit already set and timed only as a lower limit",
                    bounded_total, bounded_untimed));
     note($sformatf("posts with earlier work pending: %0d, longest %0d cycles after the last condition, %0d over 4 (no bound in the interface)",
                    posts_pending_at_accept, condition_pass_max, condition_pass_over));
     note($sformatf("marks admitted while a post was presented and not yet accepted: %0d, longest commit %0d cycles (no bound in the interface)",
                    presented_total, presented_latency_max));
+    if (mode_wait_worst[0] < 0 && mode_wait_worst[1] < 0 && mode_wait_worst[2] < 0 && mode_wait_worst[3] < 0)
+      note("no tap beat was held in admission mode");
+    else
+      note($sformatf("longest wait of a tap beat from the first edge of admission mode, taps 0 to 3: %0d, %0d, %0d, %0d edges (bound %0d)",
+                     mode_wait_worst[0], mode_wait_worst[1], mode_wait_worst[2], mode_wait_worst[3], ADMIT_MODE_WAIT_MAX));
     if (post_wait_worst[0] < 0 && post_wait_worst[1] < 0 && post_wait_worst[2] < 0 && post_wait_worst[3] < 0)
       note("no tap beat was held while a post waited");
     else
