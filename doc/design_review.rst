@@ -550,10 +550,11 @@ again for cases that break it, and rows 45 onwards give those cases.
      - Serious
      - No post is accepted while a ready post waits to be sent, unless the
        sink refused the last post offered.
-     - Probe case starve (8 cycles after the last condition);
-       ``post_bound``'s admission stress and the 400-cycle limit on every
-       post's wait; the pass-time check of a post with pending marks and no
-       other post waiting.
+     - ``post_bound``: a post held by earlier marks while posts of other
+       functions are presented back to back (389 edges late with the tracker
+       before the fix), the ring input hold case, and every post that waits
+       beside others held to the table's figure plus the moves of the Pass
+       time section.
    * - 46
      - With posts accepted four edges apart and a 4-cycle pass, a post is
        often accepted at the edge L at which the previous post of its
@@ -565,6 +566,8 @@ again for cases that break it, and rows 45 onwards give those cases.
        ring output register, and that post's own-page mark keeps its own
        epoch. The next post is held for the three cycles before the pending
        report shows that mark.
-     - Probe case b2b (17 posts judged, none over P + 4); the bench's
-       4-cycle check on every post with nothing pending.
+     - ``post_bound``: posts of functions 3, 7, 11 and 15 accepted at the
+       edge at which the previous post of their function leaves, with its own
+       page outside the window, held to P + 4 (P + 5 with the tracker before
+       the fix).
 
