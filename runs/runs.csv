@@ -86,3 +86,13 @@ route-thirteenth,614f616,final,func,5.7,0.0,-1.6,,0,,,79496,release 1.2's fresh 
 metal-eco-third,5b284cc,eco,func,9.77,0.0,0.05,,0,,,79496,release 1.2's fresh clone; same patch; patched DEF netlist views and timing table equal to metal-eco-second; 60 nets 1013.1 um; 0 router and 0 checker violations
 signoff-twelfth,5b284cc,signoff,all,9.772,0.0,0.052,,0,,,79496,kingpost_eco --record on metal-eco-third: SIGNOFF PASS 31; frozen 0/0/0/0 and 60 nets; netlist and hand-off checks pass; record byte-equal to signoff-eleventh's
 signoff-eco-mbist,614f616,signoff,func,,,,,,,,79496,kingpost_eco -D power_workload=test=mbist --only power ir on metal-eco-second: 98.063 mW and 1.837% IR; both pass
+route-fourteenth,b774eeb,placed,func,16.6,0.0,-7.0,,,54.88,8830,70535,first build of the mended RTL; fresh clone; 12 threads; worst path rst_cfg_n to the AXI4-Lite gates; estimated floorplan utilization
+route-fourteenth,b774eeb,cts,func,-3.3,-0.003,15.6,,,,,,one endpoint (crossbar into u_bank[5].b_mask[31])
+route-fourteenth,b774eeb,grt,func,,,,0,,,,,stopped in the setup repair on the global routes when a review changed the ring path RTL
+route-fifteenth,de1898c,placed,func,4.1,0.0,-7.0,,,54.47,8869,70862,fresh clone; 12 threads; stitched utilization; worst u_commit.look_dist_q[19]
+route-fifteenth,de1898c,cts,func,-21.6,-0.104,15.3,,,,,,u_commit.look_dist_q[19] and look_borrow_q
+route-fifteenth,de1898c,grt,func,-9.0,-0.012,22.2,0,,,,,after the setup repair; the same lookup
+route-fifteenth,de1898c,grt-fixes,func,-10.3,-0.014,23.7,0,,,,,after the hold repairs and the fixes on the global routes
+route-sixteenth,65d2b58,placed,func,20.3,0.0,-7.0,,,,,70567,second window select copy; worktree build at 3 threads; worst clk_core path +36.0
+route-sixteenth,65d2b58,cts,func,-13.7,-0.043,22.1,,,,,,tap lane lookup (u_ingress[3])
+route-sixteenth,65d2b58,grt,func,8.7,0.0,15.7,0,,,,,after the setup repair; tracker send decision and window select; stopped there to free memory
