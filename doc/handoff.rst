@@ -491,8 +491,9 @@ every ``spare_`` register off the chains. The netlist check ``scan-shift``
 reads the file back and shifts the netlist by it alone, so a wrong port,
 length, polarity or cell place fails there (:doc:`verification`).
 
-The table gives the file that ``make handoff`` wrote from run
-route-eighth's final database.
+The table gives the chains of run route-fifteenth's stitched database, as
+``make check-targets`` traced them. The committed views are still release
+1.1's, since the head has no signed-off layout yet.
 
 .. list-table::
    :header-rows: 1
@@ -502,9 +503,9 @@ route-eighth's final database.
    * - Chains
      - 16, ``scan_in[i]`` to ``scan_out[i]``
    * - Length
-     - 712 or 713 flops, 11,396 in all
+     - 727 flops, 11,632 in all
    * - Lockup latches
-     - one, ``scan_lockup_2_138`` on chain 2 after flop 138, from the
+     - one, ``scan_lockup_2_110`` on chain 2 after flop 110, from the
        ``clk_cfg`` flops to the ``clk_core`` flops
 
 TAP instruction list

@@ -208,8 +208,8 @@ close one edge after the MBIST controller's ``active`` flag
 that they accept in the first two cycles of a run is lost with the rest of the
 functional state.
 
-The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 712
-or 713 flops (run route-eighth), with one lockup latch. All ``scan_`` pins are on the west edge.
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, of 727
+flops (run route-fifteenth), with one lockup latch. All ``scan_`` pins are on the west edge.
 For scan test, set up the block as follows:
 
 .. list-table::

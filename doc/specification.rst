@@ -545,11 +545,9 @@ The TAP holds the test setup while the chains shift, and the asynchronous flop
 has no scan version. The testbench tests the TAP through its port instead. The
 MBIST controller and the collars are ordinary core registers and are scanned.
 
-Release 1.2 adds STATUS.OVERFLOW_ANY and the revision fields of ID and IDCODE
-by a metal-only change on the base layers of release 1.1. The OVERFLOW_ANY
-register is a spare flop that is on no scan chain, so scan neither controls
-nor observes the bit in capture. The testbench and the netlist simulations
-test it functionally instead.
+STATUS.OVERFLOW_ANY, which release 1.2 added by a metal-only change on a
+spare flop off the chains, is an ordinary core register and is scanned like
+the others.
 
 MBIST runs March C- (10 operations per word) on all 13 macros in parallel.
 The 256-word macros need 2,560 operations, and with the start and the last
