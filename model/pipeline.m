@@ -7,30 +7,40 @@
 --   3 admission mode starts when the post is accepted, with no drain
 --   4 a harvest read goes between an entry's read and write
 --   5 the bank serves reserved entries ahead of older ones
+--   6 taps reserve while the work count is at most 6
+--   7 posts leave two edges apart
+--   8 the own-page mark is looked up in lane 0 and asks like a tap beat
+--   9 taps are granted in the two cycles after a post leaves
 const
   VARIANT: 0;
   TAPS: 2;
   WORDS: 2;
   DEPTH: 2;
-  MARKS: 4;
+  POSTS: 2;
+  TAP_MARKS: 3;
+  STALLS: 1;
+  OWN_WORD: 1;
+  MARKS: TAP_MARKS + POSTS;
   DEADLINE: 8;
   HARVEST_GAP: 8;
   QUEUE: DEPTH + 1;
   -- An entry waits behind at most DEPTH - 1 entries and one harvest request.
   BANK_BOUND: 2 * (DEPTH + 1);
+  WORK_MAX: 2 * (MARKS + WORDS);
 
 type
   TapId: 0..TAPS-1;
+  PostId: 0..POSTS-1;
   Stage: 0..2;
   Word: 0..WORDS-1;
   MarkId: 0..MARKS-1;
-  MarkCount: 0..MARKS;
+  TapMarkCount: 0..TAP_MARKS;
   Func: 0..1;
   Bit: 0..1;
   Slot: 0..QUEUE-1;
   Mask: array[MarkId] of boolean;
 
-  MarkState: enum {M_NONE, M_LANE, M_BANK, M_SET, M_RETURNED};
+  MarkState: enum {M_NONE, M_OWN, M_LANE, M_BANK, M_SET, M_RETURNED};
   Mark: record
     state: MarkState;
     func: Func;
@@ -41,7 +51,7 @@ type
     reserved: boolean;
     age: 0..DEADLINE+1;
     bank_age: 0..BANK_BOUND+1;
-    earlier: boolean;
+    earlier: array[PostId] of boolean;
     due: boolean;
   end;
 
@@ -71,14 +81,29 @@ type
   end;
 
   PostState: enum {P_IDLE, P_PRESENTED, P_READY, P_WAIT, P_OUT, P_GONE};
+  Post: record
+    state: PostState;
+    func: Func;
+    word: Word;
+    active: boolean;
+    old: Bit;
+    settling: boolean;
+    fresh: boolean;
+    nothing_ahead: boolean;
+    age: 0..5;
+  end;
+
   HarvestState: enum {H_IDLE, H_DRAIN, H_ISSUE, H_DONE};
 
   -- function and word of a new beat
   Beat: 0..2*WORDS-1;
 
+  -- a tap, or with VARIANT 8 the own-page mark, asking for a reservation
+  Requester: 0..TAPS;
+
 var
   mark: array[MarkId] of Mark;
-  next_mark: MarkCount;
+  next_mark: TapMarkCount;
 
   tap: array[TapId] of Tap;
   ready: array[TapId] of boolean;
@@ -94,16 +119,24 @@ var
   clear_word: Word;
   bitmap: array[Word] of Mask;
 
-  epoch: Bit;
+  work: 0..WORK_MAX;
+  res_ok: boolean;
+  pulse: boolean;
+
+  epoch: array[Func] of Bit;
   gen: Bit;
-  report_epoch: array[Bit] of boolean;
+  report_epoch: array[Func] of array[Bit] of boolean;
   report_gen: array[Bit] of boolean;
 
-  post: PostState;
-  post_old: Bit;
-  post_wait: 0..1;
-  post_age: 0..5;
-  post_clear: boolean;
+  post: array[PostId] of Post;
+  own: array[Stage] of LaneSlot;
+  own_lookup: 0..2;
+  departed: boolean;
+  departed_func: Func;
+  sink_hold: boolean;
+  refused: boolean;
+  stalls: 0..STALLS;
+  since_accept: 0..2;
   drained: boolean;
 
   harvest: HarvestState;
@@ -178,6 +211,11 @@ end;
 
 function mask_reserved(m: Mask): boolean;
 begin
+  return exists id: MarkId do m[id] & mark[id].reserved endexists;
+end;
+
+function mask_bounded(m: Mask): boolean;
+begin
   return exists id: MarkId do m[id] & mark[id].reserved & mark[id].admitted endexists;
 end;
 
@@ -213,7 +251,18 @@ begin
   return n;
 end;
 
+function work_limit(): 0..6;
+begin
+  if VARIANT = 6 then return 6; endif;
+  return 3;
+end;
+
 -- Mark events
+
+function in_flight(id: MarkId): boolean;
+begin
+  return mark[id].state = M_OWN | mark[id].state = M_LANE | mark[id].state = M_BANK;
+end;
 
 procedure commit(id: MarkId);
 begin
@@ -231,7 +280,7 @@ begin
   undefine mark[id].bank_age;
   mark[id].admitted := false;
   mark[id].reserved := false;
-  mark[id].earlier := false;
+  for p: PostId do mark[id].earlier[p] := false; endfor;
 end;
 
 procedure commit_mask(m: Mask);
@@ -262,22 +311,61 @@ begin
   endfor;
 end;
 
+-- Posts
+
 function post_waits(): boolean;
 begin
-  return post = P_WAIT | post = P_OUT;
+  return exists p: PostId do post[p].state = P_WAIT | post[p].state = P_OUT endexists;
+end;
+
+function post_pending(): boolean;
+begin
+  return exists p: PostId do
+    post[p].state != P_IDLE & post[p].state != P_GONE
+  endexists;
+end;
+
+function own_pending(): boolean;
+begin
+  return exists s: Stage do own[s].valid endexists;
 end;
 
 function admission_mode(): boolean;
 begin
   if VARIANT = 1 | VARIANT = 2 then return false; endif;
   if VARIANT = 3 then return post_waits(); endif;
-  return post != P_IDLE & post != P_GONE;
+  return post_pending() | own_pending();
+end;
+
+-- A post accepted at this edge becomes active at once unless an earlier post
+-- of its function waits unsent.
+function starts_active(p: PostId): boolean;
+begin
+  return !exists q: PostId do
+    q != p & post[q].state = P_WAIT & post[q].func = post[p].func
+  endexists;
+end;
+
+procedure activate(p: PostId);
+var f: Func;
+begin
+  f := post[p].func;
+  post[p].active := true;
+  post[p].old := epoch[f];
+  epoch[f] := 1 - epoch[f];
+  post[p].settling := true;
 end;
 
 function lanes_empty(): boolean;
 begin
   return !bank_input.valid
     & forall t: TapId do forall s: Stage do !lane[t][s].valid endforall endforall;
+end;
+
+procedure clear_post(p: PostId);
+begin
+  undefine post[p];
+  post[p].state := P_IDLE;
 end;
 
 procedure reset_state();
@@ -306,17 +394,27 @@ begin
   clear_pending := false;
   undefine clear_word;
   for w: Word do clear_mask(bitmap[w]); endfor;
-  epoch := 0;
-  gen := 0;
-  for b: Bit do
-    report_epoch[b] := false;
-    report_gen[b] := false;
+  work := 0;
+  res_ok := true;
+  pulse := false;
+  for f: Func do
+    epoch[f] := 0;
+    for b: Bit do report_epoch[f][b] := false; endfor;
   endfor;
-  post := P_IDLE;
-  undefine post_old;
-  undefine post_wait;
-  undefine post_age;
-  undefine post_clear;
+  gen := 0;
+  for b: Bit do report_gen[b] := false; endfor;
+  for p: PostId do clear_post(p); endfor;
+  for s: Stage do
+    undefine own[s];
+    own[s].valid := false;
+  endfor;
+  undefine own_lookup;
+  departed := false;
+  undefine departed_func;
+  sink_hold := false;
+  refused := false;
+  stalls := 0;
+  since_accept := 2;
   drained := false;
   harvest := H_IDLE;
   undefine harvest_wait;
@@ -332,48 +430,91 @@ begin
   reset_state();
 end;
 
+function asks(g: Requester): boolean;
+begin
+  if g = TAPS then
+    return VARIANT = 8 & own[1].valid & own_lookup = 2;
+  endif;
+  return tap[g].state = T_REQUEST;
+end;
+
 -- One clock edge
 
-ruleset grant: TapId do
+ruleset grant: Requester do
 rule "clock edge"
-  tap[grant].state = T_REQUEST
-  | grant = 0 & forall t: TapId do tap[t].state != T_REQUEST endforall
+  asks(grant) | grant = 0 & forall g: Requester do !asks(g) endforall
 ==>
 var
   admission: boolean;
-  new_epoch: array[Bit] of boolean;
+  granted: boolean;
+  own_taken: boolean;
+  new_epoch: array[Func] of array[Bit] of boolean;
   new_gen: array[Bit] of boolean;
   head_word: Word;
   taken: Mask;
   found: boolean;
   pick: Slot;
-  work: 0..16;
   winner: TapId;
   first_stage: Stage;
+  harvest_arrives: boolean;
+  insert_reserved: boolean;
+  insert_new: boolean;
+  new_work: 0..2;
+  was_departed: boolean;
+  out_busy: boolean;
+  was_waiting: array[PostId] of boolean;
+  post_ready: array[PostId] of boolean;
+  sender: PostId;
+  send: boolean;
+  hold_send: boolean;
+  own_id: MarkId;
+  other_waits: boolean;
+  waited_accept: 0..2;
+  was_drained: boolean;
 begin
   admission := admission_mode();
+  was_drained := drained;
+
+  -- reservations registered at this edge, from the flags of the last edge
+  own_taken := false;
+  granted := false;
+  if VARIANT = 8 then
+    if asks(grant) & res_ok & !pulse then
+      if grant = TAPS then own_taken := true; else granted := drained; endif;
+    endif;
+  else
+    own_taken := own[1].valid;
+    if grant < TAPS then
+      granted := asks(grant) & drained & res_ok & !pulse
+        & (VARIANT = 9 | (!departed & !own[1].valid));
+    endif;
+  endif;
 
   -- sample the reports of this cycle
-  for b: Bit do
-    new_epoch[b] := false;
-    new_gen[b] := false;
+  for f: Func do
+    for b: Bit do new_epoch[f][b] := false; endfor;
   endfor;
+  for b: Bit do new_gen[b] := false; endfor;
   for id: MarkId do
-    if mark[id].state = M_LANE | mark[id].state = M_BANK then
+    if in_flight(id) then
       new_gen[mark[id].gen] := true;
-      if mark[id].func = 0 then new_epoch[mark[id].epoch] := true; endif;
+      new_epoch[mark[id].func][mark[id].epoch] := true;
     endif;
   endfor;
 
   -- age the marks in flight
   for id: MarkId do
-    if (mark[id].state = M_LANE | mark[id].state = M_BANK) & mark[id].admitted then
+    if in_flight(id) & mark[id].admitted then
       if mark[id].age <= DEADLINE then mark[id].age := mark[id].age + 1; endif;
     endif;
     if mark[id].state = M_BANK then
       if mark[id].bank_age <= BANK_BOUND then mark[id].bank_age := mark[id].bank_age + 1; endif;
     endif;
   endfor;
+
+  harvest_arrives := harvest_request.valid;
+  insert_reserved := bank_input.valid & mask_reserved(bank_input.mask);
+  insert_new := false;
 
   -- bank port: write or clear the head, or read the next item
   if writing & VARIANT = 4 & queue[0].kind = ENTRY & !clear_pending
@@ -416,6 +557,7 @@ begin
     if queue_count = 0 & bank_input.valid then
       enter_bank(bank_input.mask);
       push_item(ENTRY, bank_input.word, bank_input.mask);
+      insert_new := true;
       undefine bank_input;
       bank_input.valid := false;
     endif;
@@ -471,9 +613,10 @@ begin
     elsif entry_count() < DEPTH then
       enter_bank(bank_input.mask);
       push_item(ENTRY, bank_input.word, bank_input.mask);
+      insert_new := true;
       undefine bank_input;
       bank_input.valid := false;
-    elsif mask_reserved(bank_input.mask) then
+    elsif mask_bounded(bank_input.mask) then
       error "reserved insert found no buffer place";
     endif;
   endif;
@@ -486,22 +629,52 @@ begin
     harvest_request.valid := false;
   endif;
 
-  -- crossbar: one winner, same-word lanes merged with it
+  -- work count: two cycles for every new entry or harvest request and for
+  -- the reservation seen in this cycle, one cycle of port time less
+  new_work := 0;
+  if harvest_arrives then new_work := new_work + 1; endif;
+  if insert_new & !insert_reserved then new_work := new_work + 1; endif;
+  if new_work = 0 then
+    if work > 0 then work := work - 1; endif;
+  else
+    work := work + 2 * new_work - 1;
+  endif;
+  if pulse then
+    if work = 0 then work := 1; endif;
+    if work + 2 > WORK_MAX then error "work count overflow"; endif;
+    work := work + 2;
+  endif;
+  res_ok := work <= work_limit();
+  pulse := granted | own_taken;
+
+  -- crossbar: a reserved insert wins, else one winner by round robin, and
+  -- same-word lanes merge with it
   if !bank_input.valid then
     found := false;
     for k: TapId do
-      if !found then
-        winner := (round_robin + k) % TAPS;
-        if lane[winner][2].valid then
+      if !found & lane[k][2].valid then
+        if mark[lane[k][2].id].reserved then
           found := true;
-          if VARIANT = 2 & mark[lane[winner][2].id].admitted then
-            if mark[lane[winner][2].id].age + port_work() + 2 > DEADLINE then
-              found := false;
-            endif;
-          endif;
+          winner := k;
         endif;
       endif;
     endfor;
+    if !found then
+      for k: TapId do
+        if !found then
+          winner := (round_robin + k) % TAPS;
+          if lane[winner][2].valid then
+            found := true;
+            if VARIANT = 2 & mark[lane[winner][2].id].admitted then
+              if mark[lane[winner][2].id].age + port_work() + 2 > DEADLINE then
+                found := false;
+              endif;
+            endif;
+          endif;
+        endif;
+      endfor;
+      if found then round_robin := (winner + 1) % TAPS; endif;
+    endif;
     if found then
       bank_input.valid := true;
       bank_input.word := mark[lane[winner][2].id].word;
@@ -517,7 +690,6 @@ begin
           endif;
         endif;
       endfor;
-      round_robin := (winner + 1) % TAPS;
     endif;
   endif;
   for t: TapId do
@@ -525,6 +697,32 @@ begin
       error "admitted mark stalled at the crossbar";
     endif;
   endfor;
+
+  -- own-page marks: into lane 0's head register two edges after the
+  -- reservation, then one stage a cycle
+  if own[2].valid then
+    if lane[0][2].valid then
+      error "own-page mark found lane 0 busy";
+    endif;
+    lane[0][2] := own[2];
+    mark[own[2].id].state := M_LANE;
+    undefine own[2];
+    own[2].valid := false;
+  endif;
+  if own_taken then
+    own[2] := own[1];
+    undefine own[1];
+    own[1].valid := false;
+    undefine own_lookup;
+  elsif VARIANT = 8 & own[1].valid then
+    if own_lookup < 2 then own_lookup := own_lookup + 1; endif;
+  endif;
+  if own[0].valid & !own[1].valid then
+    own[1] := own[0];
+    undefine own[0];
+    own[0].valid := false;
+    if VARIANT = 8 then own_lookup := 0; endif;
+  endif;
 
   -- lanes advance
   for t: TapId do
@@ -550,12 +748,13 @@ begin
       mark[next_mark].state := M_LANE;
       mark[next_mark].func := tap[t].func;
       mark[next_mark].word := tap[t].word;
-      if tap[t].func = 0 then mark[next_mark].epoch := epoch; endif;
+      mark[next_mark].epoch := epoch[tap[t].func];
       mark[next_mark].gen := gen;
-      mark[next_mark].admitted := post = P_READY | post_waits();
+      mark[next_mark].admitted := post_waits()
+        | exists p: PostId do post[p].state = P_READY endexists;
       mark[next_mark].reserved := tap[t].state = T_GRANTED;
       if mark[next_mark].admitted then mark[next_mark].age := 0; endif;
-      mark[next_mark].earlier := false;
+      for p: PostId do mark[next_mark].earlier[p] := false; endfor;
       mark[next_mark].due := false;
       lane[t][first_stage].valid := true;
       lane[t][first_stage].id := next_mark;
@@ -570,12 +769,7 @@ begin
   -- admission: look up held beats, then reserve one bank slot a cycle
   if admission & lanes_empty() then drained := true; endif;
   if !admission then drained := false; endif;
-  if tap[grant].state = T_REQUEST & drained then
-    work := port_work();
-    if work + 2 <= DEADLINE + 1 then
-      tap[grant].state := T_GRANTED;
-    endif;
-  endif;
+  if granted then tap[grant].state := T_GRANTED; endif;
   for t: TapId do
     if tap[t].state = T_LOOKUP then
       tap[t].state := T_REQUEST;
@@ -586,56 +780,166 @@ begin
     endif;
   endfor;
 
-  -- ring post: admission first, then acceptance, wait and leave
-  switch post
-  case P_PRESENTED:
-    if VARIANT >= 1 & VARIANT <= 3 then
-      post := P_READY;
-    elsif drained then
-      post := P_READY;
+  -- ring posts: which are ready to be sent from the report of this cycle
+  was_departed := departed;
+  out_busy := exists p: PostId do post[p].state = P_OUT endexists;
+  for p: PostId do
+    was_waiting[p] := post[p].state = P_WAIT;
+    post_ready[p] := post[p].state = P_WAIT;
+    if post_ready[p] then
+      post_ready[p] := post[p].active & !post[p].settling
+        & !report_epoch[post[p].func][post[p].old];
     endif;
-  case P_READY:
-    post := P_WAIT;
-    post_old := epoch;
-    epoch := 1 - epoch;
-    post_wait := 1;
-    post_age := 0;
-    post_clear := true;
-    for id: MarkId do
-      if (mark[id].state = M_LANE | mark[id].state = M_BANK) & mark[id].func = 0 then
-        mark[id].earlier := true;
-        post_clear := false;
+
+    -- The report of this cycle does not show the own-page mark of a post
+    -- that left at the last edge, so the next post of its function waits.
+    if post_ready[p] & departed then
+      if departed_func = post[p].func then post_ready[p] := false; endif;
+    endif;
+  endfor;
+
+  -- No post is sent at the edge that accepts a post with nothing of its
+  -- function ahead of it, nor at the next, so that post finds the output
+  -- register empty when its first report comes.
+  hold_send := exists p: PostId do
+    (post[p].state = P_READY & starts_active(p))
+    | (post[p].state = P_WAIT & post[p].fresh)
+  endexists;
+
+  -- waiting posts count their cycles
+  for p: PostId do
+    if post[p].state = P_WAIT then
+      if post[p].settling then
+        post[p].settling := false;
+        post[p].fresh := false;
       endif;
-    endfor;
-  case P_WAIT:
-    if post_age < 5 then post_age := post_age + 1; endif;
-    if post_wait > 0 then
-      post_wait := post_wait - 1;
-    elsif !report_epoch[post_old] then
-      post := P_OUT;
+      if post[p].nothing_ahead then
+        if post[p].age < 5 then post[p].age := post[p].age + 1; endif;
+      endif;
     endif;
-  case P_OUT:
-    if post_age < 5 then post_age := post_age + 1; endif;
-    for id: MarkId do
-      if mark[id].state != M_NONE then
-        if mark[id].earlier & (mark[id].state = M_LANE | mark[id].state = M_BANK) then
-          error "post left with an earlier mark pending";
+  endfor;
+
+  -- A post becomes active at the edge after the earlier post of its function
+  -- is loaded into the output register, since that one waits for nothing
+  -- more.
+  for q: PostId do
+    if post[q].state = P_WAIT & !post[q].active
+       & exists p: PostId do post[p].state = P_OUT & post[p].func = post[q].func endexists then
+      activate(q);
+    endif;
+  endfor;
+
+  -- the post in the output register leaves unless the sink holds it
+  departed := false;
+  undefine departed_func;
+  for p: PostId do
+    if post[p].state = P_OUT & !sink_hold then
+      for id: MarkId do
+        if mark[id].state != M_NONE then
+          if mark[id].earlier[p] & in_flight(id) then
+            error "post left with an earlier mark pending";
+          endif;
+        endif;
+      endfor;
+      for q: PostId do
+        if q < p & post[q].state != P_GONE & post[q].func = post[p].func then
+          error "posts of one function left out of order";
+        endif;
+      endfor;
+      if post[p].nothing_ahead & stalls = 0 then
+        if post[p].age >= 4 then
+          error "post with nothing pending took more than 4 cycles";
         endif;
       endif;
-    endfor;
-    if post_clear & post_age > 4 then
-      error "post with nothing pending took more than 4 cycles";
+
+      for id: MarkId do
+        if mark[id].state != M_NONE then mark[id].earlier[p] := false; endif;
+      endfor;
+      departed := true;
+      departed_func := post[p].func;
+
+      -- Issue the own-page mark. Without admission mode lane 0 has no free
+      -- head register for it, so variants 1 and 2 leave it out.
+      if VARIANT != 1 & VARIANT != 2 then
+        own_id := TAP_MARKS + p;
+        if own[0].valid then error "own-page marks collided in the ring path"; endif;
+        other_waits := exists q: PostId do
+          q != p & (post[q].state = P_WAIT | post[q].state = P_READY)
+        endexists;
+        mark[own_id].state := M_OWN;
+        mark[own_id].func := post[p].func;
+        mark[own_id].word := post[p].word;
+        mark[own_id].epoch := 1 - post[p].old;
+        mark[own_id].gen := gen;
+        mark[own_id].admitted := other_waits;
+        mark[own_id].reserved := true;
+        if other_waits then mark[own_id].age := 0; endif;
+        for q: PostId do
+          mark[own_id].earlier[q] := q != p & post[q].state = P_WAIT
+            & post[q].func = post[p].func;
+        endfor;
+        mark[own_id].due := false;
+        own[0].valid := true;
+        own[0].id := own_id;
+      endif;
+      undefine post[p];
+      post[p].state := P_GONE;
     endif;
-    post := P_GONE;
-    undefine post_old;
-    undefine post_wait;
-    undefine post_age;
-    undefine post_clear;
-    for id: MarkId do
-      if mark[id].state != M_NONE then mark[id].earlier := false; endif;
-    endfor;
-  else
-  endswitch;
+  endfor;
+
+  -- send the youngest ready post into the empty output register
+  send := false;
+  for p: PostId do
+    if post_ready[p] then
+      send := true;
+      sender := p;
+    endif;
+  endfor;
+  if send & !out_busy & !hold_send & !(was_departed & VARIANT != 7) then
+    post[sender].state := P_OUT;
+  endif;
+
+  -- accept the post whose ring_in_ready was raised
+  waited_accept := since_accept;
+  if since_accept < 2 then since_accept := since_accept + 1; endif;
+  for p: PostId do
+    if post[p].state = P_READY then
+      post[p].state := P_WAIT;
+      since_accept := 0;
+      post[p].nothing_ahead := !exists id: MarkId do
+        in_flight(id) & mark[id].func = post[p].func
+      endexists;
+      for id: MarkId do
+        if in_flight(id) & mark[id].func = post[p].func then
+          mark[id].earlier[p] := true;
+        endif;
+      endfor;
+      if !exists q: PostId do
+           q != p & was_waiting[q] & post[q].func = post[p].func
+         endexists then
+        activate(p);
+        post[p].fresh := true;
+      else
+        post[p].active := false;
+        post[p].fresh := false;
+        post[p].settling := false;
+        post[p].nothing_ahead := false;
+      endif;
+      if post[p].nothing_ahead then post[p].age := 0; endif;
+    endif;
+  endfor;
+
+  -- Raise ring_in_ready once the front end has drained, four edges after
+  -- the last acceptance, and while no post is ready to be sent unless the
+  -- sink refused the last post offered.
+  for p: PostId do
+    if post[p].state = P_PRESENTED & waited_accept = 2
+       & (refused | !exists q: PostId do post_ready[q] endexists) then
+      if (VARIANT >= 1 & VARIANT <= 3) | was_drained then
+        post[p].state := P_READY;
+      endif;
+    endif;
+  endfor;
 
   -- harvest: flip, drain, then one request per word of this bank
   switch harvest
@@ -681,6 +985,8 @@ begin
     ready[t] := !admission & !(lane[t][0].valid & lane[t][1].valid);
   endfor;
 
+  refused := out_busy & sink_hold;
+  sink_hold := false;
   report_epoch := new_epoch;
   report_gen := new_gen;
 end;
@@ -696,7 +1002,7 @@ rule "new beat"
   tap[t].state = T_IDLE
   & next_mark + 1
     + (exists other: TapId do other != t & tap[other].state != T_IDLE endexists ? 1 : 0)
-    <= MARKS
+    <= TAP_MARKS
 ==>
 begin
   tap[t].state := T_VALID;
@@ -705,11 +1011,28 @@ begin
 end;
 end;
 
+-- Post 0 is of function 0, since the functions are alike, and post 1 is
+-- presented while post 0 waits. Every own page is in word OWN_WORD.
+ruleset p: PostId; f: Func do
 rule "post presented"
-  post = P_IDLE
+  post[p].state = P_IDLE
+  & (p = 0 -> f = 0)
+  & (p > 0 -> post[0].state = P_WAIT | post[0].state = P_OUT)
 ==>
 begin
-  post := P_PRESENTED;
+  post[p].state := P_PRESENTED;
+  post[p].func := f;
+  post[p].word := OWN_WORD;
+end;
+end;
+
+rule "ring_out held"
+  !sink_hold & stalls < STALLS
+  & exists p: PostId do post[p].state = P_OUT endexists
+==>
+begin
+  sink_hold := true;
+  stalls := stalls + 1;
 end;
 
 rule "harvest started"
@@ -720,7 +1043,7 @@ begin
   gen := 1 - gen;
   harvest_wait := 1;
   for id: MarkId do
-    if mark[id].state = M_LANE | mark[id].state = M_BANK | mark[id].state = M_SET then
+    if in_flight(id) | mark[id].state = M_SET then
       mark[id].due := true;
     endif;
   endfor;
@@ -729,11 +1052,16 @@ end;
 -- Start over once the marks are used up and everything has settled, so that
 -- the deadlock check does not stop at the end of a finished run.
 rule "run finished"
-  next_mark = MARKS
-  & forall id: MarkId do mark[id].state = M_SET | mark[id].state = M_RETURNED endforall
-  & (post = P_IDLE | post = P_GONE)
+  next_mark = TAP_MARKS
+  & forall id: MarkId do
+      mark[id].state = M_SET | mark[id].state = M_RETURNED
+      | (id >= TAP_MARKS & mark[id].state = M_NONE)
+    endforall
+  & forall p: PostId do post[p].state = P_IDLE | post[p].state = P_GONE endforall
+  & !own_pending()
   & (harvest = H_IDLE | harvest = H_DONE)
   & queue_count = 0 & !clear_pending
+  & work = 0 & !pulse
 ==>
 begin
   reset_state();
