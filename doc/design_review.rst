@@ -160,11 +160,10 @@ faulty rule kept behind a switch in that Murphi model, which must catch it
      - Every bank serves strictly in entry order, and a bank grants a
        reservation only when all the work ahead of it fits before the
        deadline.
-     - Pipeline model, variant 5 (reserved entries served first).
-       ``post_bound``, with stream-mode marks of another function in a bank
-       ahead of admitted marks. The model does not reach a grant whose work
-       ahead misses the deadline, so the second half of the fix rests on the
-       bench.
+     - ``post_bound``, with stream-mode marks of another function in a bank
+       ahead of admitted marks. The pipeline model keeps the naive rule as
+       variant 5 but does not catch it at its size, and it does not test the
+       work limit, so both halves of the fix rest on the bench.
    * - 14
      - ``wtap_ready`` is a register, so it can accept marks of a function
        whose post has just begun to wait before their slots are reserved.
@@ -497,7 +496,7 @@ again for cases that break it, and rows 45 onwards give those cases.
        behind one harvest request (:doc:`mark_path`, Reservation rule).
      - ``post_bound`` own-page cases 0 to 5 (L + 10 to L + 14 on release
        1.2's RTL); the extra bench ``tests/admission_stress_tb.sv``;
-       ``runs/admission-probe.rst``.
+       ``runs/admission-probe.rst``; pipeline model, variants 8 and 9.
    * - 41
      - Each own-page mark enters lane 0 between admissions and drops tap 0's
        held lookup, so tap 0 waits as long as posts keep coming (1,123 edges

@@ -7,10 +7,12 @@ models before the bank and the commit tracker are written. The message model
 tracker, the harvest controller, the quiesce controller, the stream arbiter and
 the queue front end. The pipeline model (``model/pipeline.m``) follows one bank
 and its coalescing buffer cycle by cycle, with the lanes that feed it, slot
-reservation, epochs and the harvest generation. Neither model found a fault in
-the rules of :doc:`pipeline` and :doc:`interface`. Each naive rule that the
-design reviews found faulty is kept in the same model behind a switch, and
-every one of them is caught.
+reservation, epochs, the harvest generation, and two ring posts with their
+own-page marks. Neither model found a fault in the rules of :doc:`pipeline`
+and :doc:`interface`. Each naive rule that the design reviews found faulty,
+and each rule of the own-page mark's path, is kept in the same model behind a
+switch. Three of the pipeline model's variants are not caught at its size, as
+`Naive variants and bench cases`_ explains.
 
 Running the models
 ------------------
@@ -28,7 +30,8 @@ and variant (``messages_v0.log``, ``pipeline_v3.log`` and so on). You can set
 another thread count with ``MODEL_THREADS`` and another folder with
 ``MODEL_OUT``. A target fails when a model with the adopted rules reports an
 error, when a naive variant is not caught, or when a run does not finish
-within the limit. The models are not run in CI, and the figures of the last
+within the limit. ``make model-naive`` runs every variant and then lists the
+ones that were not caught. The models are not run in CI, and the figures of the last
 runs are in `Results`_.
 
 Message model
@@ -103,19 +106,37 @@ their admission state and ready registers, their three-stage lanes (lookup,
 split, crossbar), the round-robin crossbar into one bank with same-word
 merging, the bank input register, the bank's queue of entries and harvest
 requests in order of arrival, its single SRAM port working in read and write
-cycles, the bitmap words, the epoch of function 0, the generation bit, the
-registered pipeline report, the commit tracker for one post, and the harvest
-controller. Only the stall at the crossbar and at a full buffer, the bypass of
-a new insert into an idle port, and the merges into pending, reading and
-writing entries are modelled, since these are the ones :doc:`pipeline`
-states.
+cycles, the bitmap words, the bank's work count and reservation flag, the
+epochs of both functions, the generation bit, the registered pipeline report,
+the commit tracker with two posts, the ring output register, the own-page
+mark's path to lane 0, and the harvest controller. The stalls and bypasses
+that :doc:`pipeline` and :doc:`mark_path` state are modelled, and no others.
+These are the stall at the crossbar and at a full buffer, the bypass of a new
+insert into an idle port, the merges into pending, reading and writing
+entries, the admission arbiter's holds around a departure, and the ring
+path's holds on sending and accepting posts.
 
 A beat held in admission mode is looked up while the front end drains and
-asks for its reservation once the drain is over. When it is granted, it is
-accepted at the next edge and enters its lane at the crossbar stage, because
-its insert comes from the held lookup, as in the ingress lanes of
-:doc:`mark_path`. Beats, posts and harvest starts arrive between edges, and a
-data mover can present a new beat in the cycle after its last handshake.
+asks for its reservation once the drain is over. The bank's work count c
+follows the reservation rule of :doc:`mark_path`, and the grant at edge R
+uses the flag registered at R - 1 (c at most 3 and no reservation registered
+at R - 1). A granted beat is accepted at R + 1 and enters its lane at the
+crossbar stage, because its insert comes from the held lookup. Beats, posts
+and harvest starts arrive between edges, and a data mover can present a new
+beat in the cycle after its last handshake.
+
+A post that leaves at edge L issues its own-page mark at L. The mark is in
+the tracker's register at L + 1, takes the bank's reservation without asking
+at L + 2, enters lane 0's head register at L + 3 and the bank input register
+at L + 4. No tap is granted at L + 1, and at L + 2 the own page's bank, which
+is the model's only bank, takes no other reservation. Posts are accepted at
+least four edges apart and leave at least three edges apart. The youngest
+ready post is sent first, no post is sent in the two edges before a post
+accepted with nothing of its function ahead of it is first ready, and
+``ring_in_ready`` stays low while a post is ready unless the sink refused the
+last post offered. A post becomes active, and flips its function's epoch,
+when it is accepted with no earlier post of its function waiting, or at the
+edge after that post is loaded into the output register.
 
 .. list-table::
    :header-rows: 1
@@ -130,10 +151,13 @@ data mover can present a new beat in the cycle after its last handshake.
      - 2
    * - Functions
      - 2, each beat one page
-   * - Marks
-     - 4 per run, then the model starts over
+   * - Tap marks
+     - 3 per run, then the model starts over
    * - Posts
-     - 1 per run, of function 0, ``ring_out_ready`` held high
+     - 2 per run. Post 0 is of function 0, and post 1, of either function,
+       is presented while post 0 waits. Every own page is in bitmap word 8.
+   * - ``ring_out_ready``
+     - High, except for one cycle per run in which the sink holds a post
    * - Harvest
      - 1 per run, requesting the bank's two words 8 cycles apart
 
@@ -147,23 +171,39 @@ The checks are:
    * - No mark lost
      - Every mark that was written is still set in its word or was returned by a harvest
    * - 8-cycle bound
-     - A mark accepted at or after the edge that accepts a post is committed at most 8 cycles after acceptance (a saturating age counter)
+     - A mark accepted at or after the edge that accepts a post, and the own-page mark of a post that leaves while another post waits, is committed at most 8 cycles after acceptance (a saturating age counter)
    * - Bank order bound
      - An entry is written at most ``2 * (COALESCE_DEPTH + 1)`` cycles after it enters the buffer
    * - No stall after admission
-     - A reserved mark accepted while a post waits never stalls at the crossbar or at the buffer
+     - A reserved mark with the bound never stalls at the crossbar or at the buffer
+   * - Lane head free
+     - A granted beat or an own-page mark never finds its lane's head register taken
    * - Earlier marks committed
-     - The post leaves only after every mark of its function accepted up to its acceptance edge is committed
+     - A post leaves only after every mark of its function accepted up to its acceptance edge, and the own-page mark of every earlier post of its function, is committed
+   * - Posts in order
+     - Posts of one function leave in the order they were accepted
    * - 4-cycle post
-     - A post accepted with no earlier mark pending leaves within 4 cycles
+     - A post accepted with no earlier mark pending and no earlier post of its function waiting leaves within 4 cycles, in runs in which ``ring_out_ready`` stays high
    * - Returned by the harvest
      - Every mark accepted before the harvest start is returned by that harvest
    * - Deadlock
      - No reached state is stuttering (every edge leaves it unchanged) while work remains
 
-Left out: the post's own-page mark (the message model covers its ordering), a
-second post, beats with two inserts (their second insert always goes to the
-next bank), lanes busy with other banks, the window lookup, and resets.
+The own-page mark of a post that leaves while the other post waits is
+written at L + 8 at the latest, and the model reaches L + 8. In that run the
+sink holds post 0 for one cycle, post 1 is accepted at L, a tap beat is
+granted at L, and a harvest request enters the bank behind the tap's insert
+and ahead of the own-page mark, so the bound has no cycle to spare.
+
+Left out: a third post and the taps' wait bound with the urgent-lane rule,
+which need many posts, own pages outside the window or in bitmap word 0,
+more than one cycle of ``ring_out_ready`` low, the tracker's second report
+stage, the buffer-place half of the reservation flag, beats with two inserts
+(their second insert always goes to the next bank), lanes busy with other
+banks, the window lookup, and resets. The model reads its report one stage
+earlier than the tracker, so the tracker's three-cycle hold on the next post
+of a function after a departure is one edge here, and the departure spacing
+already covers it.
 
 Decisions the specification left open
 -------------------------------------
@@ -177,23 +217,19 @@ follow them, and :doc:`pipeline` should state them.
    stream-mode mark, drained to its bank before ``ring_in_ready`` rises, and
    carries no bound. :doc:`interface` says "accepted in admission mode",
    which includes the cycles while a post is only presented.
-2. A bank grants a reservation at edge G when the port cycles of work ahead,
-   counted from the next edge, are at most 7: one for a slot in its write
-   cycle, two for every other item in its queue and two for every insert in
-   flight to it (bank input register and lanes). Two more are kept for one
-   harvest request that can enter ahead of the insert. The beat is accepted
-   at G + 1, its insert reaches the bank input register at G + 2, and it must
-   be written by G + 9. Merges are not credited. At this size the work ahead
-   at a grant is never above 5, so the limit never refuses one. The same
-   model with no check, or with a limit of 5, reaches the same states and
-   passes, so the model does not test the limit. Note that 5 is what the path
-   itself leaves when a harvest request enters ahead (a read by G + 8), so a
-   bank that reached 7 would miss the deadline. The bank's own bound is
-   derived in the reservation rule of :doc:`mark_path`.
-3. The grant does not check for a free buffer place. At 2 words and depth 2
-   a place is never short, so the model cannot say whether a deeper or wider
-   bank needs that check. The bank RTL should assert that a reserved insert
-   never stalls.
+2. A tap's reservation is granted at edge R from the flag that the bank
+   registered at R - 1, with its work count c at most 3, as the reservation
+   rule of :doc:`mark_path` derives. The beat is accepted at R + 1, its insert
+   reaches the bank input register at R + 2, and it must be written by R + 9.
+   At this size c is never above 6 when a tap could be granted, and the real
+   work behind it is less than c, since merges and idle port cycles are not
+   credited. The model with a limit of 6, 8 or 12 reaches the same
+   13,259,298 states and passes, so it does not test the limit. The limit rests on the derivation
+   and on the bench's admission stress.
+3. The model's grant does not check for a free buffer place, which the
+   bank's flag adds. At 2 words and depth 2 a place is never short, so the
+   model cannot say whether a deeper or wider bank needs that check. The bank
+   RTL asserts that no insert is allocated into a full buffer.
 4. When the last post leaves, a beat granted in the last admission cycle can
    be accepted at the same edge as a stream-mode beat, and its insert may then
    stall at the crossbar. This is allowed, because no post waits for it.
@@ -213,11 +249,13 @@ follow them, and :doc:`pipeline` should state them.
 10. The own-page mark enters lane 0 while later posts may wait, so it needs a
     reservation like a tap beat, but it is accepted when its post leaves and
     can't wait for one. It takes its bank's reservation without asking and
-    goes to lane 0's head register directly, and the taps' reservation limit,
-    the spacing of departures and the urgent-lane rule of :doc:`mark_path`
-    keep both its bound and the taps' waits. The pipeline model does not
-    cover this. The bench's ``post_bound`` run holds these marks to the bound
-    and measures the taps' waits under posts.
+    goes to lane 0's head register directly. The pipeline model checks it
+    against L + 8 and reaches L + 8. It shows that no tap may be granted at
+    the two edges after a departure (variant 9) and that a mark that asks like
+    a tap beat misses the bound (variant 8), but it does not tell the work
+    limit of 3 from 6 or departures three edges apart from two (variants 6
+    and 7). The taps' waits and the urgent-lane rule are left to the bench's
+    ``post_bound`` run and admission stress.
 
 Naive variants and bench cases
 ------------------------------
@@ -267,14 +305,41 @@ catches each one.
      - No mark lost
    * - pipeline 5
      - The bank serves reserved entries ahead of older entries and harvest requests (review row 13)
-     - Bank order bound
+     - Not caught
+   * - pipeline 6
+     - Taps reserve while the work count is at most 6
+     - Not caught
+   * - pipeline 7
+     - Posts leave two edges apart
+     - Not caught
+   * - pipeline 8
+     - The own-page mark is looked up in lane 0 and asks for its reservation like a tap beat (review row 40)
+     - 8-cycle bound
+   * - pipeline 9
+     - Taps are granted at the two edges after a post leaves
+     - Lane head free
 
-Variant 5 is caught only because a reserved insert reaches the bank two edges
-after its grant. When the lookup starts after the drain and the granted beat
-passes through all three lane stages, every stream entry is written before the
-first reserved insert arrives, and the same variant passes (21,867,245
-states). A grant that does not count the work ahead at all is not caught, as
-reading 2 explains, so it has no switch.
+Variants 1 and 2 issue no own-page marks, since lane 0 has a free head
+register for them only in admission mode.
+
+Variant 5 needs reserved inserts to reach the bank while older entries wait.
+A reserved insert reaches the bank input register four edges after the last
+stream insert, and a tap is granted only while the work count is at most 3,
+so at this size every older entry is written or started before a reserved
+insert could pass it. The same variant is caught by the bank order bound,
+with four tap marks, when the reserved insert comes one edge earlier and the
+limit is 12. The bench case below stays.
+
+Variant 6 is not caught for the reason given in reading 2: the model never
+holds enough work behind a tap's request for the limit to decide.
+
+Variant 7 is not caught because the spacing protects the taps' waits and a
+margin, not the bound. With two posts, the second own-page mark has no bound,
+since no post waits when it is issued. By the reservation rule, the second of
+two own-page marks issued two edges apart still has c + h at most 5 and meets
+its deadline with no cycle to spare, so a third post would not catch the
+variant either. The variant keeps the model's one-edge hold on the next post
+of a function, which the spacing otherwise covers.
 
 Each counterexample, written as a bench case, follows. Cycle numbers are
 ``clk_core`` edges from the first event. Function 0 has a window that maps
@@ -352,7 +417,7 @@ Harvest against a mark's write (pipeline 4)
    started under continuous marks to bit index 512). Expected: bit 512 is in
    the stream of this harvest or set in word 8 after it, never in neither.
 
-Reserved mark behind an older entry (pipeline 5)
+Reserved mark behind an older entry (pipeline 5, four tap marks)
    Start a harvest of words 0 to 15 with no mark pending. After its read of
    bitmap word 0, mark bit index 0 of function 1 on tap 0 and bit index 512
    of function 0 on tap 1 in the same cycle. Two cycles later present a mark
@@ -367,11 +432,24 @@ Reserved mark behind an older entry (pipeline 5)
    four taps sending marks of function 0 to bank 0 while the post waits and a
    harvest runs, which must complete.
 
+Own-page mark behind a tap beat (pipeline 8)
+   Accept post A of function 0 with its ring entry in bitmap word 8, then
+   post B of function 0, and hold ``ring_out_ready`` low for one cycle while
+   A is offered, so that A leaves at L with B waiting. Present a beat of
+   function 0 for bit index 0 on tap 0 at L. Expected: A's own-page bit is
+   written by L + 8, and B leaves after it.
+
+Grant after a departure (pipeline 9)
+   Let a post of function 0 leave at L with its own page in bank 0 and hold
+   a beat for bank 0 on tap 0 from L - 2. Expected: tap 0 is not granted at
+   L + 1 or L + 2 (``wtap_ready[0]`` stays low at L + 1 and L + 2), and the
+   own-page mark and the beat are both written.
+
 Results
 -------
 
-The last runs of ``make model`` and ``make model-naive`` used 3 threads
-(``MODEL_THREADS=3``). A caught variant stops at its first error, so its
+The last runs of ``make model`` and ``make model-naive`` used 4 threads
+(``MODEL_THREADS=4``). A caught variant stops at its first error, so its
 counts are those explored up to then and change from run to run, because the
 threads search in parallel.
 
@@ -387,72 +465,94 @@ threads search in parallel.
      - No error
      - 2,372,112
      - 12,693,660
-     - 33
+     - 23
    * - pipeline 0
      - No error
-     - 19,604,085
-     - 34,927,272
-     - 150
+     - 12,938,514
+     - 21,076,081
+     - 70
    * - messages 1
      - Caught
-     - 96
-     - 126
+     - 183
+     - 314
      - 0
    * - messages 2
      - Caught
-     - 1,595
-     - 3,940
+     - 11,118
+     - 37,475
      - 0
    * - messages 3
      - Caught
-     - 79,857
-     - 261,738
-     - 1
+     - 41,291
+     - 159,071
+     - 0
    * - messages 4
      - Caught
-     - 1,007
-     - 2,074
+     - 1,174
+     - 2,528
      - 0
    * - messages 5
      - Caught
-     - 1,159
-     - 2,701
+     - 15,030
+     - 48,656
      - 0
    * - messages 6
      - Caught
-     - 15,706
-     - 54,334
+     - 3,427
+     - 9,116
      - 0
    * - messages 7
      - Caught
      - 1,692,152
      - 8,621,084
-     - 88
+     - 71
    * - pipeline 1
      - Caught
-     - 115,638
-     - 160,129
-     - 1
+     - 1,417,766
+     - 2,149,256
+     - 5
    * - pipeline 2
      - Caught
-     - 1,709,748
-     - 2,283,137
-     - 9
+     - 5,378,641
+     - 7,739,022
+     - 18
    * - pipeline 3
      - Caught
-     - 960,787
-     - 1,387,456
-     - 5
+     - 1,029,403
+     - 1,496,308
+     - 4
    * - pipeline 4
      - Caught
-     - 429,918
-     - 638,972
-     - 2
+     - 14,492
+     - 20,736
+     - 1
    * - pipeline 5
+     - Not caught
+     - 12,938,514
+     - 21,076,081
+     - 64
+   * - pipeline 6
+     - Not caught
+     - 13,259,298
+     - 21,490,982
+     - 76
+   * - pipeline 7
+     - Not caught
+     - 12,937,156
+     - 21,074,847
+     - 72
+   * - pipeline 8
      - Caught
-     - 13,202,676
-     - 22,645,610
-     - 103
+     - 15,994
+     - 22,241
+     - 1
+   * - pipeline 9
+     - Caught
+     - 25,077
+     - 34,072
+     - 0
 
-Neither model had to be cut to stay within the limit. ``make model`` took
-3 minutes 12 seconds in all, compiling included.
+The pipeline model is cut to three tap marks, one cycle of ``ring_out_ready``
+low, post 1 presented only while post 0 waits and own pages in one word, so
+that each run stays well within the limit. ``make model`` took 1 minute 46 seconds in all, and
+``make model-naive`` 6 minutes 37 seconds, compiling included.

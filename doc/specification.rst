@@ -566,10 +566,12 @@ This specification and a cycle-level reference model come before the RTL. Two
 Murphi models check the ordering rules: a message model of marks, posts (two
 of one function among them), harvests and quiesce, and a pipeline model of one
 bank with its coalescing buffer, slot reservations, epochs, harvest
-generation and a read-and-clear against an in-flight write. You run them with
-``make model``, outside CI. Neither found a fault in the adopted rules, and
-each naive rule that review found faulty is kept behind a switch and caught
-(``make model-naive``). Where the rules were silent the models had to choose,
+generation, a read-and-clear against an in-flight write, and two posts with
+their own-page marks. You run them with ``make model``, outside CI. Neither
+found a fault in the adopted rules. Each naive rule that review found faulty,
+and each rule of the own-page mark's path, is kept behind a switch
+(``make model-naive``), and three of the pipeline model's switches are not
+caught at its size. Where the rules were silent the models had to choose,
 for example how much work ahead a bank may accept with a reservation and that
 an insert goes ahead of a harvest request that reaches the bank in the same
 cycle. These choices bind the RTL. :doc:`models` lists them with what the

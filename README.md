@@ -170,11 +170,11 @@ These stand open in `signoff/pending` or are known:
 - The clock spreads miss their release 1.1 targets: 46.5 ps for `clk_core` (35) and 63.5 ps for `clk_cfg` (45), without derates (derated 73.4 and 89.5). Three changes at their causes were made and recorded (input buffers, gates beside their roots, leaf trim; `runs/clock-trials.rst`), and the release keeps the best figures. After the tree the spreads were 40.8 and 48.1 ps. The fix stage's split leaves, which copy an LVT leaf buffer to a new place, then arrive latest, since the leaf trim runs before them, and `clk_core` past its leaves is limited by the upper tree (about 28 ps at the leaves' inputs) and by about 14 ps between one sink's early and late arrivals. A probe that trimmed the leaves again on route-tenth's extracted wires reached 46.8 and 53.4 ps there and left the flow's setup and hold as they were, so a trim round in the ECO is the next step for `clk_cfg`.
 - Hold at FF has 0.07 ps of margin, on a scan path into `u_regfile.g_window[11].pages_q[12]_reg/SI`, where the flow's own extracted reading was -1.6 ps. The flow repairs hold on the global routes to 10 ps, and such register paths lose up to about 12 ps by the extracted wires. The ECO swaps thresholds for setup only, and RVT hold buffers have no slower flavour to swap to.
 - The timing models' output tables carry the port wire's delay as proportional to the external load, exact at the hand-off load of 10 fF and an estimate at others, and their transition tables still give the driver's slew rather than the slew at the pin (`doc/handoff.rst`).
+- The pipeline model does not catch three of its naive variants at its size: reserved entries served first, a taps' work limit of 6 and posts leaving two edges apart. Those rules rest on their derivation and the bench, and `make model-naive` fails on them (`doc/models.rst`).
 
 Still open from release 1.0, unchanged:
 - An ECO that adds cells on the routed database was tried (`runs/eco-reroute.rst`). Its router works through the whole die at full-route memory, and it is not part of the flow.
 - The bench leaves marks whose bit was already set, and pages of uncertain window, out of the commit figures, since the SRAM writes give only a lower limit of their commit edge (`doc/verification.rst`).
-- The pipeline model does not reach a reservation grant whose work ahead misses its deadline, so that half of the second review's case 2 rests on the bench (`doc/models.rst`).
 - The kit's fast RVT SIMPLE Liberty has other arcs than the slow one on XOR, XNOR and HA cells (`STA-1111` where the flow loads both corners in one session), so the flow's fast-corner hold through those cells may be mistimed. Sign-off times one corner a session.
 - DRC is judged in 78 of the die's 390 windows, and 135,486 markers in 16 rules that stock blocks also break are not judged.
 - The SRAM macros have no layout in the kit, so they are empty cells in the GDS, and their timing and power rest on typical views only.
