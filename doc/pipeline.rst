@@ -100,9 +100,10 @@ The taps therefore switch to admission mode as soon as a post is presented on
    edge and its inserts, taken from the held lookup, follow a fixed path with
    no stall to their banks.
 5. A post's own-page mark is accepted at the edge that accepts the post on
-   ``ring_out``, so it can't be admitted beforehand. It takes its bank's
-   reservation without asking, one edge after the post leaves, and reaches
-   the bank on a path two cycles shorter than a tap beat's. Taps reserve only
+   ``ring_out``, so it can't be admitted beforehand. The tracker presents it
+   from a register one edge after the post leaves at L, it takes its bank's
+   reservation there without asking (the pulse is registered at L + 2), and it
+   reaches the bank on a path two cycles shorter than a tap beat's. Taps reserve only
    while the work ahead is small enough to leave such a mark its deadline,
    posts leave at least three edges apart, so that one bank never gets own-page
    marks faster than it writes them, and posts are accepted at least four edges
