@@ -1,11 +1,10 @@
-Run route-fifteenth: the mended RTL, stopped in detailed routing
-================================================================
+Run route-fifteenth: the mended RTL to its final database
+========================================================
 
 The run built commit de1898c, release 1.2's function with the four port
 mends and the ring-path fixes of rows 45 and 46 of the review, by ``make gds
 FLOW_THREADS=12`` in a fresh clone beside the lock with an empty ``build/``,
-from 06:06. It was stopped at 09:00 in detailed routing, to land the
-work within the session. Run route-fourteenth had built the previous RTL to
+from 06:06 to the final database at 09:40. Run route-fourteenth had built the previous RTL to
 the global routes.
 
 Figures
@@ -30,13 +29,24 @@ Figures
      - setup -9.0 ps, 0 overflow
    * - After the hold repairs and the fixes on the global routes
      - setup -10.3 ps, hold +23.7 ps at SS and +7.8 ps at FF
-   * - Detailed routing, 12 threads, 35.8 GB
-     - violations 57,244 and 9,335 after iterations 0 to 2; not finished when stopped
+   * - Detailed routing
+     - 0 violations after 8 iterations (57,244, 9,335, 7,305, 320, 26, 6, 6,
+       0), 0 antenna, 1 h 41 min on 12 threads, 36.7 GB peak
+   * - Extracted, before and after the flow's threshold swaps
+     - ``func`` at SS -24.1 ps before, -1.2 ps after 5 swaps; ``capture``
+       +20.1 ps with none; hold at FF -0.0 ps in the flow's extraction, which
+       takes vias as shorts
+   * - Finish, final database
+     - 09:40; the GDS was being written at the landing
+   * - ``signoff --only slack`` (run signoff-thirteenth)
+     - 88 of 90 items pass; setup -17.3 ps in ``func`` and ``mbist`` at SS
+       (2 of 24,250 endpoints, the own-page lookup), +20.4 ps in ``shift`` and
+       ``capture``; hold +2.2 ps at FF and +22.5 ps at SS in every mode
 
 Setup
 -----
 
-Every path under the period, from placement on, is the commit tracker's
+Every path under the period, from placement to sign-off, is the commit tracker's
 lookup of the own page of the post in the ring output register, into
 ``u_mark.u_commit.look_dist_q[19]_reg`` and ``look_borrow_q_reg``: each bit of
 the window select register drove 88 AND gates of the window multiplexer
@@ -52,8 +62,9 @@ change at the global routes (``runs/route-sixteenth.rst``).
 Not run
 -------
 
-Extraction, the flow's threshold-swap ECO, the finish stage, the GDS, the
-hand-off views, ``signoff`` and the netlist checks were not reached. The
+Sign-off ran its timing check alone, on the final database at this commit.
+Its other checks, the hand-off views and the netlist checks were not run, and
+the GDS was not yet written when the work landed. The
 stitched database passed ``flow/check_targets.py`` (54.47%, 16 chains of 727
 flops, 27 M7 bands), and CI's flow steps passed on the head's RTL at commit
 f2f3fa7.

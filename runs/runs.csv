@@ -96,3 +96,6 @@ route-fifteenth,de1898c,grt-fixes,func,-10.3,-0.014,23.7,0,,,,,after the hold re
 route-sixteenth,65d2b58,placed,func,20.3,0.0,-7.0,,,,,70567,second window select copy; worktree build at 3 threads; worst clk_core path +36.0
 route-sixteenth,65d2b58,cts,func,-13.7,-0.043,22.1,,,,,,tap lane lookup (u_ingress[3])
 route-sixteenth,65d2b58,grt,func,8.7,0.0,15.7,0,,,,,after the setup repair; tracker send decision and window select; stopped there to free memory
+route-fifteenth,de1898c,drt,func,-24.1,-0.066,-0.0,,0,,,,extracted before the flow's ECO; 8 iterations 57244 to 0; 1 h 41 min on 12 threads; 36.7 GB peak; 0 antenna
+route-fifteenth,de1898c,eco,func,-1.2,-0.001,-0.0,,0,,,,5 threshold swaps in func; none in capture; the own-page lookup alone
+signoff-thirteenth,de1898c,signoff,all,-17.3,-0.028,2.2,,,,,,signoff --only slack on route-fifteenth's final database: 88 of 90 items; setup -17.3 ps func and mbist SS on look_dist_q[19] and look_borrow_q (2 of 24250 endpoints); shift and capture +20.4; hold +2.2 FF and +22.5 SS in every mode

@@ -2,7 +2,7 @@
 
 Kingpost-DTE is the DPU's dirty-tracking engine for live migration. It records which 4 KB guest pages the DPU's emulated virtio-blk and NVMe functions write, holds ring posts until those pages are marked, logs inflight commands, and streams the dirty bitmap and the quiesce snapshot to host software. It is a flat ASAP7 block, `kingpost`, at 1.0 GHz with 13 SRAM macros. Its planned size is about 70,000 standard-cell instances (the first estimate, 50,000, was low), and the head of the tree synthesizes to 70,567 instances (70,554 standard cells, run route-sixteenth) at `COALESCE_DEPTH` 2.
 
-The head of the tree is release 1.2's function in ordinary RTL, with four port defects of release 1.2 mended ([doc/design_review.rst](doc/design_review.rst), rows 40 to 46): a post's own-page mark now reaches its SRAM within 8 cycles while another post waits, every tap has a stated wait bound in admission mode, no port completes a transfer at an edge at which the logic behind it is in reset, and a capture of MBIST_STATUS never shows DONE 1 with cleared fields. STATUS[10] OVERFLOW_ANY, which release 1.2 added by a metal ECO, is an ordinary register on a scan chain. ID still reads 0x4B500101 and IDCODE 0x24B50001. The head is not signed off and not released (see Status): its full build, run route-fifteenth at commit de1898c, reached detailed routing with setup at -10.3 ps after the fixes on the global routes, all of it on the commit tracker's own-page lookup, which the head's RTL has since shortened, and was stopped at the landing before extraction and sign-off. The latest release is 1.2, commit 5b284cc.
+The head of the tree is release 1.2's function in ordinary RTL, with four port defects of release 1.2 mended ([doc/design_review.rst](doc/design_review.rst), rows 40 to 46): a post's own-page mark now reaches its SRAM within 8 cycles while another post waits, every tap has a stated wait bound in admission mode, no port completes a transfer at an edge at which the logic behind it is in reset, and a capture of MBIST_STATUS never shows DONE 1 with cleared fields. STATUS[10] OVERFLOW_ANY, which release 1.2 added by a metal ECO, is an ordinary register on a scan chain. ID still reads 0x4B500101 and IDCODE 0x24B50001. The head is not signed off and not released (see Status): its full build, run route-fifteenth at commit de1898c, was built to its final database with 0 router violations, and sign-off's timing check read setup -17.3 ps in `func` at SS on two endpoints of the commit tracker's own-page lookup, the lookup that the head's RTL has since shortened, with every other path met; the rest of sign-off and the netlist checks have not run on it. The latest release is 1.2, commit 5b284cc.
 
 <img src="doc/layout.png" alt="Layout of kingpost by unit" width="900">
 
@@ -16,9 +16,9 @@ Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and th
 | --- | --- | --- | --- | --- |
 | Setup WNS, placed (flow, ideal clocks) | about -50 ps or better | +30.6 ps | release 1.1's base | +4.1 ps (the tracker's own-page lookup); +20.3 ps with the window select copy of the head (route-sixteenth) |
 | Setup WNS on the global routes, and after the fixes on them (flow) | >= 0 at sign-off | +25.1 ps, +22.0 ps; `mbist` +23.0 ps (-9.1 ps in run route-eighth) | release 1.1's base | -9.0 ps, -10.3 ps (the same lookup); +8.7 ps with the copy, after the setup repair (route-sixteenth) |
-| Setup WNS routed, before and after the ECO (flow, extracted) | >= 0 at sign-off | -32.2 ps, +5.7 ps (11 swaps) | release 1.1's base; the metal ECO's own reading +9.77 ps before and after (`make metal-eco-timing`) | detailed routing stopped at the landing with 9,335 violations after 2 iterations |
-| Setup at SS, worst over every group (sign-off) | >= 0 | +9.8 ps in `func` and `mbist`, +25.0 ps in `shift` and `capture` | +9.8 ps in `func` and `mbist`, +25.0 ps in `shift` and `capture` (unchanged) | not run; -10.3 ps in `func` and `mbist` after the fixes on the global routes (flow), on the own-page lookup |
-| Hold at FF and SS (sign-off) | >= 0 | +0.07 ps at FF (a scan path into `u_regfile.g_window[11].pages_q[12]_reg/SI`; the worst input, `wtap_func[0]`, +2.1 ps), +11.6 ps at SS | +0.05 ps at FF (the same scan path, +0.07 ps before the patch), +11.4 ps at SS | not run; +23.7 ps at SS and +7.8 ps at FF after the fixes on the global routes (flow) |
+| Setup WNS routed, before and after the ECO (flow, extracted) | >= 0 at sign-off | -32.2 ps, +5.7 ps (11 swaps) | release 1.1's base; the metal ECO's own reading +9.77 ps before and after (`make metal-eco-timing`) | -24.1 ps, -1.2 ps (5 swaps), all on the tracker's own-page lookup |
+| Setup at SS, worst over every group (sign-off) | >= 0 | +9.8 ps in `func` and `mbist`, +25.0 ps in `shift` and `capture` | +9.8 ps in `func` and `mbist`, +25.0 ps in `shift` and `capture` (unchanged) | -17.3 ps in `func` and `mbist` (`u_mark.u_commit.look_dist_q[19]_reg` and `look_borrow_q_reg`, the tracker's own-page lookup; every other path +11.6 ps or more), +20.4 ps in `shift` and `capture` |
+| Hold at FF and SS (sign-off) | >= 0 | +0.07 ps at FF (a scan path into `u_regfile.g_window[11].pages_q[12]_reg/SI`; the worst input, `wtap_func[0]`, +2.1 ps), +11.6 ps at SS | +0.05 ps at FF (the same scan path, +0.07 ps before the patch), +11.4 ps at SS | +2.2 ps at FF in every mode, +22.5 ps at SS |
 | Slew, capacitance, clock slew, port skew (sign-off) | Liberty and kit limits | pass (25 of 25, 44 of 44); clock slew 45.4 ps, port skew 18.9 ps | pass (25 of 25, 44 of 44); clock slew 45.4 ps, port skew 18.9 ps | not run |
 | Clock spread without derates, `func` at SS (`make clock-figures`) | `clk_core` <= 35 ps, `clk_cfg` <= 45 ps (release 1.1) | **46.5 ps, 63.5 ps** (derated 73.4, 89.5), pending | release 1.1's trees, unchanged (`clock_tree` kept in `frozen`), pending | not measured |
 | Timing models against flat timing (`make timing-model-check`) | every group within 5 ps | SS and FF 32 of 32, worst 3.9 ps and 2.5 ps | SS and FF every group within 5 ps, worst 3.9 ps and 2.5 ps; fault cases fail | not built (the head is not signed off) |
@@ -34,11 +34,11 @@ Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and th
 | Coverage, lines and branches | 90% | 98.86%, 96.20% | 98.86%, 96.20% on the copy | 98.89%, 96.28% (with the one-bank stress bench) |
 | Mutants, all and control | 26 of 30, 14 of 20 | 100%, 100% | 30 of 30, 20 of 20 on the copy | 29 of 30, 20 of 20 (default draw; `--seed 3` reads 25 of 30) |
 | Static IR drop per rail at the workload's own power | <= 2.4% | 1.88% at the worst rail, 101.7 mW | 1.88% at the worst rail, 101.7 mW | not run |
-| SLVT cells, hold buffer area | <= 25%, < 10% | 8.04% of 79,496 cells, 3.38% (5,225 buffers) | 8.04%, 3.38% | SLVT 14.1% of the synthesized cells; the routed figures not read |
+| SLVT cells, hold buffer area | <= 25%, < 10% | 8.04% of 79,496 cells, 3.38% (5,225 buffers) | 8.04%, 3.38% | 14.1% of the synthesized cells; the routed figures not read |
 | Scan chains | 16, balanced within one flop | 724 flops each, one lockup latch, 74 spare flops off the chains; shift passes with the scan view | release 1.1's chains and scan view; one functional register off the chains (`spare_c21_dff_1`) | 16 of 727 flops, one lockup latch; 11,632 in all, OVERFLOW_ANY on a chain |
-| M7 reserved bands | a third of M7 free of block metal | 27 bands clean (79,073 routed nets) | 27 bands clean | 27 bands blocked in the flow (placed database); wires not checked |
-| Router DRC, antenna | 0 | 0 after 8 iterations (63 min on 12 threads, 36.9 GB peak), 0 antenna; sign-off's routing check passes | 60 patched nets routed with 0 violations, and 0 on them in the router's check; sign-off's routing and drc pass | 9,335 router violations after 2 iterations when stopped |
-| Complete `signoff` run | SIGNOFF PASS | `--record`: SIGNOFF FAIL, 27 passed, failed `slack` and `rebuilt` only as Status explains; `--release` at 1f502c8: SIGNOFF PASS (30) | `--record` (signoff-twelfth): SIGNOFF PASS (31); `--release` at 5b284cc: SIGNOFF PASS (32) | not run |
+| M7 reserved bands | a third of M7 free of block metal | 27 bands clean (79,073 routed nets) | 27 bands clean | 27 bands blocked in the flow; the routed wires not checked |
+| Router DRC, antenna | 0 | 0 after 8 iterations (63 min on 12 threads, 36.9 GB peak), 0 antenna; sign-off's routing check passes | 60 patched nets routed with 0 violations, and 0 on them in the router's check; sign-off's routing and drc pass | 0 after 8 iterations (1 h 41 min on 12 threads, 36.7 GB peak), 0 antenna; sign-off's `routing` and `drc` not run |
+| Complete `signoff` run | SIGNOFF PASS | `--record`: SIGNOFF FAIL, 27 passed, failed `slack` and `rebuilt` only as Status explains; `--release` at 1f502c8: SIGNOFF PASS (30) | `--record` (signoff-twelfth): SIGNOFF PASS (31); `--release` at 5b284cc: SIGNOFF PASS (32) | timing only (`--only slack`, signoff-thirteenth): setup fails on the two lookup endpoints; the other checks and the netlist checks not run |
 
 ## Changes since release 1.2
 
@@ -125,17 +125,17 @@ You need these on the PATH, with the ASAP7 platform in `$FLOW_HOME` (`/opt/orfs/
 
 ## Status
 
-The head of the tree is not signed off. Its RTL mends the four port defects, and the bench shows each mend: the twelve runs pass with every new check, each new check fails on release 1.2's RTL (sign-off's `faults` check plants that RTL as `tests/faults/rtl_as_released.patch`), and the one-bank stress bench holds own-page marks to L + 8 and tap waits to 37 cycles at worst. Run route-fifteenth built commit de1898c, the mends without the second window select register, from a fresh clone at 12 threads; its flow reached detailed routing, with setup at -10.3 ps after the fixes on the global routes on the commit tracker's own-page lookup alone, and was stopped at the landing with 9,335 router violations after 2 iterations, before extraction and sign-off (`runs/route-fifteenth.rst`). Commit 65d2b58 adds the register, and run route-sixteenth took that RTL to the global routes at +8.7 ps, where the tracker's send decision into the ring output register is now the worst path. A full build of the head and its `signoff` run in every mode and corner, with the netlist checks, have not run. The interface, mark path and pipeline pages, the bench and the models describe the head.
+The head of the tree is not signed off. Its RTL mends the four port defects, and the bench shows each mend: the twelve runs pass with every new check, each new check fails on release 1.2's RTL (sign-off's `faults` check plants that RTL as `tests/faults/rtl_as_released.patch`), and the one-bank stress bench holds own-page marks to L + 8 and tap waits to 37 cycles at worst. Run route-fifteenth built commit de1898c, the mends without the second window select register, from a fresh clone at 12 threads; its flow routed it with 0 violations and read -1.2 ps after 5 threshold swaps, and sign-off's timing check (`--only slack`, run signoff-thirteenth) read setup -17.3 ps in `func` and `mbist` at SS, on two endpoints of the commit tracker's own-page lookup alone (every other path +11.6 ps or more), +20.4 ps in `shift` and `capture`, and hold +2.2 ps at FF and +22.5 ps at SS in every mode. The rest of sign-off, the hand-off views and the netlist checks have not run on it (`runs/route-fifteenth.rst`). Commit 65d2b58 adds the register, and run route-sixteenth took that RTL to the global routes at +8.7 ps, where the tracker's send decision into the ring output register is now the worst path. A full build of the head and its `signoff` run in every mode and corner, with the netlist checks, have not run. The interface, mark path and pipeline pages, the bench and the models describe the head.
 
 These stand open (`signoff/pending` holds the rows that sign-off reads):
-- Setup in `func` and `mbist` at SS on the commit tracker's paths: the own-page lookup in route-fifteenth (-10.3 ps after the fixes on the global routes, flow), and in route-sixteenth the send decision, at +8.7 ps on the global routes against the +25 ps from which release 1.1 lost 54 ps to the extracted wires. The next build should restructure the send decision, whose ready test now also reads the own-page guard.
+- Setup in `func` and `mbist` at SS on the commit tracker's paths: the own-page lookup in route-fifteenth (-17.3 ps at sign-off on `look_dist_q[19]` and `look_borrow_q`), and in route-sixteenth the send decision, at +8.7 ps on the global routes against the +25 ps from which release 1.1 lost 54 ps to the extracted wires. The next build should restructure the send decision, whose ready test now also reads the own-page guard.
 - The hand-off views in `handoff/` are release 1.1's, and `runs/signoff.csv` holds release 1.2's figures, so `rebuilt` and `record` fail until a build of the head is signed off with `--record` and its views are committed.
 - The clock spreads of release 1.1 (`signoff/pending`), not measured on route-fifteenth.
-- The head keeps release 1.2's ID and IDCODE. Its chains differ from release 1.2's (OVERFLOW_ANY is on a chain), so a release of this layout needs its own revision in both, as the review of the release 2.0 plan found for any rebuilt die.
+- The head keeps release 1.2's ID and IDCODE. Its chains differ from release 1.2's (OVERFLOW_ANY is on a chain), so a release of this layout needs its own revision in both, or a tester that picks its scan definition by IDCODE would shift release 1.2's chain order into it.
 - The interface's bound on a tap's wait (192 cycles in admission mode, 96 while a post waits) rests on the derivation in the mark path page and on the benches (worst 29 and 37 cycles), not on a proof. The pipeline model does not catch three of its naive variants at its size: reserved entries served first, a taps' work limit of 6 and posts leaving two edges apart. Those rules rest on their derivation and the benches, and `make model-naive` fails on them (`doc/models.rst`).
 - The mutant draw with `--seed 3` catches 25 of 30, one under the bar that binds the default draw, on a survivor in the tracker's activation (`fresh_q` of slot 0 cleared by slot 2's activation) that the verification page argues changes no output, without a proof; `--seed 2` leaves five survivors with reasons there.
 - Posts are now accepted at least four edges apart, and not while a ready post waits to be sent, so the ring input takes fewer posts under load; the requirements set no rate for ring posts.
-- Release 1.2's own items that the head no longer has: the unscanned OVERFLOW_ANY flop and its ECO's two one-cycle mutants.
+- The OVERFLOW_ANY register is scanned at the head, so release 1.2's unknown at `axil_rdata[10]_reg` in capture does not arise there.
 - Carried from releases 1.0 and 1.1: hold at FF was thin on release 1.1 (+0.07 ps on a scan path), the timing models' port-wire delay is exact only at 10 fF, DRC is judged in 78 of the die's 390 windows, the SRAMs are empty cells with typical views only, the netlist shift run does not check polarity inside a chain, and an ECO that adds cells on the routed database is not part of the flow (`runs/eco-reroute.rst`).
 
 CI's steps passed in a fresh clone of f2f3fa7 with an empty HOME (bench, coverage and mutants 6 minutes, depths 2 minutes, flow to the stitch, early sign-off and target checks 14 minutes at 3 flow threads, beside the detailed routing of route-fifteenth).
