@@ -254,8 +254,8 @@ module kp_commit_tracker (
       send_data = send_data | ({128{send_slot == 2'(i)}} & data_q[i]);
   end
 
-  // Ring output register. The port's ready steers the valid flop directly,
-  // so that the sink never takes a post twice.
+  // Ring output register. The port's ready steers the valid and data flops
+  // directly so that posts can leave on consecutive edges.
   always_ff @(posedge clk) begin
     if (rst)
       ring_out_valid_q <= 1'b0;
@@ -264,25 +264,14 @@ module kp_commit_tracker (
   end
 
   logic [15:0] out_onehot_q;
-  logic [15:0] out_onehot_low_q;
 
   always_ff @(posedge clk) begin
     if (send) begin
       ring_out_data <= send_data;
+      out_onehot_q <= 16'd1 << send_data[67:64];
       out_slot_q <= send_slot;
     end
     out_slot_seen_q <= out_slot_q;
-  end
-
-  // Register the window select twice. The copy for the low base bits feeds
-  // only the subtraction, the longest path of the lookup, and carries keep,
-  // because synthesis would otherwise merge the two.
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (send) begin
-      out_onehot_q <= 16'd1 << send_data[67:64];
-      out_onehot_low_q <= 16'd1 << send_data[67:64];
-    end
   end
 
   // Look up the own page of the post on ring_out in every cycle. The lookup
@@ -304,8 +293,7 @@ module kp_commit_tracker (
     out_offset = '0;
     out_enable = 1'b0;
     for (int f = 0; f < 16; f++) begin
-      out_base[19:0] = out_base[19:0] | ({20{out_onehot_low_q[f]}} & win_base[52*f +: 20]);
-      out_base[51:20] = out_base[51:20] | ({32{out_onehot_q[f]}} & win_base[52*f + 20 +: 32]);
+      out_base = out_base | ({52{out_onehot_q[f]}} & win_base[52*f +: 52]);
       out_limit = out_limit | ({18{out_onehot_q[f]}} & win_pages[18*f +: 18]);
       out_offset = out_offset | ({17{out_onehot_q[f]}} & win_offset[17*f +: 17]);
       out_enable = out_enable | (out_onehot_q[f] & win_enable[f]);
