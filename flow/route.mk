@@ -53,7 +53,7 @@ STAGE_DEPS := flow/libs.tcl flow/layer_rc.tcl $(SDC_FILES) $(FLOW_LIB)/.unpacked
 # Every routing session drops repeated global-route guides (flow/guides.tcl)
 ROUTE_DEPS := flow/guides.tcl
 
-.PHONY: cts grt route eco finish gds
+.PHONY: cts grt route eco finish gds signoff-swaps-timing
 
 cts: $(FLOW_OUT)/6_cts.odb
 grt: $(FLOW_OUT)/7_grt.odb
@@ -179,9 +179,33 @@ $(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/8_drt.odb flow/eco.tcl flow/eco_apply.py $(ST
 	ECO_IN=9_eco_capture ECO_OUT=9_eco $(OPENROAD_PY) flow/eco_apply.py 2>&1 | tee $(FLOW_OUT)/logs/9_7_eco_apply_mbist.log
 	test -f $@
 
+# Sign-off ECO on the routed database: the threshold swaps listed in
+# flow/signoff_swaps.txt, chosen from sign-off's own paths and parasitics,
+# which the flow's rounds above do not read. Swaps change no wire.
+$(FLOW_OUT)/9_swaps.odb: $(FLOW_OUT)/9_eco.odb flow/signoff_swaps.txt flow/eco_apply.py
+	grep -v '^#' flow/signoff_swaps.txt > $(FLOW_OUT)/9_swaps_swaps.txt
+	rm -f $@
+	ECO_IN=9_eco ECO_OUT=9_swaps $(OPENROAD_PY) flow/eco_apply.py 2>&1 | tee $(FLOW_OUT)/logs/9_8_eco_apply_signoff.log
+	test -f $@
+
+# Timing of those swaps on a database and a sign-off run's parasitics, in
+# each mode, with one corner a session: make signoff-swaps-timing
+# SWAPS_DB=... SWAPS_PARASITICS=<run>/parasitics
+SWAPS_DB ?= $(FLOW_OUT)/final.odb
+SWAPS_PARASITICS ?= build/signoff-full/parasitics
+SWAPS_CORNERS ?= SS FF
+signoff-swaps-timing:
+	@for corner in $(SWAPS_CORNERS); do for sdc in $(FUNC_SDC) $(MBIST_SDC) $(SHIFT_SDC) $(CAPTURE_SDC); do \
+	  SWAPS_DB=$(SWAPS_DB) SWAPS_CORNER=$$corner SWAPS_SPEF=$(SWAPS_PARASITICS)/$$corner.spef SWAPS_SDC=$$sdc \
+	    $(OPENROAD) flow/signoff_swaps.tcl > $(FLOW_OUT)/logs/signoff_swaps.log 2>&1; \
+	  grep '^signoff-swaps:' $(FLOW_OUT)/logs/signoff_swaps.log; \
+	  grep -q '^signoff-swaps: after mode' $(FLOW_OUT)/logs/signoff_swaps.log || \
+	    { echo "FAIL signoff-swaps-timing: no timing after the swaps, see $(FLOW_OUT)/logs/signoff_swaps.log"; exit 1; }; \
+	done; done
+
 # Fill, final database, netlist and parasitics, with a report in each mode
-$(FLOW_OUT)/final.odb: $(FLOW_OUT)/9_eco.odb flow/finish.tcl $(STAGE_DEPS)
-	FINISH_IN=9_eco FINISH_SDC=$(FUNC_SDC) \
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/9_swaps.odb flow/finish.tcl $(STAGE_DEPS)
+	FINISH_IN=9_swaps FINISH_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/finish.tcl -log $(FLOW_OUT)/logs/10_final_func.log
 	for sdc in $(MBIST_SDC) $(SHIFT_SDC) $(CAPTURE_SDC); do \
 	  FINISH_IN=final FINISH_SDC=$$sdc \
