@@ -47,6 +47,6 @@ report after
 foreach {name old new} $swaps {
   set pin [get_pins -quiet $name/D]
   if {$pin ne ""} {
-    puts "signoff-swaps: after mode $mode corner $corner $name/D setup_ps [ps [get_property $pin slack_max]] hold_ps [ps [get_property $pin slack_min]]"
+    puts "signoff-swaps: after mode $mode corner $corner $name/D setup_ps [ps [sta::time_ui_sta [get_property $pin slack_max]]] hold_ps [ps [sta::time_ui_sta [get_property $pin slack_min]]]"
   }
 }
