@@ -161,6 +161,11 @@ outline and pins, and they narrow the leaves' spread, which the tree
 builder's own balancing leaves at about 50 ps for ``clk_core``
 (``runs/clock-trials.rst``).
 
+The sign-off ECO stage (``flow/signoff_swaps.txt``) moves one more leaf
+buffer for setup: in run route-fifteenth, the ``clk_core`` leaf of the
+commit tracker's window select registers, from RVT to SLVT, so that those
+registers launch 15 ps earlier into the own-page lookup.
+
 ``make clock-figures`` reads the final database with one corner loaded, in
 ``func`` and ``shift`` at SS and FF. For each clock it reports the earliest
 and the latest arrival at its sinks and their difference, the spread, once
@@ -364,6 +369,63 @@ leaves' inputs by about 28 ps. The spread over the ``tck`` port
 registers is wider than that over all its sinks, because it includes the TDO
 register, which an inverted ``tck`` clocks. The spread over all sinks is
 read on the rising edge of the clock and leaves that register out.
+
+Run route-fifteenth (commit de1898c, the head's RTL, with the sign-off
+swaps of ``flow/signoff_swaps.txt``) built the trees again with the same
+flow. Its final database gives the figures below, again the same in
+``func`` and ``shift`` apart from the port registers. The sinks are 10,157
+for ``clk_core``, 1,567 for ``clk_cfg`` and 52 for ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion (ps)
+     - Spread (ps)
+     - Spread, derated (ps)
+     - Port registers, spread (ps)
+   * - ``clk_core``
+     - SS
+     - 238.2 to 279.5
+     - 41.4
+     - 67.2
+     - 38.1
+   * - ``clk_core``
+     - FF
+     - 151.6 to 182.4
+     - 30.8
+     - 47.5
+     - 29.6
+   * - ``clk_cfg``
+     - SS
+     - 260.0 to 337.6
+     - 77.6
+     - 107.5
+     - 22.6 (``func``), 36.5 (``shift``)
+   * - ``clk_cfg``
+     - FF
+     - 161.9 to 230.2
+     - 68.2
+     - 87.8
+     - 16.2 (``func``), 21.0 (``shift``)
+   * - ``tck``
+     - SS
+     - 138.9 to 152.0
+     - 13.0
+     - 27.6
+     - 12.2
+   * - ``tck``
+     - FF
+     - 86.7 to 94.3
+     - 7.6
+     - 16.7
+     - 10.8
+
+Both targets are still missed, by ``clk_core`` at 41.4 ps and by
+``clk_cfg`` at 77.6 ps, 14 ps further than on release 1.1's trees. The
+cause of the wider ``clk_cfg`` spread on this database has not been traced.
+Sign-off's clock slew and port skew checks pass on it.
 
 Window clock gates
 ------------------

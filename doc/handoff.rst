@@ -292,6 +292,12 @@ corners, the worst 3.9 ps at SS and 2.5 ps at FF (``wtap_`` inputs, hold),
 and the fault case fails with the ``harv_`` outputs moved from -0.2 to
 -20.2 ps in setup and from 2.9 to 22.9 ps in hold.
 
+On the final database of run route-fifteenth, after the sign-off swaps, the
+views in ``handoff/`` give every figure within 5 ps of flat timing at both
+corners, the worst 2.7 ps at SS (``harv_`` outputs, hold) and 1.6 ps at FF
+(``tap_`` inputs, hold), and the fault case fails with the ``harv_`` outputs
+moved from -0.2 to -20.2 ps in setup and from 2.7 to 22.7 ps in hold.
+
 On the final database of run route-fifth, with the late model alone, the
 check failed. The table gives the model's worst slack less the flat one, so
 a positive figure means that the model is optimistic.
@@ -492,8 +498,8 @@ reads the file back and shifts the netlist by it alone, so a wrong port,
 length, polarity or cell place fails there (:doc:`verification`).
 
 The table gives the chains of run route-fifteenth's stitched database, as
-``make check-targets`` traced them. The committed views are still release
-1.1's, since the head has no signed-off layout yet.
+``make check-targets`` traced them. The committed abstract and models are
+those of run route-fifteenth's final database, after the sign-off swaps.
 
 .. list-table::
    :header-rows: 1

@@ -4,8 +4,14 @@ Run route-fifteenth: the mended RTL to its final database
 The run built commit de1898c, release 1.2's function with the four port
 mends and the ring-path fixes of rows 45 and 46 of the review, by ``make gds
 FLOW_THREADS=12`` in a fresh clone beside the lock with an empty ``build/``,
-from 06:06 to the final database at 09:40. Run route-fourteenth had built the previous RTL to
-the global routes.
+from 06:06 to the final database at 09:40 and the GDS at 09:54. Run
+route-fourteenth had built the previous RTL to the global routes. Sign-off's
+timing check on that database (run signoff-thirteenth) found two setup
+misses, and commit 54c3e7a added the sign-off ECO stage, which the same
+clone, checked out at the later commits, ran on the same routed database
+(``make build/flow/final.gds FLOW_THREADS=12`` remade only ``9_swaps.odb``,
+the final database and the GDS). The rest of the head's tree equals commit
+de1898c in ``rtl/``, ``constraints/`` and ``flow/`` apart from that stage.
 
 Figures
 -------
@@ -37,11 +43,20 @@ Figures
        +20.1 ps with none; hold at FF -0.0 ps in the flow's extraction, which
        takes vias as shorts
    * - Finish, final database
-     - 09:40; the GDS was being written at the landing
+     - 09:40, GDS at 09:54; the flow's final report read ``func`` at SS
+       -24.1 ps, where its swap round had read -1.2 ps after the swaps (the
+       difference was not traced)
    * - ``signoff --only slack`` (run signoff-thirteenth)
      - 88 of 90 items pass; setup -17.3 ps in ``func`` and ``mbist`` at SS
        (2 of 24,250 endpoints, the own-page lookup), +20.4 ps in ``shift`` and
        ``capture``; hold +2.2 ps at FF and +22.5 ps at SS in every mode
+   * - Sign-off swaps (``9_swaps.odb``, commit 54c3e7a)
+     - 19 threshold swaps, every wire kept; ``make signoff-swaps-timing`` on
+       run signoff-thirteenth's parasitics: ``func`` and ``mbist`` at SS
+       -17.3 ps before, +11.7 ps after; the flow's final report +5.9 ps in
+       ``func`` and ``mbist``, +20.1 ps in ``shift`` and ``capture``
+   * - Full sign-off (run signoff-fourteenth)
+     - see ``runs/signoff-fourteenth.rst``
 
 Setup
 -----
@@ -59,13 +74,37 @@ placement of the tracker. Commit 65d2b58 gives the low base bits
 their own copy of the select register, and run route-sixteenth judged that
 change at the global routes (``runs/route-sixteenth.rst``).
 
-Not run
--------
+Sign-off ECO
+------------
 
-Sign-off ran its timing check alone, on the final database at this commit.
-Its other checks, the hand-off views and the netlist checks were not run, and
-the GDS was not yet written when the work landed. The
-stitched database passed ``flow/check_targets.py`` (54.47%, 16 chains of 727
-flops, 27 M7 bands), and CI's flow steps passed on the head's RTL at commit
-f2f3fa7.
+Every cell of the lookup's data path was already SLVT, so the stage takes
+the time from its ends. Sign-off's path starts at ``out_onehot_q[2]_reg``,
+an LVT ``SDFHx1`` whose output drives four buffers to the window
+multiplexer, and its clock arrives through ``clkbuf_leaf_797``, the one RVT
+leaf buffer on the path, 41 ps after the capturing registers' clock (30 ps
+after the common-path credit). The stage moves the 16 window select
+registers and the two capturing registers to SLVT and that leaf buffer to
+SLVT. ``flow/signoff_swaps.txt`` lists the swaps and gives the reason of
+each; ``flow/eco_apply.py`` makes them and fails on a cell whose master is
+not the one listed, as it did when given an RVT master for
+``look_borrow_q_reg``, an LVT cell.
 
+``make signoff-swaps-timing`` times the swaps on the database before them
+with run signoff-thirteenth's parasitics, one corner a session, making them
+in the session only:
+
+.. code-block:: text
+
+   SWAPS_TIMING_RESULTS
+
+The leaf buffer's 11 registers lose the same 15 ps at their own inputs,
+which read +15.7 ps or more afterwards. Hold does not change in any mode.
+The share of SLVT cells changes by 19 cells.
+
+Clock spread
+------------
+
+``make clock-figures`` on the final database after the swaps: ``clk_core``
+41.4 ps and ``clk_cfg`` 77.6 ps in ``func`` at SS without derates, against
+the targets of 35 and 45 ps (``doc/clocking.rst``). The target stays
+missed, and ``signoff/pending`` keeps its row.

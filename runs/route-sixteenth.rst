@@ -6,7 +6,7 @@ paths under the period (``u_mark.u_commit.look_dist_q[19]_reg``, -43.5 ps on
 the global routes after the hold fixes). Commit 65d2b58 gives the lookup's
 low base bits a second copy of the window select register. This run judged
 the change at placement and on the global routes: ``make grt FLOW_THREADS=3``
-on the RTL of 65d2b58 (the head's RTL), in a worktree whose ``build/`` held
+on the RTL of 65d2b58, in a worktree whose ``build/`` held
 only a synthesis of the same RTL. It ran beside route-fifteenth's detailed
 routing and was stopped after the setup repair on the global routes, to keep
 that routing's memory free.
@@ -39,3 +39,8 @@ register and the window select (+8.7 to +11 ps). Release 1.1 read +25.1 ps at th
 extracted wires, so +8.7 ps is not yet enough for a clean detailed route.
 The send decision now also reads the three-cycle hold of the own-page guard
 beside the pending report, and has not been restructured.
+
+Commit 2c3cfaa took the copy out again, so that ``rtl/`` is the RTL that
+run route-fifteenth laid out, and that layout was closed by threshold swaps
+on its routed database (``runs/route-fifteenth.rst``). The copy and a
+restructured send decision remain a way to margin for a future full build.

@@ -1,8 +1,8 @@
 # Kingpost-DTE
 
-Kingpost-DTE is the DPU's dirty-tracking engine for live migration. It records which 4 KB guest pages the DPU's emulated virtio-blk and NVMe functions write, holds ring posts until those pages are marked, logs inflight commands, and streams the dirty bitmap and the quiesce snapshot to host software. It is a flat ASAP7 block, `kingpost`, at 1.0 GHz with 13 SRAM macros. Its planned size is about 70,000 standard-cell instances (the first estimate, 50,000, was low), and the head of the tree synthesizes to 70,567 instances (70,554 standard cells, run route-sixteenth) at `COALESCE_DEPTH` 2.
+Kingpost-DTE is the DPU's dirty-tracking engine for live migration. It records which 4 KB guest pages the DPU's emulated virtio-blk and NVMe functions write, holds ring posts until those pages are marked, logs inflight commands, and streams the dirty bitmap and the quiesce snapshot to host software. It is a flat ASAP7 block, `kingpost`, at 1.0 GHz with 13 SRAM macros. Its planned size is about 70,000 standard-cell instances (the first estimate, 50,000, was low), and the head of the tree synthesizes to 70,862 instances (70,849 standard cells and 13 macros, run route-fifteenth) at `COALESCE_DEPTH` 2.
 
-The head of the tree is release 1.2's function in ordinary RTL, with four port defects of release 1.2 mended ([doc/design_review.rst](doc/design_review.rst), rows 40 to 46): a post's own-page mark now reaches its SRAM within 8 cycles while another post waits, every tap has a stated wait bound in admission mode, no port completes a transfer at an edge at which the logic behind it is in reset, and a capture of MBIST_STATUS never shows DONE 1 with cleared fields. STATUS[10] OVERFLOW_ANY, which release 1.2 added by a metal ECO, is an ordinary register on a scan chain. ID still reads 0x4B500101 and IDCODE 0x24B50001. The head is not signed off and not released (see Status): its full build, run route-fifteenth at commit de1898c, was built to its final database with 0 router violations, and sign-off's timing check read setup -17.3 ps in `func` at SS on two endpoints of the commit tracker's own-page lookup, the lookup that the head's RTL has since shortened, with every other path met; the rest of sign-off and the netlist checks have not run on it. The latest release is 1.2, commit 5b284cc.
+The head of the tree is release 1.2's function in ordinary RTL, with four port defects of release 1.2 mended ([doc/design_review.rst](doc/design_review.rst), rows 40 to 46): a post's own-page mark now reaches its SRAM within 8 cycles while another post waits, every tap has a stated wait bound in admission mode, no port completes a transfer at an edge at which the logic behind it is in reset, and a capture of MBIST_STATUS never shows DONE 1 with cleared fields. STATUS[10] OVERFLOW_ANY, which release 1.2 added by a metal ECO, is an ordinary register on a scan chain. ID still reads 0x4B500101 and IDCODE 0x24B50001. The head's layout is run route-fifteenth, a full build of commit de1898c, whose `rtl/`, `constraints/` and `flow/` the head keeps, closed by the flow's sign-off ECO stage of 19 threshold swaps on its routed database (commit 54c3e7a). @@VERDICT_INTRO@@ It is not a release (see Status). The latest release is 1.2, commit 5b284cc.
 
 <img src="doc/layout.png" alt="Layout of kingpost by unit" width="900">
 
@@ -10,19 +10,19 @@ The picture is the placed database of run route-fifteenth (`runs/route-fifteenth
 
 ## Targets and results
 
-Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and the clock uncertainty in. The SRAM macros have typical views only, so figures that rest on their timing or power are estimates. "Flow" figures come from the project's flow reports; "sign-off" figures from `signoff` runs. The release 1.1 column is run route-eleventh and its sign-off (`runs/signoff-ninth.rst`, `runs/release-1.1.rst`), and the release 1.2 column run metal-eco-third on run route-thirteenth's rebuild of release 1.1 and its sign-off, signoff-twelfth (`runs/release-1.2.rst`); release 1.0's figures are in `runs/release-1.0.rst`. The head's column is run route-fifteenth (commit de1898c, `runs/route-fifteenth.rst`) for the layout, with the head's bench (commit f2f3fa7) for the bench figures; run route-sixteenth took the head's RTL (the second window select register of commit 65d2b58) to the global routes.
+Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and the clock uncertainty in. The SRAM macros have typical views only, so figures that rest on their timing or power are estimates. "Flow" figures come from the project's flow reports; "sign-off" figures from `signoff` runs. The release 1.1 column is run route-eleventh and its sign-off (`runs/signoff-ninth.rst`, `runs/release-1.1.rst`), and the release 1.2 column run metal-eco-third on run route-thirteenth's rebuild of release 1.1 and its sign-off, signoff-twelfth (`runs/release-1.2.rst`); release 1.0's figures are in `runs/release-1.0.rst`. The head's column is run route-fifteenth (commit de1898c, `runs/route-fifteenth.rst`) for the layout, with the sign-off swaps of commit 54c3e7a, and its sign-off, run signoff-fourteenth (`runs/signoff-fourteenth.rst`), which also gives the bench figures.
 
 | Target | Limit | Release 1.1 | Release 1.2 (ECO) | Head (route-fifteenth) |
 | --- | --- | --- | --- | --- |
-| Setup WNS, placed (flow, ideal clocks) | about -50 ps or better | +30.6 ps | release 1.1's base | +4.1 ps (the tracker's own-page lookup); +20.3 ps with the window select copy of the head (route-sixteenth) |
-| Setup WNS on the global routes, and after the fixes on them (flow) | >= 0 at sign-off | +25.1 ps, +22.0 ps; `mbist` +23.0 ps (-9.1 ps in run route-eighth) | release 1.1's base | -9.0 ps, -10.3 ps (the same lookup); +8.7 ps with the copy, after the setup repair (route-sixteenth) |
-| Setup WNS routed, before and after the ECO (flow, extracted) | >= 0 at sign-off | -32.2 ps, +5.7 ps (11 swaps) | release 1.1's base; the metal ECO's own reading +9.77 ps before and after (`make metal-eco-timing`) | -24.1 ps, -1.2 ps (5 swaps), all on the tracker's own-page lookup |
-| Setup at SS, worst over every group (sign-off) | >= 0 | +9.8 ps in `func` and `mbist`, +25.0 ps in `shift` and `capture` | +9.8 ps in `func` and `mbist`, +25.0 ps in `shift` and `capture` (unchanged) | -17.3 ps in `func` and `mbist` (`u_mark.u_commit.look_dist_q[19]_reg` and `look_borrow_q_reg`, the tracker's own-page lookup; every other path +11.6 ps or more), +20.4 ps in `shift` and `capture` |
+| Setup WNS, placed (flow, ideal clocks) | about -50 ps or better | +30.6 ps | release 1.1's base | +4.1 ps (the tracker's own-page lookup) |
+| Setup WNS on the global routes, and after the fixes on them (flow) | >= 0 at sign-off | +25.1 ps, +22.0 ps; `mbist` +23.0 ps (-9.1 ps in run route-eighth) | release 1.1's base | -9.0 ps, -10.3 ps (the same lookup) |
+| Setup WNS routed, before and after the ECO (flow, extracted) | >= 0 at sign-off | -32.2 ps, +5.7 ps (11 swaps) | release 1.1's base; the metal ECO's own reading +9.77 ps before and after (`make metal-eco-timing`) | -24.1 ps, -1.2 ps (5 swaps), all on the tracker's own-page lookup; the final report +5.9 ps after the 19 sign-off swaps |
+| Setup at SS, worst over every group (sign-off) | >= 0 | +9.8 ps in `func` and `mbist`, +25.0 ps in `shift` and `capture` | +9.8 ps in `func` and `mbist`, +25.0 ps in `shift` and `capture` (unchanged) | +11.7 ps in `func` and `mbist` (`u_mark.u_commit.look_dist_q[19]_reg`, the tracker's own-page lookup; -17.3 ps before the sign-off swaps, run signoff-thirteenth), +20.4 ps in `shift` and `capture` |
 | Hold at FF and SS (sign-off) | >= 0 | +0.07 ps at FF (a scan path into `u_regfile.g_window[11].pages_q[12]_reg/SI`; the worst input, `wtap_func[0]`, +2.1 ps), +11.6 ps at SS | +0.05 ps at FF (the same scan path, +0.07 ps before the patch), +11.4 ps at SS | +2.2 ps at FF in every mode, +22.5 ps at SS |
-| Slew, capacitance, clock slew, port skew (sign-off) | Liberty and kit limits | pass (25 of 25, 44 of 44); clock slew 45.4 ps, port skew 18.9 ps | pass (25 of 25, 44 of 44); clock slew 45.4 ps, port skew 18.9 ps | not run |
-| Clock spread without derates, `func` at SS (`make clock-figures`) | `clk_core` <= 35 ps, `clk_cfg` <= 45 ps (release 1.1) | **46.5 ps, 63.5 ps** (derated 73.4, 89.5), pending | release 1.1's trees, unchanged (`clock_tree` kept in `frozen`), pending | not measured |
-| Timing models against flat timing (`make timing-model-check`) | every group within 5 ps | SS and FF 32 of 32, worst 3.9 ps and 2.5 ps | SS and FF every group within 5 ps, worst 3.9 ps and 2.5 ps; fault cases fail | not built (the head is not signed off) |
-| Instances after synthesis | about 70,000 | 69,946 (11,640 flops) | 71,213 in the copy's synthesis, the layout's 79,496 cells unchanged | 70,862 (11,688 flops); 70,567 at the head |
+| Slew, capacitance, clock slew, port skew (sign-off) | Liberty and kit limits | pass (25 of 25, 44 of 44); clock slew 45.4 ps, port skew 18.9 ps | pass (25 of 25, 44 of 44); clock slew 45.4 ps, port skew 18.9 ps | pass (25 of 25, 44 of 44); clock slew 56.8 ps, port skew 17.6 ps |
+| Clock spread without derates, `func` at SS (`make clock-figures`) | `clk_core` <= 35 ps, `clk_cfg` <= 45 ps (release 1.1) | **46.5 ps, 63.5 ps** (derated 73.4, 89.5), pending | release 1.1's trees, unchanged (`clock_tree` kept in `frozen`), pending | **41.4 ps, 77.6 ps** (derated 67.2, 107.5), pending |
+| Timing models against flat timing (`make timing-model-check`) | every group within 5 ps | SS and FF 32 of 32, worst 3.9 ps and 2.5 ps | SS and FF every group within 5 ps, worst 3.9 ps and 2.5 ps; fault cases fail | SS and FF every group within 5 ps, worst 2.7 ps and 1.6 ps; the fault cases and `integration-check`'s fault case fail as they must |
+| Instances after synthesis | about 70,000 | 69,946 (11,640 flops) | 71,213 in the copy's synthesis, the layout's 79,496 cells unchanged | 70,862 (11,688 flops) |
 | Die area (`die_area_um2`, locked goal) | 36,550 to 36,600 um2 | 36,582 um2 | 36,582 um2 (outline kept in `frozen`) | 36,582 um2 |
 | Utilization of the stitched database, aspect ratio | 54 +/- 1%, 1.8:1 | 54.22% with the spares, 1.8:1; 58.0% routed | release 1.1's | 54.47%, 1.8:1 |
 | Spare cells | about 1% of the standard-cell area | 37 clusters, 777 gates, 74 flops and 74 tie cells, 115.4 um2, 1.02% routed (`make spare-cells`) | 26 gates and 1 flop used; 751 gates, 73 flops and 74 tie cells left (`make eco-netlist-checks`) | 37 clusters, 851 cells and 74 tie cells, 115.4 um2, 1.14% at the stitch |
@@ -33,7 +33,7 @@ Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and th
 | Bench at `COALESCE_DEPTH` 4 and 8 | every run passes | 13 of 13 each (CI, 069988e) | 13 of 13 each on the copy | 13 of 13 each |
 | Coverage, lines and branches | 90% | 98.86%, 96.20% | 98.86%, 96.20% on the copy | 98.89%, 96.28% (with the one-bank stress bench) |
 | Mutants, all and control | 26 of 30, 14 of 20 | 100%, 100% | 30 of 30, 20 of 20 on the copy | 29 of 30, 20 of 20 (default draw; `--seed 3` reads 25 of 30) |
-| Static IR drop per rail at the workload's own power | <= 2.4% | 1.88% at the worst rail, 101.7 mW | 1.88% at the worst rail, 101.7 mW | not run |
+| Static IR drop per rail at the workload's own power | <= 2.4% | 1.88% at the worst rail, 101.7 mW | 1.88% at the worst rail, 101.7 mW | 1.88% at the worst rail, 102.2 mW |
 | SLVT cells, hold buffer area | <= 25%, < 10% | 8.04% of 79,496 cells, 3.38% (5,225 buffers) | 8.04%, 3.38% | 14.1% of the synthesized cells; the routed figures not read |
 | Scan chains | 16, balanced within one flop | 724 flops each, one lockup latch, 74 spare flops off the chains; shift passes with the scan view | release 1.1's chains and scan view; one functional register off the chains (`spare_c21_dff_1`) | 16 of 727 flops, one lockup latch; 11,632 in all, OVERFLOW_ANY on a chain |
 | M7 reserved bands | a third of M7 free of block metal | 27 bands clean (79,073 routed nets) | 27 bands clean | 27 bands blocked in the flow; the routed wires not checked |
@@ -52,7 +52,8 @@ Each change answers a defect that simulation of release 1.2 found at its ports, 
 | The ring input is held while a ready post waits to be sent; a post becomes active once the earlier post of its function is in the output register | Fresh posts starved a ready post (1,492 cycles), and a post accepted at its predecessor's departure took 5 cycles with nothing pending | a post accepted at its predecessor's departure leaves by P + 4 (P + 5 before), and a ready post is no longer held by fresh posts (389 edges late before) | `post_bound` |
 | Each gated ready and valid also takes the last stage of its domain's reset synchronizer (`rtl/kingpost.sv`, `kp_reset_sync.sv`) | A reset pulse that ended between two edges let the next edge complete a transfer | 0 of 33 trials complete a transfer (release 1.2: 29 of 33) | `resets` |
 | A core reset clears only DONE and BUSY of the MBIST status; the fields clear when a run starts (`rtl/kp_mbist_ctrl.sv`) | A capture just after a core reset read DONE 1 with the fields cleared | 8 of 8 captures read the run's status or all zero | `mbist` |
-| A second copy of the tracker's window select drives the low base bits of the own-page lookup | The lookup was the only path under the period in run route-fifteenth | placement +4.1 to +20.3 ps | route-sixteenth (to global route) |
+| The flow's sign-off ECO stage (`9_swaps.odb`) makes the threshold swaps of `flow/signoff_swaps.txt` on the routed database: the tracker's 16 window select registers and the own-page lookup's two capturing registers to SLVT, and the select registers' RVT leaf clock buffer to SLVT; `make signoff-swaps-timing` times them on a sign-off run's parasitics | Sign-off read setup -17.3 ps on two endpoints of the own-page lookup, whose data path was all SLVT already, where the flow's own swap round read -1.2 ps | sign-off setup in `func` and `mbist` at SS -17.3 to +11.7 ps, hold unchanged | route-fifteenth, signoff-thirteenth, signoff-fourteenth |
+| A second copy of the window select register for the lookup's low base bits (commit 65d2b58) was taken out again (commit 2c3cfaa) | The layout of the head is route-fifteenth's, built without it; it moved the worst path to the send decision at +8.7 ps on the global routes | none at the head | route-sixteenth (to global route) |
 
 ## Running
 
@@ -64,23 +65,23 @@ Each change answers a defect that simulation of release 1.2 found at its ports, 
 4. `signoff run signoff/kingpost.toml --early` on the stitched database
 5. `make check-targets check-targets-fault`, which holds the placed design to the floorplan and scan targets and checks that a rotated macro fails them
 
-`make model` runs the Murphi models and `make model-naive` their naive variants, and `make mutant-proof` the SymbiYosys proofs of the harvest request list (about 7 minutes), all outside CI. `make fault-patches` writes `tests/faults/rtl_as_released.patch`, release 1.2's RTL for every file that has changed since, which sign-off's `faults` check plants and on which the bench must fail. `signoff` judges power and IR on the peak functional workload; the MBIST workload is judged by a second run, `signoff run signoff/kingpost.toml -D power_workload=test=mbist --only power,ir`. The IR sources under the bumps are written into `signoff/kingpost.toml` by `make power-sources`. `make netlist-checks` runs the project's own netlist and layout checks (scan chains, shift with the scan view, four-state reset, Vt share and hold buffers, M7 bands, MBIST on the netlist with the TAP view, the spare clusters, and shift and MBIST with every allowed clock-gate size; `doc/verification.rst`), and `make netlist-faults` their fault cases. `make signoff` builds the design to GDS, runs `signoff run signoff/kingpost.toml --record`, and then those checks and their fault cases on the final database. `make place`, `make spares`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` and `make gds` run the flow stage by stage, with a database after each one in `build/flow/`. Every global route is resistance-aware. `make route` first makes the fixes on the global routes (`flow/route_fix.tcl`: a tie cell for each load of a tie net, port buffers, split clock leaves, slew repair with a margin, then hold in every mode and setup in `capture`, `shift` and `func`), since the ECO on the routed database only swaps thresholds, in `func`, `capture` and `mbist` (`runs/eco-reroute.rst` gives the trial of an ECO that adds cells). Every slew repair holds nets to 20 loads and 120 um, and the global-route parasitics use the layer RC fitted to extraction (`flow/layer_rc.tcl`, from `flow/fit_layer_rc.py`). `make synth-units` counts the standard cells of each unit, and `make clock-figures` reports the insertion delay and spread of each clock on the final database, without and with the derates, and fails when a `func` spread at SS is over its release 1.1 target. `make handoff` builds the views for chip integration in `build/handoff/` ([doc/handoff.rst](doc/handoff.rst)), `make integration-check` places the abstract in a top level on the fabric's M7 tracks and bump grid, and `make timing-model-check` compares the Liberty models with flat timing; each has a `-fault` target that must fail. `make doc-image-units` draws the layout by unit and `make doc-image-routed` the routed layout. Build products go under `build/`.
+`make model` runs the Murphi models and `make model-naive` their naive variants, and `make mutant-proof` the SymbiYosys proofs of the harvest request list (about 7 minutes), all outside CI. `make fault-patches` writes `tests/faults/rtl_as_released.patch`, release 1.2's RTL for every file that has changed since, which sign-off's `faults` check plants and on which the bench must fail. `signoff` judges power and IR on the peak functional workload; the MBIST workload is judged by a second run, `signoff run signoff/kingpost.toml -D power_workload=test=mbist --only power,ir`. The IR sources under the bumps are written into `signoff/kingpost.toml` by `make power-sources`. `make netlist-checks` runs the project's own netlist and layout checks (scan chains, shift with the scan view, four-state reset, Vt share and hold buffers, M7 bands, MBIST on the netlist with the TAP view, the spare clusters, and shift and MBIST with every allowed clock-gate size; `doc/verification.rst`), and `make netlist-faults` their fault cases. `make signoff` builds the design to GDS, runs `signoff run signoff/kingpost.toml --record`, and then those checks and their fault cases on the final database. `make place`, `make spares`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` and `make gds` run the flow stage by stage, with a database after each one in `build/flow/`; `make finish` first makes the sign-off ECO stage's threshold swaps (`flow/signoff_swaps.txt`, `9_swaps.odb`), which `make signoff-swaps-timing SWAPS_DB=... SWAPS_PARASITICS=<run>/parasitics` times on a database before them with a sign-off run's parasitics, one corner a session. Every global route is resistance-aware. `make route` first makes the fixes on the global routes (`flow/route_fix.tcl`: a tie cell for each load of a tie net, port buffers, split clock leaves, slew repair with a margin, then hold in every mode and setup in `capture`, `shift` and `func`), since the ECO on the routed database only swaps thresholds, in `func`, `capture` and `mbist` (`runs/eco-reroute.rst` gives the trial of an ECO that adds cells). Every slew repair holds nets to 20 loads and 120 um, and the global-route parasitics use the layer RC fitted to extraction (`flow/layer_rc.tcl`, from `flow/fit_layer_rc.py`). `make synth-units` counts the standard cells of each unit, and `make clock-figures` reports the insertion delay and spread of each clock on the final database, without and with the derates, and fails when a `func` spread at SS is over its release 1.1 target. `make handoff` builds the views for chip integration in `build/handoff/` ([doc/handoff.rst](doc/handoff.rst)), `make integration-check` places the abstract in a top level on the fabric's M7 tracks and bump grid, and `make timing-model-check` compares the Liberty models with flat timing; each has a `-fault` target that must fail. `make doc-image-units` draws the layout by unit and `make doc-image-routed` the routed layout. Build products go under `build/`.
 
 The documents start at [doc/index.rst](doc/index.rst), with the specification in [doc/specification.rst](doc/specification.rst), the interface in [doc/interface.rst](doc/interface.rst), the bench in [doc/verification.rst](doc/verification.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
 
 ## Hand-off views
 
-`make handoff` builds these from the final database into `build/handoff/` ([doc/handoff.rst](doc/handoff.rst) says how each is made and what it leaves out). The abstract and the four Liberty models committed in `handoff/` are release 1.1's, from run route-eleventh's final database, and release 1.2's are in `eco/handoff/`; the head's are committed once a build of it is signed off, and until then `signoff`'s `rebuilt` check fails on them. The sizes are those of run route-eleventh.
+`make handoff` builds these from the final database into `build/handoff/` ([doc/handoff.rst](doc/handoff.rst) says how each is made and what it leaves out). The abstract and the four Liberty models committed in `handoff/` are the head's, from run route-fifteenth's final database after the sign-off swaps (the abstract is the same file as release 1.1's, since the outline and pins did not change); release 1.1's are at its commit and release 1.2's in `eco/handoff/`. The sizes are those of run route-fifteenth.
 
 | View | File | Size | Checked by |
 | --- | --- | --- | --- |
-| GDS, SRAMs as empty cells (the kit has no SRAM layout) | `kingpost.gds` | 172 MB | `signoff` `drc`, `lvs` |
-| Abstract, clock pins `USE CLOCK` | `kingpost.lef` | 311 KB | `make integration-check` (its fault case fails), `rebuilt` |
-| Late timing models, func, SS and FF | `kingpost_func_SS.lib`, `kingpost_func_FF.lib` | 647 KB, 646 KB | `make timing-model-check` (its fault case fails), `rebuilt` |
-| Early timing models for minimum analysis | `kingpost_func_SS_early.lib`, `kingpost_func_FF_early.lib` | 647 KB, 646 KB | as above |
-| Netlist, and with the physical cells | `kingpost.v`, `kingpost_physical.v` | 10.1 MB, 41 MB | `signoff` `equiv`, `gatesim` |
-| Constraints of each mode as signed off | `kingpost_{func,mbist,shift,capture}.sdc` | about 410 KB each | `signoff` `sdc` |
-| Parasitics (one rule set serves every corner) | `kingpost.spef` | 182 MB | `signoff` `parasitics` |
+| GDS, SRAMs as empty cells (the kit has no SRAM layout) | `kingpost.gds` | 167 MB | `signoff` `drc`, `lvs` |
+| Abstract, clock pins `USE CLOCK` | `kingpost.lef` | 304 KB | `make integration-check` (its fault case fails), `rebuilt` |
+| Late timing models, func, SS and FF | `kingpost_func_SS.lib`, `kingpost_func_FF.lib` | 633 KB, 631 KB | `make timing-model-check` (its fault case fails), `rebuilt` |
+| Early timing models for minimum analysis | `kingpost_func_SS_early.lib`, `kingpost_func_FF_early.lib` | 633 KB, 631 KB | as above |
+| Netlist, and with the physical cells | `kingpost.v`, `kingpost_physical.v` | 10 MB, 40 MB | `signoff` `equiv`, `gatesim` |
+| Constraints of each mode as signed off | `kingpost_{func,mbist,shift,capture}.sdc` | about 380 KB each | `signoff` `sdc` |
+| Parasitics (one rule set serves every corner) | `kingpost.spef` | 178 MB | `signoff` `parasitics` |
 | Scan chains | `kingpost_scan.json` | 1.6 MB | `scan-shift` shifts every chain as the file lists it; `scan-json-fault` |
 | TAP instructions and MBIST sequences | `kingpost_tap.json` | 3 KB | `mbist-netlist` drives the TAP with the file's codes and sequences; `tap-json-fault` |
 
@@ -125,20 +126,22 @@ You need these on the PATH, with the ASAP7 platform in `$FLOW_HOME` (`/opt/orfs/
 
 ## Status
 
-The head of the tree is not signed off. Its RTL mends the four port defects, and the bench shows each mend: the twelve runs pass with every new check, each new check fails on release 1.2's RTL (sign-off's `faults` check plants that RTL as `tests/faults/rtl_as_released.patch`), and the one-bank stress bench holds own-page marks to L + 8 and tap waits to 37 cycles at worst. Run route-fifteenth built commit de1898c, the mends without the second window select register, from a fresh clone at 12 threads; its flow routed it with 0 violations and read -1.2 ps after 5 threshold swaps, and sign-off's timing check (`--only slack`, run signoff-thirteenth) read setup -17.3 ps in `func` and `mbist` at SS, on two endpoints of the commit tracker's own-page lookup alone (every other path +11.6 ps or more), +20.4 ps in `shift` and `capture`, and hold +2.2 ps at FF and +22.5 ps at SS in every mode. The rest of sign-off, the hand-off views and the netlist checks have not run on it (`runs/route-fifteenth.rst`). Commit 65d2b58 adds the register, and run route-sixteenth took that RTL to the global routes at +8.7 ps, where the tracker's send decision into the ring output register is now the worst path. A full build of the head and its `signoff` run in every mode and corner, with the netlist checks, have not run. The interface, mark path and pipeline pages, the bench and the models describe the head.
+@@STATUS_VERDICT@@
+
+Its RTL mends the four port defects, and the bench shows each mend: the twelve runs pass with every new check, each new check fails on release 1.2's RTL (sign-off's `faults` check plants that RTL as `tests/faults/rtl_as_released.patch`), and the one-bank stress bench holds own-page marks to L + 8 and tap waits to 37 cycles at worst. Run route-fifteenth built commit de1898c from a fresh clone at 12 threads and routed it with 0 violations; sign-off's timing check then read setup -17.3 ps in `func` and `mbist` at SS on two endpoints of the commit tracker's own-page lookup (run signoff-thirteenth). The flow's sign-off ECO stage (commit 54c3e7a) closed them with 19 threshold swaps on the routed database, which keep every wire, and the same clone remade only that stage, the final database and the GDS (`runs/route-fifteenth.rst`). The head's `rtl/`, `constraints/` and `flow/` equal de1898c's apart from that stage: a second window select register (commit 65d2b58) that run route-sixteenth judged at the global routes was taken out again (commit 2c3cfaa), since the layout was built without it.
 
 These stand open (`signoff/pending` holds the rows that sign-off reads):
-- Setup in `func` and `mbist` at SS on the commit tracker's paths: the own-page lookup in route-fifteenth (-17.3 ps at sign-off on `look_dist_q[19]` and `look_borrow_q`), and in route-sixteenth the send decision, at +8.7 ps on the global routes against the +25 ps from which release 1.1 lost 54 ps to the extracted wires. The next build should restructure the send decision, whose ready test now also reads the own-page guard.
-- The hand-off views in `handoff/` are release 1.1's, and `runs/signoff.csv` holds release 1.2's figures, so `rebuilt` and `record` fail until a build of the head is signed off with `--record` and its views are committed.
-- The clock spreads of release 1.1 (`signoff/pending`), not measured on route-fifteenth.
-- The head keeps release 1.2's ID and IDCODE. Its chains differ from release 1.2's (OVERFLOW_ANY is on a chain), so a release of this layout needs its own revision in both, or a tester that picks its scan definition by IDCODE would shift release 1.2's chain order into it.
+- The clock spreads, `clk_core` 41.4 ps and `clk_cfg` 77.6 ps in `func` at SS without derates, against the release 1.1 targets of 35 and 45 ps (`signoff/pending`). `clk_cfg` spreads 14 ps further than on release 1.1's trees, and the cause has not been traced. Sign-off's clock slew and port skew checks pass.
+- The setup margin of the own-page lookup is the threshold swaps' +11.7 ps at SS. The path was +4.1 ps at placement and rests on where placement puts the tracker, so a new full build may miss it again; the second window select register and a restructured send decision would give margin to such a build.
+- The layout was not rebuilt from a fresh clone of the head: route-fifteenth's clone built de1898c to the routed database, and the head's commits then added the swap stage to it. The flow repeats a run exactly at a fixed thread count (`runs/release-1.2.rst`), and the head's `rtl/`, `constraints/` and `flow/` equal de1898c's apart from the new stage.
+- The head keeps release 1.2's ID and IDCODE. Its chains differ from release 1.2's (OVERFLOW_ANY is on a chain), so a release of this layout needs its own revision in both, or a tester that picks its scan definition by IDCODE would shift release 1.2's chain order into it. A new ID changes the RTL, and so the layout.
 - The interface's bound on a tap's wait (192 cycles in admission mode, 96 while a post waits) rests on the derivation in the mark path page and on the benches (worst 29 and 37 cycles), not on a proof. The pipeline model does not catch three of its naive variants at its size: reserved entries served first, a taps' work limit of 6 and posts leaving two edges apart. Those rules rest on their derivation and the benches, and `make model-naive` fails on them (`doc/models.rst`).
 - The mutant draw with `--seed 3` catches 25 of 30, one under the bar that binds the default draw, on a survivor in the tracker's activation (`fresh_q` of slot 0 cleared by slot 2's activation) that the verification page argues changes no output, without a proof; `--seed 2` leaves five survivors with reasons there.
 - Posts are now accepted at least four edges apart, and not while a ready post waits to be sent, so the ring input takes fewer posts under load; the requirements set no rate for ring posts.
-- The OVERFLOW_ANY register is scanned at the head, so release 1.2's unknown at `axil_rdata[10]_reg` in capture does not arise there.
-- Carried from releases 1.0 and 1.1: hold at FF was thin on release 1.1 (+0.07 ps on a scan path), the timing models' port-wire delay is exact only at 10 fF, DRC is judged in 78 of the die's 390 windows, the SRAMs are empty cells with typical views only, the netlist shift run does not check polarity inside a chain, and an ECO that adds cells on the routed database is not part of the flow (`runs/eco-reroute.rst`).
+- The flow's own timing differs from sign-off's on this database: its swap round read -1.2 ps after its swaps where its final report read -24.1 ps and sign-off -17.3 ps, and the difference was not traced. The sign-off swap stage was chosen from sign-off's own reports.
+- Carried from releases 1.0 and 1.1: hold at FF is thin (+2.2 ps here, +0.07 ps on release 1.1), the timing models' port-wire delay is exact only at 10 fF, DRC is judged in 78 of the die's 390 windows, the SRAMs are empty cells with typical views only, the netlist shift run does not check polarity inside a chain, and an ECO that adds cells on the routed database is not part of the flow (`runs/eco-reroute.rst`).
 
-CI's steps passed in a fresh clone of f2f3fa7 with an empty HOME (bench, coverage and mutants 6 minutes, depths 2 minutes, flow to the stitch, early sign-off and target checks 14 minutes at 3 flow threads, beside the detailed routing of route-fifteenth).
+@@CI_LINE@@
 
 ## Release 1.2: changes since release 1.1
 
