@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Harvest request proofs"""
+"""Proofs for the surviving mutants"""
 
 import argparse
 import pathlib
@@ -22,18 +22,32 @@ BANK_COVER_DEPTH = 280
 
 HARVEST_SOURCES = [RTL / "kp_harvest.sv", FORMAL / "kp_harvest_rules.sv", FORMAL / "kp_harvest_proof.sv"]
 
+# Changed copies of the commit tracker, as formal/tracker_copy.py names the changes
+TRACKER_COPIES = {
+    "mutant6": ["mutant6"],
+    "keep-active": ["keep-active"],
+    "mutant6-no-reset": ["mutant6", "active-no-reset"],
+}
+
 
 def bank_sources(bank):
     return [RTL / "kp_pkg.sv", bank, FORMAL / "kp_sram_free.sv", FORMAL / "kp_harvest_rules.sv",
             FORMAL / "kp_bank_proof.sv"]
 
 
-# Keep only the tag check among the assertions
+def tracker_sources(tracker):
+    return [tracker, FORMAL / "kp_commit_proof.sv"]
+
+
+# Keep only one check among the assertions
 TAG_ONLY = "chformal -assert -remove t:$check kp_bank_proof/u_rules.tag_returned %d"
+FREE_ONLY = "chformal -assert -remove t:$check kp_commit_proof/*free_slot_idle %d"
+FRESH_NEAR_ONLY = "chformal -assert -remove t:$check kp_commit_proof/fresh_near_same %d"
 
 
-def jobs(mutant):
+def jobs(mutant, copies):
     bank = RTL / "kp_bank.sv"
+    tracker = RTL / "kp_commit_tracker.sv"
     return [
         dict(name="harvest-spacing", top="kp_harvest_proof", sources=HARVEST_SOURCES,
              mode="prove", depth=12, gap=8, expect="pass",
@@ -71,6 +85,23 @@ def jobs(mutant):
              mode="cover", depth=BANK_COVER_DEPTH, skip=BANK_SKIP, gap=1, expect="cover",
              covers={"second_request_waits": True},
              text="without the spacing, a second request waits"),
+        dict(name="tracker-fresh", top="kp_commit_proof", sources=tracker_sources(tracker),
+             mode="prove", depth=10, expect="pass",
+             text="a free slot is never active and fresh, so mutant 6's term is the written one, by induction"),
+        dict(name="tracker-fresh-mutant", top="kp_commit_proof", sources=tracker_sources(copies["mutant6"]),
+             mode="prove", depth=10, expect="pass",
+             text="the same proof with mutant 6"),
+        dict(name="tracker-keep-active", top="kp_commit_proof", sources=tracker_sources(copies["keep-active"]),
+             mode="bmc", depth=20, expect="fail", labels=["free_slot_idle"], script=FREE_ONLY,
+             text="a slot that a post leaves keeping active_q must leave a free slot active and fresh"),
+        dict(name="tracker-mutant-no-reset", top="kp_commit_proof",
+             sources=tracker_sources(copies["mutant6-no-reset"]),
+             mode="bmc", depth=10, expect="fail", labels=["fresh_near_same"], script=FRESH_NEAR_ONLY,
+             text="mutant 6 with active_q not reset must change fresh_near"),
+        dict(name="tracker-cover", top="kp_commit_proof", sources=tracker_sources(tracker),
+             mode="cover", depth=30, expect="cover",
+             covers={"fresh_in_slot1": True, "fresh_near_blocks_send": True, "slot1_freed": True},
+             text="a fresh post in slot 1, a send held by fresh_near, and slot 1 free again"),
     ]
 
 
@@ -84,13 +115,16 @@ def write_sby(job, path, timeout):
     ]
     if "skip" in job:
         lines.append(f"skip {job['skip']}")
+    read = f"read_slang {names} --top {job['top']} --no-implicit-memories"
+    if "gap" in job:
+        read += f" -G GAP={job['gap']}"
     lines += [
         "",
         "[engines]",
         "smtbmc yices",
         "",
         "[script]",
-        f"read_slang {names} --top {job['top']} --no-implicit-memories -G GAP={job['gap']}",
+        read,
         f"prep -top {job['top']}",
     ]
     if "script" in job:
@@ -183,8 +217,17 @@ if subprocess.run([sys.executable, str(FORMAL / "mutant29.py"), str(RTL / "kp_ba
     print("FAIL mutant-proof: mutant copy not made")
     sys.exit(1)
 
+# Copy the tracker with mutant 6 and with each fault
+copies = {}
+for name, changes in TRACKER_COPIES.items():
+    copies[name] = args.out / name / "kp_commit_tracker.sv"
+    command = [sys.executable, str(FORMAL / "tracker_copy.py"), str(RTL / "kp_commit_tracker.sv"), str(copies[name])]
+    if subprocess.run(command + changes).returncode:
+        print(f"FAIL mutant-proof: tracker copy {name} not made")
+        sys.exit(1)
+
 # Run every job and judge it against its expected result
-selected = [job for job in jobs(mutant) if not args.only or job["name"] in args.only]
+selected = [job for job in jobs(mutant, copies) if not args.only or job["name"] in args.only]
 if not selected:
     print("FAIL mutant-proof: no job selected")
     sys.exit(1)
