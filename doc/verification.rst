@@ -810,7 +810,7 @@ folder of their own. On the current RTL they give these results.
      - ``--seed 3``
    * - Mutants, all logic
      - 26 of 30
-     - 29 of 30, 1 set aside and replaced
+     - 28 of 30
      - 28 of 30, 3 proved equivalent and replaced
      - 25 of 30, 1 proved equivalent and replaced
    * - Mutants, control logic
@@ -929,20 +929,28 @@ first. The busy phase of the lone-beat case writes in four bursts, each shifted
 by one cycle against the bank's two-cycle slots, because the faulty count
 climbs in only one of those four alignments.
 
-The default draw has one survivor, which no test at the ports can catch at
-``COALESCE_DEPTH`` 2. Sign-off sets aside and replaces one more mutant,
-``slot_q[i] == WAIT`` with bit 0 of ``slot_q[i]`` stuck at 1 in the commit
-tracker's ``fresh_near``, which also counts free slots but changes nothing,
-since a free slot always has ``active_q`` at 0. Every change of a slot to
-free clears it, and only a waiting slot sets it. The survivor,
-``hs_tag[src]`` stuck at 1 in bank 1, sets the tag of the second
+The default draw leaves two survivors, one in a bank and one in the commit
+tracker. No run at ``COALESCE_DEPTH`` 2 can catch either, and a proof shows
+why for each. You run both proofs and their fault cases with ``make
+mutant-proof`` (SymbiYosys, output in ``FORMAL_OUT``). It takes about seven
+minutes, so CI leaves it out. On the current RTL all 16 jobs end as expected
+in 376 s.
+
+Survivor 29, ``hs_tag[src]`` stuck at 1 in bank 1, sets the tag of the second
 waiting harvest request to 1 while that request waits. A bank at this depth
 has two request places, and a proof shows that the second is never written, so
-the wrong tag never reaches ``hret_tag``. You run it with ``make
-mutant-proof`` (SymbiYosys, output in ``FORMAL_OUT``). It takes about seven
-minutes, so CI leaves it out.
+the wrong tag never reaches ``hret_tag``.
 
-The proof is split at the harvest port of one bank, whose rules are in
+Survivor 6 sticks bit 0 of ``slot_q[i]`` at 1 in ``slot_q[i] == WAIT`` in the
+commit tracker's ``fresh_near``, and is drawn for slot 1. The slot states are
+encoded as FREE 0, WAIT 1 and OWN 2, so the changed compare also matches a
+free slot, and no other. The term of a free slot still needs ``active_q`` and
+``fresh_q`` together. ``fresh_q`` often stays set after a post leaves, but
+``active_q`` never does, because every change of a slot to free or own clears
+it or finds it clear, and only a waiting slot sets it. The tracker proof below
+shows this.
+
+The harvest proof is split at the harvest port of one bank, whose rules are in
 ``formal/kp_harvest_rules.sv``. On ``kp_harvest``, k-induction proves that
 requests to one bank are at least 8 cycles apart, that none is sent during
 initialization, and that each follows a cycle with ``hroom`` set, as well as
@@ -981,11 +989,64 @@ of a second request arriving while one waits is reached at step 261 with no
 spacing and is not reached in 280 steps with a spacing of 8. Its absence
 beyond that bound rests on the induction.
 
+The tracker proof (``formal/kp_commit_proof.sv``) runs on
+``kp_commit_tracker`` alone. Every input is free, ``rst`` included, and the
+only assumption is a reset in the first cycle. After that reset, k-induction at depth 10 proves for
+every slot that the state code 3 never occurs, that a free slot never has
+``active_q`` and ``fresh_q`` set together, and that the slot's term of
+``fresh_near`` is the same with bit 0 of the state stuck at 1 as without. As
+helpers it proves that only a waiting slot has ``active_q`` set, that the slot
+in the ring output register and the slot that a post leaves are waiting, and
+that a slot in OWN is the one that ``own_valid_q`` names. The tracker's own
+four assertions are proved with them. The tracker has no parameter, so the
+result holds at every coalescing depth.
+
+Note that the flags through which the tracker sees a post leave have no
+reset. In the cycle after a reset of a single cycle it can see a stale leave,
+so the helper for the leaving slot skips that cycle. Because the core reset
+synchronizer holds ``rst`` for at least two cycles outside scan mode, the
+design never meets this case.
+
+On a copy with survivor 6 in slot 1, the same proof also shows that the
+tracker's ``fresh_near`` equals the terms as written in every reachable state,
+so the copy behaves exactly as the tracker does. The jobs give these results.
+The covers count only after two cycles of reset at the start and none later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Job
+     - Tracker
+     - Result
+   * - ``tracker-fresh``
+     - As written
+     - Proved at depth 10 (closes at 2)
+   * - ``tracker-fresh-mutant``
+     - Survivor 6 in slot 1
+     - Proved at depth 10
+   * - ``tracker-keep-active``
+     - A slot that a post leaves keeps ``active_q``
+     - ``free_slot_idle`` fails at step 10, as it must
+   * - ``tracker-mutant-no-reset``
+     - Survivor 6, and no reset of ``active_q``
+     - ``fresh_near_same`` fails at step 1, as it must
+   * - ``tracker-cover``
+     - As written
+     - A fresh post in slot 1 and a send that it holds back are reached at
+       step 10, and slot 1 free again after a post at step 15
+
 At depths 4 and 8 every run passes (``make ci-depths``). The faults of
 ``adm_bank1[0]`` in lane 0, and of ``work_q[1]`` and ``hs_tag[src]`` in every
 bank, applied by hand, each fail a run at both depths. There a harvest request
 can wait 12 or 22 cycles, and the ``hs_tag[src]`` fault fails the ``workload``
 and ``harvest`` runs.
+
+Each survivor of the default draw, applied by hand to a copy of the RTL,
+passes all twelve runs of the bench at depth 2. With the random run of seed
+19 added, survivor 29 in bank 1 alone fails ``workload`` and ``harvest`` at
+depths 4 and 8, and survivor 6 passes all 13 runs at both depths, as its proof
+predicts.
 
 The other draws leave the survivors of the next table. Each was applied by
 hand to a copy of the RTL and run with every run of the bench, which passes
@@ -1230,7 +1291,7 @@ banks 3 and 7 stop at their 25th error.
 
 Where every run of the main bench passes, the four runs add no coverage and
 catch no mutant of the default draw that the main bench misses: sign-off
-reports the same 98.9% of lines, 96.3% of branches and 29 of 30 and 19 of 20
+reports the same 98.9% of lines, 96.3% of branches and 28 of 30 and 20 of 20
 mutants for the main bench alone.
 
 Netlist and layout checks
