@@ -99,3 +99,6 @@ route-sixteenth,65d2b58,grt,func,8.7,0.0,15.7,0,,,,,after the setup repair; trac
 route-fifteenth,de1898c,drt,func,-24.1,-0.066,-0.0,,0,,,,extracted before the flow's ECO; 8 iterations 57244 to 0; 1 h 41 min on 12 threads; 36.7 GB peak; 0 antenna
 route-fifteenth,de1898c,eco,func,-1.2,-0.001,-0.0,,0,,,,5 threshold swaps in func; none in capture; the own-page lookup alone
 signoff-thirteenth,de1898c,signoff,all,-17.3,-0.028,2.2,,,,,,signoff --only slack on route-fifteenth's final database: 88 of 90 items; setup -17.3 ps func and mbist SS on look_dist_q[19] and look_borrow_q (2 of 24250 endpoints); shift and capture +20.4; hold +2.2 FF and +22.5 SS in every mode
+route-fifteenth,54c3e7a,eco,func,11.7,0.0,22.5,,0,,,,sign-off swaps (9_swaps.odb): 19 threshold swaps timed by make signoff-swaps-timing on signoff-thirteenth's SS parasitics; -17.3 before; hold unchanged in every mode
+route-fifteenth,54c3e7a,finish,func,5.9,0.0,-0.0,,0,58.3,11404,80583,flow's final report after the sign-off swaps; shift and capture +20.1
+signoff-fourteenth,0664cc6,signoff,all,11.7,0.0,2.2,,0,58.3,11404,80583,make signoff --record on route-fifteenth after the sign-off swaps: SIGNOFF PASS (30); netlist checks and fault cases pass; TT setup +42.8 and hold +14.0; clock slew 56.8 ps; port skew 17.6 ps; power 102.18 mW; IR 1.88%
