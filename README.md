@@ -2,11 +2,11 @@
 
 Kingpost-DTE is the DPU's dirty-tracking engine for live migration. It records which 4 KB guest pages the DPU's emulated virtio-blk and NVMe functions write, holds ring posts until those pages are marked, logs inflight commands, and streams the dirty bitmap and the quiesce snapshot to host software. It is a flat ASAP7 block, `kingpost`, at 1.0 GHz with 13 SRAM macros. Its planned size is about 70,000 standard-cell instances (the first estimate, 50,000, was low), and the head of the tree synthesizes to 70,862 instances (70,849 standard cells and 13 macros, run route-fifteenth) at `COALESCE_DEPTH` 2.
 
-The head of the tree is release 1.2's function in ordinary RTL, with four port defects of release 1.2 mended ([doc/design_review.rst](doc/design_review.rst), rows 40 to 46): a post's own-page mark now reaches its SRAM within 8 cycles while another post waits, every tap has a stated wait bound in admission mode, no port completes a transfer at an edge at which the logic behind it is in reset, and a capture of MBIST_STATUS never shows DONE 1 with cleared fields. STATUS[10] OVERFLOW_ANY, which release 1.2 added by a metal ECO, is an ordinary register on a scan chain. ID still reads 0x4B500101 and IDCODE 0x24B50001. The head's layout is run route-fifteenth, a full build of commit de1898c, whose `rtl/`, `constraints/` and `flow/` the head keeps, closed by the flow's sign-off ECO stage of 19 threshold swaps on its routed database (commit 54c3e7a). @@VERDICT_INTRO@@ It is not a release (see Status). The latest release is 1.2, commit 5b284cc.
+The head of the tree is release 1.2's function in ordinary RTL, with four port defects of release 1.2 mended ([doc/design_review.rst](doc/design_review.rst), rows 40 to 46): a post's own-page mark now reaches its SRAM within 8 cycles while another post waits, every tap has a stated wait bound in admission mode, no port completes a transfer at an edge at which the logic behind it is in reset, and a capture of MBIST_STATUS never shows DONE 1 with cleared fields. STATUS[10] OVERFLOW_ANY, which release 1.2 added by a metal ECO, is an ordinary register on a scan chain. ID still reads 0x4B500101 and IDCODE 0x24B50001. The head's layout is run route-fifteenth, a full build of commit de1898c, whose `rtl/`, `constraints/` and `flow/` the head keeps, closed by the flow's sign-off ECO stage of 19 threshold swaps on its routed database (commit 54c3e7a). `make signoff` on that layout at commit 0664cc6 gave SIGNOFF PASS in every mode and corner, with the netlist checks and their fault cases passing (run signoff-fourteenth, `runs/signoff-fourteenth.rst`); the later commits change only documents, records and formal proofs. It is not a release (see Status). The latest release is 1.2, commit 5b284cc.
 
 <img src="doc/layout.png" alt="Layout of kingpost by unit" width="900">
 
-The picture is the placed database of run route-fifteenth (`runs/route-fifteenth.rst`, commit de1898c), after the placement repairs and the spare cells, drawn by `flow/layout_image.py` as `make doc-image-units` draws a final database: the SRAM macros, the standard cells coloured by unit where their names carry one (registers; the other cells are grey), the 37 spare cell clusters in cyan, the pins and the reserved M7 bands. `doc/layout_routed.png` (`make doc-image-routed`) shows release 1.1's routed database, run route-eleventh.
+The picture is the final database of run route-fifteenth after the sign-off swaps (`runs/route-fifteenth.rst`), drawn by `make doc-image-units`: the SRAM macros, the standard cells coloured by unit where their names carry one (registers; the other cells are grey), the 37 spare cell clusters in cyan, the pins and the reserved M7 bands. `doc/layout_routed.png` (`make doc-image-routed`) shows the same database with its wires.
 
 ## Targets and results
 
@@ -25,24 +25,24 @@ Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and th
 | Instances after synthesis | about 70,000 | 69,946 (11,640 flops) | 71,213 in the copy's synthesis, the layout's 79,496 cells unchanged | 70,862 (11,688 flops) |
 | Die area (`die_area_um2`, locked goal) | 36,550 to 36,600 um2 | 36,582 um2 | 36,582 um2 (outline kept in `frozen`) | 36,582 um2 |
 | Utilization of the stitched database, aspect ratio | 54 +/- 1%, 1.8:1 | 54.22% with the spares, 1.8:1; 58.0% routed | release 1.1's | 54.47%, 1.8:1 |
-| Spare cells | about 1% of the standard-cell area | 37 clusters, 777 gates, 74 flops and 74 tie cells, 115.4 um2, 1.02% routed (`make spare-cells`) | 26 gates and 1 flop used; 751 gates, 73 flops and 74 tie cells left (`make eco-netlist-checks`) | 37 clusters, 851 cells and 74 tie cells, 115.4 um2, 1.14% at the stitch |
+| Spare cells | about 1% of the standard-cell area | 37 clusters, 777 gates, 74 flops and 74 tie cells, 115.4 um2, 1.02% routed (`make spare-cells`) | 26 gates and 1 flop used; 751 gates, 73 flops and 74 tie cells left (`make eco-netlist-checks`) | 37 clusters, 777 gates, 74 flops and 74 tie cells, 115.4 um2, 1.01% routed (`make spare-cells`) |
 | Sustained marks, harvest rate (`marks_per_kcycle`, `harvest_bits_per_cycle`) | >= 2,000, >= 64 | 2,261, 64 | 2,261, 64 | 2,261, 64 |
 | Mark commit while a post waits, post with nothing pending | <= 8, <= 4 cycles | 5, 4 | 5 with own-page marks left out (10 with them), 4 | 6 with own-page marks counted, 4 |
 | Merge of back-to-back marks (`merge_bubbles`) | 0 | 0 | 0 | 0 |
-| MBIST through the TAP (`mbist_cycles`) | < 20,000 cycles | 2,565, on the netlist too | 2,565, on the netlist too, IDCODE 0x24B50001 | 2,565 |
+| MBIST through the TAP (`mbist_cycles`) | < 20,000 cycles | 2,565, on the netlist too | 2,565, on the netlist too, IDCODE 0x24B50001 | 2,565, on the netlist too |
 | Bench at `COALESCE_DEPTH` 4 and 8 | every run passes | 13 of 13 each (CI, 069988e) | 13 of 13 each on the copy | 13 of 13 each |
-| Coverage, lines and branches | 90% | 98.86%, 96.20% | 98.86%, 96.20% on the copy | 98.89%, 96.28% (with the one-bank stress bench) |
-| Mutants, all and control | 26 of 30, 14 of 20 | 100%, 100% | 30 of 30, 20 of 20 on the copy | 29 of 30, 20 of 20 (default draw; `--seed 3` reads 25 of 30) |
+| Coverage, lines and branches | 90% | 98.86%, 96.20% | 98.86%, 96.20% on the copy | 98.9%, 96.3% (with the one-bank stress bench) |
+| Mutants, all and control | 26 of 30, 14 of 20 | 100%, 100% | 30 of 30, 20 of 20 on the copy | 28 of 30, 20 of 20 (default draw; each of the two survivors is proved to change no output, `make mutant-proof`; `--seed 2` 28 of 30 and 17 of 20, `--seed 3` 25 of 30 and 19 of 20, with every survivor's reason in the verification page) |
 | Static IR drop per rail at the workload's own power | <= 2.4% | 1.88% at the worst rail, 101.7 mW | 1.88% at the worst rail, 101.7 mW | 1.88% at the worst rail, 102.2 mW |
-| SLVT cells, hold buffer area | <= 25%, < 10% | 8.04% of 79,496 cells, 3.38% (5,225 buffers) | 8.04%, 3.38% | 14.1% of the synthesized cells; the routed figures not read |
-| Scan chains | 16, balanced within one flop | 724 flops each, one lockup latch, 74 spare flops off the chains; shift passes with the scan view | release 1.1's chains and scan view; one functional register off the chains (`spare_c21_dff_1`) | 16 of 727 flops, one lockup latch; 11,632 in all, OVERFLOW_ANY on a chain |
-| M7 reserved bands | a third of M7 free of block metal | 27 bands clean (79,073 routed nets) | 27 bands clean | 27 bands blocked in the flow; the routed wires not checked |
-| Router DRC, antenna | 0 | 0 after 8 iterations (63 min on 12 threads, 36.9 GB peak), 0 antenna; sign-off's routing check passes | 60 patched nets routed with 0 violations, and 0 on them in the router's check; sign-off's routing and drc pass | 0 after 8 iterations (1 h 41 min on 12 threads, 36.7 GB peak), 0 antenna; sign-off's `routing` and `drc` not run |
-| Complete `signoff` run | SIGNOFF PASS | `--record`: SIGNOFF FAIL, 27 passed, failed `slack` and `rebuilt` only as Status explains; `--release` at 1f502c8: SIGNOFF PASS (30) | `--record` (signoff-twelfth): SIGNOFF PASS (31); `--release` at 5b284cc: SIGNOFF PASS (32) | timing only (`--only slack`, signoff-thirteenth): setup fails on the two lookup endpoints; the other checks and the netlist checks not run |
+| SLVT cells, hold buffer area | <= 25%, < 10% | 8.04% of 79,496 cells, 3.38% (5,225 buffers) | 8.04%, 3.38% | 9.72% of 80,583 cells, 3.13% (4,890 buffers) |
+| Scan chains | 16, balanced within one flop | 724 flops each, one lockup latch, 74 spare flops off the chains; shift passes with the scan view | release 1.1's chains and scan view; one functional register off the chains (`spare_c21_dff_1`) | 16 of 727 flops, one lockup latch, 74 spare flops off the chains; 11,632 in all, OVERFLOW_ANY on a chain; shift passes with the scan view |
+| M7 reserved bands | a third of M7 free of block metal | 27 bands clean (79,073 routed nets) | 27 bands clean | 27 bands clean (80,170 routed nets) |
+| Router DRC, antenna | 0 | 0 after 8 iterations (63 min on 12 threads, 36.9 GB peak), 0 antenna; sign-off's routing check passes | 60 patched nets routed with 0 violations, and 0 on them in the router's check; sign-off's routing and drc pass | 0 after 8 iterations (1 h 41 min on 12 threads, 36.7 GB peak), 0 antenna; sign-off's `routing` and `drc` pass |
+| Complete `signoff` run | SIGNOFF PASS | `--record`: SIGNOFF FAIL, 27 passed, failed `slack` and `rebuilt` only as Status explains; `--release` at 1f502c8: SIGNOFF PASS (30) | `--record` (signoff-twelfth): SIGNOFF PASS (31); `--release` at 5b284cc: SIGNOFF PASS (32) | `make signoff` with `--record` (signoff-fourteenth, commit 0664cc6): SIGNOFF PASS (30); the netlist checks and their fault cases pass |
 
 ## Changes since release 1.2
 
-Each change answers a defect that simulation of release 1.2 found at its ports, or a case of the reading of the mend that followed (`doc/design_review.rst`, rows 40 to 46). No port, register, outline, pin or macro place changes.
+Each change answers a defect that simulation of release 1.2 found at its ports, or a case of the reading of the mend that followed (`doc/design_review.rst`, rows 40 to 46), except the last, which closes the layout's setup timing. No port, register, outline, pin or macro place changes.
 
 | Change | Reason | Figure | Run or test |
 | --- | --- | --- | --- |
@@ -53,7 +53,6 @@ Each change answers a defect that simulation of release 1.2 found at its ports, 
 | Each gated ready and valid also takes the last stage of its domain's reset synchronizer (`rtl/kingpost.sv`, `kp_reset_sync.sv`) | A reset pulse that ended between two edges let the next edge complete a transfer | 0 of 33 trials complete a transfer (release 1.2: 29 of 33) | `resets` |
 | A core reset clears only DONE and BUSY of the MBIST status; the fields clear when a run starts (`rtl/kp_mbist_ctrl.sv`) | A capture just after a core reset read DONE 1 with the fields cleared | 8 of 8 captures read the run's status or all zero | `mbist` |
 | The flow's sign-off ECO stage (`9_swaps.odb`) makes the threshold swaps of `flow/signoff_swaps.txt` on the routed database: the tracker's 16 window select registers and the own-page lookup's two capturing registers to SLVT, and the select registers' RVT leaf clock buffer to SLVT; `make signoff-swaps-timing` times them on a sign-off run's parasitics | Sign-off read setup -17.3 ps on two endpoints of the own-page lookup, whose data path was all SLVT already, where the flow's own swap round read -1.2 ps | sign-off setup in `func` and `mbist` at SS -17.3 to +11.7 ps, hold unchanged | route-fifteenth, signoff-thirteenth, signoff-fourteenth |
-| A second copy of the window select register for the lookup's low base bits (commit 65d2b58) was taken out again (commit 2c3cfaa) | The layout of the head is route-fifteenth's, built without it; it moved the worst path to the send decision at +8.7 ps on the global routes | none at the head | route-sixteenth (to global route) |
 
 ## Running
 
@@ -65,7 +64,7 @@ Each change answers a defect that simulation of release 1.2 found at its ports, 
 4. `signoff run signoff/kingpost.toml --early` on the stitched database
 5. `make check-targets check-targets-fault`, which holds the placed design to the floorplan and scan targets and checks that a rotated macro fails them
 
-`make model` runs the Murphi models and `make model-naive` their naive variants, and `make mutant-proof` the SymbiYosys proofs of the harvest request list (about 7 minutes), all outside CI. `make fault-patches` writes `tests/faults/rtl_as_released.patch`, release 1.2's RTL for every file that has changed since, which sign-off's `faults` check plants and on which the bench must fail. `signoff` judges power and IR on the peak functional workload; the MBIST workload is judged by a second run, `signoff run signoff/kingpost.toml -D power_workload=test=mbist --only power,ir`. The IR sources under the bumps are written into `signoff/kingpost.toml` by `make power-sources`. `make netlist-checks` runs the project's own netlist and layout checks (scan chains, shift with the scan view, four-state reset, Vt share and hold buffers, M7 bands, MBIST on the netlist with the TAP view, the spare clusters, and shift and MBIST with every allowed clock-gate size; `doc/verification.rst`), and `make netlist-faults` their fault cases. `make signoff` builds the design to GDS, runs `signoff run signoff/kingpost.toml --record`, and then those checks and their fault cases on the final database. `make place`, `make spares`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` and `make gds` run the flow stage by stage, with a database after each one in `build/flow/`; `make finish` first makes the sign-off ECO stage's threshold swaps (`flow/signoff_swaps.txt`, `9_swaps.odb`), which `make signoff-swaps-timing SWAPS_DB=... SWAPS_PARASITICS=<run>/parasitics` times on a database before them with a sign-off run's parasitics, one corner a session. Every global route is resistance-aware. `make route` first makes the fixes on the global routes (`flow/route_fix.tcl`: a tie cell for each load of a tie net, port buffers, split clock leaves, slew repair with a margin, then hold in every mode and setup in `capture`, `shift` and `func`), since the ECO on the routed database only swaps thresholds, in `func`, `capture` and `mbist` (`runs/eco-reroute.rst` gives the trial of an ECO that adds cells). Every slew repair holds nets to 20 loads and 120 um, and the global-route parasitics use the layer RC fitted to extraction (`flow/layer_rc.tcl`, from `flow/fit_layer_rc.py`). `make synth-units` counts the standard cells of each unit, and `make clock-figures` reports the insertion delay and spread of each clock on the final database, without and with the derates, and fails when a `func` spread at SS is over its release 1.1 target. `make handoff` builds the views for chip integration in `build/handoff/` ([doc/handoff.rst](doc/handoff.rst)), `make integration-check` places the abstract in a top level on the fabric's M7 tracks and bump grid, and `make timing-model-check` compares the Liberty models with flat timing; each has a `-fault` target that must fail. `make doc-image-units` draws the layout by unit and `make doc-image-routed` the routed layout. Build products go under `build/`.
+`make model` runs the Murphi models and `make model-naive` their naive variants, and `make mutant-proof` the SymbiYosys proofs of the harvest request list and of the commit tracker's free slots, which show that the default draw's two survivors change no output, with their fault cases (about 7 minutes), all outside CI. `make fault-patches` writes `tests/faults/rtl_as_released.patch`, release 1.2's RTL for every file that has changed since, which sign-off's `faults` check plants and on which the bench must fail. `signoff` judges power and IR on the peak functional workload; the MBIST workload is judged by a second run, `signoff run signoff/kingpost.toml -D power_workload=test=mbist --only power,ir`. The IR sources under the bumps are written into `signoff/kingpost.toml` by `make power-sources`. `make netlist-checks` runs the project's own netlist and layout checks (scan chains, shift with the scan view, four-state reset, Vt share and hold buffers, M7 bands, MBIST on the netlist with the TAP view, the spare clusters, and shift and MBIST with every allowed clock-gate size; `doc/verification.rst`), and `make netlist-faults` their fault cases. `make signoff` builds the design to GDS, runs `signoff run signoff/kingpost.toml --record`, and then those checks and their fault cases on the final database. `make place`, `make spares`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` and `make gds` run the flow stage by stage, with a database after each one in `build/flow/`; `make finish` first makes the sign-off ECO stage's threshold swaps (`flow/signoff_swaps.txt`, `9_swaps.odb`), which `make signoff-swaps-timing SWAPS_DB=... SWAPS_PARASITICS=<run>/parasitics` times on a database before them with a sign-off run's parasitics, one corner a session. Every global route is resistance-aware. `make route` first makes the fixes on the global routes (`flow/route_fix.tcl`: a tie cell for each load of a tie net, port buffers, split clock leaves, slew repair with a margin, then hold in every mode and setup in `capture`, `shift` and `func`), since the ECO on the routed database only swaps thresholds, in `func`, `capture` and `mbist` (`runs/eco-reroute.rst` gives the trial of an ECO that adds cells). Every slew repair holds nets to 20 loads and 120 um, and the global-route parasitics use the layer RC fitted to extraction (`flow/layer_rc.tcl`, from `flow/fit_layer_rc.py`). `make synth-units` counts the standard cells of each unit, and `make clock-figures` reports the insertion delay and spread of each clock on the final database, without and with the derates, and fails when a `func` spread at SS is over its release 1.1 target. `make handoff` builds the views for chip integration in `build/handoff/` ([doc/handoff.rst](doc/handoff.rst)), `make integration-check` places the abstract in a top level on the fabric's M7 tracks and bump grid, and `make timing-model-check` compares the Liberty models with flat timing; each has a `-fault` target that must fail. `make doc-image-units` draws the layout by unit and `make doc-image-routed` the routed layout. Build products go under `build/`.
 
 The documents start at [doc/index.rst](doc/index.rst), with the specification in [doc/specification.rst](doc/specification.rst), the interface in [doc/interface.rst](doc/interface.rst), the bench in [doc/verification.rst](doc/verification.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
 
@@ -126,9 +125,9 @@ You need these on the PATH, with the ASAP7 platform in `$FLOW_HOME` (`/opt/orfs/
 
 ## Status
 
-@@STATUS_VERDICT@@
+The head of the tree is signed off but not released. `make signoff` at commit 0664cc6 gave SIGNOFF PASS (30 checks, `frozen`, `antenna`, `levels` and `record` not applicable) with `--record`, and the netlist checks and their fault cases passed on the same database; the MBIST workload's power and IR passed in a second run (98.4 mW, 1.84%). The hand-off views were built from that database, their abstract and models are committed in `handoff/`, and `make integration-check` and `make timing-model-check` pass with their fault cases failing as they must (`runs/signoff-fourteenth.rst`).
 
-Its RTL mends the four port defects, and the bench shows each mend: the twelve runs pass with every new check, each new check fails on release 1.2's RTL (sign-off's `faults` check plants that RTL as `tests/faults/rtl_as_released.patch`), and the one-bank stress bench holds own-page marks to L + 8 and tap waits to 37 cycles at worst. Run route-fifteenth built commit de1898c from a fresh clone at 12 threads and routed it with 0 violations; sign-off's timing check then read setup -17.3 ps in `func` and `mbist` at SS on two endpoints of the commit tracker's own-page lookup (run signoff-thirteenth). The flow's sign-off ECO stage (commit 54c3e7a) closed them with 19 threshold swaps on the routed database, which keep every wire, and the same clone remade only that stage, the final database and the GDS (`runs/route-fifteenth.rst`). The head's `rtl/`, `constraints/` and `flow/` equal de1898c's apart from that stage: a second window select register (commit 65d2b58) that run route-sixteenth judged at the global routes was taken out again (commit 2c3cfaa), since the layout was built without it.
+Its RTL mends the four port defects, and the bench shows each mend: the twelve runs pass with every new check, each new check fails on release 1.2's RTL (sign-off's `faults` check plants that RTL as `tests/faults/rtl_as_released.patch`), and the one-bank stress bench holds own-page marks to L + 8 and tap waits to 37 cycles at worst. Run route-fifteenth built commit de1898c from a fresh clone at 12 threads and routed it with 0 violations; sign-off's timing check then read setup -17.3 ps in `func` and `mbist` at SS on two endpoints of the commit tracker's own-page lookup (run signoff-thirteenth). The flow's sign-off ECO stage (commit 54c3e7a) closed them with 19 threshold swaps on the routed database, which keep every wire, and the same clone remade only that stage, the final database and the GDS (`runs/route-fifteenth.rst`). The head's `rtl/`, `constraints/` and `flow/` equal de1898c's apart from that stage.
 
 These stand open (`signoff/pending` holds the rows that sign-off reads):
 - The clock spreads, `clk_core` 41.4 ps and `clk_cfg` 77.6 ps in `func` at SS without derates, against the release 1.1 targets of 35 and 45 ps (`signoff/pending`). `clk_cfg` spreads 14 ps further than on release 1.1's trees, and the cause has not been traced. Sign-off's clock slew and port skew checks pass.
@@ -136,12 +135,13 @@ These stand open (`signoff/pending` holds the rows that sign-off reads):
 - The layout was not rebuilt from a fresh clone of the head: route-fifteenth's clone built de1898c to the routed database, and the head's commits then added the swap stage to it. The flow repeats a run exactly at a fixed thread count (`runs/release-1.2.rst`), and the head's `rtl/`, `constraints/` and `flow/` equal de1898c's apart from the new stage.
 - The head keeps release 1.2's ID and IDCODE. Its chains differ from release 1.2's (OVERFLOW_ANY is on a chain), so a release of this layout needs its own revision in both, or a tester that picks its scan definition by IDCODE would shift release 1.2's chain order into it. A new ID changes the RTL, and so the layout.
 - The interface's bound on a tap's wait (192 cycles in admission mode, 96 while a post waits) rests on the derivation in the mark path page and on the benches (worst 29 and 37 cycles), not on a proof. The pipeline model does not catch three of its naive variants at its size: reserved entries served first, a taps' work limit of 6 and posts leaving two edges apart. Those rules rest on their derivation and the benches, and `make model-naive` fails on them (`doc/models.rst`).
-- The mutant draw with `--seed 3` catches 25 of 30, one under the bar that binds the default draw, on a survivor in the tracker's activation (`fresh_q` of slot 0 cleared by slot 2's activation) that the verification page argues changes no output, without a proof; `--seed 2` leaves five survivors with reasons there.
+- The mutant draw with `--seed 3` catches 25 of 30 on this RTL, one under the bar that binds the default draw. Its survivors and those of `--seed 2` (28 of 30, 17 of 20 in control) are listed in the verification page with reasons; the one in the tracker's activation (`fresh_q` of slot 0 cleared by slot 2's activation) is argued to change no output, without a proof.
+- `out_valid_seen_q` and `out_ready_seen_q` in the commit tracker have no reset, so after a reset of one cycle the tracker could take a stale post for one leaving and free its slot (found by the tracker proof). The core reset synchronizer holds the reset for at least two cycles outside scan mode, so the design does not meet the case, and the RTL is unchanged.
 - Posts are now accepted at least four edges apart, and not while a ready post waits to be sent, so the ring input takes fewer posts under load; the requirements set no rate for ring posts.
 - The flow's own timing differs from sign-off's on this database: its swap round read -1.2 ps after its swaps where its final report read -24.1 ps and sign-off -17.3 ps, and the difference was not traced. The sign-off swap stage was chosen from sign-off's own reports.
 - Carried from releases 1.0 and 1.1: hold at FF is thin (+2.2 ps here, +0.07 ps on release 1.1), the timing models' port-wire delay is exact only at 10 fF, DRC is judged in 78 of the die's 390 windows, the SRAMs are empty cells with typical views only, the netlist shift run does not check polarity inside a chain, and an ECO that adds cells on the routed database is not part of the flow (`runs/eco-reroute.rst`).
 
-@@CI_LINE@@
+CI's five steps passed in a fresh clone of commit 1e0262d with an empty HOME in 19 min 47 s (bench, coverage and mutants 267 s, depths 85 s, flow to the stitch 702 s at 15 flow threads, early sign-off 124 s, target checks 8 s).
 
 ## Release 1.2: changes since release 1.1
 
