@@ -132,7 +132,7 @@ Its RTL mends the four port defects, and the bench shows each mend: the twelve r
 These stand open (`signoff/pending` holds the rows that sign-off reads):
 - The clock spreads, `clk_core` 41.4 ps and `clk_cfg` 77.6 ps in `func` at SS without derates, against the release 1.1 targets of 35 and 45 ps (`signoff/pending`). `clk_cfg` spreads 14 ps further than on release 1.1's trees, and the cause has not been traced. Sign-off's clock slew and port skew checks pass.
 - The setup margin of the own-page lookup is the threshold swaps' +11.7 ps at SS. The path was +4.1 ps at placement and rests on where placement puts the tracker, so a new full build may miss it again; the second window select register and a restructured send decision would give margin to such a build.
-- The layout was not rebuilt from a fresh clone of the head: route-fifteenth's clone built de1898c to the routed database, and the head's commits then added the swap stage to it. The flow repeats a run exactly at a fixed thread count (`runs/release-1.2.rst`), and the head's `rtl/`, `constraints/` and `flow/` equal de1898c's apart from the new stage.
+- The signed-off database was not built in one run of the head: route-fifteenth's clone built de1898c to the routed database, and the head's commits then added the swap stage to it. Run route-seventeenth rebuilt the head (commit 3364199) from a fresh clone at 12 threads, and its synthesis, placement, clock trees, global routes and fixes on them equal route-fifteenth's exactly; its detailed routing had not finished at the landing, so the rest was not compared (`runs/route-seventeenth.rst`).
 - The head keeps release 1.2's ID and IDCODE. Its chains differ from release 1.2's (OVERFLOW_ANY is on a chain), so a release of this layout needs its own revision in both, or a tester that picks its scan definition by IDCODE would shift release 1.2's chain order into it. A new ID changes the RTL, and so the layout.
 - The interface's bound on a tap's wait (192 cycles in admission mode, 96 while a post waits) rests on the derivation in the mark path page and on the benches (worst 29 and 37 cycles), not on a proof. The pipeline model does not catch three of its naive variants at its size: reserved entries served first, a taps' work limit of 6 and posts leaving two edges apart. Those rules rest on their derivation and the benches, and `make model-naive` fails on them (`doc/models.rst`).
 - The mutant draw with `--seed 3` catches 25 of 30 on this RTL, one under the bar that binds the default draw. Its survivors and those of `--seed 2` (28 of 30, 17 of 20 in control) are listed in the verification page with reasons; the one in the tracker's activation (`fresh_q` of slot 0 cleared by slot 2's activation) is argued to change no output, without a proof.
