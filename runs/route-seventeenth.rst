@@ -33,10 +33,16 @@ file's own digest differs from build to build.
    * - Fixes on the global routes, ``7_fixed.odb``
      - 14:14
      - equal
+   * - Detailed routing, ``8_drt.odb``
+     - 15:25 (1 h 11 min; violations 57,244, 9,335, 7,305, 320, 26, 6, 6, 0)
+     - equal, with the same violations at each iteration
+   * - The flow's swap rounds
+     - 15:31
+     - the same 5 swaps in ``func``, none in ``capture`` and ``mbist``
+   * - Sign-off ECO stage and final database: ``final.def``, ``final.v``, ``final.spef``
+     - 15:33
+     - 19 swaps; DEF and netlist equal, the SPEF equal apart from its date line
 
-Every stage through the fixes on the global routes gave route-fifteenth's
-result exactly. Detailed routing started at 14:14 and had not finished when
-the work landed, so detailed routing, the flow's swap rounds, the sign-off
-ECO stage and the final database of this run were not compared. On
-route-fifteenth those stages start from ``7_fixed.odb``, which this run
-reproduced exactly.
+Every stage gave route-fifteenth's result exactly, so the signed-off final
+database (run signoff-fourteenth) is the head's build. The GDS was still being
+written when the comparison was made and was not compared.

@@ -102,4 +102,4 @@ signoff-thirteenth,de1898c,signoff,all,-17.3,-0.028,2.2,,,,,,signoff --only slac
 route-fifteenth,54c3e7a,eco,func,11.7,0.0,22.5,,0,,,,sign-off swaps (9_swaps.odb): 19 threshold swaps timed by make signoff-swaps-timing on signoff-thirteenth's SS parasitics; -17.3 before; hold unchanged in every mode
 route-fifteenth,54c3e7a,finish,func,5.9,0.0,-0.0,,0,58.3,11404,80583,flow's final report after the sign-off swaps; shift and capture +20.1
 signoff-fourteenth,0664cc6,signoff,all,11.7,0.0,2.2,,0,58.3,11404,80583,make signoff --record on route-fifteenth after the sign-off swaps: SIGNOFF PASS (30); netlist checks and fault cases pass; TT setup +42.8 and hold +14.0; clock slew 56.8 ps; port skew 17.6 ps; power 102.18 mW; IR 1.88%
-route-seventeenth,3364199,fixed,func,,,,,,,,,the head rebuilt from a fresh clone at 12 threads: 1_synth.v and 5_place.def digests and DEFs written from 6_cts.odb 7_grt.odb and 7_fixed.odb equal route-fifteenth's; detailed routing not finished at the landing
+route-seventeenth,3364199,finish,func,,,,,0,,,,the head rebuilt from a fresh clone at 12 threads: 1_synth.v and 5_place.def and DEFs written from 6_cts 7_grt 7_fixed and 8_drt equal route-fifteenth's; DRT 1 h 11 min with the same violations per iteration; final.def and final.v equal and final.spef equal apart from its date

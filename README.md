@@ -127,12 +127,11 @@ You need these on the PATH, with the ASAP7 platform in `$FLOW_HOME` (`/opt/orfs/
 
 The head of the tree is signed off but not released. `make signoff` at commit 0664cc6 gave SIGNOFF PASS (30 checks, `frozen`, `antenna`, `levels` and `record` not applicable) with `--record`, and the netlist checks and their fault cases passed on the same database; the MBIST workload's power and IR passed in a second run (98.4 mW, 1.84%). The hand-off views were built from that database, their abstract and models are committed in `handoff/`, and `make integration-check` and `make timing-model-check` pass with their fault cases failing as they must (`runs/signoff-fourteenth.rst`).
 
-Its RTL mends the four port defects, and the bench shows each mend: the twelve runs pass with every new check, each new check fails on release 1.2's RTL (sign-off's `faults` check plants that RTL as `tests/faults/rtl_as_released.patch`), and the one-bank stress bench holds own-page marks to L + 8 and tap waits to 37 cycles at worst. Run route-fifteenth built commit de1898c from a fresh clone at 12 threads and routed it with 0 violations; sign-off's timing check then read setup -17.3 ps in `func` and `mbist` at SS on two endpoints of the commit tracker's own-page lookup (run signoff-thirteenth). The flow's sign-off ECO stage (commit 54c3e7a) closed them with 19 threshold swaps on the routed database, which keep every wire, and the same clone remade only that stage, the final database and the GDS (`runs/route-fifteenth.rst`). The head's `rtl/`, `constraints/` and `flow/` equal de1898c's apart from that stage.
+Its RTL mends the four port defects, and the bench shows each mend: the twelve runs pass with every new check, each new check fails on release 1.2's RTL (sign-off's `faults` check plants that RTL as `tests/faults/rtl_as_released.patch`), and the one-bank stress bench holds own-page marks to L + 8 and tap waits to 37 cycles at worst. Run route-fifteenth built commit de1898c from a fresh clone at 12 threads and routed it with 0 violations; sign-off's timing check then read setup -17.3 ps in `func` and `mbist` at SS on two endpoints of the commit tracker's own-page lookup (run signoff-thirteenth). The flow's sign-off ECO stage (commit 54c3e7a) closed them with 19 threshold swaps on the routed database, which keep every wire, and the same clone remade only that stage, the final database and the GDS (`runs/route-fifteenth.rst`). Run route-seventeenth then rebuilt the head (commit 3364199) from a fresh clone at 12 threads, and its final DEF, netlist and parasitics equal those of the signed-off database (`runs/route-seventeenth.rst`).
 
 These stand open (`signoff/pending` holds the rows that sign-off reads):
 - The clock spreads, `clk_core` 41.4 ps and `clk_cfg` 77.6 ps in `func` at SS without derates, against the release 1.1 targets of 35 and 45 ps (`signoff/pending`). `clk_cfg` spreads 14 ps further than on release 1.1's trees, and the cause has not been traced. Sign-off's clock slew and port skew checks pass.
 - The setup margin of the own-page lookup is the threshold swaps' +11.7 ps at SS. The path was +4.1 ps at placement and rests on where placement puts the tracker, so a new full build may miss it again; the second window select register and a restructured send decision would give margin to such a build.
-- The signed-off database was not built in one run of the head: route-fifteenth's clone built de1898c to the routed database, and the head's commits then added the swap stage to it. Run route-seventeenth rebuilt the head (commit 3364199) from a fresh clone at 12 threads, and its synthesis, placement, clock trees, global routes and fixes on them equal route-fifteenth's exactly; its detailed routing had not finished at the landing, so the rest was not compared (`runs/route-seventeenth.rst`).
 - The head keeps release 1.2's ID and IDCODE. Its chains differ from release 1.2's (OVERFLOW_ANY is on a chain), so a release of this layout needs its own revision in both, or a tester that picks its scan definition by IDCODE would shift release 1.2's chain order into it. A new ID changes the RTL, and so the layout.
 - The interface's bound on a tap's wait (192 cycles in admission mode, 96 while a post waits) rests on the derivation in the mark path page and on the benches (worst 29 and 37 cycles), not on a proof. The pipeline model does not catch three of its naive variants at its size: reserved entries served first, a taps' work limit of 6 and posts leaving two edges apart. Those rules rest on their derivation and the benches, and `make model-naive` fails on them (`doc/models.rst`).
 - The mutant draw with `--seed 3` catches 25 of 30 on this RTL, one under the bar that binds the default draw. Its survivors and those of `--seed 2` (28 of 30, 17 of 20 in control) are listed in the verification page with reasons; the one in the tracker's activation (`fresh_q` of slot 0 cleared by slot 2's activation) is argued to change no output, without a proof.
