@@ -35,8 +35,26 @@ if {$::env(CTS_TREE)} {
   puts "Took [expr {[llength $srams] / 2}] SRAM clock pins off their nets"
 
   # Move each window gate to the centre of its registers' box, where the
-  # tree builder starts the gated tree, and legalize
+  # tree builder starts the gated tree. Where a macro covers that centre,
+  # the gate goes to the free point nearest the centre among those on a
+  # shortest path from the clock port to the centre, so that the trunk to
+  # the gate and the root wire from the gate to the tree add no detour. The
+  # legalizer alone moves the gate to the nearest free site, which can be on
+  # the macro's side away from the port: run route-fifteenth put the gates
+  # 40 um further from the clk_cfg port than release 1.1 did, and its
+  # registers received the edge about 30 ps later.
   set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($::env(CLOCK_GATE_HALO) * $dbu)}]
+  set step [expr {round($::env(CLOCK_GATE_STEP) * $dbu)}]
+  set reach [expr {round($::env(CLOCK_GATE_REACH) * $dbu)}]
+  set core [$block getCoreArea]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -52,8 +70,50 @@ if {$::env(CTS_TREE)} {
     }
     set xs [lsort -integer $xs]
     set ys [lsort -integer $ys]
-    $inst setLocation [expr {([lindex $xs 0] + [lindex $xs end]) / 2}] [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set centre_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    set bterms [[[$inst findITerm CLK] getNet] getBTerms]
+    if {[llength $bterms] != 1} {
+      error "clock gate [$inst getName]: its clock net has [llength $bterms] ports, not one"
+    }
+    lassign [[lindex $bterms 0] getFirstPinLocation] found port_x port_y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set best ""
+    for {set dx [expr {-$reach}]} {$dx <= $reach} {incr dx $step} {
+      for {set dy [expr {-$reach}]} {$dy <= $reach} {incr dy $step} {
+        set x [expr {$centre_x + $dx}]
+        set y [expr {$centre_y + $dy}]
+        if {$x < [$core xMin] || $y < [$core yMin] || $x + $width > [$core xMax] || $y + $height > [$core yMax]} {
+          continue
+        }
+        set free 1
+        foreach box $blocks {
+          lassign $box x0 y0 x1 y1
+          if {$x + $width > $x0 - $halo && $x < $x1 + $halo && $y + $height > $y0 - $halo && $y < $y1 + $halo} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} {
+          continue
+        }
+        set to_centre [expr {abs($dx) + abs($dy)}]
+        set cost [expr {abs($x - $port_x) + abs($y - $port_y) + $to_centre}]
+        if {$best eq "" || $cost < [lindex $best 0] || ($cost == [lindex $best 0] && $to_centre < [lindex $best 1])} {
+          set best [list $cost $to_centre $x $y]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "clock gate [$inst getName]: no free point within $::env(CLOCK_GATE_REACH) um of its registers' centre"
+    }
+    lassign $best cost to_centre x y
+    $inst setLocation $x $y
     $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+    puts [format "clock gate %s: registers' centre %.1f %.1f, placed at %.1f %.1f, %.1f um from the centre" \
+      [$inst getName] [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$to_centre / double($dbu)}]]
   }
   detailed_placement
 

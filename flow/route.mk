@@ -49,6 +49,20 @@ CLOCK_GATE_CELL ?= ICGx3_ASAP7_75t_R
 CLOCK_TRIM ?= 8
 export CLOCK_GATE_CELL CLOCK_TRIM
 
+# Clocks whose leaves the fix stage trims again after splitting them. Every
+# split leaf of run route-fifteenth was below a window gate of clk_cfg.
+CLOCK_RETRIM_CLOCKS ?= clk_cfg
+export CLOCK_RETRIM_CLOCKS
+
+# Where a macro covers the centre of a window gate's registers, the gate
+# goes to a free point within CLOCK_GATE_REACH um of it, searched on a grid
+# of CLOCK_GATE_STEP um, at least CLOCK_GATE_HALO um from every macro (the
+# macros' row halo)
+CLOCK_GATE_REACH ?= 60
+CLOCK_GATE_STEP ?= 0.54
+CLOCK_GATE_HALO ?= 1.08
+export CLOCK_GATE_REACH CLOCK_GATE_STEP CLOCK_GATE_HALO
+
 STAGE_DEPS := flow/libs.tcl flow/layer_rc.tcl $(SDC_FILES) $(FLOW_LIB)/.unpacked
 # Every routing session drops repeated global-route guides (flow/guides.tcl)
 ROUTE_DEPS := flow/guides.tcl
