@@ -67,6 +67,59 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -resistance_aware -verbose
 
+# Trim the clock leaves' arrivals on the extracted wires. The fix stage
+# splits slow leaves below the window gates into copies of the leaf buffer,
+# in the leaf's flavour, at the centres of their register groups on the
+# leaf's input net. That lengthens the input net, and the trim of the tree
+# stage, which ran before the split, does not see it: in run route-fifteenth
+# the copies' inputs received the edge 20 ps after the leaves they were
+# copied from. Each leaf buffer of the clocks in ECO_CLOCK_TRIM_CLOCKS whose
+# registers receive the edge more than CLOCK_TRIM ps after the median leaf
+# moves one flavour faster (RVT to LVT, LVT to SLVT), and one that receives
+# it that much before the median one flavour slower. A swap keeps the
+# cell's outline and pins, and the read parasitics stay as they are.
+set faster {R L L SL}
+set slower {SL L L R}
+foreach round {1 2} {
+  foreach clock $::env(ECO_CLOCK_TRIM_CLOCKS) {
+    array unset latest
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+          || [[$driver getInst] isDoNotTouch]} {
+        continue
+      }
+      set name [[$driver getInst] getName]
+      set arrival [get_property $pin arrival_max_rise]
+      if {![info exists latest($name)] || $arrival > $latest($name)} {
+        set latest($name) $arrival
+      }
+    }
+    set arrivals [lsort -real [lmap {name arrival} [array get latest] {set arrival}]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set sped 0
+    set slowed 0
+    foreach name [lsort [array names latest]] {
+      set arrival $latest($name)
+      set leaf [$block findInst $name]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} [[$leaf getMaster] getName] -> base flavour]} {
+        continue
+      }
+      if {$arrival > $median + $::env(CLOCK_TRIM) && $flavour ne "SL"} {
+        $leaf swapMaster [[ord::get_db] findMaster $base[dict get $faster $flavour]]
+        incr sped
+      } elseif {$arrival < $median - $::env(CLOCK_TRIM) && $flavour ne "R"} {
+        $leaf swapMaster [[ord::get_db] findMaster $base[dict get $slower $flavour]]
+        incr slowed
+      }
+    }
+    puts "clock trim round $round $clock: [llength $arrivals] leaves, median [format %.1f $median] ps, $sped faster, $slowed slower"
+  }
+}
+if {$::env(ECO_CLOCK_TRIM_CLOCKS) ne ""} {
+  report_slack trimmed
+}
+
 # Keep the clock gates out of the swaps, so that each stays one of the sizes
 # that the netlist checks model, in its one flavour
 set gates 0

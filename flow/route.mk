@@ -34,6 +34,11 @@ export INPUT_HOLD_MARGIN
 ECO_SETUP_MARGIN ?= 5
 export ECO_SETUP_MARGIN
 
+# Clocks whose leaves the ECO's first round trims on the extracted wires,
+# ahead of its setup swaps; the later rounds trim none. Every split leaf of
+# run route-fifteenth was below a window gate of clk_cfg.
+ECO_CLOCK_TRIM_CLOCKS ?= clk_cfg
+
 # Clock input buffer at each clock pin, and how far inside the die edge it
 # sits. A BUFx16f drives the 120 to 250 um trunk to the tree's first branch
 # point, where the DPU's BUFx4 drove it across half the die in release 1.0.
@@ -48,11 +53,6 @@ export CLOCK_INPUT_BUFFER CLOCK_INPUT_INSET
 CLOCK_GATE_CELL ?= ICGx3_ASAP7_75t_R
 CLOCK_TRIM ?= 8
 export CLOCK_GATE_CELL CLOCK_TRIM
-
-# Clocks whose leaves the fix stage trims again after splitting them. Every
-# split leaf of run route-fifteenth was below a window gate of clk_cfg.
-CLOCK_RETRIM_CLOCKS ?= clk_cfg
-export CLOCK_RETRIM_CLOCKS
 
 # Where a macro covers the centre of a window gate's registers, the gate
 # goes to a free point within CLOCK_GATE_REACH um of it, searched on a grid
@@ -178,17 +178,17 @@ $(FLOW_OUT)/8_drt.odb: $(FLOW_OUT)/7_fixed.odb flow/route.tcl $(ROUTE_DEPS)
 $(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/8_drt.odb flow/eco.tcl flow/eco_apply.py $(STAGE_DEPS)
 	ECO_STEP=extract ECO_IN=8_drt ECO_OUT=9_eco ECO_SPEF=9_eco_in ECO_SDC=$(FUNC_SDC) \
 	  $(OPENROAD) flow/eco.tcl -log $(FLOW_OUT)/logs/9_1_eco_extract.log
-	ECO_STEP=repair ECO_IN=8_drt ECO_OUT=9_eco_func ECO_SPEF=9_eco_in ECO_SDC=$(FUNC_SDC) \
+	ECO_STEP=repair ECO_IN=8_drt ECO_OUT=9_eco_func ECO_SPEF=9_eco_in ECO_SDC=$(FUNC_SDC) ECO_CLOCK_TRIM_CLOCKS="$(ECO_CLOCK_TRIM_CLOCKS)" \
 	  $(OPENROAD) flow/eco.tcl -log $(FLOW_OUT)/logs/9_2_eco_repair_func.log
 	rm -f $(FLOW_OUT)/9_eco_func.odb $@
 	ECO_IN=8_drt ECO_OUT=9_eco_func $(OPENROAD_PY) flow/eco_apply.py 2>&1 | tee $(FLOW_OUT)/logs/9_3_eco_apply_func.log
 	test -f $(FLOW_OUT)/9_eco_func.odb
-	ECO_STEP=repair ECO_IN=9_eco_func ECO_OUT=9_eco_capture ECO_SPEF=9_eco_in ECO_SDC=$(CAPTURE_SDC) \
+	ECO_STEP=repair ECO_IN=9_eco_func ECO_OUT=9_eco_capture ECO_SPEF=9_eco_in ECO_SDC=$(CAPTURE_SDC) ECO_CLOCK_TRIM_CLOCKS= \
 	  $(OPENROAD) flow/eco.tcl -log $(FLOW_OUT)/logs/9_4_eco_repair_capture.log
 	rm -f $(FLOW_OUT)/9_eco_capture.odb
 	ECO_IN=9_eco_func ECO_OUT=9_eco_capture $(OPENROAD_PY) flow/eco_apply.py 2>&1 | tee $(FLOW_OUT)/logs/9_5_eco_apply_capture.log
 	test -f $(FLOW_OUT)/9_eco_capture.odb
-	ECO_STEP=repair ECO_IN=9_eco_capture ECO_OUT=9_eco ECO_SPEF=9_eco_in ECO_SDC=$(MBIST_SDC) \
+	ECO_STEP=repair ECO_IN=9_eco_capture ECO_OUT=9_eco ECO_SPEF=9_eco_in ECO_SDC=$(MBIST_SDC) ECO_CLOCK_TRIM_CLOCKS= \
 	  $(OPENROAD) flow/eco.tcl -log $(FLOW_OUT)/logs/9_6_eco_repair_mbist.log
 	ECO_IN=9_eco_capture ECO_OUT=9_eco $(OPENROAD_PY) flow/eco_apply.py 2>&1 | tee $(FLOW_OUT)/logs/9_7_eco_apply_mbist.log
 	test -f $@

@@ -286,56 +286,6 @@ if {$::env(FIX_STEP) eq "edit"} {
   detailed_placement
   global_route -resistance_aware -end_incremental -congestion_report_file $congestion
   estimate_parasitics -global_routing
-
-  # Trim the leaves' arrivals again, now that the split leaves exist and the
-  # clock nets have global routes. Each split leaf is a copy of its leaf
-  # buffer, in that leaf's threshold flavour, on the same input net; at the
-  # group's centre it lengthens that net, and in run route-fifteenth the
-  # copies' inputs received the edge 20 ps after the leaves they were copied
-  # from. The trim of the tree stage ran before the split. Each leaf buffer
-  # of the clocks in CLOCK_RETRIM_CLOCKS whose registers receive the edge
-  # more than CLOCK_TRIM ps after the median leaf moves one flavour faster
-  # (RVT to LVT, LVT to SLVT), and one that receives it that much before the
-  # median moves one flavour slower. The swaps keep every cell's outline.
-  set faster {R L L SL}
-  set slower {SL L L R}
-  foreach round {1 2} {
-    foreach clock $::env(CLOCK_RETRIM_CLOCKS) {
-      array unset latest
-      foreach pin [all_registers -clock $clock -clock_pins] {
-        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
-            || [[$driver getInst] isDoNotTouch]} {
-          continue
-        }
-        set name [[$driver getInst] getName]
-        set arrival [get_property $pin arrival_max_rise]
-        if {![info exists latest($name)] || $arrival > $latest($name)} {
-          set latest($name) $arrival
-        }
-      }
-      set arrivals [lsort -real [lmap {name arrival} [array get latest] {set arrival}]]
-      set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-      set slowed 0
-      set sped 0
-      foreach name [lsort [array names latest]] {
-        set arrival $latest($name)
-        set leaf [$block findInst $name]
-        set master [[$leaf getMaster] getName]
-        if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> base flavour]} {
-          continue
-        }
-        if {$arrival > $median + $::env(CLOCK_TRIM) && $flavour ne "SL"} {
-          $leaf swapMaster [[ord::get_db] findMaster $base[dict get $faster $flavour]]
-          incr sped
-        } elseif {$arrival < $median - $::env(CLOCK_TRIM) && $flavour ne "R"} {
-          $leaf swapMaster [[ord::get_db] findMaster $base[dict get $slower $flavour]]
-          incr slowed
-        }
-      }
-      puts "clock retrim round $round $clock: [llength $arrivals] leaves, median [format %.1f $median] ps, $sped faster, $slowed slower"
-    }
-  }
   report_slack edited
   drop_repeated_guides $block written
   write_db $out/$stage_out.odb

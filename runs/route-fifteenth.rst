@@ -95,7 +95,15 @@ in the session only:
 
 .. code-block:: text
 
-   SWAPS_TIMING_RESULTS
+   mode     corner  setup WNS before  after   hold WNS before  after  (ps)
+   func     SS           -17.3        +11.7        +22.5        +22.5
+   mbist    SS           -17.3        +11.7        +22.5        +22.5
+   shift    SS           +20.4        +20.4        +22.5        +22.5
+   capture  SS           +20.4        +20.4        +22.5        +22.5
+   func     FF           +54.5        +54.5         +2.2         +2.2
+   mbist    FF           +54.5        +54.5         +2.2         +2.2
+   shift    FF           +54.5        +54.5         +2.2         +2.2
+   capture  FF           +54.5        +54.5         +2.2         +2.2
 
 The leaf buffer's 11 registers lose the same 15 ps at their own inputs,
 which read +15.7 ps or more afterwards. Hold does not change in any mode.
