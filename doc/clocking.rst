@@ -161,10 +161,25 @@ outline and pins, and they narrow the leaves' spread, which the tree
 builder's own balancing leaves at about 50 ps for ``clk_core``
 (``runs/clock-trials.rst``).
 
+The fix stage on the global routes splits each clock leaf whose registers
+see more than 40 ps of slew at SS into groups of at most seven, and gives
+each group after the first a copy of the leaf buffer, in its flavour, at
+the group's centre on the leaf's input net (``flow/route_fix.tcl``). Every
+split leaf is below a window gate. The copies lengthen the input net, so
+their registers receive the edge later than the tree builder planned, and
+the trim above ran before the split. The ECO's first round therefore trims
+``clk_cfg``'s leaves again on the extracted wires, ahead of its setup swaps
+(``ECO_CLOCK_TRIM_CLOCKS``): a leaf more than 8 ps after the median moves
+one flavour faster (RVT to LVT, LVT to SLVT), and one more than 8 ps before
+it one flavour slower. Because the extracted parasitics stay as they are
+when a cell changes flavour, a second round moves few leaves; on the global
+routes a swap drops the leaf's routes and the session estimates them from
+placement again, so the trim is not made there.
+
 The sign-off ECO stage (``flow/signoff_swaps.txt``) moves one more leaf
-buffer for setup: in run route-fifteenth, the ``clk_core`` leaf of the
-commit tracker's window select registers, from RVT to SLVT, so that those
-registers launch 15 ps earlier into the own-page lookup.
+buffer for setup: ``clkbuf_leaf_797``, the ``clk_core`` leaf of six of
+the commit tracker's sixteen window select registers, from RVT to SLVT, so
+that those registers launch about 15 ps earlier into the own-page lookup.
 
 ``make clock-figures`` reads the final database with one corner loaded, in
 ``func`` and ``shift`` at SS and FF. For each clock it reports the earliest
@@ -187,121 +202,6 @@ mode and corner, which starts with the mode, the corner and the clock and
 names each figure (``spread_ps``, ``derated_spread_ps``, ``port_spread_ps``
 and so on), so that you can pick it out with grep. The reports are in
 ``build/flow/reports/clock_figures_MODE_CORNER.txt``.
-
-The table gives the final database of run route-ninth (commit 76c633c), which
-is the same as run route-eighth's. The sinks are 9,847 for ``clk_core``,
-1,567 for ``clk_cfg`` and 52 for ``tck``, and the port registers 894 for
-``clk_core`` in ``func`` and 920 in ``shift``, 108 for ``clk_cfg`` and 8 for
-``tck``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Mode
-     - Corner
-     - Insertion (ps)
-     - Spread (ps)
-     - Insertion, derated (ps)
-     - Spread, derated (ps)
-     - Port registers, spread (ps)
-     - Port registers, spread derated (ps)
-   * - ``clk_core``
-     - ``func``
-     - SS
-     - 242.5 to 297.4
-     - 54.9
-     - 230.4 to 312.3
-     - 81.9
-     - 46.2
-     - 73.5
-   * - ``clk_core``
-     - ``shift``
-     - SS
-     - 242.5 to 297.4
-     - 54.9
-     - 230.4 to 312.3
-     - 81.9
-     - 50.4
-     - 77.5
-   * - ``clk_core``
-     - ``func``
-     - FF
-     - 143.2 to 183.2
-     - 40.0
-     - 136.0 to 192.3
-     - 56.3
-     - 32.8
-     - 49.4
-   * - ``clk_core``
-     - ``shift``
-     - FF
-     - 143.2 to 183.2
-     - 40.0
-     - 136.0 to 192.3
-     - 56.3
-     - 35.8
-     - 52.1
-   * - ``clk_cfg``
-     - ``func``
-     - SS
-     - 237.9 to 371.8
-     - 133.9
-     - 226.0 to 390.3
-     - 164.3
-     - 25.2
-     - 52.3
-   * - ``clk_cfg``
-     - ``shift``
-     - SS
-     - 258.9 to 284.6
-     - 25.6
-     - 246.0 to 298.8
-     - 52.8
-     - 25.2
-     - 52.3
-   * - ``clk_cfg``
-     - ``func``
-     - FF
-     - 137.1 to 216.2
-     - 79.1
-     - 130.3 to 227.1
-     - 96.8
-     - 18.2
-     - 34.0
-   * - ``clk_cfg``
-     - ``shift``
-     - FF
-     - 148.9 to 167.6
-     - 18.7
-     - 141.4 to 176.0
-     - 34.5
-     - 18.2
-     - 34.0
-   * - ``tck``
-     - ``func``, ``shift``
-     - SS
-     - 132.8 to 143.6
-     - 10.7
-     - 126.2 to 150.7
-     - 24.5
-     - 13.7
-     - 27.4
-   * - ``tck``
-     - ``func``, ``shift``
-     - FF
-     - 78.0 to 84.0
-     - 6.0
-     - 74.1 to 88.2
-     - 14.1
-     - 11.3
-     - 19.1
-
-Both targets of release 1.1 are missed on this database, by ``clk_core`` at
-54.9 ps and by ``clk_cfg`` at 133.9 ps. ``clk_cfg`` spreads further in
-``func`` than in ``shift``, and with the derates twice as far as in run
-route-sixth (79.0 ps at SS). Sign-off's clock slew and port skew checks
-pass. The next section gives the cause.
 
 Run route-eleventh (commit ad82696) built the trees of release 1.1. Its
 final database gives the figures below, the same in ``func`` and ``shift``
@@ -356,25 +256,19 @@ registers and the spare flops, 1,567 for ``clk_cfg`` and 52 for ``tck``.
      - 10.6
 
 Both release 1.1 targets are missed, by ``clk_core`` at 46.5 ps and by
-``clk_cfg`` at 63.5 ps (run route-tenth: 48.8 and 68.6 ps). At the clock
-tree the same design read 40.8 and 48.1 ps. The fix stage on the global
-routes splits slow clock leaves into copies of their LVT leaf buffer at new
-places on the same input net, and the registers below those copies arrive
-last. The leaf trim runs before the split and does not see them
-(``runs/route-tenth.rst``). A trim on the extracted wires, which changes no
-wire and could be a round of the ECO, reached 53.4 ps for ``clk_cfg`` on
-run route-tenth's database as a probe (``runs/clock-trials.rst``). Past the
-leaves, ``clk_core`` is limited by its upper tree, which spreads the
-leaves' inputs by about 28 ps. The spread over the ``tck`` port
+``clk_cfg`` at 63.5 ps. The latest ``clk_cfg`` registers hang on the fix
+stage's split leaves, and ``clk_core``'s upper tree spreads the leaves'
+inputs by about 28 ps. The spread over the ``tck`` port
 registers is wider than that over all its sinks, because it includes the TDO
 register, which an inverted ``tck`` clocks. The spread over all sinks is
 read on the rising edge of the clock and leaves that register out.
 
-Run route-fifteenth (commit de1898c, the head's RTL, with the sign-off
-swaps of ``flow/signoff_swaps.txt``) built the trees again with the same
-flow. Its final database gives the figures below, again the same in
-``func`` and ``shift`` apart from the port registers. The sinks are 10,157
-for ``clk_core``, 1,567 for ``clk_cfg`` and 52 for ``tck``.
+The head's layout is run route-eighteenth (``runs/route-eighteenth.rst``),
+whose window gates stand towards the ``clk_cfg`` pin and whose ECO trimmed
+``clk_cfg``'s leaves on the extracted wires. Its final database gives the
+figures below, the same in ``func`` and ``shift`` apart from the port
+registers. The sinks are 10,157 for ``clk_core``, 1,567 for ``clk_cfg`` and
+52 for ``tck``.
 
 .. list-table::
    :header-rows: 1
@@ -387,62 +281,84 @@ for ``clk_core``, 1,567 for ``clk_cfg`` and 52 for ``tck``.
      - Port registers, spread (ps)
    * - ``clk_core``
      - SS
-     - 238.2 to 279.5
-     - 41.4
-     - 67.2
-     - 38.1
+     - 239.6 to 282.9
+     - 43.3
+     - 69.4
+     - 41.2
    * - ``clk_core``
      - FF
-     - 151.6 to 182.4
-     - 30.8
-     - 47.5
-     - 29.6
+     - 152.7 to 186.2
+     - 33.5
+     - 50.5
+     - 32.8
    * - ``clk_cfg``
      - SS
-     - 260.0 to 337.6
-     - 77.6
-     - 107.5
-     - 22.6 (``func``), 36.5 (``shift``)
+     - 236.3 to 297.1
+     - 60.8
+     - 87.5
+     - 22.2 (``func``), 26.4 (``shift``)
    * - ``clk_cfg``
      - FF
-     - 161.9 to 230.2
-     - 68.2
-     - 87.8
-     - 16.2 (``func``), 21.0 (``shift``)
+     - 137.7 to 202.0
+     - 64.4
+     - 81.3
+     - 15.6 (``func``), 23.6 (``shift``)
    * - ``tck``
      - SS
-     - 138.9 to 152.0
-     - 13.0
-     - 27.6
-     - 12.2
+     - 137.8 to 150.1
+     - 12.3
+     - 26.7
+     - 12.3
    * - ``tck``
      - FF
-     - 86.7 to 94.3
-     - 7.6
-     - 16.7
-     - 10.8
+     - 85.8 to 92.7
+     - 6.9
+     - 15.8
+     - 10.7
 
-Both targets are still missed, by ``clk_core`` at 41.4 ps and by
-``clk_cfg`` at 77.6 ps, 14 ps further than on release 1.1's trees. The
-cause of the wider ``clk_cfg`` spread on this database has not been traced.
-Sign-off's clock slew and port skew checks pass on it.
+Both targets are missed, by ``clk_core`` at 43.3 ps and by ``clk_cfg`` at
+60.8 ps. The latest ``clk_cfg`` registers hang on the fix stage's split
+leaves below window gate 11 (``clkbuf_split_113`` to ``115``), whose input
+net the copies lengthen, and 30 of the gated trees' 128 leaf nets span more
+than 80 um at the tree stage, against one on release 1.1's trees, because
+the window base's copies in the commit tracker spread further west. The
+earliest and the latest arrival at one register differ by about 14 ps
+without derates. ``clk_core``'s tree is the same as in run route-fifteenth
+up to the tree stage; its latest register moved from 279.5 to 282.9 ps
+with the later repairs and routes, and that change was not traced.
+Sign-off's clock slew and port skew checks pass on this database
+(``runs/signoff-fifteenth.rst``).
 
 Window clock gates
 ------------------
 
-Each of the sixteen window registers of ``clk_cfg`` (88 or 89 registers a
-function, spread over the south half of the die) is clocked through its own
-clock gate, an ``ICGx3``. The tree builder starts each gated tree at the
-centre of its registers' box, which falls on bank macro 6, and moves the
-tree's root off the macro, at times 20 to 40 um from the gate. The flow
-therefore places each gate at that centre before the tree is built, which
-the legalizer moves beside the macro, and after the tree is built it moves
+Each of the sixteen window registers of ``clk_cfg`` is clocked through its
+own clock gate, an ``ICGx3``. A gate's 88 or 89 registers are the window's
+fields in the register file, in the east of the die, and its copy of the
+window base in the commit tracker, along the south edge, so they spread over
+some 190 by 65 um. The tree builder starts each gated tree at the centre of
+its registers' box, which falls on a bank macro, and moves the tree's root
+off the macro, at times 20 to 40 um from the gate. The flow therefore places
+each gate before the tree is built, and after the tree is built it moves
 each tree's root buffer beside its gate, so that the gate drives one buffer
 input over a micron of wire and the root buffer drives the wire to the
-tree's first branches. Release 1.0 left the gates as ``ICGx1`` where
-placement put them, and six of them drove their roots 35 to 39 um away in
-67 to 78 ps, against 36 to 40 ps beside their roots, so their registers
-arrived 40 to 90 ps after the rest.
+tree's first branches.
+
+A gate goes to the centre of its registers' box where that is free. Where a
+macro covers it, the gate goes to the free point nearest the centre among
+those on a shortest path from the ``clk_cfg`` pin to the centre
+(``flow/cts.tcl``; ``CLOCK_GATE_REACH``, ``CLOCK_GATE_STEP`` and
+``CLOCK_GATE_HALO`` in ``flow/route.mk``), so that neither the trunk to the
+gate nor the root wire from the gate to the tree makes a detour. The
+``clk_cfg`` pin is on the east edge, so the gates sit in the channel east of
+bank macro 6. Left to the legalizer, a gate goes to the nearest free site,
+which may be on the macro's side away from the pin: a centre that fell on
+bank macro 5 put every gate in the channel west of it, 40 um further from
+the pin, and the gated registers then received the edge about 30 ps later
+and 14 ps more spread (``runs/route-eighteenth.rst``). Release 1.0 left the
+gates as ``ICGx1`` where placement put them, and six of them drove their
+roots 35 to 39 um away in 67 to 78 ps, against 36 to 40 ps beside their
+roots, so their registers arrived 40 to 90 ps after the rest.
 
 The gate is sized before the tree, because the tree builder balances each
 gated branch against the free one with the gate's delay as it then is. With
