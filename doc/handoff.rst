@@ -292,9 +292,9 @@ corners, the worst 3.9 ps at SS and 2.5 ps at FF (``wtap_`` inputs, hold),
 and the fault case fails with the ``harv_`` outputs moved from -0.2 to
 -20.2 ps in setup and from 2.9 to 22.9 ps in hold.
 
-On the final database of run route-fifteenth, after the sign-off swaps, the
-views in ``handoff/`` give every figure within 5 ps of flat timing at both
-corners, the worst 2.7 ps at SS (``harv_`` outputs, hold) and 1.6 ps at FF
+On the final database of run route-eighteenth, after the sign-off swaps,
+the views in ``handoff/`` give every figure within 5 ps of flat timing at
+both corners, the worst 2.7 ps at SS (``harv_`` outputs, hold) and 1.6 ps at FF
 (``tap_`` inputs, hold), and the fault case fails with the ``harv_`` outputs
 moved from -0.2 to -20.2 ps in setup and from 2.7 to 22.7 ps in hold.
 
@@ -498,8 +498,9 @@ reads the file back and shifts the netlist by it alone, so a wrong port,
 length, polarity or cell place fails there (:doc:`verification`).
 
 The table gives the chains of run route-fifteenth's stitched database, as
-``make check-targets`` traced them. The committed abstract and models are
-those of run route-fifteenth's final database, after the sign-off swaps.
+``make check-targets`` traced them; run route-eighteenth has the same
+placement and chains. The committed abstract and models are those of run
+route-eighteenth's final database, after the sign-off swaps.
 
 .. list-table::
    :header-rows: 1

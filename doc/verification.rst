@@ -829,6 +829,12 @@ folder of their own. On the current RTL they give these results.
      -
      -
 
+The default draw's figure is that of run signoff-fourteenth. Run
+signoff-fifteenth, on the same RTL and bench, set
+mutant 6 (the ``fresh_near`` survivor) aside by the sign-off command's own
+rule, without proof, drew another in its place, which the bench caught, and
+read 29 of 30; why the rule took the mutant in that run only was not traced.
+
 The draw with ``--seed 3`` misses the bar of the default draw by one mutant.
 Its five survivors are listed with their reasons below.
 

@@ -162,6 +162,22 @@ written, and the stages' dates were then set in their order.
        at FF
    * - ``signoff --only slack``
      - 90 of 90 items pass: setup +8.7 ps, hold +2.7 ps
+   * - ``make signoff`` at commit bcbe146, stopped
+     - ``electrical`` failed: 6 pins over the 320 ps slew limit at SS in
+       every mode, all on the net of ``mbist_active_reg``'s QN (worst
+       ``_093259_/A``, 344.1 ps), the same six that the fix stage's report
+       had left (its slew repair skips the net, which the SRAM owner
+       select's case analysis holds constant in ``func``); 21 other checks
+       had passed when the run was stopped
+   * - Sign-off swaps again (commit 48ac6b2), final database and GDS (20:19)
+     - ``mbist_active_reg`` to SLVT as a 20th swap, every wire kept: that
+       net's worst pin 344.1 to 299.5 ps on sign-off's SS parasitics.
+       ``make signoff-swaps-timing`` on ``9_eco.odb`` with that run's
+       parasitics: ``func`` and ``mbist`` at SS -8.7 ps before the 20 swaps
+       and +8.7 ps after, ``shift`` and ``capture`` +20.1 ps, FF +54.3 ps;
+       hold +23.4 ps at SS and +2.7 ps at FF before and after, in every
+       mode. The hand-off views built from it equal those built before the
+       20th swap, and ``make clock-figures`` reads the same figures
    * - Full sign-off (run signoff-fifteenth)
      - see ``runs/signoff-fifteenth.rst``
 

@@ -103,3 +103,12 @@ route-fifteenth,54c3e7a,eco,func,11.7,0.0,22.5,,0,,,,sign-off swaps (9_swaps.odb
 route-fifteenth,54c3e7a,finish,func,5.9,0.0,-0.0,,0,58.3,11404,80583,flow's final report after the sign-off swaps; shift and capture +20.1
 signoff-fourteenth,0664cc6,signoff,all,11.7,0.0,2.2,,0,58.3,11404,80583,make signoff --record on route-fifteenth after the sign-off swaps: SIGNOFF PASS (30); netlist checks and fault cases pass; TT setup +42.8 and hold +14.0; clock slew 56.8 ps; port skew 17.6 ps; power 102.18 mW; IR 1.88%
 route-seventeenth,3364199,finish,func,,,,,0,,,,the head rebuilt from a fresh clone at 12 threads: 1_synth.v and 5_place.def and DEFs written from 6_cts 7_grt 7_fixed and 8_drt equal route-fifteenth's; DRT 1 h 11 min with the same violations per iteration; final.def and final.v equal and final.spef equal apart from its date
+route-eighteenth,bc5e816,cts,func,-21.6,-0.104,20.3,,,,,,window gates at x 177.7 to 178.0 um (route-fifteenth 138.7); clk_cfg port registers' mean arrival 251.1 ps at SS (286.1); restarted from route-fifteenth's placement; 12 threads
+route-eighteenth,bc5e816,grt,func,-13.9,-0.022,22.8,0,,,,,after the setup repair; the own-page lookup
+route-eighteenth,bc5e816,grt-fixes,func,-6.7,-0.008,26.3,0,,,,,98 clock leaves split with 132 copies (route-fifteenth 103 and 137); 6 slew misses left on mbist_active_reg's net
+route-eighteenth,bc5e816,drt,func,-14.5,-0.033,0.7,,0,,,,extracted before the flow's ECO; 8 iterations 56967 to 0; 1 h 07 min on 12 threads; 37.3 GB
+route-eighteenth,bc5e816,eco,func,6.1,0.0,0.3,,0,,,,clk_cfg leaf trim 43 faster and 60 slower then 4 slower; 2 setup swaps; none in capture and mbist
+route-eighteenth,bc5e816,finish,func,4.2,0.0,0.3,,0,,,,flow's final report after the 19 sign-off swaps; make clock-figures clk_core 43.3 and clk_cfg 60.8 ps (derated 69.4 and 87.5)
+route-eighteenth,bc5e816,slack,all,8.7,0.0,2.7,,,,,,signoff --only slack on the final database: 90 of 90 items
+route-eighteenth,48ac6b2,eco,func,8.7,0.0,2.7,,0,,,,20th sign-off swap mbist_active_reg to SLVT for slew (344.1 to 299.5 ps); make signoff-swaps-timing on sign-off's parasitics -8.7 before the 20 swaps; hold unchanged
+signoff-fifteenth,48ac6b2,signoff,all,8.7,0.0,2.7,,0,58.2,11368,80429,signoff run --record on route-eighteenth after the 20 sign-off swaps: SIGNOFF PASS (30); netlist checks and fault cases pass beside it; TT setup +42.5 and hold +13.9; clock slew 53.5 ps; port skew 15.7 ps; power 102.13 mW; IR 1.88%; mutants 29 of 30
