@@ -33,16 +33,17 @@ the earliest arrival from the early paths.
      - 155 to 159 um, 34 to 35 um, on bank macro 5
      - the same
    * - Gates placed at
-     - x = 178.8 um, east of bank macro 6
-     - x = 138.7 um, west of bank macro 5
-     - x = 177.7 to 178.0 um, east of bank macro 6
+     - x = 178.8 to 180.6 um, east of bank macro 6
+     - x = 137.6 to 138.7 um, west of bank macro 5; one (window 0) at
+       158.5, 15.9 um, below it
+     - x = 177.7 to 178.2 um, east of bank macro 6
    * - Trunk from the clock input buffer (252.6, 71.3 um) to the tree's root
      - 104 um; the root's input at 53.4 ps
      - 133 um through a repair buffer; the root's input at 81.1 ps
      - 104 um; the root's input at 53.0 ps
    * - Edge at the gates' clock pins
-     - 128.5 to 129.4 ps
-     - 159.3 to 165.8 ps
+     - 128.5 to 129.4 ps; window 6 149.1 ps, behind a delay buffer
+     - 159.3 to 165.8 ps; windows 6 and 14 179 ps, behind a delay buffer
      - 127.9 to 128.6 ps
    * - Leaf nets below the gates (128), mean half-perimeter, over 80 um
      - 56.0 um, 1
@@ -60,16 +61,19 @@ tracker's copies from x = 59.5 to 251.7 um, against 81.3 to 250.8 um in
 release 1.1's, so the box's centre moved some 10 um west, from bank macro 6
 (x = 159.8 to 176.6 um) onto bank macro 5 (x = 142.0 to 158.7 um). The flow
 placed each gate at that centre and let the legalizer move it to the nearest
-free site, which was west of bank macro 5, in the channel between banks 4
-and 5; release 1.1's gates had gone east of bank macro 6. The ``clk_cfg``
-pin is on the east edge, so the trunk to the gates grew by 40 um and took a
-repair buffer, and the gates received the edge 30 ps later. The wider box
+free site, which for 15 of the 16 gates was west of bank macro 5, in the
+channel between banks 4 and 5, and for one below it; release 1.1's gates
+had gone east of bank macro 6. The ``clk_cfg``
+pin is on the east edge, so the gates stood 40 um further from it, the
+trunk from the clock input buffer to the tree's root grew from 104 to 133 um
+and took a repair buffer, and the gates received the edge 30 ps later. The wider box
 also changed the gated trees below the roots, which the tree builder lays
 out from the box's centre whatever the gate's place: 30 of their 128 leaf
 nets span more than 80 um (release 1.1: 1); 24 of those leaf buffers
 stand in the channel between bank macros 6 and 7 and 4 south of bank
-macro 7, away from most of their registers. The fix stage, which splits leaves that see more
-than 40 ps of slew on the global routes, split 103 of them with 137 copies
+macro 7, away from most of their registers. The fix stage, which splits
+leaves that see more than 40 ps of slew on the global routes, split 103 of
+them with 137 copies
 (release 1.1: 74 and 109), so that 707 of the 1,567 ``clk_cfg`` registers
 hang on copies. Each copy sits at its register group's centre on the leaf's
 input net and lengthens that net: on route-fifteenth's extracted wires the
@@ -119,8 +123,8 @@ was given ``-o build/flow/5_place.odb``. The clone started at commit
 e0dce45; after its tree stage it was stopped in the hold repair at the tree,
 moved to commit bc5e816 (which changes only the fix stage, the ECO and their
 variables) and started again, and it remade the tree stage's hold repairs
-from ``6_1_cts_tree.odb``. The tree stage of e0dce45 is that of bc5e816. After the GDS, a ``make
-clock-figures`` in the clone, whose copied early stages were older than the
+from ``6_1_cts_tree.odb``. The tree stage of e0dce45 is that of bc5e816.
+After the GDS, a ``make clock-figures`` in the clone, whose copied early stages were older than the
 checkout, began to rebuild synthesis and placement and was stopped in global
 placement: its synthesis netlist equalled route-fifteenth's byte for byte,
 the floorplan, grid and scan-swap databases were copied back from
@@ -133,7 +137,7 @@ written, and the stages' dates were then set in their order.
    * - Stage
      - Figure
    * - Tree stage (16:37)
-     - window gates at x = 177.7 to 178.0 um; the tree trim moved 24
+     - window gates at x = 177.7 to 178.2 um; the tree trim moved 24
        ``clk_cfg`` leaves to RVT and 13 to SLVT, then 1 more to SLVT; mean
        arrival at the ``clk_cfg`` port registers 251.1 ps at SS, against
        286.1 ps in route-fifteenth; ``func`` setup at SS -21.6 ps, as before

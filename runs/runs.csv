@@ -103,7 +103,7 @@ route-fifteenth,54c3e7a,eco,func,11.7,0.0,22.5,,0,,,,sign-off swaps (9_swaps.odb
 route-fifteenth,54c3e7a,finish,func,5.9,0.0,-0.0,,0,58.3,11404,80583,flow's final report after the sign-off swaps; shift and capture +20.1
 signoff-fourteenth,0664cc6,signoff,all,11.7,0.0,2.2,,0,58.3,11404,80583,make signoff --record on route-fifteenth after the sign-off swaps: SIGNOFF PASS (30); netlist checks and fault cases pass; TT setup +42.8 and hold +14.0; clock slew 56.8 ps; port skew 17.6 ps; power 102.18 mW; IR 1.88%
 route-seventeenth,3364199,finish,func,,,,,0,,,,the head rebuilt from a fresh clone at 12 threads: 1_synth.v and 5_place.def and DEFs written from 6_cts 7_grt 7_fixed and 8_drt equal route-fifteenth's; DRT 1 h 11 min with the same violations per iteration; final.def and final.v equal and final.spef equal apart from its date
-route-eighteenth,bc5e816,cts,func,-21.6,-0.104,20.3,,,,,,window gates at x 177.7 to 178.0 um (route-fifteenth 138.7); clk_cfg port registers' mean arrival 251.1 ps at SS (286.1); restarted from route-fifteenth's placement; 12 threads
+route-eighteenth,bc5e816,cts,func,-21.6,-0.104,20.3,,,,,,window gates at x 177.7 to 178.2 um (route-fifteenth 137.6 to 138.7 and one at 158.5); clk_cfg port registers' mean arrival 251.1 ps at SS (286.1); restarted from route-fifteenth's placement; 12 threads
 route-eighteenth,bc5e816,grt,func,-13.9,-0.022,22.8,0,,,,,after the setup repair; the own-page lookup
 route-eighteenth,bc5e816,grt-fixes,func,-6.7,-0.008,26.3,0,,,,,98 clock leaves split with 132 copies (route-fifteenth 103 and 137); 6 slew misses left on mbist_active_reg's net
 route-eighteenth,bc5e816,drt,func,-14.5,-0.033,0.7,,0,,,,extracted before the flow's ECO; 8 iterations 56967 to 0; 1 h 07 min on 12 threads; 37.3 GB
