@@ -143,7 +143,7 @@ These stand open (`signoff/pending` holds the rows that sign-off reads):
 - The flow's own timing differs from sign-off's: on this layout its ECO round read +6.1 ps after its swaps where sign-off's parasitics read -8.7 ps before the sign-off swaps, and the difference was not traced. The sign-off swap stage is chosen from sign-off's own reports.
 - Carried from releases 1.0 and 1.1: hold at FF is thin (+2.7 ps here, +0.07 ps on release 1.1), the timing models' port-wire delay is exact only at 10 fF, DRC is judged in 78 of the die's 390 windows, the SRAMs are empty cells with typical views only, the netlist shift run does not check polarity inside a chain, and an ECO that adds cells on the routed database is not part of the flow (`runs/eco-reroute.rst`).
 
-CI's five steps passed in a fresh clone of commit 1e0262d with an empty HOME in 19 min 47 s (bench, coverage and mutants 267 s, depths 85 s, flow to the stitch 702 s at 15 flow threads, early sign-off 124 s, target checks 8 s).
+CI's five steps passed in a fresh clone of commit 48ac6b2 with an empty HOME in 13 min 8 s (bench, coverage and mutants 200 s, depths 54 s, flow to the stitch 438 s at 15 flow threads, early sign-off 88 s, target checks 7 s).
 
 ## Release 1.2: changes since release 1.1
 
