@@ -155,3 +155,10 @@ built = "build/handoff/kingpost_func_*.lib"
 [[fault]]
 patch = "tests/faults/rtl_as_released.patch"
 fails = "bench"
+
+# The bench must fail when Exit1-IR with TMS low leaves for Pause-DR, a
+# one-line fault that passed every run before the scans through the pause
+# states were added to tap_reset
+[[fault]]
+patch = "tests/faults/tap_pause_ir.patch"
+fails = "bench:run/test=tap_reset"

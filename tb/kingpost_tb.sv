@@ -2202,13 +2202,67 @@ module kingpost_tb;
         fail($sformatf("IDCODE reads %h, expected %h (%s)", shifted, IDCODE_VALUE, what));
     endtask
 
-    static task automatic check_bypass(input logic [3:0] code);
+    static task automatic expect_bypass(input logic [3:0] code);
       logic [31:0] shifted;
       logic [7:0] pattern = 8'b1011_0010;
-      check_instruction(code, $sformatf("loading %b", code));
       jtag_dr({24'd0, pattern}, 9, shifted);
       if (shifted[8:0] !== {pattern, 1'b0})
         fail($sformatf("instruction %b does not act as BYPASS: shifted %b for %b", code, shifted[8:0], pattern));
+    endtask
+
+    static task automatic check_bypass(input logic [3:0] code);
+      check_instruction(code, $sformatf("loading %b", code));
+      expect_bypass(code);
+    endtask
+
+    // Wait in Pause-IR or Pause-DR from Exit1, with TDO low throughout, and
+    // leave Exit2 for Update when the scan is over, else for Shift
+    static task automatic jtag_pause(input bit last, input string what);
+      bit tdo;
+      for (int step = 0; step < 5; step++) begin
+        jtag_step(step == 3 || (step == 4 && last), 1'b0, tdo);
+        if (tdo !== 1'b0)
+          fail($sformatf("TDO reads %b at step %0d of a pause (Test access port, %s)", tdo, step, what));
+      end
+    endtask
+
+    // Shift an instruction or a data register of up to 32 bits from
+    // Run-Test/Idle, pausing after bit pause_after
+    static task automatic jtag_paused_scan(input bit instruction, input logic [31:0] value, input int length,
+                                           input int pause_after, input string what, output logic [31:0] shifted);
+      bit tdo;
+      shifted = '0;
+      jtag_start();
+      jtag_step(1'b1, 1'b0, tdo);
+      if (instruction)
+        jtag_step(1'b1, 1'b0, tdo);
+      jtag_step(1'b0, 1'b0, tdo);
+      jtag_step(1'b0, 1'b0, tdo);
+      for (int index = 0; index < length; index++) begin
+        jtag_step(index == length - 1 || index == pause_after, value[index], tdo);
+        shifted[index] = tdo;
+        if (index == pause_after)
+          jtag_pause(index == length - 1, what);
+      end
+
+      // Update from Exit1 unless the pause came last
+      if (pause_after != length - 1)
+        jtag_step(1'b1, 1'b0, tdo);
+      jtag_step(1'b0, 1'b0, tdo);
+    endtask
+
+    static task automatic check_paused_instruction(input logic [3:0] code, input int pause_after, input string what);
+      logic [31:0] captured;
+      jtag_paused_scan(1'b1, {28'd0, code}, 4, pause_after, what, captured);
+      if (captured[3:0] !== 4'b0001)
+        fail($sformatf("instruction register captured %b, expected 0001 (Test access port, %s)", captured[3:0], what));
+    endtask
+
+    static task automatic check_paused_idcode(input int pause_after, input string what);
+      logic [31:0] shifted;
+      jtag_paused_scan(1'b0, '1, 32, pause_after, what, shifted);
+      if (shifted !== IDCODE_VALUE)
+        fail($sformatf("IDCODE reads %h, expected %h (Test access port, %s)", shifted, IDCODE_VALUE, what));
     endtask
 
     static task automatic read_mbist_status(output logic [31:0] status);
@@ -4842,6 +4896,18 @@ module kingpost_tb;
       check_bypass(4'b0000);
       check_bypass(4'b0110);
       check_bypass(4'b1010);
+
+      // Scan through Pause-IR and Pause-DR, back to Shift and on to Update
+      note("scans that stop in Pause-IR and Pause-DR, resumed in Shift or ended from Exit2");
+      check_paused_instruction(IR_IDCODE, 1, "IDCODE with a pause after bit 1, loaded over BYPASS");
+      check_idcode("after IDCODE was loaded through Pause-IR and Shift-IR");
+      check_instruction(IR_IDCODE, "IDCODE");
+      check_paused_instruction(4'b1011, 3, "1011 with a pause after bit 3, loaded over IDCODE");
+      expect_bypass(4'b1011);
+      check_instruction(IR_IDCODE, "IDCODE");
+      check_paused_idcode(15, "IDCODE with a pause after bit 15");
+      check_paused_idcode(31, "IDCODE with a pause after bit 31");
+      check_idcode("after the paused scans");
       check_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
       read_mbist_status(status);
       if (status[0] !== 1'b0 || status[15] !== 1'b0)
