@@ -156,9 +156,8 @@ built = "build/handoff/kingpost_func_*.lib"
 patch = "tests/faults/rtl_as_released.patch"
 fails = "bench"
 
-# The bench must fail when Exit1-IR with TMS low leaves for Pause-DR, a
-# one-line fault that passed every run before the scans through the pause
-# states were added to tap_reset
+# The bench must fail when Exit1-IR with TMS low leads to Pause-DR, which
+# tap_reset's scans through the pause states see at the ports
 [[fault]]
 patch = "tests/faults/tap_pause_ir.patch"
 fails = "bench:run/test=tap_reset"

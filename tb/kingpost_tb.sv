@@ -2251,6 +2251,12 @@ module kingpost_tb;
       jtag_step(1'b0, 1'b0, tdo);
     endtask
 
+    // Step through a TMS path written first step first, with TDI held
+    static task automatic jtag_walk(input string path, input bit tdi, output bit tdo);
+      foreach (path[index])
+        jtag_step(path[index] == "1", tdi, tdo);
+    endtask
+
     static task automatic check_paused_instruction(input logic [3:0] code, input int pause_after, input string what);
       logic [31:0] captured;
       jtag_paused_scan(1'b1, {28'd0, code}, 4, pause_after, what, captured);
@@ -4865,6 +4871,8 @@ module kingpost_tb;
 
     static task automatic test_tap_reset();
       logic [31:0] status;
+      logic [31:0] shifted;
+      bit tdo;
       note("tap_reset: trst_n low with tck stopped from power-up, then traffic and the TAP itself");
       full_windows(0, 3);
       for (int beat = 0; beat < 400; beat++)
@@ -4908,6 +4916,30 @@ module kingpost_tb;
       check_paused_idcode(15, "IDCODE with a pause after bit 15");
       check_paused_idcode(31, "IDCODE with a pause after bit 31");
       check_idcode("after the paused scans");
+
+      // Leave Capture-IR and Capture-DR with TMS high, and Update-IR and
+      // Update-DR for Select-DR. The instruction loaded is then the captured
+      // 0001, and RUN stays 0 because nothing was shifted.
+      note("scans that leave Capture for Exit1, and Update for Select-DR");
+      check_instruction(IR_BYPASS, "BYPASS");
+      jtag_start();
+      jtag_walk("1101011100", 1'b0, tdo);
+      for (int index = 0; index < 32; index++) begin
+        jtag_step(index == 31, 1'b0, tdo);
+        shifted[index] = tdo;
+      end
+      jtag_walk("10", 1'b0, tdo);
+      if (shifted !== IDCODE_VALUE)
+        fail($sformatf("IDCODE reads %h, expected %h (Test access port, after Capture-IR to Exit1-IR and Update-IR to Select-DR)",
+                       shifted, IDCODE_VALUE));
+      check_instruction(IR_MBIST_CTRL, "MBIST_CTRL");
+      jtag_walk("101011100", 1'b1, tdo);
+      jtag_step(1'b1, 1'b0, tdo);
+      if (tdo !== 1'b0)
+        fail($sformatf("MBIST_CTRL captures RUN %b, expected 0 (Test access port, after Capture-DR to Exit1-DR and Update-DR to Select-DR)", tdo));
+      jtag_walk("10", 1'b0, tdo);
+      check_instruction(IR_IDCODE, "IDCODE");
+      check_idcode("after the scans that leave Capture with TMS high");
       check_instruction(IR_MBIST_STATUS, "MBIST_STATUS");
       read_mbist_status(status);
       if (status[0] !== 1'b0 || status[15] !== 1'b0)
