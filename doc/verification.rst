@@ -144,9 +144,11 @@ failure line, so that it reaches its later cases.
      -
    * - ``tap_reset``
      - ``trst_n`` low with ``tck`` stopped from power-up under traffic, then the
-       TAP, then an MBIST run aborted by ``trst_n`` with ``tck`` stopped
+       TAP, with scans through every arc of its controller, then an MBIST run
+       aborted by ``trst_n`` with ``tck`` stopped
      - Functional traffic with the TAP in reset, IDCODE, BYPASS for unused
-       codes, MBIST status after the abort
+       codes, the instruction and data left by paused scans, TDO low in the
+       pause states, MBIST status after the abort
      -
    * - ``mbist``
      - A March C- run through the TAP, runs with a stuck-at fault in bank 3,
@@ -418,7 +420,15 @@ another page is given.
        ``tck``. A stuck-at bit in every macro sets every bit of the failing
        mask. A scan of MBIST_CTRL that shifts 0 and then 1 during a run leaves
        RUN at 1 and the run going, because the register changes only at
-       Update-DR.
+       Update-DR. Instruction and IDCODE scans that wait three edges in
+       Pause-IR or Pause-DR, then go back to Shift or on to Update from
+       Exit2, load the instruction and read the register in full, with TDO
+       low from Exit1 to Exit2. An instruction scan that leaves Capture-IR
+       for Exit1-IR loads the captured 0001, and a scan that goes from
+       Update-IR straight to Select-DR reads IDCODE under it. A walk of
+       MBIST_CTRL from Capture-DR through Exit1-DR, Pause-DR and Exit2-DR to
+       Update-DR and on to Select-DR, with TDI high, leaves RUN at 0. The
+       runs take all 32 arcs of the controller (``runs/probes/tap_arcs.py``).
      - Test access port
    * - MBIST status after a core reset
      - After a run and RUN 0, with MBIST_STATUS in the instruction register
@@ -773,7 +783,7 @@ edges after the later of P + 4 and C + 4, behind 97 posts of other
 functions, and in the admission stress more posts leave over 11 edges after
 their figure (pass time). The own-page cases pass there.
 
-The twelve runs simulate 280 us together and take 12 to 17 seconds one
+The twelve runs simulate 287 us together and take 12 to 17 seconds one
 after another on one core, depending on the machine's load, inside the 40
 seconds that sign-off allows.
 
@@ -816,24 +826,26 @@ folder of their own. On the current RTL they give these results.
    * - Mutants, control logic
      - 14 of 20
      - 20 of 20, 1 proved equivalent and replaced
-     - 17 of 20, 3 proved equivalent and replaced
+     - 16 of 20, 2 proved equivalent and replaced
      - 19 of 20, 1 proved equivalent and replaced
    * - Line coverage
      - 90%
-     - 98.89% (1,422 of 1,438)
+     - 99.10% (1,425 of 1,438)
      -
      -
    * - Branch coverage
      - 90%
-     - 96.28% (596 of 619)
+     - 98.55% (610 of 619)
      -
      -
 
-The default draw's figure is that of run signoff-fourteenth. Run
-signoff-fifteenth, on the same RTL and bench, set
-mutant 6 (the ``fresh_near`` survivor) aside by the sign-off command's own
-rule, without proof, drew another in its place, which the bench caught, and
-read 29 of 30; why the rule took the mutant in that run only was not traced.
+The figures of the default draw and of coverage are those of CI's run on a
+fresh clone of commit 101d89e, and the draws with ``--seed 2`` and
+``--seed 3`` were run on the same commit. Run signoff-fifteenth, on the same
+RTL with the bench before the TAP scans, set mutant 6 (the ``fresh_near``
+survivor) aside by the sign-off command's own rule, without proof, drew
+another in its place, which the bench caught, and read 29 of 30; why the
+rule took the mutant in that run only was not traced.
 
 The draw with ``--seed 3`` misses the bar of the default draw by one mutant.
 Its five survivors are listed with their reasons below.
@@ -904,6 +916,22 @@ on, each case fails the run named.
    * - RUN taken from the data register in every TAP state, not at Update-DR
      - A scan of MBIST_CTRL drops RUN while it shifts, so the run restarts
      - MBIST_CTRL scanned with 0 and then 1 during a run, ``mbist``
+   * - ``PAUSE_IR`` declared as ``logic [3:1]``, so that its code 0xB
+       becomes 0x3, the code of Pause-DR
+     - Exit1-IR with TMS low enters Pause-DR, and an instruction scan that
+       pauses leaves the instruction unchanged
+     - Scans through Pause-IR, ``tap_reset``. Sign-off's ``faults`` check
+       plants it as ``tests/faults/tap_pause_ir.patch``.
+   * - One arc of the TAP controller led to another state: Exit2-IR with TMS
+       high to Update-DR, Pause-DR with TMS low to Shift-DR, Exit2-DR with
+       TMS low to Pause-DR, Capture-IR or Capture-DR with TMS high to Exit2,
+       Update-IR or Update-DR with TMS high to Select-IR
+     - The scan leaves another instruction or RUN value, or the next scan
+       starts in another state
+     - Paused scans and the walks from Capture and Update, ``tap_reset``
+   * - TDO taken from the register in Pause-IR or in Pause-DR
+     - TDO is 1 during a pause
+     - TDO in the paused scans, ``tap_reset``
    * - A WIN_PAGES write of window 3 also loading ENABLE
      - WIN_PAGES writes clear ENABLE, since bit 31 of the page count is 0
      - Each window register written alone, ``window``
@@ -1081,6 +1109,14 @@ first and the sixth fail ``post_bound`` there.
        only after such a cycle. Slot 3 can't be taken in between, and if it
        frees in between its age bits are cleared before it holds a post
        again. The mutant changes no output.
+   * - ``--seed 2``: ``ready_to_go[3]`` stuck at 0 where the send decision
+       looks for an older ready post
+     - Slot 3 then never holds back a younger ready slot, but the loop takes
+       the last slot that finds no older ready post, and slot 3 comes last.
+       When slot 3 is ready and older, both it and the younger slot find
+       none, and slot 3 is still sent. When slot 3 is not ready, the term is
+       0 either way. The mutant changes no output by this reading of the
+       code, which the sign-off command did not prove.
    * - ``--seed 2``: ``grant[b][i] & lane_res[i]`` inverted for lane 2 in
        the reserved flag of bank 2
      - Bank 2 takes lane 2's reserved inserts as stream inserts and adds two
@@ -1297,7 +1333,7 @@ banks 3 and 7 stop at their 25th error.
 
 Where every run of the main bench passes, the four runs add no coverage and
 catch no mutant of the default draw that the main bench misses: sign-off
-reports the same 98.9% of lines, 96.3% of branches and 28 of 30 and 20 of 20
+reports the same 99.1% of lines, 98.5% of branches and 28 of 30 and 20 of 20
 mutants for the main bench alone.
 
 Netlist and layout checks

@@ -31,8 +31,8 @@ Timing is read at SS (0.63 V, 100 C) with 5% OCV, scan flops, clock gates and th
 | Merge of back-to-back marks (`merge_bubbles`) | 0 | 0 | 0 | 0 |
 | MBIST through the TAP (`mbist_cycles`) | < 20,000 cycles | 2,565, on the netlist too | 2,565, on the netlist too, IDCODE 0x24B50001 | 2,565, on the netlist too |
 | Bench at `COALESCE_DEPTH` 4 and 8 | every run passes | 13 of 13 each (CI, 069988e) | 13 of 13 each on the copy | 13 of 13 each |
-| Coverage, lines and branches | 90% | 98.86%, 96.20% | 98.86%, 96.20% on the copy | 98.9%, 96.3% (with the one-bank stress bench) |
-| Mutants, all and control | 26 of 30, 14 of 20 | 100%, 100% | 30 of 30, 20 of 20 on the copy | 29 of 30, 20 of 20 (default draw; mutant 6 set aside by the sign-off command's rule in this run, a survivor in signoff-fourteenth; mutant 29 survives and is proved to change no output, `make mutant-proof`; `--seed 2` 28 of 30 and 17 of 20, `--seed 3` 25 of 30 and 19 of 20, with every survivor's reason in the verification page) |
+| Coverage, lines and branches | 90% | 98.86%, 96.20% | 98.86%, 96.20% on the copy | 99.1%, 98.5% (CI on a fresh clone of 101d89e, with the one-bank stress bench and the TAP scans through every controller arc) |
+| Mutants, all and control | 26 of 30, 14 of 20 | 100%, 100% | 30 of 30, 20 of 20 on the copy | 28 of 30, 20 of 20 (default draw, CI on a fresh clone of 101d89e; survivors 6 and 29 are proved to change no output, `make mutant-proof`; signoff-fifteenth set mutant 6 aside by the sign-off command's rule and read 29 of 30; `--seed 2` 28 of 30 and 16 of 20, `--seed 3` 25 of 30 and 19 of 20 on 101d89e, with every survivor's reason in the verification page) |
 | Static IR drop per rail at the workload's own power | <= 2.4% | 1.88% at the worst rail, 101.7 mW | 1.88% at the worst rail, 101.7 mW | 1.88% at the worst rail, 102.1 mW |
 | SLVT cells, hold buffer area | <= 25%, < 10% | 8.04% of 79,496 cells, 3.38% (5,225 buffers) | 8.04%, 3.38% | 9.83% of 80,429 cells, 3.16% (4,923 buffers) |
 | Scan chains | 16, balanced within one flop | 724 flops each, one lockup latch, 74 spare flops off the chains; shift passes with the scan view | release 1.1's chains and scan view; one functional register off the chains (`spare_c21_dff_1`) | 16 of 727 flops, one lockup latch, 74 spare flops off the chains; 11,632 in all, OVERFLOW_ANY on a chain; shift passes with the scan view |
@@ -65,7 +65,7 @@ Each change answers a defect that simulation of release 1.2 found at its ports, 
 4. `signoff run signoff/kingpost.toml --early` on the stitched database
 5. `make check-targets check-targets-fault`, which holds the placed design to the floorplan and scan targets and checks that a rotated macro fails them
 
-`make model` runs the Murphi models and `make model-naive` their naive variants, and `make mutant-proof` the SymbiYosys proofs of the harvest request list and of the commit tracker's free slots, which show that the default draw's two survivors change no output, with their fault cases (about 7 minutes), all outside CI. `make fault-patches` writes `tests/faults/rtl_as_released.patch`, release 1.2's RTL for every file that has changed since, which sign-off's `faults` check plants and on which the bench must fail. `signoff` judges power and IR on the peak functional workload; the MBIST workload is judged by a second run, `signoff run signoff/kingpost.toml -D power_workload=test=mbist --only power,ir`. The IR sources under the bumps are written into `signoff/kingpost.toml` by `make power-sources`. `make netlist-checks` runs the project's own netlist and layout checks (scan chains, shift with the scan view, four-state reset, Vt share and hold buffers, M7 bands, MBIST on the netlist with the TAP view, the spare clusters, and shift and MBIST with every allowed clock-gate size; `doc/verification.rst`), and `make netlist-faults` their fault cases. `make signoff` builds the design to GDS, runs `signoff run signoff/kingpost.toml --record`, and then those checks and their fault cases on the final database. `make place`, `make spares`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` and `make gds` run the flow stage by stage, with a database after each one in `build/flow/`; `make finish` first makes the sign-off ECO stage's threshold swaps (`flow/signoff_swaps.txt`, `9_swaps.odb`), which `make signoff-swaps-timing SWAPS_DB=... SWAPS_PARASITICS=<run>/parasitics` times on a database before them with a sign-off run's parasitics, one corner a session. Every global route is resistance-aware. `make route` first makes the fixes on the global routes (`flow/route_fix.tcl`: a tie cell for each load of a tie net, port buffers, split clock leaves, slew repair with a margin, then hold in every mode and setup in `capture`, `shift` and `func`), since the ECO on the routed database only swaps thresholds, in `func` (first trimming `clk_cfg`'s leaf buffers on the extracted wires), `capture` and `mbist` (`runs/eco-reroute.rst` gives the trial of an ECO that adds cells). Every slew repair holds nets to 20 loads and 120 um, and the global-route parasitics use the layer RC fitted to extraction (`flow/layer_rc.tcl`, from `flow/fit_layer_rc.py`). `make synth-units` counts the standard cells of each unit, and `make clock-figures` reports the insertion delay and spread of each clock on the final database, without and with the derates, and fails when a `func` spread at SS is over its release 1.1 target. `make handoff` builds the views for chip integration in `build/handoff/` ([doc/handoff.rst](doc/handoff.rst)), `make integration-check` places the abstract in a top level on the fabric's M7 tracks and bump grid, and `make timing-model-check` compares the Liberty models with flat timing; each has a `-fault` target that must fail. `make doc-image-units` draws the layout by unit and `make doc-image-routed` the routed layout. Build products go under `build/`.
+`make model` runs the Murphi models and `make model-naive` their naive variants, and `make mutant-proof` the SymbiYosys proofs of the harvest request list and of the commit tracker's free slots, which show that the default draw's two survivors change no output, with their fault cases (about 7 minutes), all outside CI. `make fault-patches` writes `tests/faults/rtl_as_released.patch`, release 1.2's RTL for every file that has changed since, which sign-off's `faults` check plants and on which the bench must fail. The same check plants `tests/faults/tap_pause_ir.patch`, a Pause-IR state code cut to three bits, on which the `tap_reset` run must fail, and `python3 runs/probes/tap_arcs.py OUT` counts the TAP controller arcs that the twelve runs take (32 of 32). `signoff` judges power and IR on the peak functional workload; the MBIST workload is judged by a second run, `signoff run signoff/kingpost.toml -D power_workload=test=mbist --only power,ir`. The IR sources under the bumps are written into `signoff/kingpost.toml` by `make power-sources`. `make netlist-checks` runs the project's own netlist and layout checks (scan chains, shift with the scan view, four-state reset, Vt share and hold buffers, M7 bands, MBIST on the netlist with the TAP view, the spare clusters, and shift and MBIST with every allowed clock-gate size; `doc/verification.rst`), and `make netlist-faults` their fault cases. `make signoff` builds the design to GDS, runs `signoff run signoff/kingpost.toml --record`, and then those checks and their fault cases on the final database. `make place`, `make spares`, `make cts`, `make grt`, `make route`, `make eco`, `make finish` and `make gds` run the flow stage by stage, with a database after each one in `build/flow/`; `make finish` first makes the sign-off ECO stage's threshold swaps (`flow/signoff_swaps.txt`, `9_swaps.odb`), which `make signoff-swaps-timing SWAPS_DB=... SWAPS_PARASITICS=<run>/parasitics` times on a database before them with a sign-off run's parasitics, one corner a session. Every global route is resistance-aware. `make route` first makes the fixes on the global routes (`flow/route_fix.tcl`: a tie cell for each load of a tie net, port buffers, split clock leaves, slew repair with a margin, then hold in every mode and setup in `capture`, `shift` and `func`), since the ECO on the routed database only swaps thresholds, in `func` (first trimming `clk_cfg`'s leaf buffers on the extracted wires), `capture` and `mbist` (`runs/eco-reroute.rst` gives the trial of an ECO that adds cells). Every slew repair holds nets to 20 loads and 120 um, and the global-route parasitics use the layer RC fitted to extraction (`flow/layer_rc.tcl`, from `flow/fit_layer_rc.py`). `make synth-units` counts the standard cells of each unit, and `make clock-figures` reports the insertion delay and spread of each clock on the final database, without and with the derates, and fails when a `func` spread at SS is over its release 1.1 target. `make handoff` builds the views for chip integration in `build/handoff/` ([doc/handoff.rst](doc/handoff.rst)), `make integration-check` places the abstract in a top level on the fabric's M7 tracks and bump grid, and `make timing-model-check` compares the Liberty models with flat timing; each has a `-fault` target that must fail. `make doc-image-units` draws the layout by unit and `make doc-image-routed` the routed layout. Build products go under `build/`.
 
 The documents start at [doc/index.rst](doc/index.rst), with the specification in [doc/specification.rst](doc/specification.rst), the interface in [doc/interface.rst](doc/interface.rst), the bench in [doc/verification.rst](doc/verification.rst) and the review findings in [doc/design_review.rst](doc/design_review.rst).
 
@@ -137,7 +137,7 @@ These stand open (`signoff/pending` holds the rows that sign-off reads):
 - The fix stage's slew repair skips nets that case analysis holds constant in `func`, and the SRAM owner select's flag `mbist_active_reg` drives such a net: on this layout it kept 6 pins over the 320 ps limit, which the sign-off ECO stage closes with an SLVT driver (299.5 ps) rather than the flow's repair.
 - The head keeps release 1.2's ID and IDCODE. Its chains differ from release 1.2's (OVERFLOW_ANY is on a chain), so a release of this layout needs its own revision in both, or a tester that picks its scan definition by IDCODE would shift release 1.2's chain order into it. A new ID changes the RTL, and so the layout.
 - The interface's bound on a tap's wait (192 cycles in admission mode, 96 while a post waits) rests on the derivation in the mark path page and on the benches (worst 29 and 37 cycles), not on a proof. The pipeline model does not catch three of its naive variants at its size: reserved entries served first, a taps' work limit of 6 and posts leaving two edges apart. Those rules rest on their derivation and the benches, and `make model-naive` fails on them (`doc/models.rst`).
-- The mutant draw with `--seed 3` catches 25 of 30 on this RTL, one under the bar that binds the default draw. Its survivors and those of `--seed 2` (28 of 30, 17 of 20 in control) are listed in the verification page with reasons; the one in the tracker's activation (`fresh_q` of slot 0 cleared by slot 2's activation) is argued to change no output, without a proof.
+- The mutant draw with `--seed 3` catches 25 of 30 on this RTL, one under the bar that binds the default draw. Its survivors and those of `--seed 2` (28 of 30, 16 of 20 in control) are listed in the verification page with reasons; two in the commit tracker (`fresh_q` of slot 0 cleared by slot 2's activation, and slot 3 left out of the send decision's search for an older ready post) are argued to change no output, without a proof.
 - `out_valid_seen_q` and `out_ready_seen_q` in the commit tracker have no reset, so after a reset of one cycle the tracker could take a stale post for one leaving and free its slot (found by the tracker proof). The core reset synchronizer holds the reset for at least two cycles outside scan mode, so the design does not meet the case, and the RTL is unchanged.
 - Posts are now accepted at least four edges apart, and not while a ready post waits to be sent, so the ring input takes fewer posts under load; the requirements set no rate for ring posts.
 - The flow's own timing differs from sign-off's: on this layout its ECO round read +6.1 ps after its swaps where sign-off's parasitics read -8.7 ps before the sign-off swaps, and the difference was not traced. The sign-off swap stage is chosen from sign-off's own reports.
