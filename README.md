@@ -2,7 +2,7 @@
 
 Kingpost-DTE is the DPU's dirty-tracking engine for live migration. It records which 4 KB guest pages the DPU's emulated virtio-blk and NVMe functions write, holds ring posts until those pages are marked, logs inflight commands, and streams the dirty bitmap and the quiesce snapshot to host software. It is a flat ASAP7 block, `kingpost`, at 1.0 GHz with 13 SRAM macros. Its planned size is about 70,000 standard-cell instances (the first estimate, 50,000, was low), and the head of the tree synthesizes to 70,862 instances (70,849 standard cells and 13 macros, run route-fifteenth) at `COALESCE_DEPTH` 2.
 
-The head of the tree is release 1.2's function in ordinary RTL, with four port defects of release 1.2 mended ([doc/design_review.rst](doc/design_review.rst), rows 40 to 46): a post's own-page mark now reaches its SRAM within 8 cycles while another post waits, every tap has a stated wait bound in admission mode, no port completes a transfer at an edge at which the logic behind it is in reset, and a capture of MBIST_STATUS never shows DONE 1 with cleared fields. STATUS[10] OVERFLOW_ANY, which release 1.2 added by a metal ECO, is an ordinary register on a scan chain. ID still reads 0x4B500101 and IDCODE 0x24B50001. The head's layout is run route-eighteenth (`runs/route-eighteenth.rst`): commit bc5e816's flow on the RTL of commit de1898c, which places the window clock gates towards the `clk_cfg` pin and trims `clk_cfg`'s leaf buffers on the extracted wires, from the placement of run route-fifteenth, and the flow's sign-off ECO stage of 20 threshold swaps on its routed database (commit 48ac6b2). `signoff run signoff/kingpost.toml --record` on that layout at commit 48ac6b2 gave SIGNOFF PASS in every mode and corner, with the netlist checks and their fault cases passing on the same database (run signoff-fifteenth, `runs/signoff-fifteenth.rst`); the later commits change only documents and records. It is not a release (see Status). The latest release is 1.2, commit 5b284cc.
+The head of the tree is release 1.2's function in ordinary RTL, with four port defects of release 1.2 mended ([doc/design_review.rst](doc/design_review.rst), rows 40 to 46): a post's own-page mark now reaches its SRAM within 8 cycles while another post waits, every tap has a stated wait bound in admission mode, no port completes a transfer at an edge at which the logic behind it is in reset, and a capture of MBIST_STATUS never shows DONE 1 with cleared fields. STATUS[10] OVERFLOW_ANY, which release 1.2 added by a metal ECO, is an ordinary register on a scan chain. ID still reads 0x4B500101 and IDCODE 0x24B50001. The head's layout is run route-eighteenth (`runs/route-eighteenth.rst`): commit bc5e816's flow on the RTL of commit de1898c, which places the window clock gates towards the `clk_cfg` pin and trims `clk_cfg`'s leaf buffers on the extracted wires, from the placement of run route-fifteenth, and the flow's sign-off ECO stage of 20 threshold swaps on its routed database (commit 48ac6b2). `signoff run signoff/kingpost.toml --record` on that layout at commit 48ac6b2 gave SIGNOFF PASS in every mode and corner, with the netlist checks and their fault cases passing on the same database (run signoff-fifteenth, `runs/signoff-fifteenth.rst`); the later commits add scans through every arc of the TAP controller to the bench's `tap_reset` run, with a sign-off fault case for them (commits eaf89e8 and 101d89e), and change documents and records. No sign-off has run since those bench commits (see Status). It is not a release. The latest release is 1.2, commit 5b284cc.
 
 <img src="doc/layout.png" alt="Layout of kingpost by unit" width="900">
 
@@ -126,13 +126,13 @@ You need these on the PATH, with the ASAP7 platform in `$FLOW_HOME` (`/opt/orfs/
 
 ## Status
 
-The head of the tree is signed off but not released. At commit 48ac6b2, `signoff run signoff/kingpost.toml --record` on run route-eighteenth's final database gave SIGNOFF PASS (30 checks, `frozen`, `antenna`, `levels` and `record` not applicable), and `make netlist-checks` and `make netlist-faults`, run beside it on the same database, passed; the MBIST workload's power and IR passed in a second run (98.3 mW, 1.84%). The hand-off views were built from that database, their abstract and models are committed in `handoff/`, and `make integration-check` and `make timing-model-check` pass with their fault cases failing as they must (`runs/signoff-fifteenth.rst`).
+The head's layout and RTL were signed off at commit 48ac6b2 and are not released. The bench has since gained the TAP scans of commits eaf89e8 and 101d89e, with which no complete sign-off has run. At commit 48ac6b2, `signoff run signoff/kingpost.toml --record` on run route-eighteenth's final database gave SIGNOFF PASS (30 checks, `frozen`, `antenna`, `levels` and `record` not applicable), and `make netlist-checks` and `make netlist-faults`, run beside it on the same database, passed; the MBIST workload's power and IR passed in a second run (98.3 mW, 1.84%). The hand-off views were built from that database, their abstract and models are committed in `handoff/`, and `make integration-check` and `make timing-model-check` pass with their fault cases failing as they must (`runs/signoff-fifteenth.rst`).
 
 Its RTL mends the four port defects, and the bench shows each mend: the twelve runs pass with every new check, each new check fails on release 1.2's RTL (sign-off's `faults` check plants that RTL as `tests/faults/rtl_as_released.patch`), and the one-bank stress bench holds own-page marks to L + 8 and tap waits to 37 cycles at worst. Run route-fifteenth built commit de1898c from a fresh clone at 12 threads, and run route-seventeenth rebuilt the head of that time (commit 3364199) from a fresh clone with the same final DEF, netlist and parasitics. Run route-eighteenth then restarted that build at the clock tree with the window gates placed towards the `clk_cfg` pin and the ECO's trim of `clk_cfg`'s leaves (commit bc5e816), and the sign-off ECO stage took a 20th swap for a slew miss that its sign-off found (commit 48ac6b2). `clk_cfg` now spreads 60.8 ps in `func` at SS without derates, against 77.6 ps on route-fifteenth and 63.5 ps on release 1.1's trees (`runs/route-eighteenth.rst` gives the cause and the figures before and after).
 
 These stand open (`signoff/pending` holds the rows that sign-off reads):
 - The clock spreads, `clk_core` 43.3 ps and `clk_cfg` 60.8 ps in `func` at SS without derates (derated 69.4 and 87.5 ps), against the release 1.1 targets of 35 and 45 ps (`signoff/pending`). The latest `clk_cfg` registers hang on the fix stage's split leaves, whose copies lengthen their leaf's input net, and 30 of the gated trees' 128 leaf nets span more than 80 um, against one on release 1.1's trees; a split that keeps the input net's length is not built. `clk_core`'s tree is route-fifteenth's up to the tree stage, and its spread grew from 41.4 to 43.3 ps with the later repairs and routes, a change that was not traced; it stays under release 1.1's 46.5 ps. Sign-off's clock slew and port skew checks pass.
-- The head has not been built from a fresh clone in one run since the flow changes of commits bc5e816 and 48ac6b2: route-eighteenth took synthesis and placement from route-fifteenth's clone, which route-seventeenth had shown equal to a fresh clone's, and the flow's stages before the clock tree did not change.
+- The head has not been built from a fresh clone to the end since the flow changes of commits bc5e816 and 48ac6b2. Run route-nineteenth, a fresh clone of commit 101d89e at 12 threads, gave route-eighteenth's figures at placement, clock trees, global routes and their fixes, and the same violations in the first two iterations of detailed routing, and had not finished when it was recorded (`runs/route-nineteenth.rst`). So the bench's TAP scans of commits eaf89e8 and 101d89e have run on the RTL in CI (bench, coverage, mutants) and in sign-off's `faults` check, but not on a netlist in `gatesim`, and the head has no SIGNOFF PASS with this bench.
 - The setup margin of the own-page lookup is the sign-off swaps': sign-off's parasitics read -8.7 ps before them and +8.7 ps after on this layout (-17.3 and +11.7 ps on route-fifteenth). The path was +4.1 ps at placement, so a new full build may miss it again; the second window select register and a restructured send decision would give margin to such a build.
 - The fix stage's slew repair skips nets that case analysis holds constant in `func`, and the SRAM owner select's flag `mbist_active_reg` drives such a net: on this layout it kept 6 pins over the 320 ps limit, which the sign-off ECO stage closes with an SLVT driver (299.5 ps) rather than the flow's repair.
 - The head keeps release 1.2's ID and IDCODE. Its chains differ from release 1.2's (OVERFLOW_ANY is on a chain), so a release of this layout needs its own revision in both, or a tester that picks its scan definition by IDCODE would shift release 1.2's chain order into it. A new ID changes the RTL, and so the layout.
@@ -143,7 +143,7 @@ These stand open (`signoff/pending` holds the rows that sign-off reads):
 - The flow's own timing differs from sign-off's: on this layout its ECO round read +6.1 ps after its swaps where sign-off's parasitics read -8.7 ps before the sign-off swaps, and the difference was not traced. The sign-off swap stage is chosen from sign-off's own reports.
 - Carried from releases 1.0 and 1.1: hold at FF is thin (+2.7 ps here, +0.07 ps on release 1.1), the timing models' port-wire delay is exact only at 10 fF, DRC is judged in 78 of the die's 390 windows, the SRAMs are empty cells with typical views only, the netlist shift run does not check polarity inside a chain, and an ECO that adds cells on the routed database is not part of the flow (`runs/eco-reroute.rst`).
 
-CI's five steps passed in a fresh clone of commit 48ac6b2 with an empty HOME in 13 min 8 s (bench, coverage and mutants 200 s, depths 54 s, flow to the stitch 438 s at 15 flow threads, early sign-off 88 s, target checks 7 s).
+CI's five steps passed in a fresh clone of commit 101d89e with an empty HOME in 35 min 24 s, with run route-nineteenth's 12-thread flow running beside it (bench, coverage and mutants 468 s, depths 166 s, flow to the stitch 1,253 s at 15 flow threads, early sign-off 215 s, target checks 21 s). On a fresh clone of 48ac6b2 with nothing beside it, the same steps took 13 min 8 s.
 
 ## Release 1.2: changes since release 1.1
 
