@@ -28,17 +28,17 @@ flow's own reports, not by digests.
    * - Fixes on the global routes, ``7_fixed.odb``
      - 13:22
      - setup -6.7 ps, hold +26.3 ps at SS and +10.0 ps at FF, as before
-   * - Detailed routing, first two iterations
-     - 14:11 and 14:47 (38 min 44 s and 36 min 7 s)
-     - 56,967 and 9,048 violations, as before
+   * - Detailed routing, first three iterations
+     - 14:11, 14:47 and 15:12 (38 min 44 s, 36 min 7 s and 25 min 4 s)
+     - 56,967, 9,048 and 7,183 violations, as before
 
 The stages ran about twice as long as in route-eighteenth, whose whole
 detailed route took 1 h 07 min. CI's fresh clone ran beside this run from
 10:35 to 11:11, and bench and mutant runs at times up to 12:52, but the
 first iteration of detailed routing had nothing beside it and still took 38
-min 44 s, so the machine itself was slower. The run had not finished
-detailed routing when the results were recorded, so this record claims no
-routed figure and no sign-off. The head's last sign-off is still signoff-
-fifteenth at commit 48ac6b2, whose bench did not yet have the TAP scans. The
-scans have run on the RTL (the bench, coverage, mutants and ``faults``
-checks) and not on a netlist (``gatesim``).
+min 44 s, so the machine itself was slower. The run was stopped at 15:22 in
+the fourth iteration of detailed routing, to land within the session, so
+this record claims no routed figure and no sign-off. The head's last
+sign-off is still signoff-fifteenth at commit 48ac6b2, whose bench did not
+yet have the TAP scans. The scans have run on the RTL (the bench, coverage,
+mutants and ``faults`` checks) and not on a netlist (``gatesim``).

@@ -114,4 +114,4 @@ route-eighteenth,48ac6b2,eco,func,8.7,0.0,2.7,,0,,,,20th sign-off swap mbist_act
 signoff-fifteenth,48ac6b2,signoff,all,8.7,0.0,2.7,,0,58.2,11368,80429,signoff run --record on route-eighteenth after the 20 sign-off swaps: SIGNOFF PASS (30); netlist checks and fault cases pass beside it; TT setup +42.5 and hold +13.9; clock slew 53.5 ps; port skew 15.7 ps; power 102.13 mW; IR 1.88%; mutants 29 of 30
 route-nineteenth,101d89e,place,func,4.1,0.0,-7.0,,,,,,fresh clone of 101d89e at 12 threads; ideal clocks; as route-eighteenth
 route-nineteenth,101d89e,grt,func,-13.9,-0.022,22.8,0,,,,,fresh clone at 12 threads; as route-eighteenth; window gates at x 177.7 to 178.2 um
-route-nineteenth,101d89e,grt-fixes,func,-6.7,-0.008,26.3,0,,,,,as route-eighteenth; FF hold +10.0; DRT iterations 56967 and 9048 as route-eighteenth; not finished when recorded
+route-nineteenth,101d89e,grt-fixes,func,-6.7,-0.008,26.3,0,,,,,as route-eighteenth; FF hold +10.0; DRT iterations 56967 9048 and 7183 as route-eighteenth; stopped at 15:22 in the fourth iteration

@@ -132,7 +132,7 @@ Its RTL mends the four port defects, and the bench shows each mend: the twelve r
 
 These stand open (`signoff/pending` holds the rows that sign-off reads):
 - The clock spreads, `clk_core` 43.3 ps and `clk_cfg` 60.8 ps in `func` at SS without derates (derated 69.4 and 87.5 ps), against the release 1.1 targets of 35 and 45 ps (`signoff/pending`). The latest `clk_cfg` registers hang on the fix stage's split leaves, whose copies lengthen their leaf's input net, and 30 of the gated trees' 128 leaf nets span more than 80 um, against one on release 1.1's trees; a split that keeps the input net's length is not built. `clk_core`'s tree is route-fifteenth's up to the tree stage, and its spread grew from 41.4 to 43.3 ps with the later repairs and routes, a change that was not traced; it stays under release 1.1's 46.5 ps. Sign-off's clock slew and port skew checks pass.
-- The head has not been built from a fresh clone to the end since the flow changes of commits bc5e816 and 48ac6b2. Run route-nineteenth, a fresh clone of commit 101d89e at 12 threads, gave route-eighteenth's figures at placement, clock trees, global routes and their fixes, and the same violations in the first two iterations of detailed routing, and had not finished when it was recorded (`runs/route-nineteenth.rst`). So the bench's TAP scans of commits eaf89e8 and 101d89e have run on the RTL in CI (bench, coverage, mutants) and in sign-off's `faults` check, but not on a netlist in `gatesim`, and the head has no SIGNOFF PASS with this bench.
+- The head has not been built from a fresh clone to the end since the flow changes of commits bc5e816 and 48ac6b2. Run route-nineteenth, a fresh clone of commit 101d89e at 12 threads, gave route-eighteenth's figures at placement, clock trees, global routes and their fixes, and the same violations in the first three iterations of detailed routing, and was stopped in the fourth to land within the session, on a machine that ran the flow at about half route-eighteenth's speed (`runs/route-nineteenth.rst`). So the bench's TAP scans of commits eaf89e8 and 101d89e have run on the RTL in CI (bench, coverage, mutants) and in sign-off's `faults` check, but not on a netlist in `gatesim`, and the head has no SIGNOFF PASS with this bench.
 - The setup margin of the own-page lookup is the sign-off swaps': sign-off's parasitics read -8.7 ps before them and +8.7 ps after on this layout (-17.3 and +11.7 ps on route-fifteenth). The path was +4.1 ps at placement, so a new full build may miss it again; the second window select register and a restructured send decision would give margin to such a build.
 - The fix stage's slew repair skips nets that case analysis holds constant in `func`, and the SRAM owner select's flag `mbist_active_reg` drives such a net: on this layout it kept 6 pins over the 320 ps limit, which the sign-off ECO stage closes with an SLVT driver (299.5 ps) rather than the flow's repair.
 - The head keeps release 1.2's ID and IDCODE. Its chains differ from release 1.2's (OVERFLOW_ANY is on a chain), so a release of this layout needs its own revision in both, or a tester that picks its scan definition by IDCODE would shift release 1.2's chain order into it. A new ID changes the RTL, and so the layout.
